@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Each row gives the failing case
+that was shown, its severity, the change made to the plan, and the test or run
+that covers it. Test names are runs of the top-level testbench (``tb/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The ring raises a start and locks the registers, and the core is reset
+       before the ring sees the acknowledge. With each side waiting for the
+       other to go low, the registers stay locked until a ring reset. A short
+       acknowledge cut by a core reset can also fall between two ring edges
+       and leave a stale request.
+     - serious
+     - The core drives a ready level, low in reset, for 12 core cycles after
+       it and until it sees the request low. The ring raises a request only
+       while ready is high, and withdraws it, unlocks and flags it refused
+       when ready falls.
+     - ``core_reset``: a core reset at each handshake phase, resets released
+       in both orders, each followed by a start that completes bit-exact.
+   * - DR-2
+     - A core reset in mid-segment leaves gated accumulators holding a partial
+       sum (for example +97), because a synchronous reset acts only on an edge
+       that the gate blocks. The next measurement's first flush adds it in.
+       An abort does the same.
+     - serious
+     - Every clock gate's enable includes its domain's reset, every
+       accumulator is cleared in the cycle a start is taken, and data-only
+       registers (the DOUT capture among them) carry no reset.
+     - ``core_reset`` and ``abort``: a reset and an abort in mid-segment,
+       each followed by a full measurement checked bit-exact. Sign-off's gate
+       simulation from random starts covers power-up.
+   * - DR-3
+     - With ``report_ready`` registered at its pin, the output stage learns
+       ready one cycle late. Ready 1, 1, 0, 1 around words S1 to S3 delivers
+       S0, S1, S3, S3. The readback port has the same fault.
+     - serious
+     - Each ready drives its output register's load enable directly (2.95 ns
+       from the pin), with one skid word behind it.
+     - ``stalls``: random ready stalls on both ports, single-cycle drops and
+       long lows, checking every word exactly once and in order.
+   * - DR-4
+     - A ring reset between the start request and the core's copy of the
+       measurement registers (up to about 47 ns) lets the copy take reset
+       values, or bits as they switch.
+     - serious
+     - The measurement registers have no reset, so a ring reset changes the
+       request and the lock but never the values being copied. A start in
+       flight is either taken with the written values or not at all.
+     - ``ring_reset``: ``rst_ring_n`` asserted at each of several ring cycles
+       around a start; each attempt is bit-exact or not taken.
+   * - DR-5
+     - Busy, done and the error flags, each through its own synchronizer, can
+       show busy and done both low for one ring cycle, or done before its
+       error flag.
+     - minor
+     - Status crosses as one word through a continuous four-phase handshake.
+     - A testbench assertion on every ``STATUS`` read in every run that the
+       word is one of the legal combinations.
+   * - DR-6
+     - Counting tie cells (about 2,000 on the banks' tied pins) and hold
+       buffers (about 800) moves the tap count for cells that do no work,
+       while the verdict bound is stated at 128 taps.
+     - minor
+     - Cells are counted as sign-off's ``logic_cells``. The latency is given
+       as a formula in taps, and the workload run measures it at the built
+       tap count.
+     - The first synthesis record in ``runs/`` gives the count at 128 taps
+       and the chosen ``NUM_TAPS``.
+   * - DR-7
+     - Sized at 53% on the netlist before the scan swap, the 2:1 core comes
+       out about 2,230 um wide, short of three banks and two 80 um channels
+       (2,268.5 um).
+     - serious
+     - 53% is taken on the scan-swapped netlist with the macros. The outer
+       banks sit flush with the core's edges, and each channel is
+       (core width - 2,108.5)/2, at least 40 um.
+     - The floorplan check in CI (``scripts/check_floorplan.py``) asserts the
+       channel width, macro orientation and that every macro lies inside the
+       core.
+   * - DR-8
+     - Gating only the accumulators, key, polarity buffer, detector and
+       register file covers about 4,060 of 6,020 flops (67%).
+     - serious
+     - The slice sample register and polarity history are gated by the beat
+       valid, the flush, read and write stages by their valids, the port data
+       registers by their valids and the AES state by its round enable.
+     - The gating-fraction script on the synthesized and final netlists, at
+       least 75%.
+   * - DR-9
+     - A slice of about 64,000 um2 fills 61% of a 150 um band before the
+       clock tree and 70 to 76% after, boxed in by bank pins above and the
+       next bank below.
+     - serious
+     - Slice bands about 190 um tall, sized from the first placement.
+     - The trial placement's density in each slice region and a global route
+       without overflow, recorded in ``runs/``.
+   * - DR-10
+     - Hold on B_DIN at the slow corner is 1.03 to 1.20 ns and on ADDR 0.85 to
+       1.38 ns across slews, and MEN, WEN and REN need about 0.4 ns. The plan
+       budgeted 1.03 ns on DIN and ADDR only.
+     - minor
+     - The budget is 1.15 ns on DIN and ADDR and includes the control pins,
+       about 800 delay cells.
+     - Hold at the slow and fast corners after clock tree and repair, with
+       the delay-cell count, recorded in ``runs/``.

@@ -1,0 +1,366 @@
+Korcula-RRX interface
+=====================
+
+Korcula-RRX is seen from outside through five ports: the beat port and the
+Ipatov port from the digital front-end, the report and readback streams to the
+ranging controller, and the register ring on ``clk_ring``. This document gives
+everything that can be observed at those ports, so that the block can be
+verified from it alone. The algorithm behind the results is in ``plan.rst``.
+
+Clocks and resets
+-----------------
+
+=============  =========  ==========================================================
+Port           Direction  Description
+=============  =========  ==========================================================
+``clk_core``   in         142.63 MHz (7.011 ns), runs everything except the ring
+``clk_ring``   in         38.4 MHz (26.04 ns), asynchronous to ``clk_core``
+``rst_core_n`` in         active low, synchronous to ``clk_core``
+``rst_ring_n`` in         active low, synchronous to ``clk_ring``
+=============  =========  ==========================================================
+
+Both resets are synchronous and must be held low for at least two edges of
+their own clock. ``rst_ring_n`` acts at the first ``clk_ring`` edge at which
+it is sampled low. ``rst_core_n`` is registered once at its pin, so the core
+is in reset from one cycle after the reset is first sampled low until one
+cycle after it is first sampled high. No beat is accepted from the first low
+sample on. Each reset may be asserted and released independently of the
+other, at any time. What a reset of one domain alone does is given under
+`Resets`_.
+
+Beat port
+---------
+
+==================  =========  ===================================================
+Port                Direction  Description
+==================  =========  ===================================================
+``beat_valid``      in         a beat is present in this cycle
+``beat_data[95:0]`` in         eight complex chip samples
+==================  =========  ===================================================
+
+Sample j (0 to 7) of a beat occupies ``beat_data[12j+11:12j]``. Its I value is
+bits ``12j+5:12j`` and its Q value bits ``12j+11:12j+6``, both 6-bit two's
+complement (-32 to +31). Sample j is the chip phase j of the pulse slot.
+
+There is no backpressure. A beat is sampled on every ``clk_core`` edge at which
+``beat_valid`` is high, and beats may arrive in every cycle. The sustained
+rate in normal operation is 7 beats in 16 cycles (62.4 MHz).
+
+A beat is *accepted* when it is sampled while a measurement is waiting for
+beats and the polarity of its pulse is available. Every other beat is
+discarded with no effect, except as listed here:
+
+* a beat sampled while the block is idle, in reset, detecting or reporting is
+  ignored and counted nowhere;
+* a beat sampled after a start was accepted but before the first polarity
+  block is ready is an *underrun*. It is discarded, and the measurement's
+  underrun flag and underrun count record it. It does not advance the beat
+  count.
+
+Ipatov port
+-----------
+
+==========================  =========  ==========================================
+Port                        Direction  Description
+==========================  =========  ==========================================
+``ipatov_index[9:0]``       in         first-path tap index found on the Ipatov preamble
+``ipatov_amplitude[24:0]``  in         first-path amplitude found on the Ipatov preamble
+==========================  =========  ==========================================
+
+The port has no valid. The block uses the values present in the cycle in which
+the first beat of the measurement is accepted, and holds them until the next
+start. The front-end must keep the port stable from that cycle's setup time.
+
+Report port
+-----------
+
+=====================  =========  ===============================================
+Port                   Direction  Description
+=====================  =========  ===============================================
+``report_data[63:0]``  out        report word
+``report_valid``       out        a word is offered
+``report_ready``       in         the consumer takes the word in this cycle
+=====================  =========  ===============================================
+
+A word is transferred on each ``clk_core`` edge at which ``report_valid`` and
+``report_ready`` are both high. Once ``report_valid`` is high, it and
+``report_data`` stay unchanged until the transfer, except that an abort or a
+core reset withdraws the word. ``report_ready`` may change in any cycle and
+may be high while nothing is offered. Every word is delivered exactly once and
+in order, whatever the pattern of ``report_ready``.
+
+Each measurement produces one segment word for each measured segment, in
+segment order, and then one verdict word. An aborted measurement produces no
+further words. All fields are unsigned unless stated.
+
+Segment word:
+
+=======  ======================================================================
+Bits     Field
+=======  ======================================================================
+63:60    type, ``4'h1``
+59:58    segment number
+57       found: a tap at or before the peak lies above the threshold
+56       index check passed
+55       amplitude check passed
+54       segment passed (bits 57, 56 and 55 all set)
+53:48    zero
+47:40    first-path tap index (the peak index when bit 57 is clear)
+39:32    peak tap index
+31:0     peak power
+=======  ======================================================================
+
+Verdict word:
+
+=======  ======================================================================
+Bits     Field
+=======  ======================================================================
+63:60    type, ``4'h2``
+59:56    segment passed, bit 56 + s for segment s (zero for unmeasured segments)
+55       measurement passed: every measured segment passed and no underrun
+54       underrun: at least one beat was discarded as an underrun
+53:52    number of segments minus one
+51:44    underrun count, saturating at 255
+43:42    zero
+41:32    Ipatov index used
+31:25    zero
+24:0     Ipatov amplitude used
+=======  ======================================================================
+
+Readback port
+-------------
+
+========================  =========  ============================================
+Port                      Direction  Description
+========================  =========  ============================================
+``readback_data[31:0]``   out        one CIR tap
+``readback_valid``        out        a word is offered
+``readback_ready``        in         the consumer takes the word in this cycle
+========================  =========  ============================================
+
+The handshake is the same as the report port's. A readback command streams
+the ``NUM_TAPS`` taps of segment ``READBACK_SEG`` in tap order, starting with
+tap 0. Each word holds I in bits 31:16 and Q in bits 15:0, both 16-bit two's
+complement, exactly as the tap is stored (``plan.rst``, CIR banks). A segment
+that has not been written since power-up, or since a core reset, reads back
+undefined data.
+
+Register ring
+-------------
+
+=====================  =========  ==============================================
+Port                   Direction  Description
+=====================  =========  ==============================================
+``ring_in_data[7:0]``  in         ring byte
+``ring_in_valid``      in         a byte is present
+``ring_out_data[7:0]`` out        ring byte, forwarded
+``ring_out_valid``     out        a byte is present
+=====================  =========  ==============================================
+
+The ring is a chain of nodes on ``clk_ring``. Korcula-RRX is node ``5'h0B``. A
+packet is exactly three bytes on consecutive cycles with ``ring_in_valid``
+high: header, address, data. The byte count restarts whenever
+``ring_in_valid`` is low, so packets may follow each other back to back (a run
+of six valid bytes holds two packets) or with gaps between them. The bytes of
+an incomplete packet at the end of a run are forwarded unchanged and are not
+executed.
+
+Header byte:
+
+=====  =========================================================================
+Bit    Field
+=====  =========================================================================
+7      read (1) or write (0)
+6      served: set by the node that executed the packet
+5      refused: set with bit 6 when the node did not carry out the access
+4:0    node number
+=====  =========================================================================
+
+Every byte leaves on ``ring_out_data`` exactly four ``clk_ring`` cycles after
+it arrived, with ``ring_out_valid`` high, so the packet framing on the output
+is the framing on the input. A packet for another node, or one already served
+(bit 6 set), passes unchanged. A packet for node ``5'h0B`` with bit 6 clear is
+executed once its data byte has arrived. It leaves with bit 6 set, with bit 5
+set if the access was refused, and with its data byte replaced by the
+register's value for a read (a refused read returns ``8'h00``). A write
+returns its data byte unchanged.
+
+``ring_out_valid`` is low and ``ring_out_data`` is zero while ``rst_ring_n``
+is asserted, and until the first byte taken after the reset comes out. Bytes
+that arrive while the ring is in reset are dropped.
+
+Registers
+---------
+
+Every register is eight bits. Addresses not listed here are refused.
+
+=========  ================  ======  ==========================================================
+Address    Name              Access  Description
+=========  ================  ======  ==========================================================
+00-0F      ``KEY[0:15]``     W       AES-128 key, byte 0 first (FIPS-197 byte order); reads 0
+10-1B      ``SEED[0:11]``    RW      counter block bytes 0 to 11
+1C-1F      ``COUNTER[0:3]``  RW      first counter value, block bytes 12 to 15, big-endian
+20         ``SEG_COUNT``     RW      bits 2:0 number of segments, 1 to 4
+21         ``SEG_LEN``       RW      bits 5:0 segment length in units of 64 beats, 1 to 63
+22         ``NOISE_TAPS``    RW      bits 1:0 leading taps for the noise floor: 0 for 8, 1 for 16, 2 or 3 for 32
+23         ``PEAK_FRAC``     RW      F, the threshold's fraction of the peak, in 256ths
+24         ``NOISE_MULT``    RW      M, the threshold's multiple of the noise floor, Q4.4
+25         ``INDEX_TOL``     RW      largest accepted distance, in taps, from the Ipatov first path
+26         ``AMP_RATIO``     RW      A, the least accepted peak power against the Ipatov amplitude, in 256ths
+27         ``READBACK_SEG``  RW      bits 1:0 segment streamed by a readback
+28         ``WIN_START_LO``  RW      bits 7:0 of the Ipatov tap index of this window's tap 0
+29         ``WIN_START_HI``  RW      bits 1:0 are bits 9:8 of the same
+30         ``COMMAND``       W       ``8'h01`` start, ``8'h02`` abort, ``8'h04`` readback; reads 0
+31         ``STATUS``        R       see below
+32         ``TAP_GROUPS``    R       ``NUM_TAPS / 8``, the built tap count in groups of eight
+=========  ================  ======  ==========================================================
+
+Addresses 00 to 29 are the *measurement registers*. Unused bits of them read
+back as written and are ignored by the core. They have no reset: their value
+after power-up is undefined, and a ring reset leaves them unchanged. Software
+writes them before every start. Reads of ``KEY`` and ``COMMAND`` are served and
+return zero. Writes to ``STATUS`` and ``TAP_GROUPS``, and a write to
+``COMMAND`` of any value other than the three commands, are refused.
+
+The measurement registers are *locked* from the moment a command is issued to
+the core until the core has taken it (see `Commands`_). A write to a
+measurement register while they are locked is refused and changes nothing.
+Reads are always served.
+
+``STATUS``:
+
+=====  ============  ====================================================================
+Bit    Name          Meaning
+=====  ============  ====================================================================
+7      ready         the core can take a command
+6      refused       the last command was refused, by the ring or by the core
+5      readback      a readback stream is in progress
+4      aborted       the last measurement was aborted
+3      underrun      the last measurement saw an underrun
+2      pass          the last measurement passed (bit 55 of its verdict word)
+1      done          the last measurement ended with its verdict word taken on the report port
+0      busy          a measurement is in progress: from its start being taken until its verdict word is taken
+=====  ============  ====================================================================
+
+Bits 5 to 0 come from the core as one word. The core sends its status word to
+the ring continuously through a four-phase handshake, and ``STATUS`` always
+holds the last complete word, so a read never sees bits of two different
+words. A change in the core reaches ``STATUS`` within about ten ring cycles.
+The legal words are:
+
+* ``busy`` is never set together with ``done`` or ``aborted``;
+* ``done`` and ``aborted`` are never both set;
+* ``pass`` and ``underrun`` are set only with ``done``.
+
+After a core reset the core's word is zero until its first change.
+
+Commands
+--------
+
+A write to ``COMMAND`` with a valid command is carried out in two steps. The
+ring side first checks it, and refuses it (bit 5 of the header, and
+``STATUS.refused``) when
+
+* ``STATUS.ready`` is low, or an earlier command is still in flight to the core;
+* it is a start and ``SEG_COUNT`` is not 1 to 4 or ``SEG_LEN`` is zero.
+
+Otherwise the header is returned without bit 5, ``STATUS.refused`` is cleared,
+the measurement registers are locked, and the command is sent to the core
+through a four-phase request and acknowledge. When the acknowledge returns,
+the registers are unlocked. If ``ready`` falls while the command is in flight
+(a core reset), the ring withdraws the request, unlocks the registers and sets
+``STATUS.refused``. The command is then not carried out.
+
+The core takes a command in one ``clk_core`` cycle and acts on it as follows.
+
+=========  =====================  ==============================================================
+Command    Core state             Action
+=========  =====================  ==============================================================
+start      idle                   copies the measurement registers, clears every tap, starts the
+                                  polarity generator and waits for beats; ``busy`` rises and
+                                  ``done``, ``pass``, ``underrun``, ``aborted`` and ``refused`` clear
+start      measuring              refused: ``refused`` is set, the measurement goes on
+start      streaming a readback   refused
+abort      measuring              the measurement ends at once, any report word not yet taken is
+                                  withdrawn, ``busy`` falls and ``aborted`` is set
+abort      idle or readback       no effect (a readback runs to its end)
+readback   idle                   streams ``READBACK_SEG``; ``readback`` is set until the last
+                                  word is taken
+readback   measuring or readback  refused
+=========  =====================  ==============================================================
+
+The core's own refused bit is set when it refuses a command and cleared when
+it carries out a start or a readback. ``STATUS.refused`` reads the OR of that
+bit and the ring side's flag.
+
+A measurement ends when its verdict word is taken on the report port:
+``busy`` falls and ``done`` rises in the same status word, with ``pass`` and
+``underrun`` from the verdict. The block is idle from then on.
+
+Measurement
+-----------
+
+After a start, the measurement takes ``SEG_COUNT x SEG_LEN x 64`` accepted
+beats. Beat n (from 0) belongs to segment ``n / (SEG_LEN x 64)``. Beats beyond
+the last are ignored. After the last beat, the block flushes the tap array,
+runs the detector on each segment, and offers the segment words and the
+verdict word. The polarity sequence, the tap sums and the detector arithmetic
+are given in ``plan.rst``, and a measurement's report words and CIR are
+exactly those of the reference model ``model/krx_model.py`` for the same
+registers, beats and Ipatov values.
+
+The verdict word is offered at most ``40 + SEG_COUNT x (NUM_TAPS + 30)``
+``clk_core`` cycles after the cycle in which the last beat is on the beat
+port, provided ``report_ready`` is high whenever a word is offered. At four
+segments and 128 taps this is 672 cycles, within the specification's bound of
+1,200 cycles, and at 160 taps it is 800.
+
+Resets
+------
+
+A core reset alone (``rst_core_n`` low, ``clk_ring`` running):
+
+* any measurement or readback ends; no further report or readback word is
+  offered, and a word on either port is withdrawn in the first cycle of reset;
+* every beat is ignored, during reset and after it until the next start;
+* the CIR banks keep no defined contents (an abort leaves them undefined too);
+* the core drops ``ready``, and raises it again no earlier than 12 ``clk_core``
+  cycles after reset ends and only once it sees no request from the ring. A
+  command in flight is refused on the ring side;
+* the core's status word becomes zero.
+
+A ring reset alone (``rst_ring_n`` low, ``clk_core`` running):
+
+* ring output is idle during reset, and bytes in flight are lost. From the
+  first cycle after reset, input bytes are taken normally and leave four
+  cycles later;
+* ``STATUS.refused`` clears and the lock is released; a command in flight is
+  either taken by the core with the register values as written, or not taken
+  at all (``refused`` is not set in that case, since the flag is cleared by
+  the reset). The measurement registers keep their values;
+* a measurement or readback in progress runs to its end, and the report and
+  readback ports are not affected;
+* ``STATUS`` reads zero until the core's next status word arrives, within
+  about ten ring cycles.
+
+No port accepts a transfer while the logic behind it is in reset. In the
+first cycle after a reset ends, each port behaves as in any other idle cycle:
+a beat is ignored (the core is idle), and a ring packet is executed.
+
+Where requests meet
+-------------------
+
+* A command and a ring reset: the command is either carried out with the
+  values written, or not at all (above).
+* A command and a core reset: the command is refused, or, if the core took it
+  before the reset, it is ended by the reset.
+* Two commands: only one can be in flight. A second is refused at the ring.
+* An abort and the verdict: if the verdict word has been offered, the
+  measurement has ended and the abort has no effect. Otherwise the abort wins.
+* A readback and a measurement share the CIR banks' read port. They never
+  overlap, since each refuses the other's start.
+* A write to a measurement register and a start: a write before the start's
+  packet is used; one after it is refused until the core has taken the start,
+  and is not used by that measurement.
+* Reads of the ring and a status change: a read returns either the old or the
+  new status word, whole.

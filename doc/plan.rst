@@ -1,0 +1,417 @@
+Korcula-RRX design plan
+=======================
+
+Korcula-RRX is the STS receiver baseband of our UWB secure-ranging SoC. It
+takes one beat of eight complex chip samples per STS pulse slot, correlates
+the beats against the AES-generated polarity sequence in a register tap array,
+accumulates the channel impulse response (CIR) of up to four STS segments in
+eight SRAM banks, finds the first path of each segment and checks it against
+the Ipatov result of the preamble. It is hardened as one flat block in IHP
+SG13G2 at 142.63 MHz (7.011 ns, the 998.4 MHz synthesizer divided by 7). The
+ports and registers are specified in ``interface.rst``. This document gives
+the function behind them, the units and the physical plan.
+
+Sizes
+-----
+
+=================  ==========================  =========================================
+Name               Value                       Note
+=================  ==========================  =========================================
+``NUM_TAPS``       128 (96 to 160, steps of 8)  taps per segment, one chip apart
+``Q``              ``NUM_TAPS / 8``             taps per chip phase, 16 at 128
+``W``              32 beats                     flush window
+``L``              ``SEG_LEN x 64`` beats       segment length, 64 to 4,032
+segments           1 to 4                       ``SEG_COUNT``
+=================  ==========================  =========================================
+
+Polarity sequence
+-----------------
+
+The STS follows the counter-mode construction of IEEE 802.15.4z (clause on the
+scrambled timestamp sequence). Polarity block b of a measurement is
+
+``AES-128(KEY, SEED[0..11] || BE32(COUNTER + b mod 2^32))``
+
+with the 16-byte input and output in FIPS-197 byte order. Pulse n of the
+measurement (n counts accepted beats from 0 over all segments) takes bit
+``127 - (n mod 128)`` of block ``n / 128``, read as a 128-bit big-endian
+number, so pulse 0 uses the most significant bit of output byte 0. A bit of 0
+gives polarity p(n) = +1, and a bit of 1 gives p(n) = -1.
+
+Correlation
+-----------
+
+Let segment s hold beats ``n = sL + m`` for m = 0 to L-1, and let x_j(n) be
+sample j of beat n (I and Q, each -32 to +31). Tap k = 8q + j (phase j, lag q
+pulses) of segment s correlates sample j of each beat with the polarity of the
+pulse q beats earlier:
+
+``C_k = sum over m from q to L-1 of p(sL + m - q) x_j(sL + m)``
+
+Beats with m < q add nothing to tap k, because the pulse they lag lies before
+the segment's start. The sum is formed separately on I and on Q.
+
+The array does not hold a whole segment's sum. Each tap keeps a 12-bit I and a
+12-bit Q accumulator, and hands a partial sum to its CIR bank once per window
+of 32 beats. Tap q's windows start at segment beats ``q + 32w`` for w = 0 to
+L/32 - 1. Window w sums beats ``q + 32w`` to ``q + 32w + 31`` (the last window
+stops at beat L-1, so it holds 32 - q beats). A window sum is at most
+32 x 32 = 1,024 in magnitude, so 12 bits hold it exactly.
+
+The bank word of a tap is built as follows, with sat16 clamping to -32,768 to
++32,767, separately for I and Q:
+
+* v_0 = window 0's sum (written without a read);
+* v_w = sat16(v_(w-1) + window w's sum) for w = 1 to L/32 - 1.
+
+The stored value is v at the last window. Because saturation acts after each
+window, the result depends on this partition, and the reference model follows
+it exactly.
+
+CIR banks
+---------
+
+Bank j holds the taps of phase j. Tap k = 8q + j of segment s lies at address
+``64s + q``, with I in bits 31:16 and Q in bits 15:0. Port A reads and port B
+writes. Bit masks are tied to all ones, the BIST pins to zero and ``A_DLY`` and
+``B_DLY`` to one. The four segments take addresses 0 to 255.
+
+Detector
+--------
+
+After the last segment's drain, the detector runs each segment in turn.
+For tap k with stored values I_k and Q_k (16-bit signed):
+
+* power ``P_k = I_k^2 + Q_k^2``, at most 2^31, held in 32 bits;
+* peak ``Pmax`` = the largest P_k, and peak index ``kmax`` = the smallest k
+  with ``P_k = Pmax``;
+* noise ``Nf = (P_0 + ... + P_(N-1)) >> log2(N)``, with N = 8, 16 or 32 from
+  ``NOISE_TAPS``;
+* threshold ``T = max((Pmax x F) >> 8, (Nf x M) >> 4)``, with F =
+  ``PEAK_FRAC`` and M = ``NOISE_MULT`` (Q4.4), held in 36 bits;
+* first path: the smallest k <= kmax with ``P_k > T``. If there is none,
+  *found* is clear and the first path index is kmax.
+
+When every tap is zero, Pmax, kmax, T and the first path are all zero and
+found is clear.
+
+Pass one reads two taps a cycle (taps 2i and 2i+1 lie in banks 2i mod 8 and
+2i+1 mod 8 at the same address), squares them in a pipeline, and keeps the
+peak and the noise sum. Pass two reads backward from the pair that holds kmax
+down to taps 0 and 1, and keeps the lowest index above T. A segment takes at
+most NUM_TAPS + 30 cycles.
+
+Consistency check and verdict
+-----------------------------
+
+Each segment is compared with the Ipatov result captured at the first beat:
+
+* index check: ``|fp + WIN_START - ipatov_index| <= INDEX_TOL``, in signed
+  arithmetic wide enough not to wrap, where fp is the first path index;
+* amplitude check: ``(Pmax >> 7) >= (ipatov_amplitude x A) >> 8``, with A =
+  ``AMP_RATIO``.
+
+A segment passes when found, the index check and the amplitude check all hold.
+The measurement passes when every measured segment passes and no beat was an
+underrun. The word formats are in ``interface.rst``.
+
+Beat path and flush
+-------------------
+
+The beat path has three register stages. The port register sits under the beat
+pins at the bottom edge. The ingress decides there whether the beat is
+accepted (a measurement is waiting and the polarity of its pulse is ready), and
+the accepted valid, the 96 sample bits, the pulse's polarity bit and the
+segment-start flag travel to all eight slices as a plain pipeline hop of about
+2 mm. Each slice registers its own 12-bit sample and the controls on entry, and
+accumulates out of that local register. The one-cycle add loop and the valid's
+clock gates stay inside the slice.
+
+Each slice keeps the polarities of the last Q - 1 pulses with a live bit each.
+A new beat shifts its own polarity in, and a segment-start beat clears the
+live bits of the older entries. Tap q adds ``+x`` or ``-x`` by the polarity of
+entry q, and only when entry q is live (entry 0 is the beat itself).
+
+The ingress counts the segment beat m and issues at most one flush command a
+cycle, which all eight slices execute together:
+
+* a window flush of tap ``m mod 32`` at every accepted beat with m >= 32 and
+  ``m mod 32 < Q``. It writes without a read when m < 64 (the tap's first
+  window), and reads, adds and writes otherwise;
+* after a segment's last beat, a drain of taps 0 to Q-1, one a cycle from the
+  next cycle on. A drain always reads, adds and writes.
+
+A flushed tap hands its accumulator to the slice's flush stage and restarts in
+the same cycle with that cycle's contribution, or with zero. Beats of the next
+segment may follow the last beat at once. Tap q takes nothing before segment
+beat q, and its drain falls no later than the cycle in which beat q can
+arrive, so a drain never loses a contribution. The next segment's first window
+flush comes at beat 32 or later, after the drain of every tap (Q <= 20).
+
+The slice's read-modify-write pipeline has four stages after the flush
+register: bank read on port A, DOUT captured into a register under the bank's
+pins with no logic in between, add and saturate, and the write on port B. Two
+flushes of the same address are at least 32 cycles apart (a window is 32
+beats, and the last window flush of tap q comes at least 31 - q beats before
+the segment's last beat, with the drain q + 1 cycles after it), so the
+pipeline has no read-after-write hazard and needs no bypass.
+
+Latency
+-------
+
+Counted from the cycle in which the last beat is on the beat port to the cycle
+in which the verdict word is first offered, with ``report_ready`` high:
+
+===============================  =====================================
+Step                             Cycles
+===============================  =====================================
+beat path to the slice           3
+drain commands                   Q
+read-modify-write of the last    5
+detector start                   2
+detection, each segment          at most NUM_TAPS + 30
+report word after a segment      2
+===============================  =====================================
+
+The bound stated in ``interface.rst`` is ``40 + SEG_COUNT x (NUM_TAPS + 30)``.
+At four segments of 128 taps it is 672 cycles, against the specification's
+1,200, and at 160 taps it is 800. The workload run of the testbench measures
+the figure at the built tap count.
+
+Clocks and crossings
+--------------------
+
+``clk_ring`` runs only the ring interface and its register file. Every other
+flop and the sixteen bank clock pins run on ``clk_core``. The two clocks are
+asynchronous, and only these signals cross:
+
+=======================  ==============  ================================================
+Signal                   Direction       Scheme
+=======================  ==============  ================================================
+command request          ring to core    ``krx_sync``, four-phase
+command code (2 bits)    ring to core    held while the request is high
+measurement registers    ring to core    locked from request to acknowledge, copied by the core once
+command acknowledge      core to ring    ``krx_sync``
+core ready               core to ring    ``krx_sync``, a level
+status request           core to ring    ``krx_sync``, four-phase
+status word (7 bits)     core to ring    held while the request is high
+status acknowledge       ring to core    ``krx_sync``
+=======================  ==============  ================================================
+
+The status word is sent again as soon as each handshake completes, so the ring
+side always holds a whole, recent word. The data registers on both sides of
+the crossings have no reset and change only while their request is low, so a
+reset of either side never changes data that the other side is taking.
+
+The core drives ``ready`` low in reset and for at least 12 core cycles after
+it, and keeps it low until it sees the request low. The ring raises a request
+only while it sees ``ready``, and withdraws a pending request, unlocks the
+registers and flags the command refused when ``ready`` falls. Each side waits
+for the other's signal to fall before it starts again, and a reset of either
+side drops its own signal, so no reset leaves the handshake waiting.
+
+Resets
+------
+
+Control registers use a synchronous reset. No flop uses its asynchronous
+reset pin, which is tied off. Data-only registers (the DOUT capture, pipeline
+data, the configuration copy, the crossing data) have no reset, so no gate
+sits between DOUT and its register. A synchronous reset acts only on a clock
+edge, so the enable of every clock gate includes its domain's reset, and every
+tap accumulator is cleared in the cycle a start is taken. Without both, a tap
+would keep a partial sum across a reset or an abort.
+
+``rst_core_n`` is registered once at its pin and then fans out, because it
+reaches every control register across the die. ``rst_ring_n`` drives the ring
+interface directly.
+
+Clock gating
+------------
+
+Every group of flops that loads on a condition sits behind ``krx_clock_gate``
+(``sg13g2_slgcp_1``, whose test enable is ``scan_en``). The accumulators are
+gated per tap by the beat valid or a flush, the slice's sample register and
+polarity history by the beat valid, its flush, read and write stages by their
+own valids, the port data registers by their valids, the AES state by its
+round enable, and the key, polarity buffers, detector, report and register
+file by their own enables. The plan's estimate is about 86% of flops behind a
+gate, against the specification's 75%.
+
+Scan
+----
+
+Full scan. Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan
+and the chains are stitched by location after the first global placement:
+eight ``clk_core`` chains and one ``clk_ring`` chain, so no chain mixes
+clocks. ``scan_en`` drives the flops' and clock gates' test enables through its
+own buffer tree. No chain ends on a synchronizer's first stage. The scan ports
+stand in the RTL, with ``scan_out`` tied low until stitching.
+
+Units
+-----
+
+============================  ==========================================================
+Module                        Job
+============================  ==========================================================
+``korcula_rrx``               top: ports, reset register, units, bank read mux
+``krx_ingress``               beat and Ipatov port registers, beat and segment counters,
+                              underrun, flush and drain commands, broadcast to the slices
+``krx_sts_gen``               AES-128 counter mode, 32-bit datapath with four S-boxes and
+                              on-the-fly key schedule, polarity double buffer
+``krx_tap_slice`` (x8)        taps of one phase, polarity history, flush select,
+                              read-modify-write into its bank, read port for the detector
+``krx_cir_bank`` (x8)         wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+``krx_detector``              power, peak, noise floor, threshold, backward search
+``krx_report``                consistency check, verdict, report port with skid word
+``krx_readback``              CIR readback port with skid word
+``krx_core_ctrl``             measurement sequence, commands, status, core side of the crossings
+``krx_ring_if``               ring packets, register file, ring side of the crossings
+``krx_clock_gate``            wrapper of ``sg13g2_slgcp_1``
+``krx_sync``                  two-flop synchronizer
+============================  ==========================================================
+
+The report and readback ports each hold their output in a register under the
+pins. The consumer's ready drives that register's load enable directly (2.95
+ns from pin to enable), and one skid word sits behind it, because a registered
+ready would lose or repeat a word at every change of ready.
+
+Unit interfaces
+---------------
+
+All core units take ``clk`` (``clk_core``), ``rst_n`` (the registered core
+reset, synchronous, active low) and ``scan_en`` (for their clock gates). The
+ring interface takes ``clk_ring`` and ``rst_ring_n``. Pulses are one cycle
+long.
+
+``krx_clock_gate``: ``clk``, ``enable``, ``test_enable``, output ``gated_clk``.
+
+``krx_sync #(WIDTH)``: ``clk``, ``rst_n``, ``async_in[WIDTH-1:0]``, output
+``sync_out[WIDTH-1:0]``; two flops, reset to zero.
+
+``krx_cir_bank``: ``clk``, ``read_enable``, ``read_address[7:0]``, output
+``read_data[31:0]`` (the SRAM's DOUT, valid in the cycle after the read edge),
+``write_enable``, ``write_address[7:0]``, ``write_data[31:0]``.
+
+``krx_ingress``:
+
+=============================  ====  =========================================================
+Port                           Dir   Meaning
+=============================  ====  =========================================================
+``pin_beat_valid``             in    from the port
+``pin_beat_data[95:0]``        in    from the port
+``pin_ipatov_index[9:0]``      in    from the port
+``pin_ipatov_amplitude[24:0]`` in    from the port
+``start``                      in    pulse: a start was taken (config is valid from here)
+``abort``                      in    pulse: stop the measurement
+``seg_count[2:0]``             in    copied configuration
+``seg_len[5:0]``               in    copied configuration
+``pol_ready``                  in    the polarity of the next pulse is ready
+``pol_negative``               in    its bit (1 gives -1)
+``pol_take``                   out   a beat was accepted; advance to the next pulse
+``beat_valid``                 out   broadcast: accepted beat
+``beat_data[95:0]``            out   broadcast: its samples
+``beat_negative``              out   broadcast: its polarity bit
+``beat_first``                 out   broadcast: it is segment beat 0
+``flush_valid``                out   broadcast: flush command
+``flush_tap[4:0]``             out   broadcast: q
+``flush_write``                out   broadcast: first window of the tap, write without a read
+``flush_segment[1:0]``         out   broadcast: s
+``underrun``                   out   pulse: a beat was discarded as an underrun
+``last_beat``                  out   pulse: the measurement's last beat was accepted
+``drain_done``                 out   pulse: the last drain command was issued
+``ipatov_index[9:0]``          out   held Ipatov index of the measurement
+``ipatov_amplitude[24:0]``     out   held Ipatov amplitude of the measurement
+=============================  ====  =========================================================
+
+The broadcast outputs come from the ingress without a further register, so
+that the slice's entry register is the second stage of the beat path.
+
+``krx_sts_gen``: ``start`` and ``abort`` pulses, ``key[127:0]``,
+``seed[95:0]``, ``counter[31:0]`` (from the ring's locked registers, loaded
+at ``start``), outputs ``pol_ready`` and ``pol_negative``, input ``pol_take``.
+The first block is ready within 64 cycles of ``start``. ``pol_ready`` stays
+high from then until ``abort`` or the next ``start``, because a block of 128
+pulses lasts at least 128 cycles and the next one takes about 50.
+
+``krx_tap_slice #(TAPS, PHASE)``: ``clear`` (pulse at start), the broadcast
+inputs ``beat_valid``, ``beat_sample[11:0]`` (``{Q, I}`` of its phase),
+``beat_negative``, ``beat_first``, ``flush_valid``, ``flush_tap[4:0]``,
+``flush_write``, ``flush_segment[1:0]``, the read port ``read_valid``,
+``read_address[7:0]``, output ``read_data[31:0]``, valid exactly 3 cycles after
+``read_valid``. A read is never issued while the slice's flush pipeline is
+busy. The slice holds its bank.
+
+``krx_detector``: ``start`` (pulse, after the drain has completed), ``abort``,
+configuration ``seg_count[2:0]``, ``noise_taps[1:0]``, ``peak_frac[7:0]``,
+``noise_mult[7:0]``; bank reads ``read_valid[7:0]``, ``read_address[7:0]``,
+``read_data[255:0]`` (bank j in bits 32j+31 to 32j, 3 cycles later); a unit
+drives address zero and no valid while it is not reading, so the top ORs the
+two readers; results ``result_valid``,
+``result_segment[1:0]``, ``result_found``, ``result_first_path[7:0]``,
+``result_peak_index[7:0]``, ``result_peak_power[31:0]``, input
+``result_ready``; output ``done`` pulse after the last segment's result was
+taken.
+
+``krx_report``: ``start``, ``abort``, configuration ``seg_count[2:0]``,
+``index_tol[7:0]``, ``amp_ratio[7:0]``, ``win_start[9:0]``, the held Ipatov
+values, ``underrun`` pulse, the detector's results, the report pins, outputs
+``verdict_taken`` (pulse), ``verdict_pass``, ``verdict_underrun``.
+
+``krx_readback``: ``start`` pulse, ``segment[1:0]``, bank reads as the
+detector's, the readback pins, output ``busy``.
+
+``krx_core_ctrl``: the crossings' core side (``command_request``,
+``command_code[1:0]``, outputs ``command_acknowledge`` and ``core_ready``;
+output ``status_request`` and ``status_word[6:0]``, input
+``status_acknowledge``), the ring's measurement registers, and pulses and
+configuration copies to every unit. The status word is ``{refused, readback,
+aborted, underrun, pass, done, busy}``. Command codes: 1 start, 2 abort, 3
+readback.
+
+``krx_ring_if #(NUM_TAPS)``: ring pins, the crossings' ring side and the
+measurement registers as outputs.
+
+Floorplan
+---------
+
+The outline is a rectangle at 2:1 with the bottom edge long, at 53%
+utilization: the scan-swapped netlist's cell area plus the eight macros, over
+the core area. At about 0.65 mm2 of cells and 0.77 mm2 of SRAM the core is
+about 2,320 x 1,160 um. It is fixed at RTL freeze.
+
+Each chip phase is a tile: bank j in R0 with its pins on its bottom edge, and
+slice j placed directly under those pins in a band about 190 um tall. A slice
+holds about 64,000 um2 of cells, which would fill 61% of a 150 um band before
+the clock tree. Three tile rows run down from the top edge (phases 0 to 2, 3
+to 5, and 6 and 7), about 980 um in all. The outer banks of each row sit flush
+with the core's left and right edges, so the two channels between them are
+``(W - 3 x 702.83) / 2`` wide, at least 40 um, which needs a core at least
+2,190 um wide. The detector, report and STS generator fill the third row's
+free third and the band along the bottom edge, with the beat and report port
+registers under their pins. The ring interface sits at the left edge.
+
+The banks block Metal1 to Metal4 and Metal5 runs horizontally, so the channels
+carry every vertical route. Each slice needs only its sample, the valid, one
+polarity bit and a few controls, and the detector's read data runs through the
+channels.
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over
+the banks to meet their Metal4 supply pins, and TopMetal1 straps that are also
+the block's supply pins. TopMetal2 belongs to the chip. Static IR drop is held
+to 3% on each rail. In the SoC this block's drop adds to the chip grid's, so
+the 3% is this level's share.
+
+Timing budget at the slow corner
+--------------------------------
+
+=============================  ====================================================================
+Path                           Budget
+=============================  ====================================================================
+SRAM DOUT to capture register  clock to DOUT of 5.5 ns x 1.05 leaves about 0.8 ns for wire, setup and skew
+Accumulate loop                XOR, 12-bit add and clear in about 2.5 ns
+Beat port to slice register    about 2 mm of buffered wire in one cycle
+Beat input                     7.011 - 2.8 - 0.21 leaves 4.0 ns to the port register
+Report and readback outputs    2.95 ns from register to pin
+SRAM input hold                up to 1.15 ns at the slow corner on DIN and ADDR, about 0.4 ns on
+                               MEN, WEN and REN, met by delay cells in front of the banks
+=============================  ====================================================================
