@@ -282,7 +282,8 @@ start      idle                   copies the measurement registers, clears every
 start      measuring              refused: ``refused`` is set, the measurement goes on
 start      streaming a readback   refused
 abort      measuring              the measurement ends at once, any report word not yet taken is
-                                  withdrawn, ``busy`` falls and ``aborted`` is set
+                                  withdrawn, ``busy`` falls and ``aborted`` is set (once the detector
+                                  has finished, the abort has no effect)
 abort      idle or readback       no effect (a readback runs to its end)
 readback   idle                   streams ``READBACK_SEG``; ``readback`` is set until the last
                                   word is taken
@@ -355,8 +356,9 @@ Where requests meet
 * A command and a core reset: the command is refused, or, if the core took it
   before the reset, it is ended by the reset.
 * Two commands: only one can be in flight. A second is refused at the ring.
-* An abort and the verdict: if the verdict word has been offered, the
-  measurement has ended and the abort has no effect. Otherwise the abort wins.
+* An abort and the verdict: once the detector has handed its last segment's
+  result to the report unit, an abort has no effect and the measurement ends
+  normally with its verdict. Before that, the abort wins.
 * A readback and a measurement share the CIR banks' read port. They never
   overlap, since each refuses the other's start.
 * A write to a measurement register and a start: a write before the start's

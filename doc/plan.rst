@@ -257,7 +257,7 @@ Module                        Job
 ``krx_ingress``               beat and Ipatov port registers, beat and segment counters,
                               underrun, flush and drain commands, broadcast to the slices
 ``krx_sts_gen``               AES-128 counter mode, 32-bit datapath with four S-boxes and
-                              on-the-fly key schedule, polarity double buffer
+                              on-the-fly key schedule, pulse buffer
 ``krx_tap_slice`` (x8)        taps of one phase, polarity history, flush select,
                               read-modify-write into its bank, read port for the detector
 ``krx_cir_bank`` (x8)         wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -329,9 +329,12 @@ that the slice's entry register is the second stage of the beat path.
 ``krx_sts_gen``: ``start`` and ``abort`` pulses, ``key[127:0]``,
 ``seed[95:0]``, ``counter[31:0]`` (from the ring's locked registers, loaded
 at ``start``), outputs ``pol_ready`` and ``pol_negative``, input ``pol_take``.
-The first block is ready within 64 cycles of ``start``. ``pol_ready`` stays
-high from then until ``abort`` or the next ``start``, because a block of 128
-pulses lasts at least 128 cycles and the next one takes about 50.
+The first block is ready within 64 cycles of ``start`` (52 as built). The
+pulse buffer and the AES state form the double buffer: a finished block waits
+in the state until the buffer's last pulse is taken, and moves into the buffer
+in that cycle, and the next block then takes 51 cycles. ``pol_ready`` stays
+high from the first block until ``abort`` or the next ``start``, because a
+block of 128 pulses lasts at least 128 cycles.
 
 ``krx_tap_slice #(TAPS, PHASE)``: ``clear`` (pulse at start), the broadcast
 inputs ``beat_valid``, ``beat_sample[11:0]`` (``{Q, I}`` of its phase),

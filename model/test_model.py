@@ -1,0 +1,337 @@
+"""Tests of the Korcula-RRX reference model."""
+
+import random
+
+import pytest
+
+import gen_cases
+import krx_model as model
+
+KEY = bytes.fromhex("2b7e151628aed2a6abf7158809cf4f3c")
+SEED = bytes.fromhex("f0e1d2c3b4a5968778695a4b")
+
+
+def direct_sum(samples, negative, num_taps):
+    length = len(samples)
+    cir = []
+    for k in range(num_taps):
+        lag, phase = divmod(k, 8)
+        sums = [0, 0]
+        for m in range(lag, length):
+            sign = -1 if negative[m - lag] else 1
+            for part in (0, 1):
+                sums[part] += sign * samples[m][phase][part]
+        cir.append(tuple(sums))
+    return cir
+
+
+def random_samples(rng, length):
+    return [[(rng.randrange(-32, 32), rng.randrange(-32, 32)) for _ in range(8)]
+            for _ in range(length)]
+
+
+# AES-128
+
+def test_aes128_fips197_appendix_c1():
+    key = bytes.fromhex("000102030405060708090a0b0c0d0e0f")
+    plaintext = bytes.fromhex("00112233445566778899aabbccddeeff")
+    ciphertext = bytes.fromhex("69c4e0d86a7b0430d8cdb78070b4c55a")
+    assert model.aes128_encrypt(key, plaintext) == ciphertext
+
+
+def test_key_expansion_fips197_appendix_a1():
+    words = model.expand_key(KEY)
+    assert len(words) == 44
+    assert words[40:44] == [0xD014F9A8, 0xC9EE2589, 0xE13F0CC8, 0xB6630CA6]
+
+
+# polarity sequence
+
+def test_polarity_bits_are_read_msb_first():
+    counter = 0x01234567
+    bits = model.polarity_bits(KEY, SEED, counter, 200)
+    block0 = model.aes128_encrypt(KEY, SEED + counter.to_bytes(4, "big"))
+    block1 = model.aes128_encrypt(KEY, SEED + (counter + 1).to_bytes(4, "big"))
+    expected = [(byte >> (7 - bit)) & 1 for byte in block0 + block1 for bit in range(8)]
+    assert bits == expected[:200]
+    assert bits[0] == block0[0] >> 7
+
+
+def test_polarity_counter_wraps():
+    bits = model.polarity_bits(KEY, SEED, 0xFFFFFFFF, 256)
+    wrapped = model.aes128_encrypt(KEY, SEED + bytes(4))
+    assert bits[128:] == [(byte >> (7 - bit)) & 1 for byte in wrapped for bit in range(8)]
+
+
+# beat format and bank word
+
+def test_beat_layout():
+    samples = [(0, 0)] * 8
+    samples[0] = (1, 1)
+    samples[3] = (-1, 0)
+    samples[7] = (0, -32)
+    assert model.pack_beat(samples) == 1 | 1 << 6 | 0x3F << 36 | 1 << 95
+    rng = random.Random(1)
+    for _ in range(50):
+        beat = random_samples(rng, 1)[0]
+        assert model.unpack_beat(model.pack_beat(beat)) == beat
+
+
+def test_beat_rejects_out_of_range_sample():
+    with pytest.raises(ValueError):
+        model.pack_beat([(32, 0)] + [(0, 0)] * 7)
+
+
+def test_bank_word_layout():
+    assert model.bank_word((-1, 2)) == 0xFFFF0002
+    assert model.bank_word((-32768, 32767)) == 0x80007FFF
+    assert model.bank_word((5, -32768)) == 0x00058000
+    assert model.bank_word((0, -1)) == 0x0000FFFF
+
+
+# registers
+
+def test_register_decoding_ignores_unused_bits():
+    regs = bytearray(range(0x2A))
+    regs[0x1C:0x20] = bytes.fromhex("fffffffe")
+    regs[0x20] = 0xFA
+    regs[0x21] = 0xC5
+    regs[0x22] = 0xFD
+    regs[0x27] = 0x7E
+    regs[0x28], regs[0x29] = 0x34, 0xFE
+    config = model.config_from_regs(regs)
+    assert config.key == bytes(range(16))
+    assert config.seed == bytes(range(16, 28))
+    assert config.counter == 0xFFFFFFFE
+    assert (config.seg_count, config.seg_len, config.noise_taps) == (2, 5, 1)
+    assert (config.readback_seg, config.win_start) == (2, 0x234)
+    assert model.regs_from_config(config)[0x1C:0x20] == regs[0x1C:0x20]
+
+
+@pytest.mark.parametrize("address,value", [(0x20, 0x00), (0x20, 0x05), (0x21, 0xC0)])
+def test_register_decoding_rejects_bad_sizes(address, value):
+    regs = bytearray(0x2A)
+    regs[0x20], regs[0x21] = 1, 1
+    regs[address] = value
+    with pytest.raises(ValueError):
+        model.config_from_regs(regs)
+
+
+# correlation
+
+@pytest.mark.parametrize("num_taps,length", [(96, 64), (128, 192), (160, 256), (136, 640)])
+def test_window_partition_matches_direct_sum(num_taps, length):
+    rng = random.Random(num_taps * length)
+    samples = random_samples(rng, length)
+    negative = [rng.getrandbits(1) for _ in range(length)]
+    saturation = {}
+    cir = model.correlate_segment(samples, negative, num_taps, saturation)
+    assert saturation == {}
+    assert cir == direct_sum(samples, negative, num_taps)
+
+
+def test_segments_continue_the_pulse_count():
+    rng = random.Random(7)
+    regs = bytearray(model.regs_from_config(model.Config(
+        key=KEY, seed=SEED, counter=0x7FFFFFC0, seg_count=3, seg_len=1)))
+    samples = random_samples(rng, 192)
+    measurement = model.run_measurement(regs, samples, 0, 0, 96)
+    negative = model.polarity_bits(KEY, SEED, 0x7FFFFFC0, 192)
+    for segment in range(3):
+        span = slice(64 * segment, 64 * segment + 64)
+        assert measurement.cirs[segment] == direct_sum(samples[span], negative[span], 96)
+
+
+def aligned_samples(negative, length, lines):
+    """Samples where (phase, part) follows gain * p(m - lag) for (lag, gain, turn).
+
+    The gain changes sign from beat `turn` on.
+    """
+    samples = [[[0, 0] for _ in range(8)] for _ in range(length)]
+    for (phase, part), (lag, gain, turn) in lines.items():
+        for m in range(lag, length):
+            sign = -1 if negative[m - lag] else 1
+            samples[m][phase][part] = gain * sign * (-1 if m >= turn else 1)
+    return [[tuple(pair) for pair in beat] for beat in samples]
+
+
+def test_saturation_reaches_both_rails():
+    rng = random.Random(11)
+    length = 1280
+    negative = [rng.getrandbits(1) for _ in range(length)]
+    samples = aligned_samples(negative, length, {
+        (0, 0): (0, 31, length), (0, 1): (0, -31, length),
+        (1, 0): (2, -31, length), (1, 1): (2, 31, length)})
+    saturation = {}
+    cir = model.correlate_segment(samples, negative, 128, saturation)
+    assert cir[0] == (32767, -32768)
+    assert cir[8 * 2 + 1] == (-32768, 32767)
+    assert sorted(saturation) == ["I+", "I-", "Q+", "Q-"]
+
+
+def test_saturation_follows_window_partition():
+    rng = random.Random(12)
+    length = 1280
+    negative = [rng.getrandbits(1) for _ in range(length)]
+    samples = aligned_samples(negative, length, {
+        (0, 0): (0, 31, 1152), (1, 0): (1, 31, 1152), (2, 1): (0, -31, 1152)})
+    cir = model.correlate_segment(samples, negative, 128)
+
+    # 36 windows of +992 clamp at 32767, then 4 windows of -992
+    assert cir[0][0] == 28799
+    # lag 1 windows straddle beat 1152, and the last one holds 31 beats
+    assert cir[9][0] == 28830
+    # the negative rail is one further out
+    assert cir[2][1] == -28800
+
+    direct = direct_sum(samples, negative, 128)
+    assert model.sat16(direct[0][0]) == 31744
+
+
+# detector
+
+def test_detector_tie_takes_earlier_index():
+    cir = [(1, 0)] * 128
+    cir[40] = (300, -400)
+    cir[70] = (-500, 0)
+    cir[90] = (0, 500)
+    detection = model.detect(cir, 0, 0x80, 0)
+    assert detection.peak_power == 250000
+    assert detection.peak_index == 40
+    assert detection.found and detection.first_path == 40
+
+
+def test_detector_threshold_is_strict():
+    cir = [(0, 0)] * 128
+    cir[40] = (300, -400)
+    cir[10] = (250, 0)
+    cir[20] = (0, 251)
+    cir[60] = (400, 0)
+    detection = model.detect(cir, 0, 0x40, 0)
+    assert detection.threshold == 62500
+    assert detection.found and detection.first_path == 20
+    assert detection.peak_index == 40
+
+
+def test_detector_all_zero():
+    detection = model.detect([(0, 0)] * 160, 3, 0xFF, 0xFF)
+    assert not detection.found
+    assert (detection.first_path, detection.peak_index, detection.peak_power,
+            detection.threshold) == (0, 0, 0, 0)
+
+
+@pytest.mark.parametrize("noise_mult,found", [(0x90, False), (0x8F, True)])
+def test_detector_noise_threshold(noise_mult, found):
+    cir = [(100, 0)] * 8 + [(0, 0)] * 120
+    cir[50] = (300, 0)
+    detection = model.detect(cir, 0, 0xFF, noise_mult)
+    assert detection.noise_floor == 10000
+    assert detection.found is found
+    assert detection.first_path == detection.peak_index == 50
+    assert (detection.threshold == 90000) is not found
+
+
+@pytest.mark.parametrize("noise_taps,floor", [(0, 204 >> 3), (1, 1496 >> 4), (2, 11440 >> 5),
+                                              (3, 11440 >> 5)])
+def test_detector_noise_tap_count(noise_taps, floor):
+    cir = [(k + 1, 0) if k < 32 else (0, 0) for k in range(96)]
+    cir[80] = (1000, 0)
+    detection = model.detect(cir, noise_taps, 0, 0x10)
+    assert detection.noise_floor == floor
+    assert detection.threshold == floor
+
+
+def test_detector_threshold_keeps_36_bits():
+    cir = [(-32768, -32768)] * 32 + [(0, 0)] * 96
+    detection = model.detect(cir, 2, 0xFF, 0xFF)
+    assert detection.peak_power == 1 << 31
+    assert detection.threshold == (1 << 31) * 0xFF >> 4
+    assert not detection.found and detection.first_path == 0
+
+
+# consistency checks
+
+@pytest.mark.parametrize("first_path,win_start,ipatov_index,index_tol,expected", [
+    (10, 100, 113, 3, True),
+    (10, 100, 114, 3, False),
+    (16, 100, 113, 3, True),
+    (17, 100, 113, 3, False),
+    (0, 0, 0, 0, True),
+    (1, 0, 0, 0, False),
+    (159, 1023, 1023, 159, True),
+    (159, 1023, 1023, 158, False),
+    (159, 1023, 0, 255, False),
+    (0, 0, 1023, 255, False),
+])
+def test_index_check(first_path, win_start, ipatov_index, index_tol, expected):
+    assert model.index_check(first_path, win_start, ipatov_index, index_tol) is expected
+
+
+@pytest.mark.parametrize("peak_power,ipatov_amplitude,amp_ratio,expected", [
+    (128 * 1000 + 127, 2000, 0x80, True),
+    (128 * 1000 + 127, 2001, 0x80, True),
+    (128 * 1000 + 127, 2002, 0x80, False),
+    (128 * 1000, 2000, 0x80, True),
+    (128 * 1000 - 1, 2000, 0x80, False),
+    (1 << 31, (1 << 25) - 1, 0x80, True),
+    (1 << 31, (1 << 25) - 1, 0x81, False),
+    (0, (1 << 25) - 1, 0x00, True),
+    (0, 1, 0xFF, True),
+    (0, 2, 0xFF, False),
+])
+def test_amplitude_check(peak_power, ipatov_amplitude, amp_ratio, expected):
+    assert model.amplitude_check(peak_power, ipatov_amplitude, amp_ratio) is expected
+
+
+# report words
+
+def result(segment, found, index_ok=True, amplitude_ok=True):
+    detection = model.Detection(found=found, first_path=0x15, peak_index=0x9F,
+                                peak_power=0x80000000, noise_floor=0, threshold=0)
+    return model.SegmentResult(segment, detection, index_ok, amplitude_ok)
+
+
+def test_segment_word():
+    assert result(0, True).word == 0x13C0159F80000000
+    assert result(3, True, amplitude_ok=False).word == 0x1F00159F80000000
+    assert result(2, False).word == 0x1980159F80000000
+
+
+def test_verdict_word():
+    mixed = [result(0, True), result(1, False), result(2, True)]
+    passing = [result(0, True), result(1, True), result(2, True)]
+    assert model.verdict_word(mixed, 0x3FF, 0x1ABCDEF) == 0x252003FF01ABCDEF
+    assert model.verdict_word(passing, 0x3FF, 0x1ABCDEF) == 0x27A003FF01ABCDEF
+    assert model.verdict_word(passing, 0x3FF, 0x1ABCDEF, 1) == 0x276013FF01ABCDEF
+    assert model.verdict_word(passing, 0x3FF, 0x1ABCDEF, 300) == 0x276FF3FF01ABCDEF
+    assert model.verdict_word([result(0, True)], 0, 0) == 0x2180000000000000
+
+
+# generated cases
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_case_files_match_model(name):
+    stem = gen_cases.CASES_DIR / name
+    files = {suffix: (gen_cases.CASES_DIR / f"{name}.{suffix}.hex").read_text()
+             for suffix in ("meta", "regs", "ipatov", "beats", "report", "cir")}
+    for text in files.values():
+        assert text.splitlines()[0] == gen_cases.HEADER
+
+    num_taps, seg_count, segment_beats, beat_count = model.read_hex(f"{stem}.meta.hex")
+    assert beat_count == seg_count * segment_beats
+    assert len(model.read_hex(f"{stem}.regs.hex")) == 0x2A
+    assert len(model.read_hex(f"{stem}.beats.hex")) == beat_count
+
+    measurement = model.run_case(stem)
+    assert model.read_hex(f"{stem}.report.hex") == measurement.words
+    assert model.read_hex(f"{stem}.cir.hex") == measurement.cir_words
+    assert len(measurement.cir_words) == seg_count * num_taps
+
+    rebuilt = gen_cases.case_files(gen_cases.build_case(name, num_taps), num_taps)
+    assert rebuilt == files
+
+
+def test_case_set_size():
+    total = sum(path.stat().st_size for name in gen_cases.CASES
+                for path in gen_cases.CASES_DIR.glob(f"{name}.*.hex"))
+    assert 0 < total < gen_cases.SIZE_LIMIT
