@@ -1,0 +1,474 @@
+// First-path detector
+// Each segment is read from the banks twice. Pass one squares two taps a
+// cycle and keeps the peak and the noise sum, then the threshold is formed
+// while pass two reads back from the peak's pair to taps 0 and 1 and keeps
+// the lowest tap above it. The result is held until it is taken, and the
+// next segment starts in the following cycle.
+module krx_detector #(
+  parameter int NUM_TAPS = 128
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic         abort,
+  input  logic [2:0]   seg_count,
+  input  logic [1:0]   noise_taps,
+  input  logic [7:0]   peak_frac,
+  input  logic [7:0]   noise_mult,
+  output logic [7:0]   read_valid,
+  output logic [7:0]   read_address,
+  input  logic [255:0] read_data,
+  output logic         result_valid,
+  output logic [1:0]   result_segment,
+  output logic         result_found,
+  output logic [7:0]   result_first_path,
+  output logic [7:0]   result_peak_index,
+  output logic [31:0]  result_peak_power,
+  input  logic         result_ready,
+  output logic         done
+);
+
+  localparam logic [6:0] LAST_PAIR = 7'(NUM_TAPS / 2 - 1);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    PEAK,
+    SEARCH,
+    HOLD
+  } phase_t;
+
+  phase_t phase;
+  logic [1:0] segment;
+
+  logic [6:0] issue_pair;
+  logic [6:0] issue_next_pair;
+  logic reading;
+  logic issue_last;
+
+  logic [2:0] in_flight;
+  logic [1:0] arrival_group;
+  logic captured_valid;
+  logic squared_valid;
+  logic power_valid;
+
+  logic signed [15:0] tap_i [2];
+  logic signed [15:0] tap_q [2];
+  logic [14:0] high_square [2][2];
+  logic [15:0] low_square [2][2];
+  logic signed [16:0] cross_product [2][2];
+  logic [31:0] power [2];
+
+  logic [6:0] exit_pair;
+  logic [7:0] peak_index;
+  logic [31:0] peak_power;
+  logic [36:0] noise_sum;
+  logic noise_ready;
+
+  logic [31:0] product_low;
+  logic [35:0] product_high;
+  logic product_of_peak;
+  logic product_valid;
+  logic [35:0] threshold;
+
+  logic [7:0] first_path;
+  logic found;
+
+  // Sequencing
+  logic take;
+  logic last_segment;
+  logic launch_scan;
+  logic launch_search;
+  logic scan_exit;
+  logic search_exit;
+
+  assign take = (phase == HOLD) && result_ready;
+  assign last_segment = ({1'b0, segment} + 3'd1) == seg_count;
+  assign launch_scan = ((phase == IDLE) && start) || (take && !last_segment);
+  assign launch_search = phase == PEAK;
+  assign scan_exit = power_valid && (phase == SCAN);
+  assign search_exit = power_valid && (phase == SEARCH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      phase <= IDLE;
+    end else begin
+      case (phase)
+        IDLE: if (start) phase <= SCAN;
+        SCAN: if (scan_exit && exit_pair == LAST_PAIR) phase <= PEAK;
+        PEAK: phase <= SEARCH;
+        SEARCH: if (search_exit && exit_pair == 7'd0) phase <= HOLD;
+        HOLD: if (take) phase <= last_segment ? IDLE : SCAN;
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= take && last_segment && !abort;
+    end
+  end
+
+  logic segment_clk;
+
+  krx_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (launch_scan),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    segment <= (phase == IDLE) ? 2'd0 : segment + 2'd1;
+  end
+
+  // Bank reads
+  // Pass one walks the pairs upward and pass two walks down from the peak's
+  // pair, so the bank pair rotates by two banks either way.
+  logic read_clk;
+
+  assign reading = |read_valid;
+  assign issue_last = (phase == SEARCH) ? (issue_pair == 7'd0) : (issue_pair == LAST_PAIR);
+  assign issue_next_pair = (phase == SEARCH) ? issue_pair - 7'd1 : issue_pair + 7'd1;
+
+  krx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || abort || launch_scan || launch_search || reading),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n || abort) begin
+      read_valid <= 8'd0;
+      read_address <= 8'd0;
+    end else if (launch_scan) begin
+      read_valid <= 8'b0000_0011;
+      read_address <= {(phase == IDLE) ? 2'd0 : segment + 2'd1, 6'd0};
+    end else if (launch_search) begin
+      read_valid <= 8'b0000_0011 << {peak_index[2:1], 1'b0};
+      read_address <= {segment, 1'b0, peak_index[7:3]};
+    end else if (issue_last) begin
+      read_valid <= 8'd0;
+      read_address <= 8'd0;
+    end else if (phase == SEARCH) begin
+      read_valid <= {read_valid[1:0], read_valid[7:2]};
+      read_address <= {segment, 1'b0, issue_next_pair[6:2]};
+    end else begin
+      read_valid <= {read_valid[5:0], read_valid[7:6]};
+      read_address <= {segment, 1'b0, issue_next_pair[6:2]};
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (launch_scan) begin
+      issue_pair <= 7'd0;
+    end else if (launch_search) begin
+      issue_pair <= peak_index[7:1];
+    end else begin
+      issue_pair <= issue_next_pair;
+    end
+  end
+
+  // Pipeline valids
+  logic pipe_clk;
+
+  krx_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (!rst_n || abort || reading || (|in_flight)
+                  || captured_valid || squared_valid || power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n || abort) begin
+      in_flight <= 3'd0;
+      captured_valid <= 1'b0;
+      squared_valid <= 1'b0;
+      power_valid <= 1'b0;
+    end else begin
+      in_flight <= {in_flight[1:0], reading};
+      captured_valid <= in_flight[2];
+      squared_valid <= captured_valid;
+      power_valid <= squared_valid;
+    end
+  end
+
+  // Read data capture
+  // The arriving pair's bank group follows the issue order, three cycles late.
+  logic group_clk;
+
+  krx_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (launch_scan || launch_search || in_flight[2]),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    if (launch_scan) begin
+      arrival_group <= 2'd0;
+    end else if (launch_search) begin
+      arrival_group <= peak_index[2:1];
+    end else if (phase == SEARCH) begin
+      arrival_group <= arrival_group - 2'd1;
+    end else begin
+      arrival_group <= arrival_group + 2'd1;
+    end
+  end
+
+  logic capture_clk;
+  logic [63:0] arriving_pair;
+
+  assign arriving_pair = read_data[64 * arrival_group +: 64];
+
+  krx_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (in_flight[2]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    tap_i[0] <= arriving_pair[31:16];
+    tap_q[0] <= arriving_pair[15:0];
+    tap_i[1] <= arriving_pair[63:48];
+    tap_q[1] <= arriving_pair[47:32];
+  end
+
+  // Squares
+  // Each value is split into a signed high byte and an unsigned low byte, and
+  // only the byte products are formed here, index 0 for I and 1 for Q. The
+  // power stage adds (high << 16) + (cross << 9) + low for both.
+  logic square_clk;
+  logic signed [15:0] component [2][2];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      component[t][0] = tap_i[t];
+      component[t][1] = tap_q[t];
+    end
+  end
+
+  krx_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (captured_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < 2; c++) begin
+        high_square[t][c] <= 15'($signed(component[t][c][15:8])
+                               * $signed(component[t][c][15:8]));
+        low_square[t][c] <= component[t][c][7:0] * component[t][c][7:0];
+        cross_product[t][c] <= $signed(component[t][c][15:8]) * $signed({1'b0, component[t][c][7:0]});
+      end
+    end
+  end
+
+  logic power_clk;
+
+  krx_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (squared_valid),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    for (int t = 0; t < 2; t++) begin
+      power[t] <= {1'b0, high_square[t][0], low_square[t][0]}
+                + {1'b0, high_square[t][1], low_square[t][1]}
+                + {{6{cross_product[t][0][16]}}, cross_product[t][0], 9'd0}
+                + {{6{cross_product[t][1][16]}}, cross_product[t][1], 9'd0};
+    end
+  end
+
+  // Exit pair count
+  logic exit_clk;
+
+  krx_clock_gate u_exit_gate (
+    .clk         (clk),
+    .enable      (launch_scan || launch_search || power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (exit_clk)
+  );
+
+  always_ff @(posedge exit_clk) begin
+    if (launch_scan) begin
+      exit_pair <= 7'd0;
+    end else if (launch_search) begin
+      exit_pair <= peak_index[7:1];
+    end else if (phase == SEARCH) begin
+      exit_pair <= exit_pair - 7'd1;
+    end else begin
+      exit_pair <= exit_pair + 7'd1;
+    end
+  end
+
+  // Peak
+  // The three compares run side by side. The even tap wins a tie within the
+  // pair and the held peak wins a tie with a later pair.
+  logic first_pair;
+  logic even_wins;
+  logic even_above;
+  logic odd_above;
+  logic peak_clk;
+
+  assign first_pair = exit_pair == 7'd0;
+  assign even_wins = power[0] >= power[1];
+  assign even_above = first_pair || (power[0] > peak_power);
+  assign odd_above = first_pair || (power[1] > peak_power);
+
+  krx_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (scan_exit && (even_wins ? even_above : odd_above)),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    peak_power <= even_wins ? power[0] : power[1];
+    peak_index <= {exit_pair, !even_wins};
+  end
+
+  // Noise floor
+  logic [6:0] noise_pairs;
+  logic [31:0] noise_floor;
+  logic noise_clk;
+
+  always_comb begin
+    case (noise_taps)
+      2'd0: noise_pairs = 7'd4;
+      2'd1: noise_pairs = 7'd8;
+      default: noise_pairs = 7'd16;
+    endcase
+  end
+
+  always_comb begin
+    case (noise_taps)
+      2'd0: noise_floor = noise_sum[34:3];
+      2'd1: noise_floor = noise_sum[35:4];
+      default: noise_floor = noise_sum[36:5];
+    endcase
+  end
+
+  krx_clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (scan_exit && (exit_pair < noise_pairs)),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    noise_sum <= (first_pair ? 37'd0 : noise_sum) + 37'(power[0]) + 37'(power[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      noise_ready <= 1'b0;
+    end else begin
+      noise_ready <= scan_exit && (exit_pair == noise_pairs - 7'd1);
+    end
+  end
+
+  // Threshold
+  // One 32x8 multiplier serves both terms, the noise term once the noise sum
+  // is complete and the peak term in the PEAK cycle. Its two nibble products
+  // are registered before the sum, the low one without its bottom four bits,
+  // which fall below every term.
+  logic product_start;
+  logic [31:0] multiplicand;
+  logic [7:0] multiplier;
+  logic product_clk;
+
+  assign product_start = noise_ready || launch_search;
+  assign multiplicand = launch_search ? peak_power : noise_floor;
+  assign multiplier = launch_search ? peak_frac : noise_mult;
+
+  krx_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_start),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_low <= 32'((36'(multiplicand) * multiplier[3:0]) >> 4);
+    product_high <= multiplicand * multiplier[7:4];
+    product_of_peak <= launch_search;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= product_start;
+    end
+  end
+
+  logic [35:0] product;
+  logic [35:0] peak_term;
+  logic threshold_clk;
+
+  assign product = {4'd0, product_low} + product_high;
+  assign peak_term = {4'd0, product[35:4]};
+
+  krx_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    if (!product_of_peak) begin
+      threshold <= product;
+    end else begin
+      threshold <= (peak_term > threshold) ? peak_term : threshold;
+    end
+  end
+
+  // Backward search
+  // Tap kmax + 1 shares the first pair when kmax is even and is left out.
+  logic even_hit;
+  logic odd_hit;
+  logic path_clk;
+
+  assign even_hit = {4'd0, power[0]} > threshold;
+  assign odd_hit = ({4'd0, power[1]} > threshold)
+                && !((exit_pair == peak_index[7:1]) && !peak_index[0]);
+
+  krx_clock_gate u_path_gate (
+    .clk         (clk),
+    .enable      (launch_search || (search_exit && (even_hit || odd_hit))),
+    .test_enable (scan_en),
+    .gated_clk   (path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
+    if (launch_search) begin
+      first_path <= peak_index;
+      found <= 1'b0;
+    end else begin
+      first_path <= {exit_pair, !even_hit};
+      found <= 1'b1;
+    end
+  end
+
+  // Result
+  assign result_valid = phase == HOLD;
+  assign result_segment = segment;
+  assign result_found = found;
+  assign result_first_path = first_path;
+  assign result_peak_index = peak_index;
+  assign result_peak_power = peak_power;
+
+endmodule

@@ -1,0 +1,225 @@
+// Consistency check, verdict and report port
+// A detector result is taken into a check stage, where the index check and
+// the two halves of the amplitude product are formed, and its segment word
+// is pushed one cycle later. The verdict word follows the last segment's
+// word. Words pass through an output register under the pins and one skid
+// word, so that report_ready can drive the output register's load enable
+// directly.
+module krx_report (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        abort,
+  input  logic [2:0]  seg_count,
+  input  logic [7:0]  index_tol,
+  input  logic [7:0]  amp_ratio,
+  input  logic [9:0]  win_start,
+  input  logic [9:0]  ipatov_index,
+  input  logic [24:0] ipatov_amplitude,
+  input  logic        underrun,
+  input  logic        result_valid,
+  input  logic [1:0]  result_segment,
+  input  logic        result_found,
+  input  logic [7:0]  result_first_path,
+  input  logic [7:0]  result_peak_index,
+  input  logic [31:0] result_peak_power,
+  output logic        result_ready,
+  output logic [63:0] report_data,
+  output logic        report_valid,
+  input  logic        report_ready,
+  output logic        verdict_taken,
+  output logic        verdict_pass,
+  output logic        verdict_underrun
+);
+
+  logic check_valid;
+  logic [1:0] check_segment;
+  logic check_found;
+  logic [7:0] check_first_path;
+  logic [7:0] check_peak_index;
+  logic [31:0] check_peak_power;
+  logic check_index_ok;
+  logic [24:0] check_amplitude_low;
+  logic [28:0] check_amplitude_high;
+
+  logic verdict_pending;
+  logic [7:0] underrun_count;
+  logic [3:0] segment_pass;
+
+  logic skid_valid;
+  logic [63:0] skid_data;
+
+  logic push_segment;
+  logic push_verdict;
+  logic push;
+  logic [63:0] push_data;
+
+  // Underrun count
+  logic underrun_clk;
+
+  krx_clock_gate u_underrun_gate (
+    .clk         (clk),
+    .enable      (start || underrun),
+    .test_enable (scan_en),
+    .gated_clk   (underrun_clk)
+  );
+
+  always_ff @(posedge underrun_clk) begin
+    if (start) begin
+      underrun_count <= 8'd0;
+    end else if (underrun_count != 8'hff) begin
+      underrun_count <= underrun_count + 8'd1;
+    end
+  end
+
+  // Check stage
+  logic take;
+  logic signed [11:0] index_distance;
+  logic [10:0] index_magnitude;
+  logic check_clk;
+
+  assign result_ready = !check_valid || !skid_valid;
+  assign take = result_valid && result_ready;
+
+  assign index_distance = $signed({4'd0, result_first_path}) + $signed({2'd0, win_start})
+                        - $signed({2'd0, ipatov_index});
+  assign index_magnitude = index_distance[11] ? 11'(-index_distance) : index_distance[10:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= take || (check_valid && !push_segment);
+    end
+  end
+
+  krx_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_segment <= result_segment;
+    check_found <= result_found;
+    check_first_path <= result_first_path;
+    check_peak_index <= result_peak_index;
+    check_peak_power <= result_peak_power;
+    check_index_ok <= index_magnitude <= {3'd0, index_tol};
+    check_amplitude_low <= 25'((29'(ipatov_amplitude) * amp_ratio[3:0]) >> 4);
+    check_amplitude_high <= ipatov_amplitude * amp_ratio[7:4];
+  end
+
+  // Segment and verdict words
+  logic amplitude_ok;
+  logic passed;
+  logic last_segment;
+  logic [3:0] measured;
+  logic [1:0] segments_minus_one;
+  logic [63:0] segment_word;
+  logic [63:0] verdict_word;
+
+  // The product is kept shifted right by 4, and (P >> 7) >= (product >> 8)
+  // is tested as (product >> 4) <= {P >> 7, 4'hf} to avoid a second shift.
+  assign amplitude_ok = ({4'd0, check_amplitude_low} + check_amplitude_high)
+                     <= {check_peak_power[31:7], 4'hf};
+  assign passed = check_found && check_index_ok && amplitude_ok;
+  assign last_segment = ({1'b0, check_segment} + 3'd1) == seg_count;
+  assign segments_minus_one = 2'(seg_count - 3'd1);
+
+  always_comb begin
+    case (segments_minus_one)
+      2'd0: measured = 4'b0001;
+      2'd1: measured = 4'b0011;
+      2'd2: measured = 4'b0111;
+      default: measured = 4'b1111;
+    endcase
+  end
+
+  assign verdict_underrun = underrun_count != 8'd0;
+  assign verdict_pass = ((segment_pass & measured) == measured) && !verdict_underrun;
+
+  assign segment_word = {4'h1, check_segment, check_found, check_index_ok, amplitude_ok, passed,
+                         6'd0, check_first_path, check_peak_index, check_peak_power};
+  assign verdict_word = {4'h2, segment_pass, verdict_pass, verdict_underrun, segments_minus_one,
+                         underrun_count, 2'd0, ipatov_index, 7'd0, ipatov_amplitude};
+
+  assign push_segment = check_valid && !skid_valid;
+  assign push_verdict = verdict_pending && !check_valid && !skid_valid;
+  assign push = push_segment || push_verdict;
+  assign push_data = push_verdict ? verdict_word : segment_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      verdict_pending <= 1'b0;
+    end else begin
+      verdict_pending <= (push_segment && last_segment) || (verdict_pending && !push_verdict);
+    end
+  end
+
+  logic pass_clk;
+
+  krx_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (start || push_segment),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (start) begin
+      segment_pass <= 4'd0;
+    end else begin
+      segment_pass[check_segment] <= passed;
+    end
+  end
+
+  // Output register and skid word
+  // Words are pushed only while the skid word is free, so nothing upstream
+  // depends on report_ready. The skid word loads at every push and is only
+  // marked valid when the output register cannot take the word.
+  logic output_free;
+  logic output_clk;
+  logic skid_clk;
+
+  assign output_free = !report_valid || report_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      report_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      report_valid <= skid_valid || push || !output_free;
+      skid_valid <= !output_free && (skid_valid || push);
+    end
+  end
+
+  krx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free && (skid_valid || push)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    report_data <= skid_valid ? skid_data : push_data;
+  end
+
+  krx_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= push_data;
+  end
+
+  // Verdict handshake
+  // Bit 61 is set in the verdict word's type and clear in the segment word's.
+  assign verdict_taken = report_valid && report_ready && report_data[61];
+
+endmodule

@@ -1,0 +1,334 @@
+// STS polarity generator. AES-128 encrypts the seed and a running block
+// counter, one 32-bit column a cycle through four shared S-boxes, with the
+// round keys made on the fly in a fifth cycle of each round (51 cycles a
+// block). A finished block waits in the AES state until the pulse buffer has
+// shifted out the previous one, so the state is the second half of the
+// polarity double buffer.
+module krx_sts_gen (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic         abort,
+  input  logic [127:0] key,
+  input  logic [95:0]  seed,
+  input  logic [31:0]  counter,
+  output logic         pol_ready,
+  output logic         pol_negative,
+  input  logic         pol_take
+);
+
+  logic [127:0] held_key;
+  logic [95:0]  held_seed;
+  logic [31:0]  block_counter;
+  logic [7:0]   state [4][4];
+  logic [31:0]  round_key [4];
+  logic [127:0] pulse_buffer;
+  logic [6:0]   pulse_index;
+
+  logic         block_load;
+  logic         engine_busy;
+  logic         block_done;
+  logic         key_phase;
+  logic [1:0]   column;
+  logic [3:0]   aes_round;
+  logic         final_round;
+
+  // Sequence events
+  logic         last_column;
+  logic         block_finish;
+  logic         take;
+  logic         last_take;
+  logic         transfer_select;
+  logic         transfer;
+
+  assign last_column  = engine_busy && !key_phase && (column == 2'd3);
+  assign block_finish = last_column && final_round;
+  assign take         = pol_take && pol_ready;
+  assign last_take    = take && (pulse_index == 7'd127);
+
+  // The buffer and index choose their next value without pol_take, which
+  // then reaches only the clock gates and a few control flops.
+  assign transfer_select = block_done && (!pol_ready || pulse_index == 7'd127);
+  assign transfer        = transfer_select && (!pol_ready || take);
+
+  // Start values
+  logic held_clk;
+
+  krx_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_key  <= key;
+    held_seed <= seed;
+  end
+
+  // Block counter
+  logic counter_clk;
+
+  krx_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (start || block_load),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (start) begin
+      block_counter <= counter;
+    end else begin
+      block_counter <= block_counter + 32'd1;
+    end
+  end
+
+  // Round sequence
+  logic sequence_clk;
+
+  krx_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (!rst_n || block_load || engine_busy),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  // Round r writes each new byte back where the byte it consumed sat, so row
+  // i of the state drifts by i columns a round. Column c of round r therefore
+  // finds its row i byte at column c + r*i, and the output block lands at
+  // column c + 2i. The positions are registered to keep the adders out of the
+  // S-box path.
+  logic       next_key_phase;
+  logic [1:0] next_column;
+  logic [3:0] next_round;
+  logic [1:0] diagonal [1:3];
+  logic [1:0] position [4];
+
+  always_comb begin
+    if (block_load) begin
+      next_key_phase = 1'b1;
+      next_column    = 2'd0;
+      next_round     = 4'd1;
+    end else if (key_phase) begin
+      next_key_phase = 1'b0;
+      next_column    = 2'd0;
+      next_round     = aes_round;
+    end else begin
+      next_key_phase = last_column;
+      next_column    = column + 2'd1;
+      next_round     = aes_round + {3'd0, last_column};
+    end
+  end
+
+  always_ff @(posedge sequence_clk) begin
+    if (!rst_n) begin
+      key_phase   <= 1'b0;
+      column      <= 2'd0;
+      aes_round   <= 4'd0;
+      final_round <= 1'b0;
+      diagonal[1] <= 2'd0;
+      diagonal[2] <= 2'd0;
+      diagonal[3] <= 2'd0;
+    end else begin
+      key_phase   <= next_key_phase;
+      column      <= next_column;
+      aes_round   <= next_round;
+      final_round <= (next_round == 4'd10);
+      diagonal[1] <= next_column + next_round[1:0];
+      diagonal[2] <= next_column + {next_round[0], 1'b0};
+      diagonal[3] <= next_column - next_round[1:0];
+    end
+  end
+
+  assign position[0] = column;
+  assign position[1] = diagonal[1];
+  assign position[2] = diagonal[2];
+  assign position[3] = diagonal[3];
+
+  // S-box inputs
+  logic [7:0] sbox_in [4];
+  logic [7:0] sbox_out [4];
+
+  for (genvar row = 0; row < 4; row++) begin : g_sbox
+    assign sbox_in[row] = key_phase ? round_key[3][31 - 8 * ((row + 1) % 4) -: 8]
+                                    : state[position[row]][row];
+
+    krx_aes_sbox u_sbox (
+      .data_in  (sbox_in[row]),
+      .data_out (sbox_out[row])
+    );
+  end
+
+  // MixColumns
+  function automatic logic [7:0] xtime(input logic [7:0] value);
+    xtime = {value[6:0], 1'b0} ^ (value[7] ? 8'h1b : 8'h00);
+  endfunction
+
+  logic [7:0] mixed [4];
+  logic [7:0] new_byte [4];
+
+  for (genvar row = 0; row < 4; row++) begin : g_mix
+    assign mixed[row] = xtime(sbox_out[row])
+                      ^ xtime(sbox_out[(row + 1) % 4])
+                      ^ sbox_out[(row + 1) % 4]
+                      ^ sbox_out[(row + 2) % 4]
+                      ^ sbox_out[(row + 3) % 4];
+
+    assign new_byte[row] = (final_round ? sbox_out[row] : mixed[row])
+                         ^ round_key[3][31 - 8 * row -: 8];
+  end
+
+  // AES state
+  logic [127:0] first_block;
+
+  assign first_block = {held_seed, block_counter} ^ held_key;
+
+  for (genvar col = 0; col < 4; col++) begin : g_state_column
+    for (genvar row = 0; row < 4; row++) begin : g_state_byte
+      logic       byte_clk;
+      logic [7:0] stored;
+
+      krx_clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (block_load || (engine_busy && !key_phase && position[row] == col)),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        if (block_load) begin
+          stored <= first_block[127 - 32 * col - 8 * row -: 8];
+        end else begin
+          stored <= new_byte[row];
+        end
+      end
+
+      assign state[col][row] = stored;
+    end
+  end
+
+  // Key schedule
+  logic [7:0]  round_constant;
+  logic [31:0] next_word;
+
+  always_comb begin
+    case (aes_round)
+      4'd1:    round_constant = 8'h01;
+      4'd2:    round_constant = 8'h02;
+      4'd3:    round_constant = 8'h04;
+      4'd4:    round_constant = 8'h08;
+      4'd5:    round_constant = 8'h10;
+      4'd6:    round_constant = 8'h20;
+      4'd7:    round_constant = 8'h40;
+      4'd8:    round_constant = 8'h80;
+      4'd9:    round_constant = 8'h1b;
+      4'd10:   round_constant = 8'h36;
+      default: round_constant = 8'h00;
+    endcase
+  end
+
+  // The key phase makes word 0 of the round key and shifts it in, and columns
+  // 0 to 2 make words 1 to 3. Column c then always finds word c in the last
+  // slot, and column 3 leaves the register still for the next key phase.
+  logic [31:0] substituted;
+
+  assign substituted = {sbox_out[0] ^ round_constant, sbox_out[1], sbox_out[2], sbox_out[3]};
+  assign next_word   = round_key[0] ^ (key_phase ? substituted : round_key[3]);
+
+  logic key_clk;
+
+  krx_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (block_load || (engine_busy && !last_column)),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    if (block_load) begin
+      round_key[0] <= held_key[127:96];
+      round_key[1] <= held_key[95:64];
+      round_key[2] <= held_key[63:32];
+      round_key[3] <= held_key[31:0];
+    end else begin
+      round_key[0] <= round_key[1];
+      round_key[1] <= round_key[2];
+      round_key[2] <= round_key[3];
+      round_key[3] <= next_word;
+    end
+  end
+
+  // Output block
+  logic [127:0] output_block;
+
+  for (genvar col = 0; col < 4; col++) begin : g_output_column
+    for (genvar row = 0; row < 4; row++) begin : g_output_byte
+      assign output_block[127 - 32 * col - 8 * row -: 8] = state[(col + 2 * row) % 4][row];
+    end
+  end
+
+  // Pulse buffer
+  logic buffer_clk;
+
+  krx_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (transfer || take),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (transfer_select) begin
+      pulse_buffer <= output_block;
+    end else begin
+      pulse_buffer <= {pulse_buffer[126:0], 1'b0};
+    end
+  end
+
+  logic index_clk;
+
+  krx_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (!rst_n || transfer || take),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    if (!rst_n || transfer_select) begin
+      pulse_index <= 7'd0;
+    end else begin
+      pulse_index <= pulse_index + 7'd1;
+    end
+  end
+
+  assign pol_negative = pulse_buffer[127];
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_load  <= 1'b0;
+      engine_busy <= 1'b0;
+      block_done  <= 1'b0;
+      pol_ready   <= 1'b0;
+    end else if (start) begin
+      block_load  <= 1'b1;
+      engine_busy <= 1'b0;
+      block_done  <= 1'b0;
+      pol_ready   <= 1'b0;
+    end else if (abort) begin
+      block_load  <= 1'b0;
+      engine_busy <= 1'b0;
+      block_done  <= 1'b0;
+      pol_ready   <= 1'b0;
+    end else begin
+      block_load  <= transfer;
+      engine_busy <= block_load || (engine_busy && !block_finish);
+      block_done  <= block_finish || (block_done && !transfer);
+      pol_ready   <= transfer || (pol_ready && !last_take);
+    end
+  end
+
+endmodule

@@ -1,0 +1,379 @@
+// Tap slice: the correlator taps of one chip phase and their CIR bank
+//
+// The slice registers its sample and the broadcast controls on entry, and every
+// tap adds or subtracts the sample by the polarity of the pulse it lags, kept in
+// a short history with a live bit per pulse. A flush command moves one tap's
+// window sum to the flush register and restarts the tap in the same cycle. The
+// window sum then goes through a read, capture, add-and-saturate and write
+// pipeline into the bank, whose port A the detector and readback share.
+module krx_tap_slice #(
+  parameter int TAPS  = 16,
+  parameter int PHASE = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        clear,
+  input  logic        beat_valid,
+  input  logic [11:0] beat_sample,
+  input  logic        beat_negative,
+  input  logic        beat_first,
+  input  logic        flush_valid,
+  input  logic [4:0]  flush_tap,
+  input  logic        flush_write,
+  input  logic [1:0]  flush_segment,
+  input  logic        read_valid,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  // Entry controls
+  // A clear or a reset zeroes the taps one cycle later from the local zero
+  // register, which keeps the reset tree out of the add loop. The reset lasts
+  // at least two edges, so every tap is zero when it ends.
+  logic entry_zero;
+  logic entry_beat_valid;
+  logic entry_flush_valid;
+  logic entry_read_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_zero        <= 1'b1;
+      entry_beat_valid  <= 1'b0;
+      entry_flush_valid <= 1'b0;
+      entry_read_valid  <= 1'b0;
+    end else begin
+      entry_zero        <= clear;
+      entry_beat_valid  <= beat_valid;
+      entry_flush_valid <= flush_valid;
+      entry_read_valid  <= read_valid;
+    end
+  end
+
+  // Entry beat
+  logic       beat_clk;
+  logic [5:0] entry_sample_i;
+  logic [5:0] entry_sample_q;
+  logic       entry_negative;
+  logic       entry_first;
+
+  krx_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    entry_sample_i <= beat_sample[5:0];
+    entry_sample_q <= beat_sample[11:6];
+    entry_negative <= beat_negative;
+    entry_first    <= beat_first;
+  end
+
+  // Entry flush command
+  // The tap number is also decoded ahead of the register, so that the add loop
+  // sees a single flop and gate rather than a five-bit compare.
+  logic            command_clk;
+  logic [4:0]      entry_flush_tap;
+  logic [TAPS-1:0] entry_flush_select;
+  logic            entry_flush_write;
+  logic [1:0]      entry_flush_segment;
+
+  krx_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (flush_valid),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    entry_flush_tap     <= flush_tap;
+    entry_flush_select  <= TAPS'(1) << flush_tap;
+    entry_flush_write   <= flush_write;
+    entry_flush_segment <= flush_segment;
+  end
+
+  // Entry read request
+  logic       request_clk;
+  logic [7:0] entry_read_address;
+
+  krx_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    entry_read_address <= read_address;
+  end
+
+  // Polarity history
+  // Entry i holds the pulse i beats back, and the beat itself stands for entry
+  // 0. The older live bits clear at a segment's first beat, so that a tap never
+  // correlates across a segment boundary.
+  logic            history_clk;
+  logic [TAPS-1:1] history_negative;
+  logic [TAPS-1:1] history_live;
+
+  krx_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (entry_beat_valid | entry_zero),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_negative <= {history_negative[TAPS-2:1], entry_negative};
+  end
+
+  always_ff @(posedge history_clk) begin
+    if (entry_zero) begin
+      history_live <= '0;
+    end else begin
+      history_live <= {history_live[TAPS-2:1] & {(TAPS-2){!entry_first}}, 1'b1};
+    end
+  end
+
+  // Tap accumulators
+  // The sample and its complement are masked once for the slice, and each tap
+  // picks one of them and adds the carry for a negative pulse.
+  logic                  beat_active;
+  logic [5:0]            plus_i;
+  logic [5:0]            minus_i;
+  logic [5:0]            plus_q;
+  logic [5:0]            minus_q;
+  logic [TAPS-1:0][23:0] tap_sum;
+
+  assign beat_active = entry_beat_valid & !entry_zero;
+  assign plus_i = {6{beat_active}} & entry_sample_i;
+  assign minus_i = {6{beat_active}} & ~entry_sample_i;
+  assign plus_q = {6{beat_active}} & entry_sample_q;
+  assign minus_q = {6{beat_active}} & ~entry_sample_q;
+
+  for (genvar q = 0; q < TAPS; q++) begin : g_tap
+    logic        negative;
+    logic        live;
+    logic        take_plus;
+    logic        take_minus;
+    logic        carry;
+    logic        restart;
+    logic [5:0]  pick_i;
+    logic [5:0]  pick_q;
+    logic [11:0] base_i;
+    logic [11:0] base_q;
+    logic        tap_clk;
+    logic [11:0] sum_i;
+    logic [11:0] sum_q;
+
+    if (q == 0) begin : g_current
+      assign negative = entry_negative;
+      assign live = 1'b1;
+    end else begin : g_history
+      assign negative = history_negative[q];
+      assign live = history_live[q] & !entry_first;
+    end
+
+    assign take_plus = live & !negative;
+    assign take_minus = live & negative;
+    assign carry = take_minus & beat_active;
+    assign pick_i = ({6{take_plus}} & plus_i) | ({6{take_minus}} & minus_i);
+    assign pick_q = ({6{take_plus}} & plus_q) | ({6{take_minus}} & minus_q);
+    assign restart = entry_zero | (entry_flush_valid & entry_flush_select[q]);
+    assign base_i = restart ? 12'd0 : sum_i;
+    assign base_q = restart ? 12'd0 : sum_q;
+
+    krx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((beat_active & live) | restart),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+      sum_i <= base_i + {{6{pick_i[5]}}, pick_i} + {11'd0, carry};
+      sum_q <= base_q + {{6{pick_q[5]}}, pick_q} + {11'd0, carry};
+    end
+
+    assign tap_sum[q] = {sum_i, sum_q};
+  end
+
+  // Flush select
+  logic [23:0] flush_sum;
+
+  always_comb begin
+    flush_sum = '0;
+    for (int q = 0; q < TAPS; q++) begin
+      flush_sum = flush_sum | (tap_sum[q] & {24{entry_flush_select[q]}});
+    end
+  end
+
+  // Flush register
+  // The pipeline carries the segment and tap as a 7-bit index, because bank
+  // address bit 5 is always zero with at most 20 taps a segment.
+  logic        flush_clk;
+  logic        stage_flush_valid;
+  logic        stage_flush_write;
+  logic [6:0]  stage_flush_index;
+  logic [23:0] stage_flush_sum;
+
+  krx_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (entry_flush_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_flush_valid <= 1'b0;
+    end else begin
+      stage_flush_valid <= entry_flush_valid;
+    end
+  end
+
+  always_ff @(posedge flush_clk) begin
+    stage_flush_write <= entry_flush_write;
+    stage_flush_index <= {entry_flush_segment, entry_flush_tap};
+    stage_flush_sum   <= flush_sum;
+  end
+
+  // Bank
+  // The core never reads while a flush is in flight, so the external request
+  // simply takes port A when present.
+  logic [7:0]  flush_address;
+  logic        bank_read_enable;
+  logic [7:0]  bank_read_address;
+  logic [31:0] bank_read_data;
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+
+  assign flush_address = {stage_flush_index[6:5], 1'b0, stage_flush_index[4:0]};
+  assign bank_read_enable = entry_read_valid | (stage_flush_valid & !stage_flush_write);
+  assign bank_read_address = entry_read_valid ? entry_read_address : flush_address;
+
+  krx_cir_bank u_bank (
+    .clk           (clk),
+    .read_enable   (bank_read_enable),
+    .read_address  (bank_read_address),
+    .read_data     (bank_read_data),
+    .write_enable  (write_valid),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  // Read stage
+  logic        read_stage_clk;
+  logic        stage_read_valid;
+  logic        stage_read_write;
+  logic [6:0]  stage_read_index;
+  logic [23:0] stage_read_sum;
+  logic        read_pending;
+
+  krx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stage_flush_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_stage_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_read_valid <= 1'b0;
+      read_pending     <= 1'b0;
+    end else begin
+      stage_read_valid <= stage_flush_valid;
+      read_pending     <= entry_read_valid;
+    end
+  end
+
+  always_ff @(posedge read_stage_clk) begin
+    stage_read_write <= stage_flush_write;
+    stage_read_index <= stage_flush_index;
+    stage_read_sum   <= stage_flush_sum;
+  end
+
+  // Capture stage
+  // DOUT goes straight into its register, because clock to DOUT leaves less
+  // than a nanosecond of the cycle.
+  logic        capture_clk;
+  logic [31:0] capture_word;
+  logic        stage_add_valid;
+  logic        stage_add_write;
+  logic [6:0]  stage_add_index;
+  logic [23:0] stage_add_sum;
+
+  krx_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (stage_read_valid | read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_add_valid <= 1'b0;
+    end else begin
+      stage_add_valid <= stage_read_valid;
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    capture_word    <= bank_read_data;
+    stage_add_write <= stage_read_write;
+    stage_add_index <= stage_read_index;
+    stage_add_sum   <= stage_read_sum;
+  end
+
+  assign read_data = capture_word;
+
+  // Add and saturate
+  function automatic logic [15:0] saturate_add(input logic [15:0] stored, input logic [11:0] window);
+    logic [16:0] total;
+    total = {stored[15], stored} + {{5{window[11]}}, window};
+    if (total[16] != total[15]) begin
+      saturate_add = total[16] ? 16'h8000 : 16'h7fff;
+    end else begin
+      saturate_add = total[15:0];
+    end
+  endfunction
+
+  logic [15:0] merged_i;
+  logic [15:0] merged_q;
+
+  always_comb begin
+    if (stage_add_write) begin
+      merged_i = {{4{stage_add_sum[23]}}, stage_add_sum[23:12]};
+      merged_q = {{4{stage_add_sum[11]}}, stage_add_sum[11:0]};
+    end else begin
+      merged_i = saturate_add(capture_word[31:16], stage_add_sum[23:12]);
+      merged_q = saturate_add(capture_word[15:0], stage_add_sum[11:0]);
+    end
+  end
+
+  // Write register
+  logic write_clk;
+
+  krx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stage_add_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= stage_add_valid;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {stage_add_index[6:5], 1'b0, stage_add_index[4:0]};
+    write_data    <= {merged_i, merged_q};
+  end
+
+endmodule
