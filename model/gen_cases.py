@@ -368,7 +368,7 @@ def case_files(case, num_taps):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("--num-taps", type=int, default=128, help="built tap count (96 to 160)")
+    parser.add_argument("--num-taps", type=int, default=96, help="built tap count (96 to 160)")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="output folder")
     parser.add_argument("cases", nargs="*", help="cases to write (default all)")
     args = parser.parse_args(argv)

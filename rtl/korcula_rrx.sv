@@ -4,7 +4,7 @@
 // then finds each segment's first path, and the report unit checks it against
 // the Ipatov result. The ring interface on clk_ring holds the registers.
 module korcula_rrx #(
-  parameter int NUM_TAPS = 128
+  parameter int NUM_TAPS = 96
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,
