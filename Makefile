@@ -1,0 +1,76 @@
+# Korcula-RRX
+
+BUILD_DIR ?= build/korcula_rrx
+DESIGN_JSON ?= design.json
+NUM_TAPS ?= $(shell sed -n 's/.*parameter int NUM_TAPS = \([0-9]*\).*/\1/p' rtl/korcula_rrx.sv)
+THREADS ?= 8
+
+DESIGN_ROOT := $(dir $(abspath $(DESIGN_JSON)))
+BUILD := $(abspath $(BUILD_DIR))
+RTL_FILES := $(addprefix $(DESIGN_ROOT),$(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null))
+SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
+
+include flow/floorplan.mk
+
+.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating picture clean FORCE
+all: place
+ci: model-test bench place equivalence early check-floorplan gating
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs and settings changes,
+# so a stage reruns when its inputs change in content, never for a new date.
+define content_stamp
+$(BUILD)/stamps/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) changed"; fi
+endef
+
+# Stage inputs
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) constraints/korcula_rrx_func.sdc tools/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk constraints/korcula_rrx_func.sdc \
+                   flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk constraints/korcula_rrx_func.sdc
+EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
+
+include tools/flow.mk
+
+synth: $(BUILD)/synth/korcula_rrx.v
+floorplan: $(BUILD)/layout/2_floorplan.def
+place: $(BUILD)/layout/3_place.def $(BUILD)/reports/placed_timing.txt
+equivalence: $(BUILD)/equivalence/passed
+
+# Floorplan and scan targets against the placed design
+check-floorplan: $(BUILD)/layout/3_place.def
+	python3 scripts/check_floorplan.py --def $< --floorplan $(BUILD)/floorplan/floorplan.json \
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9
+
+# Sign-off of constraints and taps on the placed DEF
+early: $(BUILD)/layout/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Placement picture
+picture: doc/placement.png
+
+doc/placement.png: $(BUILD)/layout/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl
+
+# Reference model
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# Testbench, mutants and the lock, judged by sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# One testbench run in the simulator, for example make sim TEST=stalls SEED=2
+TEST ?= workload
+SEED ?= 1
+
+# Share of flops behind clock gates, synthesized and placed netlists
+gating: $(BUILD)/synth/korcula_rrx.v $(BUILD)/layout/3_place.v
+	python3 scripts/gating_fraction.py $(BUILD)/synth/korcula_rrx.v
+	python3 scripts/gating_fraction.py $(BUILD)/layout/3_place.v
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,130 @@
+# Placement regions and channel blockages
+# Slice j is held under bank j, with its DOUT capture registers in a strip
+# right under the bank's pins. The detector and the STS generator keep to the
+# free third of the last tile row and the bottom band below it, and the ring
+# interface to the bottom band's left end, next to its pins. The rest of the
+# bottom band stays open for the port registers, the report, the readback and
+# the core control, which work next to the bottom pins.
+
+source $::env(FLOORPLAN_SETTINGS)
+lassign $floorplan_core core_left core_bottom core_right core_top
+set block [ord::get_db_block]
+
+# Instance names of the units
+set slice_pattern {^gen_phase\[(\d+)\]\.u_slice[./]}
+set backend_pattern {^(u_detector|u_sts_gen)[./]}
+set ring_pattern {^u_ring_if[./]}
+
+proc microns {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc make_region {name boxes} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [microns $x1] [microns $y1] [microns $x2] [microns $y2]
+    }
+    return [odb::dbGroup_create $region $name]
+}
+
+# Members by name
+set ring_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp $slice_pattern $name -> phase]} {
+        lappend members(slice_$phase) $inst
+    } elseif {[regexp $backend_pattern $name]} {
+        lappend members(backend) $inst
+    } elseif {[regexp $ring_pattern $name]} {
+        lappend members(ring) $inst
+        set master [$inst getMaster]
+        set ring_area [expr {$ring_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+# DOUT capture registers, in a strip right under their bank's pins
+# The SRAM's clock to DOUT leaves well under a nanosecond, so these registers
+# get a region of their own, three rows tall, between the bank and its slice.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan_macro} continue
+    regexp {\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> phase
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set reader [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || [$reader findITerm SCD] eq "NULL"} continue
+            set capture($reader) capture_$phase
+        }
+    }
+}
+foreach name [array names members slice_*] {
+    set kept {}
+    foreach inst $members($name) {
+        if {[info exists capture($inst)]} {
+            lappend members($capture($inst)) $inst
+        } else {
+            lappend kept $inst
+        }
+    }
+    set members($name) $kept
+}
+
+foreach phase {0 1 2 3 4 5 6 7} {
+    if {![info exists members(capture_$phase)]} {
+        error "regions: no DOUT capture registers under bank $phase"
+    }
+    if {![info exists members(slice_$phase)]} {
+        error "regions: no instances for slice $phase"
+    }
+}
+foreach group {backend ring} {
+    if {![info exists members($group)]} {
+        error "regions: no instances for $group"
+    }
+}
+
+# Ring interface at half density in the bottom band
+lassign $floorplan_bottom_band band_left band_bottom band_right band_top
+set ring_width [expr {2.0 * $ring_area / ($band_top - $band_bottom)}]
+set ring_width [expr {max(60.0, 0.48 * ceil($ring_width / 0.48))}]
+set ring_right [expr {$band_left + $ring_width}]
+
+set regions(ring) [list [list $band_left $band_bottom $ring_right $band_top]]
+set free_left [lindex $floorplan_free_third 0]
+set regions(backend) [list [list $free_left $band_bottom $band_right $band_top] $floorplan_free_third]
+foreach phase {0 1 2 3 4 5 6 7} {
+    set regions(slice_$phase) [list $floorplan_slice($phase)]
+    set regions(capture_$phase) [list $floorplan_capture($phase)]
+}
+
+foreach name [array names members] {
+    set group [make_region $name $regions($name)]
+    foreach inst $members($name) {
+        $group addInst $inst
+    }
+    puts "regions: $name holds [llength $members($name)] instances"
+}
+
+# Keep-outs around the banks
+# Hard blockages over each bank and its halo keep global placement off the
+# banks' pins and edges; the rows under them are cut in the tapcell step.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan_macro} continue
+    set box [$inst getBBox]
+    set x1 [expr {max($core_left, [ord::dbu_to_microns [$box xMin]] - $floorplan_halo)}]
+    set y1 [expr {max($core_bottom, [ord::dbu_to_microns [$box yMin]] - $floorplan_halo)}]
+    set x2 [expr {min($core_right, [ord::dbu_to_microns [$box xMax]] + $floorplan_halo)}]
+    set y2 [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $floorplan_halo)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+}
+
+# Soft blockages over the channels
+# The channels carry the vertical routes between tile rows, and logic in
+# their mouths overflows global routing.
+foreach index {0 1} {
+    lassign $floorplan_channel($index) x1 y1 x2 y2
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+}

@@ -1,0 +1,284 @@
+# Scan stitching by location after the first global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core_chains 8
+set ::scan_band_height 30.0
+set tree_fanout 8
+set tree_buffer [$db findMaster sg13g2_buf_4]
+
+# First global placement
+# The pins are fixed in the floorplan, so the flow's own pass without pins is
+# skipped and the cells are placed here.
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced} {
+    global_placement -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Serpentine order over the core, for the scan_en tree
+proc serpentine {items} {
+    set dbu [ord::microns_to_dbu $::scan_band_height]
+    set keyed {}
+    foreach item $items {
+        lassign [lindex $item 1] x y
+        set band [expr {$y / $dbu}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $item]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+proc output_net {flop name} {
+    set q [$flop findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $q connect $net
+    }
+    return $net
+}
+
+# Flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock ni {clk_core clk_ring}} {
+        error "scan stitch: [$inst getName] is clocked from '$clock'"
+    }
+    dict set flops $inst $clock
+}
+
+# Synchronizer first stages
+# krx_sync holds its stages in meta and sync_out. A first stage is always
+# stitched right before its second stage, so its Q feeds nothing else and no
+# chain ends on it.
+set follower {}
+set followed {}
+set by_name {}
+dict for {inst clock} $flops {
+    dict set by_name [string map {\\ ""} [$inst getName]] $inst
+}
+dict for {name inst} $by_name {
+    if {![regexp {^(.+)[./]meta\[(\d+)\]} $name -> path bit]} continue
+    set next ""
+    foreach candidate [dict keys $by_name "$path?sync_out\\\[$bit\\\]*"] {
+        set next [dict get $by_name $candidate]
+    }
+    if {$next eq ""} {
+        error "scan stitch: synchronizer stage $name has no second stage"
+    }
+    if {[dict get $flops $next] ne [dict get $flops $inst]} {
+        error "scan stitch: synchronizer stages $name and [$next getName] are on different clocks"
+    }
+    dict set follower $inst $next
+    dict set followed $next $inst
+}
+puts "scan stitch: [dict size $follower] synchronizer first stages kept ahead of their second stage"
+
+# Chains
+# The flops of a clock are cut into horizontal bands of equal count, one band
+# a chain. Each chain runs out along the lower half of its band and back along
+# the upper half, so that it starts and ends at the left edge, next to the
+# scan pins, and its last flop meets the scan_out budget of functional mode.
+proc loops {units count} {
+    set total 0
+    foreach unit $units {
+        incr total [llength [lindex $unit 0]]
+    }
+    set bands {}
+    set band {}
+    set done 0
+    foreach unit [lsort -integer -index {1 1} $units] {
+        lappend band $unit
+        incr done [llength [lindex $unit 0]]
+        if {$done >= ([llength $bands] + 1) * $total / double($count) && [llength $bands] < $count - 1} {
+            lappend bands $band
+            set band {}
+        }
+    }
+    lappend bands $band
+    set chains {}
+    foreach band $bands {
+        set half [expr {[llength $band] / 2}]
+        set out [lsort -integer -index {1 0} [lrange $band 0 [expr {$half - 1}]]]
+        set back [lsort -integer -decreasing -index {1 0} [lrange $band $half end]]
+        set chain {}
+        foreach unit [concat $out $back] {
+            lappend chain {*}[lindex $unit 0]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+proc stitch {chains count prefix first_port} {
+    if {[llength $chains] != $count || [lsearch -exact [lmap chain $chains { llength $chain }] 0] >= 0} {
+        error "scan stitch: $prefix made [llength $chains] chains, not $count full ones"
+    }
+
+    set block [ord::get_db_block]
+    set index $first_port
+    foreach chain $chains {
+        set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set position 0
+        foreach flop $chain {
+            set scd [$flop findITerm SCD]
+            $scd disconnect
+            $scd connect $previous
+            set previous [output_net $flop "scan_chain_${index}_$position"]
+            incr position
+        }
+        set port [$block findBTerm "scan_out\[$index\]"]
+        set old [$port getNet]
+        $port disconnect
+        $port connect $previous
+        if {$old ne "NULL"} {
+            set tie [driver_of $old]
+            if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+                if {$tie ne "NULL"} {
+                    odb::dbInst_destroy [$tie getInst]
+                }
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "scan stitch: chain $index ($prefix) holds [llength $chain] flops"
+        lappend ::chain_report [list $index $prefix [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        incr index
+    }
+}
+
+set ::chain_report {}
+foreach {clock count first_port} [list clk_core $core_chains 0 clk_ring 1 $core_chains] {
+    set units {}
+    dict for {inst domain} $flops {
+        if {$domain ne $clock || [dict exists $followed $inst]} continue
+        set unit [list $inst]
+        while {[dict exists $follower [lindex $unit end]]} {
+            lappend unit [dict get $follower [lindex $unit end]]
+        }
+        lappend units [list $unit [centre $inst]]
+    }
+    stitch [loops $units $count] $count $clock $first_port
+}
+
+# scan_en tree
+# Every scan flop's SCE and every clock gate's SCE hangs on its own tree of
+# buffers, clustered by place. The tree is marked dont_touch, so that the
+# timing-driven placer, which drops buffers first, leaves it standing.
+set sinks {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set ties {}
+foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce eq "NULL"} continue
+    set old [$sce getNet]
+    $sce disconnect
+    if {$old ne "NULL" && $old ne $scan_enable} {
+        lappend ties $old
+    }
+    lappend sinks [list $sce [centre $inst]]
+}
+
+# Tie cells left without a load by the clock gates' SCE
+set removed 0
+foreach net [lsort -unique $ties] {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+}
+puts "scan stitch: $removed tie cells removed from clock gate SCE pins"
+
+# Tree levels of eight loads each
+set level 0
+set tree {}
+while {[llength $sinks] > $tree_fanout} {
+    set ordered [serpentine $sinks]
+    set next {}
+    for {set start 0} {$start < [llength $ordered]} {incr start $tree_fanout} {
+        set group [lrange $ordered $start [expr {$start + $tree_fanout - 1}]]
+        set name "scan_en_tree_${level}_[expr {$start / $tree_fanout}]"
+        set buffer [odb::dbInst_create $block $tree_buffer $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm X] connect $net
+        lappend tree $buffer $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            [lindex $sink 0] connect $net
+            lassign [lindex $sink 1] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] [list $x $y]]
+    }
+    set sinks $next
+    incr level
+}
+foreach sink $sinks {
+    [lindex $sink 0] connect $scan_enable
+}
+foreach object $tree {
+    $object setDoNotTouch 1
+}
+global_connect
+puts "scan stitch: scan_en tree of $level levels"
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach line $::chain_report {
+    puts $report [join $line "\t"]
+}
+close $report
