@@ -97,3 +97,29 @@ BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$
 
 sim:
 	poppy sim -DFUNCTIONAL $(RTL_FILES) $(BENCH_FILES) $(KIT_MODELS) --top korcula_rrx_tb +test=$(TEST) +seed=$(SEED) +period_ns=7.011
+
+# Scan shift through every chain, and the four-state reset check, on the
+# latest netlist of the layout
+CHECK_NETLIST ?= $(BUILD)/layout/3_place.v
+CHAIN_LENGTHS = $(shell awk '{printf "+length%s=%s ", $$1, $$3}' $(BUILD)/layout/scan_chains.txt)
+
+check-scan: $(CHECK_NETLIST)
+	poppy sim -DFUNCTIONAL $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb $(CHAIN_LENGTHS) \
+	    > $(BUILD)/reports/scan_shift.log 2>&1; status=$$?; grep -E "^chain|ERROR" $(BUILD)/reports/scan_shift.log; test $$status -eq 0
+
+check-reset: $(CHECK_NETLIST)
+	poppy sim -DFUNCTIONAL $(RTL_FILES) tests/reset/reset_x_tb.sv $(KIT_MODELS) --top reset_x_tb | grep -E "reset check|ERROR"
+	poppy sim -DFUNCTIONAL $(CHECK_NETLIST) tests/reset/reset_x_tb.sv $(KIT_MODELS) --top reset_x_tb \
+	    > $(BUILD)/reports/reset_x.log 2>&1; status=$$?; grep -E "reset check|ERROR" $(BUILD)/reports/reset_x.log; test $$status -eq 0
+
+# Each own check must fail on its bad input
+check-selftest: $(CHECK_NETLIST)
+	! python3 scripts/gating_fraction.py tests/cases/gating_short.v
+	! python3 scripts/check_beat_exceptions.py tests/cases/beat_exception_bad.sdc
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.json \
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 > $(BUILD)/reports/floorplan_bad.log
+	! poppy sim tests/cases/reset_x_bad.sv tests/reset/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reports/reset_x_bad.log 2>&1
+	python3 tests/scan/break_chain.py $(CHECK_NETLIST) $(BUILD)/layout/scan_chains.txt 3 $(BUILD)/reports/scan_cut.v
+	! poppy sim -DFUNCTIONAL $(BUILD)/reports/scan_cut.v tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb \
+	    $(CHAIN_LENGTHS) > $(BUILD)/reports/scan_cut.log 2>&1
+	@echo "every own check failed on its bad input"
