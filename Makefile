@@ -12,9 +12,9 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating picture clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints picture clean FORCE
 all: place
-ci: model-test bench place equivalence early check-floorplan gating
+ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -66,6 +66,10 @@ bench:
 # One testbench run in the simulator, for example make sim TEST=stalls SEED=2
 TEST ?= workload
 SEED ?= 1
+
+# No timing exception may name the beat bus or its valid
+check-constraints:
+	python3 scripts/check_beat_exceptions.py constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
 
 # Share of flops behind clock gates, synthesized and placed netlists
 gating: $(BUILD)/synth/korcula_rrx.v $(BUILD)/layout/3_place.v
