@@ -52,7 +52,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=b2b",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset",
+      "+test=ring_reset +seed=2",
+      "+test=abort",
+      "+test=limits",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1439 @@
+// Self-checking top-level testbench of Korcula-RRX
+`timescale 1ns/1ps
+
+module korcula_rrx_tb;
+
+  localparam logic [4:0] NODE = 5'h0B;
+  localparam real RING_HALF_NS = 13.02;
+  localparam int HISTORY = 64;
+  localparam int TAGS = 4096;
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_WORDS = 4 * 160;
+
+  // register map
+  localparam logic [7:0] SEG_COUNT = 8'h20;
+  localparam logic [7:0] SEG_LEN = 8'h21;
+  localparam logic [7:0] READBACK_SEG = 8'h27;
+  localparam logic [7:0] COMMAND = 8'h30;
+  localparam logic [7:0] STATUS = 8'h31;
+  localparam logic [7:0] TAP_GROUPS = 8'h32;
+  localparam logic [7:0] START = 8'h01;
+  localparam logic [7:0] ABORT = 8'h02;
+  localparam logic [7:0] READBACK = 8'h04;
+
+  // STATUS bits
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int PASS = 2;
+  localparam int UNDERRUN = 3;
+  localparam int ABORTED = 4;
+  localparam int STREAMING = 5;
+  localparam int REFUSED = 6;
+  localparam int READY = 7;
+
+  // refusal expectations
+  localparam int ACCEPT = 0;
+  localparam int REFUSE = 1;
+
+  // beat spacing
+  localparam int SPREAD = 0;
+  localparam int DENSE = 1;
+  localparam int GAPPY = 2;
+
+  typedef enum int {HIGH, LOW, STALLS, HOLD_VERDICT} ready_mode_t;
+
+  typedef struct packed {
+    logic        reset_n;
+    logic        valid;
+    logic [7:0]  data;
+    logic        mark;
+    logic [11:0] tag;
+  } ring_entry_t;
+
+  logic        clk_core = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        beat_valid = 1'b0;
+  logic [95:0] beat_data = '0;
+  logic [9:0]  ipatov_index = '0;
+  logic [24:0] ipatov_amplitude = '0;
+  logic [63:0] report_data;
+  logic        report_valid;
+  logic        report_ready = 1'b0;
+  logic [31:0] readback_data;
+  logic        readback_valid;
+  logic        readback_ready = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  korcula_rrx dut (
+    .clk_core         (clk_core),
+    .clk_ring         (clk_ring),
+    .rst_core_n       (rst_core_n),
+    .rst_ring_n       (rst_ring_n),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .ipatov_index     (ipatov_index),
+    .ipatov_amplitude (ipatov_amplitude),
+    .report_data      (report_data),
+    .report_valid     (report_valid),
+    .report_ready     (report_ready),
+    .readback_data    (readback_data),
+    .readback_valid   (readback_valid),
+    .readback_ready   (readback_ready),
+    .ring_in_data     (ring_in_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_valid   (ring_out_valid),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 7.011;
+
+  // random numbers
+  logic [31:0] random_state[4];
+
+  function automatic logic [31:0] random_word(int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word(0) % 32'(high - low + 1));
+  endfunction
+
+  // case data
+  string       case_name;
+  int          num_taps;
+  int          seg_count;
+  int          seg_beats;
+  int          num_beats;
+  logic [31:0] case_meta[0:3];
+  logic [7:0]  case_regs[0:41];
+  logic [31:0] case_ipatov[0:1];
+  logic [95:0] case_beats[0:MAX_BEATS-1];
+  logic [63:0] case_report[0:4];
+  logic [31:0] case_cir[0:MAX_WORDS-1];
+
+  task automatic load_case(string name);
+    string path;
+    path = {"tests/cases/", name};
+    case_name = name;
+    for (int i = 0; i < 4; i++) case_meta[i] = 'x;
+    for (int i = 0; i < 5; i++) case_report[i] = 'x;
+    $readmemh({path, ".meta.hex"}, case_meta);
+    $readmemh({path, ".regs.hex"}, case_regs);
+    $readmemh({path, ".ipatov.hex"}, case_ipatov);
+    $readmemh({path, ".beats.hex"}, case_beats);
+    $readmemh({path, ".report.hex"}, case_report);
+    $readmemh({path, ".cir.hex"}, case_cir);
+    num_taps = int'(case_meta[0]);
+    seg_count = int'(case_meta[1]);
+    seg_beats = int'(case_meta[2]);
+    num_beats = int'(case_meta[3]);
+    if ($isunknown(case_meta[3]) || num_beats != seg_count * seg_beats || num_beats > MAX_BEATS ||
+        seg_count * num_taps > MAX_WORDS || seg_count < 1 || seg_count > 4)
+      $fatal(1, "case %s: unusable meta file", name);
+    $display("case %s: %0d taps, %0d x %0d beats", name, num_taps, seg_count, seg_beats);
+  endtask
+
+  // core cycle count and sampled reset
+  int unsigned core_cycle = 0;
+  logic [1:0]  core_reset_seen = 2'b00;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    core_reset_seen <= {core_reset_seen[0], rst_core_n};
+  end
+
+  // report and readback consumers
+  // Outputs are sampled and inputs driven at the falling edge, half a cycle away
+  // from the edge at which the design samples.
+  bit          checking = 1'b0;
+  ready_mode_t report_mode = HIGH;
+  ready_mode_t readback_mode = HIGH;
+  int          stall_left[2];
+  logic [63:0] report_words[$];
+  logic [31:0] readback_words[$];
+  bit          abort_sent = 1'b0;
+  bit          report_held = 1'b0;
+  logic [63:0] report_held_data;
+  bit          readback_held = 1'b0;
+  logic [31:0] readback_held_data;
+  int          verdict_offer_cycle = -1;
+
+  function automatic logic stall_pattern(int port);
+    int draw;
+    if (stall_left[port] > 0) begin
+      stall_left[port]--;
+      return 1'b0;
+    end
+    draw = int'(random_word(1 + port) % 1000);
+    if (draw < 15) begin
+      stall_left[port] = 8 + int'(random_word(1 + port) % 300);
+      return 1'b0;
+    end
+    return draw >= 250;
+  endfunction
+
+  function automatic logic ready_for(ready_mode_t mode, int port, logic valid, logic [3:0] kind);
+    case (mode)
+      HIGH:         return 1'b1;
+      LOW:          return 1'b0;
+      STALLS:       return stall_pattern(port);
+      HOLD_VERDICT: return !(valid === 1'b1 && kind == 4'h2);
+    endcase
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (checking) begin
+      if ($isunknown(report_valid) || $isunknown(readback_valid))
+        $error("report_valid or readback_valid unknown at cycle %0d", core_cycle);
+      if (!core_reset_seen[1] && (report_valid || readback_valid))
+        $error("report_valid %b readback_valid %b in core reset at cycle %0d", report_valid, readback_valid, core_cycle);
+      if (report_held && core_reset_seen == 2'b11 && !abort_sent &&
+          (report_valid !== 1'b1 || report_data !== report_held_data))
+        $error("report word %h changed or withdrawn before it was taken (cycle %0d)", report_held_data, core_cycle);
+      if (readback_held && core_reset_seen == 2'b11 &&
+          (readback_valid !== 1'b1 || readback_data !== readback_held_data))
+        $error("readback word %h changed or withdrawn before it was taken (cycle %0d)", readback_held_data, core_cycle);
+    end
+
+    report_ready = ready_for(report_mode, 0, report_valid, report_data[63:60]);
+    readback_ready = ready_for(readback_mode, 1, readback_valid, 4'h0);
+
+    // An edge at which the core is in reset transfers nothing.
+    if (checking && report_valid === 1'b1) begin
+      if (verdict_offer_cycle < 0 && report_data[63:60] == 4'h2) verdict_offer_cycle = int'(core_cycle);
+      if (report_ready && core_reset_seen[0]) report_words.push_back(report_data);
+    end
+    if (checking && readback_valid === 1'b1 && readback_ready && core_reset_seen[0])
+      readback_words.push_back(readback_data);
+
+    report_held = checking && report_valid === 1'b1 && !report_ready;
+    report_held_data = report_data;
+    readback_held = checking && readback_valid === 1'b1 && !readback_ready;
+    readback_held_data = readback_data;
+  end
+
+  // ring stimulus queue
+  ring_entry_t ring_queue[$];
+  bit          ring_hold_reset = 1'b1;
+  int          ring_marks = 0;
+  logic [11:0] ring_in_tag = '0;
+
+  always @(negedge clk_ring) begin
+    ring_entry_t entry;
+    if (ring_queue.size() > 0) begin
+      entry = ring_queue.pop_front();
+    end else begin
+      entry = '0;
+      entry.reset_n = !ring_hold_reset;
+    end
+    rst_ring_n = entry.reset_n;
+    ring_in_valid = entry.valid;
+    ring_in_data = entry.valid ? entry.data : 8'(random_word(3));
+    ring_in_tag = entry.tag;
+    if (entry.mark) ring_marks++;
+  end
+
+  // sampled ring input
+  logic        history_valid[HISTORY];
+  logic [7:0]  history_data[HISTORY];
+  logic [11:0] history_tag[HISTORY];
+  int          history_position[HISTORY];
+  logic [7:0]  history_header_out[HISTORY];
+  int unsigned ring_edge = 0;
+  int          ring_run = 0;
+  int          ring_clean_edges = 0;
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) begin
+      history_valid[i] = 1'b0;
+      history_data[i] = '0;
+      history_tag[i] = '0;
+      history_position[i] = -1;
+      history_header_out[i] = '0;
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    int slot;
+    slot = int'(ring_edge % HISTORY);
+    history_valid[slot] = 1'b0;
+    history_position[slot] = -1;
+    history_data[slot] = ring_in_data;
+    history_tag[slot] = ring_in_tag;
+    if (!rst_ring_n) begin
+      ring_run = 0;
+      ring_clean_edges = 0;
+    end else begin
+      if (ring_in_valid) begin
+        history_valid[slot] = 1'b1;
+        history_position[slot] = ring_run % 3;
+        ring_run++;
+      end else begin
+        ring_run = 0;
+      end
+      ring_clean_edges++;
+    end
+    ring_edge++;
+  end
+
+  // ring output check
+  bit         ring_checking = 1'b0;
+  bit         ring_zero_window = 1'b0;
+  logic [7:0] response_header[TAGS];
+  logic [7:0] response_data[TAGS];
+  bit         response_done[TAGS];
+
+  function automatic int slot_of(int edge_index);
+    return ((edge_index % HISTORY) + HISTORY) % HISTORY;
+  endfunction
+
+  always @(negedge clk_ring) begin
+    int    entry, header, position;
+    logic  expect_valid, complete, ours;
+    logic [7:0] in_byte, in_header;
+    if (!ring_checking && ring_edge > 0 && ring_clean_edges == 0) ring_checking = 1'b1;
+    if (ring_checking) begin
+      entry = slot_of(int'(ring_edge) - 4);
+      expect_valid = ring_clean_edges >= 4 && history_valid[entry];
+      if (ring_clean_edges == 0) ring_zero_window = 1'b1;
+      if (ring_out_valid !== expect_valid)
+        $error("ring_out_valid %b, expected %b (ring edge %0d)", ring_out_valid, expect_valid, ring_edge);
+      if (ring_zero_window && ring_out_valid === 1'b0 && ring_out_data !== 8'h00)
+        $error("ring_out_data %h after a ring reset, expected 00", ring_out_data);
+      if (ring_out_valid === 1'b1) ring_zero_window = 1'b0;
+      if (expect_valid && ring_out_valid === 1'b1) begin
+        position = history_position[entry];
+        in_byte = history_data[entry];
+        header = slot_of(int'(ring_edge) - 4 - position);
+        in_header = history_data[header];
+        complete = history_valid[slot_of(int'(ring_edge) - 4 - position + 1)] &&
+                   history_valid[slot_of(int'(ring_edge) - 4 - position + 2)] &&
+                   history_position[slot_of(int'(ring_edge) - 4 - position + 2)] == 2;
+        ours = complete && in_header[4:0] == NODE && !in_header[6];
+        if (!ours || position == 1) begin
+          if (ring_out_data !== in_byte)
+            $error("ring byte %h left as %h, expected unchanged (position %0d)", in_byte, ring_out_data, position);
+        end else if (position == 0) begin
+          if (ring_out_data[7] !== in_byte[7] || ring_out_data[6] !== 1'b1 || ring_out_data[4:0] !== in_byte[4:0])
+            $error("served header %h left as %h", in_byte, ring_out_data);
+          history_header_out[header] = ring_out_data;
+        end else begin
+          if (!in_header[7] && ring_out_data !== in_byte)
+            $error("write data %h left as %h, expected unchanged", in_byte, ring_out_data);
+          if (in_header[7] && history_header_out[header][5] && ring_out_data !== 8'h00)
+            $error("refused read returned %h, expected 00", ring_out_data);
+        end
+        if (history_tag[entry] != 0) begin
+          if (position == 0) response_header[history_tag[entry]] = ring_out_data;
+          if (position == 2) begin
+            response_data[history_tag[entry]] = ring_out_data;
+            response_done[history_tag[entry]] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ring packets
+  int next_tag = 1;
+
+  task automatic ring_push(logic reset_n, logic valid, logic [7:0] data, logic mark, int tag);
+    ring_entry_t entry;
+    entry.reset_n = reset_n;
+    entry.valid = valid;
+    entry.data = data;
+    entry.mark = mark;
+    entry.tag = 12'(tag);
+    ring_queue.push_back(entry);
+  endtask
+
+  task automatic ring_idle(int cycles);
+    for (int i = 0; i < cycles; i++) ring_push(1'b1, 1'b0, 8'h00, 1'b0, 0);
+  endtask
+
+  task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [7:0] data, bit mark, output int tag);
+    tag = next_tag;
+    next_tag = next_tag % (TAGS - 1) + 1;
+    response_done[tag] = 1'b0;
+    ring_push(1'b1, 1'b1, header, 1'b0, tag);
+    ring_push(1'b1, 1'b1, address, 1'b0, tag);
+    ring_push(1'b1, 1'b1, data, mark, tag);
+  endtask
+
+  task automatic ring_wait(int tag, int cycles, output bit ok, output logic [7:0] header, output logic [7:0] data);
+    ok = 1'b0;
+    for (int i = 0; i < cycles && !response_done[tag]; i++) @(negedge clk_ring);
+    @(negedge clk_ring);
+    ok = response_done[tag];
+    header = response_header[tag];
+    data = response_data[tag];
+  endtask
+
+  task automatic ring_access(logic [7:0] header, logic [7:0] address, logic [7:0] data,
+                             output logic [7:0] header_out, output logic [7:0] data_out);
+    int tag;
+    bit ok;
+    ring_send(header, address, data, 1'b0, tag);
+    ring_wait(tag, 60 + ring_queue.size(), ok, header_out, data_out);
+    if (!ok) $error("ring packet %h %h %h never came back", header, address, data);
+  endtask
+
+  // registers
+  logic [7:0] shadow[0:41];
+  bit         shadow_known[0:41];
+  int         expected_tap_groups = -1;
+
+  function automatic bit status_legal(logic [7:0] word);
+    if ($isunknown(word)) return 1'b0;
+    if (word[BUSY] && (word[DONE] || word[ABORTED])) return 1'b0;
+    if (word[DONE] && word[ABORTED]) return 1'b0;
+    if ((word[PASS] || word[UNDERRUN]) && !word[DONE]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit check_refusal(logic [7:0] header_out, int refusal, string what);
+    if (header_out[6] !== 1'b1)
+      $error("%s: header %h not marked served", what, header_out);
+    if (refusal == ACCEPT && header_out[5] !== 1'b0) $error("%s: refused, expected accepted", what);
+    if (refusal == REFUSE && header_out[5] !== 1'b1) $error("%s: accepted, expected refused", what);
+    return header_out[5];
+  endfunction
+
+  task automatic write_register(logic [7:0] address, logic [7:0] data, int refusal, output bit refused);
+    logic [7:0] header_out, data_out;
+    ring_access({3'b000, NODE}, address, data, header_out, data_out);
+    refused = check_refusal(header_out, refusal, $sformatf("write %h to %h", data, address));
+    if (data_out !== data) $error("write %h to %h returned data %h", data, address, data_out);
+    if (!refused && address < 8'h2A) begin
+      shadow[address] = data;
+      shadow_known[address] = 1'b1;
+    end
+  endtask
+
+  task automatic write(logic [7:0] address, logic [7:0] data);
+    bit refused;
+    write_register(address, data, ACCEPT, refused);
+  endtask
+
+  task automatic read_register(logic [7:0] address, int refusal, output logic [7:0] value);
+    logic [7:0] header_out;
+    bit refused;
+    ring_access({3'b100, NODE}, address, 8'h5A, header_out, value);
+    refused = check_refusal(header_out, refusal, $sformatf("read of %h", address));
+    if (refused) begin
+      if (value !== 8'h00) $error("refused read of %h returned %h", address, value);
+    end else if (address < 8'h10 || address == COMMAND) begin
+      if (value !== 8'h00) $error("read of %h returned %h, expected 00", address, value);
+    end else if (address < 8'h2A) begin
+      if (shadow_known[address] && value !== shadow[address])
+        $error("read of %h returned %h, expected %h", address, value, shadow[address]);
+    end else if (address == STATUS) begin
+      assert (status_legal(value)) else $error("illegal STATUS %b", value);
+    end else if (address == TAP_GROUPS) begin
+      if (expected_tap_groups >= 0 && value !== 8'(expected_tap_groups))
+        $error("TAP_GROUPS reads %0d, the case has %0d taps", value, num_taps);
+    end
+  endtask
+
+  task automatic read_status(output logic [7:0] word);
+    read_register(STATUS, ACCEPT, word);
+  endtask
+
+  task automatic wait_status(logic [7:0] mask, logic [7:0] value, int reads, output logic [7:0] word, input string what);
+    for (int i = 0; i < reads; i++) begin
+      read_status(word);
+      if ((word & mask) === value) return;
+    end
+    $error("STATUS never showed %s (last %b)", what, word);
+  endtask
+
+  // background STATUS reads
+  bit status_watch = 1'b0;
+  int status_reads = 0;
+
+  // Every fourth packet is for node 5'h0C, which must pass untouched.
+  task automatic watch_status();
+    logic [7:0] word, header_out, data_out, data;
+    while (status_watch) begin
+      read_status(word);
+      status_reads++;
+      if (status_reads % 4 == 0) begin
+        data = 8'(random_word(3));
+        ring_access(8'h0C, COMMAND, data, header_out, data_out);
+        if (header_out !== 8'h0C || data_out !== data)
+          $error("packet for node 0C left as %h .. %h", header_out, data_out);
+      end
+    end
+  endtask
+
+  task automatic expect_status(logic [7:0] value, string what);
+    logic [7:0] word;
+    wait_status(8'hFF, value, 30, word, what);
+  endtask
+
+  task automatic command(logic [7:0] code, int refusal, output bit refused);
+    write_register(COMMAND, code, refusal, refused);
+  endtask
+
+  task automatic issue(logic [7:0] code);
+    bit refused;
+    command(code, ACCEPT, refused);
+  endtask
+
+  // core side
+  int first_beat_cycle;
+  int last_beat_cycle;
+  real first_beat_time;
+  real last_beat_time;
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic bit beat_slot(int mode, int cycle);
+    case (mode)
+      SPREAD:  return (cycle * 7) % 16 < 7;
+      DENSE:   return 1'b1;
+      default: return random_word(0) % 4 != 0;
+    endcase
+  endfunction
+
+  task automatic send_beats(int mode, int first, int count);
+    int sent, cycle;
+    sent = 0;
+    cycle = 0;
+    while (sent < count) begin
+      @(negedge clk_core);
+      if (beat_slot(mode, cycle)) begin
+        beat_valid = 1'b1;
+        beat_data = case_beats[first + sent];
+        if (first + sent == 0) begin
+          apply_ipatov();
+          first_beat_cycle = int'(core_cycle);
+          first_beat_time = $realtime;
+        end else if (first + sent == 1) begin
+          scramble_ipatov();
+        end
+        last_beat_cycle = int'(core_cycle);
+        last_beat_time = $realtime;
+        sent++;
+      end else begin
+        beat_valid = 1'b0;
+        beat_data = {random_word(0), random_word(0), random_word(0)};
+      end
+      cycle++;
+    end
+    @(negedge clk_core);
+    beat_valid = 1'b0;
+  endtask
+
+  task automatic stray_beats(int count, logic [95:0] data);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk_core);
+      beat_valid = 1'b1;
+      beat_data = data;
+    end
+    @(negedge clk_core);
+    beat_valid = 1'b0;
+  endtask
+
+  // The Ipatov port counts only in the cycle of the first accepted beat, so it carries noise otherwise.
+  task automatic scramble_ipatov();
+    ipatov_index = 10'(random_word(0));
+    ipatov_amplitude = 25'(random_word(0));
+  endtask
+
+  task automatic apply_ipatov();
+    ipatov_index = case_ipatov[0][9:0];
+    ipatov_amplitude = case_ipatov[1][24:0];
+  endtask
+
+  task automatic program_case();
+    logic [7:0] groups;
+    expected_tap_groups = num_taps / 8;
+    read_register(TAP_GROUPS, ACCEPT, groups);
+    for (int address = 0; address < 42; address++) write(8'(address), case_regs[address]);
+    apply_ipatov();
+  endtask
+
+  task automatic start_measurement();
+    logic [7:0] word;
+    report_words.delete();
+    verdict_offer_cycle = -1;
+    issue(START);
+    scramble_ipatov();
+    wait_status(8'h01, 8'h01, 20, word, "busy after a start");
+    if ((word & 8'h7E) != 8'h00) $error("STATUS %b right after a start, expected only busy and ready", word);
+    core_cycles(80);
+  endtask
+
+  task automatic wait_words(int count, int cycles);
+    for (int i = 0; i < cycles && report_words.size() < count; i++) @(negedge clk_core);
+    if (report_words.size() < count)
+      $error("%0d of %0d report words after %0d cycles", report_words.size(), count, cycles);
+  endtask
+
+  task automatic check_report(bit underrun);
+    logic [63:0] expected;
+    int count;
+    wait_words(seg_count + 1, 20000);
+    core_cycles(40);
+    if (report_words.size() != seg_count + 1)
+      $error("case %s: %0d report words, expected %0d", case_name, report_words.size(), seg_count + 1);
+    for (int i = 0; i <= seg_count && i < report_words.size(); i++) begin
+      expected = case_report[i];
+      if (i == seg_count && underrun) begin
+        count = int'(report_words[i][51:44]);
+        if (count < 1 || count > 64) $error("underrun count %0d, expected 1 to 64", count);
+        expected[55] = 1'b0;
+        expected[54] = 1'b1;
+        expected[51:44] = report_words[i][51:44];
+      end
+      if (report_words[i] !== expected)
+        $error("case %s: report word %0d is %h, expected %h", case_name, i, report_words[i], expected);
+    end
+  endtask
+
+  task automatic check_done(bit refused, bit underrun);
+    logic [7:0] word, expected;
+    logic [63:0] verdict;
+    verdict = case_report[seg_count];
+    expected = {1'b1, refused, 2'b00, underrun, verdict[55] && !underrun, 2'b10};
+    wait_status(8'h03, 8'h02, 20, word, "done");
+    if (word !== expected) $error("STATUS %b after the verdict, expected %b", word, expected);
+  endtask
+
+  task automatic measure(int mode);
+    start_measurement();
+    send_beats(mode, 0, num_beats);
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+  endtask
+
+  task automatic readback_segment(int segment);
+    logic [7:0] word;
+    logic [31:0] expected;
+    write(READBACK_SEG, 8'(segment));
+    readback_words.delete();
+    issue(READBACK);
+    for (int i = 0; i < 40000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
+    core_cycles(20);
+    if (readback_words.size() != num_taps)
+      $error("case %s segment %0d: %0d readback words, expected %0d", case_name, segment, readback_words.size(), num_taps);
+    for (int k = 0; k < num_taps && k < readback_words.size(); k++) begin
+      expected = case_cir[segment * num_taps + k];
+      if (readback_words[k] !== expected)
+        $error("case %s segment %0d tap %0d reads back %h, expected %h", case_name, segment, k, readback_words[k], expected);
+    end
+    wait_status(8'h20, 8'h00, 20, word, "the readback finished");
+  endtask
+
+  task automatic readback_all();
+    for (int s = 0; s < seg_count; s++) readback_segment(s);
+  endtask
+
+  task automatic run_case(string name, int mode, bit readback);
+    load_case(name);
+    program_case();
+    measure(mode);
+    if (readback) readback_all();
+  endtask
+
+  task automatic expect_silence(int cycles, string what);
+    int reports, readbacks;
+    reports = report_words.size();
+    readbacks = readback_words.size();
+    core_cycles(cycles);
+    if (report_words.size() != reports || readback_words.size() != readbacks)
+      $error("%s: %0d report and %0d readback words appeared", what,
+             report_words.size() - reports, readback_words.size() - readbacks);
+  endtask
+
+  // resets
+  // Beats in the release cycle and the two after it must be ignored by the idle core.
+  task automatic core_reset(int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(cycles);
+    rst_core_n = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      beat_valid = 1'b1;
+      beat_data = {random_word(0), random_word(0), random_word(0)};
+      @(negedge clk_core);
+    end
+    beat_valid = 1'b0;
+  endtask
+
+  task automatic wait_core_word_cleared();
+    logic [7:0] word;
+    wait_status(8'h3F, 8'h00, 20, word, "the core word cleared by reset");
+  endtask
+
+  task automatic wait_ready();
+    logic [7:0] word;
+    wait_status(8'h80, 8'h80, 60, word, "ready");
+  endtask
+
+  task automatic ring_reset(int cycles);
+    for (int i = 0; i < cycles; i++) ring_push(1'b0, 1'b0, 8'h00, 1'b0, 0);
+  endtask
+
+  task automatic wait_ring_drained();
+    while (ring_queue.size() > 0) @(negedge clk_ring);
+  endtask
+
+  task automatic bring_up();
+    rst_core_n = 1'b0;
+    ring_hold_reset = 1'b1;
+    report_mode = HIGH;
+    readback_mode = HIGH;
+    repeat (4) @(negedge clk_ring);
+    core_cycles(4);
+    checking = 1'b1;
+    ring_hold_reset = 1'b0;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_ready();
+    expect_status(8'h80, "idle after reset");
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int latency, bound;
+    real rate;
+    load_case("workload");
+    program_case();
+    start_measurement();
+    send_beats(SPREAD, 0, num_beats);
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+    rate = real'(num_beats) * 1000.0 / (last_beat_time - first_beat_time + period_ns);
+    latency = verdict_offer_cycle - last_beat_cycle;
+    bound = 40 + seg_count * (num_taps + 30);
+    $display("FIGURE pulse_rate_mhz %0.2f", rate);
+    $display("FIGURE verdict_latency_cycles %0d", latency);
+    if (verdict_offer_cycle < 0 || latency > bound)
+      $error("verdict offered %0d cycles after the last beat, bound %0d", latency, bound);
+    readback_all();
+  endtask
+
+  // back-to-back measurements
+  task automatic test_b2b();
+    int tag;
+    bit ok;
+    logic [7:0] header_out, data_out, word;
+    logic [7:0] next_regs[0:41];
+
+    load_case("b2b");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    wait_words(seg_count + 1, 20000);
+    ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tag);
+    check_report(1'b0);
+    ring_wait(tag, 60, ok, header_out, data_out);
+    if (!ok) $error("start right after the verdict never came back");
+    void'(check_refusal(header_out, ACCEPT, "start right after the verdict"));
+    report_words.delete();
+    wait_status(8'h01, 8'h01, 20, word, "busy");
+    if (word !== 8'h81) $error("STATUS %b after the second start, expected 10000001", word);
+    core_cycles(80);
+
+    load_case("noisefloor");
+    next_regs = case_regs;
+    load_case("b2b");
+    fork
+      send_beats(DENSE, 0, num_beats);
+      for (int address = 0; address < 42; address++) write(8'(address), next_regs[address]);
+    join
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+    readback_all();
+
+    load_case("noisefloor");
+    apply_ipatov();
+    measure(DENSE);
+    readback_all();
+  endtask
+
+  // ready stalls
+  task automatic test_stalls();
+    report_mode = STALLS;
+    readback_mode = STALLS;
+    run_case("workload", DENSE, 1'b1);
+    run_case("b2b", GAPPY, 1'b1);
+
+    report_mode = LOW;
+    load_case("workload");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    core_cycles(1500);
+    if (report_words.size() != 0) $error("report words taken while ready was low");
+    report_mode = STALLS;
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+
+    readback_mode = LOW;
+    write(READBACK_SEG, 8'h02);
+    readback_words.delete();
+    issue(READBACK);
+    core_cycles(100);
+    expect_streaming();
+    readback_mode = STALLS;
+    for (int i = 0; i < 40000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
+    core_cycles(20);
+    if (readback_words.size() != num_taps) $error("%0d readback words under stalls", readback_words.size());
+    for (int k = 0; k < num_taps && k < readback_words.size(); k++)
+      if (readback_words[k] !== case_cir[2 * num_taps + k])
+        $error("stalled readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[2 * num_taps + k]);
+  endtask
+
+  task automatic expect_streaming();
+    logic [7:0] word;
+    read_status(word);
+    if (word[STREAMING] !== 1'b1) $error("STATUS %b during a stalled readback, expected the readback bit", word);
+  endtask
+
+  // core reset
+  task automatic test_core_reset();
+    logic [7:0] word;
+    int tag;
+    bit ok, refused;
+    logic [7:0] header_out, data_out;
+
+    load_case("b2b");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, 45);
+    fork
+      send_beats(DENSE, 45, num_beats - 45);
+      begin
+        core_cycles(10);
+        core_reset(400);
+      end
+      begin
+        repeat (8) @(negedge clk_ring);
+        wait_status(8'h80, 8'h00, 40, word, "not ready in core reset");
+      end
+    join
+    wait_ready();
+    expect_status(8'h80, "idle after a core reset");
+    expect_silence(10, "after a core reset in mid-segment");
+    measure(DENSE);
+    readback_all();
+
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    core_cycles(60);
+    core_reset(5);
+    wait_ready();
+    expect_status(8'h80, "idle after a core reset in detection");
+    expect_silence(400, "after a core reset in detection");
+    measure(DENSE);
+
+    report_mode = LOW;
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    for (int i = 0; i < 2000 && report_valid !== 1'b1; i++) @(negedge clk_core);
+    if (report_valid !== 1'b1) $error("no report word offered");
+    core_reset(3);
+    report_mode = HIGH;
+    wait_ready();
+    expect_silence(400, "after a core reset with a word offered");
+    measure(DENSE);
+    readback_mode = LOW;
+    write(READBACK_SEG, 8'h01);
+    issue(READBACK);
+    for (int i = 0; i < 2000 && readback_valid !== 1'b1; i++) @(negedge clk_core);
+    if (readback_valid !== 1'b1) $error("no readback word offered");
+    core_reset(3);
+    readback_mode = HIGH;
+    wait_ready();
+    expect_silence(400, "after a core reset with a readback word offered");
+
+    measure(DENSE);
+    readback_words.delete();
+    issue(READBACK);
+    for (int i = 0; i < 2000 && readback_words.size() < 40; i++) @(negedge clk_core);
+    core_reset(3);
+    if (readback_words.size() >= num_taps) $error("readback finished before the core reset");
+    wait_ready();
+    expect_silence(400, "after a core reset in a running readback");
+    measure(SPREAD);
+    readback_all();
+
+    load_case("small");
+    program_case();
+    // The sweep steps by one cycle while the request, the take and the
+    // acknowledge are still in flight.
+    for (int delay = 0; delay <= 48; delay += delay < 24 ? 1 : 6) begin
+      string outcome;
+      write(SEG_COUNT, case_regs[SEG_COUNT]);
+      report_words.delete();
+      ring_send({3'b000, NODE}, COMMAND, START, 1'b1, tag);
+      wait (ring_marks > 0);
+      ring_marks = 0;
+      core_cycles(delay);
+      core_reset(2 + delay % 7);
+      ring_wait(tag, 60, ok, header_out, data_out);
+      if (!ok) $error("start before a core reset never came back");
+      wait_ready();
+      wait_core_word_cleared();
+      read_status(word);
+      outcome = header_out[5] ? "refused at the ring" : word[REFUSED] ? "withdrawn" : "taken and ended";
+      $display("core reset %0d cycles after the start: %s", delay, outcome);
+      expect_silence(20, "after a start cut by a core reset");
+      measure(SPREAD);
+    end
+
+    for (int order = 0; order < 2; order++) begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      ring_hold_reset = 1'b1;
+      repeat (4) @(negedge clk_ring);
+      if (order == 0) begin
+        ring_hold_reset = 1'b0;
+        repeat (3) @(negedge clk_ring);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end else begin
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_cycles(order * 7);
+        ring_hold_reset = 1'b0;
+      end
+      wait_ready();
+      expect_status(8'h80, "idle after both resets");
+      write(SEG_COUNT, case_regs[SEG_COUNT]);
+      measure(DENSE);
+      readback_all();
+    end
+
+    for (int order = 0; order < 2; order++) begin
+      ring_send({3'b000, NODE}, COMMAND, START, 1'b1, tag);
+      wait (ring_marks > 0);
+      ring_marks = 0;
+      @(negedge clk_core);
+      core_cycles(order * 5);
+      rst_core_n = 1'b0;
+      ring_hold_reset = 1'b1;
+      repeat (3) @(negedge clk_ring);
+      if (order == 0) begin
+        ring_hold_reset = 1'b0;
+        core_cycles(30);
+        rst_core_n = 1'b1;
+      end else begin
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_cycles(30);
+        ring_hold_reset = 1'b0;
+      end
+      wait_ready();
+      expect_status(8'h80, "idle after both resets cut a start");
+      write(SEG_COUNT, case_regs[SEG_COUNT]);
+      measure(SPREAD);
+    end
+  endtask
+
+  // ring reset
+  task automatic test_ring_reset();
+    logic [7:0] word, header_out, data_out;
+    int tag, taken;
+    bit ok;
+
+    load_case("b2b");
+    program_case();
+    start_measurement();
+    fork
+      send_beats(DENSE, 0, num_beats);
+      begin
+        ring_idle(2);
+        ring_reset(3);
+        ring_send({3'b000, NODE}, READBACK_SEG, 8'h03, 1'b0, tag);
+        ring_wait(tag, 60, ok, header_out, data_out);
+        if (!ok) $error("write in the first ring cycle after reset never came back");
+        void'(check_refusal(header_out, ACCEPT, "write in the first ring cycle after reset"));
+        shadow[READBACK_SEG] = 8'h03;
+        read_register(READBACK_SEG, ACCEPT, word);
+        ring_reset(2);
+        ring_send({3'b100, NODE}, STATUS, 8'h00, 1'b0, tag);
+        ring_wait(tag, 60, ok, header_out, word);
+        if (!ok) $error("STATUS read in the first ring cycle after reset never came back");
+        void'(check_refusal(header_out, ACCEPT, "STATUS read in the first ring cycle after reset"));
+        assert (status_legal(word)) else $error("illegal STATUS %b after a ring reset", word);
+        if ((word & 8'h7E) != 8'h00) $error("STATUS %b after a ring reset in a measurement, expected zero or busy", word);
+      end
+    join
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+    readback_all();
+
+    // The registers are written once, because a ring reset must leave them as written.
+    taken = 0;
+    for (int offset = -3; offset <= 16; offset++) begin
+      int length;
+      logic [7:0] idle_word;
+      length = 2 + (offset + 3) % 3;
+      write(READBACK_SEG, 8'(offset & 3));
+      read_status(idle_word);
+      report_words.delete();
+      verdict_offer_cycle = -1;
+      tag = next_tag;
+      next_tag = next_tag % (TAGS - 1) + 1;
+      response_done[tag] = 1'b0;
+      for (int position = 0; position < 2 + offset + length || position < 3; position++) begin
+        bit in_reset;
+        in_reset = position >= 2 + offset && position < 2 + offset + length;
+        if (position < 3)
+          ring_push(!in_reset, 1'b1, position == 0 ? {3'b000, NODE} : position == 1 ? COMMAND : START, 1'b0, tag);
+        else
+          ring_push(!in_reset, 1'b0, 8'h00, 1'b0, 0);
+      end
+      wait_ring_drained();
+      repeat (20) @(negedge clk_ring);
+      read_status(word);
+      $display("ring reset %0d cycles after the start's data byte: %s", offset, word[BUSY] ? "taken" : "lost");
+      if (word[BUSY]) begin
+        taken++;
+        if (word !== 8'h81) $error("STATUS %b after a start taken across a ring reset, expected 10000001", word);
+        if (offset <= 0) $error("start taken although its data byte met the ring reset");
+        core_cycles(80);
+        send_beats(DENSE, 0, num_beats);
+        check_report(1'b0);
+        check_done(1'b0, 1'b0);
+      end else begin
+        if (word !== idle_word)
+          $error("STATUS %b after a start lost to a ring reset, expected %b as before", word, idle_word);
+        repeat (10) @(negedge clk_ring);
+        read_status(word);
+        if (word[BUSY]) $error("busy rose late after a ring reset at offset %0d", offset);
+        expect_silence(50, "after a start that was not taken");
+        if (offset >= 12) $error("start not taken with the ring reset %0d cycles after it", offset);
+      end
+    end
+    $display("ring reset sweep: %0d of 20 starts taken", taken);
+    readback_all();
+  endtask
+
+  // abort
+  task automatic test_abort();
+    logic [7:0] word;
+    bit refused;
+
+    load_case("b2b");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, 50);
+    abort_sent = 1'b1;
+    issue(ABORT);
+    fork
+      send_beats(DENSE, 50, num_beats - 50);
+      wait_status(8'h13, 8'h10, 20, word, "aborted");
+    join
+    expect_silence(500, "after an abort in mid-segment");
+    expect_status(8'h90, "aborted and idle");
+    abort_sent = 1'b0;
+    measure(DENSE);
+    readback_all();
+
+    report_mode = LOW;
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    for (int i = 0; i < 2000 && report_valid !== 1'b1; i++) @(negedge clk_core);
+    if (report_valid !== 1'b1) $error("no report word offered");
+    abort_sent = 1'b1;
+    issue(ABORT);
+    wait_status(8'h13, 8'h10, 20, word, "aborted in detection");
+    if (report_valid !== 1'b0) $error("report word still offered after an abort");
+    report_mode = HIGH;
+    expect_silence(500, "after an abort in detection");
+    abort_sent = 1'b0;
+    measure(DENSE);
+
+    report_mode = HOLD_VERDICT;
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    for (int i = 0; i < 2000 && !(report_valid === 1'b1 && report_data[63:60] == 4'h2); i++) @(negedge clk_core);
+    issue(ABORT);
+    repeat (20) @(negedge clk_ring);
+    read_status(word);
+    if (word[ABORTED] || !word[BUSY]) $error("STATUS %b after an abort with the verdict offered", word);
+    report_mode = HIGH;
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+
+    issue(ABORT);
+    repeat (20) @(negedge clk_ring);
+    check_done(1'b0, 1'b0);
+
+    readback_mode = LOW;
+    write(READBACK_SEG, 8'h01);
+    readback_words.delete();
+    issue(READBACK);
+    core_cycles(50);
+    issue(ABORT);
+    repeat (20) @(negedge clk_ring);
+    expect_streaming();
+    readback_mode = STALLS;
+    for (int i = 0; i < 20000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
+    core_cycles(20);
+    if (readback_words.size() != num_taps) $error("%0d readback words after an abort", readback_words.size());
+    for (int k = 0; k < num_taps && k < readback_words.size(); k++)
+      if (readback_words[k] !== case_cir[num_taps + k])
+        $error("readback tap %0d after an abort: %h, expected %h", k, readback_words[k], case_cir[num_taps + k]);
+    readback_mode = HIGH;
+    check_done(1'b0, 1'b0);
+
+    load_case("small");
+    program_case();
+    measure(SPREAD);
+    readback_all();
+  endtask
+
+  // limits
+  task automatic test_limits();
+    logic [7:0] word;
+    int tag;
+    bit ok;
+    logic [7:0] header_out, data_out;
+
+    load_case("constant");
+    program_case();
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk_core);
+      beat_valid = random_word(0) % 3 != 0;
+      beat_data = {random_word(0), random_word(0), random_word(0)};
+    end
+    @(negedge clk_core);
+    beat_valid = 1'b0;
+    expect_silence(20, "beats while idle");
+    expect_status(8'h80, "idle after beats while idle");
+
+    report_words.delete();
+    ring_send({3'b000, NODE}, COMMAND, START, 1'b1, tag);
+    wait (ring_marks > 0);
+    ring_marks = 0;
+    stray_beats(400, case_beats[0]);
+    ring_wait(tag, 60, ok, header_out, data_out);
+    void'(check_refusal(header_out, ACCEPT, "start with beats already running"));
+    check_report(1'b1);
+    check_done(1'b0, 1'b1);
+    readback_all();
+
+    run_case("saturate", DENSE, 1'b1);
+    run_case("empty", SPREAD, 1'b1);
+
+    load_case("ties");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    stray_beats(100, case_beats[3]);
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+    readback_all();
+
+    run_case("noisefloor", GAPPY, 1'b1);
+    run_case("counterwrap", SPREAD, 1'b1);
+
+    // No case has three segments. We run the first three of the workload,
+    // whose segment words and CIR stay the same, and recompute the verdict.
+    load_case("workload");
+    seg_count = 3;
+    num_beats = 3 * seg_beats;
+    case_report[3] = case_report[4];
+    case_report[3][59] = 1'b0;
+    case_report[3][55] = &case_report[4][58:56];
+    case_report[3][53:52] = 2'd2;
+    program_case();
+    write(SEG_COUNT, {case_regs[SEG_COUNT][7:3], 3'd3});
+    measure(DENSE);
+    readback_all();
+  endtask
+
+  // registers and ring framing
+  task automatic test_registers();
+    logic [7:0] word, value, header_out, data_out;
+    logic [7:0] bad_codes[6] = '{8'h00, 8'h03, 8'h05, 8'h08, 8'h81, 8'hFF};
+    logic [7:0] unknown[10] = '{8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F, 8'h33, 8'h40, 8'h8F, 8'hFF};
+    bit refused, ok, command_locked;
+    int tag, tags[4];
+
+    load_case("small");
+    expected_tap_groups = num_taps / 8;
+    read_register(TAP_GROUPS, ACCEPT, value);
+    write_register(TAP_GROUPS, 8'h00, REFUSE, refused);
+    read_register(TAP_GROUPS, ACCEPT, value);
+    write_register(STATUS, 8'hFF, REFUSE, refused);
+    expect_status(8'h80, "idle");
+    read_register(COMMAND, ACCEPT, value);
+
+    for (int address = 0; address < 42; address++) write(8'(address), 8'(random_word(0)));
+    for (int address = 0; address < 42; address++) read_register(8'(address), ACCEPT, value);
+    for (int address = 16; address < 42; address++) write(8'(address), ~shadow[address]);
+    for (int address = 0; address < 42; address++) read_register(8'(address), ACCEPT, value);
+
+    foreach (bad_codes[i]) command(bad_codes[i], REFUSE, refused);
+    foreach (unknown[i]) begin
+      read_register(unknown[i], REFUSE, value);
+      write_register(unknown[i], 8'hA5, REFUSE, refused);
+    end
+
+    // other nodes and served packets
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] header;
+      header = 8'(random_word(0)) & 8'hBF;
+      if (header[4:0] == NODE) header[4:0] = 5'h0A;
+      if (i == 6) header = {3'b010, NODE};
+      if (i == 7) header = {3'b011, NODE};
+      ring_access(header, SEG_COUNT, 8'h07, header_out, data_out);
+      if (header_out !== header || data_out !== 8'h07)
+        $error("packet %h %h %h left as %h .. %h", header, SEG_COUNT, 8'h07, header_out, data_out);
+    end
+    read_register(SEG_COUNT, ACCEPT, value);
+
+    // back-to-back packets and incomplete tails
+    ring_send({3'b000, NODE}, 8'h12, 8'h3C, 1'b0, tags[0]);
+    ring_send({3'b100, NODE}, 8'h12, 8'h00, 1'b0, tags[1]);
+    ring_send({3'b000, NODE}, 8'h13, 8'hC3, 1'b0, tags[2]);
+    ring_send({3'b100, NODE}, 8'h13, 8'h00, 1'b0, tags[3]);
+    ring_push(1'b1, 1'b1, {3'b000, NODE}, 1'b0, 0);
+    ring_push(1'b1, 1'b1, SEG_COUNT, 1'b0, 0);
+    ring_idle(1);
+    ring_wait(tags[3], 80, refused, header_out, data_out);
+    for (int i = 0; i < 4; i++) begin
+      bit ok;
+      ring_wait(tags[i], 5, ok, header_out, data_out);
+      if (!ok || header_out[5:0] !== {1'b0, NODE} || !header_out[6])
+        $error("back-to-back packet %0d: ok %b header %h", i, ok, header_out);
+      if (i == 1 && data_out !== 8'h3C) $error("back-to-back read returned %h, expected 3C", data_out);
+      if (i == 3 && data_out !== 8'hC3) $error("back-to-back read returned %h, expected C3", data_out);
+    end
+    shadow[8'h12] = 8'h3C;
+    shadow[8'h13] = 8'hC3;
+    ring_push(1'b1, 1'b1, {3'b000, NODE}, 1'b0, 0);
+    ring_idle(2);
+    ring_push(1'b1, 1'b1, SEG_COUNT, 1'b0, 0);
+    ring_push(1'b1, 1'b1, 8'h00, 1'b0, 0);
+    ring_idle(2);
+    ring_push(1'b1, 1'b1, {3'b000, NODE}, 1'b0, 0);
+    ring_push(1'b1, 1'b1, SEG_COUNT, 1'b0, 0);
+    ring_idle(1);
+    ring_push(1'b1, 1'b1, 8'h00, 1'b0, 0);
+    ring_idle(1);
+    for (int address = 16; address < 42; address++) read_register(8'(address), ACCEPT, value);
+
+    // refused starts
+    program_case();
+    foreach (bad_codes[i]) begin
+      logic [7:0] count, length;
+      count = i == 0 ? 8'h00 : i == 1 ? 8'h05 : i == 2 ? 8'h07 : i == 3 ? 8'hF8 : case_regs[SEG_COUNT];
+      length = i == 4 ? 8'h00 : i == 5 ? 8'hC0 : case_regs[SEG_LEN];
+      write(SEG_COUNT, count);
+      write(SEG_LEN, length);
+      command(START, REFUSE, refused);
+      expect_status(8'hC0, "refused after a bad start");
+    end
+    write(SEG_COUNT, case_regs[SEG_COUNT] | 8'h08);
+    write(SEG_LEN, case_regs[SEG_LEN] | 8'hC0);
+    measure(SPREAD);
+
+    // commands that meet a measurement or a readback
+    start_measurement();
+    command(START, ACCEPT, refused);
+    wait_status(8'h41, 8'h41, 20, word, "busy and refused");
+    command(READBACK, ACCEPT, refused);
+    expect_status(8'hC1, "busy and refused");
+    for (int address = 16; address < 42; address++) write(8'(address), 8'(random_word(0)));
+    send_beats(SPREAD, 0, num_beats);
+    check_report(1'b0);
+    check_done(1'b1, 1'b0);
+
+    program_case();
+    start_measurement();
+    report_mode = LOW;
+    send_beats(DENSE, 0, num_beats);
+    readback_words.delete();
+    command(READBACK, ACCEPT, refused);
+    expect_status(8'hC1, "a readback refused in detection");
+    for (int i = 0; i < 2000 && report_valid !== 1'b1; i++) @(negedge clk_core);
+    command(READBACK, ACCEPT, refused);
+    command(START, ACCEPT, refused);
+    expect_status(8'hC1, "commands refused with a report word offered");
+    report_mode = HIGH;
+    check_report(1'b0);
+    check_done(1'b1, 1'b0);
+    if (readback_words.size() != 0) $error("a refused readback streamed %0d words", readback_words.size());
+
+    // A command and a write right behind a start meet the same lock, so they
+    // must both be refused or both be accepted at the ring.
+    program_case();
+    report_words.delete();
+    ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tags[0]);
+    ring_send({3'b000, NODE}, COMMAND, READBACK, 1'b0, tags[1]);
+    ring_send({3'b000, NODE}, SEG_COUNT, 8'h02, 1'b0, tags[2]);
+    ring_wait(tags[2], 80, ok, header_out, data_out);
+    ring_wait(tags[0], 5, ok, header_out, data_out);
+    void'(check_refusal(header_out, ACCEPT, "start followed by a readback"));
+    ring_wait(tags[1], 5, ok, header_out, data_out);
+    command_locked = header_out[5];
+    $display("readback right behind a start: %s at the ring", command_locked ? "refused" : "accepted");
+    ring_wait(tags[2], 5, ok, header_out, data_out);
+    if (!header_out[5]) shadow[SEG_COUNT] = 8'h02;
+    read_register(SEG_COUNT, ACCEPT, value);
+    wait_status(8'h41, 8'h41, 20, word, "busy and refused");
+    core_cycles(80);
+    send_beats(SPREAD, 0, num_beats);
+    check_report(1'b0);
+    check_done(1'b1, 1'b0);
+
+    program_case();
+    report_words.delete();
+    ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tags[0]);
+    ring_send({3'b000, NODE}, SEG_COUNT, 8'h02, 1'b0, tags[1]);
+    ring_wait(tags[1], 80, ok, header_out, data_out);
+    ring_wait(tags[0], 5, ok, header_out, data_out);
+    void'(check_refusal(header_out, ACCEPT, "start followed by a write"));
+    ring_wait(tags[1], 5, ok, header_out, data_out);
+    void'(check_refusal(header_out, command_locked ? REFUSE : ACCEPT, "write right behind a start"));
+    if (!header_out[5]) shadow[SEG_COUNT] = 8'h02;
+    read_register(SEG_COUNT, ACCEPT, value);
+    wait_status(8'h41, 8'h01, 20, word, "busy");
+    core_cycles(80);
+    send_beats(SPREAD, 0, num_beats);
+    check_report(1'b0);
+    check_done(1'b0, 1'b0);
+
+    program_case();
+    readback_mode = LOW;
+    write(READBACK_SEG, 8'h00);
+    readback_words.delete();
+    issue(READBACK);
+    core_cycles(50);
+    command(START, ACCEPT, refused);
+    command(READBACK, ACCEPT, refused);
+    read_status(word);
+    if (word !== {5'b11100, case_report[seg_count][55], 2'b10})
+      $error("STATUS %b with refused commands during a readback", word);
+    readback_mode = STALLS;
+    for (int i = 0; i < 20000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
+    core_cycles(20);
+    if (readback_words.size() != num_taps) $error("%0d readback words", readback_words.size());
+    for (int k = 0; k < num_taps && k < readback_words.size(); k++)
+      if (readback_words[k] !== case_cir[k]) $error("readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[k]);
+    expect_status({5'b11000, case_report[seg_count][55], 2'b10}, "done after the readback");
+
+    write(READBACK_SEG, 8'h03);
+    readback_words.delete();
+    issue(READBACK);
+    for (int i = 0; i < 2000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
+    expect_silence(50, "after a readback of an unmeasured segment");
+    if (readback_words.size() != num_taps)
+      $error("%0d readback words from an unmeasured segment, expected %0d", readback_words.size(), num_taps);
+
+    // not ready in core reset
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_status(8'h80, 8'h00, 40, word, "not ready");
+    command(START, REFUSE, refused);
+    wait_status(8'hC0, 8'h40, 20, word, "refused in core reset");
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_ready();
+    write(SEG_COUNT, case_regs[SEG_COUNT]);
+    measure(DENSE);
+    readback_all();
+  endtask
+
+  // run
+  initial begin
+    real high_ns, ring_offset_ns, watchdog_us;
+    logic [7:0] status_word;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int i = 0; i < 4; i++) random_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h1234567 * (i + 1);
+    for (int i = 0; i < 41; i++) void'(random_word(i % 4));
+    for (int i = 0; i < 42; i++) shadow_known[i] = 1'b0;
+    for (int i = 0; i < TAGS; i++) response_done[i] = 1'b0;
+    stall_left[0] = 0;
+    stall_left[1] = 0;
+
+    high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    ring_offset_ns = 1.0 + real'(random_word(0) % 24000) / 1000.0;
+    $display("test %s, seed %0d, clk_core %0.3f ns, clk_ring offset %0.3f ns", test_name, seed, period_ns, ring_offset_ns);
+
+    fork
+      forever begin
+        #(period_ns - high_ns) clk_core = 1'b1;
+        #(high_ns) clk_core = 1'b0;
+      end
+      begin
+        #(ring_offset_ns);
+        forever begin
+          #(RING_HALF_NS) clk_ring = 1'b1;
+          #(RING_HALF_NS) clk_ring = 1'b0;
+        end
+      end
+    join_none
+
+    watchdog_us = 500.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $error("watchdog: test %s still running after %0.0f us", test_name, watchdog_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    bring_up();
+    if (test_name inside {"workload", "b2b", "stalls", "abort", "limits"}) begin
+      status_watch = 1'b1;
+      fork
+        watch_status();
+      join_none
+    end
+    case (test_name)
+      "workload":   test_workload();
+      "b2b":        test_b2b();
+      "stalls":     test_stalls();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "abort":      test_abort();
+      "limits":     test_limits();
+      "registers":  test_registers();
+      default:      $fatal(1, "unknown test %s", test_name);
+    endcase
+
+    status_watch = 1'b0;
+    report_mode = HIGH;
+    readback_mode = HIGH;
+    expect_silence(100, "at the end");
+    read_status(status_word);
+    $display("test %s finished at %0.1f us after %0d background STATUS reads", test_name, $realtime / 1000.0, status_reads);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
