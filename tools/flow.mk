@@ -123,3 +123,104 @@ check-selftest: $(CHECK_NETLIST)
 	! poppy sim -DFUNCTIONAL $(BUILD)/reports/scan_cut.v tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb \
 	    $(CHAIN_LENGTHS) > $(BUILD)/reports/scan_cut.log 2>&1
 	@echo "every own check failed on its bad input"
+
+# Stages after placement read flow/route.mk, which adds the corners, the
+# clock tree, routing and fill to the placement settings.
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# CTS_ARGS replaces the flow's own tree options, so the cluster size of
+# route.mk is repeated here.
+LAYPNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/route.mk) \
+             BUILD_DIR=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYPNR_CTS_ARGS)"
+LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/korcula_rrx/base
+
+# Clock tree, then setup and hold repair against the budgets on the tree
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(LAYPNR_CTS_ARGS) $(shell $(LAYPNR) -version)))
+$(BUILD)/layout/4_cts.odb: $(BUILD)/stamps/cts.sha256
+	@mkdir -p $(RESULTS) $(BUILD)/reports
+	cp $(BUILD)/layout/3_place.odb $(RESULTS)/3_place.odb
+	cp $(BUILD)/layout/2_floorplan.sdc $(RESULTS)/3_place.sdc
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_cts.sdc $(@D)/4_cts.sdc
+	cp $(REPORTS)/4_cts_timing.txt $(BUILD)/reports/cts_timing.txt
+	grep "^summary:" $(BUILD)/reports/cts_timing.txt
+	cp $(RESULTS)/4_cts.odb $@
+
+$(BUILD)/layout/4_cts.def: $(BUILD)/layout/4_cts.odb
+	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
+
+# Global routing with repair on its parasitics and antenna repair
+$(eval $(call content_stamp,grt,$(GRT_INPUTS),$(shell $(LAYPNR) -version)))
+$(BUILD)/layout/5_1_grt.odb: $(BUILD)/stamps/grt.sha256
+	@mkdir -p $(RESULTS) $(BUILD)/reports
+	cp $(BUILD)/layout/4_cts.odb $(RESULTS)/4_cts.odb
+	cp $(BUILD)/layout/4_cts.sdc $(RESULTS)/4_cts.sdc
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.sdc $(@D)/5_1_grt.sdc
+	{ grep -iE "overflow|GRT-0(096|097|101|103|115|116|118|119|120)" $(LOGS)/5_1_grt.log; echo; cat $(REPORTS)/5_1_grt_timing.txt; } \
+	    > $(BUILD)/reports/grt_timing.txt
+	cp $(REPORTS)/congestion.rpt $(BUILD)/reports/grt_congestion.rpt
+	grep -iE "^summary:|overflow" $(BUILD)/reports/grt_timing.txt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(BUILD)/layout/5_1_grt.def: $(BUILD)/layout/5_1_grt.odb
+	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
+
+# Detailed routing, with antenna repair on the routed nets
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(shell $(LAYPNR) -version)))
+$(BUILD)/layout/5_2_route.odb: $(BUILD)/stamps/route.sha256
+	@mkdir -p $(RESULTS) $(BUILD)/reports
+	cp $(BUILD)/layout/5_1_grt.odb $(RESULTS)/5_1_grt.odb
+	cp $(BUILD)/layout/5_1_grt.sdc $(RESULTS)/5_1_grt.sdc
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-5_2_route
+	cp $(REPORTS)/5_route_drc.rpt $(BUILD)/reports/route_drc.rpt
+	cp $(REPORTS)/drt_antennas.log $(BUILD)/reports/route_antennas.txt
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(BUILD)/layout/5_2_route.def: $(BUILD)/layout/5_2_route.odb
+	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
+
+# Fill cells, the final database, extraction and the GDS merged with the SRAMs
+$(eval $(call content_stamp,final,$(FINAL_INPUTS),$(shell $(LAYPNR) -version)))
+$(BUILD)/layout/6_final.odb: $(BUILD)/stamps/final.sha256
+	@mkdir -p $(RESULTS) $(BUILD)/final
+	cp $(BUILD)/layout/5_2_route.odb $(RESULTS)/5_2_route.odb
+	cp $(BUILD)/layout/5_1_grt.sdc $(RESULTS)/5_1_grt.sdc
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) do-gds
+	cp $(RESULTS)/6_final.def $(@D)/6_final.def
+	cp $(RESULTS)/6_final.sdc $(@D)/6_final.sdc
+	cp $(RESULTS)/6_final.v $(BUILD)/final/korcula_rrx.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/korcula_rrx.gds
+	cp $(RESULTS)/6_final.def $(BUILD)/final/korcula_rrx.def
+	cp $(RESULTS)/6_final.odb $@
+
+$(BUILD)/layout/6_final.def $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds: $(BUILD)/layout/6_final.odb
+
+# Hand-off views, each corner and each mode in a session of its own
+# With several corners loaded, a timing model takes the slow corner's
+# clock-to-output at the fast corner too, which would hide hold misses above.
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(FLOORPLAN_MACRO)_fast_1p32V_m55C.lib
+BLOCK_VIEWS = DB_FILE=$(BUILD)/layout/6_final.odb VIEWS_DIR=$(BUILD)/views RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+              $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/block_views.tcl
+
+$(eval $(call content_stamp,views,$(VIEWS_INPUTS),$(shell $(LAYPNR) -version)))
+$(BUILD)/views/korcula_rrx.lef: $(BUILD)/stamps/views.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	grep -v "^set_driving_cell" constraints/korcula_rrx_func.sdc > $(@D)/timing_model.sdc
+	CORNER=slow VIEW_NAME=slow CAP_SCALE=1.12 LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/slow.log 2>&1
+	CORNER=fast VIEW_NAME=fast CAP_SCALE=0.88 LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/fast.log 2>&1
+	for mode in func shift; do \
+	    MODE=$$mode VIEW_NAME=$$mode CAP_SCALE=1.12 LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/korcula_rrx_$$mode.sdc \
+	        $(BLOCK_VIEWS) > $(@D)/$$mode.log 2>&1 || exit 1; \
+	done
+	rm $(@D)/timing_model.sdc
+	ls $(@D)
+
+# Cell density in each placement region of the placed design
+region-density: $(BUILD)/layout/3_place.odb
+	DB_FILE=$< $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/region_density.tcl 2>&1 | grep -E "^region|ERROR"
