@@ -12,7 +12,7 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints picture clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density picture clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest
 
@@ -31,6 +31,13 @@ SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) constraints/korcula_rrx_func.sdc tool
 FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk constraints/korcula_rrx_func.sdc \
                    flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk constraints/korcula_rrx_func.sdc
+CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc constraints/korcula_rrx_func.sdc flow/route.mk \
+             flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl
+GRT_INPUTS = $(BUILD)/layout/4_cts.odb $(BUILD)/layout/4_cts.sdc flow/route.mk flow/route_tracks.tcl flow/post_grt.tcl \
+             flow/stage_report.tcl
+ROUTE_INPUTS = $(BUILD)/layout/5_1_grt.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
+FINAL_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
+VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
 
 include tools/flow.mk
@@ -38,6 +45,11 @@ include tools/flow.mk
 synth: $(BUILD)/synth/korcula_rrx.v
 floorplan: $(BUILD)/layout/2_floorplan.def
 place: $(BUILD)/layout/3_place.def $(BUILD)/reports/placed_timing.txt
+cts: $(BUILD)/layout/4_cts.def
+grt: $(BUILD)/layout/5_1_grt.def
+route: $(BUILD)/layout/5_2_route.def
+final: $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds
+views: $(BUILD)/views/korcula_rrx.lef
 equivalence: $(BUILD)/equivalence/passed
 
 # Floorplan and scan targets against the placed design

@@ -1,0 +1,3 @@
+# Timing on global routes, after repair
+set stage_name 5_1_grt
+source [file join [file dirname [info script]] stage_report.tcl]
