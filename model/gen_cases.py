@@ -321,6 +321,31 @@ def case_counterwrap(rng, num_taps):
     return Case("counterwrap", regs, ipatov_index, ipatov_amplitude, beats, result)
 
 
+def case_earlypeak(rng, num_taps):
+    regs = random_regs(rng, 2, 1, noise_taps=2, peak_frac=0x40, noise_mult=0x10,
+                       index_tol=0, amp_ratio=0x40, win_start=rng.randrange(900))
+    signs = polarity_signs(regs, 128)
+    # segment 0: peak at tap 1, tap 0 above the threshold ahead of it
+    beats = channel_beats(rng, signs, 0, 64, {0: (9, -7), 1: (-12, 11)}, noise=2)
+    # segment 1: peak at tap 0, tap 1 above the threshold behind it
+    beats += channel_beats(rng, signs, 64, 64, {0: (13, 10), 1: (8, -8)}, noise=2)
+
+    config = model.config_from_regs(regs)
+    ipatov_index = config.win_start
+    trial = measure(regs, beats, ipatov_index, 0, num_taps)
+    ipatov_amplitude = passing_amplitude(trial, 0x40)
+    result = measure(regs, beats, ipatov_index, ipatov_amplitude, num_taps)
+
+    first, second = (r.detection for r in result.results)
+    first_powers, second_powers = (model.tap_powers(cir) for cir in result.cirs)
+    require(first.peak_index == 1 and first.found and first.first_path == 0
+            and first_powers[0] > first.threshold, "earlypeak segment 0 detection")
+    require(second.peak_index == 0 and second.found and second.first_path == 0
+            and second_powers[1] > second.threshold, "earlypeak segment 1 detection")
+    require([r.passed for r in result.results] == [True, True], "earlypeak must pass")
+    return Case("earlypeak", regs, ipatov_index, ipatov_amplitude, beats, result)
+
+
 def case_small(rng, num_taps):
     regs = random_regs(rng, 1, 1)
     beats = [random_beat(rng) for _ in range(64)]
@@ -339,6 +364,7 @@ CASES = {
     "constant": (case_constant, 0x4B52_0007),
     "counterwrap": (case_counterwrap, 0x4B52_0008),
     "small": (case_small, 0x4B52_0009),
+    "earlypeak": (case_earlypeak, 0x4B52_000A),
 }
 
 

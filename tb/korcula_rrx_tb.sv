@@ -1155,6 +1155,7 @@ module korcula_rrx_tb;
 
     run_case("noisefloor", GAPPY, 1'b1);
     run_case("counterwrap", SPREAD, 1'b1);
+    run_case("earlypeak", DENSE, 1'b1);
 
     // No case has three segments. We run the first three of the workload,
     // whose segment words and CIR stay the same, and recompute the verdict.
