@@ -31,6 +31,7 @@ $(BUILD)/layout/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha256
 	    --macro-lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef --macro $(FLOORPLAN_MACRO) --scan-flop $(FLOORPLAN_SCAN_FLOP) \
 	    --utilization $(FLOORPLAN_UTILIZATION) --min-channel $(FLOORPLAN_MIN_CHANNEL) \
 	    --slice-height $(FLOORPLAN_SLICE_HEIGHT) --halo $(FLOORPLAN_BANK_HALO) --margin $(FLOORPLAN_MARGIN) \
+	    --core-height $(FLOORPLAN_CORE_HEIGHT) \
 	    --out $(BUILD)/floorplan
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-yosys do-1_synth do-floorplan
