@@ -12,7 +12,7 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density picture clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest
 
@@ -61,32 +61,25 @@ check-floorplan: $(BUILD)/layout/3_place.def
 early: $(BUILD)/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Placement picture
-picture: doc/placement.png
+# Pin order for the top level, from the routed DEF
+pin-order: $(BUILD)/final/korcula_rrx.def
+	python3 scripts/pin_order.py $< -o doc/pin_order.csv
 
-doc/placement.png: $(BUILD)/layout/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl
+# Whole sign-off from the checkout to GDS, with the own checks on the final
+# netlist
+FINAL_NETLIST = $(BUILD)/final/korcula_rrx.v
 
-# Reference model
-model-test:
-	python3 -m pytest -q model/test_model.py
+signoff: final views
+	$(MAKE) --no-print-directory check-floorplan check-constraints region-density
+	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
+	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-# Testbench, mutants and the lock, judged by sign-off
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+# Layout picture of the routed block
+picture: doc/layout.png
 
-# One testbench run in the simulator, for example make sim TEST=stalls SEED=2
-TEST ?= workload
-SEED ?= 1
-
-# No timing exception may name the beat bus or its valid
-check-constraints:
-	python3 scripts/check_beat_exceptions.py constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
-
-# Share of flops behind clock gates, synthesized and placed netlists
-gating: $(BUILD)/synth/korcula_rrx.v $(BUILD)/layout/3_place.v
-	python3 scripts/gating_fraction.py $(BUILD)/synth/korcula_rrx.v
-	python3 scripts/gating_fraction.py $(BUILD)/layout/3_place.v
+doc/layout.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit -threads $(THREADS) flow/layout_picture.tcl
 
 clean:
 	rm -rf $(BUILD)/*

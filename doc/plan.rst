@@ -17,8 +17,8 @@ Sizes
 =================  ==========================  =========================================
 Name               Value                       Note
 =================  ==========================  =========================================
-``NUM_TAPS``       128 (96 to 160, steps of 8)  taps per segment, one chip apart
-``Q``              ``NUM_TAPS / 8``             taps per chip phase, 16 at 128
+``NUM_TAPS``       96 (96 to 160, steps of 8)   taps per segment, one chip apart
+``Q``              ``NUM_TAPS / 8``             taps per chip phase, 12 at 96
 ``W``              32 beats                     flush window
 ``L``              ``SEG_LEN x 64`` beats       segment length, 64 to 4,032
 segments           1 to 4                       ``SEG_COUNT``
@@ -379,18 +379,25 @@ Floorplan
 
 The outline is a rectangle at 2:1 with the bottom edge long, at 53%
 utilization: the scan-swapped netlist's cell area plus the eight macros, over
-the core area. At about 0.65 mm2 of cells and 0.77 mm2 of SRAM the core is
-about 2,320 x 1,160 um. It is fixed at RTL freeze.
+the core area. At 96 taps the scan-swapped cells take 721,353 um2 and the
+banks 770,133 um2, so the core is 2358.72 x 1179.36 um (53.62%, the height
+rounded to four rows so that the width lies on the site grid). With 10 um
+margins the die is 2378.88 x 1202.04 um. The outline is frozen with the RTL.
 
 Each chip phase is a tile: bank j in R0 with its pins on its bottom edge, and
-slice j placed directly under those pins in a band about 190 um tall. A slice
-holds about 64,000 um2 of cells, which would fill 61% of a 150 um band before
-the clock tree. Three tile rows run down from the top edge (phases 0 to 2, 3
-to 5, and 6 and 7), about 980 um in all. The outer banks of each row sit flush
-with the core's left and right edges, so the two channels between them are
-``(W - 3 x 702.83) / 2`` wide, at least 40 um, which needs a core at least
-2,190 um wide. The detector, report and STS generator fill the third row's
-free third and the band along the bottom edge, with the beat and report port
+slice j placed directly under those pins. Right under the bank a strip three
+rows tall holds the slice's DOUT capture registers, because the SRAM's clock
+to DOUT leaves well under a nanosecond for the wire. The band under the bank
+is 215 um tall, capture strip included. At 96 taps a slice holds about 55,000 um2 of cells, 40% of its
+region after placement (``runs/03_placement_96.rst``). A band of 150 um would
+have been too dense for the band that carries every bank connection. Three tile
+rows run down from the top edge (phases 0 to 2, 3 to 5, and 6 and 7), 1,056
+um in all. The outer banks of each row sit flush with the core's left and
+right edges, so the two channels between them are ``(W - 3 x 702.83) / 2``
+wide, at least 40 um, which needs a core at least 2,190 um wide. The frozen
+core gives 125.1 um channels. The detector and STS generator fill the third
+row's free third and the band along the bottom edge, and the report, readback
+and core control sit in the bottom band with the beat and report port
 registers under their pins. The ring interface sits at the left edge.
 
 The banks block Metal1 to Metal4 and Metal5 runs horizontally, so the channels
@@ -418,3 +425,12 @@ Report and readback outputs    2.95 ns from register to pin
 SRAM input hold                up to 1.15 ns at the slow corner on DIN and ADDR, about 0.4 ns on
                                MEN, WEN and REN, met by delay cells in front of the banks
 =============================  ====================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at ``NUM_TAPS`` = 96. The first synthesis counted 41,563
+logic cells at 128 taps and 35,760 at 96, the value in range nearest the
+planned 33,000 cells. The outline is frozen with it: core 2358.72 x 1179.36
+um, die 2378.88 x 1202.04 um. Later RTL changes need a reason from a report, a
+review finding or a failing test.

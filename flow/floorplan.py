@@ -73,6 +73,7 @@ def main():
     parser.add_argument('--slice-height', type=float, required=True)
     parser.add_argument('--halo', type=float, required=True)
     parser.add_argument('--margin', type=float, required=True)
+    parser.add_argument('--core-height', type=float, help='core height frozen with the RTL; the width is twice it')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -96,6 +97,8 @@ def main():
     height = math.sqrt(core_area / 2.0)
     step = 4 * SITE_HEIGHT
     height = round(height / step) * step
+    if args.core_height:
+        height = args.core_height
     width = 2.0 * height
     row_of_banks = 3 * macro_width
     channel = (width - row_of_banks) / 2.0

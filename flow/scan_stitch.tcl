@@ -246,9 +246,9 @@ while {[llength $sinks] > $tree_fanout} {
     set next {}
     for {set start 0} {$start < [llength $ordered]} {incr start $tree_fanout} {
         set group [lrange $ordered $start [expr {$start + $tree_fanout - 1}]]
-        set name "scan_en_tree_${level}_[expr {$start / $tree_fanout}]"
-        set buffer [odb::dbInst_create $block $tree_buffer $name]
-        set net [odb::dbNet_create $block $name]
+        set name "${level}_[expr {$start / $tree_fanout}]"
+        set buffer [odb::dbInst_create $block $tree_buffer scan_en_buffer_$name]
+        set net [odb::dbNet_create $block scan_en_net_$name]
         [$buffer findITerm X] connect $net
         lappend tree $buffer $net
         set sum_x 0
