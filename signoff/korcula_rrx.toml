@@ -22,3 +22,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# Crossings between clk_core and clk_ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.command_acknowledge", "u_core_ctrl.core_ready", "u_core_ctrl.status_request", "u_ring_if.command_request", "u_ring_if.status_acknowledge"]
+reason = "four-phase request and acknowledge of the command and status handshakes, and the core's ready level, each a register at its source into krx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.status_word"]
+reason = "the status word is loaded only while its request is low and is copied on the ring side when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.command_code", "u_ring_if.g_register[*].value"]
+reason = "the command code and the measurement registers are held and locked from the request until the acknowledge, and the core copies them when the synchronized request rises"
