@@ -75,6 +75,27 @@ signoff: final views
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+# Reference model
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# Testbench, mutants, coverage and the lock, judged by sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# One testbench run in the simulator, for example make sim TEST=stalls SEED=2
+TEST ?= workload
+SEED ?= 1
+
+# No timing exception may name the beat bus or its valid
+check-constraints:
+	python3 scripts/check_beat_exceptions.py constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
+
+# Share of flops behind clock gates, synthesized and placed netlists
+gating: $(BUILD)/synth/korcula_rrx.v $(BUILD)/layout/3_place.v
+	python3 scripts/gating_fraction.py $(BUILD)/synth/korcula_rrx.v
+	python3 scripts/gating_fraction.py $(BUILD)/layout/3_place.v
+
 # Layout picture of the routed block
 picture: doc/layout.png
 
