@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with 5%
+OCV and 0.21 ns of setup uncertainty, hold at the fast corner unless stated.
+Up to the clock tree the clocks are ideal. Area is the standard cells without
+fill. Each record gives the paths, the diagnosis and the figures before and
+after.
+
+==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
+Run                         NUM_TAPS   Stage        WNS (ns)   TNS    Hold (ns)    Overflow    DRC    Area (um2)  Record
+==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
+first synthesis             128        synthesis    n/a        n/a    n/a          n/a         n/a    n/a         ``01_first_synthesis.rst``
+trial r3                    128        placement    -2.05      -412   n/a          n/a         n/a    n/a         ``02_trial_placement.rst``
+trial r4                    128        placement    -0.568     -12.8  n/a          n/a         n/a    n/a         ``02_trial_placement.rst``
+trial r5                    128        placement    +0.097     0      n/a          n/a         n/a    n/a         ``02_trial_placement.rst``
+trial r6                    128        placement    -0.607     n/a    n/a          n/a         n/a    n/a         ``02_trial_placement.rst``
+trial r8                    128        placement    +0.150     0      n/a          n/a         n/a    n/a         ``02_trial_placement.rst``
+placement                   96         placement    +0.189     0      n/a          n/a         n/a    716,000     ``03_placement_96.rst``
+route 1                     96         clock tree   +0.010     0      +0.099       n/a         n/a    842,078     ``04_clock_tree_and_route.rst``
+route 3                     96         clock tree   +0.656     0      +0.100       n/a         n/a    801,502     ``04_clock_tree_and_route.rst``
+route 4                     96         global rt.   +0.662     0      +0.085       734         n/a    805,069     ``04_clock_tree_and_route.rst``
+route 7                     96         global rt.   +0.587     0      +0.100       29          n/a    801,974     ``04_clock_tree_and_route.rst``
+route 8                     96         det. route   +0.605     0      +0.100       25          0      801,647     ``04_clock_tree_and_route.rst``
+route 9                     96         GDS          +0.176     0      +0.040       n/a         0      801,690     ``04_clock_tree_and_route.rst``
+first sign-off              96         sign-off     +0.176     0      +0.040       n/a         0      801,690     ``05_first_signoff.rst``
+==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
