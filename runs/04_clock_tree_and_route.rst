@@ -82,4 +82,4 @@ setup WNS at slow, sign-off          n/a        +0.176 ns
 ===================================  =========  ===========
 
 Not checked in these runs: DRC and LVS, power and IR drop, and equivalence of
-the routed netlist. The whole sign-off run covers them (``05_first_signoff.rst``).
+the routed netlist. The whole sign-off run covers them (``05_signoff.rst``).

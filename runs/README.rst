@@ -23,5 +23,6 @@ route 4                     96         global rt.   +0.662     0      +0.085    
 route 7                     96         global rt.   +0.587     0      +0.100       29          n/a    801,974     ``04_clock_tree_and_route.rst``
 route 8                     96         det. route   +0.605     0      +0.100       25          0      801,647     ``04_clock_tree_and_route.rst``
 route 9                     96         GDS          +0.176     0      +0.040       n/a         0      801,690     ``04_clock_tree_and_route.rst``
-first sign-off              96         sign-off     +0.176     0      +0.040       n/a         0      801,690     ``05_first_signoff.rst``
+first sign-off              96         sign-off     +0.176     0      +0.040       n/a         0      801,690     ``05_signoff.rst``   
+second sign-off (PASS)      96         sign-off     +0.176     0      +0.040       n/a         0      801,690     ``05_signoff.rst``   
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

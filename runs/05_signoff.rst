@@ -1,5 +1,5 @@
-First whole sign-off
-====================
+Whole sign-off runs
+===================
 
 The first whole run of the ``signoff`` command took the routed block of
 ``04_clock_tree_and_route.rst`` (run 9) with ``-j 8``. A run before it stopped
@@ -73,3 +73,14 @@ ports can tell 13 from 12.
 Not checked here: the timing of ``scan_en`` itself between shift and capture,
 because both modes hold it constant, and the inside of the SRAMs, which are
 the kit's black boxes in LVS.
+
+The second whole run, with the crossing entries and ``--record``, read the
+same layout and passed every check::
+
+   PASS  crossings    5 of 5 items passed, 183 s
+   PASS  drc          3 of 3 items passed, 4321 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS korcula_rrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It took 72 minutes with ``-j 8``. Its figures equal the first run's, and
+``runs/signoff.csv`` keeps them for the ``record`` check of later runs.
