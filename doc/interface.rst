@@ -23,7 +23,7 @@ Both resets are synchronous and must be held low for at least two edges of
 their own clock. ``rst_ring_n`` acts at the first ``clk_ring`` edge at which
 it is sampled low. ``rst_core_n`` is registered once at its pin, so the core
 is in reset from one cycle after the reset is first sampled low until one
-cycle after it is first sampled high. No beat is accepted from the first low
+cycle after it is first sampled high. No beat is taken from the first low
 sample on. Each reset may be asserted and released independently of the
 other, at any time. What a reset of one domain alone does is given under
 `Resets`_.
@@ -46,16 +46,20 @@ There is no backpressure. A beat is sampled on every ``clk_core`` edge at which
 ``beat_valid`` is high, and beats may arrive in every cycle. The sustained
 rate in normal operation is 7 beats in 16 cycles (62.4 MHz).
 
-A beat is *accepted* when it is sampled while a measurement is waiting for
-beats and the polarity of its pulse is available. Every other beat is
-discarded with no effect, except as listed here:
+Every beat sampled while a measurement waits for beats is *taken*. Beat n of
+the measurement (n counts taken beats from 0) is pulse n of the STS, and the
+measurement takes exactly ``SEG_COUNT x SEG_LEN x 64`` beats. A beat sampled
+while the block is idle, in reset, detecting or reporting, or after the
+measurement's last beat, is ignored and counted nowhere.
 
-* a beat sampled while the block is idle, in reset, detecting or reporting is
-  ignored and counted nowhere;
-* a beat sampled after a start was accepted but before the first polarity
-  block is ready is an *underrun*. It is discarded, and the measurement's
-  underrun flag and underrun count record it. It does not advance the beat
-  count.
+A beat taken before the first polarity block is ready is an *underrun*. It
+still counts as a beat of its segment and as a pulse of the sequence, but it
+adds nothing to any tap, and no later beat adds to a tap through the polarity
+of an underrun pulse (``plan.rst``, Correlation). The measurement's underrun
+flag and count record it, and the verdict fails. The first block is ready 52
+``clk_core`` cycles after the core takes the start, so underruns can only be
+among the first 52 beats, and software avoids them by starting the block at
+least 64 cycles before the STS arrives.
 
 Ipatov port
 -----------
@@ -67,9 +71,20 @@ Port                        Direction  Description
 ``ipatov_amplitude[24:0]``  in         first-path amplitude found on the Ipatov preamble
 ==========================  =========  ==========================================
 
-The port has no valid. The block uses the values present in the cycle in which
-the first beat of the measurement is accepted, and holds them until the next
-start. The front-end must keep the port stable from that cycle's setup time.
+The port has no valid. The block takes both values in the cycle in which the
+measurement's first beat is on the beat port (underrun or not) and holds them
+until the next start. Every other cycle is ignored, so the front-end may
+change the port at any time except in that cycle, in which it must meet the
+port's input delay (3.15 ns) like the beat port. A front-end that starts the
+block before its preamble correlator has finished only has to present the new
+result with the STS's first beat.
+
+The index counts taps of the Ipatov CIR at one-chip spacing, the spacing of
+the STS taps, and ``WIN_START`` gives the Ipatov index of STS tap 0. The
+amplitude is the magnitude of the Ipatov CIR at its first path,
+sqrt(I^2 + Q^2) rounded down, in the preamble correlator's own units. The
+consistency check squares it, so that it compares two powers, and scales it by
+``AMP_RATIO`` and ``AMP_SHIFT`` (``plan.rst``, Consistency check).
 
 Report port
 -----------
@@ -206,16 +221,17 @@ Address    Name              Access  Description
 23         ``PEAK_FRAC``     RW      F, the threshold's fraction of the peak, in 256ths
 24         ``NOISE_MULT``    RW      M, the threshold's multiple of the noise floor, Q4.4
 25         ``INDEX_TOL``     RW      largest accepted distance, in taps, from the Ipatov first path
-26         ``AMP_RATIO``     RW      A, the least accepted peak power against the Ipatov amplitude, in 256ths
+26         ``AMP_RATIO``     RW      A, the least accepted peak power against the squared Ipatov amplitude, in 256ths
 27         ``READBACK_SEG``  RW      bits 1:0 segment streamed by a readback
 28         ``WIN_START_LO``  RW      bits 7:0 of the Ipatov tap index of this window's tap 0
 29         ``WIN_START_HI``  RW      bits 1:0 are bits 9:8 of the same
+2A         ``AMP_SHIFT``     RW      bits 5:0 S, a further right shift of the squared Ipatov amplitude, 0 to 63
 30         ``COMMAND``       W       ``8'h01`` start, ``8'h02`` abort, ``8'h04`` readback; reads 0
 31         ``STATUS``        R       see below
 32         ``TAP_GROUPS``    R       ``NUM_TAPS / 8``, the built tap count in groups of eight
 =========  ================  ======  ==========================================================
 
-Addresses 00 to 29 are the *measurement registers*. Unused bits of them read
+Addresses 00 to 2A are the *measurement registers*. Unused bits of them read
 back as written and are ignored by the core. They have no reset: their value
 after power-up is undefined, and a ring reset leaves them unchanged. Software
 writes them before every start. Reads of ``KEY`` and ``COMMAND`` are served and
@@ -290,6 +306,12 @@ readback   idle                   streams ``READBACK_SEG``; ``readback`` is set 
 readback   measuring or readback  refused
 =========  =====================  ==============================================================
 
+The core answers every command within a few ``clk_core`` cycles, whether it
+carries it out or refuses it, and only then does the ring unlock the
+registers. A refused start therefore never holds up a following abort. A
+measurement counts as running from the start being taken until its verdict
+word is taken, detection and report included.
+
 The core's own refused bit is set when it refuses a command and cleared when
 it carries out a start or a readback. ``STATUS.refused`` reads the OR of that
 bit and the ring side's flag.
@@ -301,9 +323,9 @@ A measurement ends when its verdict word is taken on the report port:
 Measurement
 -----------
 
-After a start, the measurement takes ``SEG_COUNT x SEG_LEN x 64`` accepted
-beats. Beat n (from 0) belongs to segment ``n / (SEG_LEN x 64)``. Beats beyond
-the last are ignored. After the last beat, the block flushes the tap array,
+After a start, the measurement takes ``SEG_COUNT x SEG_LEN x 64`` beats,
+underruns included. Beat n (from 0) belongs to segment ``n / (SEG_LEN x 64)``.
+Beats beyond the last are ignored. After the last beat, the block flushes the tap array,
 runs the detector on each segment, and offers the segment words and the
 verdict word. The polarity sequence, the tap sums and the detector arithmetic
 are given in ``plan.rst``, and a measurement's report words and CIR are
@@ -335,10 +357,13 @@ A ring reset alone (``rst_ring_n`` low, ``clk_core`` running):
 * ring output is idle during reset, and bytes in flight are lost. From the
   first cycle after reset, input bytes are taken normally and leave four
   cycles later;
-* ``STATUS.refused`` clears and the lock is released; a command in flight is
+* ``STATUS.refused`` clears and the lock is released. A command in flight is
   either taken by the core with the register values as written, or not taken
   at all (``refused`` is not set in that case, since the flag is cleared by
-  the reset). The measurement registers keep their values;
+  the reset);
+* the measurement registers keep their values. A packet whose data byte
+  arrives at a ``clk_ring`` edge at which ``rst_ring_n`` is sampled low writes
+  nothing, and nothing else on the ring changes them during or after reset;
 * a measurement or readback in progress runs to its end, and the report and
   readback ports are not affected;
 * ``STATUS`` reads zero until the core's next status word arrives, within
@@ -360,7 +385,11 @@ Where requests meet
   result to the report unit, an abort has no effect and the measurement ends
   normally with its verdict. Before that, the abort wins.
 * A readback and a measurement share the CIR banks' read port. They never
-  overlap, since each refuses the other's start.
+  overlap, since each refuses the other's start. A start sent while a
+  readback waits on ``readback_ready`` is refused, so the stream never mixes
+  words of two measurements.
+* A start and a running measurement: the start is refused and answered at
+  once, and the measurement goes on. An abort can follow right away.
 * A write to a measurement register and a start: a write before the start's
   packet is used; one after it is refused until the core has taken the start,
   and is not used by that measurement.

@@ -33,7 +33,8 @@ scrambled timestamp sequence). Polarity block b of a measurement is
 ``AES-128(KEY, SEED[0..11] || BE32(COUNTER + b mod 2^32))``
 
 with the 16-byte input and output in FIPS-197 byte order. Pulse n of the
-measurement (n counts accepted beats from 0 over all segments) takes bit
+measurement (n counts its beats from 0 over all segments, underruns included)
+takes bit
 ``127 - (n mod 128)`` of block ``n / 128``, read as a 128-bit big-endian
 number, so pulse 0 uses the most significant bit of output byte 0. A bit of 0
 gives polarity p(n) = +1, and a bit of 1 gives p(n) = -1.
@@ -50,6 +51,15 @@ pulse q beats earlier:
 
 Beats with m < q add nothing to tap k, because the pulse they lag lies before
 the segment's start. The sum is formed separately on I and on Q.
+
+Underruns change only which terms are summed. When the first U beats of the
+measurement were underruns, pulses 0 to U-1 are *dead*, and a term counts only
+when its lagged pulse ``sL + m - q`` is U or later. This drops the underrun
+beats' own samples and every later beat that lags onto a dead pulse, while
+every other beat keeps its pulse position and polarity. For example, with
+three underruns a path at tap 40 still appears at tap 40, with 3 of its terms
+missing, and the verdict fails on the underrun. U is at most 52, because the
+first polarity block is ready 52 cycles after the start.
 
 The array does not hold a whole segment's sum. Each tap keeps a 12-bit I and a
 12-bit Q accumulator, and hands a partial sum to its CIR bank once per window
@@ -108,8 +118,25 @@ Each segment is compared with the Ipatov result captured at the first beat:
 
 * index check: ``|fp + WIN_START - ipatov_index| <= INDEX_TOL``, in signed
   arithmetic wide enough not to wrap, where fp is the first path index;
-* amplitude check: ``(Pmax >> 7) >= (ipatov_amplitude x A) >> 8``, with A =
-  ``AMP_RATIO``.
+* amplitude check: ``Pmax >= (ipatov_amplitude^2 x A) >> (8 + S)``, with A =
+  ``AMP_RATIO`` and S = ``AMP_SHIFT``. The squared amplitude takes 50 bits and
+  the product 58, both exact, and the shift rounds down.
+
+The check compares two powers, so it does not depend on the signal level:
+twice the amplitude at the antenna gives four times Pmax and four times the
+squared Ipatov amplitude. A and S set the expected ratio of the STS peak power
+to the Ipatov first-path power, which depends on the two correlators'
+integration lengths. For example, with an STS peak power of 1,000,000 and an
+Ipatov amplitude of 1,000 (power 1,000,000), A = 128 and S = 0 pass down to
+an STS peak of 500,000, and the same settings give the same answer at
+4,000,000 against 2,000.
+
+The report unit forms the right-hand side once per measurement, after the
+Ipatov capture, with a serial shift-and-add multiplier: 8 cycles for the
+amplitude times A, 25 for the product times the amplitude, and one cycle per
+bit of the shift, at most 105 cycles in all. The first segment result comes
+at least 64 beats and one detection pass after the capture, so the value is
+always ready in time, and the report unit takes no result before it is.
 
 A segment passes when found, the index check and the amplitude check all hold.
 The measurement passes when every measured segment passes and no beat was an
@@ -119,23 +146,24 @@ Beat path and flush
 -------------------
 
 The beat path has three register stages. The port register sits under the beat
-pins at the bottom edge. The ingress decides there whether the beat is
-accepted (a measurement is waiting and the polarity of its pulse is ready), and
-the accepted valid, the 96 sample bits, the pulse's polarity bit and the
-segment-start flag travel to all eight slices as a plain pipeline hop of about
-2 mm. Each slice registers its own 12-bit sample and the controls on entry, and
+pins at the bottom edge. The ingress decides there whether the beat is taken
+(a measurement is waiting) and whether it is an underrun (the polarity of its
+pulse is not ready yet). The taken valid, the 96 sample bits, the pulse's
+polarity bit, the underrun flag and the segment-start flag travel to all eight
+slices as a plain pipeline hop of about 2 mm. Each slice registers its own 12-bit sample and the controls on entry, and
 accumulates out of that local register. The one-cycle add loop and the valid's
 clock gates stay inside the slice.
 
 Each slice keeps the polarities of the last Q - 1 pulses with a live bit each.
-A new beat shifts its own polarity in, and a segment-start beat clears the
-live bits of the older entries. Tap q adds ``+x`` or ``-x`` by the polarity of
-entry q, and only when entry q is live (entry 0 is the beat itself).
+A new beat shifts its own polarity in, live unless it is an underrun, and a
+segment-start beat clears the live bits of the older entries. Tap q adds
+``+x`` or ``-x`` by the polarity of entry q, and only when entry q is live and
+the beat itself is not an underrun (entry 0 is the beat itself).
 
 The ingress counts the segment beat m and issues at most one flush command a
 cycle, which all eight slices execute together:
 
-* a window flush of tap ``m mod 32`` at every accepted beat with m >= 32 and
+* a window flush of tap ``m mod 32`` at every taken beat with m >= 32 and
   ``m mod 32 < Q``. It writes without a read when m < 64 (the tap's first
   window), and reads, adds and writes otherwise;
 * after a segment's last beat, a drain of taps 0 to Q-1, one a cycle from the
@@ -217,9 +245,17 @@ Control registers use a synchronous reset. No flop uses its asynchronous
 reset pin, which is tied off. Data-only registers (the DOUT capture, pipeline
 data, the configuration copy, the crossing data) have no reset, so no gate
 sits between DOUT and its register. A synchronous reset acts only on a clock
-edge, so the enable of every clock gate includes its domain's reset, and every
-tap accumulator is cleared in the cycle a start is taken. Without both, a tap
-would keep a partial sum across a reset or an abort.
+edge, so the enable of a clock gate in front of registers with a reset
+includes the domain's reset, and every tap accumulator is cleared in the cycle
+a start is taken. Without both, a tap would keep a partial sum across a reset
+or an abort.
+
+A gate in front of registers without a reset never includes the reset,
+because opening it would load them with whatever their inputs carry. This
+matters most for the measurement registers, which must keep their values
+through a ring reset: their gates open only on a register write, and the
+write enable is held low while ``rst_ring_n`` is low, so a reset never copies
+the ring's data byte into them.
 
 ``rst_core_n`` is registered once at its pin and then fans out, because it
 reaches every control register across the die. ``rst_ring_n`` drives the ring
@@ -307,8 +343,9 @@ Port                           Dir   Meaning
 ``seg_len[5:0]``               in    copied configuration
 ``pol_ready``                  in    the polarity of the next pulse is ready
 ``pol_negative``               in    its bit (1 gives -1)
-``pol_take``                   out   a beat was accepted; advance to the next pulse
-``beat_valid``                 out   broadcast: accepted beat
+``pol_take``                   out   a beat was taken; advance to the next pulse
+``beat_valid``                 out   broadcast: taken beat
+``beat_dead``                  out   broadcast: it is an underrun
 ``beat_data[95:0]``            out   broadcast: its samples
 ``beat_negative``              out   broadcast: its polarity bit
 ``beat_first``                 out   broadcast: it is segment beat 0
@@ -316,8 +353,8 @@ Port                           Dir   Meaning
 ``flush_tap[4:0]``             out   broadcast: q
 ``flush_write``                out   broadcast: first window of the tap, write without a read
 ``flush_segment[1:0]``         out   broadcast: s
-``underrun``                   out   pulse: a beat was discarded as an underrun
-``last_beat``                  out   pulse: the measurement's last beat was accepted
+``underrun``                   out   pulse: a beat was taken as an underrun
+``last_beat``                  out   pulse: the measurement's last beat was taken
 ``drain_done``                 out   pulse: the last drain command was issued
 ``ipatov_index[9:0]``          out   held Ipatov index of the measurement
 ``ipatov_amplitude[24:0]``     out   held Ipatov amplitude of the measurement
@@ -329,7 +366,10 @@ that the slice's entry register is the second stage of the beat path.
 ``krx_sts_gen``: ``start`` and ``abort`` pulses, ``key[127:0]``,
 ``seed[95:0]``, ``counter[31:0]`` (from the ring's locked registers, loaded
 at ``start``), outputs ``pol_ready`` and ``pol_negative``, input ``pol_take``.
-The first block is ready within 64 cycles of ``start`` (52 as built). The
+The first block is ready within 64 cycles of ``start`` (52 as built). Every
+``pol_take`` advances the pulse position, also before the first block is
+ready, and the first block enters the pulse buffer shifted past the pulses
+already taken, so that beat n always meets pulse n. The
 pulse buffer and the AES state form the double buffer: a finished block waits
 in the state until the buffer's last pulse is taken, and moves into the buffer
 in that cycle, and the next block then takes 51 cycles. ``pol_ready`` stays
@@ -338,7 +378,7 @@ block of 128 pulses lasts at least 128 cycles.
 
 ``krx_tap_slice #(TAPS, PHASE)``: ``clear`` (pulse at start), the broadcast
 inputs ``beat_valid``, ``beat_sample[11:0]`` (``{Q, I}`` of its phase),
-``beat_negative``, ``beat_first``, ``flush_valid``, ``flush_tap[4:0]``,
+``beat_negative``, ``beat_dead``, ``beat_first``, ``flush_valid``, ``flush_tap[4:0]``,
 ``flush_write``, ``flush_segment[1:0]``, the read port ``read_valid``,
 ``read_address[7:0]``, output ``read_data[31:0]``, valid exactly 3 cycles after
 ``read_valid``. A read is never issued while the slice's flush pipeline is
@@ -356,8 +396,9 @@ two readers; results ``result_valid``,
 taken.
 
 ``krx_report``: ``start``, ``abort``, configuration ``seg_count[2:0]``,
-``index_tol[7:0]``, ``amp_ratio[7:0]``, ``win_start[9:0]``, the held Ipatov
-values, ``underrun`` pulse, the detector's results, the report pins, outputs
+``index_tol[7:0]``, ``amp_ratio[7:0]``, ``amp_shift[5:0]``,
+``win_start[9:0]``, the held Ipatov values, ``ipatov_taken`` (pulse, the cycle
+after the capture), ``underrun`` pulse, the detector's results, the report pins, outputs
 ``verdict_taken`` (pulse), ``verdict_pass``, ``verdict_underrun``.
 
 ``krx_readback``: ``start`` pulse, ``segment[1:0]``, bank reads as the

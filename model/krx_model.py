@@ -9,7 +9,10 @@ from pathlib import Path
 WINDOW = 32
 SAMPLES_PER_BEAT = 8
 NOISE_TAP_COUNTS = (8, 16, 32, 32)
-REGISTER_COUNT = 0x2A
+REGISTER_COUNT = 0x2B
+AMPLITUDE_SHIFT = 8
+# underruns all fall within the first polarity block
+MAX_UNDERRUNS = 127
 
 
 # AES-128
@@ -166,6 +169,7 @@ class Config:
     amp_ratio: int = 0
     readback_seg: int = 0
     win_start: int = 0
+    amp_shift: int = 0
 
     @property
     def segment_beats(self):
@@ -177,7 +181,7 @@ class Config:
 
 
 def config_from_regs(regs):
-    """Decode register bytes 0x00..0x29 as the core sees them."""
+    """Decode register bytes 0x00..0x2A as the core sees them."""
     if len(regs) != REGISTER_COUNT:
         raise ValueError(f"expected {REGISTER_COUNT} register bytes")
     config = Config(
@@ -193,6 +197,7 @@ def config_from_regs(regs):
         amp_ratio=regs[0x26],
         readback_seg=regs[0x27] & 0x03,
         win_start=regs[0x28] | (regs[0x29] & 0x03) << 8,
+        amp_shift=regs[0x2A] & 0x3F,
     )
     if not 1 <= config.seg_count <= 4:
         raise ValueError("SEG_COUNT must be 1 to 4")
@@ -216,6 +221,7 @@ def regs_from_config(config):
     regs[0x27] = config.readback_seg
     regs[0x28] = config.win_start & 0xFF
     regs[0x29] = config.win_start >> 8
+    regs[0x2A] = config.amp_shift
     return bytes(regs)
 
 
@@ -230,12 +236,14 @@ def check_num_taps(num_taps):
         raise ValueError("NUM_TAPS must be 96 to 160 in steps of 8")
 
 
-def correlate_segment(samples, negative, num_taps, saturation=None):
+def correlate_segment(samples, negative, num_taps, saturation=None, dead=0):
     """Stored (I, Q) of every tap for one segment.
 
     samples[m] is the list of eight (I, Q) pairs of segment beat m, and
-    negative[m] the polarity bit of the same pulse.  When saturation is a
-    dict, the clamps seen are counted under "I+", "I-", "Q+" and "Q-".
+    negative[m] the polarity bit of the same pulse.  Pulses m < dead were
+    underruns: a tap adds nothing for a beat whose lagged pulse is one of them.
+    When saturation is a dict, the clamps seen are counted under "I+", "I-",
+    "Q+" and "Q-".
     """
     check_num_taps(num_taps)
     length = len(samples)
@@ -252,7 +260,7 @@ def correlate_segment(samples, negative, num_taps, saturation=None):
                 first = lag + WINDOW * window
                 last = min(first + WINDOW, length)
                 window_sum = sum(signs[m - lag] * samples[m][phase][part]
-                                 for m in range(first, last))
+                                 for m in range(max(first, dead + lag), last))
                 # a window sum must fit the 12-bit tap accumulator
                 assert -2048 <= window_sum <= 2047
                 if window == 0:
@@ -313,8 +321,13 @@ def index_check(first_path, win_start, ipatov_index, index_tol):
     return abs(first_path + win_start - ipatov_index) <= index_tol
 
 
-def amplitude_check(peak_power, ipatov_amplitude, amp_ratio):
-    return (peak_power >> 7) >= (ipatov_amplitude * amp_ratio) >> 8
+def amplitude_threshold(ipatov_amplitude, amp_ratio, amp_shift):
+    """Least peak power that passes: (amplitude^2 x A) >> (8 + S), rounded down."""
+    return (ipatov_amplitude * ipatov_amplitude * amp_ratio) >> (AMPLITUDE_SHIFT + amp_shift)
+
+
+def amplitude_check(peak_power, ipatov_amplitude, amp_ratio, amp_shift=0):
+    return peak_power >= amplitude_threshold(ipatov_amplitude, amp_ratio, amp_shift)
 
 
 @dataclass
@@ -343,7 +356,7 @@ def check_segment(segment, detection, config, ipatov_index, ipatov_amplitude):
         index_ok=index_check(detection.first_path, config.win_start, ipatov_index,
                              config.index_tol),
         amplitude_ok=amplitude_check(detection.peak_power, ipatov_amplitude,
-                                     config.amp_ratio))
+                                     config.amp_ratio, config.amp_shift))
 
 
 def verdict_word(results, ipatov_index, ipatov_amplitude, underruns=0):
@@ -371,12 +384,18 @@ class Measurement:
 
 
 def run_measurement(regs, beats, ipatov_index, ipatov_amplitude, num_taps, underruns=0):
-    """Run one measurement on accepted beats given as 96-bit words or sample lists."""
+    """Run one measurement on its beats, given as 96-bit words or sample lists.
+
+    The first `underruns` beats were underruns. They count as pulses of the
+    sequence, but neither they nor any beat lagging onto them adds to a tap.
+    """
     config = config_from_regs(regs)
     if len(beats) < config.total_beats:
         raise ValueError(f"{config.total_beats} beats needed, {len(beats)} given")
     if not (0 <= ipatov_index < 1 << 10 and 0 <= ipatov_amplitude < 1 << 25):
         raise ValueError("Ipatov value out of range")
+    if not 0 <= underruns <= MAX_UNDERRUNS:
+        raise ValueError(f"at most {MAX_UNDERRUNS} underruns")
 
     samples = [unpack_beat(b) if isinstance(b, int) else list(b)
                for b in beats[:config.total_beats]]
@@ -387,7 +406,8 @@ def run_measurement(regs, beats, ipatov_index, ipatov_amplitude, num_taps, under
     length = config.segment_beats
     for segment in range(config.seg_count):
         span = slice(segment * length, (segment + 1) * length)
-        cir = correlate_segment(samples[span], negative[span], num_taps, saturation)
+        dead = max(0, min(length, underruns - segment * length))
+        cir = correlate_segment(samples[span], negative[span], num_taps, saturation, dead)
         detection = detect(cir, config.noise_taps, config.peak_frac, config.noise_mult)
         cirs.append(cir)
         results.append(check_segment(segment, detection, config, ipatov_index,

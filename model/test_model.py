@@ -11,13 +11,13 @@ KEY = bytes.fromhex("2b7e151628aed2a6abf7158809cf4f3c")
 SEED = bytes.fromhex("f0e1d2c3b4a5968778695a4b")
 
 
-def direct_sum(samples, negative, num_taps):
+def direct_sum(samples, negative, num_taps, dead=0):
     length = len(samples)
     cir = []
     for k in range(num_taps):
         lag, phase = divmod(k, 8)
         sums = [0, 0]
-        for m in range(lag, length):
+        for m in range(lag + dead, length):
             sign = -1 if negative[m - lag] else 1
             for part in (0, 1):
                 sums[part] += sign * samples[m][phase][part]
@@ -92,25 +92,26 @@ def test_bank_word_layout():
 # registers
 
 def test_register_decoding_ignores_unused_bits():
-    regs = bytearray(range(0x2A))
+    regs = bytearray(range(0x2B))
     regs[0x1C:0x20] = bytes.fromhex("fffffffe")
     regs[0x20] = 0xFA
     regs[0x21] = 0xC5
     regs[0x22] = 0xFD
     regs[0x27] = 0x7E
     regs[0x28], regs[0x29] = 0x34, 0xFE
+    regs[0x2A] = 0xE5
     config = model.config_from_regs(regs)
     assert config.key == bytes(range(16))
     assert config.seed == bytes(range(16, 28))
     assert config.counter == 0xFFFFFFFE
     assert (config.seg_count, config.seg_len, config.noise_taps) == (2, 5, 1)
-    assert (config.readback_seg, config.win_start) == (2, 0x234)
+    assert (config.readback_seg, config.win_start, config.amp_shift) == (2, 0x234, 0x25)
     assert model.regs_from_config(config)[0x1C:0x20] == regs[0x1C:0x20]
 
 
 @pytest.mark.parametrize("address,value", [(0x20, 0x00), (0x20, 0x05), (0x21, 0xC0)])
 def test_register_decoding_rejects_bad_sizes(address, value):
-    regs = bytearray(0x2A)
+    regs = bytearray(0x2B)
     regs[0x20], regs[0x21] = 1, 1
     regs[address] = value
     with pytest.raises(ValueError):
@@ -140,6 +141,43 @@ def test_segments_continue_the_pulse_count():
     for segment in range(3):
         span = slice(64 * segment, 64 * segment + 64)
         assert measurement.cirs[segment] == direct_sum(samples[span], negative[span], 96)
+
+
+@pytest.mark.parametrize("underruns", [1, 3, 31, 52, 70, 127])
+def test_underruns_keep_pulse_positions(underruns):
+    rng = random.Random(underruns)
+    regs = bytearray(model.regs_from_config(model.Config(
+        key=KEY, seed=SEED, counter=5, seg_count=2, seg_len=1)))
+    samples = random_samples(rng, 128)
+    measurement = model.run_measurement(regs, samples, 0, 0, 96, underruns)
+    negative = model.polarity_bits(KEY, SEED, 5, 128)
+    for segment in range(2):
+        span = slice(64 * segment, 64 * segment + 64)
+        dead = max(0, min(64, underruns - 64 * segment))
+        assert measurement.cirs[segment] == direct_sum(samples[span], negative[span], 96, dead)
+    assert not (measurement.words[-1] >> 55) & 1
+    assert (measurement.words[-1] >> 44) & 0xFF == underruns
+
+
+def test_underrun_beats_add_nothing():
+    rng = random.Random(3)
+    regs = bytearray(model.regs_from_config(model.Config(
+        key=KEY, seed=SEED, counter=0, seg_count=1, seg_len=1)))
+    samples = random_samples(rng, 64)
+    changed = [list(beat) for beat in samples]
+    for m in range(5):
+        changed[m] = [(31, -32)] * 8
+    first = model.run_measurement(regs, samples, 0, 0, 96, 5)
+    second = model.run_measurement(regs, changed, 0, 0, 96, 5)
+    assert first.cirs == second.cirs
+    assert first.cirs != model.run_measurement(regs, changed, 0, 0, 96, 4).cirs
+
+
+def test_underrun_count_is_limited():
+    regs = bytearray(model.regs_from_config(model.Config(
+        key=KEY, seed=SEED, counter=0, seg_count=4, seg_len=1)))
+    with pytest.raises(ValueError):
+        model.run_measurement(regs, random_samples(random.Random(1), 256), 0, 0, 96, 128)
 
 
 def aligned_samples(negative, length, lines):
@@ -267,20 +305,45 @@ def test_index_check(first_path, win_start, ipatov_index, index_tol, expected):
     assert model.index_check(first_path, win_start, ipatov_index, index_tol) is expected
 
 
-@pytest.mark.parametrize("peak_power,ipatov_amplitude,amp_ratio,expected", [
-    (128 * 1000 + 127, 2000, 0x80, True),
-    (128 * 1000 + 127, 2001, 0x80, True),
-    (128 * 1000 + 127, 2002, 0x80, False),
-    (128 * 1000, 2000, 0x80, True),
-    (128 * 1000 - 1, 2000, 0x80, False),
-    (1 << 31, (1 << 25) - 1, 0x80, True),
-    (1 << 31, (1 << 25) - 1, 0x81, False),
-    (0, (1 << 25) - 1, 0x00, True),
-    (0, 1, 0xFF, True),
-    (0, 2, 0xFF, False),
+@pytest.mark.parametrize("peak_power,ipatov_amplitude,amp_ratio,amp_shift,expected", [
+    (1 << 31, 1 << 16, 0x80, 0, True),
+    (1 << 31, (1 << 16) + 1, 0x80, 0, False),
+    (2500, 100, 0x80, 1, True),
+    (2499, 100, 0x80, 1, False),
+    (9961, 100, 0xFF, 0, True),
+    (9960, 100, 0xFF, 0, True),
+    (9959, 100, 0xFF, 0, False),
+    (0, (1 << 25) - 1, 0x00, 0, True),
+    (0, (1 << 25) - 1, 0xFF, 50, True),
+    (0, (1 << 25) - 1, 0xFF, 49, False),
+    (1, (1 << 25) - 1, 0xFF, 49, True),
+    (0, 15, 0x01, 0, True),
+    (0, 16, 0x01, 0, False),
 ])
-def test_amplitude_check(peak_power, ipatov_amplitude, amp_ratio, expected):
-    assert model.amplitude_check(peak_power, ipatov_amplitude, amp_ratio) is expected
+def test_amplitude_check(peak_power, ipatov_amplitude, amp_ratio, amp_shift, expected):
+    assert model.amplitude_check(peak_power, ipatov_amplitude, amp_ratio, amp_shift) is expected
+
+
+def test_amplitude_threshold_keeps_58_bits():
+    top = (1 << 25) - 1
+    assert model.amplitude_threshold(top, 0xFF, 0) == (top * top * 0xFF) >> 8
+    assert model.amplitude_threshold(top, 0xFF, 0).bit_length() == 50
+    assert model.amplitude_threshold(top, 0xFF, 63) == 0
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_amplitude_check_follows_the_signal_level(seed):
+    rng = random.Random(seed)
+    for _ in range(2000):
+        amplitude = rng.randrange(1, 1 << 20)
+        ratio, shift = rng.randrange(1, 256), rng.randrange(0, 30)
+        power = rng.randrange(0, 1 << 29)
+        low = model.amplitude_check(power, amplitude, ratio, shift)
+        high = model.amplitude_check(4 * power, 2 * amplitude, ratio, shift)
+        # flooring aside, doubling the amplitude and the sample level gives the same answer
+        threshold = model.amplitude_threshold(amplitude, ratio, shift)
+        if abs(power - threshold) > 1:
+            assert low == high
 
 
 # report words
@@ -312,14 +375,17 @@ def test_verdict_word():
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_case_files_match_model(name):
     stem = gen_cases.CASES_DIR / name
+    suffixes = ["meta", "regs", "ipatov", "beats", "report", "cir"]
+    if (gen_cases.CASES_DIR / f"{name}.underrun_report.hex").exists():
+        suffixes += ["underrun_report", "underrun_cir"]
     files = {suffix: (gen_cases.CASES_DIR / f"{name}.{suffix}.hex").read_text()
-             for suffix in ("meta", "regs", "ipatov", "beats", "report", "cir")}
+             for suffix in suffixes}
     for text in files.values():
         assert text.splitlines()[0] == gen_cases.HEADER
 
     num_taps, seg_count, segment_beats, beat_count = model.read_hex(f"{stem}.meta.hex")
     assert beat_count == seg_count * segment_beats
-    assert len(model.read_hex(f"{stem}.regs.hex")) == 0x2A
+    assert len(model.read_hex(f"{stem}.regs.hex")) == 0x2B
     assert len(model.read_hex(f"{stem}.beats.hex")) == beat_count
 
     measurement = model.run_case(stem)
@@ -329,6 +395,20 @@ def test_case_files_match_model(name):
 
     rebuilt = gen_cases.case_files(gen_cases.build_case(name, num_taps), num_taps)
     assert rebuilt == files
+
+
+def test_underrun_table_rows():
+    stem = gen_cases.CASES_DIR / "underrun"
+    seg_count = model.read_hex(f"{stem}.meta.hex")[1]
+    words = model.read_hex(f"{stem}.underrun_report.hex")
+    cir = model.read_hex(f"{stem}.underrun_cir.hex")
+    assert len(words) == gen_cases.UNDERRUN_ROWS * (seg_count + 1)
+    for underruns in (0, 1, 17, gen_cases.UNDERRUN_ROWS - 1):
+        measurement = model.run_case(stem, underruns)
+        row = slice(underruns * (seg_count + 1), (underruns + 1) * (seg_count + 1))
+        assert words[row] == measurement.words
+        taps = len(measurement.cir_words)
+        assert cir[underruns * taps:(underruns + 1) * taps] == measurement.cir_words
 
 
 def test_case_set_size():
