@@ -66,6 +66,7 @@ module korcula_rrx #(
   logic [7:0]   ring_amp_ratio;
   logic [1:0]   ring_readback_seg;
   logic [9:0]   ring_win_start;
+  logic [5:0]   ring_amp_shift;
 
   // Crossings
   logic         command_request;
@@ -104,7 +105,8 @@ module korcula_rrx #(
     .index_tol           (ring_index_tol),
     .amp_ratio           (ring_amp_ratio),
     .readback_seg        (ring_readback_seg),
-    .win_start           (ring_win_start)
+    .win_start           (ring_win_start),
+    .amp_shift           (ring_amp_shift)
   );
 
   // Measurement control
@@ -119,6 +121,7 @@ module korcula_rrx #(
   logic [7:0]   noise_mult;
   logic [7:0]   index_tol;
   logic [7:0]   amp_ratio;
+  logic [5:0]   amp_shift;
   logic [9:0]   win_start;
   logic [1:0]   readback_segment;
   logic         last_beat;
@@ -149,6 +152,7 @@ module korcula_rrx #(
     .ring_amp_ratio      (ring_amp_ratio),
     .ring_readback_seg   (ring_readback_seg),
     .ring_win_start      (ring_win_start),
+    .ring_amp_shift      (ring_amp_shift),
     .start               (start),
     .abort               (abort),
     .detect_start        (detect_start),
@@ -160,6 +164,7 @@ module korcula_rrx #(
     .noise_mult          (noise_mult),
     .index_tol           (index_tol),
     .amp_ratio           (amp_ratio),
+    .amp_shift           (amp_shift),
     .win_start           (win_start),
     .readback_segment    (readback_segment),
     .last_beat           (last_beat),
@@ -194,6 +199,7 @@ module korcula_rrx #(
   logic         bc_valid;
   logic [95:0]  bc_data;
   logic         bc_negative;
+  logic         bc_dead;
   logic         bc_first;
   logic         flush_valid;
   logic [4:0]   flush_tap;
@@ -202,6 +208,7 @@ module korcula_rrx #(
   logic         underrun;
   logic [9:0]   held_ipatov_index;
   logic [24:0]  held_ipatov_amplitude;
+  logic         ipatov_taken;
 
   krx_ingress #(
     .NUM_TAPS (NUM_TAPS)
@@ -221,6 +228,7 @@ module korcula_rrx #(
     .pol_negative         (pol_negative),
     .pol_take             (pol_take),
     .beat_valid           (bc_valid),
+    .beat_dead            (bc_dead),
     .beat_data            (bc_data),
     .beat_negative        (bc_negative),
     .beat_first           (bc_first),
@@ -232,7 +240,8 @@ module korcula_rrx #(
     .last_beat            (last_beat),
     .drain_done           (drain_done),
     .ipatov_index         (held_ipatov_index),
-    .ipatov_amplitude     (held_ipatov_amplitude)
+    .ipatov_amplitude     (held_ipatov_amplitude),
+    .ipatov_taken         (ipatov_taken)
   );
 
   // Bank readers
@@ -261,6 +270,7 @@ module korcula_rrx #(
       .beat_valid    (bc_valid),
       .beat_sample   (bc_data[12*phase +: 12]),
       .beat_negative (bc_negative),
+      .beat_dead     (bc_dead),
       .beat_first    (bc_first),
       .flush_valid   (flush_valid),
       .flush_tap     (flush_tap),
@@ -316,9 +326,11 @@ module korcula_rrx #(
     .seg_count         (seg_count),
     .index_tol         (index_tol),
     .amp_ratio         (amp_ratio),
+    .amp_shift         (amp_shift),
     .win_start         (win_start),
     .ipatov_index      (held_ipatov_index),
     .ipatov_amplitude  (held_ipatov_amplitude),
+    .ipatov_taken      (ipatov_taken),
     .underrun          (underrun),
     .result_valid      (result_valid),
     .result_segment    (result_segment),

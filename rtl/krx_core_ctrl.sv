@@ -23,6 +23,7 @@ module krx_core_ctrl (
   input  logic [7:0] ring_amp_ratio,
   input  logic [1:0] ring_readback_seg,
   input  logic [9:0] ring_win_start,
+  input  logic [5:0] ring_amp_shift,
   output logic       start,
   output logic       abort,
   output logic       detect_start,
@@ -34,6 +35,7 @@ module krx_core_ctrl (
   output logic [7:0] noise_mult,
   output logic [7:0] index_tol,
   output logic [7:0] amp_ratio,
+  output logic [5:0] amp_shift,
   output logic [9:0] win_start,
   output logic [1:0] readback_segment,
   input  logic       last_beat,
@@ -320,6 +322,7 @@ module krx_core_ctrl (
     noise_mult <= ring_noise_mult;
     index_tol  <= ring_index_tol;
     amp_ratio  <= ring_amp_ratio;
+    amp_shift  <= ring_amp_shift;
     win_start  <= ring_win_start;
   end
 

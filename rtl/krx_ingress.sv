@@ -1,11 +1,12 @@
 // Beat ingress: port registers, beat counting and flush commands
 //
-// A beat in the port register is accepted while a measurement runs and the
-// polarity of its pulse is ready, and is broadcast to the slices with that
-// polarity. The ingress counts the segment and the beat within it, issues a
-// window flush at beats 32w + q, and drains taps 0 to Q-1 one a cycle after the
-// last beat of each segment. The Ipatov pins follow the port until the first
-// beat is accepted.
+// A beat in the port register is taken while a measurement runs and is
+// broadcast to the slices with the polarity of its pulse. A beat that comes
+// before the first polarity block is an underrun: it still counts and uses up
+// its pulse, but the slices add nothing for it. The ingress counts the segment
+// and the beat within it, issues a window flush at beats 32w + q, and drains
+// taps 0 to Q-1 one a cycle after the last beat of each segment. The Ipatov
+// pins follow the port until the first beat is taken.
 module krx_ingress #(
   parameter int NUM_TAPS = 128
 ) (
@@ -24,6 +25,7 @@ module krx_ingress #(
   input  logic        pol_negative,
   output logic        pol_take,
   output logic        beat_valid,
+  output logic        beat_dead,
   output logic [95:0] beat_data,
   output logic        beat_negative,
   output logic        beat_first,
@@ -35,7 +37,8 @@ module krx_ingress #(
   output logic        last_beat,
   output logic        drain_done,
   output logic [9:0]  ipatov_index,
-  output logic [24:0] ipatov_amplitude
+  output logic [24:0] ipatov_amplitude,
+  output logic        ipatov_taken
 );
 
   localparam int TAPS = NUM_TAPS / 8;
@@ -72,7 +75,7 @@ module krx_ingress #(
   logic        segment_end;
   logic        final_segment;
 
-  assign accept = port_valid & running & pol_ready;
+  assign accept = port_valid & running;
   assign segment_end = accept & (beat_index[5:0] == 6'h3f) & (beat_index[11:6] == seg_len - 6'd1);
   assign final_segment = ({1'b0, segment} == seg_count - 3'd1);
 
@@ -133,6 +136,7 @@ module krx_ingress #(
   // Broadcast
   assign pol_take = accept;
   assign beat_valid = accept;
+  assign beat_dead = !pol_ready;
   assign beat_data = port_data;
   assign beat_negative = pol_negative;
   assign beat_first = (beat_index == 12'd0);
@@ -149,13 +153,13 @@ module krx_ingress #(
   assign flush_segment = draining ? drain_segment : segment;
 
   // Events
-  assign underrun = port_valid & running & !pol_ready;
+  assign underrun = accept & !pol_ready;
   assign last_beat = segment_end & final_segment;
   assign drain_done = draining & drain_final & drain_last_tap;
 
   // Ipatov port register
   // The register follows the pins from the start until the first beat is
-  // accepted, so that it keeps the values that were on the pins with that beat.
+  // taken, so that it keeps the values that were on the pins with that beat.
   logic ipatov_load;
   logic ipatov_clk;
 
@@ -172,5 +176,7 @@ module krx_ingress #(
     ipatov_index     <= pin_ipatov_index;
     ipatov_amplitude <= pin_ipatov_amplitude;
   end
+
+  assign ipatov_taken = accept & (segment == 2'd0) & beat_first;
 
 endmodule

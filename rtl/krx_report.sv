@@ -1,10 +1,11 @@
 // Consistency check, verdict and report port
-// A detector result is taken into a check stage, where the index check and
-// the two halves of the amplitude product are formed, and its segment word
-// is pushed one cycle later. The verdict word follows the last segment's
-// word. Words pass through an output register under the pins and one skid
-// word, so that report_ready can drive the output register's load enable
-// directly.
+// Once the Ipatov values are captured, a serial multiplier forms the least
+// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 105 cycles. A
+// detector result is taken into a check stage, where the index check is
+// formed, and its segment word is pushed one cycle later. The verdict word
+// follows the last segment's word. Words pass through an output register under
+// the pins and one skid word, so that report_ready can drive the output
+// register's load enable directly.
 module krx_report (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,9 +15,11 @@ module krx_report (
   input  logic [2:0]  seg_count,
   input  logic [7:0]  index_tol,
   input  logic [7:0]  amp_ratio,
+  input  logic [5:0]  amp_shift,
   input  logic [9:0]  win_start,
   input  logic [9:0]  ipatov_index,
   input  logic [24:0] ipatov_amplitude,
+  input  logic        ipatov_taken,
   input  logic        underrun,
   input  logic        result_valid,
   input  logic [1:0]  result_segment,
@@ -40,8 +43,6 @@ module krx_report (
   logic [7:0] check_peak_index;
   logic [31:0] check_peak_power;
   logic check_index_ok;
-  logic [24:0] check_amplitude_low;
-  logic [28:0] check_amplitude_high;
 
   logic verdict_pending;
   logic [7:0] underrun_count;
@@ -73,13 +74,100 @@ module krx_report (
     end
   end
 
+  // Amplitude threshold
+  // Three serial steps: the amplitude times A, MSB first over A, then that
+  // times the amplitude, MSB first over the amplitude, then one right shift a
+  // cycle. The counter runs down through each step.
+  typedef enum logic [1:0] {
+    PRODUCT_IDLE,
+    PRODUCT_RATIO,
+    PRODUCT_SQUARE,
+    PRODUCT_SHIFT
+  } product_step_t;
+
+  product_step_t product_step;
+  logic          threshold_ready;
+  logic [6:0]    product_count;
+  logic [32:0]   scaled_amplitude;
+  logic [57:0]   product;
+  logic [32:0]   amplitude_threshold;
+  logic          product_busy;
+  logic          product_clk;
+
+  assign product_busy = product_step != PRODUCT_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start) begin
+      product_step    <= PRODUCT_IDLE;
+      threshold_ready <= 1'b0;
+    end else begin
+      case (product_step)
+        PRODUCT_IDLE: begin
+          if (ipatov_taken) begin
+            product_step <= PRODUCT_RATIO;
+          end
+        end
+        PRODUCT_RATIO: begin
+          if (product_count == 7'd0) begin
+            product_step <= PRODUCT_SQUARE;
+          end
+        end
+        PRODUCT_SQUARE: begin
+          if (product_count == 7'd0) begin
+            product_step <= PRODUCT_SHIFT;
+          end
+        end
+        default: begin
+          if (product_count == 7'd0) begin
+            product_step    <= PRODUCT_IDLE;
+            threshold_ready <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  krx_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (ipatov_taken || product_busy),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    case (product_step)
+      PRODUCT_IDLE: begin
+        scaled_amplitude <= '0;
+        product          <= '0;
+        product_count    <= 7'd7;
+      end
+      PRODUCT_RATIO: begin
+        scaled_amplitude <= {scaled_amplitude[31:0], 1'b0}
+                          + (amp_ratio[product_count[2:0]] ? 33'(ipatov_amplitude) : 33'd0);
+        product_count    <= (product_count == 7'd0) ? 7'd24 : product_count - 7'd1;
+      end
+      PRODUCT_SQUARE: begin
+        product          <= {product[56:0], 1'b0}
+                          + (ipatov_amplitude[product_count[4:0]] ? 58'(scaled_amplitude) : 58'd0);
+        product_count    <= (product_count == 7'd0) ? 7'd7 + 7'(amp_shift) : product_count - 7'd1;
+      end
+      default: begin
+        product          <= {1'b0, product[57:1]};
+        product_count    <= product_count - 7'd1;
+      end
+    endcase
+  end
+
+  // Anything above 32 bits lies beyond every peak power.
+  assign amplitude_threshold = {|product[57:32], product[31:0]};
+
   // Check stage
   logic take;
   logic signed [11:0] index_distance;
   logic [10:0] index_magnitude;
   logic check_clk;
 
-  assign result_ready = !check_valid || !skid_valid;
+  assign result_ready = threshold_ready && (!check_valid || !skid_valid);
   assign take = result_valid && result_ready;
 
   assign index_distance = $signed({4'd0, result_first_path}) + $signed({2'd0, win_start})
@@ -108,8 +196,6 @@ module krx_report (
     check_peak_index <= result_peak_index;
     check_peak_power <= result_peak_power;
     check_index_ok <= index_magnitude <= {3'd0, index_tol};
-    check_amplitude_low <= 25'((29'(ipatov_amplitude) * amp_ratio[3:0]) >> 4);
-    check_amplitude_high <= ipatov_amplitude * amp_ratio[7:4];
   end
 
   // Segment and verdict words
@@ -121,10 +207,7 @@ module krx_report (
   logic [63:0] segment_word;
   logic [63:0] verdict_word;
 
-  // The product is kept shifted right by 4, and (P >> 7) >= (product >> 8)
-  // is tested as (product >> 4) <= {P >> 7, 4'hf} to avoid a second shift.
-  assign amplitude_ok = ({4'd0, check_amplitude_low} + check_amplitude_high)
-                     <= {check_peak_power[31:7], 4'hf};
+  assign amplitude_ok = {1'b0, check_peak_power} >= amplitude_threshold;
   assign passed = check_found && check_index_ok && amplitude_ok;
   assign last_segment = ({1'b0, check_segment} + 3'd1) == seg_count;
   assign segments_minus_one = 2'(seg_count - 3'd1);

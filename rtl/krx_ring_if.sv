@@ -31,11 +31,12 @@ module krx_ring_if #(
   output logic [7:0]   index_tol,
   output logic [7:0]   amp_ratio,
   output logic [1:0]   readback_seg,
-  output logic [9:0]   win_start
+  output logic [9:0]   win_start,
+  output logic [5:0]   amp_shift
 );
 
   localparam logic [4:0] NODE = 5'h0B;
-  localparam int REGISTERS = 42;
+  localparam int REGISTERS = 43;
   localparam logic [7:0] TAP_GROUPS = 8'(NUM_TAPS / 8);
 
   localparam logic [7:0] ADDRESS_SEED = 8'h10;
@@ -261,6 +262,7 @@ module krx_ring_if #(
   assign amp_ratio = registers[6'h26];
   assign readback_seg = registers[6'h27][1:0];
   assign win_start = {registers[6'h29][1:0], registers[6'h28]};
+  assign amp_shift = registers[6'h2A][5:0];
 
   // Command request
   // The request doubles as the register lock. It falls when the core's

@@ -3,7 +3,8 @@
 // round keys made on the fly in a fifth cycle of each round (51 cycles a
 // block). A finished block waits in the AES state until the pulse buffer has
 // shifted out the previous one, so the state is the second half of the
-// polarity double buffer.
+// polarity double buffer. Beats taken before the first block is ready still
+// use up their pulses, so the first block enters the buffer shifted past them.
 module krx_sts_gen (
   input  logic         clk,
   input  logic         rst_n,
@@ -44,8 +45,8 @@ module krx_sts_gen (
 
   assign last_column  = engine_busy && !key_phase && (column == 2'd3);
   assign block_finish = last_column && final_round;
-  assign take         = pol_take && pol_ready;
-  assign last_take    = take && (pulse_index == 7'd127);
+  assign take         = pol_take;
+  assign last_take    = take && pol_ready && (pulse_index == 7'd127);
 
   // The buffer and index choose their next value without pol_take, which
   // then reaches only the clock gates and a few control flops.
@@ -279,9 +280,15 @@ module krx_sts_gen (
     .gated_clk   (buffer_clk)
   );
 
+  // A take in the transfer cycle itself is an underrun too, so it counts in
+  // the skip.
+  logic [6:0] skip;
+
+  assign skip = pol_ready ? 7'd0 : pulse_index + {6'd0, take};
+
   always_ff @(posedge buffer_clk) begin
     if (transfer_select) begin
-      pulse_buffer <= output_block;
+      pulse_buffer <= output_block << skip;
     end else begin
       pulse_buffer <= {pulse_buffer[126:0], 1'b0};
     end
@@ -291,13 +298,15 @@ module krx_sts_gen (
 
   krx_clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (!rst_n || transfer || take),
+    .enable      (!rst_n || start || take),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
 
+  // The index counts pulses within the block, underruns included, and wraps
+  // at the last pulse just as the next block moves in.
   always_ff @(posedge index_clk) begin
-    if (!rst_n || transfer_select) begin
+    if (!rst_n || start) begin
       pulse_index <= 7'd0;
     end else begin
       pulse_index <= pulse_index + 7'd1;

@@ -2,7 +2,8 @@
 //
 // The slice registers its sample and the broadcast controls on entry, and every
 // tap adds or subtracts the sample by the polarity of the pulse it lags, kept in
-// a short history with a live bit per pulse. A flush command moves one tap's
+// a short history with a live bit per pulse. An underrun beat shifts in a
+// dead pulse and adds nothing itself. A flush command moves one tap's
 // window sum to the flush register and restarts the tap in the same cycle. The
 // window sum then goes through a read, capture, add-and-saturate and write
 // pipeline into the bank, whose port A the detector and readback share.
@@ -17,6 +18,7 @@ module krx_tap_slice #(
   input  logic        beat_valid,
   input  logic [11:0] beat_sample,
   input  logic        beat_negative,
+  input  logic        beat_dead,
   input  logic        beat_first,
   input  logic        flush_valid,
   input  logic [4:0]  flush_tap,
@@ -55,6 +57,7 @@ module krx_tap_slice #(
   logic [5:0] entry_sample_i;
   logic [5:0] entry_sample_q;
   logic       entry_negative;
+  logic       entry_dead;
   logic       entry_first;
 
   krx_clock_gate u_beat_gate (
@@ -68,6 +71,7 @@ module krx_tap_slice #(
     entry_sample_i <= beat_sample[5:0];
     entry_sample_q <= beat_sample[11:6];
     entry_negative <= beat_negative;
+    entry_dead     <= beat_dead;
     entry_first    <= beat_first;
   end
 
@@ -132,7 +136,7 @@ module krx_tap_slice #(
     if (entry_zero) begin
       history_live <= '0;
     end else begin
-      history_live <= {history_live[TAPS-2:1] & {(TAPS-2){!entry_first}}, 1'b1};
+      history_live <= {history_live[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead};
     end
   end
 
@@ -146,7 +150,7 @@ module krx_tap_slice #(
   logic [5:0]            minus_q;
   logic [TAPS-1:0][23:0] tap_sum;
 
-  assign beat_active = entry_beat_valid & !entry_zero;
+  assign beat_active = entry_beat_valid & !entry_zero & !entry_dead;
   assign plus_i = {6{beat_active}} & entry_sample_i;
   assign minus_i = {6{beat_active}} & ~entry_sample_i;
   assign plus_q = {6{beat_active}} & entry_sample_q;

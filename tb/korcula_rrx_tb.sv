@@ -124,7 +124,7 @@ module korcula_rrx_tb;
   int          seg_beats;
   int          num_beats;
   logic [31:0] case_meta[0:3];
-  logic [7:0]  case_regs[0:41];
+  logic [7:0]  case_regs[0:42];
   logic [31:0] case_ipatov[0:1];
   logic [95:0] case_beats[0:MAX_BEATS-1];
   logic [63:0] case_report[0:4];
@@ -399,8 +399,8 @@ module korcula_rrx_tb;
   endtask
 
   // registers
-  logic [7:0] shadow[0:41];
-  bit         shadow_known[0:41];
+  logic [7:0] shadow[0:42];
+  bit         shadow_known[0:42];
   int         expected_tap_groups = -1;
 
   function automatic bit status_legal(logic [7:0] word);
@@ -424,7 +424,7 @@ module korcula_rrx_tb;
     ring_access({3'b000, NODE}, address, data, header_out, data_out);
     refused = check_refusal(header_out, refusal, $sformatf("write %h to %h", data, address));
     if (data_out !== data) $error("write %h to %h returned data %h", data, address, data_out);
-    if (!refused && address < 8'h2A) begin
+    if (!refused && address < 8'h2B) begin
       shadow[address] = data;
       shadow_known[address] = 1'b1;
     end
@@ -444,7 +444,7 @@ module korcula_rrx_tb;
       if (value !== 8'h00) $error("refused read of %h returned %h", address, value);
     end else if (address < 8'h10 || address == COMMAND) begin
       if (value !== 8'h00) $error("read of %h returned %h, expected 00", address, value);
-    end else if (address < 8'h2A) begin
+    end else if (address < 8'h2B) begin
       if (shadow_known[address] && value !== shadow[address])
         $error("read of %h returned %h, expected %h", address, value, shadow[address]);
     end else if (address == STATUS) begin
@@ -572,7 +572,7 @@ module korcula_rrx_tb;
     logic [7:0] groups;
     expected_tap_groups = num_taps / 8;
     read_register(TAP_GROUPS, ACCEPT, groups);
-    for (int address = 0; address < 42; address++) write(8'(address), case_regs[address]);
+    for (int address = 0; address < 43; address++) write(8'(address), case_regs[address]);
     apply_ipatov();
   endtask
 
@@ -742,7 +742,7 @@ module korcula_rrx_tb;
     int tag;
     bit ok;
     logic [7:0] header_out, data_out, word;
-    logic [7:0] next_regs[0:41];
+    logic [7:0] next_regs[0:42];
 
     load_case("b2b");
     program_case();
@@ -764,7 +764,7 @@ module korcula_rrx_tb;
     load_case("b2b");
     fork
       send_beats(DENSE, 0, num_beats);
-      for (int address = 0; address < 42; address++) write(8'(address), next_regs[address]);
+      for (int address = 0; address < 43; address++) write(8'(address), next_regs[address]);
     join
     check_report(1'b0);
     check_done(1'b0, 1'b0);
@@ -1176,7 +1176,7 @@ module korcula_rrx_tb;
   task automatic test_registers();
     logic [7:0] word, value, header_out, data_out;
     logic [7:0] bad_codes[6] = '{8'h00, 8'h03, 8'h05, 8'h08, 8'h81, 8'hFF};
-    logic [7:0] unknown[10] = '{8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F, 8'h33, 8'h40, 8'h8F, 8'hFF};
+    logic [7:0] unknown[10] = '{8'h2B, 8'h34, 8'h2C, 8'h2D, 8'h2E, 8'h2F, 8'h33, 8'h40, 8'h8F, 8'hFF};
     bit refused, ok, command_locked;
     int tag, tags[4];
 
@@ -1189,10 +1189,10 @@ module korcula_rrx_tb;
     expect_status(8'h80, "idle");
     read_register(COMMAND, ACCEPT, value);
 
-    for (int address = 0; address < 42; address++) write(8'(address), 8'(random_word(0)));
-    for (int address = 0; address < 42; address++) read_register(8'(address), ACCEPT, value);
-    for (int address = 16; address < 42; address++) write(8'(address), ~shadow[address]);
-    for (int address = 0; address < 42; address++) read_register(8'(address), ACCEPT, value);
+    for (int address = 0; address < 43; address++) write(8'(address), 8'(random_word(0)));
+    for (int address = 0; address < 43; address++) read_register(8'(address), ACCEPT, value);
+    for (int address = 16; address < 43; address++) write(8'(address), ~shadow[address]);
+    for (int address = 0; address < 43; address++) read_register(8'(address), ACCEPT, value);
 
     foreach (bad_codes[i]) command(bad_codes[i], REFUSE, refused);
     foreach (unknown[i]) begin
@@ -1242,7 +1242,7 @@ module korcula_rrx_tb;
     ring_idle(1);
     ring_push(1'b1, 1'b1, 8'h00, 1'b0, 0);
     ring_idle(1);
-    for (int address = 16; address < 42; address++) read_register(8'(address), ACCEPT, value);
+    for (int address = 16; address < 43; address++) read_register(8'(address), ACCEPT, value);
 
     // refused starts
     program_case();
@@ -1265,7 +1265,7 @@ module korcula_rrx_tb;
     wait_status(8'h41, 8'h41, 20, word, "busy and refused");
     command(READBACK, ACCEPT, refused);
     expect_status(8'hC1, "busy and refused");
-    for (int address = 16; address < 42; address++) write(8'(address), 8'(random_word(0)));
+    for (int address = 16; address < 43; address++) write(8'(address), 8'(random_word(0)));
     send_beats(SPREAD, 0, num_beats);
     check_report(1'b0);
     check_done(1'b1, 1'b0);
@@ -1375,7 +1375,7 @@ module korcula_rrx_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     for (int i = 0; i < 4; i++) random_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h1234567 * (i + 1);
     for (int i = 0; i < 41; i++) void'(random_word(i % 4));
-    for (int i = 0; i < 42; i++) shadow_known[i] = 1'b0;
+    for (int i = 0; i < 43; i++) shadow_known[i] = 1'b0;
     for (int i = 0; i < TAGS; i++) response_done[i] = 1'b0;
     stall_left[0] = 0;
     stall_left[1] = 0;
