@@ -6,6 +6,11 @@ alone, by working concrete cases through it. Each row gives the failing case
 that was shown, its severity, the change made to the plan, and the test or run
 that covers it. Test names are runs of the top-level testbench (``tb/``).
 
+A second review of the plan, after the first layout, gave DR-11 to DR-16. Each
+was worked against the design as it stood. Three needed a change of the design
+(DR-13, DR-16, and the wording of DR-15), and the other three were already
+settled in the specification and got a directed test.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -114,3 +119,85 @@ that covers it. Test names are runs of the top-level testbench (``tb/``).
        about 800 delay cells.
      - Hold at the slow and fast corners after clock tree and repair, with
        the delay-cell count, recorded in ``runs/``.
+   * - DR-11
+     - The Ipatov port has no valid. Software starts the block before frame N
+       arrives, while the port still shows frame N-1's index (40). Frame N's
+       preamble then gives 55. A block that copies the port at the start
+       compares the STS path at 55 with 40 and fails a good frame, and one
+       that samples at report time needs the correlator to hold its result
+       for about 640 cycles.
+     - serious
+     - Already settled in the specification: the port is taken in the cycle
+       of the measurement's first beat and held until the next start. Now
+       also stated for a first beat that is an underrun, and with the
+       front-end's duty to present the new result in that cycle.
+     - Every run drives a fresh random value on the Ipatov port in every
+       cycle except the first beat's. ``underrun`` checks the capture when
+       the first beat is an underrun.
+   * - DR-12
+     - With a noise-like CIR (mean noise power 1,000, M = 8.0, peak 5,000 at
+       tap 40) the threshold is 8,000 and no tap lies above it. A backward
+       search that starts at the peak returns tap 40, which may pass the
+       index and amplitude checks although no path was found.
+     - serious
+     - Already settled in the specification: the segment word carries a found
+       bit, the first-path field then holds the peak index, and a segment
+       passes only when found is set.
+     - ``limits`` runs the ``nopath`` case, in which the index and amplitude
+       checks pass, found is clear and the segment and verdict fail.
+   * - DR-13
+     - The amplitude check compared the peak power I^2 + Q^2 with the Ipatov
+       amplitude in a fixed linear ratio. At magnitude 1,000 on both
+       correlators the values are 1,000,000 and 1,000, and at twice the level
+       4,000,000 and 2,000, so no setting serves both levels. The index had no
+       stated origin either.
+     - serious
+     - The amplitude is the Ipatov first-path magnitude. The check is
+       ``Pmax >= (amplitude^2 x A) >> (8 + S)``, with the new ``AMP_SHIFT``
+       register for S, formed exactly by a serial multiplier in the report
+       unit in at most 105 cycles. The index counts chips, and ``WIN_START``
+       gives the Ipatov index of STS tap 0.
+     - ``level`` and ``doublelevel`` give the same checks at two signal
+       levels where a linear rule would not. Model tests of the formula and
+       of its level independence.
+   * - DR-14
+     - A start sent while a measurement waits for beats that never come: if
+       the core acknowledged only accepted starts, the request and the lock
+       would stay up and the abort could not be sent. A start accepted while
+       a readback waits on ``readback_ready`` would let new flushes overwrite
+       the banks in mid-stream.
+     - serious
+     - Already settled in the specification: the core answers every command at
+       once and refuses a start while measuring or streaming. The rule that a
+       refused start never holds up an abort is now stated.
+     - ``busy``: a second start refused by a waiting core, then an abort that
+       takes effect, then a clean measurement; a start refused during a
+       stalled readback, whose words all come from one measurement.
+   * - DR-15
+     - The plan put the domain's reset into every clock gate's enable. A gated
+       register without a reset then loads its input when reset opens the
+       gate, so a ring reset 26 ns after a start request, before the core's
+       copy at 28 ns, would overwrite the key and seed with the ring's data
+       byte.
+     - serious
+     - Only gates in front of registers with a reset include the reset. The
+       measurement registers' gates open on a register write alone, and the
+       write is held low while ``rst_ring_n`` is low. The RTL already did
+       this, and the plan's wording was corrected.
+     - ``ring_reset_registers``: ring resets at several phases of a packet in
+       flight, then every readable register read back and a measurement with
+       the old key checked bit-exact. ``ring_reset`` covers starts in flight.
+   * - DR-16
+     - An underrun beat had no defined effect on the beat count and the
+       polarity. Left out of the count, the last segment ends short and the
+       core stays busy, which is what the design did. Counted without its
+       polarity, every later pulse is late, and a path at tap 40 appears 24
+       chips early.
+     - serious
+     - Every underrun beat counts as a beat and a pulse, adds nothing, and
+       leaves a dead entry in the polarity history, so no tap adds through
+       its pulse. The polarity generator reads its buffer at a pulse index
+       that counts the underrun beats too, and the verdict fails.
+     - ``underrun``: beats from the start on, the count read from the verdict
+       word, and the report and CIR compared with the model's result for that
+       count. Model tests of the dead pulses.

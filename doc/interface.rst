@@ -56,9 +56,9 @@ A beat taken before the first polarity block is ready is an *underrun*. It
 still counts as a beat of its segment and as a pulse of the sequence, but it
 adds nothing to any tap, and no later beat adds to a tap through the polarity
 of an underrun pulse (``plan.rst``, Correlation). The measurement's underrun
-flag and count record it, and the verdict fails. The first block is ready 52
+flag and count record it, and the verdict fails. The first block is ready 54
 ``clk_core`` cycles after the core takes the start, so underruns can only be
-among the first 52 beats, and software avoids them by starting the block at
+among the first 54 beats, and software avoids them by starting the block at
 least 64 cycles before the STS arrives.
 
 Ipatov port

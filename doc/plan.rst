@@ -58,8 +58,8 @@ when its lagged pulse ``sL + m - q`` is U or later. This drops the underrun
 beats' own samples and every later beat that lags onto a dead pulse, while
 every other beat keeps its pulse position and polarity. For example, with
 three underruns a path at tap 40 still appears at tap 40, with 3 of its terms
-missing, and the verdict fails on the underrun. U is at most 52, because the
-first polarity block is ready 52 cycles after the start.
+missing, and the verdict fails on the underrun. U is at most 54, because the
+first polarity block is ready 54 cycles after the start.
 
 The array does not hold a whole segment's sum. Each tap keeps a 12-bit I and a
 12-bit Q accumulator, and hands a partial sum to its CIR bank once per window
@@ -366,10 +366,12 @@ that the slice's entry register is the second stage of the beat path.
 ``krx_sts_gen``: ``start`` and ``abort`` pulses, ``key[127:0]``,
 ``seed[95:0]``, ``counter[31:0]`` (from the ring's locked registers, loaded
 at ``start``), outputs ``pol_ready`` and ``pol_negative``, input ``pol_take``.
-The first block is ready within 64 cycles of ``start`` (52 as built). Every
-``pol_take`` advances the pulse position, also before the first block is
-ready, and the first block enters the pulse buffer shifted past the pulses
-already taken, so that beat n always meets pulse n. The
+The first block is ready within 64 cycles of ``start`` (54 as built: 51 for
+the block, one to move it into the pulse buffer and one to pick its first
+pulse). Every ``pol_take`` advances the pulse index, also before the first
+block is ready, and the buffer is read at that index, so that beat n always
+meets pulse n. The polarity of the next pulse is picked into a register
+ahead of its beat, so the broadcast starts at a flop. The
 pulse buffer and the AES state form the double buffer: a finished block waits
 in the state until the buffer's last pulse is taken, and moves into the buffer
 in that cycle, and the next block then takes 51 cycles. ``pol_ready`` stays

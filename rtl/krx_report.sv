@@ -90,11 +90,13 @@ module krx_report (
   logic [6:0]    product_count;
   logic [32:0]   scaled_amplitude;
   logic [57:0]   product;
+  logic [31:0]   amplitude_bits;
   logic [32:0]   amplitude_threshold;
   logic          product_busy;
   logic          product_clk;
 
   assign product_busy = product_step != PRODUCT_IDLE;
+  assign amplitude_bits = 32'(ipatov_amplitude);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
@@ -148,7 +150,7 @@ module krx_report (
       end
       PRODUCT_SQUARE: begin
         product          <= {product[56:0], 1'b0}
-                          + (ipatov_amplitude[product_count[4:0]] ? 58'(scaled_amplitude) : 58'd0);
+                          + (amplitude_bits[product_count[4:0]] ? 58'(scaled_amplitude) : 58'd0);
         product_count    <= (product_count == 7'd0) ? 7'd7 + 7'(amp_shift) : product_count - 7'd1;
       end
       default: begin

@@ -2,9 +2,9 @@
 // counter, one 32-bit column a cycle through four shared S-boxes, with the
 // round keys made on the fly in a fifth cycle of each round (51 cycles a
 // block). A finished block waits in the AES state until the pulse buffer has
-// shifted out the previous one, so the state is the second half of the
-// polarity double buffer. Beats taken before the first block is ready still
-// use up their pulses, so the first block enters the buffer shifted past them.
+// given out the previous one, so the state is the second half of the polarity
+// double buffer. The buffer is read at the pulse index, which also counts the
+// beats taken before the first block was ready, so those pulses are skipped.
 module krx_sts_gen (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,18 +40,20 @@ module krx_sts_gen (
   logic         block_finish;
   logic         take;
   logic         last_take;
-  logic         transfer_select;
+  logic         first_transfer;
+  logic         wrap_transfer;
   logic         transfer;
+  logic         buffered;
+  logic         priming;
 
-  assign last_column  = engine_busy && !key_phase && (column == 2'd3);
-  assign block_finish = last_column && final_round;
-  assign take         = pol_take;
-  assign last_take    = take && pol_ready && (pulse_index == 7'd127);
-
-  // The buffer and index choose their next value without pol_take, which
-  // then reaches only the clock gates and a few control flops.
-  assign transfer_select = block_done && (!pol_ready || pulse_index == 7'd127);
-  assign transfer        = transfer_select && (!pol_ready || take);
+  assign last_column    = engine_busy && !key_phase && (column == 2'd3);
+  assign block_finish   = last_column && final_round;
+  assign take           = pol_take;
+  assign last_take      = take && pol_ready && (pulse_index == 7'd127);
+  assign first_transfer = block_done && !buffered;
+  assign wrap_transfer  = block_done && last_take;
+  assign transfer       = first_transfer || wrap_transfer;
+  assign priming        = buffered && !pol_ready;
 
   // Start values
   logic held_clk;
@@ -275,25 +277,18 @@ module krx_sts_gen (
 
   krx_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (transfer || take),
+    .enable      (transfer),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
 
-  // A take in the transfer cycle itself is an underrun too, so it counts in
-  // the skip.
-  logic [6:0] skip;
-
-  assign skip = pol_ready ? 7'd0 : pulse_index + {6'd0, take};
-
   always_ff @(posedge buffer_clk) begin
-    if (transfer_select) begin
-      pulse_buffer <= output_block << skip;
-    end else begin
-      pulse_buffer <= {pulse_buffer[126:0], 1'b0};
-    end
+    pulse_buffer <= output_block;
   end
 
+  // Pulse index
+  // The index counts every beat taken, underruns included, and wraps at the
+  // last pulse of a block just as the next block moves in.
   logic index_clk;
 
   krx_clock_gate u_index_gate (
@@ -303,8 +298,6 @@ module krx_sts_gen (
     .gated_clk   (index_clk)
   );
 
-  // The index counts pulses within the block, underruns included, and wraps
-  // at the last pulse just as the next block moves in.
   always_ff @(posedge index_clk) begin
     if (!rst_n || start) begin
       pulse_index <= 7'd0;
@@ -313,30 +306,61 @@ module krx_sts_gen (
     end
   end
 
-  assign pol_negative = pulse_buffer[127];
+  // Next polarity
+  // The bit of the next pulse is picked ahead into a register, so that the
+  // broadcast to the slices starts at a flop. After the first block moves in,
+  // one priming cycle picks its first bit, and beats in that cycle are still
+  // underruns.
+  logic [6:0] next_index;
+  logic       next_clk;
+
+  assign next_index = pulse_index + {6'd0, take};
+
+  krx_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (priming || (pol_ready && take)),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (wrap_transfer) begin
+      pol_negative <= output_block[127];
+    end else begin
+      pol_negative <= pulse_buffer[7'd127 - next_index];
+    end
+  end
 
   // Control
+  logic block_late;
+
+  assign block_late = last_take && !block_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_load  <= 1'b0;
       engine_busy <= 1'b0;
       block_done  <= 1'b0;
+      buffered    <= 1'b0;
       pol_ready   <= 1'b0;
     end else if (start) begin
       block_load  <= 1'b1;
       engine_busy <= 1'b0;
       block_done  <= 1'b0;
+      buffered    <= 1'b0;
       pol_ready   <= 1'b0;
     end else if (abort) begin
       block_load  <= 1'b0;
       engine_busy <= 1'b0;
       block_done  <= 1'b0;
+      buffered    <= 1'b0;
       pol_ready   <= 1'b0;
     end else begin
       block_load  <= transfer;
       engine_busy <= block_load || (engine_busy && !block_finish);
       block_done  <= block_finish || (block_done && !transfer);
-      pol_ready   <= transfer || (pol_ready && !last_take);
+      buffered    <= first_transfer || (buffered && !block_late);
+      pol_ready   <= priming || (pol_ready && !block_late);
     end
   end
 
