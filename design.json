@@ -62,7 +62,11 @@
       "+test=ring_reset +seed=2",
       "+test=abort",
       "+test=limits",
-      "+test=registers"
+      "+test=registers",
+      "+test=underrun",
+      "+test=underrun +seed=5",
+      "+test=busy",
+      "+test=ring_reset_registers"
     ]
   },
   "spec": "doc/interface.rst",

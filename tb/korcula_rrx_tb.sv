@@ -40,7 +40,7 @@ module korcula_rrx_tb;
   localparam int DENSE = 1;
   localparam int GAPPY = 2;
 
-  typedef enum int {HIGH, LOW, STALLS, HOLD_VERDICT} ready_mode_t;
+  typedef enum int {HIGH, LOW, STALLS, HOLD_VERDICT, UNTIL} ready_mode_t;
 
   typedef struct packed {
     logic        reset_n;
@@ -101,7 +101,10 @@ module korcula_rrx_tb;
   real         period_ns = 7.011;
 
   // random numbers
-  logic [31:0] random_state[4];
+  // Streams: 0 general, 1 and 2 the ready stalls, 3 idle ring bytes, 4 the
+  // Ipatov port noise.
+  localparam int STREAMS = 5;
+  logic [31:0] random_state[STREAMS];
 
   function automatic logic [31:0] random_word(int stream);
     logic [31:0] x;
@@ -129,6 +132,22 @@ module korcula_rrx_tb;
   logic [95:0] case_beats[0:MAX_BEATS-1];
   logic [63:0] case_report[0:4];
   logic [31:0] case_cir[0:MAX_WORDS-1];
+
+  // Row U of the underrun files holds the words of a run whose first U beats
+  // were underruns: seg_count + 1 report words and seg_count x num_taps taps.
+  localparam int UNDERRUN_ROWS = 64;
+  logic [63:0] underrun_report[0:UNDERRUN_ROWS*5-1];
+  logic [31:0] underrun_cir[0:UNDERRUN_ROWS*MAX_WORDS-1];
+
+  task automatic load_underrun_rows();
+    string path;
+    path = {"tests/cases/", case_name};
+    for (int i = 0; i < UNDERRUN_ROWS * (seg_count + 1); i++) underrun_report[i] = 'x;
+    $readmemh({path, ".underrun_report.hex"}, underrun_report);
+    $readmemh({path, ".underrun_cir.hex"}, underrun_cir);
+    if ($isunknown(underrun_report[UNDERRUN_ROWS * (seg_count + 1) - 1]))
+      $fatal(1, "case %s: underrun report rows missing", case_name);
+  endtask
 
   task automatic load_case(string name);
     string path;
@@ -176,6 +195,7 @@ module korcula_rrx_tb;
   bit          readback_held = 1'b0;
   logic [31:0] readback_held_data;
   int          verdict_offer_cycle = -1;
+  int          ready_stop = 0;
 
   function automatic logic stall_pattern(int port);
     int draw;
@@ -197,6 +217,7 @@ module korcula_rrx_tb;
       LOW:          return 1'b0;
       STALLS:       return stall_pattern(port);
       HOLD_VERDICT: return !(valid === 1'b1 && kind == 4'h2);
+      UNTIL:        return (port == 0 ? report_words.size() : readback_words.size()) < ready_stop;
     endcase
     return 1'b1;
   endfunction
@@ -301,6 +322,7 @@ module korcula_rrx_tb;
   bit         ring_zero_window = 1'b0;
   logic [7:0] response_header[TAGS];
   logic [7:0] response_data[TAGS];
+  bit         response_header_seen[TAGS];
   bit         response_done[TAGS];
 
   function automatic int slot_of(int edge_index);
@@ -344,7 +366,10 @@ module korcula_rrx_tb;
             $error("refused read returned %h, expected 00", ring_out_data);
         end
         if (history_tag[entry] != 0) begin
-          if (position == 0) response_header[history_tag[entry]] = ring_out_data;
+          if (position == 0) begin
+            response_header[history_tag[entry]] = ring_out_data;
+            response_header_seen[history_tag[entry]] = 1'b1;
+          end
           if (position == 2) begin
             response_data[history_tag[entry]] = ring_out_data;
             response_done[history_tag[entry]] = 1'b1;
@@ -375,6 +400,7 @@ module korcula_rrx_tb;
     tag = next_tag;
     next_tag = next_tag % (TAGS - 1) + 1;
     response_done[tag] = 1'b0;
+    response_header_seen[tag] = 1'b0;
     ring_push(1'b1, 1'b1, header, 1'b0, tag);
     ring_push(1'b1, 1'b1, address, 1'b0, tag);
     ring_push(1'b1, 1'b1, data, mark, tag);
@@ -524,15 +550,14 @@ module korcula_rrx_tb;
     cycle = 0;
     while (sent < count) begin
       @(negedge clk_core);
+      release_ipatov();
       if (beat_slot(mode, cycle)) begin
         beat_valid = 1'b1;
         beat_data = case_beats[first + sent];
         if (first + sent == 0) begin
-          apply_ipatov();
+          hold_ipatov();
           first_beat_cycle = int'(core_cycle);
           first_beat_time = $realtime;
-        end else if (first + sent == 1) begin
-          scramble_ipatov();
         end
         last_beat_cycle = int'(core_cycle);
         last_beat_time = $realtime;
@@ -544,6 +569,7 @@ module korcula_rrx_tb;
       cycle++;
     end
     @(negedge clk_core);
+    release_ipatov();
     beat_valid = 1'b0;
   endtask
 
@@ -557,15 +583,32 @@ module korcula_rrx_tb;
     beat_valid = 1'b0;
   endtask
 
-  // The Ipatov port counts only in the cycle of the first accepted beat, so it carries noise otherwise.
+  // The Ipatov port counts only in the cycle in which the measurement's first
+  // beat is on the beat port. It carries a fresh random value in every other
+  // cycle of the run, and the case's values only in that one cycle.
+  bit ipatov_held = 1'b0;
+
   task automatic scramble_ipatov();
-    ipatov_index = 10'(random_word(0));
-    ipatov_amplitude = 25'(random_word(0));
+    ipatov_index = 10'(random_word(4));
+    ipatov_amplitude = 25'(random_word(4));
   endtask
 
-  task automatic apply_ipatov();
+  // Both the noise process and send_beats wake at the falling edge. Whichever
+  // runs last in the first beat's cycle, the port ends with the case's values,
+  // and in the cycle after it send_beats draws a new value itself.
+  always @(negedge clk_core) if (!ipatov_held) scramble_ipatov();
+
+  task automatic hold_ipatov();
+    ipatov_held = 1'b1;
     ipatov_index = case_ipatov[0][9:0];
     ipatov_amplitude = case_ipatov[1][24:0];
+  endtask
+
+  task automatic release_ipatov();
+    if (ipatov_held) begin
+      ipatov_held = 1'b0;
+      scramble_ipatov();
+    end
   endtask
 
   task automatic program_case();
@@ -573,7 +616,6 @@ module korcula_rrx_tb;
     expected_tap_groups = num_taps / 8;
     read_register(TAP_GROUPS, ACCEPT, groups);
     for (int address = 0; address < 43; address++) write(8'(address), case_regs[address]);
-    apply_ipatov();
   endtask
 
   task automatic start_measurement();
@@ -581,7 +623,6 @@ module korcula_rrx_tb;
     report_words.delete();
     verdict_offer_cycle = -1;
     issue(START);
-    scramble_ipatov();
     wait_status(8'h01, 8'h01, 20, word, "busy after a start");
     if ((word & 8'h7E) != 8'h00) $error("STATUS %b right after a start, expected only busy and ready", word);
     core_cycles(80);
@@ -593,25 +634,14 @@ module korcula_rrx_tb;
       $error("%0d of %0d report words after %0d cycles", report_words.size(), count, cycles);
   endtask
 
-  task automatic check_report(bit underrun);
-    logic [63:0] expected;
-    int count;
+  task automatic check_report();
     wait_words(seg_count + 1, 20000);
     core_cycles(40);
     if (report_words.size() != seg_count + 1)
       $error("case %s: %0d report words, expected %0d", case_name, report_words.size(), seg_count + 1);
-    for (int i = 0; i <= seg_count && i < report_words.size(); i++) begin
-      expected = case_report[i];
-      if (i == seg_count && underrun) begin
-        count = int'(report_words[i][51:44]);
-        if (count < 1 || count > 64) $error("underrun count %0d, expected 1 to 64", count);
-        expected[55] = 1'b0;
-        expected[54] = 1'b1;
-        expected[51:44] = report_words[i][51:44];
-      end
-      if (report_words[i] !== expected)
-        $error("case %s: report word %0d is %h, expected %h", case_name, i, report_words[i], expected);
-    end
+    for (int i = 0; i <= seg_count && i < report_words.size(); i++)
+      if (report_words[i] !== case_report[i])
+        $error("case %s: report word %0d is %h, expected %h", case_name, i, report_words[i], case_report[i]);
   endtask
 
   task automatic check_done(bit refused, bit underrun);
@@ -626,7 +656,7 @@ module korcula_rrx_tb;
   task automatic measure(int mode);
     start_measurement();
     send_beats(mode, 0, num_beats);
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
   endtask
 
@@ -725,7 +755,7 @@ module korcula_rrx_tb;
     program_case();
     start_measurement();
     send_beats(SPREAD, 0, num_beats);
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
     rate = real'(num_beats) * 1000.0 / (last_beat_time - first_beat_time + period_ns);
     latency = verdict_offer_cycle - last_beat_cycle;
@@ -750,7 +780,7 @@ module korcula_rrx_tb;
     send_beats(DENSE, 0, num_beats);
     wait_words(seg_count + 1, 20000);
     ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tag);
-    check_report(1'b0);
+    check_report();
     ring_wait(tag, 60, ok, header_out, data_out);
     if (!ok) $error("start right after the verdict never came back");
     void'(check_refusal(header_out, ACCEPT, "start right after the verdict"));
@@ -766,12 +796,11 @@ module korcula_rrx_tb;
       send_beats(DENSE, 0, num_beats);
       for (int address = 0; address < 43; address++) write(8'(address), next_regs[address]);
     join
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
     readback_all();
 
     load_case("noisefloor");
-    apply_ipatov();
     measure(DENSE);
     readback_all();
   endtask
@@ -791,7 +820,7 @@ module korcula_rrx_tb;
     core_cycles(1500);
     if (report_words.size() != 0) $error("report words taken while ready was low");
     report_mode = STALLS;
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
 
     readback_mode = LOW;
@@ -985,7 +1014,7 @@ module korcula_rrx_tb;
         if ((word & 8'h7E) != 8'h00) $error("STATUS %b after a ring reset in a measurement, expected zero or busy", word);
       end
     join
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
     readback_all();
 
@@ -1020,7 +1049,7 @@ module korcula_rrx_tb;
         if (offset <= 0) $error("start taken although its data byte met the ring reset");
         core_cycles(80);
         send_beats(DENSE, 0, num_beats);
-        check_report(1'b0);
+        check_report();
         check_done(1'b0, 1'b0);
       end else begin
         if (word !== idle_word)
@@ -1080,7 +1109,7 @@ module korcula_rrx_tb;
     read_status(word);
     if (word[ABORTED] || !word[BUSY]) $error("STATUS %b after an abort with the verdict offered", word);
     report_mode = HIGH;
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
 
     issue(ABORT);
@@ -1113,12 +1142,7 @@ module korcula_rrx_tb;
 
   // limits
   task automatic test_limits();
-    logic [7:0] word;
-    int tag;
-    bit ok;
-    logic [7:0] header_out, data_out;
-
-    load_case("constant");
+    load_case("small");
     program_case();
     for (int i = 0; i < 200; i++) begin
       @(negedge clk_core);
@@ -1130,17 +1154,6 @@ module korcula_rrx_tb;
     expect_silence(20, "beats while idle");
     expect_status(8'h80, "idle after beats while idle");
 
-    report_words.delete();
-    ring_send({3'b000, NODE}, COMMAND, START, 1'b1, tag);
-    wait (ring_marks > 0);
-    ring_marks = 0;
-    stray_beats(400, case_beats[0]);
-    ring_wait(tag, 60, ok, header_out, data_out);
-    void'(check_refusal(header_out, ACCEPT, "start with beats already running"));
-    check_report(1'b1);
-    check_done(1'b0, 1'b1);
-    readback_all();
-
     run_case("saturate", DENSE, 1'b1);
     run_case("empty", SPREAD, 1'b1);
 
@@ -1149,13 +1162,15 @@ module korcula_rrx_tb;
     start_measurement();
     send_beats(DENSE, 0, num_beats);
     stray_beats(100, case_beats[3]);
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
     readback_all();
 
     run_case("noisefloor", GAPPY, 1'b1);
     run_case("counterwrap", SPREAD, 1'b1);
     run_case("earlypeak", DENSE, 1'b1);
+    check_nopath();
+    check_level();
 
     // No case has three segments. We run the first three of the workload,
     // whose segment words and CIR stay the same, and recompute the verdict.
@@ -1169,6 +1184,295 @@ module korcula_rrx_tb;
     program_case();
     write(SEG_COUNT, {case_regs[SEG_COUNT][7:3], 3'd3});
     measure(DENSE);
+    readback_all();
+  endtask
+
+  // No path: the threshold lies above the peak, so found is clear, while the
+  // index and amplitude checks hold.
+  task automatic check_nopath();
+    logic [63:0] segment, verdict;
+    run_case("nopath", GAPPY, 1'b1);
+    if (report_words.size() != 2) return;  // check_report has flagged it
+    segment = report_words[0];
+    verdict = report_words[1];
+    if (segment[57] !== 1'b0) $error("nopath: segment word %h has found set", segment);
+    if (segment[56] !== 1'b1) $error("nopath: segment word %h fails the index check", segment);
+    if (segment[55] !== 1'b1) $error("nopath: segment word %h fails the amplitude check", segment);
+    if (segment[54] !== 1'b0) $error("nopath: segment word %h passes without a path", segment);
+    if (segment[47:40] !== segment[39:32])
+      $error("nopath: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]);
+    if (verdict[55] !== 1'b0 || verdict[56] !== 1'b0)
+      $error("nopath: verdict %h passes", verdict);
+  endtask
+
+  // The amplitude check compares powers, so twice the signal and twice the
+  // Ipatov amplitude give four times each peak power and the same answers.
+  task automatic check_level();
+    logic [63:0] single[$], twice[$];
+    run_case("level", DENSE, 1'b1);
+    single = report_words;
+    run_case("doublelevel", SPREAD, 1'b1);
+    twice = report_words;
+    if (single.size() != 3 || twice.size() != 3) begin
+      $error("level: %0d and %0d report words, expected 3 each", single.size(), twice.size());
+      return;
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (twice[s][55] !== single[s][55])
+        $error("level: segment %0d amplitude check %b at the double level, %b at the single", s, twice[s][55], single[s][55]);
+      if (34'(twice[s][31:0]) !== 34'(single[s][31:0]) * 34'd4)
+        $error("level: segment %0d peak power %0d at the double level, expected 4 x %0d", s, twice[s][31:0], single[s][31:0]);
+    end
+    if (twice[2][59:55] !== single[2][59:55])
+      $error("level: verdict pass bits %b at the double level, %b at the single", twice[2][59:55], single[2][59:55]);
+  endtask
+
+  // underruns
+  // The beats must start after the core has taken the start, or the first of
+  // them would be ignored and the measurement would never end, and before the
+  // first polarity block is ready, FIRST_BLOCK cycles after the take
+  // (interface.rst, Beat port), so at most FIRST_BLOCK beats are underruns.
+  // The measurement registers stay locked until the core has taken the start,
+  // so write packets sent right behind the start are refused until then, and
+  // the first one that is accepted shows that the start has been taken. Each
+  // writes the value the register already holds.
+  localparam int PROBES = 8;
+  localparam int FIRST_BLOCK = 54;
+
+  task automatic test_underrun();
+    int tag, probe[PROBES], taken, underruns, row, start_cycle;
+    bit ok;
+    logic [7:0] header_out, data_out;
+    logic [63:0] verdict, expected;
+
+    load_case("underrun");
+    load_underrun_rows();
+    program_case();
+    report_words.delete();
+    verdict_offer_cycle = -1;
+    ring_marks = 0;
+    ring_send({3'b000, NODE}, COMMAND, START, 1'b1, tag);
+    for (int i = 0; i < PROBES; i++)
+      ring_send({3'b000, NODE}, SEG_COUNT, case_regs[SEG_COUNT], 1'b0, probe[i]);
+    taken = -1;
+    start_cycle = -1;
+    for (int cycle = 0; cycle < 4000 && taken < 0; cycle++) begin
+      @(negedge clk_core);
+      if (start_cycle < 0 && ring_marks > 0) start_cycle = int'(core_cycle);
+      for (int i = PROBES - 1; i >= 0; i--)
+        if (response_header_seen[probe[i]] && !response_header[probe[i]][5]) taken = i;
+    end
+    if (!response_header_seen[tag] || response_header[tag][6:5] !== 2'b10)
+      $fatal(1, "underrun: start not accepted at the ring (header %h)", response_header[tag]);
+    if (taken < 0) $fatal(1, "underrun: the registers stayed locked after the start");
+    $display("underrun: write %0d behind the start was the first accepted", taken);
+    send_beats(DENSE, 0, num_beats);
+    for (int i = 0; i < PROBES; i++) begin
+      ring_wait(probe[i], 60, ok, header_out, data_out);
+      if (!ok) $error("underrun: write %0d behind the start never came back", i);
+    end
+    ring_wait(tag, 5, ok, header_out, data_out);
+    void'(check_refusal(header_out, ACCEPT, "start ahead of the underrun beats"));
+
+    wait_words(seg_count + 1, 20000);
+    core_cycles(40);
+    if (report_words.size() != seg_count + 1) begin
+      $error("underrun: %0d report words, expected %0d", report_words.size(), seg_count + 1);
+      return;
+    end
+    verdict = report_words[seg_count];
+    underruns = int'(verdict[51:44]);
+    $display("underrun: %0d underruns, first beat %0d core cycles after the start's data byte was driven",
+             underruns, first_beat_cycle - start_cycle);
+    if (underruns < 1 || underruns > FIRST_BLOCK)
+      $error("underrun: count %0d, expected 1 to %0d", underruns, FIRST_BLOCK);
+    if (verdict[54] !== 1'b1) $error("underrun: verdict %h without the underrun flag", verdict);
+    if (verdict[55] !== 1'b0) $error("underrun: verdict %h passes with underruns", verdict);
+    row = underruns < UNDERRUN_ROWS ? underruns : UNDERRUN_ROWS - 1;
+    for (int i = 0; i <= seg_count; i++) begin
+      expected = underrun_report[row * (seg_count + 1) + i];
+      if (report_words[i] !== expected)
+        $error("underrun: report word %0d is %h, expected %h (row %0d)", i, report_words[i], expected, row);
+    end
+    check_done(1'b0, 1'b1);
+    for (int k = 0; k < seg_count * num_taps; k++) case_cir[k] = underrun_cir[row * seg_count * num_taps + k];
+    readback_all();
+  endtask
+
+  // starts sent to a busy core
+  task automatic random_beats(int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk_core);
+      beat_valid = 1'b1;
+      beat_data = {random_word(0), random_word(0), random_word(0)};
+    end
+    @(negedge clk_core);
+    beat_valid = 1'b0;
+  endtask
+
+  task automatic test_busy();
+    logic [7:0] word, expected;
+    bit refused;
+
+    // A start sent to a measurement that waits for beats is refused by the
+    // core, and an abort behind it is carried out. The core's refused bit
+    // stays set through the abort. In the second round the abort follows
+    // the start's packet at once.
+    load_case("small");
+    program_case();
+    for (int round = 0; round < 2; round++) begin
+      start_measurement();
+      command(START, ACCEPT, refused);
+      if (round == 0) begin
+        wait_status(8'h40, 8'h40, 20, word, "refused after a start sent to a busy core");
+        if (word !== 8'hC1) $error("STATUS %b after a start sent to a busy core, expected 11000001", word);
+      end
+      issue(ABORT);
+      wait_status(8'h11, 8'h10, 20, word, "aborted after a refused start");
+      if (word !== 8'hD0) $error("STATUS %b after an abort behind a refused start, expected 11010000", word);
+      random_beats(2 * num_beats);
+      expect_silence(300, "after an abort behind a refused start");
+      if (report_words.size() != 0) $error("%0d report words after an abort behind a refused start", report_words.size());
+      measure(DENSE);
+      readback_all();
+    end
+
+    // A start sent while a readback waits on readback_ready is refused, and
+    // the stream goes on with the same measurement's taps.
+    load_case("b2b");
+    program_case();
+    measure(DENSE);
+    write(READBACK_SEG, 8'h01);
+    report_words.delete();
+    readback_words.delete();
+    ready_stop = num_taps / 2;
+    readback_mode = UNTIL;
+    issue(READBACK);
+    for (int i = 0; i < 4000 && readback_words.size() < ready_stop; i++) @(negedge clk_core);
+    core_cycles(20);
+    if (readback_words.size() != ready_stop || readback_valid !== 1'b1)
+      $error("readback held after %0d words: %0d taken, valid %b", ready_stop, readback_words.size(), readback_valid);
+    expected = {3'b111, 2'b00, case_report[seg_count][55], 2'b10};
+    fork
+      random_beats(300);
+      begin
+        command(START, ACCEPT, refused);
+        wait_status(8'h40, 8'h40, 20, word, "refused after a start during a readback");
+        if (word !== expected) $error("STATUS %b after a start during a held readback, expected %b", word, expected);
+      end
+    join
+    if (readback_words.size() != ready_stop) $error("readback words taken while readback_ready was low");
+    readback_mode = HIGH;
+    for (int i = 0; i < 4000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
+    expect_silence(100, "after the held readback");
+    if (readback_words.size() != num_taps)
+      $error("held readback: %0d words, expected %0d", readback_words.size(), num_taps);
+    for (int k = 0; k < num_taps && k < readback_words.size(); k++)
+      if (readback_words[k] !== case_cir[num_taps + k])
+        $error("held readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[num_taps + k]);
+    if (report_words.size() != 0) $error("%0d report words after a start refused during a readback", report_words.size());
+    expected[STREAMING] = 1'b0;
+    wait_status(8'h20, 8'h00, 20, word, "the readback finished");
+    if (word !== expected) $error("STATUS %b after the held readback, expected %b", word, expected);
+
+    load_case("small");
+    program_case();
+    measure(SPREAD);
+    readback_all();
+  endtask
+
+  // ring reset and the measurement registers
+  // Each phase sends a packet for node 5'h0C at positions 3 to 5, an idle
+  // cycle, and a write to this node at 7 to 9, and holds the ring in reset
+  // at positions r and r + 1. A write whose packet comes wholly after the
+  // reset must land, one with a byte lost to the reset must not, and one
+  // whose data byte arrived just before the reset may or may not.
+  localparam int OTHER_AT = 3;
+  localparam int OURS_AT = 7;
+  localparam int SEQUENCE = 16;
+  logic [7:0] register_values[0:42];
+
+  task automatic read_measurement_registers();
+    int tags[43];
+    bit ok;
+    logic [7:0] header_out;
+    for (int address = 0; address < 43; address++)
+      ring_send({3'b100, NODE}, 8'(address), 8'hA5, 1'b0, tags[address]);
+    for (int address = 0; address < 43; address++) begin
+      ring_wait(tags[address], 200, ok, header_out, register_values[address]);
+      if (!ok) $error("read of %h never came back", address);
+      else if (header_out[6:5] !== 2'b10) $error("read of %h came back with header %h", address, header_out);
+    end
+  endtask
+
+  task automatic test_ring_reset_registers();
+    int phase;
+    load_case("small");
+    program_case();
+    phase = 0;
+    for (int reset_at = OTHER_AT - 1; reset_at <= OURS_AT + 4; reset_at++) begin
+      logic [7:0] address, data, old, other_header, other_address, other_data, value;
+      bit must_land, may_land, right;
+      string outcome;
+      address = 8'h10 + 8'((phase * 7) % 27);
+      old = shadow[address];
+      data = old == 8'h5A ? 8'hA5 : 8'h5A;
+      // the other node's packet goes to a KEY byte or a readable register
+      other_header = {3'b000, 5'h0C + 5'(phase % 3)};
+      other_address = phase % 2 == 0 ? 8'(phase) : 8'h2A - 8'(phase);
+      other_data = ~case_regs[other_address];
+      must_land = reset_at + 1 < OURS_AT;
+      may_land = reset_at > OURS_AT + 2;
+      for (int position = 0; position < SEQUENCE; position++) begin
+        bit reset_n, valid;
+        logic [7:0] byte_value;
+        reset_n = !(position == reset_at || position == reset_at + 1);
+        valid = 1'b1;
+        case (position - OTHER_AT)
+          0: byte_value = other_header;
+          1: byte_value = other_address;
+          2: byte_value = other_data;
+          default: valid = 1'b0;
+        endcase
+        case (position - OURS_AT)
+          0: begin valid = 1'b1; byte_value = {3'b000, NODE}; end
+          1: begin valid = 1'b1; byte_value = address; end
+          2: begin valid = 1'b1; byte_value = data; end
+          default: ;
+        endcase
+        ring_push(reset_n, valid, valid ? byte_value : 8'h00, 1'b0, 0);
+      end
+      wait_ring_drained();
+      repeat (8) @(negedge clk_ring);
+      read_measurement_registers();
+      value = register_values[address];
+      if (must_land) right = value === data;
+      else if (may_land) right = value === data || value === old;
+      else right = value === old;
+      outcome = value === data ? "written" : value === old ? "not written" : "corrupted";
+      $display("ring reset at position %0d, write of %h to %h at %0d to %0d: %s", reset_at, data, address,
+               OURS_AT, OURS_AT + 2, outcome);
+      if (!right)
+        $error("ring reset at position %0d: register %h reads %h after a write of %h, held %h before (%s)", reset_at,
+               address, value, data, old, must_land ? "must be written" : may_land ? "either" : "must not be written");
+      for (int a = 0; a < 43; a++) begin
+        if (a == int'(address)) continue;
+        if (register_values[a] !== (a < 16 ? 8'h00 : shadow[a]))
+          $error("ring reset at position %0d: register %h reads %h, expected %h", reset_at, 8'(a), register_values[a],
+                 a < 16 ? 8'h00 : shadow[a]);
+      end
+      // A write that landed is undone, so the final measurement runs on the
+      // case's registers.
+      if (value === data) write(address, old);
+      phase++;
+    end
+
+    // The measurement runs on the registers as written before the resets,
+    // which also checks the KEY, which cannot be read back.
+    start_measurement();
+    send_beats(DENSE, 0, num_beats);
+    check_report();
+    check_done(1'b0, 1'b0);
     readback_all();
   endtask
 
@@ -1267,7 +1571,7 @@ module korcula_rrx_tb;
     expect_status(8'hC1, "busy and refused");
     for (int address = 16; address < 43; address++) write(8'(address), 8'(random_word(0)));
     send_beats(SPREAD, 0, num_beats);
-    check_report(1'b0);
+    check_report();
     check_done(1'b1, 1'b0);
 
     program_case();
@@ -1282,7 +1586,7 @@ module korcula_rrx_tb;
     command(START, ACCEPT, refused);
     expect_status(8'hC1, "commands refused with a report word offered");
     report_mode = HIGH;
-    check_report(1'b0);
+    check_report();
     check_done(1'b1, 1'b0);
     if (readback_words.size() != 0) $error("a refused readback streamed %0d words", readback_words.size());
 
@@ -1305,7 +1609,7 @@ module korcula_rrx_tb;
     wait_status(8'h41, 8'h41, 20, word, "busy and refused");
     core_cycles(80);
     send_beats(SPREAD, 0, num_beats);
-    check_report(1'b0);
+    check_report();
     check_done(1'b1, 1'b0);
 
     program_case();
@@ -1322,7 +1626,7 @@ module korcula_rrx_tb;
     wait_status(8'h41, 8'h01, 20, word, "busy");
     core_cycles(80);
     send_beats(SPREAD, 0, num_beats);
-    check_report(1'b0);
+    check_report();
     check_done(1'b0, 1'b0);
 
     program_case();
@@ -1373,10 +1677,14 @@ module korcula_rrx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    for (int i = 0; i < 4; i++) random_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h1234567 * (i + 1);
+    for (int i = 0; i < STREAMS; i++) random_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h1234567 * (i + 1);
     for (int i = 0; i < 41; i++) void'(random_word(i % 4));
+    for (int i = 0; i < 10; i++) void'(random_word(4));
     for (int i = 0; i < 43; i++) shadow_known[i] = 1'b0;
-    for (int i = 0; i < TAGS; i++) response_done[i] = 1'b0;
+    for (int i = 0; i < TAGS; i++) begin
+      response_done[i] = 1'b0;
+      response_header_seen[i] = 1'b0;
+    end
     stall_left[0] = 0;
     stall_left[1] = 0;
 
@@ -1424,6 +1732,9 @@ module korcula_rrx_tb;
       "abort":      test_abort();
       "limits":     test_limits();
       "registers":  test_registers();
+      "underrun":   test_underrun();
+      "busy":       test_busy();
+      "ring_reset_registers": test_ring_reset_registers();
       default:      $fatal(1, "unknown test %s", test_name);
     endcase
 
