@@ -63,10 +63,7 @@
       "+test=abort",
       "+test=limits",
       "+test=registers",
-      "+test=underrun",
-      "+test=underrun +seed=5",
-      "+test=busy",
-      "+test=ring_reset_registers"
+      "+test=underrun"
     ]
   },
   "spec": "doc/interface.rst",

@@ -241,7 +241,8 @@ return zero. Writes to ``STATUS`` and ``TAP_GROUPS``, and a write to
 The measurement registers are *locked* from the moment a command is issued to
 the core until the core has taken it (see `Commands`_). A write to a
 measurement register while they are locked is refused and changes nothing.
-Reads are always served.
+Only the header's refused bit shows it, since ``STATUS.refused`` is about
+commands. Reads are always served.
 
 ``STATUS``:
 
@@ -361,9 +362,10 @@ A ring reset alone (``rst_ring_n`` low, ``clk_core`` running):
   either taken by the core with the register values as written, or not taken
   at all (``refused`` is not set in that case, since the flag is cleared by
   the reset);
-* the measurement registers keep their values. A packet whose data byte
-  arrives at a ``clk_ring`` edge at which ``rst_ring_n`` is sampled low writes
-  nothing, and nothing else on the ring changes them during or after reset;
+* the measurement registers keep their values. A write takes effect at the
+  ``clk_ring`` edge after the one at which its data byte arrives, and it is
+  dropped when ``rst_ring_n`` is sampled low at either of the two edges.
+  Nothing else on the ring changes them during or after reset;
 * a measurement or readback in progress runs to its end, and the report and
   readback ports are not affected;
 * ``STATUS`` reads zero until the core's next status word arrives, within

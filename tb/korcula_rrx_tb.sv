@@ -1728,8 +1728,14 @@ module korcula_rrx_tb;
       "b2b":        test_b2b();
       "stalls":     test_stalls();
       "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "abort":      test_abort();
+      "ring_reset": begin
+        test_ring_reset();
+        test_ring_reset_registers();
+      end
+      "abort": begin
+        test_abort();
+        test_busy();
+      end
       "limits":     test_limits();
       "registers":  test_registers();
       "underrun":   test_underrun();
