@@ -1384,9 +1384,9 @@ module korcula_rrx_tb;
   // ring reset and the measurement registers
   // Each phase sends a packet for node 5'h0C at positions 3 to 5, an idle
   // cycle, and a write to this node at 7 to 9, and holds the ring in reset
-  // at positions r and r + 1. A write whose packet comes wholly after the
-  // reset must land, one with a byte lost to the reset must not, and one
-  // whose data byte arrived just before the reset may or may not.
+  // at positions r and r + 1. A write takes effect one edge after its data
+  // byte, so it must land when the reset misses its bytes and that edge, and
+  // must not land otherwise.
   localparam int OTHER_AT = 3;
   localparam int OURS_AT = 7;
   localparam int SEQUENCE = 16;
@@ -1412,7 +1412,7 @@ module korcula_rrx_tb;
     phase = 0;
     for (int reset_at = OTHER_AT - 1; reset_at <= OURS_AT + 4; reset_at++) begin
       logic [7:0] address, data, old, other_header, other_address, other_data, value;
-      bit must_land, may_land, right;
+      bit must_land, right;
       string outcome;
       address = 8'h10 + 8'((phase * 7) % 27);
       old = shadow[address];
@@ -1421,8 +1421,7 @@ module korcula_rrx_tb;
       other_header = {3'b000, 5'h0C + 5'(phase % 3)};
       other_address = phase % 2 == 0 ? 8'(phase) : 8'h2A - 8'(phase);
       other_data = ~case_regs[other_address];
-      must_land = reset_at + 1 < OURS_AT;
-      may_land = reset_at > OURS_AT + 2;
+      must_land = reset_at + 1 < OURS_AT || reset_at > OURS_AT + 3;
       for (int position = 0; position < SEQUENCE; position++) begin
         bit reset_n, valid;
         logic [7:0] byte_value;
@@ -1447,14 +1446,13 @@ module korcula_rrx_tb;
       read_measurement_registers();
       value = register_values[address];
       if (must_land) right = value === data;
-      else if (may_land) right = value === data || value === old;
       else right = value === old;
       outcome = value === data ? "written" : value === old ? "not written" : "corrupted";
       $display("ring reset at position %0d, write of %h to %h at %0d to %0d: %s", reset_at, data, address,
                OURS_AT, OURS_AT + 2, outcome);
       if (!right)
         $error("ring reset at position %0d: register %h reads %h after a write of %h, held %h before (%s)", reset_at,
-               address, value, data, old, must_land ? "must be written" : may_land ? "either" : "must not be written");
+               address, value, data, old, must_land ? "must be written" : "must not be written");
       for (int a = 0; a < 43; a++) begin
         if (a == int'(address)) continue;
         if (register_values[a] !== (a < 16 ? 8'h00 : shadow[a]))
