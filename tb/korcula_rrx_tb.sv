@@ -1230,8 +1230,8 @@ module korcula_rrx_tb;
   // underruns
   // The beats must start after the core has taken the start, or the first of
   // them would be ignored and the measurement would never end, and before the
-  // first polarity block is ready, FIRST_BLOCK cycles after the take
-  // (interface.rst, Beat port), so at most FIRST_BLOCK beats are underruns.
+  // first polarity block is ready, FIRST_BLOCK cycles after the take, so at
+  // most FIRST_BLOCK beats are underruns.
   // The measurement registers stay locked until the core has taken the start,
   // so write packets sent right behind the start are refused until then, and
   // the first one that is accepted shows that the start has been taken. Each
