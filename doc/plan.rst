@@ -477,3 +477,8 @@ logic cells at 128 taps and 35,760 at 96, the value in range nearest the
 planned 33,000 cells. The outline is frozen with it: core 2358.72 x 1179.36
 um, die 2378.88 x 1202.04 um. Later RTL changes need a reason from a report, a
 review finding or a failing test.
+
+The second review of the plan (``design_review.rst``, DR-13 and DR-16) changed
+the RTL after the freeze: underrun beats now count, and the amplitude check
+squares the Ipatov amplitude. The outline stayed as frozen. The scan-swapped
+cells now take 719,764 um2 (34,991 logic cells), so the core is at 53.56%.
