@@ -67,11 +67,21 @@ order. ``rst_core_n`` is registered once inside the block, so the core leaves
 reset one cycle after the pin rises. A reset of one domain alone is allowed at
 any time, as ``interface.rst`` describes.
 
+Front-end
+---------
+
+The Ipatov port has no valid. The block samples it only in the cycle in which
+the first beat of a measurement is on the beat port, so the front-end must
+present the preamble correlator's result, for the same frame, with the STS's
+first beat. Software should start the block at least 64 ``clk_core`` cycles
+before the STS arrives, because beats that come before the first polarity
+block is ready count as underruns and fail the measurement.
+
 Scan
 ----
 
-There are nine chains: chains 0 to 7 on ``clk_core`` (773 or 774 flops each)
-and chain 8 on ``clk_ring`` (392 flops), from ``scan_in[i]`` to
+There are nine chains: chains 0 to 7 on ``clk_core`` (781 or 782 flops each)
+and chain 8 on ``clk_ring`` (400 flops), from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` switches every flop and clock gate to shift. In
 the shift mode both clocks run at 40 ns. Every chain starts and ends at the
 left edge, next to its pins.
