@@ -25,4 +25,7 @@ route 8                     96         det. route   +0.605     0      +0.100    
 route 9                     96         GDS          +0.176     0      +0.040       n/a         0      801,690     ``04_clock_tree_and_route.rst``
 first sign-off              96         sign-off     +0.176     0      +0.040       n/a         0      801,690     ``05_signoff.rst``   
 second sign-off (PASS)      96         sign-off     +0.176     0      +0.040       n/a         0      801,690     ``05_signoff.rst``   
+review, barrel shifter      96         floorplan    n/a        n/a    n/a          n/a         n/a    n/a         ``06_second_review.rst``
+review, indexed read        96         det. route   +0.725     0      +0.101       1           0      804,329     ``06_second_review.rst``
+review sign-off (PASS)      96         sign-off     +0.201     0      +0.053       n/a         0      804,329     ``06_second_review.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
