@@ -7,9 +7,10 @@ that was shown, its severity, the change made to the plan, and the test or run
 that covers it. Test names are runs of the top-level testbench (``tb/``).
 
 A second review of the plan, after the first layout, gave DR-11 to DR-16. Each
-was worked against the design as it stood. Three needed a change of the design
-(DR-13, DR-16, and the wording of DR-15), and the other three were already
-settled in the specification and got a directed test.
+was worked against the design as it stood. Two needed a change of the design
+(DR-13 and DR-16) and one a correction of the plan's wording (DR-15). The
+other three were already settled in the specification. Each got a directed
+test.
 
 .. list-table::
    :header-rows: 1
