@@ -88,3 +88,18 @@ min = 62.4
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 1200
+
+# Outline frozen with the RTL: die 2378.88 x 1202.04 um (core 2358.72 x 1179.36 um, 2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 2859509
+
+[[goal]]
+figure = "die_width_um"
+min = 2378.87
+max = 2378.89
+
+[[goal]]
+figure = "die_height_um"
+min = 1202.03
+max = 1202.05
