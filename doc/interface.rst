@@ -348,9 +348,8 @@ A core reset alone (``rst_core_n`` low, ``clk_ring`` running):
   offered, and a word on either port is withdrawn in the first cycle of reset;
 * every beat is ignored, during reset and after it until the next start;
 * the CIR banks keep no defined contents (an abort leaves them undefined too);
-* the core drops ``ready``, and raises it again no earlier than 12 ``clk_core``
-  cycles after reset ends and only once it sees no request from the ring. A
-  command in flight is refused on the ring side;
+* the core drops ``ready`` and raises it again as given under `Ready after a
+  core reset`_. A command in flight is refused on the ring side;
 * the core's status word becomes zero.
 
 A ring reset alone (``rst_ring_n`` low, ``clk_core`` running):
@@ -374,6 +373,41 @@ A ring reset alone (``rst_ring_n`` low, ``clk_core`` running):
 No port accepts a transfer while the logic behind it is in reset. In the
 first cycle after a reset ends, each port behaves as in any other idle cycle:
 a beat is ignored (the core is idle), and a ring packet is executed.
+
+Ready after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count ``clk_core`` rising edges from edge 0, the first at which
+``rst_core_n`` is sampled high. The core leaves reset at edge 1 and raises its
+``ready`` level at edge 13, twelve cycles later. Ready falls one cycle after
+``rst_core_n`` is first sampled low, and it rises later than edge 13 only if a
+command was in flight when the reset began and the ring has not yet withdrawn
+its request, which it does once it sees ``ready`` low. Ready then rises at the
+third ``clk_core`` edge after the withdrawal, when the request has passed the
+core's synchronizer.
+
+The level reaches ``STATUS`` through a two-flop synchronizer on ``clk_ring``,
+so the ring sees a change from the second ``clk_ring`` rising edge after it.
+Let R1 be the first ``clk_ring`` rising edge after ``clk_core`` edge 13 and R2
+the ring edge after R1. A packet whose data byte is sampled at R2 or later
+reads ``STATUS.ready`` as 1, and a command in it passes the ready check. One
+whose data byte is sampled at R1, or at an earlier edge from the second after
+``ready`` fell, reads 0, and a command in it is refused. The ring thus sees
+``ready`` between one and two ring cycles after the core raises it.
+
+For example, if core edge 13 lies at t and the next ring edges at t + 3.5 ns
+and t + 29.54 ns, a read whose data byte is sampled at t + 29.54 ns returns
+``ready`` set and one sampled at t + 3.5 ns returns it clear. A ring edge that
+falls between core edges 13 and 14 is where a delay of 12 cycles and one of 13
+give different answers.
+
+The rule is exact in RTL simulation, where a ring edge at the same instant as
+core edge 13 does not count as after it. In the built block the level also
+takes the crossing's path delay, which the constraints allow up to one
+``clk_core`` period between the clock pins, and the two clock trees have
+different latencies. A ring edge that lies within about one core period of
+edge 13 at the ports can then fall on either side, so a test of the exact
+edge runs on the RTL, or keeps the ring edges further from edge 13.
 
 Where requests meet
 -------------------

@@ -456,7 +456,13 @@ CASES = {
     "level": (case_level, 0x4B52_000C),
     "doublelevel": (case_doublelevel, 0x4B52_000C),
     "underrun": (case_underrun, 0x4B52_000D),
+    "workload128": (case_workload, 0x4B52_0001),
+    "workload160": (case_workload, 0x4B52_0001),
 }
+
+# The verdict latency runs need the workload at these tap counts, whatever
+# count the rest of the set is written for.
+FIXED_TAPS = {"workload128": 128, "workload160": 160}
 
 
 def build_case(name, num_taps):
@@ -503,8 +509,9 @@ def main(argv=None):
     args.out.mkdir(parents=True, exist_ok=True)
     total = 0
     for name in args.cases or CASES:
-        case = build_case(name, args.num_taps)
-        for suffix, text in case_files(case, args.num_taps).items():
+        num_taps = FIXED_TAPS.get(name, args.num_taps)
+        case = build_case(name, num_taps)
+        for suffix, text in case_files(case, num_taps).items():
             (args.out / f"{name}.{suffix}.hex").write_text(text)
             total += len(text)
         words = " ".join(f"{w:016x}" for w in case.measurement.words)

@@ -174,10 +174,12 @@ module korcula_rrx_tb;
   // core cycle count and sampled reset
   int unsigned core_cycle = 0;
   logic [1:0]  core_reset_seen = 2'b00;
+  real         core_rise_time = 0.0;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     core_reset_seen <= {core_reset_seen[0], rst_core_n};
+    core_rise_time = $realtime;
   end
 
   // report and readback consumers
@@ -283,6 +285,8 @@ module korcula_rrx_tb;
   int unsigned ring_edge = 0;
   int          ring_run = 0;
   int          ring_clean_edges = 0;
+  real         ring_rise_time = 0.0;
+  real         data_sample_time[TAGS];
 
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
@@ -308,6 +312,7 @@ module korcula_rrx_tb;
       if (ring_in_valid) begin
         history_valid[slot] = 1'b1;
         history_position[slot] = ring_run % 3;
+        if (ring_run % 3 == 2 && ring_in_tag != 0) data_sample_time[ring_in_tag] = $realtime;
         ring_run++;
       end else begin
         ring_run = 0;
@@ -315,6 +320,7 @@ module korcula_rrx_tb;
       ring_clean_edges++;
     end
     ring_edge++;
+    ring_rise_time = $realtime;
   end
 
   // ring output check
@@ -748,10 +754,19 @@ module korcula_rrx_tb;
   endtask
 
   // sustained workload
+  // Other tap counts run their own copy of the case on a build overridden to
+  // match, named by +case and +taps.
+  string workload_case = "workload";
+  int    workload_taps = 0;
+  int    latency_limit = 1200;
+  real   rate_limit_mhz = 62.4;
+
   task automatic test_workload();
     int latency, bound;
     real rate;
-    load_case("workload");
+    load_case(workload_case);
+    if (workload_taps > 0 && num_taps != workload_taps)
+      $fatal(1, "case %s has %0d taps, the run is for %0d", case_name, num_taps, workload_taps);
     program_case();
     start_measurement();
     send_beats(SPREAD, 0, num_beats);
@@ -764,6 +779,10 @@ module korcula_rrx_tb;
     $display("FIGURE verdict_latency_cycles %0d", latency);
     if (verdict_offer_cycle < 0 || latency > bound)
       $error("verdict offered %0d cycles after the last beat, bound %0d", latency, bound);
+    if (latency > latency_limit)
+      $error("verdict offered %0d cycles after the last beat, limit %0d", latency, latency_limit);
+    if (rate < rate_limit_mhz)
+      $error("beats taken at %0.2f MHz, limit %0.2f MHz", rate, rate_limit_mhz);
     readback_all();
   endtask
 
@@ -842,6 +861,87 @@ module korcula_rrx_tb;
     logic [7:0] word;
     read_status(word);
     if (word[STREAMING] !== 1'b1) $error("STATUS %b during a stalled readback, expected the readback bit", word);
+  endtask
+
+  // ready at the exact ring edge after a core reset
+  // The core raises ready at core edge 13, counted from the first edge at
+  // which rst_core_n is sampled high, and the ring sees it from the second
+  // ring edge after that (R2). We release the reset so that a ring edge falls
+  // in the middle of core cycle 13 to 14 (after) or 12 to 13 (before), where a
+  // ready one cycle later or earlier shows a ring edge later or earlier.
+  localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
+  localparam int READY_EDGE = 13;
+
+  typedef enum int {RING_AFTER, RING_BEFORE} ring_phase_t;
+
+  function automatic bit same_time(real a, real b);
+    return a - b < 0.001 && b - a < 0.001;
+  endfunction
+
+  task automatic ready_edge_probe(ring_phase_t phase, int sample_edge, logic [7:0] address);
+    real rise, first_ring_edge, offset, target;
+    bit released, ok, expect_ready;
+    int tag;
+    logic [7:0] header_out, data_out;
+    string what;
+
+    wait_ring_drained();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(4);
+
+    released = 1'b0;
+    for (int i = 0; i < 60 && !released; i++) begin
+      rise = core_rise_time + real'(READY_EDGE + 1) * period_ns;
+      first_ring_edge = ring_rise_time;
+      while (first_ring_edge <= rise) first_ring_edge += RING_PERIOD_NS;
+      offset = phase == RING_AFTER ? first_ring_edge - rise : rise - (first_ring_edge - RING_PERIOD_NS);
+      if (offset > 0.3 * period_ns && offset < 0.7 * period_ns) begin
+        rst_core_n = 1'b1;
+        released = 1'b1;
+      end else begin
+        @(negedge clk_core);
+      end
+    end
+    if (!released) begin
+      $error("ready probe: no release phase found in 60 core cycles");
+      rst_core_n = 1'b1;
+      wait_ready();
+      return;
+    end
+
+    @(posedge clk_core);
+    if (!same_time($realtime + real'(READY_EDGE) * period_ns, rise))
+      $error("ready probe: core edge 13 at %0.3f ns, predicted %0.3f ns", $realtime + real'(READY_EDGE) * period_ns, rise);
+
+    // The packet goes into the queue at a ring rising edge, so its header
+    // leaves at the next falling edge and its data byte is sampled three ring
+    // edges later.
+    target = first_ring_edge + real'(sample_edge - 1) * RING_PERIOD_NS;
+    do @(posedge clk_ring); while ($realtime < target - 3.0 * RING_PERIOD_NS - 1.0);
+    if (address == STATUS) ring_send({3'b100, NODE}, STATUS, 8'h5A, 1'b0, tag);
+    else ring_send({3'b000, NODE}, COMMAND, ABORT, 1'b0, tag);
+    data_sample_time[tag] = -1.0;
+    ring_wait(tag, 20, ok, header_out, data_out);
+
+    expect_ready = sample_edge >= 2;
+    what = $sformatf("%s at R%0d, ring edge %0.3f ns %s core edge 13", address == STATUS ? "STATUS read" : "abort",
+                     sample_edge, offset, phase == RING_AFTER ? "after" : "before");
+    if (!ok) $error("ready probe: %s never came back", what);
+    else if (!same_time(data_sample_time[tag], target))
+      $error("ready probe: %s had its data byte sampled at %0.3f ns, expected %0.3f ns", what, data_sample_time[tag], target);
+    else if (address == STATUS) begin
+      if (header_out[6:5] !== 2'b10) $error("ready probe: %s came back with header %h", what, header_out);
+      assert (status_legal(data_out)) else $error("illegal STATUS %b", data_out);
+      if (data_out[READY] !== expect_ready)
+        $error("ready probe: %s reads %b, expected ready %b", what, data_out, expect_ready);
+    end else begin
+      void'(check_refusal(header_out, expect_ready ? ACCEPT : REFUSE, $sformatf("ready probe: %s", what)));
+    end
+    $display("ready probe: %s: header %h data %h", what, header_out, data_out);
+
+    wait_ready();
+    repeat (8) @(negedge clk_ring);
   endtask
 
   // core reset
@@ -983,6 +1083,17 @@ module korcula_rrx_tb;
       write(SEG_COUNT, case_regs[SEG_COUNT]);
       measure(SPREAD);
     end
+
+    // The refused abort sets STATUS.refused and the accepted one clears it.
+    ready_edge_probe(RING_AFTER, 1, STATUS);
+    ready_edge_probe(RING_AFTER, 2, STATUS);
+    ready_edge_probe(RING_BEFORE, 1, STATUS);
+    ready_edge_probe(RING_BEFORE, 2, STATUS);
+    ready_edge_probe(RING_AFTER, 1, COMMAND);
+    ready_edge_probe(RING_AFTER, 2, COMMAND);
+    expect_status(8'h80, "idle after the ready probes");
+    measure(DENSE);
+    readback_all();
   endtask
 
   // ring reset
@@ -1675,6 +1786,10 @@ module korcula_rrx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("case=%s", workload_case));
+    void'($value$plusargs("taps=%d", workload_taps));
+    void'($value$plusargs("latency_limit=%d", latency_limit));
+    void'($value$plusargs("rate_limit_mhz=%f", rate_limit_mhz));
     for (int i = 0; i < STREAMS; i++) random_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h1234567 * (i + 1);
     for (int i = 0; i < 41; i++) void'(random_word(i % 4));
     for (int i = 0; i < 10; i++) void'(random_word(4));
