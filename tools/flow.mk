@@ -184,11 +184,24 @@ $(BUILD)/layout/5_2_route.odb: $(BUILD)/stamps/route.sha256
 $(BUILD)/layout/5_2_route.def: $(BUILD)/layout/5_2_route.odb
 	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
 
+# Post-route repair of timing on extracted parasitics at both corners, with
+# the touched nets routed again
+PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(shell $(LAYPNR) -version)))
+$(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
+	@mkdir -p $(BUILD)/reports
+	DB_FILE=$(BUILD)/layout/5_2_route.odb OUTPUT_DB=$@ REPORTS_DIR=$(BUILD)/reports \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=constraints/korcula_rrx_func.sdc \
+	    RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
+	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/eco.log; false; }
+	cat $(BUILD)/reports/eco.txt
+
 # Fill cells, the final database, extraction and the GDS merged with the SRAMs
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/final.sha256
 	@mkdir -p $(RESULTS) $(BUILD)/final
-	cp $(BUILD)/layout/5_2_route.odb $(RESULTS)/5_2_route.odb
+	cp $(BUILD)/layout/5_3_eco.odb $(RESULTS)/5_2_route.odb
 	cp $(BUILD)/layout/5_1_grt.sdc $(RESULTS)/5_1_grt.sdc
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -222,6 +235,9 @@ $(BUILD)/views/korcula_rrx.lef: $(BUILD)/stamps/views.sha256
 	rm $(@D)/timing_model.sdc
 	ls $(@D)
 
-# Cell density in each placement region of the placed design
-region-density: $(BUILD)/layout/3_place.odb
+# Cell density in each placement region at global placement, the only stage
+# that has the regions
+$(BUILD)/layout/3_place_gp.odb: $(BUILD)/layout/3_place.odb
+
+region-density: $(BUILD)/layout/3_place_gp.odb
 	DB_FILE=$< $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/region_density.tcl 2>&1 | grep -E "^region|ERROR"
