@@ -12,9 +12,9 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict clean FORCE
 all: place
-ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest
+ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -30,17 +30,19 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) constraints/korcula_rrx_func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk constraints/korcula_rrx_func.sdc \
                    flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk constraints/korcula_rrx_func.sdc
+PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/scan_stitch.tcl flow/pre_resize.tcl flow/config.mk constraints/korcula_rrx_func.sdc
 CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc constraints/korcula_rrx_func.sdc flow/route.mk \
-             flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl
+             flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl flow/repeater_report.tcl
 GRT_INPUTS = $(BUILD)/layout/4_cts.odb $(BUILD)/layout/4_cts.sdc flow/route.mk flow/route_tracks.tcl flow/post_grt.tcl \
-             flow/stage_report.tcl
+             flow/stage_report.tcl flow/repeater_report.tcl
 ROUTE_INPUTS = $(BUILD)/layout/5_1_grt.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
-FINAL_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
+ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.tcl constraints/korcula_rrx_func.sdc tools/flow.mk
+FINAL_INPUTS = $(BUILD)/layout/5_3_eco.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
 VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
 
 include tools/flow.mk
+include tools/sim.mk
 
 synth: $(BUILD)/synth/korcula_rrx.v
 floorplan: $(BUILD)/layout/2_floorplan.def
@@ -48,6 +50,7 @@ place: $(BUILD)/layout/3_place.def $(BUILD)/reports/placed_timing.txt
 cts: $(BUILD)/layout/4_cts.def
 grt: $(BUILD)/layout/5_1_grt.def
 route: $(BUILD)/layout/5_2_route.def
+eco: $(BUILD)/layout/5_3_eco.odb
 final: $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds
 views: $(BUILD)/views/korcula_rrx.lef
 equivalence: $(BUILD)/equivalence/passed
@@ -99,8 +102,81 @@ gating: $(BUILD)/synth/korcula_rrx.v $(BUILD)/layout/3_place.v
 # Layout picture of the routed block
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(abspath $@) openroad -no_init -no_splash -exit -threads $(THREADS) flow/layout_picture.tcl
+doc/layout.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
+	DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Hand-off views
+# Each timing model is timed in a top level against the budgets of the SDC and
+# compared, port by port, with the flat block at the same corner. The models
+# lump each input net into one load, which leaves up to 18 ps on the long
+# rst_core_n net at the slow corner. A larger difference is a fault of the
+# model, and 20 ps is less than half the 50 ps hold uncertainty. The abstract,
+# the pin order and the GDS are held to the routed DEF and to the stream that
+# sign-off checks, and each check must then fail on its bad input.
+CHECK_VIEWS_DIR ?= $(BUILD)/views
+CHECK_VIEWS_DEF ?= $(BUILD)/final/korcula_rrx.def
+CHECK_VIEWS_GDS_REFERENCE ?=
+CHECK_VIEWS_OUT ?= $(BUILD)/reports/views
+VIEWS_SLACK_TOLERANCE = 0.020
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_TOP_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Port slack of the flat block and of a model in the top at one corner:
+# corner, Liberty of the cells and the SRAM, model, name of the result
+define view_timing
+	CORNER=$(1) LIB_FILES="$(2)" NETLIST=$(CHECK_VIEWS_DIR)/korcula_rrx.v SPEF_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_$(1).spef \
+	    SDC_FILE=constraints/korcula_rrx_func.sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/flat_$(1).tsv \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_flat_timing.tcl > $(CHECK_VIEWS_OUT)/flat_$(1).log 2>&1 \
+	    || { tail -20 $(CHECK_VIEWS_OUT)/flat_$(1).log; false; }
+	$(call model_timing,$(1),$(2),$(3),$(4))
+	python3 scripts/compare_port_timing.py --flat $(CHECK_VIEWS_OUT)/flat_$(1).tsv --model $(CHECK_VIEWS_OUT)/$(4).tsv \
+	    --tolerance $(VIEWS_SLACK_TOLERANCE) > $(CHECK_VIEWS_OUT)/$(4).txt; status=$$?; cat $(CHECK_VIEWS_OUT)/$(4).txt; \
+	    test $$status -eq 0
+endef
+
+define model_timing
+	CORNER=$(1) $(VIEW_TOP_LEFS) BLOCK_LEF=$(CHECK_VIEWS_DIR)/korcula_rrx.lef LIB_FILES="$(firstword $(2))" MODEL_LIB=$(3) \
+	    FLAT_SLACK_FILE=$(CHECK_VIEWS_OUT)/flat_$(1).tsv SLACK_FILE=$(CHECK_VIEWS_OUT)/$(4).tsv \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_top_timing.tcl > $(CHECK_VIEWS_OUT)/$(4).log 2>&1 \
+	    || { tail -20 $(CHECK_VIEWS_OUT)/$(4).log; false; }
+endef
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(CHECK_VIEWS_OUT)
+	python3 scripts/check_views.py files $(CHECK_VIEWS_DIR)
+	$(call view_timing,slow,$(SLOW_LIBS),$(CHECK_VIEWS_DIR)/korcula_rrx_slow.lib,model_slow)
+	$(call view_timing,fast,$(FAST_LIBS),$(CHECK_VIEWS_DIR)/korcula_rrx_fast.lib,model_fast)
+	python3 scripts/check_views.py lef --lef $(CHECK_VIEWS_DIR)/korcula_rrx.lef --def $(CHECK_VIEWS_DEF) \
+	    --pin-order doc/pin_order.csv --pin-order $(CHECK_VIEWS_DIR)/korcula_rrx_pin_order.csv
+	$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CHECK_VIEWS_DIR)/korcula_rrx.gds \
+	    $(if $(CHECK_VIEWS_GDS_REFERENCE),--reference $(CHECK_VIEWS_GDS_REFERENCE),--config $(SIGNOFF_CONFIG)) \
+	    --macro $(FLOORPLAN_MACRO) --macro-gds $(SRAM_DIR)/gds/$(FLOORPLAN_MACRO).gds --count 8
+	@echo "self-test of the view checks on bad inputs"
+	! python3 scripts/compare_port_timing.py --flat tests/cases/views_flat.tsv \
+	    --model tests/cases/views_model_bad.tsv --tolerance $(VIEWS_SLACK_TOLERANCE) > $(CHECK_VIEWS_OUT)/slack_bad.txt
+	grep -q "hold of report_valid is 63.0 ps better in the model" $(CHECK_VIEWS_OUT)/slack_bad.txt
+	grep -q "hold of scan_in\[0\] is timed in the flat block only" $(CHECK_VIEWS_OUT)/slack_bad.txt
+	python3 scripts/make_bad_views.py liberty $(CHECK_VIEWS_DIR)/korcula_rrx_slow.lib $(CHECK_VIEWS_OUT)/changed_arc_slow.lib \
+	    --pin "beat_data[5]" --shift 0.1
+	$(call model_timing,slow,$(SLOW_LIBS),$(CHECK_VIEWS_OUT)/changed_arc_slow.lib,changed_arc_slow)
+	! python3 scripts/compare_port_timing.py --flat $(CHECK_VIEWS_OUT)/flat_slow.tsv --model $(CHECK_VIEWS_OUT)/changed_arc_slow.tsv \
+	    --tolerance $(VIEWS_SLACK_TOLERANCE) > $(CHECK_VIEWS_OUT)/changed_arc_slow.txt
+	grep -q "FAIL setup of beat_data\[5\] is" $(CHECK_VIEWS_OUT)/changed_arc_slow.txt
+	! python3 scripts/check_views.py lef --lef tests/cases/views_bad.lef --def tests/cases/views_bad.def \
+	    --pin-order tests/cases/views_bad_pins.csv > $(CHECK_VIEWS_OUT)/lef_bad.txt
+	grep -q "pin beat_data\[0\] is on TopMetal2" $(CHECK_VIEWS_OUT)/lef_bad.txt
+	grep -q "left edge: the LEF's order differs" $(CHECK_VIEWS_OUT)/lef_bad.txt
+	grep -q "supply pin VSS has shapes on \['Metal5'\]" $(CHECK_VIEWS_OUT)/lef_bad.txt
+	grep -q "obstructions on .*TopMetal2" $(CHECK_VIEWS_OUT)/lef_bad.txt
+	$(KLAYOUT_PYTHON) scripts/make_bad_views.py gds $(CHECK_VIEWS_OUT)/abstract_srams.gds --macro $(FLOORPLAN_MACRO)
+	! $(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CHECK_VIEWS_OUT)/abstract_srams.gds \
+	    --reference $(CHECK_VIEWS_DIR)/korcula_rrx.gds --macro $(FLOORPLAN_MACRO) \
+	    --macro-gds $(SRAM_DIR)/gds/$(FLOORPLAN_MACRO).gds --count 8 > $(CHECK_VIEWS_OUT)/gds_bad.txt
+	grep -q "differs from the stream that sign-off checks" $(CHECK_VIEWS_OUT)/gds_bad.txt
+	grep -q "SRAM cells are missing or ghosts" $(CHECK_VIEWS_OUT)/gds_bad.txt
+	grep -q "has no shapes on Activ" $(CHECK_VIEWS_OUT)/gds_bad.txt
+	@echo "every view check failed on its bad input"

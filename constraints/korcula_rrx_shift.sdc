@@ -17,11 +17,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan enabled
-# Shift mode holds scan_en high, so every flop loads SCD and every clock gate
-# passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -32,6 +27,9 @@ set ring [at_mean_arrival clk_ring]
 set half [expr {0.5 * 40.0}]
 
 # clk_core ports
+# scan_en is timed here as a clk_core input at the shift period, with no case
+# analysis, so that its buffer tree to every SE and clock gate enable is
+# checked for setup and hold. The functional mode holds it low.
 set core_inputs [get_ports {beat_valid beat_data[*] ipatov_index[*] ipatov_amplitude[*] report_ready readback_ready
     rst_core_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max $half $core_inputs
@@ -48,6 +46,15 @@ set_input_delay {*}$ring -min 0.0 $ring_inputs
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[8]}]
 set_output_delay {*}$ring -max $half $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# scan_en feeds the chains of both clocks. The tester sets it up against each
+# shift clock, so it has a budget from each. A launch that counts from one
+# clock is bounded by one shift period at the registers of the other.
+set_input_delay {*}$ring -max $half -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+# Same bound for the clk_ring launch into clk_core registers.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Crossings between clk_core and clk_ring
 # The clocks stay asynchronous in shift, and no chain mixes them. The only

@@ -72,6 +72,9 @@ puts "summary: tns [format %.3f [sta::total_negative_slack -max]]"
 puts "summary: violations [sta::endpoint_violation_count max]"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
 
+source [file join [file dirname [info script]] repeater_report.tcl]
+repeater_report
+
 foreach failure $failures {
     puts "check failed: $failure"
 }

@@ -12,6 +12,21 @@ source $::env(PROJECT_SDC_FILE)
 # of shift paths, and this keeps its fixed buffer tree out of setup repair.
 set_false_path -from [get_ports scan_en]
 
+# Port buffers
+# Setup repair can take out the buffer between a port and its logic, which
+# sign-off requires at every port, so these buffers and their port nets are
+# kept as placed.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -2,9 +2,9 @@
 # Slice j is held under bank j, with its DOUT capture registers in a strip
 # right under the bank's pins. The detector and the STS generator keep to the
 # free third of the last tile row and the bottom band below it, and the ring
-# interface to the bottom band's left end, next to its pins. The rest of the
-# bottom band stays open for the port registers, the report, the readback and
-# the core control, which work next to the bottom pins.
+# interface to a corner of the free third. The rest of the bottom band stays
+# open for the port registers, the report, the readback and the core control,
+# which work next to the bottom pins.
 
 source $::env(FLOORPLAN_SETTINGS)
 lassign $floorplan_core core_left core_bottom core_right core_top
@@ -86,15 +86,23 @@ foreach group {backend ring} {
     }
 }
 
-# Ring interface at half density in the bottom band
+# Ring interface in the free third, next to the STS generator
+# Most of what its registers drive outside it is the STS key and IV in the
+# STS generator (256 of 317 loads), so it takes the lower left corner of the
+# free third, one slice row tall and filled to 75%. Only its byte-wide port and
+# clock run along the bottom band to the left-edge pins. Placed at the band's
+# left end, next to those pins, the 256 key and IV nets crossed the whole band
+# and overflowed global routing there.
 lassign $floorplan_bottom_band band_left band_bottom band_right band_top
-set ring_width [expr {2.0 * $ring_area / ($band_top - $band_bottom)}]
-set ring_width [expr {max(60.0, 0.48 * ceil($ring_width / 0.48))}]
-set ring_right [expr {$band_left + $ring_width}]
+lassign $floorplan_free_third free_left free_bottom free_right free_top
+set ring_height 120.96
+set ring_width [expr {0.48 * ceil($ring_area / 0.75 / $ring_height / 0.48)}]
+set ring_right [expr {$free_left + $ring_width}]
+set ring_top [expr {$free_bottom + $ring_height}]
 
-set regions(ring) [list [list $band_left $band_bottom $ring_right $band_top]]
-set free_left [lindex $floorplan_free_third 0]
-set regions(backend) [list [list $free_left $band_bottom $band_right $band_top] $floorplan_free_third]
+set regions(ring) [list [list $free_left $free_bottom $ring_right $ring_top]]
+set regions(backend) [list [list $free_left $band_bottom $band_right $band_top] \
+    [list $ring_right $free_bottom $free_right $ring_top] [list $free_left $ring_top $free_right $free_top]]
 foreach phase {0 1 2 3 4 5 6 7} {
     set regions(slice_$phase) [list $floorplan_slice($phase)]
     set regions(capture_$phase) [list $floorplan_capture($phase)]

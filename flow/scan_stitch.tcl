@@ -1,11 +1,7 @@
 # Scan stitching by location after the first global placement
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set core_chains 8
-set ::scan_band_height 30.0
-set tree_fanout 8
-set tree_buffer [$db findMaster sg13g2_buf_4]
 
 # First global placement
 # The pins are fixed in the floorplan, so the flow's own pass without pins is
@@ -57,19 +53,6 @@ proc clock_port {net} {
         set net [$input getNet]
     }
     return ""
-}
-
-# Serpentine order over the core, for the scan_en tree
-proc serpentine {items} {
-    set dbu [ord::microns_to_dbu $::scan_band_height]
-    set keyed {}
-    foreach item $items {
-        lassign [lindex $item 1] x y
-        set band [expr {$y / $dbu}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $item]
-    }
-    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 proc output_net {flop name} {
@@ -206,22 +189,22 @@ foreach {clock count first_port} [list clk_core $core_chains 0 clk_ring 1 $core_
     stitch [loops $units $count] $count $clock $first_port
 }
 
-# scan_en tree
-# Every scan flop's SCE and every clock gate's SCE hangs on its own tree of
-# buffers, clustered by place. The tree is marked dont_touch, so that the
-# timing-driven placer, which drops buffers first, leaves it standing.
-set sinks {}
+# scan_en
+# Every scan flop's SCE and every clock gate's SCE goes straight onto scan_en
+# here. Its buffer tree is built after the last global placement, from the
+# cells' final places.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set ties {}
 foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
     if {$sce eq "NULL"} continue
     set old [$sce getNet]
+    if {$old eq $scan_enable} continue
     $sce disconnect
-    if {$old ne "NULL" && $old ne $scan_enable} {
+    if {$old ne "NULL"} {
         lappend ties $old
     }
-    lappend sinks [list $sce [centre $inst]]
+    $sce connect $scan_enable
 }
 
 # Tie cells left without a load by the clock gates' SCE
@@ -237,45 +220,7 @@ foreach net [lsort -unique $ties] {
     }
 }
 puts "scan stitch: $removed tie cells removed from clock gate SCE pins"
-
-# Tree levels of eight loads each
-set level 0
-set tree {}
-while {[llength $sinks] > $tree_fanout} {
-    set ordered [serpentine $sinks]
-    set next {}
-    for {set start 0} {$start < [llength $ordered]} {incr start $tree_fanout} {
-        set group [lrange $ordered $start [expr {$start + $tree_fanout - 1}]]
-        set name "${level}_[expr {$start / $tree_fanout}]"
-        set buffer [odb::dbInst_create $block $tree_buffer scan_en_buffer_$name]
-        set net [odb::dbNet_create $block scan_en_net_$name]
-        [$buffer findITerm X] connect $net
-        lappend tree $buffer $net
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            [lindex $sink 0] connect $net
-            lassign [lindex $sink 1] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] [list $x $y]]
-    }
-    set sinks $next
-    incr level
-}
-foreach sink $sinks {
-    [lindex $sink 0] connect $scan_enable
-}
-foreach object $tree {
-    $object setDoNotTouch 1
-}
 global_connect
-puts "scan stitch: scan_en tree of $level levels"
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach line $::chain_report {

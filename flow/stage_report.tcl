@@ -42,6 +42,12 @@ dict for {kind count} $kinds {
 }
 close $report
 
+source [file join [file dirname [info script]] repeater_report.tcl]
+with_output_to_variable repeaters { repeater_report }
+set report [open $report_file a]
+puts $report [string trimright $repeaters]
+close $report
+
 report_clock_skew >> $report_file
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file

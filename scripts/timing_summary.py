@@ -33,6 +33,8 @@ def main():
         print(f'          {len(logic)} cells: {" ".join(logic)}')
     print()
     print(f'{summary.get("violations", "?")} endpoints violate setup')
+    for line in re.findall(r'^summary: (?:repeaters|scan_en) .*$', text, re.M):
+        print(line[len('summary: '):])
 
 
 if __name__ == '__main__':
