@@ -157,12 +157,13 @@ $(BUILD)/layout/5_1_grt.odb: $(BUILD)/stamps/grt.sha256
 	@mkdir -p $(RESULTS) $(BUILD)/reports
 	cp $(BUILD)/layout/4_cts.odb $(RESULTS)/4_cts.odb
 	cp $(BUILD)/layout/4_cts.sdc $(RESULTS)/4_cts.sdc
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/congestion_final.rpt
 	$(ORFS_ROUTE) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.sdc $(@D)/5_1_grt.sdc
 	{ grep -iE "overflow|GRT-0(096|097|101|103|115|116|118|119|120)" $(LOGS)/5_1_grt.log; echo; cat $(REPORTS)/5_1_grt_timing.txt; } \
 	    > $(BUILD)/reports/grt_timing.txt
-	cp $(REPORTS)/congestion.rpt $(BUILD)/reports/grt_congestion.rpt
+	rm -f $(BUILD)/reports/grt_congestion.rpt
+	if ! grep -q "^summary: overflow_edges 0$$" $(REPORTS)/5_1_grt_timing.txt; then cp $(REPORTS)/congestion_final.rpt $(BUILD)/reports/grt_congestion.rpt; fi
 	grep -iE "^summary:|overflow" $(BUILD)/reports/grt_timing.txt
 	cp $(RESULTS)/5_1_grt.odb $@
 
@@ -189,8 +190,14 @@ $(BUILD)/layout/5_2_route.def: $(BUILD)/layout/5_2_route.odb
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(BUILD)/reports $(BUILD)/eco
+	DB_FILE=$(BUILD)/layout/5_2_route.odb DEF_FILE=$(BUILD)/eco/5_2_route.def $(VIEWS)
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef" \
+	    DEF_FILE=$(BUILD)/eco/5_2_route.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules VIEWS_DIR=$(BUILD)/eco \
+	    CAP_SCALES="slow 1.12 fast 0.88" openroad -no_init -no_splash -threads $(THREADS) -exit flow/parasitics.tcl \
+	    > $(BUILD)/eco/parasitics.log 2>&1
 	DB_FILE=$(BUILD)/layout/5_2_route.odb OUTPUT_DB=$@ REPORTS_DIR=$(BUILD)/reports \
+	    SLOW_SPEF=$(BUILD)/eco/korcula_rrx_slow.spef FAST_SPEF=$(BUILD)/eco/korcula_rrx_fast.spef \
 	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=constraints/korcula_rrx_func.sdc \
 	    RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 \
@@ -219,20 +226,27 @@ $(BUILD)/layout/6_final.def $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcul
 # With several corners loaded, a timing model takes the slow corner's
 # clock-to-output at the fast corner too, which would hide hold misses above.
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(FLOORPLAN_MACRO)_fast_1p32V_m55C.lib
-BLOCK_VIEWS = DB_FILE=$(BUILD)/layout/6_final.odb VIEWS_DIR=$(BUILD)/views RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+BLOCK_VIEWS = DB_FILE=$(BUILD)/layout/6_final.odb VIEWS_DIR=$(BUILD)/views \
               $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/block_views.tcl
 
 $(eval $(call content_stamp,views,$(VIEWS_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/views/korcula_rrx.lef: $(BUILD)/stamps/views.sha256
 	rm -rf $(@D) && mkdir -p $(@D)
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef" \
+	    DEF_FILE=$(BUILD)/final/korcula_rrx.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules VIEWS_DIR=$(@D) \
+	    CAP_SCALES="slow 1.12 fast 0.88" openroad -no_init -no_splash -threads $(THREADS) -exit flow/parasitics.tcl \
+	    > $(@D)/parasitics.log 2>&1
 	grep -v "^set_driving_cell" constraints/korcula_rrx_func.sdc > $(@D)/timing_model.sdc
-	CORNER=slow VIEW_NAME=slow CAP_SCALE=1.12 LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/slow.log 2>&1
-	CORNER=fast VIEW_NAME=fast CAP_SCALE=0.88 LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/fast.log 2>&1
+	CORNER=slow SPEF_FILE=$(@D)/korcula_rrx_slow.spef LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/slow.log 2>&1
+	CORNER=fast SPEF_FILE=$(@D)/korcula_rrx_fast.spef LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/fast.log 2>&1
 	for mode in func shift; do \
-	    MODE=$$mode VIEW_NAME=$$mode CAP_SCALE=1.12 LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/korcula_rrx_$$mode.sdc \
+	    MODE=$$mode SPEF_FILE=$(@D)/korcula_rrx_slow.spef LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/korcula_rrx_$$mode.sdc \
 	        $(BLOCK_VIEWS) > $(@D)/$$mode.log 2>&1 || exit 1; \
 	done
 	rm $(@D)/timing_model.sdc
+	grep -h "^derated" $(@D)/slow.log $(@D)/fast.log
+	cp $(BUILD)/final/korcula_rrx.gds $(@D)/korcula_rrx.gds
+	python3 scripts/pin_order.py $(BUILD)/final/korcula_rrx.def -o $(@D)/korcula_rrx_pin_order.csv
 	ls $(@D)
 
 # Cell density in each placement region at global placement, the only stage
