@@ -36,9 +36,10 @@ CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc constra
 GRT_INPUTS = $(BUILD)/layout/4_cts.odb $(BUILD)/layout/4_cts.sdc flow/route.mk flow/route_tracks.tcl flow/post_grt.tcl \
              flow/stage_report.tcl flow/repeater_report.tcl
 ROUTE_INPUTS = $(BUILD)/layout/5_1_grt.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
-ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.tcl constraints/korcula_rrx_func.sdc tools/flow.mk
+ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.tcl flow/parasitics.tcl constraints/korcula_rrx_func.sdc tools/flow.mk
 FINAL_INPUTS = $(BUILD)/layout/5_3_eco.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
-VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
+VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl flow/parasitics.tcl scripts/pin_order.py constraints/korcula_rrx_func.sdc \
+               constraints/korcula_rrx_shift.sdc
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
 
 include tools/flow.mk
@@ -73,7 +74,7 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 FINAL_NETLIST = $(BUILD)/final/korcula_rrx.v
 
 signoff: final views
-	$(MAKE) --no-print-directory check-floorplan check-constraints region-density
+	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

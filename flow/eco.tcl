@@ -13,8 +13,10 @@ set reports $::env(REPORTS_DIR)
 
 
 # Parasitics of each corner
-# The kit's extraction rules are nominal. Each corner's SPEF scales the
-# capacitance unit by the spread of the kit's other rule sets, as the views do.
+# Before the repair, each corner's SPEF is the one extracted from the routed
+# DEF as sign-off does it. After a repair, the touched layout is extracted
+# here, with the database's own extraction, which gives less resistance, so
+# the figures after a change are a little optimistic.
 proc read_extracted {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef_file $::env(REPORTS_DIR)/eco_nominal.spef
@@ -30,7 +32,8 @@ proc read_extracted {} {
         read_spef -corner $corner $::env(REPORTS_DIR)/eco_$corner.spef
     }
 }
-read_extracted
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 
 set ::clock_tree_built 1
 source $::env(SDC_FILE)

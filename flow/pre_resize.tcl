@@ -1,4 +1,5 @@
-# Regions off and the scan_en tree, after the last global placement
+# Regions off, port buffers at their pins and the scan_en tree, after the last
+# global placement
 
 set block [ord::get_db_block]
 
@@ -15,6 +16,36 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# Port buffers
+# Each port's buffer goes next to its pin, so that the top's driver or load
+# sees the pin alone, and the block's timing models, which take each port net
+# as one lumped load, stay close to the block's own timing. Left where global
+# placement put them, they stood up to 1,200 um inside the block, and the
+# models were 140 ps off on those ports. The buffers and their port nets are
+# also kept out of repair, which would otherwise take some of them out.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr port_buffers
+}
+puts "port buffers: $port_buffers placed at their pins"
 
 # scan_en tree
 # Every SCE pin hangs on a tree of buffers with eight loads each, clustered on
@@ -38,8 +69,12 @@ proc serpentine {items band_height} {
 
 # The timing-driven placer buffers scan_en on its own, with buffers and pairs
 # of inverters, so these are taken out first and the SCE pins collected
-# behind them.
+# behind them. The tree hangs from the port buffer.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getInst] isDoNotTouch]} {
+    set scan_enable [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
 set sinks {}
 set nets [list [list $scan_enable 0]]
 set removed 0
