@@ -78,16 +78,27 @@ $(BUILD)/reports/placed_timing.txt: $(BUILD)/layout/3_place.odb flow/placed_chec
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with its inputs one folder below.
+# $(1) folder, $(2) netlist
+define equivalence_recipe
+	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/inputs
+	$(GATESYN) ref --top korcula_rrx -G NUM_TAPS=$(NUM_TAPS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(BUILD)/$(1)/inputs/ref.findings -o $(BUILD)/$(1)/inputs/ref.v $(RTL_FILES)
+	cp -r $(BUILD)/synth/stages $(BUILD)/$(1)/inputs/stages
+	python3 tools/eqcheck/job.py --netlist $(2) --out $(BUILD)/$(1) \
+	    --liberty $(SLOW_LIBS) --findings $(BUILD)/$(1)/inputs/ref.findings --threads $(THREADS)
+	cd $$(realpath $(BUILD))/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; test $$status -eq 0
+	python3 -c "import json; c = json.load(open('$(BUILD)/$(1)/report.json'))['comparison']; print('compare points', c['compare_points_compared'], 'of', c['compare_points_comparable'], c['sat_result'])"
+	touch $(BUILD)/$(1)/passed
+endef
+
 $(eval $(call content_stamp,equivalence,$(EQUIVALENCE_INPUTS),NUM_TAPS=$(NUM_TAPS) $(shell $(EQCHECK) --version)))
 $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence.sha256
-	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/inputs
-	$(GATESYN) ref --top korcula_rrx -G NUM_TAPS=$(NUM_TAPS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	    --findings $(BUILD)/equivalence/inputs/ref.findings -o $(BUILD)/equivalence/inputs/ref.v $(RTL_FILES)
-	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/inputs/stages
-	python3 tools/eqcheck/job.py --netlist $(BUILD)/layout/3_place.v --out $(BUILD)/equivalence \
-	    --liberty $(SLOW_LIBS) --findings $(BUILD)/equivalence/inputs/ref.findings --threads $(THREADS)
-	cd $$(realpath $(BUILD))/equivalence && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; test $$status -eq 0
-	touch $@
+	$(call equivalence_recipe,equivalence,$(BUILD)/layout/3_place.v)
+
+# The final netlist, after the clock tree, repair and the post-route stage
+$(eval $(call content_stamp,equivalence_final,$(RTL_FILES) $(DESIGN_JSON) $(FINAL_NETLIST) $(BUILD)/synth/korcula_rrx.v,NUM_TAPS=$(NUM_TAPS) $(shell $(EQCHECK) --version)))
+$(BUILD)/equivalence_final/passed: $(BUILD)/stamps/equivalence_final.sha256
+	$(call equivalence_recipe,equivalence_final,$(FINAL_NETLIST))
 
 # One testbench run in the simulator
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
