@@ -12,7 +12,7 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
@@ -40,6 +40,7 @@ ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.
 FINAL_INPUTS = $(BUILD)/layout/5_3_eco.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
 VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl flow/parasitics.tcl scripts/pin_order.py constraints/korcula_rrx_func.sdc \
                constraints/korcula_rrx_shift.sdc
+FINAL_NETLIST = $(BUILD)/final/korcula_rrx.v
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
 
 include tools/flow.mk
@@ -55,6 +56,7 @@ eco: $(BUILD)/layout/5_3_eco.odb
 final: $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds
 views: $(BUILD)/views/korcula_rrx.lef
 equivalence: $(BUILD)/equivalence/passed
+equivalence-final: $(BUILD)/equivalence_final/passed
 
 # Floorplan and scan targets against the placed design
 check-floorplan: $(BUILD)/layout/3_place.def
@@ -71,10 +73,9 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 
 # Whole sign-off from the checkout to GDS, with the own checks on the final
 # netlist
-FINAL_NETLIST = $(BUILD)/final/korcula_rrx.v
 
 signoff: final views
-	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views
+	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
