@@ -279,9 +279,13 @@ Scan
 Full scan. Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan
 and the chains are stitched by location after the first global placement:
 eight ``clk_core`` chains and one ``clk_ring`` chain, so no chain mixes
-clocks. ``scan_en`` drives the flops' and clock gates' test enables through its
-own buffer tree. No chain ends on a synchronizer's first stage. The scan ports
-stand in the RTL, with ``scan_out`` tied low until stitching.
+clocks. A chain takes the flops behind one clock gate together, in
+nearest-neighbour order, and the gates' groups in order of place, because a
+step between two gates' branches of the clock tree needs hold buffers.
+``scan_en`` drives the flops' and clock gates' test enables through its own
+buffer tree of eight loads a buffer, built after the last global placement on
+the cells' final places. No chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL, with ``scan_out`` tied low until stitching.
 
 Units
 -----
@@ -441,7 +445,16 @@ wide, at least 40 um, which needs a core at least 2,190 um wide. The frozen
 core gives 125.1 um channels. The detector and STS generator fill the third
 row's free third and the band along the bottom edge, and the report, readback
 and core control sit in the bottom band with the beat and report port
-registers under their pins. The ring interface sits at the left edge.
+registers under their pins. The ring interface takes the lower left corner of
+the free third, next to the STS generator, which reads 256 of its register
+bits (the key and IV). Only its byte-wide port and ``clk_ring`` run along the
+bottom band to the left-edge pins. Each port's buffer sits at its pin, so that
+the top sees the pin alone and the timing models stay exact.
+
+The placement regions hold each unit in global placement and are removed
+before the first repair, because the legalizer keeps any cell that belongs to
+no region out of all of them and would strand the repair and clock buffers in
+the gaps.
 
 The banks block Metal1 to Metal4 and Metal5 runs horizontally, so the channels
 carry every vertical route. Each slice needs only its sample, the valid, one

@@ -175,17 +175,65 @@ proc stitch {chains count prefix first_port} {
     }
 }
 
+# Flops under one clock gate, in nearest-neighbour order
+# A chain that steps from one clock gate's flops to another's crosses two
+# branches of the tree, whose skew at the fast corner is up to 0.18 ns, and
+# each such step needed hold buffers (297 on the routed block when chains
+# followed place alone). The flops behind one gate are therefore kept together
+# in a chain, and the gates' groups are ordered by place.
+proc gate_group {units} {
+    set left 0
+    for {set index 1} {$index < [llength $units]} {incr index} {
+        if {[lindex $units $index 1 0] < [lindex $units $left 1 0]} {
+            set left $index
+        }
+    }
+    set order [list [lindex $units $left]]
+    set rest [lreplace $units $left $left]
+    while {[llength $rest]} {
+        lassign [lindex $order end 1] x y
+        set nearest 0
+        set best {}
+        for {set index 0} {$index < [llength $rest]} {incr index} {
+            lassign [lindex $rest $index 1] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq {} || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        lappend order [lindex $rest $nearest]
+        set rest [lreplace $rest $nearest $nearest]
+    }
+    set flops {}
+    set sum_x 0
+    set sum_y 0
+    foreach unit $order {
+        lappend flops {*}[lindex $unit 0]
+        incr sum_x [lindex $unit 1 0]
+        incr sum_y [lindex $unit 1 1]
+    }
+    return [list $flops [list [expr {$sum_x / [llength $order]}] [expr {$sum_y / [llength $order]}]]]
+}
+
 set ::chain_report {}
 foreach {clock count first_port} [list clk_core $core_chains 0 clk_ring 1 $core_chains] {
-    set units {}
+    set gates {}
     dict for {inst domain} $flops {
         if {$domain ne $clock || [dict exists $followed $inst]} continue
         set unit [list $inst]
         while {[dict exists $follower [lindex $unit end]]} {
             lappend unit [dict get $follower [lindex $unit end]]
         }
-        lappend units [list $unit [centre $inst]]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set key [expr {[llength [$clock_net getBTerms]] ? [$inst getName] : [$clock_net getName]}]
+        dict lappend gates $key [list $unit [centre $inst]]
     }
+    set units {}
+    dict for {key members} $gates {
+        lappend units [gate_group $members]
+    }
+    puts "scan stitch: $clock flops in [llength $units] clock gate groups"
     stitch [loops $units $count] $count $clock $first_port
 }
 
