@@ -210,8 +210,14 @@ Clocks and crossings
 --------------------
 
 ``clk_ring`` runs only the ring interface and its register file. Every other
-flop and the sixteen bank clock pins run on ``clk_core``. The two clocks are
-asynchronous, and only these signals cross:
+flop and the sixteen bank clock pins run on ``clk_core``. The banks' hold
+times at DIN and ADDR (about 0.3 ns at the fast corner and up to 0.96 ns at
+the slow one) exceed the clock to output of the slice registers that write
+them, while setup into the banks has over 4 ns to spare. After the tree is
+built, each bank is therefore clocked from a net of its branch up to 0.8 ns
+(slow corner) ahead of its own leaf, through one buffer under the bank, and
+delay cells cover what is left. The two clocks are asynchronous, and only
+these signals cross:
 
 =======================  ==============  ================================================
 Signal                   Direction       Scheme
@@ -444,8 +450,10 @@ right edges, so the two channels between them are ``(W - 3 x 702.83) / 2``
 wide, at least 40 um, which needs a core at least 2,190 um wide. The frozen
 core gives 125.1 um channels. The detector and STS generator fill the third
 row's free third and the band along the bottom edge, and the report, readback
-and core control sit in the bottom band with the beat and report port
-registers under their pins. The ring interface takes the lower left corner of
+and core control sit in the bottom band, the report's port registers under
+their pins. The ingress sits at the foot of the left
+channel, which carries its beat broadcast up to the slices of the left column.
+The ring interface takes the lower left corner of
 the free third, next to the STS generator, which reads 256 of its register
 bits (the key and IV). Only its byte-wide port and ``clk_ring`` run along the
 bottom band to the left-edge pins. Each port's buffer sits at its pin, so that
@@ -479,7 +487,8 @@ Beat port to slice register    about 2 mm of buffered wire in one cycle
 Beat input                     7.011 - 2.8 - 0.21 leaves 4.0 ns to the port register
 Report and readback outputs    2.95 ns from register to pin
 SRAM input hold                up to 1.15 ns at the slow corner on DIN and ADDR, about 0.4 ns on
-                               MEN, WEN and REN, met by delay cells in front of the banks
+                               MEN, WEN and REN, met by clocking each bank early and by delay
+                               cells in front of the banks
 =============================  ====================================================================
 
 RTL freeze

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set slice_pattern {^gen_phase\[(\d+)\]\.u_slice[./]}
 set backend_pattern {^(u_detector|u_sts_gen)[./]}
 set ring_pattern {^u_ring_if[./]}
+set ingress_pattern {^u_ingress[./]}
 
 proc microns {value} {
     return [ord::microns_to_dbu $value]
@@ -32,6 +33,7 @@ proc make_region {name boxes} {
 
 # Members by name
 set ring_area 0.0
+set ingress_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [string map {\\ ""} [$inst getName]]
@@ -39,6 +41,10 @@ foreach inst [$block getInsts] {
         lappend members(slice_$phase) $inst
     } elseif {[regexp $backend_pattern $name]} {
         lappend members(backend) $inst
+    } elseif {[regexp $ingress_pattern $name]} {
+        lappend members(ingress) $inst
+        set master [$inst getMaster]
+        set ingress_area [expr {$ingress_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     } elseif {[regexp $ring_pattern $name]} {
         lappend members(ring) $inst
         set master [$inst getMaster]
@@ -80,7 +86,7 @@ foreach phase {0 1 2 3 4 5 6 7} {
         error "regions: no instances for slice $phase"
     }
 }
-foreach group {backend ring} {
+foreach group {backend ring ingress} {
     if {![info exists members($group)]} {
         error "regions: no instances for $group"
     }
@@ -103,6 +109,18 @@ set ring_top [expr {$free_bottom + $ring_height}]
 set regions(ring) [list [list $free_left $free_bottom $ring_right $ring_top]]
 set regions(backend) [list [list $free_left $band_bottom $band_right $band_top] \
     [list $ring_right $free_bottom $free_right $ring_top] [list $free_left $ring_top $free_right $free_top]]
+# Ingress at the foot of channel 0, at half density
+# The ingress broadcasts every beat to all eight slices, and channel 0 carries
+# the broadcast up to the slices of the left column. Left under the beat pins
+# at the band's left end, those nets climbed the die margin beside the left
+# banks instead and overflowed it.
+lassign $floorplan_channel(0) channel_left channel_bottom channel_right channel_top
+set ingress_width [expr {0.48 * ceil(2.0 * $ingress_area / ($band_top - $band_bottom) / 0.48)}]
+set ingress_middle [expr {($channel_left + $channel_right) / 2.0}]
+set regions(ingress) [list [list [expr {$ingress_middle - $ingress_width / 2.0}] $band_bottom \
+    [expr {$ingress_middle + $ingress_width / 2.0}] $band_top]]
+puts [format "regions: ingress %.0f um2 of cells, %.1f um wide" $ingress_area $ingress_width]
+
 foreach phase {0 1 2 3 4 5 6 7} {
     set regions(slice_$phase) [list $floorplan_slice($phase)]
     set regions(capture_$phase) [list $floorplan_capture($phase)]
