@@ -12,7 +12,7 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
@@ -75,7 +75,7 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 # netlist
 
 signoff: final views
-	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final
+	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -182,3 +182,16 @@ check-views:
 	grep -q "SRAM cells are missing or ghosts" $(CHECK_VIEWS_OUT)/gds_bad.txt
 	grep -q "has no shapes on Activ" $(CHECK_VIEWS_OUT)/gds_bad.txt
 	@echo "every view check failed on its bad input"
+
+# scan_en at every SE and SCE pin in the shift mode, each corner, on the views'
+# netlist and parasitics
+scan-en-timing: $(BUILD)/views/korcula_rrx.lef
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
+	    LIB_FILES="$$libs" NETLIST=$(BUILD)/views/korcula_rrx.v SPEF_FILE=$(BUILD)/views/korcula_rrx_$$corner.spef \
+	        SDC_FILE=constraints/korcula_rrx_shift.sdc sta -no_init -no_splash -threads $(THREADS) -exit flow/scan_en_timing.tcl \
+	        > $(BUILD)/reports/scan_en_$$corner.txt 2>&1 || exit 1; \
+	    grep "^scan_en:" $(BUILD)/reports/scan_en_$$corner.txt || exit 1; \
+	    if grep -q VIOLATED $(BUILD)/reports/scan_en_$$corner.txt; then echo "scan_en misses timing at $$corner"; exit 1; fi; \
+	done
