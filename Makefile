@@ -9,10 +9,11 @@ DESIGN_ROOT := $(dir $(abspath $(DESIGN_JSON)))
 BUILD := $(abspath $(BUILD_DIR))
 RTL_FILES := $(addprefix $(DESIGN_ROOT),$(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null))
 SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
+SIGNOFF_FLAGS ?=
 
 include flow/floorplan.mk
 
-.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
@@ -78,7 +79,13 @@ signoff: final views
 	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Release: the model's tests, the verdict runs at 128 and 160 taps, then the
+# whole build and sign-off with nothing open, to be run from a clean checkout
+# with an empty build folder
+release: model-test verdict
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Reference model
 model-test:
