@@ -10,14 +10,14 @@ verified from it alone. The algorithm behind the results is in ``plan.rst``.
 Clocks and resets
 -----------------
 
-=============  =========  ==========================================================
-Port           Direction  Description
-=============  =========  ==========================================================
-``clk_core``   in         142.63 MHz (7.011 ns), runs everything except the ring
-``clk_ring``   in         38.4 MHz (26.04 ns), asynchronous to ``clk_core``
-``rst_core_n`` in         active low, synchronous to ``clk_core``
-``rst_ring_n`` in         active low, synchronous to ``clk_ring``
-=============  =========  ==========================================================
+==============  =========  ==========================================================
+Port            Direction  Description
+==============  =========  ==========================================================
+``clk_core``    in         142.63 MHz (7.011 ns), runs everything except the ring
+``clk_ring``    in         38.4 MHz (26.04 ns), asynchronous to ``clk_core``
+``rst_core_n``  in         active low, synchronous to ``clk_core``
+``rst_ring_n``  in         active low, synchronous to ``clk_ring``
+==============  =========  ==========================================================
 
 Both resets are synchronous and must be held low for at least two edges of
 their own clock. ``rst_ring_n`` acts at the first ``clk_ring`` edge at which
@@ -31,12 +31,12 @@ other, at any time. What a reset of one domain alone does is given under
 Beat port
 ---------
 
-==================  =========  ===================================================
-Port                Direction  Description
-==================  =========  ===================================================
-``beat_valid``      in         a beat is present in this cycle
-``beat_data[95:0]`` in         eight complex chip samples
-==================  =========  ===================================================
+===================  =========  ===================================================
+Port                 Direction  Description
+===================  =========  ===================================================
+``beat_valid``       in         a beat is present in this cycle
+``beat_data[95:0]``  in         eight complex chip samples
+===================  =========  ===================================================
 
 Sample j (0 to 7) of a beat occupies ``beat_data[12j+11:12j]``. Its I value is
 bits ``12j+5:12j`` and its Q value bits ``12j+11:12j+6``, both 6-bit two's
@@ -163,14 +163,14 @@ undefined data.
 Register ring
 -------------
 
-=====================  =========  ==============================================
-Port                   Direction  Description
-=====================  =========  ==============================================
-``ring_in_data[7:0]``  in         ring byte
-``ring_in_valid``      in         a byte is present
-``ring_out_data[7:0]`` out        ring byte, forwarded
-``ring_out_valid``     out        a byte is present
-=====================  =========  ==============================================
+======================  =========  ==============================================
+Port                    Direction  Description
+======================  =========  ==============================================
+``ring_in_data[7:0]``   in         ring byte
+``ring_in_valid``       in         a byte is present
+``ring_out_data[7:0]``  out        ring byte, forwarded
+``ring_out_valid``      out        a byte is present
+======================  =========  ==============================================
 
 The ring is a chain of nodes on ``clk_ring``. Korcula-RRX is node ``5'h0B``. A
 packet is exactly three bytes on consecutive cycles with ``ring_in_valid``

@@ -340,35 +340,35 @@ long.
 
 ``krx_ingress``:
 
-=============================  ====  =========================================================
-Port                           Dir   Meaning
-=============================  ====  =========================================================
-``pin_beat_valid``             in    from the port
-``pin_beat_data[95:0]``        in    from the port
-``pin_ipatov_index[9:0]``      in    from the port
-``pin_ipatov_amplitude[24:0]`` in    from the port
-``start``                      in    pulse: a start was taken (config is valid from here)
-``abort``                      in    pulse: stop the measurement
-``seg_count[2:0]``             in    copied configuration
-``seg_len[5:0]``               in    copied configuration
-``pol_ready``                  in    the polarity of the next pulse is ready
-``pol_negative``               in    its bit (1 gives -1)
-``pol_take``                   out   a beat was taken; advance to the next pulse
-``beat_valid``                 out   broadcast: taken beat
-``beat_dead``                  out   broadcast: it is an underrun
-``beat_data[95:0]``            out   broadcast: its samples
-``beat_negative``              out   broadcast: its polarity bit
-``beat_first``                 out   broadcast: it is segment beat 0
-``flush_valid``                out   broadcast: flush command
-``flush_tap[4:0]``             out   broadcast: q
-``flush_write``                out   broadcast: first window of the tap, write without a read
-``flush_segment[1:0]``         out   broadcast: s
-``underrun``                   out   pulse: a beat was taken as an underrun
-``last_beat``                  out   pulse: the measurement's last beat was taken
-``drain_done``                 out   pulse: the last drain command was issued
-``ipatov_index[9:0]``          out   held Ipatov index of the measurement
-``ipatov_amplitude[24:0]``     out   held Ipatov amplitude of the measurement
-=============================  ====  =========================================================
+===============================  ====  =========================================================
+Port                             Dir   Meaning
+===============================  ====  =========================================================
+``pin_beat_valid``               in    from the port
+``pin_beat_data[95:0]``          in    from the port
+``pin_ipatov_index[9:0]``        in    from the port
+``pin_ipatov_amplitude[24:0]``   in    from the port
+``start``                        in    pulse: a start was taken (config is valid from here)
+``abort``                        in    pulse: stop the measurement
+``seg_count[2:0]``               in    copied configuration
+``seg_len[5:0]``                 in    copied configuration
+``pol_ready``                    in    the polarity of the next pulse is ready
+``pol_negative``                 in    its bit (1 gives -1)
+``pol_take``                     out   a beat was taken; advance to the next pulse
+``beat_valid``                   out   broadcast: taken beat
+``beat_dead``                    out   broadcast: it is an underrun
+``beat_data[95:0]``              out   broadcast: its samples
+``beat_negative``                out   broadcast: its polarity bit
+``beat_first``                   out   broadcast: it is segment beat 0
+``flush_valid``                  out   broadcast: flush command
+``flush_tap[4:0]``               out   broadcast: q
+``flush_write``                  out   broadcast: first window of the tap, write without a read
+``flush_segment[1:0]``           out   broadcast: s
+``underrun``                     out   pulse: a beat was taken as an underrun
+``last_beat``                    out   pulse: the measurement's last beat was taken
+``drain_done``                   out   pulse: the last drain command was issued
+``ipatov_index[9:0]``            out   held Ipatov index of the measurement
+``ipatov_amplitude[24:0]``       out   held Ipatov amplitude of the measurement
+===============================  ====  =========================================================
 
 The broadcast outputs come from the ingress without a further register, so
 that the slice's entry register is the second stage of the beat path.

@@ -49,19 +49,19 @@ every edge had free tracks and timing had 0.6 ns to spare. It reached zero
 violations at its fourth iteration and mended 292 antenna nets with jumpers
 and diodes.
 
-====  ==============  ========  =====  ===========  ===================  =====  ========  =======================================
-Run   Stage reached   WNS (ns)  TNS    Hold (ns)    Overflow (tracks)    DRC    Cell um2  Change
-====  ==============  ========  =====  ===========  ===================  =====  ========  =======================================
-1     4_cts           +0.010    0      +0.136/0.099 n/a                  n/a    842,078   first tree, clusters of 8
-2     4_cts           +0.195    0      +0.156/0.094 n/a                  n/a    816,890   clock slew limit, skew bound 0.25 ns
-3     4_cts           +0.656    0      +0.114/0.100 n/a                  n/a    801,502   regions dropped before the tree
-4     5_1_grt         +0.662    0      +0.183/0.085 734                  n/a    805,069   tracks 0.48 x 0.42, cuts 0.65/0.5/0.15
-5     5_1_grt         +0.741    0      +0.171/0.100 1,299                n/a    805,566   Metal2 region cut (worse)
-6     5_1_grt         +0.758    0      +0.173/0.100 74                   n/a    807,089   Metal2 layer cut 0.5
-7     5_1_grt         +0.587    0      +0.201/0.100 29                   n/a    801,974   repair cells back at their pins
-8     5_2_route       +0.605    0      +0.197/0.100 25 (free tracks)     0      801,647   Metal3 cut 0.45
-9     6_final         +0.176    0      +0.200/0.040 n/a                  0      801,690   fill, GDS, sign-off slack
-====  ==============  ========  =====  ===========  ===================  =====  ========  =======================================
+====  ==============  ========  =====  ============  ===================  =====  ========  =======================================
+Run   Stage reached   WNS (ns)  TNS    Hold (ns)     Overflow (tracks)    DRC    Cell um2  Change
+====  ==============  ========  =====  ============  ===================  =====  ========  =======================================
+1     4_cts           +0.010    0      +0.136/0.099  n/a                  n/a    842,078   first tree, clusters of 8
+2     4_cts           +0.195    0      +0.156/0.094  n/a                  n/a    816,890   clock slew limit, skew bound 0.25 ns
+3     4_cts           +0.656    0      +0.114/0.100  n/a                  n/a    801,502   regions dropped before the tree
+4     5_1_grt         +0.662    0      +0.183/0.085  734                  n/a    805,069   tracks 0.48 x 0.42, cuts 0.65/0.5/0.15
+5     5_1_grt         +0.741    0      +0.171/0.100  1,299                n/a    805,566   Metal2 region cut (worse)
+6     5_1_grt         +0.758    0      +0.173/0.100  74                   n/a    807,089   Metal2 layer cut 0.5
+7     5_1_grt         +0.587    0      +0.201/0.100  29                   n/a    801,974   repair cells back at their pins
+8     5_2_route       +0.605    0      +0.197/0.100  25 (free tracks)     0      801,647   Metal3 cut 0.45
+9     6_final         +0.176    0      +0.200/0.040  n/a                  0      801,690   fill, GDS, sign-off slack
+====  ==============  ========  =====  ============  ===================  =====  ========  =======================================
 
 Hold is given as slow/fast. The final database holds 1,080 hold buffers (566
 from placement, 261 from the tree stage, 253 from global route), 573 of them
