@@ -28,4 +28,14 @@ second sign-off (PASS)      96         sign-off     +0.176     0      +0.040    
 review, barrel shifter      96         floorplan    n/a        n/a    n/a          n/a         n/a    n/a         ``06_second_review.rst``
 review, indexed read        96         det. route   +0.725     0      +0.101       1           0      804,329     ``06_second_review.rst``
 review sign-off (PASS)      96         sign-off     +0.201     0      +0.053       n/a         0      804,329     ``06_second_review.rst``
+closure b, regions off      96         global rt.   +0.549     0      +0.100       about 20    n/a    n/a         ``08_closure.rst``
+closure d, scan_en tree     96         global rt.   +0.542     0      +0.078       9           n/a    802,052     ``08_closure.rst``
+closure v2, ring moved      96         global rt.   +0.671     0      +0.076       1           n/a    n/a         ``08_closure.rst``
+closure v6, route again     96         global rt.   +0.531     0      +0.054       0           n/a    n/a         ``08_closure.rst``
+closure v9, scan by gate    96         global rt.   +0.355     0      +0.071       0           n/a    n/a         ``08_closure.rst``
+closure v11, banks early    96         global rt.   +0.563     0      +0.076       20          n/a    n/a         ``08_closure.rst``
+closure v12, ingress        96         global rt.   +0.707     0      +0.093       0           n/a    797,062     ``08_closure.rst``
+views on ab5be88            96         views        n/a        n/a    n/a          n/a         n/a    n/a         ``07_views.rst``
+closure post-route stage    96         ECO          +0.600     0      +0.077       n/a         0      n/a         ``08_closure.rst``
+closure sign-off            96         sign-off     +0.601     0      +0.078       n/a         0      797,068     ``08_closure.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
