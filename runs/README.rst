@@ -38,4 +38,5 @@ closure v12, ingress        96         global rt.   +0.707     0      +0.093    
 views on ab5be88            96         views        n/a        n/a    n/a          n/a         n/a    n/a         ``07_views.rst``
 closure post-route stage    96         ECO          +0.600     0      +0.077       n/a         0      n/a         ``08_closure.rst``
 closure sign-off            96         sign-off     +0.601     0      +0.078       n/a         0      797,068     ``08_closure.rst``
+release 1.0 (PASS)          96         sign-off     +0.601     0      +0.078       0           0      797,068     ``09_release.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

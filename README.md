@@ -12,6 +12,18 @@ result. It is one flat hard block at 142.63 MHz inside a 2:1 outline.
 The picture is drawn from the cells of the routed block (`make picture`);
 fill, routing and the power grid are left out.
 
+## Release 1.0
+
+Release 1.0 was built from commit fbfbfe1 on a clean checkout with an empty
+`build/` by `make release`, which reran every stage from synthesis to GDS,
+the views and the own checks, and then the whole sign-off with `--release`,
+which fails on any open item. It ends in **SIGNOFF PASS** (30 checks passed,
+every figure within 2% of the recorded run), with the same layout as the
+recorded run ([runs/09_release.rst](runs/09_release.rst)). No item is
+pending: there is no `signoff/pending`, and `tb/pending` is empty. At this size
+a release runs the kit's main DRC deck alone; the extra rules ran in the
+recorded run on the same layout, with no marker.
+
 ## Status
 
 The RTL is frozen at 96 taps, and the outline with it. The block is routed,
@@ -20,8 +32,9 @@ filled and streamed inside the frozen outline, and the whole run of the
 figures below come from that run, recorded in [runs/signoff.csv](runs/signoff.csv)
 and [runs/08_closure.rst](runs/08_closure.rst), on the layout that `make
 final` builds from commit 5719fca. Later commits change only documents, run
-records and the release target. The own checks were run on the same final
-netlist.
+records, the release target and the tools' README, and the release build
+from fbfbfe1 gave the same final DEF. The own checks were run on the same
+final netlist.
 
 Closed since the last review:
 
