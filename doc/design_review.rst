@@ -12,6 +12,14 @@ was worked against the design as it stood. Two needed a change of the design
 other three were already settled in the specification. Each got a directed
 test.
 
+The release 1.1 change (the clip flag, ``plan.rst``, Clip flags and Release
+1.1 ECO) was reviewed in the same way, from the requirements, the change
+request and the plan alone. It gave DR-17 to DR-23. The flag logic itself held
+in every mode change worked (abort in the drain, in detection and while words
+are offered, core reset, one to four segments, ``SEG_LEN`` 1, underruns, back
+to back measurements, refused starts and readback). The faults were in the
+ECO's procedure and its estimate.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -202,3 +210,80 @@ test.
      - ``underrun``: beats from the start on, the count read from the verdict
        word, and the report and CIR compared with the model's result for that
        count. Model tests of the dead pulses.
+   * - DR-17
+     - Each of the nine clock gates with new registers gets its own
+       ``scan_en`` buffer, and all nine hang on the one new buffer beside the
+       tree's root, a fanout of 9 against the limit of 8.
+     - medium
+     - The design repair after legalization works on every new net, the new
+       trunk included, and splits it.
+     - Sign-off's electrical check (fanout on every net, clocks and
+       ``scan_en`` included) on the ECO layout.
+   * - DR-18
+     - The plan put the fill back before the incremental route and the
+       post-route repair, so a hold or setup buffer of the repair found no
+       free site next to the locked start cells.
+     - medium
+     - The fill stays out through every repair round. Only then does the start
+       fill go back under its own names where no new cell stands, and the
+       final stage fills the gaps.
+     - The repair rounds and the fill count in the ECO's run record, and the
+       frozen placement check.
+   * - DR-19
+     - The estimate did not add up from its own items: about 1,285 new cells
+       give as many new nets, so about 1,845 nets are rerouted (not 1,800),
+       and one fill cell for each new cell removes at least 1,285 cells (not
+       1,200).
+     - minor
+     - Estimate recounted (1,300 cells removed, 1,850 nets rerouted). The
+       bounds of 2,500 stand.
+     - The goals of ``signoff/korcula_rrx_eco.toml``.
+   * - DR-20
+     - The change request says that a core reset or a start clears every
+       flag. The plan keeps a segment's flag through an abort, a core reset
+       and a start, and clears it with the segment's first-window writes.
+       No word can carry a stale flag, so nothing differs at the ports.
+     - minor
+     - No change of the design. The specification states the flag at the
+       ports (only the current measurement counts), and the plan says in
+       which cycle each flag is cleared and why no word comes earlier.
+     - ``abort`` and ``core_reset``: an abort and a core reset eight beats
+       before the end of a measurement in which every segment has clamped,
+       then ``lateclip``, whose segments 0 to 2 must read clear. ``b2b``:
+       ``clean`` right after ``phases``.
+   * - DR-21
+     - The ECO did not run the scan shift through the chains at their new
+       lengths, and its repair loop timed the functional mode alone, while
+       the new chain links are timed in the shift mode.
+     - minor
+     - ``make eco-signoff`` runs the scan shift, the reset check and the
+       other own checks on the ECO's netlist, and each repair round times
+       the functional and then the shift mode.
+     - ``check-scan`` on the ECO netlist (nine chains at their new lengths),
+       sign-off's slack check in both modes.
+   * - DR-22
+     - The plan gave the banks' hold at DIN and ADDR as up to 0.96 ns at the
+       slow corner in one section and 1.15 ns in the budget.
+     - minor
+     - The text now gives the Liberty's 1.03 to 1.20 ns on DIN at the slow
+       corner against the budget of 1.15 ns (DR-10).
+     - Document only.
+   * - DR-23
+     - The slices' cones read the DOUT capture and window-sum registers, and
+       21 of those start nets went over the fanout limit of 8 in the first
+       run of the ECO stage, because the design repair held every start net.
+     - medium
+     - Start nets that gain new loads are released to the design repair,
+       which buffers them. Every other start net and every start cell stays
+       held.
+     - Sign-off's electrical check on the ECO layout.
+
+The review also named risks without a failing case. A chain may be joined
+where it leaves a clock gate's group, and a new leaf buffer hung from a
+higher net of a gate's tree is clocked earlier than its neighbours: both are
+timed in the repair rounds and by sign-off in both modes. The copied cones
+read no port, so no load sits ahead of a port buffer. A register that the
+patched netlist reads and the 1.0 netlist lacks stops the ECO stage, and the
+equivalence of the final netlist with the patched RTL catches any register
+whose function changed unnoticed. The repair loop stops after three rounds.
+The incremental route of the ECO ended with no violation in the channels.

@@ -119,11 +119,22 @@ Bits     Field
 56       index check passed
 55       amplitude check passed
 54       segment passed (bits 57, 56 and 55 all set)
-53:48    zero
+53       clipped: the CIR of this segment was clamped at a rail
+52:48    zero
 47:40    first-path tap index (the peak index when bit 57 is clear)
 39:32    peak tap index
 31:0     peak power
 =======  ======================================================================
+
+The clipped bit is set when the saturating add that merges a window into a
+stored tap (``plan.rst``, Correlation) clamped the I or the Q value of any tap
+of the segment, in any window of this measurement. It stays set when a later
+window brings the value back off the rail. A value that reaches a rail exactly,
+without a clamp, leaves it clear. Only the current measurement counts, so the
+bit never carries a clamp from an earlier measurement, an aborted one or one
+cut short by a core reset. A CIR with a clipped tap gives a biased peak and
+first path, so software discards the segment's result or lowers the receiver
+gain. Release 1.0 lacks the bit and reads zero in bits 53:48.
 
 Verdict word:
 

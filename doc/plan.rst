@@ -184,6 +184,39 @@ beats, and the last window flush of tap q comes at least 31 - q beats before
 the segment's last beat, with the drain q + 1 cycles after it), so the
 pipeline has no read-after-write hazard and needs no bypass.
 
+Clip flags
+----------
+
+Release 1.1 reports whether a segment's CIR was clamped (segment word bit 53,
+``interface.rst``). Release 1.0 lacks the flags described here and sends zero
+in that bit.
+
+Each slice keeps one flag per segment, four in all, next to its add-and-saturate
+stage. In the add stage a read-modify-write clamps I or Q when the 17-bit sum
+of the stored value and the window sum leaves the 16-bit range. At the edge
+that loads the write register, the flag of the command's segment is then set.
+A first-window write (``flush_write``) of the segment clears it at the same
+edge instead. The flags load only with the write register, behind the same
+clock gate, and have no reset.
+
+A segment's first-window writes always come before any read-modify-write of
+it. Every measured segment has them, for taps 0 to Q-1 at segment beats 32 to
+31 + Q, underruns included, while its first read-modify-write comes at beat
+64 or with its drain. So the flag of a measured segment is cleared within the
+measurement before anything can set it, and it then holds exactly the clamps
+of this measurement. The flag lives with the stored CIR, which the same writes
+restart. After an abort or a core reset the flags keep old values, but no word
+is sent until a new measurement has cleared the flag of every segment it
+measures. Unmeasured segments keep stale flags that no word reads.
+
+The top ORs the eight slices' flags of each segment into
+``segment_clipped[3:0]``. When the report unit takes a detector result into
+its check stage, it also takes the flag of the result's segment, and the
+segment word carries that copy in bit 53. Detection starts only after the last
+write of the measurement, so the flags are settled long before the first
+result. The path from a slice's flag to the check stage crosses the die in one
+cycle like any other, with no timing exception.
+
 Latency
 -------
 
@@ -211,8 +244,8 @@ Clocks and crossings
 
 ``clk_ring`` runs only the ring interface and its register file. Every other
 flop and the sixteen bank clock pins run on ``clk_core``. The banks' hold
-times at DIN and ADDR (about 0.3 ns at the fast corner and up to 0.96 ns at
-the slow one) exceed the clock to output of the slice registers that write
+times at DIN and ADDR (about 0.3 ns at the fast corner, and 1.03 to 1.20 ns
+on DIN at the slow one, where the hold budget below is 1.15 ns) exceed the clock to output of the slice registers that write
 them, while setup into the banks has over 4 ns to spare. After the tree is
 built, each bank is therefore clocked from a net of its branch up to 0.8 ns
 (slow corner) ahead of its own leaf, through one buffer under the bank, and
@@ -393,8 +426,9 @@ inputs ``beat_valid``, ``beat_sample[11:0]`` (``{Q, I}`` of its phase),
 ``beat_negative``, ``beat_dead``, ``beat_first``, ``flush_valid``, ``flush_tap[4:0]``,
 ``flush_write``, ``flush_segment[1:0]``, the read port ``read_valid``,
 ``read_address[7:0]``, output ``read_data[31:0]``, valid exactly 3 cycles after
-``read_valid``. A read is never issued while the slice's flush pipeline is
-busy. The slice holds its bank.
+``read_valid``, and output ``clipped[3:0]``, the slice's clip flags (release
+1.1). A read is never issued while the slice's flush pipeline is busy. The
+slice holds its bank.
 
 ``krx_detector``: ``start`` (pulse, after the drain has completed), ``abort``,
 configuration ``seg_count[2:0]``, ``noise_taps[1:0]``, ``peak_frac[7:0]``,
@@ -410,7 +444,8 @@ taken.
 ``krx_report``: ``start``, ``abort``, configuration ``seg_count[2:0]``,
 ``index_tol[7:0]``, ``amp_ratio[7:0]``, ``amp_shift[5:0]``,
 ``win_start[9:0]``, the held Ipatov values, ``ipatov_taken`` (pulse, the cycle
-after the capture), ``underrun`` pulse, the detector's results, the report pins, outputs
+after the capture), ``underrun`` pulse, the detector's results,
+``segment_clipped[3:0]`` (release 1.1), the report pins, outputs
 ``verdict_taken`` (pulse), ``verdict_pass``, ``verdict_underrun``.
 
 ``krx_readback``: ``start`` pulse, ``segment[1:0]``, bank reads as the
@@ -490,6 +525,74 @@ SRAM input hold                up to 1.15 ns at the slow corner on DIN and ADDR,
                                MEN, WEN and REN, met by clocking each bank early and by delay
                                cells in front of the banks
 =============================  ====================================================================
+
+Release 1.1 ECO
+---------------
+
+The clip flags arrive after release 1.0 was signed off, so they go into the
+1.0 layout as an ECO rather than as a new build. The 1.0 RTL, model,
+testbench, constraints and flow stay as they are, and ``make`` still rebuilds
+release 1.0 from them. The change itself is a patch in ``eco/`` (RTL, model,
+testbench and cases) that ``make`` applies to a copy of the sources, and the
+copy is synthesized with the same script and constraints as 1.0.
+
+No tool computes a functional patch, so the ECO stage takes it from the two
+netlists. A register of the patched netlist that 1.0 lacks is new (the 32
+slice flags and ``check_clipped``), and a register of both whose next state
+now reads a new register is changed (``report_data[53]`` and
+``skid_data[53]``). The fan-in cone of each such register is copied from the
+patched netlist into the routed 1.0 database, down to the registers and ports
+it reads, which keep their names. The changed registers' old D logic is
+removed where nothing else reads it. The final netlist is then proved equal to
+the patched RTL, which also shows that no other register changed.
+
+On the database, in order:
+
+* fill is removed, the cones are added and each new cell is put at the mean
+  place of the cells it connects to, repeated so that chains of new cells
+  settle between their ends;
+* each new register is a scan flop on the same clock gate as in the RTL, on
+  the nearest leaf of that gate's tree with room under the fanout limit of 8
+  (a new leaf buffer where every leaf is full), and joins the scan chain as a
+  run right after the nearest start register of that gate;
+* the leaves of the ``scan_en`` tree are all full, so each gate's new
+  registers get a buffer of their own, fed by one new buffer beside the tree's
+  root;
+* every start cell is locked and the new cells are legalized. Slew, load and
+  fanout are then repaired on the new nets and on the start nets that gained
+  loads, with every start cell and every other start net held, which also
+  splits the new ``scan_en`` trunk that feeds nine buffers;
+* the touched nets lose their wires and are routed again incrementally;
+* the post-route repair stage of 1.0 runs on extracted parasitics at both
+  corners, in the functional and then the shift mode, round after round until
+  a round changes nothing, at most three rounds. The start cells stay locked
+  and the fill stays out, so a repair buffer finds room;
+* the start fill then goes back under its own names wherever no new cell
+  stands, the start cells are released, and the 1.0 final stage fills the
+  gaps and writes the GDS.
+
+The estimate, made from the patched netlist before the first run of the
+stage and recounted in the review of the ECO (DR-19), sets the ECO's own goals in ``signoff/korcula_rrx_eco.toml``:
+
+==================  ========  ==========================================================  =====
+Figure              Estimate  Made of                                                     Bound
+==================  ========  ==========================================================  =====
+cells added         2,000     999 cone cells, 33 registers and their 33 tie cells, about  2,500
+                              20 scan enable and clock buffers, up to 200 repair
+                              buffers, and fill in the gaps the new cells leave
+cells removed       1,300     a few gates of the old bit 53 logic, and the fill under     2,500
+                              the new cells (about one fill cell for each new cell)
+cells moved         0         every start cell is locked                                  0
+cells resized       0         only the post-route repair may size a start cell            20
+nets rerouted       1,850     about 1,300 new nets, repair and tie nets included, 520     2,500
+                              start nets that the slices' cones read, and the chain,
+                              clock and scan enable nets
+==================  ========  ==========================================================  =====
+
+The budgets are unchanged. Setup into a slice's flags comes from the DOUT
+capture register through the same 17-bit add as the write data, which meets
+timing in 1.0, and the flags to ``check_clipped`` cross the die in a cycle of
+7 ns. The 33 new flops add about 0.5% of flops, all behind clock gates.
 
 RTL freeze
 ----------
