@@ -5,7 +5,7 @@ DESIGN_JSON ?= design.json
 NUM_TAPS ?= $(shell sed -n 's/.*parameter int NUM_TAPS = \([0-9]*\).*/\1/p' rtl/korcula_rrx.sv)
 THREADS ?= 8
 
-DESIGN_ROOT := $(dir $(abspath $(DESIGN_JSON)))
+DESIGN_ROOT ?= $(dir $(abspath $(DESIGN_JSON)))
 BUILD := $(abspath $(BUILD_DIR))
 RTL_FILES := $(addprefix $(DESIGN_ROOT),$(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null))
 SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
@@ -13,6 +13,7 @@ SIGNOFF_FLAGS ?=
 
 include flow/floorplan.mk
 
+.PHONY: eco-sources eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
@@ -80,6 +81,61 @@ signoff: final views
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff
+
+# Release 1.1: the clip flag as a functional ECO on the release 1.0 layout
+# eco/clip_flag.patch holds the change to the RTL, model, testbench and cases.
+# It is applied to a copy of the sources, which is synthesized with the 1.0
+# script and constraints, and the ECO stages then work on the routed 1.0
+# database. Every stage of the ECO runs in a make of its own with the ECO's
+# build folder and sources.
+ECO_PATCH = eco/clip_flag.patch
+ECO_BUILD_DIR ?= build/korcula_rrx_eco
+ECO_BUILD := $(abspath $(ECO_BUILD_DIR))
+ECO_SOURCES = $(ECO_BUILD_DIR)/src
+ECO_CONFIG = signoff/korcula_rrx_eco.toml
+ECO_NETLIST = $(ECO_BUILD)/final/korcula_rrx.v
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json \
+           DESIGN_ROOT=$(CURDIR)/ FUNCTIONAL_ECO=1 START_BUILD=$(BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG)
+ECO_SOURCE_INPUTS = $(ECO_PATCH) scripts/eco_design.py $(shell find rtl tb model tests/cases -type f | sort) design.json
+
+# The patched copy is laid anew only when the patch or a 1.0 source changes
+eco-sources:
+	@mkdir -p $(ECO_BUILD)
+	@{ sha256sum $(ECO_SOURCE_INPUTS); echo $(ECO_BUILD_DIR); } | sha256sum > $(ECO_BUILD)/sources.sha256.new
+	@if cmp -s $(ECO_BUILD)/sources.sha256.new $(ECO_BUILD)/sources.sha256 && [ -f $(ECO_SOURCES)/design.json ]; then \
+	    rm $(ECO_BUILD)/sources.sha256.new; \
+	else \
+	    rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests && \
+	    cp -r rtl tb model design.json $(ECO_SOURCES)/ && cp -r tests/cases $(ECO_SOURCES)/tests/ && \
+	    patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH) && \
+	    python3 scripts/eco_design.py $(ECO_SOURCES)/design.json --prefix $(ECO_SOURCES) && \
+	    mv $(ECO_BUILD)/sources.sha256.new $(ECO_BUILD)/sources.sha256 && echo "eco: patched sources in $(ECO_SOURCES)"; \
+	fi
+
+# Model, testbench, mutants and coverage of release 1.1
+eco-bench: eco-sources
+	cd $(ECO_SOURCES) && python3 -m pytest -q model/test_model.py
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
+
+# The ECO's layout and views
+eco-final: final eco-sources
+	$(ECO_MAKE) final views
+
+# The ECO's own checks, then its whole sign-off
+# The placement stages do not run in the ECO, so the floorplan and scan
+# targets are held to its final DEF.
+eco-checks: eco-final
+	$(ECO_MAKE) check-floorplan-final check-constraints check-views equivalence-final scan-en-timing
+	$(ECO_MAKE) check-scan check-reset check-selftest CHECK_NETLIST=$(ECO_NETLIST)
+	python3 scripts/gating_fraction.py $(ECO_NETLIST)
+
+eco-signoff: eco-checks
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+check-floorplan-final: $(BUILD)/final/korcula_rrx.def
+	python3 scripts/check_floorplan.py --def $< --floorplan $(or $(START_BUILD),$(BUILD))/floorplan/floorplan.json \
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9
 
 # Release: the model's tests, the verdict runs at 128 and 160 taps, then the
 # whole build and sign-off with nothing open, to be run from a clean checkout
@@ -113,6 +169,12 @@ picture: doc/layout.png
 
 doc/layout.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
+
+# Layout picture of the ECO, with the added cells marked
+picture-eco: doc/layout_eco.png
+
+doc/layout_eco.png: $(ECO_BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
+	START_DEF=$(BUILD)/final/korcula_rrx.def DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
 
 clean:
 	rm -rf $(BUILD)/*

@@ -40,6 +40,12 @@ STYLE = {
     'bank': ('#34425e', 'bank'),
 }
 
+# Cells that an ECO added, drawn 4 um larger over the units when the start
+# DEF is given
+start_def = os.environ.get('START_DEF')
+if start_def:
+    STYLE['added'] = ('#e0115f', 'added by the ECO')
+
 # Macro sizes
 sizes = {}
 for path in lef_files:
@@ -78,6 +84,19 @@ with open(def_file) as source:
             instances.append((statement[1].replace('\\', ''), statement[2], x, y, orient))
         statement = []
 
+start_names = set()
+if start_def:
+    with open(start_def) as source:
+        for line in source:
+            if line.startswith('COMPONENTS'):
+                break
+        for line in source:
+            if line.startswith('END COMPONENTS'):
+                break
+            words = line.split()
+            if words[:1] == ['-']:
+                start_names.add(words[1].replace('\\', ''))
+
 layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell('korcula_rrx')
@@ -114,6 +133,8 @@ for name, master, x, y, orient in instances:
     elif unit == 'capture':
         capture_phases.add(int(match.group(1)))
     boxes[unit].insert(box)
+    if start_def and name not in start_names:
+        boxes['added'].insert(box.enlarged(round(4.0 * units)))
 
 # A renamed register or unit would drop out of its colour without a word.
 for unit in STYLE:
@@ -127,7 +148,7 @@ for phase in range(8):
 # pixel the gaps left by the removed fill only add noise.
 closing = round(2.0 * units)
 for unit, region in boxes.items():
-    if unit != 'bank':
+    if unit not in ('bank', 'added'):
         region = region.sized(closing).sized(-closing)
     top.shapes(layers[unit]).insert(region)
 

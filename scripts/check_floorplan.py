@@ -109,7 +109,9 @@ def read_def(path):
         match = re.search(r'-\s+(\S+)', entry)
         if not match:
             continue
-        connections = [(unescape(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', entry)]
+        # A routed DEF lists its wires after the connections
+        pins = re.split(r'\s\+\s', entry, maxsplit=1)[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', pins)]
         design['nets'][unescape(match.group(1))] = connections
 
     special = re.search(r'^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS', text, re.M | re.S)
