@@ -181,6 +181,9 @@ $(BUILD)/layout/5_1_grt.odb: $(BUILD)/stamps/grt.sha256
 $(BUILD)/layout/5_1_grt.def: $(BUILD)/layout/5_1_grt.odb
 	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
 
+PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+ifeq ($(FUNCTIONAL_ECO),)
 # Detailed routing, with antenna repair on the routed nets
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/5_2_route.odb: $(BUILD)/stamps/route.sha256
@@ -198,7 +201,6 @@ $(BUILD)/layout/5_2_route.def: $(BUILD)/layout/5_2_route.odb
 
 # Post-route repair of timing on extracted parasitics at both corners, with
 # the touched nets routed again
-PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
 	@mkdir -p $(BUILD)/reports $(BUILD)/eco
@@ -214,6 +216,10 @@ $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/eco.log; false; }
 	cat $(BUILD)/reports/eco.txt
+
+else
+include tools/eco.mk
+endif
 
 # Fill cells, the final database, extraction and the GDS merged with the SRAMs
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),$(shell $(LAYPNR) -version)))
