@@ -13,10 +13,10 @@ SIGNOFF_FLAGS ?=
 
 include flow/floorplan.mk
 
-.PHONY: eco-sources eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco
+.PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict clean FORCE
 all: place
-ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
+ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict eco-bench
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -114,8 +114,10 @@ eco-sources:
 	fi
 
 # Model, testbench, mutants and coverage of release 1.1
-eco-bench: eco-sources
+eco-model-test: eco-sources
 	cd $(ECO_SOURCES) && python3 -m pytest -q model/test_model.py
+
+eco-bench: eco-model-test
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
 
 # The ECO's layout and views
@@ -140,7 +142,7 @@ check-floorplan-final: $(BUILD)/final/korcula_rrx.def
 # Release: the model's tests, the verdict runs at 128 and 160 taps, then the
 # whole build and sign-off with nothing open, to be run from a clean checkout
 # with an empty build folder
-release: model-test verdict
+release: model-test verdict eco-model-test
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Reference model

@@ -47,6 +47,7 @@ foreach entry $eco_fill {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setSourceType DIST
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type eq "POWER"} {
