@@ -56,7 +56,14 @@ grt: $(BUILD)/layout/5_1_grt.def
 route: $(BUILD)/layout/5_2_route.def
 eco: $(BUILD)/layout/5_3_eco.odb
 final: $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds
+# The hand-off views are the ECO's, in build/korcula_rrx_eco/views, built
+# after the 1.0 views from which the ECO starts
+ifeq ($(FUNCTIONAL_ECO),)
 views: $(BUILD)/views/korcula_rrx.lef
+	$(MAKE) --no-print-directory eco-final
+else
+views: $(BUILD)/views/korcula_rrx.lef
+endif
 equivalence: $(BUILD)/equivalence/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 
