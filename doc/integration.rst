@@ -4,30 +4,44 @@ Integration notes
 Korcula-RRX is handed to the chip as one hard block. These notes give what the
 top level needs to place, connect, time and check it. The ports and their
 behaviour are in ``interface.rst``. Figures name the run that gave them. Runs
-in ``runs/`` are on the layout of commit 5719fca unless stated.
+in ``runs/`` are on the layout of commit 5719fca (release 1.0) unless stated.
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 layout with the clip flag added by an ECO
+(``runs/10_eco_clip_flag.rst``). For the top, only the segment word changes:
+bit 53 is the new ``clipped`` flag, where release 1.0 sends zero. Ports, pins,
+pin order, outline and the supply straps are those of release 1.0, which the
+ECO's sign-off holds by its frozen check (ports, pins, pin order, outline,
+placement and clock tree). The port timing below and the clock figures are
+measured on the ECO. They differ from release 1.0 by at most 53 ps at any
+port group.
 
 Views
 -----
 
-``make views`` rebuilds every view from the checkout, and ``make
-check-views`` checks them as the top will read them (``runs/07_views.rst``).
-They are not kept in the repository.
+``make views`` rebuilds every view from the checkout, release 1.0's first and
+then the ECO's, and ``make check-views`` checks them as the top will read
+them (``runs/07_views.rst``). The hand-off views of release 1.1 are those of
+the ECO, in ``build/korcula_rrx_eco/views``. They are not kept in the
+repository.
 
-======================================  =============================================================
-File under ``build/korcula_rrx/views``  Contents
-======================================  =============================================================
-``korcula_rrx.gds``                     layout with the eight SRAMs merged in, the stream sign-off checks
-``korcula_rrx.lef``                     abstract: outline, pins, obstructions on Metal1 to TopMetal1
-``korcula_rrx.v``                       final netlist without fill, with the scan chains and clock tree
-``korcula_rrx_slow.lib``                timing model at 1.08 V and 125 C
-``korcula_rrx_fast.lib``                timing model at 1.32 V and -40 C (the SRAMs at -55 C)
-``korcula_rrx_slow.spef``,              parasitics of the routed block, one file a corner, extracted
-``korcula_rrx_fast.spef``               from the final DEF as sign-off does
-``korcula_rrx_func.sdc``,               the block's constraints of each mode
+==========================================  =============================================================
+File under ``build/korcula_rrx_eco/views``  Contents
+==========================================  =============================================================
+``korcula_rrx.gds``                         layout with the eight SRAMs merged in, the stream sign-off checks
+``korcula_rrx.lef``                         abstract: outline, pins, obstructions on Metal1 to TopMetal1
+``korcula_rrx.v``                           final netlist without fill, with the scan chains and clock tree
+``korcula_rrx_slow.lib``                    timing model at 1.08 V and 125 C
+``korcula_rrx_fast.lib``                    timing model at 1.32 V and -40 C (the SRAMs at -55 C)
+``korcula_rrx_slow.spef``,                  parasitics of the routed block, one file a corner, extracted
+``korcula_rrx_fast.spef``                   from the final DEF as sign-off does
+``korcula_rrx_func.sdc``,                   the block's constraints of each mode
 ``korcula_rrx_shift.sdc``
-``korcula_rrx_pin_order.csv``           every signal pin with its edge, order, layer and place, equal to
-``doc/pin_order.csv``
-======================================  =============================================================
+``korcula_rrx_pin_order.csv``               every signal pin with its edge, order, layer and place, equal to
+                                            ``doc/pin_order.csv``
+==========================================  =============================================================
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell. The models carry the block's 5%
@@ -101,29 +115,31 @@ In the shift mode both clocks run at 40 ns (25 MHz) from the tester.
 Port timing
 -----------
 
-The slack that the timing models give at each group of ports, with the
-specification's budgets, a ``sg13g2_buf_4`` driver on each input and 20 fF on
-each output (``make check-views``, functional mode, in ns):
+The slack that the timing models of release 1.1 give at each group of ports,
+with the specification's budgets, a ``sg13g2_buf_4`` driver on each input and
+20 fF on each output (``make check-views`` on the ECO's views, functional
+mode, in ns). The largest change against release 1.0 is 53 ps less setup
+slack on ``report_valid`` at the slow corner:
 
 ====================  ======  ===============  ===============  ===============  ===============
 Ports                 Dir.    Setup, slow      Hold, slow       Setup, fast      Hold, fast
 ====================  ======  ===============  ===============  ===============  ===============
-``beat_data``         in      2.323            0.371            3.418            0.077
-``beat_valid``        in      1.776            1.132            3.195            0.341
-``ipatov_index``      in      2.339            0.479            3.171            0.132
-``ipatov_amplitude``  in      2.090            0.492            3.088            0.133
-``report_data``       out     0.817            0.944            2.073            0.323
-``report_valid``      out     1.568            1.109            2.433            0.386
-``report_ready``      in      0.629            0.843            2.074            0.293
-``readback_data``     out     1.112            0.874            2.302            0.307
-``readback_valid``    out     1.163            1.441            2.263            0.531
-``readback_ready``    in      0.780            0.671            2.105            0.242
-``ring_in_data``      in      12.571           1.420            14.055           0.446
-``ring_in_valid``     in      11.955           1.669            13.796           0.560
-``ring_out_data``     out     12.491           1.591            14.029           0.550
-``ring_out_valid``    out     13.110           1.402            14.231           0.474
-``rst_core_n``        in      1.250            0.759            2.540            0.215
-``rst_ring_n``        in      8.943            1.045            11.024           0.390
+``beat_data``         in      2.318            0.376            3.417            0.078
+``beat_valid``        in      1.764            1.141            3.191            0.344
+``ipatov_index``      in      2.334            0.483            3.169            0.133
+``ipatov_amplitude``  in      2.085            0.497            3.086            0.134
+``report_data``       out     0.820            0.943            2.074            0.323
+``report_valid``      out     1.515            1.150            2.415            0.399
+``report_ready``      in      0.619            0.848            2.070            0.295
+``readback_data``     out     1.117            0.870            2.304            0.305
+``readback_valid``    out     1.137            1.462            2.255            0.538
+``readback_ready``    in      0.766            0.669            2.100            0.241
+``ring_in_data``      in      12.520           1.429            14.040           0.447
+``ring_in_valid``     in      11.941           1.680            13.791           0.564
+``ring_out_data``     out     12.488           1.599            14.027           0.554
+``ring_out_valid``    out     13.090           1.417            14.225           0.478
+``rst_core_n``        in      1.244            0.762            2.538            0.217
+``rst_ring_n``        in      8.932            1.051            11.019           0.393
 ====================  ======  ===============  ===============  ===============  ===============
 
 Resets

@@ -551,10 +551,12 @@ On the database, in order:
 * fill is removed, the cones are added and each new cell is put at the mean
   place of the cells it connects to, repeated so that chains of new cells
   settle between their ends;
-* each new register is a scan flop on the same clock gate as in the RTL, on
-  the nearest leaf of that gate's tree with room under the fanout limit of 8
-  (a new leaf buffer where every leaf is full), and joins the scan chain as a
-  run right after the nearest start register of that gate;
+* each new register is a scan flop on the same clock gate as in the RTL. The
+  new registers of a gate share a new leaf buffer at their mean place, of the
+  tree's own kind, hung from the deepest net of that gate's tree with room
+  under the fanout limit of 8, so that they have as many buffers from the gate
+  as their neighbours and short leaf wires. They join the scan chain as a run
+  right after the nearest start register of that gate;
 * the leaves of the ``scan_en`` tree are all full, so each gate's new
   registers get a buffer of their own, fed by one new buffer beside the tree's
   root;

@@ -311,9 +311,7 @@ if {$unplaced} {
     error "eco: $unplaced new cells have no placed neighbour"
 }
 
-# Clock leaves
-# A new register hangs from the leaf of its clock gate's tree nearest to it
-# that has room under the fanout limit.
+# Clock trees of the clock gates
 set max_fanout 8
 proc sinks {net} {
     set count 0
@@ -360,21 +358,6 @@ proc net_centre {net} {
     }
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-proc nearest_with_room {nets inst limit} {
-    lassign [centre $inst] x y
-    set best NULL
-    set best_distance {}
-    foreach net $nets {
-        if {[sinks $net] >= $limit} continue
-        lassign [net_centre $net] net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    return $best
-}
 
 proc gate_clock {gate} {
     set inst [[ord::get_db_block] findInst $gate]
@@ -384,53 +367,15 @@ proc gate_clock {gate} {
     return [[$inst findITerm GCLK] getNet]
 }
 
-# Every net of a gate's tree, leaves last
-proc tree_nets {net} {
-    set nets [list $net]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
-                lappend nets [[output_of [$iterm getInst]] getNet]
-            }
-        }
-    }
-    return $nets
-}
 
-# Where every leaf is full, a new leaf buffer of the tree's own kind hangs
-# from the nearest net of the tree that has room.
+# New leaves
+# The new registers of a clock gate get a leaf buffer of their own at their
+# mean place, of the tree's own kind, hung from the deepest net of the gate's
+# tree that has room, nearest first. That keeps the number of buffers from
+# the gate and the leaf wires short: joined to the nearest existing leaf with
+# room, flags up to 430 um away broke the clock slew limit of 150 ps at the
+# typical corner.
 set clock_buffers 0
-proc new_leaf {gate inst limit} {
-    set nets [tree_nets [gate_clock $gate]]
-    set parent [nearest_with_room $nets $inst $limit]
-    if {$parent eq "NULL"} {
-        error "eco: no net under $gate has room for a new leaf"
-    }
-    set master {}
-    foreach net [lreverse $nets] {
-        set driver [output_of_net $net]
-        if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-            set master [[[$driver getInst] getMaster] getName]
-            break
-        }
-    }
-    if {$master eq {}} {
-        error "eco: the tree under $gate has no buffer"
-    }
-    set buffer [new_inst $master "clkbuf_eco_$::clock_buffers"]
-    set leaf [odb::dbNet_create [ord::get_db_block] "clknet_eco_$::clock_buffers"]
-    $leaf setSigType CLOCK
-    incr ::clock_buffers
-    attach [$buffer findITerm A] $parent
-    [$buffer findITerm X] connect $leaf
-    lassign [centre $inst] x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    touch $parent
-    return $leaf
-}
 proc output_of_net {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -439,18 +384,82 @@ proc output_of_net {net} {
     }
     return NULL
 }
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]
+}
+
+# Nets of a gate's tree with their depth in buffers from the gate
+proc tree_depths {net} {
+    set depths [list [list $net 0]]
+    for {set index 0} {$index < [llength $depths]} {incr index} {
+        lassign [lindex $depths $index] net depth
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_buffer [$iterm getInst]]} continue
+            lappend depths [list [[output_of [$iterm getInst]] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $depths
+}
+
+proc new_leaf {gate insts limit} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $insts])}]
+    set y [expr {int($sum_y / [llength $insts])}]
+
+    # Deepest net with room that drives buffers, nearest first
+    set parent NULL
+    set best {}
+    set master {}
+    foreach entry [tree_depths [gate_clock $gate]] {
+        lassign $entry net depth
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {![llength $buffers] || [sinks $net] >= $limit} continue
+        lassign [net_centre $net] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq {} || $depth > [lindex $best 0] || ($depth == [lindex $best 0] && $distance < [lindex $best 1])} {
+            set best [list $depth $distance]
+            set parent $net
+            set master [[[lindex $buffers 0] getMaster] getName]
+        }
+    }
+    if {$parent eq "NULL"} {
+        error "eco: no net under $gate has room for a new leaf"
+    }
+    set buffer [new_inst $master "clkbuf_eco_$::clock_buffers"]
+    set leaf [odb::dbNet_create [ord::get_db_block] "clknet_eco_$::clock_buffers"]
+    $leaf setSigType CLOCK
+    incr ::clock_buffers
+    attach [$buffer findITerm A] $parent
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch $parent
+    return $leaf
+}
 
 set clock_report {}
+set clock_groups {}
 foreach entry $flop_insts {
-    lassign $entry inst gate source
-    set leaves [tree_leaves [gate_clock $gate]]
-    set leaf [nearest_with_room $leaves $inst $max_fanout]
-    if {$leaf eq "NULL"} {
-        set leaf [new_leaf $gate $inst $max_fanout]
+    dict lappend clock_groups [lindex $entry 1] [lindex $entry 0]
+}
+dict for {gate insts} $clock_groups {
+    set leaf [new_leaf $gate $insts $max_fanout]
+    foreach inst $insts {
+        attach [$inst findITerm CLK] $leaf
+        lappend clock_report "[$inst getName] [$leaf getName]"
     }
-    attach [$inst findITerm CLK] $leaf
     touch $leaf
-    lappend clock_report "[$inst getName] [$leaf getName]"
 }
 
 # Scan enable
