@@ -80,7 +80,8 @@ In the chip this drop adds to that of the chip grid, so the 3% is this level's
 share, and the chip's budget for its own grid is what is left after it. The
 sign-off run (``runs/08_closure.rst``) gave 0.08% (0.95 mV) on ``VDD`` and 0.05%
 (0.63 mV) on ``VSS`` in the workload run, with the supply ideal at every strap
-pin.
+pin. On the ECO, the sign-off run (``runs/10_eco_clip_flag.rst``) gave
+0.08% (0.94 mV) on ``VDD`` and 0.05% (0.63 mV) on ``VSS``.
 
 Clocks
 ------
@@ -89,19 +90,20 @@ Clocks
 asynchronous. Each has its own tree inside the block.
 
 =====================================  ===============  ===============
-Sign-off run, functional mode          Slow corner      Fast corner
+ECO sign-off run, functional mode      Slow corner      Fast corner
 =====================================  ===============  ===============
 ``clk_core`` mean arrival (insertion)  2.006 ns         0.845 ns
-``clk_ring`` mean arrival (insertion)  1.314 ns         0.573 ns
-``clk_core`` port registers from mean  within 0.111 ns  within 0.040 ns
-``clk_ring`` port registers from mean  within 0.024 ns  within 0.015 ns
+``clk_ring`` mean arrival (insertion)  1.315 ns         0.573 ns
+``clk_core`` port registers from mean  within 0.113 ns  within 0.041 ns
+``clk_ring`` port registers from mean  within 0.024 ns  within 0.013 ns
 =====================================  ===============  ===============
 
-Sign-off gives one skew figure, 0.530 ns, against 0.278 ns before the banks
-were clocked early. In our own timing of the views at slow, the worst pair of
+Release 1.0 gave the same arrivals within 1 ps and its port registers within
+0.111 ns at slow. Sign-off gives one skew figure, 0.539 ns on the ECO (0.530
+ns on release 1.0, and 0.278 ns before the banks were clocked early). In our own timing of the views at slow, the worst pair of
 ``report_clock_skew`` is a slice register into a bank's ``A_CLK``, which is
 clocked ahead on purpose. The clock slew at the register pins is at most
-75.3 ps at the typical corner.
+75.3 ps at the typical corner, on release 1.0 and on the ECO.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers, which the SDC finds with ``at_mean_arrival``, so the

@@ -39,4 +39,9 @@ views on ab5be88            96         views        n/a        n/a    n/a       
 closure post-route stage    96         ECO          +0.600     0      +0.077       n/a         0      n/a         ``08_closure.rst``
 closure sign-off            96         sign-off     +0.601     0      +0.078       n/a         0      797,068     ``08_closure.rst``
 release 1.0 (PASS)          96         sign-off     +0.601     0      +0.078       0           0      797,068     ``09_release.rst``
+ECO trial, mean places      96         ECO          -2.324     -7.99  -0.120       n/a         0      n/a         ``10_eco_clip_flag.rst``
+ECO trial, places by unit   96         ECO          +0.177     0      +0.067       n/a         0      n/a         ``10_eco_clip_flag.rst``
+ECO sign-off 1 (stopped)    96         sign-off     n/a        n/a    n/a          n/a         n/a    n/a         ``10_eco_clip_flag.rst``
+ECO, a leaf for each gate   96         ECO          +0.259     0      +0.079       n/a         0      809,770     ``10_eco_clip_flag.rst``
+ECO sign-off (PASS)         96         sign-off     +0.260     0      +0.078       n/a         0      809,770     ``10_eco_clip_flag.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

@@ -14,3 +14,18 @@ korcula_rrx,setup_slack_ns,0.600906
 korcula_rrx,synth_cells,37101
 korcula_rrx,timed_endpoints,35089
 korcula_rrx,wire_length_um,3.04906e+06
+korcula_rrx_eco,bench_pulse_rate_mhz,62.42
+korcula_rrx_eco,bench_verdict_latency_cycles,329
+korcula_rrx_eco,cell_area_um2,809770
+korcula_rrx_eco,core_area_um2,2.78178e+06
+korcula_rrx_eco,die_area_um2,2.85951e+06
+korcula_rrx_eco,excepted_endpoints,22246
+korcula_rrx_eco,exceptions,11
+korcula_rrx_eco,hold_slack_ns,0.078328
+korcula_rrx_eco,max_delays_ns,47.011
+korcula_rrx_eco,period_ns,7.011
+korcula_rrx_eco,power_mw,18.5293
+korcula_rrx_eco,setup_slack_ns,0.259837
+korcula_rrx_eco,synth_cells,37458
+korcula_rrx_eco,timed_endpoints,35254
+korcula_rrx_eco,wire_length_um,3.12927e+06

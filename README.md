@@ -12,6 +12,48 @@ result. It is one flat hard block at 142.63 MHz inside a 2:1 outline.
 The picture is drawn from the cells of the routed block (`make picture`);
 fill, routing and the power grid are left out.
 
+## Release 1.1
+
+Release 1.1 adds the segment word's clip flag (bit 53, set when a saturating
+add clamped an I or Q value of any tap of the segment in this measurement;
+[doc/interface.rst](doc/interface.rst)) to the routed layout of release 1.0 as
+a functional ECO. The 1.0 RTL, model, testbench, constraints and flow are
+unchanged, and `make` still rebuilds release 1.0 from them to the same final
+DEF. The change is the patch [eco/clip_flag.patch](eco/clip_flag.patch) (RTL,
+model, testbench and cases), which `make` applies to a copy of the sources in
+`build/korcula_rrx_eco/src` and synthesizes with the 1.0 script. The ECO stage
+then brings the 33 new registers and their fan-in cones into the routed 1.0
+database by register name, removes the two gates that the new bit 53 logic
+makes dead, legalizes only new cells with every start cell locked, stitches
+the new scan flops into their chains, reroutes the touched nets, runs the
+post-route repair in both modes, puts the fill back and streams the GDS
+([doc/plan.rst](doc/plan.rst), Release 1.1 ECO). Its own sign-off
+configuration is [signoff/korcula_rrx_eco.toml](signoff/korcula_rrx_eco.toml),
+with the same locked limits, a `[frozen]` table against the 1.0 layout and the
+ECO's own goals. The change was reviewed before the layout work
+([doc/design_review.rst](doc/design_review.rst), DR-17 to DR-23), and the run
+record is [runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst).
+
+![The release 1.1 layout: the release 1.0 units as above, with the 1,204 cells that the ECO added drawn 4 um larger in crimson, mostly under the banks' DOUT capture strips and a few in the bottom band towards the report unit](doc/layout_eco.png)
+
+| ECO target | Estimate | Bound | Measured | Source |
+|---|---|---|---|---|
+| Cells added | 2,000 | 2,500 | 1,204 | sign-off frozen, ECO record run |
+| Cells removed | 1,300 | 2,500 | 2 (fill is not counted) | sign-off frozen, ECO record run |
+| Cells moved | 0 | 0 | 0 | sign-off frozen, ECO record run |
+| Cells resized | 0 | 20 | 0 | sign-off frozen, ECO record run |
+| Nets rerouted | 1,850 | 2,500 | 1,885 | sign-off frozen, ECO record run |
+| Ports, pins, pin order, outline, placement, clock tree of 1.0 | kept | | kept, with the 33 new flops, their 9 leaf buffers and the 2 removed gates listed | sign-off frozen |
+
+The ECO's whole sign-off run with `--record`, on the layout that `make
+eco-final` builds from commit 4662498, ends in **SIGNOFF PASS** (30 checks
+passed; frozen, goals, DRC with 862 rules and LVS among them), and its
+figures are in [runs/signoff.csv](runs/signoff.csv) under `korcula_rrx_eco`.
+The own checks on the ECO's final netlist and DEF pass (`make eco-checks`):
+equivalence with the patched RTL (3,381 of 3,381 compare points), the scan
+shift through all nine chains at their new lengths, the reset check, the
+clock-gating share, the floorplan check and the view checks.
+
 ## Release 1.0
 
 Release 1.0 was built from commit fbfbfe1 on a clean checkout with an empty
@@ -26,17 +68,17 @@ recorded run on the same layout, with no marker.
 
 ## Status
 
-The RTL is frozen at 96 taps, and the outline with it. The block is routed,
-filled and streamed inside the frozen outline, and the whole run of the
-`signoff` command on it, with `--record`, ends in **SIGNOFF PASS**. The
-figures below come from that run, recorded in [runs/signoff.csv](runs/signoff.csv)
-and [runs/08_closure.rst](runs/08_closure.rst), on the layout that `make
-final` builds from commit 5719fca. Later commits change only documents, run
-records, the release target and the tools' README, and the release build
-from fbfbfe1 gave the same final DEF. The own checks were run on the same
-final netlist.
+Both releases are signed off. Release 1.0 is the layout that `make final`
+builds from the 1.0 sources (unchanged since commit 5719fca), whose whole
+sign-off with `--record` ends in **SIGNOFF PASS**
+([runs/08_closure.rst](runs/08_closure.rst)). Release 1.1 is the ECO on that
+layout, whose whole sign-off with `--record` also ends in **SIGNOFF PASS**
+([runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)). In this session the
+1.0 stages were rebuilt from the checkout to the same final DEF
+(`c7bbdd368664...`) before the ECO ran on it. Later commits than 4662498
+change only documents and run records.
 
-Closed since the last review:
+Closed before release 1.0:
 
 * No repeater is moved back by script. The placement regions are removed after
   the last global placement, so repair and clock-tree buffers stay where they
@@ -53,54 +95,64 @@ Closed since the last review:
 * A post-route stage (`make eco`) repairs timing on extracted parasitics at
   both corners and reroutes what it touches. On this layout it changed
   nothing.
-* The surviving mutant (ready delay 13 in place of 12 cycles) is killed: the
-  interface now states the exact cycle of `ready` after a core reset, and the
-  core reset runs check it.
 * The hand-off views are checked as the top will read them
   ([runs/07_views.rst](runs/07_views.rst)).
 
-Sign-off's RTL comparison rests on random cycles for 39 of 22,528 compare
-points, in the detector's squarers. Those points are proved by the equivalence
-check of the final netlist with the RTL (`make equivalence-final`, run by
-`make signoff`), which decides all 3,381 of its compare points at the block's
-outputs and SRAM pins, with the SRAMs compared at their pins and `scan_en` held
-at 0 (its log: `Verdict: EQUIVALENT (exit 0)`, `compare points 3381 of 3381
-UNSAT`).
+Sign-off's RTL comparison rests on random cycles for 39 compare points of
+release 1.0 and 37 of release 1.1, all in the detector's squarers. Those
+points are proved by the equivalence check of each final netlist with its RTL
+(`make equivalence-final` and `make eco-checks`), which decides all 3,381 of
+its compare points at the block's outputs and SRAM pins, with the SRAMs
+compared at their pins and `scan_en` held at 0 (`Verdict: EQUIVALENT (exit
+0)`, `compare points 3381 of 3381 UNSAT`).
 
-Still open: the bank clocks leave 429 delay cells on the banks' DIN pins,
-because the taps within reach give 0.2 to 0.3 ns of advance at the fast
-corner where the banks ask more, and bank 6 found no tap. The `scan_en` tree
-takes 4.8 ns at the slow corner, which meets the 40 ns shift period with 14 ns
-to spare. The records of every run that decided something are in
+Still open:
+
+* The ECO's worst setup path is a slice's new flag, through the 17-bit add of
+  the clamp test: +0.260 ns at the slow corner, against +0.601 ns for release
+  1.0, whose worst path it now is.
+* The bank clocks leave 429 delay cells on the banks' DIN pins, because the
+  taps within reach give 0.2 to 0.3 ns of advance at the fast corner where
+  the banks ask more, and bank 6 found no tap. The `scan_en` tree takes 4.8
+  ns at the slow corner, which meets the 40 ns shift period with 14 ns to
+  spare.
+* Not checked on either release: the views' SDC files and the typical corner
+  against the block, a top routed against the abstract, and the kit's stricter
+  antenna deck. The ECO was not compared with a fresh build of the patched
+  RTL, since its purpose is to keep the 1.0 layout.
+
+The records of every run that decided something are in
 [runs/](runs/README.rst).
 
 ## Targets and results
 
-Sign-off figures are from the whole run above, the testbench figures from its
-workload run, and the rest from the run or check named.
+Release 1.0 figures come from its whole sign-off run with `--record`
+([runs/08_closure.rst](runs/08_closure.rst)), release 1.1 figures from the
+ECO's ([runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)), the
+testbench figures from each run's workload, and the rest from the check named.
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| clk_core 142.63 MHz (7.011 ns), setup at the slow corner with 5% OCV, both modes | +0.601 ns worst setup slack (func, slow) | sign-off slack |
-| Hold at slow and fast, both modes | +0.193 ns slow, +0.078 ns fast | sign-off slack |
-| Port budgets: beat 2.8 ns, Ipatov 3.15 ns, report and readback 3.85 ns, ring 10.4 ns | constrained as given, all paths met; timing models within 4.8 ps of the block | sign-off sdc and slack, `make check-views` |
-| No timing exception on the beat bus or its valid | none | `scripts/check_beat_exceptions.py` |
-| Outline 2:1, bottom edge long, frozen at 53% | die 2378.88 x 1202.04 um (locked goals), core 2358.72 x 1179.36 um, 53.56% at the floorplan | sign-off goals, `scripts/check_floorplan.py` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified; abstract with nothing on TopMetal2 | sign-off routing, `make check-views` |
-| Static IR drop at most 3% per rail | 0.08% (0.95 mV on VDD, 0.63 mV on VSS) | sign-off ir, fed at the block's TopMetal1 pins |
-| At least 75% of flops behind clock gates | 98.0% (6,521 of 6,651) | `scripts/gating_fraction.py` on the final netlist |
-| Sustained beat rate at least 62.4 MHz | 62.42 MHz at 96, 128 and 160 taps | testbench workload run, `make verdict` |
-| Verdict at most 1,200 cycles after the last beat (4 segments, 128 taps) | 329 cycles at 96 taps, 397 at 128, 465 at 160 | testbench workload run, `make verdict` |
-| About 33,000 cells, taps 96 to 160 | 34,983 logic cells at 96 taps (41,563 at 128 in the first synthesis) | sign-off size, `runs/01_first_synthesis.rst` |
-| DRC and LVS of the kit, no waiver | no DRC marker (862 rules, main and extra), LVS clean | sign-off drc, lvs |
-| Bit-exact against the reference model | 12 testbench runs pass, 99.7% lines, 99.3% branches, mutants 30 of 30 and 20 of 20 | sign-off bench, coverage, mutants |
-| Final netlist equal to the RTL | 3,381 of 3,381 compare points proved | `make equivalence-final` |
-| Scan: every chain shifts | 9 chains (767 to 795 flops on clk_core, 400 on clk_ring), each shifted on the final netlist | `tests/scan/scan_shift_tb.sv` |
-| No control output unknown after reset | none in 400 cycles, RTL and final netlist | `tests/reset/reset_x_tb.sv` |
-| Clock tree | 2.01 ns latency of clk_core at slow and 0.85 ns at fast, 0.530 ns skew figure (0.278 ns before the banks were clocked early), 75.3 ps clock slew at typical, port registers within 0.111 ns of their mean (functional, slow) | sign-off clocks |
-| Power in the workload run | 18.42 mW (6.03 mW clock) | sign-off power |
-| Global routing overflow | 0 gcell edges | `make grt`, `runs/08_closure.rst` |
-| Hold buffers | 693 (7,733 um2) | `flow/hold_report.tcl`, `runs/08_closure.rst` |
+| Target (specification) | Release 1.0 | Release 1.1 (ECO) | Source |
+|---|---|---|---|
+| clk_core 142.63 MHz (7.011 ns), setup at the slow corner with 5% OCV, both modes | +0.601 ns | +0.260 ns | sign-off slack |
+| Hold at slow and fast, both modes | +0.193 ns slow, +0.078 ns fast | +0.193 ns slow, +0.078 ns fast | sign-off slack |
+| Port budgets: beat 2.8 ns, Ipatov 3.15 ns, report and readback 3.85 ns, ring 10.4 ns | all met; models within 4.8 ps of the block | all met, within 53 ps of 1.0 at every port group; models within 4.8 ps | sign-off sdc and slack, `make check-views` |
+| No timing exception on the beat bus or its valid | none | none (same constraints) | `scripts/check_beat_exceptions.py` |
+| Outline 2:1, bottom edge long, frozen at 53% | die 2378.88 x 1202.04 um, 53.56% at the floorplan | the same outline; 53.62% placed | sign-off goals and frozen, `scripts/check_floorplan.py` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | as specified | as specified | sign-off routing, `make check-views` |
+| Static IR drop at most 3% per rail | 0.08% | 0.08% (0.94 mV on VDD) | sign-off ir |
+| At least 75% of flops behind clock gates | 98.0% (6,521 of 6,651) | 98.1% (6,554 of 6,684) | `scripts/gating_fraction.py` on the final netlist |
+| Sustained beat rate at least 62.4 MHz | 62.42 MHz at 96, 128 and 160 taps | 62.42 MHz at 96 taps | testbench workload run, `make verdict` (1.0) |
+| Verdict at most 1,200 cycles after the last beat (4 segments, 128 taps) | 329 cycles at 96 taps, 397 at 128, 465 at 160 | 329 cycles at 96 taps | testbench workload run, `make verdict` (1.0) |
+| About 33,000 cells, taps 96 to 160 | 34,983 logic cells at 96 taps | 35,247 logic cells | sign-off size |
+| DRC and LVS of the kit, no waiver | no marker (862 rules), LVS clean | no marker (862 rules), LVS clean | sign-off drc, lvs |
+| Bit-exact against the reference model | 12 runs pass, 99.7% lines, 99.3% branches, mutants 30/30 and 20/20 | 12 runs pass with the clip cases, 99.7% lines, 99.3% branches, mutants 30/30 and 20/20 | sign-off bench, coverage, mutants |
+| Final netlist equal to the RTL | 3,381 of 3,381 compare points proved | 3,381 of 3,381 against the patched RTL | `make equivalence-final`, `make eco-checks` |
+| Scan: every chain shifts | 9 chains, 767 to 795 flops on clk_core, 400 on clk_ring | 9 chains, 767 to 803 flops on clk_core, 400 on clk_ring | `tests/scan/scan_shift_tb.sv` on the final netlist |
+| No control output unknown after reset | none in 400 cycles | none in 400 cycles | `tests/reset/reset_x_tb.sv` |
+| Clock tree | 2.006 ns latency at slow, 0.845 ns at fast, skew figure 0.530 ns, clock slew 75.3 ps at typical, port registers within 0.111 ns (functional, slow) | 2.006 and 0.845 ns, skew figure 0.539 ns, clock slew 75.3 ps, port registers within 0.113 ns | sign-off clocks |
+| Power in the workload run | 18.42 mW (6.03 mW clock) | 18.53 mW (6.05 mW clock) | sign-off power |
+| Global routing overflow | 0 gcell edges | incremental route, no violation | `make grt`; ECO stage log |
+| Hold buffers | 693 (7,733 um2) | 693; the ECO added no hold buffer | `flow/hold_report.tcl`; ECO repair rounds |
 
 ## Building and testing
 
@@ -113,8 +165,10 @@ synthesis, the floorplan, placement with scan stitching and repair,
 equivalence of the placed netlist with the RTL, sign-off's early check of the
 constraints on the placed DEF, the floorplan and scan check, the clock-gating
 share, the beat-bus exception check, the scan shift and reset checks, each
-own check on its bad input, and the verdict runs at 128 and 160 taps. It takes
-about 5 minutes on 8 cores.
+own check on its bad input, the verdict runs at 128 and 160 taps, and, for
+release 1.1, the patched model's tests and sign-off's lock, design, bench,
+mutant and coverage checks on the patched sources. A clean clone with an empty
+`HOME` passed it through `.ci/run` in 11 minutes on 8 cores.
 
 | Target | What it builds or checks |
 |---|---|
@@ -122,8 +176,11 @@ about 5 minutes on 8 cores.
 | `make floorplan place` | floorplan, power grid, scan swap, placement and stitching |
 | `make cts grt route eco final` | clock tree, global and detailed routing, the post-route stage, fill and GDS |
 | `make views check-views` | hand-off views ([doc/integration.rst](doc/integration.rst)) and their checks |
-| `make signoff` | the own checks on the final layout, then the whole sign-off run |
-| `make release` | the model's tests, the verdict runs, then `make signoff` with nothing open |
+| `make signoff` | the own checks on the 1.0 layout and its whole sign-off run, then the ECO, its own checks and its whole sign-off run |
+| `make release` | the model's tests (1.0 and 1.1), the verdict runs, then `make signoff` with nothing open |
+| `make eco-final` | release 1.1: the patched sources, their synthesis, the ECO stage on the 1.0 database, repair, fill, GDS and views |
+| `make eco-checks eco-bench` | the own checks on the ECO's layout; the 1.1 model tests, bench, mutants and coverage |
+| `make picture-eco` | the picture of the ECO with the added cells marked |
 | `make verdict` | the workload at 128 and 160 taps in the simulator |
 | `make sim TEST=workload` | one testbench run in the simulator |
 
@@ -140,6 +197,7 @@ tool runs each step.
 
 | Folder | Contents |
 |---|---|
+| `eco/` | the release 1.1 change as a patch to the RTL, model, testbench and cases |
 | `doc/` | the plan ([plan.rst](doc/plan.rst)), the port and register specification ([interface.rst](doc/interface.rst)), the design review ([design_review.rst](doc/design_review.rst)), integration notes and the pin order |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model, its tests and the case generator |
