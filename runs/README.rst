@@ -44,4 +44,5 @@ ECO trial, places by unit   96         ECO          +0.177     0      +0.067    
 ECO sign-off 1 (stopped)    96         sign-off     n/a        n/a    n/a          n/a         n/a    n/a         ``10_eco_clip_flag.rst``
 ECO, a leaf for each gate   96         ECO          +0.259     0      +0.079       n/a         0      809,770     ``10_eco_clip_flag.rst``
 ECO sign-off (PASS)         96         sign-off     +0.260     0      +0.078       n/a         0      809,770     ``10_eco_clip_flag.rst``
+release 1.1 (PASS)          96         sign-off     +0.260     0      +0.078       n/a         0      809,770     ``11_release_1_1.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

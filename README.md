@@ -14,6 +14,15 @@ fill, routing and the power grid are left out.
 
 ## Release 1.1
 
+Release 1.1 was built from commit 07304cc on a clean checkout with an empty
+`build/` by `make release`, which rebuilt release 1.0 from synthesis to GDS,
+applied the ECO to it, ran the own checks on both and then the whole
+sign-off of each with `--release`, which fails on any open item. Both end in
+**SIGNOFF PASS** (release 1.0: 30 checks passed; the ECO: 31, frozen among
+them), with the same two final DEFs as the recorded runs, in 52 minutes
+([runs/11_release_1_1.rst](runs/11_release_1_1.rst)). No item is pending:
+there is no `signoff/pending`, and `tb/pending` is empty.
+
 Release 1.1 adds the segment word's clip flag (bit 53, set when a saturating
 add clamped an I or Q value of any tap of the segment in this measurement;
 [doc/interface.rst](doc/interface.rst)) to the routed layout of release 1.0 as
@@ -69,14 +78,14 @@ recorded run on the same layout, with no marker.
 ## Status
 
 Both releases are signed off. Release 1.0 is the layout that `make final`
-builds from the 1.0 sources (unchanged since commit 5719fca), whose whole
-sign-off with `--record` ends in **SIGNOFF PASS**
+builds from the 1.0 sources, the same final DEF (`c7bbdd368664...`) as on
+commit 5719fca, whose whole sign-off with `--record` ends in **SIGNOFF PASS**
 ([runs/08_closure.rst](runs/08_closure.rst)). Release 1.1 is the ECO on that
-layout, whose whole sign-off with `--record` also ends in **SIGNOFF PASS**
-([runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)). In this session the
-1.0 stages were rebuilt from the checkout to the same final DEF
-(`c7bbdd368664...`) before the ECO ran on it. Later commits than 4662498
-change only documents and run records.
+layout, built by `make eco-final` from commit 4662498, whose whole sign-off
+with `--record` also ends in **SIGNOFF PASS**
+([runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)). Later commits change
+only documents and run records, and the release run from 07304cc gave the
+same two final DEFs.
 
 Closed before release 1.0:
 
@@ -167,8 +176,9 @@ constraints on the placed DEF, the floorplan and scan check, the clock-gating
 share, the beat-bus exception check, the scan shift and reset checks, each
 own check on its bad input, the verdict runs at 128 and 160 taps, and, for
 release 1.1, the patched model's tests and sign-off's lock, design, bench,
-mutant and coverage checks on the patched sources. A clean clone with an empty
-`HOME` passed it through `.ci/run` in 11 minutes on 8 cores.
+mutant and coverage checks on the patched sources. A clean clone of commit
+b407721 with an empty `HOME` passed it through `.ci/run` in 11 minutes on 8
+cores.
 
 | Target | What it builds or checks |
 |---|---|
