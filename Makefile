@@ -13,10 +13,10 @@ SIGNOFF_FLAGS ?=
 
 include flow/floorplan.mk
 
-.PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco
+.PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict clean FORCE
 all: place
-ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict eco-bench
+ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -56,14 +56,7 @@ grt: $(BUILD)/layout/5_1_grt.def
 route: $(BUILD)/layout/5_2_route.def
 eco: $(BUILD)/layout/5_3_eco.odb
 final: $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds
-# The hand-off views are the ECO's, in build/korcula_rrx_eco/views, built
-# after the 1.0 views from which the ECO starts
-ifeq ($(FUNCTIONAL_ECO),)
 views: $(BUILD)/views/korcula_rrx.lef
-	$(MAKE) --no-print-directory eco-final
-else
-views: $(BUILD)/views/korcula_rrx.lef
-endif
 equivalence: $(BUILD)/equivalence/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 
@@ -88,26 +81,30 @@ signoff: final views
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
 
-# Release 1.1: the clip flag as a functional ECO on the release 1.0 layout
-# eco/clip_flag.patch holds the change to the RTL, model, testbench and cases.
-# It is applied to a copy of the sources, which is synthesized with the 1.0
-# script and constraints, and the ECO stages then work on the routed 1.0
-# database. Every stage of the ECO runs in a make of its own with the ECO's
-# build folder and sources.
-ECO_PATCH = eco/clip_flag.patch
+# Functional ECO on the routed database
+# A later change is given as a patch to the RTL, model, testbench and cases
+# (make eco-final ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/NAME.toml).
+# The patch is applied to a copy of the sources, which is synthesized with the
+# same script and constraints, and the ECO stages then work on the routed
+# database of this build. Every stage of the ECO runs in a make of its own
+# with the ECO's build folder and sources.
+ECO_PATCH ?=
 ECO_BUILD_DIR ?= build/korcula_rrx_eco
 ECO_BUILD := $(abspath $(ECO_BUILD_DIR))
 ECO_SOURCES = $(ECO_BUILD_DIR)/src
-ECO_CONFIG = signoff/korcula_rrx_eco.toml
+ECO_CONFIG ?=
 ECO_NETLIST = $(ECO_BUILD)/final/korcula_rrx.v
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json \
            DESIGN_ROOT=$(CURDIR)/ FUNCTIONAL_ECO=1 START_BUILD=$(BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG)
 ECO_SOURCE_INPUTS = $(ECO_PATCH) scripts/eco_design.py $(shell find rtl tb model tests/cases -type f | sort) design.json
 
-# The patched copy is laid anew only when the patch or a 1.0 source changes
-eco-sources:
+eco-patch:
+	@test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "eco: ECO_PATCH names no patch"; false; }
+	@test -n "$(ECO_CONFIG)" -a -f "$(ECO_CONFIG)" || { echo "eco: ECO_CONFIG names no sign-off configuration"; false; }
+
+# The patched copy is laid anew only when the patch or a source changes
+eco-sources: eco-patch
 	@mkdir -p $(ECO_BUILD)
 	@{ sha256sum $(ECO_SOURCE_INPUTS); echo $(ECO_BUILD_DIR); } | sha256sum > $(ECO_BUILD)/sources.sha256.new
 	@if cmp -s $(ECO_BUILD)/sources.sha256.new $(ECO_BUILD)/sources.sha256 && [ -f $(ECO_SOURCES)/design.json ]; then \
@@ -120,7 +117,7 @@ eco-sources:
 	    mv $(ECO_BUILD)/sources.sha256.new $(ECO_BUILD)/sources.sha256 && echo "eco: patched sources in $(ECO_SOURCES)"; \
 	fi
 
-# Model, testbench, mutants and coverage of release 1.1
+# Model, testbench, mutants and coverage of the patched sources
 eco-model-test: eco-sources
 	cd $(ECO_SOURCES) && python3 -m pytest -q model/test_model.py
 
@@ -149,7 +146,7 @@ check-floorplan-final: $(BUILD)/final/korcula_rrx.def
 # Release: the model's tests, the verdict runs at 128 and 160 taps, then the
 # whole build and sign-off with nothing open, to be run from a clean checkout
 # with an empty build folder
-release: model-test verdict eco-model-test
+release: model-test verdict
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Reference model

@@ -237,7 +237,7 @@ ECO's procedure and its estimate.
      - minor
      - Estimate recounted (1,300 cells removed, 1,850 nets rerouted). The
        bounds of 2,500 stand.
-     - The goals of ``signoff/korcula_rrx_eco.toml``.
+     - The goals of the ECO's sign-off configuration (commit c55a785).
    * - DR-20
      - The change request says that a core reset or a start clears every
        flag. The plan keeps a segment's flag through an abort, a core reset

@@ -21,11 +21,11 @@ port group.
 Views
 -----
 
-``make views`` rebuilds every view from the checkout, release 1.0's first and
-then the ECO's, and ``make check-views`` checks them as the top will read
-them (``runs/07_views.rst``). The hand-off views of release 1.1 are those of
-the ECO, in ``build/korcula_rrx_eco/views``. They are not kept in the
-repository.
+``make views`` rebuilds every view from the checkout, and ``make check-views``
+checks them as the top will read them (``runs/07_views.rst``). The hand-off
+views of release 1.1 were those of the ECO, built from commit c55a785 in
+``build/korcula_rrx_eco/views``. On main the views of the new layout are
+written to ``build/korcula_rrx/views``. They are not kept in the repository.
 
 ==========================================  =============================================================
 File under ``build/korcula_rrx_eco/views``  Contents

@@ -574,7 +574,7 @@ On the database, in order:
   gaps and writes the GDS.
 
 The estimate, made from the patched netlist before the first run of the
-stage and recounted in the review of the ECO (DR-19), sets the ECO's own goals in ``signoff/korcula_rrx_eco.toml``:
+stage and recounted in the review of the ECO (DR-19), sets the ECO's own goals in its sign-off configuration (kept at commit c55a785):
 
 ==================  ========  ==========================================================  =====
 Figure              Estimate  Made of                                                     Bound

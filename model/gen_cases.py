@@ -202,6 +202,7 @@ def case_saturate(rng, num_taps):
     cir = result.cirs[0]
     require(cir[0][0] == 32767 and cir[26] == (-32768, -32768), "saturate rail taps")
     require(cir[8 + 6][0] < 32767, "saturate rebound tap must leave the rail")
+    require(result.results[0].clipped, "saturate must set the clipped bit")
     detection = result.results[0].detection
     require(detection.peak_power == 1 << 31 and detection.peak_index == 26
             and detection.first_path == 0, "saturate detection")
@@ -442,6 +443,209 @@ def case_small(rng, num_taps):
     return Case("small", regs, ipatov_index, ipatov_amplitude, beats, result)
 
 
+# clip flags
+
+# Window sums beyond reach stand for full-scale samples towards them.
+TOP = 1 << 20
+BOTTOM = -TOP
+RAILS = (-32768, 32767)
+# The abort and core reset runs cut the phases cases this many beats before
+# their last beat, so every segment must have clamped by then.
+CUT_MARGIN = 8
+
+
+def noise_beats(rng, count, noise):
+    return [[[rng.randint(-noise, noise), rng.randint(-noise, noise)] for _ in range(8)]
+            for _ in range(count)]
+
+
+def window_samples(total, signs):
+    """Samples whose sum against the polarities `signs` is total, spread evenly."""
+    bounds = [(-32, 31) if sign > 0 else (-31, 32) for sign in signs]
+    total = max(sum(low for low, _ in bounds), min(sum(high for _, high in bounds), total))
+    terms = [max(low, min(high, total // len(signs))) for low, high in bounds]
+    left = total - sum(terms)
+    while left:
+        step = 1 if left > 0 else -1
+        for index, (low, high) in enumerate(bounds):
+            if left and low <= terms[index] + step <= high:
+                terms[index] += step
+                left -= step
+    return [term * sign for term, sign in zip(terms, signs)]
+
+
+def steer(beats, signs, first, length, line, sums):
+    """Drive one sample line of a segment so that one tap sees the given window sums.
+
+    line is (phase, part, lag) and names tap 8 x lag + phase. An entry of sums
+    may also be a function of the tap's stored value so far. Returns the
+    stored value after each window, saturated as in the bank.
+    """
+    phase, part, lag = line
+    require(len(sums) == length // model.WINDOW, "one sum per window")
+    for m in range(lag):
+        beats[first + m][phase][part] = 0
+    value, stored = 0, []
+    for window, total in enumerate(sums):
+        if callable(total):
+            total = total(value)
+        beat_range = range(lag + model.WINDOW * window, min(lag + model.WINDOW * (window + 1), length))
+        samples = window_samples(total, [signs[first + m - lag] for m in beat_range])
+        for m, sample in zip(beat_range, samples):
+            beats[first + m][phase][part] = sample
+        reached = sum(signs[first + m - lag] * sample for m, sample in zip(beat_range, samples))
+        value = reached if window == 0 else model.sat16(value + reached)
+        stored.append(value)
+    return stored
+
+
+def land_on(target):
+    return lambda value: target - value
+
+
+def frozen(beats):
+    return [[tuple(pair) for pair in beat] for beat in beats]
+
+
+def clamp_phases(measurement, segment):
+    return {tap % 8 for tap, _, _ in measurement.clamps[segment]}
+
+
+def off_rails(cir):
+    return all(value not in RAILS for tap in cir for value in tap)
+
+
+def clip_case(name, rng, num_taps, seg_len, lines):
+    """Case of seg_len x 64 beats a segment, lines[s] the steered lines of segment s."""
+    seg_count = len(lines)
+    regs = random_regs(rng, seg_count, seg_len)
+    length = seg_len * 64
+    signs = polarity_signs(regs, seg_count * length)
+    beats = noise_beats(rng, seg_count * length, 3)
+    for segment, segment_lines in enumerate(lines):
+        for line, sums in segment_lines.items():
+            steer(beats, signs, segment * length, length, line, sums)
+    ipatov_index, ipatov_amplitude = rng.randrange(1024), rng.randrange(1 << 25)
+    result = measure(regs, frozen(beats), ipatov_index, ipatov_amplitude, num_taps)
+    return Case(name, regs, ipatov_index, ipatov_amplitude, frozen(beats), result)
+
+
+def case_rebound(rng, num_taps):
+    # phase 2 Q of tap 34 runs into the negative rail and climbs back in the last window
+    line = (2, 1, 4)
+    windows = 34
+    case = clip_case("rebound", rng, num_taps, 17, [{line: [BOTTOM] * (windows - 1) + [700]}])
+    result = case.measurement
+    tap = 8 * line[2] + line[0]
+    clamps = result.clamps[0]
+    require(clamps and all(c[:2] == (tap, "Q") for c in clamps),
+            f"rebound: only tap {tap} Q may clamp, saw {clamps}")
+    require(all(0 < window < windows - 1 for _, _, window in clamps),
+            "rebound: every clamp must fall in a middle window")
+    require(off_rails(result.cirs[0]), "rebound: no tap may end on a rail")
+    require(result.results[0].clipped, "rebound must set the clipped bit")
+    return case
+
+
+def case_rail(rng, num_taps):
+    # phase 1 Q of tap 17 ends on the negative rail, phase 4 I of tap 4 on the
+    # positive one, each landing there in window 32 and holding it through window 33
+    lines = {(1, 1, 2): [BOTTOM] * 32 + [land_on(-32768), 0],
+             (4, 0, 0): [TOP] * 32 + [land_on(32767), 0]}
+    case = clip_case("rail", rng, num_taps, 17, [lines])
+    result = case.measurement
+    cir = result.cirs[0]
+    require(cir[17][1] == -32768 and cir[4][0] == 32767, "rail: taps 17 Q and 4 I must end on the rails")
+    require(not result.clamps[0] and not result.saturation, "rail: nothing may clamp")
+    require(not result.results[0].clipped, "rail must leave the clipped bit clear")
+    return case
+
+
+def case_lateclip(rng, num_taps):
+    # phase 6 I of tap 38 in every segment: near the rail, on it exactly, near it, clamped
+    line = (6, 0, 4)
+    lines = [{line: [BOTTOM] * 31 + [0] * 3},
+             {line: [TOP] * 32 + [land_on(32767), 0]},
+             {line: [BOTTOM] * 32 + [0, 0]},
+             {line: [BOTTOM] * 34}]
+    case = clip_case("lateclip", rng, num_taps, 17, lines)
+    result = case.measurement
+    require([bool(c) for c in result.clamps] == [False, False, False, True],
+            "lateclip: only segment 3 may clamp")
+    require(clamp_phases(result, 3) == {6}, "lateclip: segment 3 must clamp on phase 6 alone")
+    require(result.cirs[1][38][0] == 32767, "lateclip: segment 1 must end on the rail")
+    require([r.clipped for r in result.results] == [False, False, False, True],
+            "lateclip: clipped bits")
+    return case
+
+
+# Segment s of each phases case clamps on one phase alone:
+# (phase, part, lag, direction, rebound after the clamp)
+PHASE_LINES = {
+    "phases": [(0, 0, 3, 1, False), (1, 1, 0, -1, True), (2, 1, 7, 1, True), (3, 0, 11, -1, False)],
+    "phases2": [(4, 1, 1, 1, False), (5, 0, 5, -1, True), (6, 0, 9, 1, False), (7, 1, 2, -1, True)],
+}
+
+
+def _phases_case(name, rng, num_taps):
+    seg_len = 18
+    length, windows = seg_len * 64, seg_len * 2
+    lines = []
+    for phase, part, lag, direction, rebound in PHASE_LINES[name]:
+        tail = [-direction * 600] * 2 if rebound else [direction * TOP] * 2
+        lines.append({(phase, part, lag): [direction * TOP] * (windows - 2) + tail})
+    case = clip_case(name, rng, num_taps, seg_len, lines)
+    result = case.measurement
+    for segment, (phase, part, lag, direction, rebound) in enumerate(PHASE_LINES[name]):
+        clamps = result.clamps[segment]
+        tap = 8 * lag + phase
+        require(clamp_phases(result, segment) == {phase},
+                f"{name}: segment {segment} must clamp on phase {phase} alone, saw {clamps}")
+        require(all(c[:2] == (tap, "IQ"[part]) for c in clamps),
+                f"{name}: segment {segment} must clamp on tap {tap} {'IQ'[part]} alone")
+        # window w of tap q is flushed at segment beat q + 32 (w + 1), the last one in the drain
+        early = [w for _, _, w in clamps if w < windows - 1 and lag + 32 * (w + 1) < length - CUT_MARGIN]
+        require(early, f"{name}: segment {segment} must clamp before the cut")
+        value = result.cirs[segment][tap][part]
+        require((value in RAILS) != rebound, f"{name}: segment {segment} ends at {value}")
+    require(all(r.clipped for r in result.results), f"{name}: every segment is clipped")
+    return case
+
+
+def case_phases(rng, num_taps):
+    return _phases_case("phases", rng, num_taps)
+
+
+def case_phases2(rng, num_taps):
+    return _phases_case("phases2", rng, num_taps)
+
+
+def case_clean(rng, num_taps):
+    regs = random_regs(rng, 4, 1, noise_taps=0, peak_frac=0x30, noise_mult=0x20, index_tol=1,
+                       amp_ratio=0x40, amp_shift=4, win_start=0x0A0)
+    signs = polarity_signs(regs, 256)
+    beats = channel_beats(rng, signs, 0, 256, {17: (24, -19), 30: (7, 5)}, noise=2)
+    ipatov_index = 0x0A0 + 17
+    trial = measure(regs, beats, ipatov_index, 0, num_taps)
+    ipatov_amplitude = passing_amplitude(trial, 0x40, 4)
+    result = measure(regs, beats, ipatov_index, ipatov_amplitude, num_taps)
+    require(not any(result.clamps) and not any(r.clipped for r in result.results),
+            "clean: nothing may clamp")
+    require(all(r.passed for r in result.results), "clean must pass")
+    return Case("clean", regs, ipatov_index, ipatov_amplitude, beats, result)
+
+
+def lone_clamp_phases(measurements):
+    """Phases that are the only clamping phase of some segment."""
+    lone = set()
+    for measurement in measurements:
+        for segment in range(len(measurement.clamps)):
+            phases = clamp_phases(measurement, segment)
+            if len(phases) == 1:
+                lone |= phases
+    return lone
+
+
 CASES = {
     "workload": (case_workload, 0x4B52_0001),
     "b2b": (case_b2b, 0x4B52_0002),
@@ -456,6 +660,12 @@ CASES = {
     "level": (case_level, 0x4B52_000C),
     "doublelevel": (case_doublelevel, 0x4B52_000C),
     "underrun": (case_underrun, 0x4B52_000D),
+    "rebound": (case_rebound, 0x4B52_0010),
+    "rail": (case_rail, 0x4B52_0011),
+    "lateclip": (case_lateclip, 0x4B52_0012),
+    "phases": (case_phases, 0x4B52_0013),
+    "phases2": (case_phases2, 0x4B52_0014),
+    "clean": (case_clean, 0x4B52_0015),
     "workload128": (case_workload, 0x4B52_0001),
     "workload160": (case_workload, 0x4B52_0001),
 }
@@ -508,15 +718,20 @@ def main(argv=None):
 
     args.out.mkdir(parents=True, exist_ok=True)
     total = 0
+    measurements = []
     for name in args.cases or CASES:
         num_taps = FIXED_TAPS.get(name, args.num_taps)
         case = build_case(name, num_taps)
+        measurements.append(case.measurement)
         for suffix, text in case_files(case, num_taps).items():
             (args.out / f"{name}.{suffix}.hex").write_text(text)
             total += len(text)
         words = " ".join(f"{w:016x}" for w in case.measurement.words)
         print(f"{name:12s} {len(case.beats):5d} beats  {words}")
     print(f"{total} bytes in {args.out}")
+    if not args.cases:
+        lone = lone_clamp_phases(measurements)
+        require(lone == set(range(8)), f"phases that clamp alone in a segment: {sorted(lone)}")
     if total > SIZE_LIMIT:
         print("case files exceed the size limit", file=sys.stderr)
         return 1

@@ -236,14 +236,15 @@ def check_num_taps(num_taps):
         raise ValueError("NUM_TAPS must be 96 to 160 in steps of 8")
 
 
-def correlate_segment(samples, negative, num_taps, saturation=None, dead=0):
+def correlate_segment(samples, negative, num_taps, saturation=None, dead=0, clamps=None):
     """Stored (I, Q) of every tap for one segment.
 
     samples[m] is the list of eight (I, Q) pairs of segment beat m, and
     negative[m] the polarity bit of the same pulse.  Pulses m < dead were
     underruns: a tap adds nothing for a beat whose lagged pulse is one of them.
     When saturation is a dict, the clamps seen are counted under "I+", "I-",
-    "Q+" and "Q-".
+    "Q+" and "Q-".  When clamps is a list, each clamp is appended to it as
+    (tap, part, window), with part "I" or "Q".
     """
     check_num_taps(num_taps)
     length = len(samples)
@@ -268,9 +269,11 @@ def correlate_segment(samples, negative, num_taps, saturation=None, dead=0):
                     continue
                 unclamped = value + window_sum
                 value = sat16(unclamped)
-                if saturation is not None and value != unclamped:
+                if value != unclamped and saturation is not None:
                     key = name + ("+" if unclamped > 0 else "-")
                     saturation[key] = saturation.get(key, 0) + 1
+                if value != unclamped and clamps is not None:
+                    clamps.append((k, name, window))
             stored.append(value)
         cir.append(tuple(stored))
     return cir
@@ -336,6 +339,7 @@ class SegmentResult:
     detection: Detection
     index_ok: bool
     amplitude_ok: bool
+    clipped: bool = False
 
     @property
     def passed(self):
@@ -344,19 +348,22 @@ class SegmentResult:
     @property
     def word(self):
         detection = self.detection
+        # release 1.0 lacks the clipped bit and reads zero in bit 53
         return (0x1 << 60 | self.segment << 58 | int(detection.found) << 57
                 | int(self.index_ok) << 56 | int(self.amplitude_ok) << 55
-                | int(self.passed) << 54 | detection.first_path << 40
-                | detection.peak_index << 32 | detection.peak_power)
+                | int(self.passed) << 54 | int(self.clipped) << 53
+                | detection.first_path << 40 | detection.peak_index << 32
+                | detection.peak_power)
 
 
-def check_segment(segment, detection, config, ipatov_index, ipatov_amplitude):
+def check_segment(segment, detection, config, ipatov_index, ipatov_amplitude, clipped=False):
     return SegmentResult(
         segment=segment, detection=detection,
         index_ok=index_check(detection.first_path, config.win_start, ipatov_index,
                              config.index_tol),
         amplitude_ok=amplitude_check(detection.peak_power, ipatov_amplitude,
-                                     config.amp_ratio, config.amp_shift))
+                                     config.amp_ratio, config.amp_shift),
+        clipped=clipped)
 
 
 def verdict_word(results, ipatov_index, ipatov_amplitude, underruns=0):
@@ -377,6 +384,7 @@ class Measurement:
     results: list
     words: list
     saturation: dict = field(default_factory=dict)
+    clamps: list = field(default_factory=list)
 
     @property
     def cir_words(self):
@@ -402,20 +410,23 @@ def run_measurement(regs, beats, ipatov_index, ipatov_amplitude, num_taps, under
     negative = polarity_bits(config.key, config.seed, config.counter, config.total_beats)
 
     saturation = {}
-    cirs, results = [], []
+    cirs, results, segment_clamps = [], [], []
     length = config.segment_beats
     for segment in range(config.seg_count):
         span = slice(segment * length, (segment + 1) * length)
         dead = max(0, min(length, underruns - segment * length))
-        cir = correlate_segment(samples[span], negative[span], num_taps, saturation, dead)
+        clamps = []
+        cir = correlate_segment(samples[span], negative[span], num_taps, saturation, dead,
+                                clamps)
         detection = detect(cir, config.noise_taps, config.peak_frac, config.noise_mult)
         cirs.append(cir)
+        segment_clamps.append(clamps)
         results.append(check_segment(segment, detection, config, ipatov_index,
-                                     ipatov_amplitude))
+                                     ipatov_amplitude, clipped=bool(clamps)))
 
     words = [r.word for r in results]
     words.append(verdict_word(results, ipatov_index, ipatov_amplitude, underruns))
-    return Measurement(config, cirs, results, words, saturation)
+    return Measurement(config, cirs, results, words, saturation, segment_clamps)
 
 
 # case files
@@ -451,7 +462,8 @@ def main(argv=None):
         detection = result.detection
         print(f"segment {result.segment}: {result.word:016x}  found {int(detection.found)} "
               f"first {detection.first_path} peak {detection.peak_index} "
-              f"power {detection.peak_power} threshold {detection.threshold}")
+              f"power {detection.peak_power} threshold {detection.threshold} "
+              f"clipped {int(result.clipped)}")
     print(f"verdict:   {measurement.words[-1]:016x}")
     if measurement.saturation:
         counts = sorted(measurement.saturation.items())

@@ -226,6 +226,82 @@ def test_saturation_follows_window_partition():
     assert model.sat16(direct[0][0]) == 31744
 
 
+# clip flag
+
+def level_samples(negative, length, lines, first=0):
+    """Samples of beats first.. where (phase, part) adds levels[w] to tap (lag, phase) per beat of window w.
+
+    Levels stay within -31..31, so each term is exactly its level whatever the polarity.
+    """
+    samples = [[[0, 0] for _ in range(8)] for _ in range(length)]
+    for (phase, part), (lag, levels) in lines.items():
+        for m in range(lag, length):
+            sign = -1 if negative[first + m - lag] else 1
+            samples[m][phase][part] = levels[(m - lag) // 32] * sign
+    return [[tuple(pair) for pair in beat] for beat in samples]
+
+
+def clip_measurement(seg_len, segment_lines):
+    regs = bytearray(model.regs_from_config(model.Config(
+        key=KEY, seed=SEED, counter=0x2A, seg_count=len(segment_lines), seg_len=seg_len)))
+    length = 64 * seg_len
+    negative = model.polarity_bits(KEY, SEED, 0x2A, length * len(segment_lines))
+    samples = []
+    for segment, lines in enumerate(segment_lines):
+        samples += level_samples(negative, length, lines, segment * length)
+    return model.run_measurement(regs, samples, 0, 0, 96)
+
+
+def test_clip_flag_stays_after_rebound():
+    # 34 windows of 992 clamp in window 33, and two windows of -640 follow
+    measurement = clip_measurement(18, [{(3, 0): (0, [31] * 34 + [-20, -20])}])
+    assert measurement.clamps == [[(3, "I", 33)]]
+    assert measurement.cirs[0][3][0] == 32767 - 1280
+    assert measurement.results[0].clipped
+    assert (measurement.words[0] >> 53) & 1
+
+
+def test_clip_flag_clear_on_exact_rail():
+    # 33 x 32 x -31 - 32 is exactly -32768, and tap 10's last window holds 31 beats
+    measurement = clip_measurement(17, [{(5, 1): (0, [-31] * 33 + [-1]),
+                                         (2, 0): (1, [31] * 33 + [1])}])
+    assert measurement.cirs[0][5][1] == -32768
+    assert measurement.cirs[0][10][0] == 32767
+    assert measurement.clamps == [[]] and measurement.saturation == {}
+    assert not measurement.results[0].clipped
+    assert not (measurement.words[0] >> 53) & 1
+
+
+def test_clip_flag_sits_with_its_segment():
+    near = {(6, 0): (4, [-31] * 33 + [0])}
+    over = {(6, 0): (4, [-31] * 34)}
+    measurement = clip_measurement(17, [near, over, near])
+    assert [bool(clamps) for clamps in measurement.clamps] == [False, True, False]
+    assert [(word >> 53) & 1 for word in measurement.words[:3]] == [0, 1, 0]
+    assert measurement.cirs[0][38][0] == -32736
+    assert measurement.cirs[1][38][0] == -32768
+
+
+def test_clip_flag_on_q_alone():
+    # I of tap 23 ends at 32736 and Q clamps at the negative rail
+    measurement = clip_measurement(17, [{(7, 0): (2, [31] * 33 + [0]),
+                                         (7, 1): (2, [-31] * 34)}])
+    assert measurement.cirs[0][23] == (32736, -32768)
+    assert {part for _, part, _ in measurement.clamps[0]} == {"Q"}
+    assert sorted(measurement.saturation) == ["Q-"]
+    assert measurement.results[0].clipped
+
+
+def test_clip_flag_leaves_other_fields():
+    plain = clip_measurement(17, [{(6, 0): (4, [-31] * 33 + [0])}])
+    clipped = clip_measurement(17, [{(6, 0): (4, [-31] * 34)}])
+    # only tap 38 differs, and it is the peak in both
+    assert plain.words[0] & 0xFFFFFFFF == 32736 ** 2
+    assert clipped.words[0] & 0xFFFFFFFF == 32768 ** 2
+    assert clipped.words[0] >> 32 == plain.words[0] >> 32 | 1 << 21
+    assert clipped.words[1] == plain.words[1]
+
+
 # detector
 
 def test_detector_tie_takes_earlier_index():
@@ -360,6 +436,18 @@ def test_segment_word():
     assert result(2, False).word == 0x1980159F80000000
 
 
+def test_segment_word_clipped_bit():
+    clipped = result(1, True)
+    clipped.clipped = True
+    assert clipped.word == 0x17E0159F80000000
+    assert clipped.word ^ result(1, True).word == 1 << 53
+    for segment, found in ((0, False), (3, True)):
+        word = result(segment, found)
+        word.clipped = True
+        assert (word.word >> 48) & 0x3F == 0x20
+    assert model.verdict_word([clipped], 0, 0) == model.verdict_word([result(1, True)], 0, 0)
+
+
 def test_verdict_word():
     mixed = [result(0, True), result(1, False), result(2, True)]
     passing = [result(0, True), result(1, True), result(2, True)]
@@ -415,3 +503,10 @@ def test_case_set_size():
     total = sum(path.stat().st_size for name in gen_cases.CASES
                 for path in gen_cases.CASES_DIR.glob(f"{name}.*.hex"))
     assert 0 < total < gen_cases.SIZE_LIMIT
+
+
+def test_clip_cases_clamp_every_phase_alone():
+    measurements = [model.run_case(gen_cases.CASES_DIR / name)
+                    for name in ("rebound", "lateclip", "phases", "phases2")]
+    assert gen_cases.lone_clamp_phases(measurements) == set(range(8))
+    assert [bool(clamps) for clamps in model.run_case(gen_cases.CASES_DIR / "clean").clamps] == [False] * 4

@@ -252,6 +252,8 @@ module korcula_rrx #(
   logic [7:0]   bank_read_valid;
   logic [7:0]   bank_read_address;
   logic [255:0] bank_read_data;
+  logic [7:0][3:0] slice_clipped;
+  logic [3:0]   segment_clipped;
 
   // Only one reader is active at a time, and an idle one drives zeros
   assign bank_read_valid = detector_read_valid | readback_read_valid;
@@ -278,8 +280,17 @@ module korcula_rrx #(
       .flush_segment (flush_segment),
       .read_valid    (bank_read_valid[phase]),
       .read_address  (bank_read_address),
-      .read_data     (bank_read_data[32*phase +: 32])
+      .read_data     (bank_read_data[32*phase +: 32]),
+      .clipped       (slice_clipped[phase])
     );
+  end
+
+  // Clip flags of each segment over the eight phases
+  always_comb begin
+    segment_clipped = '0;
+    for (int phase = 0; phase < 8; phase++) begin
+      segment_clipped = segment_clipped | slice_clipped[phase];
+    end
   end
 
   // First-path detector
@@ -338,6 +349,7 @@ module korcula_rrx #(
     .result_first_path (result_first_path),
     .result_peak_index (result_peak_index),
     .result_peak_power (result_peak_power),
+    .segment_clipped   (segment_clipped),
     .result_ready      (result_ready),
     .report_data       (report_data),
     .report_valid      (report_valid),

@@ -27,6 +27,7 @@ module krx_report (
   input  logic [7:0]  result_first_path,
   input  logic [7:0]  result_peak_index,
   input  logic [31:0] result_peak_power,
+  input  logic [3:0]  segment_clipped,
   output logic        result_ready,
   output logic [63:0] report_data,
   output logic        report_valid,
@@ -43,6 +44,7 @@ module krx_report (
   logic [7:0] check_peak_index;
   logic [31:0] check_peak_power;
   logic check_index_ok;
+  logic check_clipped;
 
   logic verdict_pending;
   logic [7:0] underrun_count;
@@ -198,6 +200,7 @@ module krx_report (
     check_peak_index <= result_peak_index;
     check_peak_power <= result_peak_power;
     check_index_ok <= index_magnitude <= {3'd0, index_tol};
+    check_clipped <= segment_clipped[result_segment];
   end
 
   // Segment and verdict words
@@ -227,7 +230,7 @@ module krx_report (
   assign verdict_pass = ((segment_pass & measured) == measured) && !verdict_underrun;
 
   assign segment_word = {4'h1, check_segment, check_found, check_index_ok, amplitude_ok, passed,
-                         6'd0, check_first_path, check_peak_index, check_peak_power};
+                         check_clipped, 5'd0, check_first_path, check_peak_index, check_peak_power};
   assign verdict_word = {4'h2, segment_pass, verdict_pass, verdict_underrun, segments_minus_one,
                          underrun_count, 2'd0, ipatov_index, 7'd0, ipatov_amplitude};
 

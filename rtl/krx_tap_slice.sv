@@ -26,7 +26,8 @@ module krx_tap_slice #(
   input  logic [1:0]  flush_segment,
   input  logic        read_valid,
   input  logic [7:0]  read_address,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  output logic [3:0]  clipped
 );
 
   // Entry controls
@@ -357,6 +358,18 @@ module krx_tap_slice #(
     end
   end
 
+  // Clamp detection
+  function automatic logic overflows(input logic [15:0] stored, input logic [11:0] window);
+    logic [16:0] total;
+    total = {stored[15], stored} + {{5{window[11]}}, window};
+    overflows = total[16] != total[15];
+  endfunction
+
+  logic clamped;
+
+  assign clamped = !stage_add_write && (overflows(capture_word[31:16], stage_add_sum[23:12])
+                                        || overflows(capture_word[15:0], stage_add_sum[11:0]));
+
   // Write register
   logic write_clk;
 
@@ -378,6 +391,18 @@ module krx_tap_slice #(
   always_ff @(posedge write_clk) begin
     write_address <= {stage_add_index[6:5], 1'b0, stage_add_index[4:0]};
     write_data    <= {merged_i, merged_q};
+  end
+
+  // Clip flags
+  // No reset: a segment's first-window write clears its flag, and every
+  // measurement makes those writes before any read-modify-write of the
+  // segment, so a flag never reaches a report word from an earlier one.
+  always_ff @(posedge write_clk) begin
+    if (stage_add_write) begin
+      clipped[stage_add_index[6:5]] <= 1'b0;
+    end else if (clamped) begin
+      clipped[stage_add_index[6:5]] <= 1'b1;
+    end
   end
 
 endmodule

@@ -7,7 +7,7 @@ module korcula_rrx_tb;
   localparam real RING_HALF_NS = 13.02;
   localparam int HISTORY = 64;
   localparam int TAGS = 4096;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 8192;
   localparam int MAX_WORDS = 4 * 160;
 
   // register map
@@ -30,6 +30,10 @@ module korcula_rrx_tb;
   localparam int STREAMING = 5;
   localparam int REFUSED = 6;
   localparam int READY = 7;
+
+  // The phases cases clamp in every segment more than this many beats before
+  // their end, so a cut there follows clamps in each segment.
+  localparam int CUT_MARGIN = 8;
 
   // refusal expectations
   localparam int ACCEPT = 0;
@@ -121,6 +125,7 @@ module korcula_rrx_tb;
   endfunction
 
   // case data
+  string       cases_dir = "tests/cases/";
   string       case_name;
   int          num_taps;
   int          seg_count;
@@ -141,7 +146,7 @@ module korcula_rrx_tb;
 
   task automatic load_underrun_rows();
     string path;
-    path = {"tests/cases/", case_name};
+    path = {cases_dir, case_name};
     for (int i = 0; i < UNDERRUN_ROWS * (seg_count + 1); i++) underrun_report[i] = 'x;
     $readmemh({path, ".underrun_report.hex"}, underrun_report);
     $readmemh({path, ".underrun_cir.hex"}, underrun_cir);
@@ -151,7 +156,7 @@ module korcula_rrx_tb;
 
   task automatic load_case(string name);
     string path;
-    path = {"tests/cases/", name};
+    path = {cases_dir, name};
     case_name = name;
     for (int i = 0; i < 4; i++) case_meta[i] = 'x;
     for (int i = 0; i < 5; i++) case_report[i] = 'x;
@@ -648,7 +653,22 @@ module korcula_rrx_tb;
     for (int i = 0; i <= seg_count && i < report_words.size(); i++)
       if (report_words[i] !== case_report[i])
         $error("case %s: report word %0d is %h, expected %h", case_name, i, report_words[i], case_report[i]);
+    for (int i = 0; i < seg_count && i < report_words.size(); i++)
+      if (report_words[i][52:48] !== 5'd0)
+        $error("case %s: segment word %h has bits 52:48 set", case_name, report_words[i]);
   endtask
+
+  // clipped bit of each segment word, segment s in bit s
+  task automatic check_clipped(logic [3:0] expected);
+    if (report_words.size() < seg_count) return;  // check_report has flagged it
+    for (int s = 0; s < seg_count; s++)
+      if (report_words[s][53] !== expected[s])
+        $error("case %s: segment %0d clipped bit %b, expected %b", case_name, s, report_words[s][53], expected[s]);
+  endtask
+
+  function automatic bit on_rail(logic [31:0] tap);
+    return tap[31:16] inside {16'h7FFF, 16'h8000} || tap[15:0] inside {16'h7FFF, 16'h8000};
+  endfunction
 
   task automatic check_done(bit refused, bit underrun);
     logic [7:0] word, expected;
@@ -821,6 +841,33 @@ module korcula_rrx_tb;
 
     load_case("noisefloor");
     measure(DENSE);
+    readback_all();
+
+    // a clean measurement started right after one clipped in every segment
+    load_case("clean");
+    next_regs = case_regs;
+    load_case("phases");
+    program_case();
+    start_measurement();
+    fork
+      send_beats(DENSE, 0, num_beats);
+      for (int address = 0; address < 43; address++) write(8'(address), next_regs[address]);
+    join
+    wait_words(seg_count + 1, 20000);
+    ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tag);
+    check_report();
+    check_clipped(4'b1111);
+    ring_wait(tag, 60, ok, header_out, data_out);
+    if (!ok) $error("start right after a clipped verdict never came back");
+    void'(check_refusal(header_out, ACCEPT, "start right after a clipped verdict"));
+    load_case("clean");
+    report_words.delete();
+    wait_status(8'h01, 8'h01, 20, word, "busy");
+    core_cycles(80);
+    send_beats(DENSE, 0, num_beats);
+    check_report();
+    check_done(1'b0, 1'b0);
+    check_clipped(4'b0000);
     readback_all();
   endtask
 
@@ -1011,6 +1058,18 @@ module korcula_rrx_tb;
     expect_silence(400, "after a core reset in a running readback");
     measure(SPREAD);
     readback_all();
+
+    // core reset once every segment has clamped, then a case clipped in segment 3 alone
+    load_case("phases2");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, num_beats - CUT_MARGIN);
+    core_reset(5);
+    wait_ready();
+    expect_status(8'h80, "idle after a core reset in a clipped measurement");
+    expect_silence(400, "after a core reset in a clipped measurement");
+    run_case("lateclip", SPREAD, 1'b1);
+    check_clipped(4'b1000);
 
     load_case("small");
     program_case();
@@ -1245,6 +1304,22 @@ module korcula_rrx_tb;
     readback_mode = HIGH;
     check_done(1'b0, 1'b0);
 
+    // abort once every segment has clamped, then a case clipped in segment 3 alone
+    load_case("phases");
+    program_case();
+    start_measurement();
+    send_beats(DENSE, 0, num_beats - CUT_MARGIN);
+    abort_sent = 1'b1;
+    issue(ABORT);
+    fork
+      send_beats(DENSE, num_beats - CUT_MARGIN, CUT_MARGIN);
+      wait_status(8'h13, 8'h10, 20, word, "aborted in a clipped measurement");
+    join
+    expect_silence(500, "after an abort in a clipped measurement");
+    abort_sent = 1'b0;
+    run_case("lateclip", DENSE, 1'b1);
+    check_clipped(4'b1000);
+
     load_case("small");
     program_case();
     measure(SPREAD);
@@ -1266,6 +1341,12 @@ module korcula_rrx_tb;
     expect_status(8'h80, "idle after beats while idle");
 
     run_case("saturate", DENSE, 1'b1);
+    check_clipped(4'b0001);
+    check_rails();
+    run_case("phases", DENSE, 1'b1);
+    check_clipped(4'b1111);
+    run_case("phases2", GAPPY, 1'b1);
+    check_clipped(4'b1111);
     run_case("empty", SPREAD, 1'b1);
 
     load_case("ties");
@@ -1296,6 +1377,21 @@ module korcula_rrx_tb;
     write(SEG_COUNT, {case_regs[SEG_COUNT][7:3], 3'd3});
     measure(DENSE);
     readback_all();
+  endtask
+
+  // A clamp sets the clipped bit for good, and a value that lands on a rail
+  // without a clamp leaves it clear, here right after a clipped measurement.
+  task automatic check_rails();
+    int rails;
+    run_case("rebound", DENSE, 1'b1);
+    check_clipped(4'b0001);
+    foreach (readback_words[k])
+      if (on_rail(readback_words[k])) $error("rebound: tap %0d ends on a rail (%h)", k, readback_words[k]);
+    run_case("rail", SPREAD, 1'b1);
+    check_clipped(4'b0000);
+    rails = 0;
+    foreach (readback_words[k]) rails += on_rail(readback_words[k]);
+    if (rails == 0) $error("rail: no tap ends on a rail");
   endtask
 
   // No path: the threshold lies above the peak, so found is clear, while the
@@ -1790,6 +1886,8 @@ module korcula_rrx_tb;
     void'($value$plusargs("taps=%d", workload_taps));
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("rate_limit_mhz=%f", rate_limit_mhz));
+    if ($value$plusargs("cases=%s", cases_dir) && cases_dir.len() > 0 && cases_dir[cases_dir.len() - 1] != "/")
+      cases_dir = {cases_dir, "/"};
     for (int i = 0; i < STREAMS; i++) random_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h1234567 * (i + 1);
     for (int i = 0; i < 41; i++) void'(random_word(i % 4));
     for (int i = 0; i < 10; i++) void'(random_word(4));

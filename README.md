@@ -12,6 +12,23 @@ result. It is one flat hard block at 142.63 MHz inside a 2:1 outline.
 The picture is drawn from the cells of the routed block (`make picture`);
 fill, routing and the power grid are left out.
 
+## Sources on main
+
+The sources on main hold the function of release 1.1: the clip flag of the
+segment word (bit 53, [doc/interface.rst](doc/interface.rst)) is now part of
+the RTL, model, testbench and cases, and `make` builds it from synthesis as a
+new layout. Main is on its way to release 2.0, the 166.4 MHz grade, and its
+layout is not signed off yet.
+
+Releases 1.0 and 1.1 are rebuilt from commit c55a785, which still holds the
+1.0 sources, the clip flag as the patch `eco/clip_flag.patch`, the ECO's
+sign-off configuration and its make targets. On a clean checkout of c55a785
+with an empty `build/`, `make release` rebuilds release 1.0 from synthesis to
+GDS, applies the ECO to it and signs both off
+([runs/11_release_1_1.rst](runs/11_release_1_1.rst)). The functional ECO
+stage stays on main for a later change (`make eco-final ECO_PATCH=...
+ECO_CONFIG=...`).
+
 ## Release 1.1
 
 Release 1.1 was built from commit 07304cc on a clean checkout with an empty
@@ -20,28 +37,14 @@ applied the ECO to it, ran the own checks on both and then the whole
 sign-off of each with `--release`, which fails on any open item. Both end in
 **SIGNOFF PASS** (release 1.0: 30 checks passed; the ECO: 31, frozen among
 them), with the same two final DEFs as the recorded runs, in 52 minutes
-([runs/11_release_1_1.rst](runs/11_release_1_1.rst)). No item is pending:
-there is no `signoff/pending`, and `tb/pending` is empty.
+([runs/11_release_1_1.rst](runs/11_release_1_1.rst)).
 
-Release 1.1 adds the segment word's clip flag (bit 53, set when a saturating
-add clamped an I or Q value of any tap of the segment in this measurement;
-[doc/interface.rst](doc/interface.rst)) to the routed layout of release 1.0 as
-a functional ECO. The 1.0 RTL, model, testbench, constraints and flow are
-unchanged, and `make` still rebuilds release 1.0 from them to the same final
-DEF. The change is the patch [eco/clip_flag.patch](eco/clip_flag.patch) (RTL,
-model, testbench and cases), which `make` applies to a copy of the sources in
-`build/korcula_rrx_eco/src` and synthesizes with the 1.0 script. The ECO stage
-then brings the 33 new registers and their fan-in cones into the routed 1.0
-database by register name, removes the two gates that the new bit 53 logic
-makes dead, legalizes only new cells with every start cell locked, stitches
-the new scan flops into their chains, reroutes the touched nets, runs the
-post-route repair in both modes, puts the fill back and streams the GDS
-([doc/plan.rst](doc/plan.rst), Release 1.1 ECO). Its own sign-off
-configuration is [signoff/korcula_rrx_eco.toml](signoff/korcula_rrx_eco.toml),
-with the same locked limits, a `[frozen]` table against the 1.0 layout and the
-ECO's own goals. The change was reviewed before the layout work
-([doc/design_review.rst](doc/design_review.rst), DR-17 to DR-23), and the run
-record is [runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst).
+Release 1.1 added the clip flag to the routed layout of release 1.0 as a
+functional ECO: the 33 new registers and their fan-in cones were brought into
+the routed 1.0 database by register name, legalized with every start cell
+locked, stitched into the scan chains and routed incrementally
+([doc/plan.rst](doc/plan.rst), Release 1.1 ECO; run record
+[runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)).
 
 ![The release 1.1 layout: the release 1.0 units as above, with the 1,204 cells that the ECO added drawn 4 um larger in crimson, mostly under the banks' DOUT capture strips and a few in the bottom band towards the report unit](doc/layout_eco.png)
 
@@ -52,16 +55,11 @@ record is [runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst).
 | Cells moved | 0 | 0 | 0 | sign-off frozen, ECO record run |
 | Cells resized | 0 | 20 | 0 | sign-off frozen, ECO record run |
 | Nets rerouted | 1,850 | 2,500 | 1,885 | sign-off frozen, ECO record run |
-| Ports, pins, pin order, outline, placement, clock tree of 1.0 | kept | | kept, with the 33 new flops, their 9 leaf buffers and the 2 removed gates listed | sign-off frozen |
 
 The ECO's whole sign-off run with `--record`, on the layout that `make
-eco-final` builds from commit 4662498, ends in **SIGNOFF PASS** (30 checks
+eco-final` built from commit 4662498, ends in **SIGNOFF PASS** (30 checks
 passed; frozen, goals, DRC with 862 rules and LVS among them), and its
 figures are in [runs/signoff.csv](runs/signoff.csv) under `korcula_rrx_eco`.
-The own checks on the ECO's final netlist and DEF pass (`make eco-checks`):
-equivalence with the patched RTL (3,381 of 3,381 compare points), the scan
-shift through all nine chains at their new lengths, the reset check, the
-clock-gating share, the floorplan check and the view checks.
 
 ## Release 1.0
 
@@ -174,11 +172,7 @@ synthesis, the floorplan, placement with scan stitching and repair,
 equivalence of the placed netlist with the RTL, sign-off's early check of the
 constraints on the placed DEF, the floorplan and scan check, the clock-gating
 share, the beat-bus exception check, the scan shift and reset checks, each
-own check on its bad input, the verdict runs at 128 and 160 taps, and, for
-release 1.1, the patched model's tests and sign-off's lock, design, bench,
-mutant and coverage checks on the patched sources. A clean clone of commit
-b407721 with an empty `HOME` passed it through `.ci/run` in 11 minutes on 8
-cores.
+own check on its bad input, and the verdict runs at 128 and 160 taps.
 
 | Target | What it builds or checks |
 |---|---|
@@ -186,11 +180,11 @@ cores.
 | `make floorplan place` | floorplan, power grid, scan swap, placement and stitching |
 | `make cts grt route eco final` | clock tree, global and detailed routing, the post-route stage, fill and GDS |
 | `make views check-views` | hand-off views ([doc/integration.rst](doc/integration.rst)) and their checks |
-| `make signoff` | the own checks on the 1.0 layout and its whole sign-off run, then the ECO, its own checks and its whole sign-off run |
-| `make release` | the model's tests (1.0 and 1.1), the verdict runs, then `make signoff` with nothing open |
-| `make eco-final` | release 1.1: the patched sources, their synthesis, the ECO stage on the 1.0 database, repair, fill, GDS and views |
-| `make eco-checks eco-bench` | the own checks on the ECO's layout; the 1.1 model tests, bench, mutants and coverage |
-| `make picture-eco` | the picture of the ECO with the added cells marked |
+| `make signoff` | the own checks on the layout and its whole sign-off run |
+| `make release` | the model's tests, the verdict runs, then `make signoff` with nothing open |
+| `make eco-final ECO_PATCH=... ECO_CONFIG=...` | a functional ECO: the patched sources, their synthesis, the ECO stage on the routed database, repair, fill, GDS and views |
+| `make eco-checks eco-bench` | the own checks on the ECO's layout; the patched model's tests, bench, mutants and coverage |
+| `make picture-eco` | the picture of an ECO with the added cells marked |
 | `make verdict` | the workload at 128 and 160 taps in the simulator |
 | `make sim TEST=workload` | one testbench run in the simulator |
 
@@ -207,7 +201,6 @@ tool runs each step.
 
 | Folder | Contents |
 |---|---|
-| `eco/` | the release 1.1 change as a patch to the RTL, model, testbench and cases |
 | `doc/` | the plan ([plan.rst](doc/plan.rst)), the port and register specification ([interface.rst](doc/interface.rst)), the design review ([design_review.rst](doc/design_review.rst)), integration notes and the pin order |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model, its tests and the case generator |
