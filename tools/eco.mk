@@ -1,11 +1,11 @@
-# Release 1.1 functional ECO by laypnr: the two stages that take the place of
-# detailed routing and the post-route repair in the ECO's build folder
+# Functional ECO by laypnr: the two stages that take the place of detailed
+# routing and the post-route repair in the ECO's build folder
 
 ECO_STAGE = $(BUILD)/eco
 ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef
 ECO_ROUNDS = 3
 
-# New registers and their cones into the routed 1.0 database
+# New registers and their cones into the routed start database
 $(eval $(call content_stamp,functional_eco,$(START_BUILD)/layout/6_final.odb $(START_BUILD)/final/korcula_rrx.v \
     $(BUILD)/synth/korcula_rrx.v scripts/eco_cones.py flow/eco_functional.tcl constraints/korcula_rrx_func.sdc,$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/5_2_route.odb: $(BUILD)/stamps/functional_eco.sha256
