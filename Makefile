@@ -4,11 +4,14 @@ BUILD_DIR ?= build/korcula_rrx
 DESIGN_JSON ?= design.json
 NUM_TAPS ?= $(shell sed -n 's/.*parameter int NUM_TAPS = \([0-9]*\).*/\1/p' rtl/korcula_rrx.sv)
 THREADS ?= 8
+# clk_core's period, from the one place that sets it for every mode
+CORE_PERIOD_NS ?= $(shell sed -n 's/^ *set core_period \([0-9.]*\)$$/\1/p' constraints/korcula_rrx_grade.tcl)
 
 DESIGN_ROOT ?= $(dir $(abspath $(DESIGN_JSON)))
 BUILD := $(abspath $(BUILD_DIR))
 RTL_FILES := $(addprefix $(DESIGN_ROOT),$(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null))
 SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
+SIGNOFF_CONFIG_166 ?= signoff/korcula_rrx_166.toml
 SIGNOFF_FLAGS ?=
 
 include flow/floorplan.mk
@@ -28,20 +31,31 @@ $(BUILD)/stamps/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) changed"; fi
 endef
 
+# Constraints of the build
+# The flow copies its SDC into its results folder, where the grade file beside
+# it is not found, so the layout reads a copy with the build's period typed in.
+# A copy is replaced only when its text changes.
+$(BUILD)/constraints/%.sdc: constraints/%.sdc constraints/korcula_rrx_grade.tcl FORCE
+	@mkdir -p $(@D)
+	@sed 's|^source \[file join \[file dirname \[info script\]\] korcula_rrx_grade.tcl\]$$|set core_period $(CORE_PERIOD_NS)|' $< > $@.new
+	@grep -q "^set core_period [0-9.]*$$" $@.new || { echo "$<: the grade is not sourced"; rm $@.new; false; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "constraints: $@ at $(CORE_PERIOD_NS) ns"; fi
+
 # Stage inputs
-SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) constraints/korcula_rrx_func.sdc tools/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk constraints/korcula_rrx_func.sdc \
+CONSTRAINTS = constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc constraints/korcula_rrx_grade.tcl \
+              $(BUILD)/constraints/korcula_rrx_func.sdc $(BUILD)/constraints/korcula_rrx_shift.sdc
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) tools/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk $(CONSTRAINTS) \
                    flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/scan_stitch.tcl flow/pre_resize.tcl flow/config.mk constraints/korcula_rrx_func.sdc
-CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc constraints/korcula_rrx_func.sdc flow/route.mk \
+PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/scan_stitch.tcl flow/pre_resize.tcl flow/config.mk $(CONSTRAINTS)
+CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc $(CONSTRAINTS) flow/route.mk \
              flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl flow/repeater_report.tcl
 GRT_INPUTS = $(BUILD)/layout/4_cts.odb $(BUILD)/layout/4_cts.sdc flow/route.mk flow/route_tracks.tcl flow/post_grt.tcl \
              flow/stage_report.tcl flow/repeater_report.tcl
 ROUTE_INPUTS = $(BUILD)/layout/5_1_grt.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
-ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.tcl flow/parasitics.tcl constraints/korcula_rrx_func.sdc tools/flow.mk
+ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.tcl flow/parasitics.tcl $(CONSTRAINTS) tools/flow.mk
 FINAL_INPUTS = $(BUILD)/layout/5_3_eco.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
-VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl flow/parasitics.tcl scripts/pin_order.py constraints/korcula_rrx_func.sdc \
-               constraints/korcula_rrx_shift.sdc
+VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl flow/parasitics.tcl scripts/pin_order.py $(CONSTRAINTS)
 FINAL_NETLIST = $(BUILD)/final/korcula_rrx.v
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
 
@@ -65,8 +79,9 @@ check-floorplan: $(BUILD)/layout/3_place.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(BUILD)/floorplan/floorplan.json \
 	    --settings flow/floorplan.mk --config flow/config.mk --chains 9
 
-# Sign-off of constraints and taps on the placed DEF
+# Sign-off of constraints and taps on the placed DEF, at both grades
 early: $(BUILD)/layout/3_place.def
+	signoff run $(SIGNOFF_CONFIG_166) --early $<
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Pin order for the top level, from the routed DEF
@@ -153,9 +168,11 @@ release: model-test verdict
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# Testbench, mutants, coverage and the lock, judged by sign-off
+# Testbench, mutants, coverage and the lock, judged by sign-off, then the
+# testbench at the 166.4 MHz grade's period
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG_166) --only lock,design,bench --out build/signoff/bench_166
 
 # One testbench run in the simulator, for example make sim TEST=stalls SEED=2
 TEST ?= workload
@@ -205,7 +222,7 @@ VIEW_TOP_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CELL_LEF=$(PLATFORM
 # corner, Liberty of the cells and the SRAM, model, name of the result
 define view_timing
 	CORNER=$(1) LIB_FILES="$(2)" NETLIST=$(CHECK_VIEWS_DIR)/korcula_rrx.v SPEF_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_$(1).spef \
-	    SDC_FILE=constraints/korcula_rrx_func.sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/flat_$(1).tsv \
+	    SDC_FILE=$(BUILD)/constraints/korcula_rrx_func.sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/flat_$(1).tsv \
 	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_flat_timing.tcl > $(CHECK_VIEWS_OUT)/flat_$(1).log 2>&1 \
 	    || { tail -20 $(CHECK_VIEWS_OUT)/flat_$(1).log; false; }
 	$(call model_timing,$(1),$(2),$(3),$(4))
@@ -265,7 +282,7 @@ scan-en-timing: $(BUILD)/views/korcula_rrx.lef
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
 	    LIB_FILES="$$libs" NETLIST=$(BUILD)/views/korcula_rrx.v SPEF_FILE=$(BUILD)/views/korcula_rrx_$$corner.spef \
-	        SDC_FILE=constraints/korcula_rrx_shift.sdc sta -no_init -no_splash -threads $(THREADS) -exit flow/scan_en_timing.tcl \
+	        SDC_FILE=$(BUILD)/constraints/korcula_rrx_shift.sdc sta -no_init -no_splash -threads $(THREADS) -exit flow/scan_en_timing.tcl \
 	        > $(BUILD)/reports/scan_en_$$corner.txt 2>&1 || exit 1; \
 	    grep "^scan_en:" $(BUILD)/reports/scan_en_$$corner.txt || exit 1; \
 	    if grep -q VIOLATED $(BUILD)/reports/scan_en_$$corner.txt; then echo "scan_en misses timing at $$corner"; exit 1; fi; \

@@ -1,7 +1,8 @@
 # Korcula-RRX functional mode
 
 # Clocks
-create_clock -name clk_core -period 7.011 [get_ports clk_core]
+source [file join [file dirname [info script]] korcula_rrx_grade.tcl]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 26.04 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -51,7 +52,7 @@ set_output_delay {*}$core -max 3.85 $stream_ports
 set_output_delay {*}$core -min 0.0 $stream_ports
 
 # clk_core: reset and scan
-set core_half [expr {0.5 * 7.011}]
+set core_half [expr {0.5 * $core_period}]
 set core_control [get_ports {rst_core_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max $core_half $core_control
 set_input_delay {*}$core -min 0.0 $core_control
@@ -79,10 +80,10 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 # The clocks are asynchronous and every crossing enters krx_sync or a
 # handshake that holds its data stable. Setup from clk_core to clk_ring is
 # bounded to one clk_core period to keep handshake bits close together.
-set_max_delay 7.011 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same bound from clk_ring to clk_core, for the start request and the
 # measurement registers that the core copies once the request is seen.
-set_max_delay 7.011 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Hold has no meaning across the asynchronous boundary, because the first
 # synchronizer stage samples at any phase.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

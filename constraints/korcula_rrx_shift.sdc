@@ -1,6 +1,7 @@
 # Korcula-RRX scan shift mode
 
 # Clocks
+source [file join [file dirname [info script]] korcula_rrx_grade.tcl]
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
@@ -60,9 +61,9 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_ring] -through [g
 # The clocks stay asynchronous in shift, and no chain mixes them. The only
 # paths left between them run into clock gate enables, which are bounded to
 # one clk_core functional period as in functional mode.
-set_max_delay 7.011 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same bound from clk_ring to clk_core.
-set_max_delay 7.011 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Hold has no meaning across the asynchronous boundary, because the first
 # synchronizer stage samples at any phase.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

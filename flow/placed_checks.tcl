@@ -75,6 +75,9 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 source [file join [file dirname [info script]] repeater_report.tcl]
 repeater_report
 
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes stdout
+
 foreach failure $failures {
     puts "check failed: $failure"
 }

@@ -48,6 +48,11 @@ set report [open $report_file a]
 puts $report [string trimright $repeaters]
 close $report
 
+source [file join [file dirname [info script]] path_classes.tcl]
+set report [open $report_file a]
+report_path_classes $report 20000 slow
+close $report
+
 report_clock_skew >> $report_file
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file

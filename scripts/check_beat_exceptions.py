@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails when a timing exception in the given SDC files names the beat bus or its valid."""
 
+import os
 import re
 import sys
 
@@ -17,14 +18,31 @@ def commands(path):
             yield number, line
 
 
+def sourced(path, line):
+    """Path of a project file that the SDC sources beside itself, else None."""
+    local = re.match(r"source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$", line)
+    if local:
+        return os.path.join(os.path.dirname(path), local[1])
+    if re.match(r"source\s+/opt/signoff/", line):
+        return None
+    sys.exit(f"{path}: cannot follow '{line}'")
+
+
 def main():
     if len(sys.argv) < 2:
         sys.exit("usage: check_beat_exceptions.py FILE.sdc ...")
     found = 0
     exceptions = 0
-    for path in sys.argv[1:]:
+    paths = list(sys.argv[1:])
+    while paths:
+        path = paths.pop(0)
         variables = {}
         for number, line in commands(path):
+            if line.startswith("source"):
+                included = sourced(path, line)
+                if included:
+                    paths.append(included)
+                continue
             assignment = re.match(r"set\s+(\w+)\s+(.*)", line)
             if assignment:
                 variables[assignment[1]] = assignment[2]

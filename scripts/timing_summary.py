@@ -35,6 +35,12 @@ def main():
     print(f'{summary.get("violations", "?")} endpoints violate setup')
     for line in re.findall(r'^summary: (?:repeaters|scan_en) .*$', text, re.M):
         print(line[len('summary: '):])
+    classes = re.findall(r'^class: .*$', text, re.M)
+    if classes:
+        print()
+        print('worst setup slack by path class (within 1 ns of failing)')
+        for line in classes:
+            print(line[len('class: '):])
 
 
 if __name__ == '__main__':

@@ -9,13 +9,17 @@ gds = "build/korcula_rrx/final/korcula_rrx.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The specification's grade, 998.4 MHz divided by 7, on the layout built for
+# the 166.4 MHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/korcula_rrx_func.sdc"]
+vars = { CORE_PERIOD_NS = "7.011" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/korcula_rrx_shift.sdc"]
+vars = { CORE_PERIOD_NS = "7.011" }
 
 [[inserted]]
 hold = { scan_en = 0 }

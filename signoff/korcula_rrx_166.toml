@@ -1,0 +1,43 @@
+include = "signoff/korcula_rrx_166.limits.toml"
+design = "designs/korcula_rrx_166.json"
+
+[files]
+synth = "build/korcula_rrx/synth/korcula_rrx.v"
+def = "build/korcula_rrx/final/korcula_rrx.def"
+gds = "build/korcula_rrx/final/korcula_rrx.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The 166.4 MHz grade, 998.4 MHz divided by 6
+[[mode]]
+name = "func"
+sdc = ["constraints/korcula_rrx_func.sdc"]
+vars = { CORE_PERIOD_NS = "6.009" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/korcula_rrx_shift.sdc"]
+vars = { CORE_PERIOD_NS = "6.009" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# Crossings between clk_core and clk_ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.command_acknowledge", "u_core_ctrl.core_ready", "u_core_ctrl.status_request", "u_ring_if.command_request", "u_ring_if.status_acknowledge"]
+reason = "four-phase request and acknowledge of the command and status handshakes, and the core's ready level, each a register at its source into krx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.status_word"]
+reason = "the status word is loaded only while its request is low and is copied on the ring side when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.command_code", "u_ring_if.g_register[*].value"]
+reason = "the command code and the measurement registers are held and locked from the request until the acknowledge, and the core copies them when the synchronized request rises"
