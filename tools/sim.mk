@@ -15,7 +15,7 @@ verdict:
 	        $$taps > $(VERDICT_DIR)/taps$$taps.sv; \
 	    log=$(VERDICT_DIR)/workload$$taps.log; \
 	    poppy sim -DFUNCTIONAL $(RTL_FILES) $(BENCH_FILES) $(KIT_MODELS) $(VERDICT_DIR)/taps$$taps.sv --top verdict_taps \
-	        +test=workload +case=workload$$taps +taps=$$taps +seed=1 +period_ns=7.011 $(VERDICT_ARGS) > $$log 2>&1 || status=1; \
+	        +test=workload +case=workload$$taps +taps=$$taps +seed=1 +period_ns=$(CORE_PERIOD_NS) $(VERDICT_ARGS) > $$log 2>&1 || status=1; \
 	    grep -E "^case|^FIGURE|ERROR" $$log; \
 	    grep -q "^FIGURE verdict_latency_cycles" $$log && grep -q "^FIGURE pulse_rate_mhz" $$log \
 	        && grep -q "^BENCH PASS" $$log || status=1; \
