@@ -7,7 +7,8 @@ the beats against the AES-generated polarity sequence in a register tap array,
 accumulates the channel impulse response (CIR) of up to four STS segments in
 eight SRAM banks, finds the first path of each segment and checks it against
 the Ipatov result of the preamble. It is hardened as one flat block in IHP
-SG13G2 at 142.63 MHz (7.011 ns, the 998.4 MHz synthesizer divided by 7). The
+SG13G2 at 142.63 MHz (7.011 ns, the 998.4 MHz synthesizer divided by 7), and
+from release 2.0 also at its 166.4 MHz grade (6.009 ns, divided by 6). The
 ports and registers are specified in ``interface.rst``. This document gives
 the function behind them, the units and the physical plan.
 
@@ -525,6 +526,126 @@ SRAM input hold                up to 1.15 ns at the slow corner on DIN and ADDR,
                                MEN, WEN and REN, met by clocking each bank early and by delay
                                cells in front of the banks
 =============================  ====================================================================
+
+166.4 MHz grade
+---------------
+
+Release 2.0 also serves a SoC that runs ``clk_core`` from the synthesizer
+divided by 6, at 166.4 MHz (6.009 ns). One layout is built for that grade and
+signed off at both periods, as a drop-in for release 1.1 (same ports, pin
+order and places, outline, ``clk_ring``, scan shift, uncertainties and port
+budgets in ns). The period is set once, in
+``constraints/korcula_rrx_grade.tcl``. The half-period budgets of the reset
+and scan ports and the bound on the crossings follow it.
+
+A cycle at 6.009 ns leaves 6.009 - 0.21 = 5.80 ns, and a scan flop's setup of
+about 0.33 ns leaves 5.47 ns at the slow corner for clock to Q, logic and wire,
+each derated by 5%. That is 1.0 ns less than at 7.011 ns, so every path that
+had less than 1.0 ns of slack in release 1.1 had to be looked at. We placed
+the 1.1 sources at 6.009 ns with the 1.1 flow and read the worst setup slack
+of each path class after placement repair (ideal clocks) and after global
+routing (built tree, ``flow/path_classes.tcl``):
+
+===============================  ===========  ==========  ==================================================
+Class                            Placement    Global rt.  Cause
+===============================  ===========  ==========  ==================================================
+bank read (DOUT to capture)      -0.311       -0.165      clock to DOUT is 5.61 ns derated, and three banks
+                                                          found no early tap on their branch
+detector squarer inputs          -0.295       met         tap select and bank data mux feed the partial
+                                                          products in the same cycle (29 cells)
+``report_ready``                 -0.221       -0.252      reaches the core control's state and a clock gate
+                                                          enable through ``verdict_taken``
+``readback_ready``               +0.144       -0.489      drives the output register's clock gate, whose
+                                                          enable is due about 1 ns before the leaf flops
+detector threshold               -0.181       met         multiply and compare in one cycle (34 cells)
+report index check               -0.178       met         first path from the detector into the check's
+                                                          signed add in one cycle across the bottom band
+STS block counter                -0.150       met         32-bit increment in one cycle
+STS state columns                -0.149       met         round control fans out to 128 state bits
+detector noise sum, first path   -0.115       met         add and compare straight from a pair's power
+tap accumulators                 -0.089       met         one entry register drives 12 taps x 24 bits
+clip flag, write data            -0.060       met         17-bit add, clamp test and saturation in one cycle
+readback data                    +0.548       -0.253      capture register under a bank to the output
+                                                          register under the pins, up to 1.5 mm
+``report_data`` out              +0.233       +0.008      3.85 ns budget left 2.16 ns for the tree's
+                                                          spread, clock to Q and the pin buffer
+===============================  ===========  ==========  ==================================================
+
+The flow's repair met everything but the bank reads at global route, but only
+with a few tens of picoseconds on several classes, and sign-off's extracted
+wires read worse than the estimate. Each class is therefore fixed at its cause:
+
+* Bank read. The SRAM's clock to DOUT (5.34 ns, 5.61 ns derated) with the
+  capture flop's setup and the uncertainty needs 6.15 ns, so the bank must be
+  clocked ahead of its capture registers: each 0.1 ns of advance gains 0.1 ns.
+  The banks' clock pins are taken off the register tree and each bank is fed
+  from a tree net 0.6 to 1.0 ns (slow corner) ahead of its slice's leaves,
+  searched among the nets driven near the bank with room under the fanout
+  limit. Setup into a bank has over 3 ns to spare at that advance (DIN and
+  ADDR setup is negative, WEN and REN at most 0.85 ns), and the same advance
+  covers the banks' hold of up to 1.03 ns on DIN, so the delay cells that
+  release 1.x left on DIN go.
+* Ready ports. ``report_ready`` and ``readback_ready`` go only into the load
+  select of the output and skid registers under their pins, as plain
+  multiplexers in front of the flops, never to a clock gate's enable. The core
+  control learns of a taken verdict from a register one cycle later.
+* Readback data and the report's index check get a register stage on their
+  way across the die. Each adds one cycle to the readback's and the verdict's
+  latency, inside the bounds that ``interface.rst`` states.
+* Detector. The selected taps are registered before the squarers, and the
+  threshold's multiply and compare, the noise sum and the first-path compare
+  each start from registers. Each stage adds a cycle to a segment's pass,
+  inside NUM_TAPS + 30 cycles.
+* Slices. The entry registers are copied for groups of taps, so that no copy
+  drives more than a few dozen loads. The read-modify-write's clamp is decided
+  from the signs of the operands and the sum, apart from the carry chain.
+* STS generator. The block counter's increment and the round control's
+  fanout are split or copied, keeping the first block within 54 cycles of the
+  start.
+
+Port budgets at 6.009 ns, counted from the registers' mean clock arrival:
+
+===============================  =============================================================
+Port group                       Time left inside the block, slow corner
+===============================  =============================================================
+beat bus (2.8 ns)                6.009 - 2.8 - 0.21 - 0.33 = 2.67 ns to the port register
+Ipatov (3.15 ns)                 2.32 ns to the port register
+ready inputs (3.85 ns)           1.62 ns to the multiplexer in front of the output register
+report and readback (3.85 ns)    2.16 ns from the mean clock arrival to the pin
+ring (10.4 ns, ``clk_ring``)     unchanged from release 1.x
+===============================  =============================================================
+
+Hold is unchanged by the period. At the fast corner the tree's delays are
+about half of the slow corner's, and so is a bank's advance, which still
+covers the banks' hold of about 0.3 ns there.
+
+The crossings between the clocks stay bounded to one ``clk_core`` period
+(now 6.009 ns), which the paths met with over 2 ns to spare in the trial.
+``scan_en`` and the shift mode keep their 40 ns period.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare gates in the base layers, so that a change in 2.x
+can be made in metal only. A group of spares stands in every unit's region:
+under each bank among its slice's cells, in the detector's, the STS
+generator's and the ring interface's regions, and in the port band along the
+bottom edge. Each group holds inverters, buffers, NAND2, NOR2, XOR2 and MUX2
+cells, about 1% of the standard-cell area in all (about 7,000 um2 of the
+placed 720,000 um2), shared out by each region's cell area. The spares are
+inserted after the last global placement while the regions still exist,
+placed at their region by query and legalized with the rest. Their inputs are
+tied to the kit's tie cells, their outputs are open, and they and their tie
+cells are marked dont_touch, so that repair never removes or sizes them. Every
+spare is named ``spare_<group>_<index>``.
+
+There are no spare flops. A flop needs a clock net, and a tied clock pin
+would stand as an unclocked register in every timing mode. A change in 2.x
+that needs state must take a register from the design or a new base layer.
+
+The spares carry no function, so they are outside the scan chains, and the
+equivalence check and the gate-level simulations see cells whose outputs
+drive nothing. The floorplan check counts every group in its region.
 
 Release 1.1 ECO
 ---------------

@@ -13,62 +13,83 @@ source $::env(PROJECT_SDC_FILE)
 set_false_path -from [get_ports scan_en]
 
 # Bank clocks
-# The banks' hold times at DIN and ADDR (about 0.3 ns at the fast corner and up
-# to 0.96 ns at the slow one) exceed the clock to output of the registers that
-# launch into them, which took about 900 hold buffers in front of the banks.
-# Setup into the banks has over 4 ns to spare, so each bank is clocked from a
-# tree net well ahead of its own leaf, through one buffer under the bank. The
-# tap is the highest net of the bank's branch that is not inverted, is driven
-# within 400 um of the bank, and comes at most 0.8 ns (slow corner) ahead of
-# the leaf. The tail of tree buffers that drove only the bank is removed.
+# A bank's clock to DOUT is 5.61 ns derated at the slow corner, so its read
+# meets the capture registers under it at 6.009 ns only when the bank is
+# clocked ahead of them. The same advance covers the banks' hold of up to 1.03
+# ns at DIN and ADDR, and setup into the banks keeps over 3 ns. Each bank is
+# therefore taken off its leaf and fed through one buffer under the bank from
+# the nearest tree net that arrives 0.6 to 1.1 ns (slow corner) before the
+# mean clock of its slice's capture registers, has room under the fanout
+# limit of 8 and a driver of size 4 or more, since a small leaf buffer slowed
+# by the extra wire gave up to 0.55 ns of its advance. The tail of tree
+# buffers that drove only the bank is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 400.0]
+set earliest 1.1
+set latest 0.6
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend banks $inst
     }
 }
+
+# Tree nets driven by a buffer, with their arrival, driver place and loads
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_buf_(4|8|16)$} [[$cell getMaster] getName]]} continue
+    set cell_box [$cell getBBox]
+    set arrival [get_property [get_pins [string map {\\ ""} [$cell getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lappend tree_nets [list $net $arrival [$cell_box xMin] [$cell_box yMin] $loads]
+}
+
 set index 0
 foreach bank $banks {
     set name [string map {\\ ""} [$bank getName]]
     set clock_pins [list [$bank findITerm A_CLK] [$bank findITerm B_CLK]]
-    set leaf_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
     set box [[lindex $clock_pins 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [$box yMin]
+    set slice [regsub {\.u_bank\.u_sram$} $name ""]
+    set arrivals {}
+    foreach pin [get_pins -quiet "[string map {[ \\[ ] \\]} $slice].capture_word*/CLK"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} {
+        puts "bank clocks: $name has no capture registers, keeps its leaf"
+        continue
+    }
+    set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-    set net [[lindex $clock_pins 0] getNet]
-    set tap $net
-    set tap_arrival $leaf_arrival
-    set inverted 0
-    while {1} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} break
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_} $master]} break
-        set cell_box [$cell getBBox]
-        if {abs([$cell_box xMin] - $pin_x) + abs([$cell_box yMin] - $pin_y) > $reach} break
-        set arrival [get_property [get_pins [string map {\\ ""} [$cell getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
-        if {!$inverted} {
-            if {$arrival < $leaf_arrival - 0.8} break
+    set tap NULL
+    set tap_arrival 0.0
+    set best_distance 0
+    foreach entry $tree_nets {
+        lassign $entry net arrival x y loads
+        if {$loads >= 7 || $arrival < $capture - $earliest || $arrival > $capture - $latest} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $reach} continue
+        if {$tap eq "NULL" || $distance < $best_distance} {
             set tap $net
             set tap_arrival $arrival
+            set best_distance $distance
         }
-        if {[string match sg13g2_inv_* $master]} {
-            set inverted [expr {!$inverted}]
-        }
-        set net [[$cell findITerm A] getNet]
     }
-    if {$tap eq [[lindex $clock_pins 0] getNet]} {
-        puts "bank clocks: $name keeps its leaf"
+    if {$tap eq "NULL"} {
+        puts "bank clocks: $name found no tree net in its window, keeps its leaf"
         continue
     }
 
@@ -82,6 +103,9 @@ foreach bank $banks {
         -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 8.0}]] \
         -buffer_name bank_clock_$index -net_name bank_clock_net_$index
     [[lindex $clock_pins 0] getNet] setSigType CLOCK
+    foreach entry_index [lsearch -all -index 0 $tree_nets $tap] {
+        lset tree_nets $entry_index 4 [expr {[lindex $tree_nets $entry_index 4] + 1}]
+    }
 
     # Tree buffers left without a load
     foreach net [lsort -unique $old_nets] {
@@ -97,13 +121,15 @@ foreach bank $banks {
             }
             if {$loads || $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
             set upstream [[$driver findITerm A] getNet]
+            set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
             set net $upstream
         }
     }
     incr index
-    puts [format "bank clocks: %s from %s, %.3f ns ahead of its leaf at the tap" $name [$tap getName] [expr {$leaf_arrival - $tap_arrival}]]
+    puts [format "bank clocks: %s from %s at %.3f ns, %.0f um away, capture registers at %.3f ns" $name [$tap getName] \
+        $tap_arrival [ord::dbu_to_microns $best_distance] $capture]
 }
 
 estimate_parasitics -placement
