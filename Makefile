@@ -4,8 +4,11 @@ BUILD_DIR ?= build/korcula_rrx
 DESIGN_JSON ?= design.json
 NUM_TAPS ?= $(shell sed -n 's/.*parameter int NUM_TAPS = \([0-9]*\).*/\1/p' rtl/korcula_rrx.sv)
 THREADS ?= 8
-# clk_core's period, from the one place that sets it for every mode
-CORE_PERIOD_NS ?= $(shell sed -n 's/^ *set core_period \([0-9.]*\)$$/\1/p' constraints/korcula_rrx_grade.tcl)
+# Grade of the build and clk_core's period, from the one place that sets it
+CORE_GRADE ?= 166
+GRADES = 166 142
+grade_period = $(shell echo 'source constraints/korcula_rrx_grade.tcl; puts $$core_period' | CORE_GRADE=$(1) tclsh)
+CORE_PERIOD_NS := $(call grade_period,$(CORE_GRADE))
 
 DESIGN_ROOT ?= $(dir $(abspath $(DESIGN_JSON)))
 BUILD := $(abspath $(BUILD_DIR))
@@ -31,19 +34,23 @@ $(BUILD)/stamps/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) changed"; fi
 endef
 
-# Constraints of the build
+# Constraints of each grade
 # The flow copies its SDC into its results folder, where the grade file beside
-# it is not found, so the layout reads a copy with the build's period typed in.
-# A copy is replaced only when its text changes.
-$(BUILD)/constraints/%.sdc: constraints/%.sdc constraints/korcula_rrx_grade.tcl FORCE
-	@mkdir -p $(@D)
-	@sed 's|^source \[file join \[file dirname \[info script\]\] korcula_rrx_grade.tcl\]$$|set core_period $(CORE_PERIOD_NS)|' $< > $@.new
-	@grep -q "^set core_period [0-9.]*$$" $@.new || { echo "$<: the grade is not sourced"; rm $@.new; false; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "constraints: $@ at $(CORE_PERIOD_NS) ns"; fi
+# it is not found, so the layout reads a copy with the grade's period typed
+# in. A copy is replaced only when its text changes.
+define grade_constraints
+$(BUILD)/constraints/$(1)/%.sdc: constraints/%.sdc constraints/korcula_rrx_grade.tcl FORCE
+	@mkdir -p $$(@D)
+	@sed 's|^source \[file join \[file dirname \[info script\]\] korcula_rrx_grade.tcl\]$$$$|set core_period $(call grade_period,$(1))|' $$< > $$@.new
+	@grep -q "^set core_period [0-9.]*$$$$" $$@.new || { echo "$$<: the grade is not sourced"; rm $$@.new; false; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "constraints: $$@"; fi
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_constraints,$(grade))))
 
 # Stage inputs
+FLOW_SDC = $(BUILD)/constraints/$(CORE_GRADE)
 CONSTRAINTS = constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc constraints/korcula_rrx_grade.tcl \
-              $(BUILD)/constraints/korcula_rrx_func.sdc $(BUILD)/constraints/korcula_rrx_shift.sdc
+              $(FLOW_SDC)/korcula_rrx_func.sdc $(FLOW_SDC)/korcula_rrx_shift.sdc
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) tools/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk $(CONSTRAINTS) \
                    flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
@@ -55,7 +62,8 @@ GRT_INPUTS = $(BUILD)/layout/4_cts.odb $(BUILD)/layout/4_cts.sdc flow/route.mk f
 ROUTE_INPUTS = $(BUILD)/layout/5_1_grt.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
 ECO_INPUTS = $(BUILD)/layout/5_2_route.odb $(BUILD)/layout/5_1_grt.sdc flow/eco.tcl flow/parasitics.tcl $(CONSTRAINTS) tools/flow.mk
 FINAL_INPUTS = $(BUILD)/layout/5_3_eco.odb $(BUILD)/layout/5_1_grt.sdc flow/route.mk
-VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl flow/parasitics.tcl scripts/pin_order.py $(CONSTRAINTS)
+VIEWS_INPUTS = $(BUILD)/layout/6_final.odb flow/block_views.tcl flow/parasitics.tcl scripts/pin_order.py $(CONSTRAINTS) \
+               $(foreach grade,$(GRADES),$(BUILD)/constraints/$(grade)/korcula_rrx_func.sdc $(BUILD)/constraints/$(grade)/korcula_rrx_shift.sdc)
 FINAL_NETLIST = $(BUILD)/final/korcula_rrx.v
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUILD)/synth/korcula_rrx.v
 
@@ -222,13 +230,30 @@ VIEW_TOP_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CELL_LEF=$(PLATFORM
 # corner, Liberty of the cells and the SRAM, model, name of the result
 define view_timing
 	CORNER=$(1) LIB_FILES="$(2)" NETLIST=$(CHECK_VIEWS_DIR)/korcula_rrx.v SPEF_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_$(1).spef \
-	    SDC_FILE=$(BUILD)/constraints/korcula_rrx_func.sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/flat_$(1).tsv \
+	    SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/flat_$(1).tsv \
 	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_flat_timing.tcl > $(CHECK_VIEWS_OUT)/flat_$(1).log 2>&1 \
 	    || { tail -20 $(CHECK_VIEWS_OUT)/flat_$(1).log; false; }
 	$(call model_timing,$(1),$(2),$(3),$(4))
 	python3 scripts/compare_port_timing.py --flat $(CHECK_VIEWS_OUT)/flat_$(1).tsv --model $(CHECK_VIEWS_OUT)/$(4).tsv \
 	    --tolerance $(VIEWS_SLACK_TOLERANCE) > $(CHECK_VIEWS_OUT)/$(4).txt; status=$$?; cat $(CHECK_VIEWS_OUT)/$(4).txt; \
 	    test $$status -eq 0
+endef
+
+# The views' SDC of one grade and mode against the block's own, by the slack
+# of every port of the flat block at the slow corner
+SDC_TOLERANCE = 0.001
+define sdc_timing
+	CORNER=slow LIB_FILES="$(SLOW_LIBS)" NETLIST=$(CHECK_VIEWS_DIR)/korcula_rrx.v SPEF_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_slow.spef \
+	    SDC_FILE=$(BUILD)/constraints/$(1)/korcula_rrx_$(2).sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/sdc_block_$(1)_$(2).tsv \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_flat_timing.tcl > $(CHECK_VIEWS_OUT)/sdc_block_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(CHECK_VIEWS_OUT)/sdc_block_$(1)_$(2).log; false; }
+	CORNER=slow LIB_FILES="$(SLOW_LIBS)" NETLIST=$(CHECK_VIEWS_DIR)/korcula_rrx.v SPEF_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_slow.spef \
+	    SDC_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_$(1)_$(2).sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/sdc_view_$(1)_$(2).tsv \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_flat_timing.tcl > $(CHECK_VIEWS_OUT)/sdc_view_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(CHECK_VIEWS_OUT)/sdc_view_$(1)_$(2).log; false; }
+	python3 scripts/compare_port_timing.py --flat $(CHECK_VIEWS_OUT)/sdc_block_$(1)_$(2).tsv \
+	    --model $(CHECK_VIEWS_OUT)/sdc_view_$(1)_$(2).tsv --tolerance $(SDC_TOLERANCE) > $(CHECK_VIEWS_OUT)/sdc_$(1)_$(2).txt; \
+	    status=$$?; sed 's/^/sdc $(1) $(2): /' $(CHECK_VIEWS_OUT)/sdc_$(1)_$(2).txt; test $$status -eq 0
 endef
 
 define model_timing
@@ -244,6 +269,10 @@ check-views:
 	python3 scripts/check_views.py files $(CHECK_VIEWS_DIR)
 	$(call view_timing,slow,$(SLOW_LIBS),$(CHECK_VIEWS_DIR)/korcula_rrx_slow.lib,model_slow)
 	$(call view_timing,fast,$(FAST_LIBS),$(CHECK_VIEWS_DIR)/korcula_rrx_fast.lib,model_fast)
+	$(call sdc_timing,166,func)
+	$(call sdc_timing,166,shift)
+	$(call sdc_timing,142,func)
+	$(call sdc_timing,142,shift)
 	python3 scripts/check_views.py lef --lef $(CHECK_VIEWS_DIR)/korcula_rrx.lef --def $(CHECK_VIEWS_DEF) \
 	    --pin-order doc/pin_order.csv --pin-order $(CHECK_VIEWS_DIR)/korcula_rrx_pin_order.csv
 	$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CHECK_VIEWS_DIR)/korcula_rrx.gds \
@@ -266,6 +295,14 @@ check-views:
 	grep -q "left edge: the LEF's order differs" $(CHECK_VIEWS_OUT)/lef_bad.txt
 	grep -q "supply pin VSS has shapes on \['Metal5'\]" $(CHECK_VIEWS_OUT)/lef_bad.txt
 	grep -q "obstructions on .*TopMetal2" $(CHECK_VIEWS_OUT)/lef_bad.txt
+	sed '/^set_output_delay 3.8500 .*-max .*report_valid/s/3.8500/3.9000/' $(CHECK_VIEWS_DIR)/korcula_rrx_166_func.sdc > $(CHECK_VIEWS_OUT)/sdc_bad.sdc
+	! cmp -s $(CHECK_VIEWS_DIR)/korcula_rrx_166_func.sdc $(CHECK_VIEWS_OUT)/sdc_bad.sdc
+	CORNER=slow LIB_FILES="$(SLOW_LIBS)" NETLIST=$(CHECK_VIEWS_DIR)/korcula_rrx.v SPEF_FILE=$(CHECK_VIEWS_DIR)/korcula_rrx_slow.spef \
+	    SDC_FILE=$(CHECK_VIEWS_OUT)/sdc_bad.sdc SLACK_FILE=$(CHECK_VIEWS_OUT)/sdc_bad.tsv \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_flat_timing.tcl > $(CHECK_VIEWS_OUT)/sdc_bad.log 2>&1
+	! python3 scripts/compare_port_timing.py --flat $(CHECK_VIEWS_OUT)/sdc_block_166_func.tsv --model $(CHECK_VIEWS_OUT)/sdc_bad.tsv \
+	    --tolerance $(SDC_TOLERANCE) > $(CHECK_VIEWS_OUT)/sdc_bad.txt
+	grep -q "FAIL setup of report_valid is" $(CHECK_VIEWS_OUT)/sdc_bad.txt
 	$(KLAYOUT_PYTHON) scripts/make_bad_views.py gds $(CHECK_VIEWS_OUT)/abstract_srams.gds --macro $(FLOORPLAN_MACRO)
 	! $(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CHECK_VIEWS_OUT)/abstract_srams.gds \
 	    --reference $(CHECK_VIEWS_DIR)/korcula_rrx.gds --macro $(FLOORPLAN_MACRO) \
@@ -282,7 +319,7 @@ scan-en-timing: $(BUILD)/views/korcula_rrx.lef
 	for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
 	    LIB_FILES="$$libs" NETLIST=$(BUILD)/views/korcula_rrx.v SPEF_FILE=$(BUILD)/views/korcula_rrx_$$corner.spef \
-	        SDC_FILE=$(BUILD)/constraints/korcula_rrx_shift.sdc sta -no_init -no_splash -threads $(THREADS) -exit flow/scan_en_timing.tcl \
+	        SDC_FILE=$(FLOW_SDC)/korcula_rrx_shift.sdc sta -no_init -no_splash -threads $(THREADS) -exit flow/scan_en_timing.tcl \
 	        > $(BUILD)/reports/scan_en_$$corner.txt 2>&1 || exit 1; \
 	    grep "^scan_en:" $(BUILD)/reports/scan_en_$$corner.txt || exit 1; \
 	    if grep -q VIOLATED $(BUILD)/reports/scan_en_$$corner.txt; then echo "scan_en misses timing at $$corner"; exit 1; fi; \

@@ -114,10 +114,10 @@ if {[info exists ::env(CORNER)]} {
     puts "derated [dict get $counts early] early and [dict get $counts late] late groups of $lib_file"
 }
 
-# Constraints of one mode, abstract and netlist
+# Constraints of one grade and mode, abstract and netlist
 if {[info exists ::env(MODE)]} {
-    write_sdc $views/${design}_$::env(MODE).sdc
-    if {$::env(MODE) eq "func"} {
+    write_sdc $views/${design}_$::env(GRADE)_$::env(MODE).sdc
+    if {$::env(MODE) eq "func" && [info exists ::env(ABSTRACT)]} {
         write_abstract_lef -bloat_occupied_layers $views/$design.lef
         write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design.v
     }

@@ -18,7 +18,7 @@ export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/korcula_rrx.v
 # Constraints
 # scan_en stays free in the flow's SDC, so that shift paths get hold repair.
 # The SDC is the build's copy with the grade's period typed in.
-export SDC_FILE = $(BUILD_DIR)/constraints/korcula_rrx_func.sdc
+export SDC_FILE = $(BUILD_DIR)/constraints/$(CORE_GRADE)/korcula_rrx_func.sdc
 export SCAN_EN_FREE = 1
 
 # Libraries

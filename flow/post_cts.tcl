@@ -18,21 +18,40 @@ set_false_path -from [get_ports scan_en]
 # clocked ahead of them. The same advance covers the banks' hold of up to 1.03
 # ns at DIN and ADDR, and setup into the banks keeps over 3 ns. Each bank is
 # therefore taken off its leaf and fed through one buffer under the bank from
-# the nearest tree net that arrives 0.6 to 1.1 ns (slow corner) before the
-# mean clock of its slice's capture registers, has room under the fanout
+# the nearest ungated tree net that arrives 0.8 to 1.2 ns (slow corner) before
+# the mean clock of its slice's capture registers, has room under the fanout
 # limit of 8 and a driver of size 4 or more, since a small leaf buffer slowed
-# by the extra wire gave up to 0.55 ns of its advance. The tail of tree
-# buffers that drove only the bank is removed.
+# by the extra wire gave up to 0.55 ns of its advance. Hold repair pads what
+# the advance leaves of the banks' hold. The tail of tree buffers that drove
+# only the bank is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 400.0]
-set earliest 1.1
-set latest 0.6
+set earliest 1.2
+set latest 0.8
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend banks $inst
     }
+}
+
+# A net that reaches the clock port through buffers alone, so that a bank
+# never hangs below a clock gate and misses edges
+proc ungated {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
 }
 
 # Tree nets driven by a buffer, with their arrival, driver place and loads
@@ -51,6 +70,7 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
     if {![regexp {^sg13g2_buf_(4|8|16)$} [[$cell getMaster] getName]]} continue
+    if {![ungated $net]} continue
     set cell_box [$cell getBBox]
     set arrival [get_property [get_pins [string map {\\ ""} [$cell getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
     lappend tree_nets [list $net $arrival [$cell_box xMin] [$cell_box yMin] $loads]

@@ -4,7 +4,8 @@
 # corner are in reference_arrival(CLOCK,early) and reference_arrival(CLOCK,late).
 
 # Clocks
-create_clock -name clk_core -period 7.011 [get_ports clk_core]
+source [file join [file dirname [info script]] .. constraints korcula_rrx_grade.tcl]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 26.04 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -53,7 +54,7 @@ input_budget clk_core 3.85 [get_ports {report_ready readback_ready}]
 output_budget clk_core 3.85 [get_ports {report_data[*] report_valid readback_data[*] readback_valid}]
 
 # clk_core: reset and scan
-set core_half [expr {0.5 * 7.011}]
+set core_half [expr {0.5 * $core_period}]
 input_budget clk_core $core_half [get_ports {rst_core_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 output_budget clk_core $core_half [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 

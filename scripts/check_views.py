@@ -11,7 +11,7 @@ from itertools import zip_longest
 from pathlib import Path
 
 VIEW_FILES = ["{0}.gds", "{0}.lef", "{0}.v", "{0}_slow.lib", "{0}_fast.lib", "{0}_slow.spef", "{0}_fast.spef",
-              "{0}_func.sdc", "{0}_shift.sdc", "{0}_pin_order.csv"]
+              "{0}_166_func.sdc", "{0}_166_shift.sdc", "{0}_142_func.sdc", "{0}_142_shift.sdc", "{0}_pin_order.csv"]
 OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"

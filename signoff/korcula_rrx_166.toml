@@ -13,12 +13,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/korcula_rrx_func.sdc"]
-vars = { CORE_PERIOD_NS = "6.009" }
+vars = { CORE_GRADE = "166" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/korcula_rrx_shift.sdc"]
-vars = { CORE_PERIOD_NS = "6.009" }
+vars = { CORE_GRADE = "166" }
 
 [[inserted]]
 hold = { scan_en = 0 }
