@@ -13,7 +13,7 @@ $(BUILD)/layout/5_2_route.odb: $(BUILD)/stamps/functional_eco.sha256
 	python3 scripts/eco_cones.py --start $(START_BUILD)/final/korcula_rrx.v --patched $(BUILD)/synth/korcula_rrx.v \
 	    --liberty $(SLOW_LIBS) --tcl $(ECO_STAGE)/eco_edits.tcl --summary $(ECO_STAGE)/cones.json
 	DB_FILE=$(START_BUILD)/layout/6_final.odb REPORTS_DIR=$(BUILD)/reports ECO_EDITS=$(ECO_STAGE)/eco_edits.tcl \
-	    LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(BUILD)/constraints/korcula_rrx_func.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	    LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	    SCAN_FLOP=$(FLOORPLAN_SCAN_FLOP) SCAN_CHAINS_IN=$(START_BUILD)/layout/scan_chains.txt \
 	    SCAN_CHAINS_OUT=$(@D)/scan_chains.txt HELD_FILE=$(ECO_STAGE)/held.tcl OUTPUT_DB=$@ \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco_functional.tcl > $(BUILD)/reports/eco_functional.log 2>&1 \
@@ -42,7 +42,7 @@ $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
 	            -exit flow/parasitics.tcl > $(ECO_STAGE)/parasitics.log 2>&1 || { tail -20 $(ECO_STAGE)/parasitics.log; exit 1; }; \
 	        DB_FILE=$(ECO_STAGE)/repair_$$step.odb OUTPUT_DB=$(ECO_STAGE)/repair_$$next.odb REPORTS_DIR=$(BUILD)/reports \
 	            SLOW_SPEF=$(ECO_STAGE)/korcula_rrx_slow.spef FAST_SPEF=$(ECO_STAGE)/korcula_rrx_fast.spef \
-	            SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(BUILD)/constraints/korcula_rrx_$$mode.sdc \
+	            SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_$$mode.sdc \
 	            RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
 	            $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco_$$mode.log 2>&1 \
 	            || { tail -20 $(BUILD)/reports/eco_$$mode.log; exit 1; }; \

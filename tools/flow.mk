@@ -9,7 +9,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(FLOORPLAN_MACRO)_slow_1p08V_125C.lib
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-       BUILD_DIR=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+       BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/korcula_rrx/base
 REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/korcula_rrx/base
 VIEWS = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/write_views.tcl
@@ -18,7 +18,7 @@ VIEWS = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/write_views
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),NUM_TAPS=$(NUM_TAPS) $(shell $(GATESYN) --version)))
 $(BUILD)/synth/korcula_rrx.v: $(BUILD)/stamps/synth.sha256
 	@mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl $(@D) korcula_rrx $(NUM_TAPS) $(BUILD)/constraints/korcula_rrx_func.sdc $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(@D) korcula_rrx $(NUM_TAPS) $(FLOW_SDC)/korcula_rrx_func.sdc $(RTL_FILES) \
 	    > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	python3 scripts/count_cells.py --netlist $@ --liberty $(SLOW_LIBS) | tee $(@D)/logic_cells.txt
@@ -68,7 +68,7 @@ $(BUILD)/layout/3_place.v: $(BUILD)/layout/3_place.def
 # (STA-0366 and the like in the log), a bank out of place or an open supply.
 $(BUILD)/reports/placed_timing.txt: $(BUILD)/layout/3_place.odb flow/placed_checks.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	DB_FILE=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(BUILD)/constraints/korcula_rrx_func.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	DB_FILE=$< LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/placed_checks.tcl > $@.log 2>&1 \
 	    || { grep "check failed" $@.log; tail -20 $@.log; false; }
 	@if grep -E "STA-0(366|367|368|369|370|471)|not found" $@.log; then echo "constraints name objects that do not exist"; false; fi
@@ -143,7 +143,7 @@ check-selftest: $(CHECK_NETLIST)
 # route.mk is repeated here.
 LAYPNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/route.mk) \
-             BUILD_DIR=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYPNR_CTS_ARGS)"
+             BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYPNR_CTS_ARGS)"
 LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/korcula_rrx/base
 
 # Clock tree, then setup and hold repair against the budgets on the tree
@@ -211,7 +211,7 @@ $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
 	    > $(BUILD)/eco/parasitics.log 2>&1
 	DB_FILE=$(BUILD)/layout/5_2_route.odb OUTPUT_DB=$@ REPORTS_DIR=$(BUILD)/reports \
 	    SLOW_SPEF=$(BUILD)/eco/korcula_rrx_slow.spef FAST_SPEF=$(BUILD)/eco/korcula_rrx_fast.spef \
-	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(BUILD)/constraints/korcula_rrx_func.sdc \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc \
 	    RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/eco.log; false; }
@@ -253,12 +253,15 @@ $(BUILD)/views/korcula_rrx.lef: $(BUILD)/stamps/views.sha256
 	    DEF_FILE=$(BUILD)/final/korcula_rrx.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules VIEWS_DIR=$(@D) \
 	    CAP_SCALES="slow 1.12 fast 0.88" openroad -no_init -no_splash -threads $(THREADS) -exit flow/parasitics.tcl \
 	    > $(@D)/parasitics.log 2>&1
-	grep -v "^set_driving_cell" $(BUILD)/constraints/korcula_rrx_func.sdc > $(@D)/timing_model.sdc
+	grep -v "^set_driving_cell" $(FLOW_SDC)/korcula_rrx_func.sdc > $(@D)/timing_model.sdc
 	CORNER=slow SPEF_FILE=$(@D)/korcula_rrx_slow.spef LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/slow.log 2>&1
 	CORNER=fast SPEF_FILE=$(@D)/korcula_rrx_fast.spef LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(@D)/timing_model.sdc $(BLOCK_VIEWS) > $(@D)/fast.log 2>&1
-	for mode in func shift; do \
-	    MODE=$$mode SPEF_FILE=$(@D)/korcula_rrx_slow.spef LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(BUILD)/constraints/korcula_rrx_$$mode.sdc \
-	        $(BLOCK_VIEWS) > $(@D)/$$mode.log 2>&1 || exit 1; \
+	for grade in $(GRADES); do \
+	    for mode in func shift; do \
+	        abstract=; if [ $$grade = $(CORE_GRADE) ]; then abstract=ABSTRACT=1; fi; \
+	        env $$abstract GRADE=$$grade MODE=$$mode SPEF_FILE=$(@D)/korcula_rrx_slow.spef LIB_FILES="$(SLOW_LIBS)" \
+	            SDC_FILE=$(BUILD)/constraints/$$grade/korcula_rrx_$$mode.sdc $(BLOCK_VIEWS) > $(@D)/$${grade}_$$mode.log 2>&1 || exit 1; \
+	    done; \
 	done
 	rm $(@D)/timing_model.sdc
 	grep -h "^derated" $(@D)/slow.log $(@D)/fast.log
