@@ -544,7 +544,10 @@ each derated by 5%. That is 1.0 ns less than at 7.011 ns, so every path that
 had less than 1.0 ns of slack in release 1.1 had to be looked at. We placed
 the 1.1 sources at 6.009 ns with the 1.1 flow and read the worst setup slack
 of each path class after placement repair (ideal clocks) and after global
-routing (built tree, ``flow/path_classes.tcl``):
+routing (built tree, ``flow/path_classes.tcl``). Release 1.1 at 7.011 ns had +0.601
+ns on the slices' flush select and +0.260 ns on the clip flag's clamp add, so
+both would miss by 0.4 and 0.74 ns at 6.009 ns on the 1.1 layout. The trial
+placed them anew, with the results below:
 
 ===============================  ===========  ==========  ==================================================
 Class                            Placement    Global rt.  Cause
@@ -567,7 +570,7 @@ tap accumulators                 -0.089       met         one entry register dri
 clip flag, write data            -0.060       met         17-bit add, clamp test and saturation in one cycle
 readback data                    +0.548       -0.253      capture register under a bank to the output
                                                           register under the pins, up to 1.5 mm
-``report_data`` out              +0.233       +0.008      3.85 ns budget left 2.16 ns for the tree's
+``report_data`` out              +0.233       +0.008      3.85 ns budget leaves 1.95 ns for the tree's
                                                           spread, clock to Q and the pin buffer
 ===============================  ===========  ==========  ==================================================
 
@@ -578,13 +581,16 @@ wires read worse than the estimate. Each class is therefore fixed at its cause:
 * Bank read. The SRAM's clock to DOUT (5.34 ns, 5.61 ns derated) with the
   capture flop's setup and the uncertainty needs 6.15 ns, so the bank must be
   clocked ahead of its capture registers: each 0.1 ns of advance gains 0.1 ns.
-  The banks' clock pins are taken off the register tree and each bank is fed
-  from a tree net 0.6 to 1.0 ns (slow corner) ahead of its slice's leaves,
-  searched among the nets driven near the bank with room under the fanout
-  limit. Setup into a bank has over 3 ns to spare at that advance (DIN and
-  ADDR setup is negative, WEN and REN at most 0.85 ns), and the same advance
-  covers the banks' hold of up to 1.03 ns on DIN, so the delay cells that
-  release 1.x left on DIN go.
+  After the tree is built, each bank's clock pins are taken off their leaf and
+  fed through one buffer under the bank from the nearest tree net that reaches
+  the clock port through buffers alone (never below a clock gate, where the
+  bank would miss edges), arrives 0.8 to 1.2 ns (slow corner) before the mean
+  clock of the slice's capture registers, has room under the fanout limit and
+  a driver of size 4 or more. Setup into a bank keeps over 3 ns at that
+  advance (DIN and ADDR setup is negative, WEN and REN at most 0.85 ns). The
+  advance covers most of the banks' hold at the slow corner (0.96 to 1.03 ns
+  on DIN, 0.78 to 0.89 ns on ADDR), and hold repair pads what is left, at
+  both corners. A bank that finds no such net keeps its leaf and is reported.
 * Ready ports. ``report_ready`` and ``readback_ready`` go only into the load
   select of the output and skid registers under their pins, as plain
   multiplexers in front of the flops, never to a clock gate's enable. The core
@@ -611,17 +617,26 @@ Port group                       Time left inside the block, slow corner
 beat bus (2.8 ns)                6.009 - 2.8 - 0.21 - 0.33 = 2.67 ns to the port register
 Ipatov (3.15 ns)                 2.32 ns to the port register
 ready inputs (3.85 ns)           1.62 ns to the multiplexer in front of the output register
-report and readback (3.85 ns)    2.16 ns from the mean clock arrival to the pin
+report and readback (3.85 ns)    6.009 - 3.85 - 0.21 = 1.95 ns from the mean clock arrival to the pin
 ring (10.4 ns, ``clk_ring``)     unchanged from release 1.x
 ===============================  =============================================================
 
 Hold is unchanged by the period. At the fast corner the tree's delays are
-about half of the slow corner's, and so is a bank's advance, which still
-covers the banks' hold of about 0.3 ns there.
+about half of the slow corner's, and so is a bank's advance, while the banks'
+hold there is 0.33 to 0.37 ns on DIN and 0.28 to 0.34 ns on ADDR. The kit's
+fast SRAM model is at -55 C against the cells' -40 C, so the fast-corner bank
+figures are estimates.
 
-The crossings between the clocks stay bounded to one ``clk_core`` period
-(now 6.009 ns), which the paths met with over 2 ns to spare in the trial.
-``scan_en`` and the shift mode keep their 40 ns period.
+In the functional mode the reset and scan ports take half of the
+``clk_core`` period (3.0045 ns at 6.009 ns, 3.5055 ns at 7.011 ns), and the
+crossings between the clocks stay bounded to one ``clk_core`` period, which
+the paths met with over 2 ns to spare in the trial. The shift mode keeps its
+40 ns period and its 20 ns half-period budgets, and bounds the crossings into
+the clock gates' enables to one functional ``clk_core`` period.
+
+The grade file holds both periods (``166`` and ``142``), and each sign-off
+level and each written SDC of the views names its grade, so one layout is
+signed off at both.
 
 Spare cells
 -----------
