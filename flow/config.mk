@@ -50,3 +50,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/pre_resize.tcl
+export SPARE_SHARE = $(FLOORPLAN_SPARE_SHARE)

@@ -1,7 +1,11 @@
-# Regions off, port buffers at their pins and the scan_en tree, after the last
-# global placement
+# Spare cells, regions off, port buffers at their pins and the scan_en tree,
+# after the last global placement
 
 set block [ord::get_db_block]
+
+# Spare cells
+# They go in while the regions still show where each unit's cells lie.
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Regions
 # The regions have placed each unit's cells once global placement is done. The
