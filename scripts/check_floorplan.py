@@ -3,10 +3,11 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 BOTTOM_ORDER = [('beat_valid', 1), ('beat_data', 96), ('ipatov_index', 10), ('ipatov_amplitude', 25),
@@ -17,6 +18,12 @@ LEFT_PORTS = [('clk_core', 1), ('clk_ring', 1), ('rst_core_n', 1), ('rst_ring_n'
               ('scan_out', 9)]
 SIGNAL_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 CLOCKS = ('clk_core', 'clk_ring')
+SPARE_SET = {'sg13g2_inv_2': 2, 'sg13g2_buf_2': 1, 'sg13g2_nand2_2': 2, 'sg13g2_nor2_2': 2, 'sg13g2_xor2_1': 1,
+             'sg13g2_mux2_1': 1}
+SPARE_TIES = ('sg13g2_tielo', 'sg13g2_tiehi')
+SPARE_GROUPS = [f'slice_{phase}' for phase in range(8)] + ['detector', 'sts_gen', 'ring', 'ingress', 'report',
+                                                           'readback', 'core_ctrl']
+TIE_FANOUT = 8
 
 
 def expand(ports):
@@ -265,6 +272,71 @@ def main():
     check.expect(abs(placed - target) <= tolerance,
                  f'placed design cells and banks fill {placed:.2f}% of the core, outside {target} +- {tolerance}%')
 
+    # Spare cells: whole sets in every group, inside the group's region,
+    # inputs on the group's ties and outputs open
+    spares = {name: c for name, c in design['components'].items() if name.startswith('spare_')}
+    spare_area = sum(math.prod(masters.get(c['master'], {}).get('size', (0.0, 0.0))) for c in spares.values())
+    without_spares = 100.0 * (area - spare_area) / (width * height)
+    band = plan.get('bottom_band')
+    third = plan.get('free_third')
+    backend_band = [third[0]] + band[1:] if band and third else None
+    regions = {'detector': [third, backend_band], 'sts_gen': [third, backend_band], 'ring': [third], 'ingress': [band],
+               'report': [band], 'readback': [band], 'core_ctrl': [band]}
+    for phase in range(8):
+        regions[f'slice_{phase}'] = [plan.get('slices', {}).get(str(phase)), plan.get('captures', {}).get(str(phase))]
+    members = defaultdict(list)
+    for name in spares:
+        match = re.match(r'^spare_(\w+?)_(tie_)?\d+$', name)
+        members[match.group(1) if match else name].append(name)
+    check.expect(set(members) <= set(SPARE_GROUPS),
+                 f'spare cells outside the groups: {sorted(set(members) - set(SPARE_GROUPS))}')
+    ties = {name for name in spares if spares[name]['master'] in SPARE_TIES}
+    sets = 0
+    for group in SPARE_GROUPS:
+        if group not in members:
+            check.expect(False, f'spare group {group} is missing')
+            continue
+        kinds = Counter(spares[name]['master'] for name in members[group])
+        count = kinds['sg13g2_tielo']
+        whole = count > 0 and kinds == Counter({**{cell: count * n for cell, n in SPARE_SET.items()},
+                                                **{tie: count for tie in SPARE_TIES}})
+        check.expect(whole, f'spare group {group} holds {dict(sorted(kinds.items()))}, not whole sets')
+        sets += count if whole else 0
+        boxes = [box for box in regions[group] if box]
+        outside, tied_wrong, wired, overloaded = [], [], [], []
+        for name in members[group]:
+            spare = spares[name]
+            size = masters.get(spare['master'], {}).get('size', (0.0, 0.0))
+            if spare['x'] is None or not any(x1 - 1e-6 <= spare['x'] and spare['x'] + size[0] <= x2 + 1e-6
+                                             and y1 - 1e-6 <= spare['y'] and spare['y'] + size[1] <= y2 + 1e-6
+                                             for x1, y1, x2, y2 in boxes):
+                outside.append(name)
+            for pin, direction in sorted(masters.get(spare['master'], {'pins': {}})['pins'].items()):
+                net = netlist.net_of.get((name, pin))
+                if direction == 'OUTPUT' and name in ties:
+                    loads = [inst for inst, _ in design['nets'].get(net, []) if inst != name]
+                    strangers = [inst for inst in loads if inst not in members[group] or inst in ties]
+                    if not 0 < len(loads) <= TIE_FANOUT or strangers:
+                        overloaded.append(f'{name} ({len(loads)} loads)')
+                elif direction == 'OUTPUT' and net is not None and design['nets'].get(net) != [(name, pin)]:
+                    wired.append(f'{name}/{pin}')
+                elif direction == 'INPUT':
+                    source = netlist.driver(net) if net else None
+                    if source is None or source[0] not in ties or source[0] not in members[group]:
+                        tied_wrong.append(f'{name}/{pin}')
+        check.expect(not outside, f'{len(outside)} spare cells of {group} lie outside its region, '
+                                  f'such as {outside[:3]}')
+        check.expect(not tied_wrong, f'{len(tied_wrong)} spare inputs of {group} are not on a tie of the group, '
+                                     f'such as {tied_wrong[:3]}')
+        check.expect(not wired, f'{len(wired)} spare outputs of {group} are connected, such as {wired[:3]}')
+        check.expect(not overloaded, f'{len(overloaded)} ties of {group} drive more than {TIE_FANOUT} pins or cells '
+                                     f'other than the spare inputs of the group, such as {overloaded[:3]}')
+    share = float(settings['FLOORPLAN_SPARE_SHARE']) / 100.0
+    bank_area = sum(math.prod(masters[macro]['size']) for c in design['components'].values() if c['master'] == macro)
+    planned = share * (area - spare_area - bank_area)
+    check.expect(0.8 * planned <= spare_area <= 1.2 * planned,
+                 f'spare cells take {spare_area:.0f} um2, not within 20% of the planned {planned:.0f} um2')
+
     # Banks: eight, R0, inside the core, by tile
     macro_width, macro_height = masters[macro]['size']
     banks = {name: c for name, c in design['components'].items() if c['master'] == macro}
@@ -421,6 +493,8 @@ def main():
 
     print(f'floorplan check: core {width:.2f} x {height:.2f} um, floorplan utilization {plan["utilization"]}%, '
           f'placed {placed:.2f}%, {len(flops)} scan flops')
+    print(f'floorplan check: {len(spares)} spare cells in {sets} sets, {spare_area:.0f} um2 '
+          f'(planned {planned:.0f} um2), placed {without_spares:.2f}% without them')
     if check.failures:
         print(f'floorplan check: {len(check.failures)} failed, {check.passes} passed')
         sys.exit(1)
