@@ -52,6 +52,7 @@ $(BUILD)/layout/3_place.odb: $(BUILD)/stamps/place.sha256
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(REPORTS)/scan_chains.txt $(@D)/scan_chains.txt
+	cp $(REPORTS)/spare_cells.txt $(@D)/spare_cells.txt
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(@D)/3_stitched.odb
 	cp $(RESULTS)/3_3_place_gp.odb $(@D)/3_place_gp.odb
 	cp $(RESULTS)/3_5_place_dp.odb $(@D)/3_place_dp.odb
@@ -130,6 +131,11 @@ check-selftest: $(CHECK_NETLIST)
 	! python3 scripts/check_beat_exceptions.py tests/cases/beat_exception_bad.sdc
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.json \
 	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 > $(BUILD)/reports/floorplan_bad.log
+	grep -q "spare group ingress is missing" $(BUILD)/reports/floorplan_bad.log
+	grep -q "spare group ring holds .*, not whole sets" $(BUILD)/reports/floorplan_bad.log
+	grep -q "spare cells of detector lie outside its region" $(BUILD)/reports/floorplan_bad.log
+	grep -q "spare inputs of ring are not on a tie of the group, such as \['spare_ring_0/A'\]" $(BUILD)/reports/floorplan_bad.log
+	grep -q "spare outputs of ring are connected, such as \['spare_ring_1/Y'\]" $(BUILD)/reports/floorplan_bad.log
 	! poppy sim tests/cases/reset_x_bad.sv tests/reset/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reports/reset_x_bad.log 2>&1
 	python3 tests/scan/break_chain.py $(CHECK_NETLIST) $(BUILD)/layout/scan_chains.txt 3 $(BUILD)/reports/scan_cut.v
 	! poppy sim -DFUNCTIONAL $(BUILD)/reports/scan_cut.v tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb \
