@@ -21,9 +21,10 @@ set_false_path -from [get_ports scan_en]
 # the nearest ungated tree net that arrives 0.8 to 1.2 ns (slow corner) before
 # the mean clock of its slice's capture registers, has room under the fanout
 # limit of 8 and a driver of size 4 or more, since a small leaf buffer slowed
-# by the extra wire gave up to 0.55 ns of its advance. Hold repair pads what
-# the advance leaves of the banks' hold. The tail of tree buffers that drove
-# only the bank is removed.
+# by the extra wire gave up to 0.55 ns of its advance. Where the tree has no
+# such net within 400 um, the window widens by 0.3 ns each way and the reach
+# doubles. Hold repair pads what the advance leaves of the banks' hold. The
+# tail of tree buffers that drove only the bank is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 400.0]
@@ -76,6 +77,25 @@ foreach net [$block getNets] {
     lappend tree_nets [list $net $arrival [$cell_box xMin] [$cell_box yMin] $loads]
 }
 
+# The nearest tree net with room whose arrival lies in a window
+proc find_tap {tree_nets pin_x pin_y early late reach} {
+    set tap NULL
+    set tap_arrival 0.0
+    set best_distance 0
+    foreach entry $tree_nets {
+        lassign $entry net arrival x y loads
+        if {$loads >= 7 || $arrival < $early || $arrival > $late} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $reach} continue
+        if {$tap eq "NULL" || $distance < $best_distance} {
+            set tap $net
+            set tap_arrival $arrival
+            set best_distance $distance
+        }
+    }
+    return [list $tap $tap_arrival $best_distance]
+}
+
 set index 0
 foreach bank $banks {
     set name [string map {\\ ""} [$bank getName]]
@@ -94,18 +114,13 @@ foreach bank $banks {
     }
     set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-    set tap NULL
-    set tap_arrival 0.0
-    set best_distance 0
-    foreach entry $tree_nets {
-        lassign $entry net arrival x y loads
-        if {$loads >= 7 || $arrival < $capture - $earliest || $arrival > $capture - $latest} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > $reach} continue
-        if {$tap eq "NULL" || $distance < $best_distance} {
-            set tap $net
-            set tap_arrival $arrival
-            set best_distance $distance
+    lassign [find_tap $tree_nets $pin_x $pin_y [expr {$capture - $earliest}] [expr {$capture - $latest}] $reach] \
+        tap tap_arrival best_distance
+    if {$tap eq "NULL"} {
+        lassign [find_tap $tree_nets $pin_x $pin_y [expr {$capture - $earliest - 0.3}] [expr {$capture - $latest + 0.3}] \
+            [expr {2 * $reach}]] tap tap_arrival best_distance
+        if {$tap ne "NULL"} {
+            puts "bank clocks: $name takes a net outside its window"
         }
     }
     if {$tap eq "NULL"} {
