@@ -98,12 +98,13 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 	python3 scripts/pin_order.py $< -o doc/pin_order.csv
 
 # Whole sign-off from the checkout to GDS, with the own checks on the final
-# netlist
+# netlist, then both grades on the one layout
 
 signoff: final views
 	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
+	signoff run $(SIGNOFF_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Functional ECO on the routed database
