@@ -89,9 +89,21 @@ foreach name [array names master_of] {
 }
 set changed [concat $added $resized]
 
+# Nets left without wires
+# The setup repair can try a buffer on a net and take it back, which leaves
+# the net's wires destroyed with no cell changed (426 open nets in one run).
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unwired $net
+    }
+}
+
 # Legalize and reroute the touched nets
 set rerouted 0
-if {[llength $changed] || $removed} {
+if {[llength $changed] || $removed || [llength $unwired]} {
     set_routing_layers -signal Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.45
@@ -111,6 +123,9 @@ if {[llength $changed] || $removed} {
             }
         }
     }
+    foreach net $unwired {
+        dict set touched [$net getName] $net
+    }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -126,7 +141,7 @@ if {[llength $changed] || $removed} {
 set report [open $reports/eco.txt w]
 puts $report [join $before \n]
 puts $report [join [timing_summary after] \n]
-puts $report "changes: added [llength $added] resized [llength $resized] removed $removed rerouted_nets $rerouted"
+puts $report "changes: added [llength $added] resized [llength $resized] removed $removed rerouted_nets $rerouted unwired [llength $unwired]"
 foreach inst [lrange $changed 0 49] {
     puts $report "changed: [$inst getName] [[$inst getMaster] getName]"
 }
