@@ -2,8 +2,6 @@
 # routing and the post-route repair in the ECO's build folder
 
 ECO_STAGE = $(BUILD)/eco
-ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef
-ECO_ROUNDS = 3
 
 # New registers and their cones into the routed start database
 $(eval $(call content_stamp,functional_eco,$(START_BUILD)/layout/6_final.odb $(START_BUILD)/final/korcula_rrx.v \
@@ -28,36 +26,10 @@ $(BUILD)/layout/5_1_grt.sdc: $(BUILD)/layout/5_2_route.odb
 $(eval $(call content_stamp,eco,$(BUILD)/layout/5_2_route.odb flow/eco.tcl flow/eco_fill_back.tcl flow/parasitics.tcl \
     $(CONSTRAINTS) tools/eco.mk,$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
-	@mkdir -p $(BUILD)/reports $(ECO_STAGE)
-	rm -f $(ECO_STAGE)/repair_*.odb $(BUILD)/reports/eco_rounds.txt
-	cp $(BUILD)/layout/5_2_route.odb $(ECO_STAGE)/repair_0.odb
-	@step=0; round=1; \
-	while true; do \
-	    changed=0; \
-	    for mode in func shift; do \
-	        next=$$((step + 1)); \
-	        DB_FILE=$(ECO_STAGE)/repair_$$step.odb DEF_FILE=$(ECO_STAGE)/repair.def $(VIEWS) > $(ECO_STAGE)/def.log 2>&1 || exit 1; \
-	        LEF_FILES="$(ECO_LEFS)" DEF_FILE=$(ECO_STAGE)/repair.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
-	            VIEWS_DIR=$(ECO_STAGE) CAP_SCALES="slow 1.12 fast 0.88" openroad -no_init -no_splash -threads $(THREADS) \
-	            -exit flow/parasitics.tcl > $(ECO_STAGE)/parasitics.log 2>&1 || { tail -20 $(ECO_STAGE)/parasitics.log; exit 1; }; \
-	        DB_FILE=$(ECO_STAGE)/repair_$$step.odb OUTPUT_DB=$(ECO_STAGE)/repair_$$next.odb REPORTS_DIR=$(BUILD)/reports \
-	            SLOW_SPEF=$(ECO_STAGE)/korcula_rrx_slow.spef FAST_SPEF=$(ECO_STAGE)/korcula_rrx_fast.spef \
-	            SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_$$mode.sdc \
-	            RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
-	            $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco_$$mode.log 2>&1 \
-	            || { tail -20 $(BUILD)/reports/eco_$$mode.log; exit 1; }; \
-	        sed "s/^/round $$round $$mode /" $(BUILD)/reports/eco.txt | head -5 | tee -a $(BUILD)/reports/eco_rounds.txt; \
-	        grep -q "^changes: added 0 resized 0 removed 0 " $(BUILD)/reports/eco.txt || changed=1; \
-	        step=$$next; \
-	    done; \
-	    if [ $$changed -eq 0 ]; then break; fi; \
-	    if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: timing still repaired after $(ECO_ROUNDS) rounds"; exit 1; fi; \
-	    round=$$((round + 1)); \
-	done; \
-	if tail -n 10 $(BUILD)/reports/eco_rounds.txt | grep "after:" | grep -q -- "_wns -"; then \
+	$(call repair_rounds,$(BUILD)/layout/5_2_route.odb,$(ECO_STAGE),$(ECO_STAGE)/repaired.odb)
+	@if tail -n 10 $(BUILD)/reports/eco_rounds.txt | grep "after:" | grep -q -- "_wns -"; then \
 	    echo "eco: a corner misses timing after the last round"; exit 1; \
-	fi; \
-	cp $(ECO_STAGE)/repair_$$step.odb $(ECO_STAGE)/repaired.odb
+	fi
 	DB_FILE=$(ECO_STAGE)/repaired.odb HELD_FILE=$(ECO_STAGE)/held.tcl REPORT_FILE=$(BUILD)/reports/eco_fill_back.txt OUTPUT_DB=$@ \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco_fill_back.tcl > $(BUILD)/reports/eco_fill_back.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/eco_fill_back.log; false; }

@@ -189,6 +189,39 @@ $(BUILD)/layout/5_1_grt.def: $(BUILD)/layout/5_1_grt.odb
 
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# Repair rounds on a routed database: $(1) start, $(2) work folder, $(3) result
+# Each step extracts the layout as sign-off does and repairs one mode.
+ECO_ROUNDS = 3
+ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef
+define repair_rounds
+	@mkdir -p $(BUILD)/reports $(2)
+	rm -f $(2)/repair_*.odb $(BUILD)/reports/eco_rounds.txt
+	cp $(1) $(2)/repair_0.odb
+	@step=0; round=1; \
+	while true; do \
+	    changed=0; \
+	    for mode in func shift; do \
+	        next=$$((step + 1)); \
+	        DB_FILE=$(2)/repair_$$step.odb DEF_FILE=$(2)/repair.def $(VIEWS) > $(2)/def.log 2>&1 || exit 1; \
+	        LEF_FILES="$(ECO_LEFS)" DEF_FILE=$(2)/repair.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	            VIEWS_DIR=$(2) CAP_SCALES="slow 1.12 fast 0.88" openroad -no_init -no_splash -threads $(THREADS) \
+	            -exit flow/parasitics.tcl > $(2)/parasitics.log 2>&1 || { tail -20 $(2)/parasitics.log; exit 1; }; \
+	        DB_FILE=$(2)/repair_$$step.odb OUTPUT_DB=$(2)/repair_$$next.odb REPORTS_DIR=$(BUILD)/reports \
+	            SLOW_SPEF=$(2)/korcula_rrx_slow.spef FAST_SPEF=$(2)/korcula_rrx_fast.spef \
+	            SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_$$mode.sdc \
+	            RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
+	            $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco_$$mode.log 2>&1 \
+	            || { tail -20 $(BUILD)/reports/eco_$$mode.log; exit 1; }; \
+	        sed "s/^/round $$round $$mode /" $(BUILD)/reports/eco.txt | head -5 | tee -a $(BUILD)/reports/eco_rounds.txt; \
+	        grep -q "^changes: added 0 resized 0 removed 0 " $(BUILD)/reports/eco.txt || changed=1; \
+	        step=$$next; \
+	    done; \
+	    if [ $$changed -eq 0 ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	    round=$$((round + 1)); \
+	done; \
+	cp $(2)/repair_$$step.odb $(3)
+endef
+
 ifeq ($(FUNCTIONAL_ECO),)
 # Detailed routing, with antenna repair on the routed nets
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(shell $(LAYPNR) -version)))
@@ -206,22 +239,13 @@ $(BUILD)/layout/5_2_route.def: $(BUILD)/layout/5_2_route.odb
 	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
 
 # Post-route repair of timing on extracted parasitics at both corners, with
-# the touched nets routed again
+# the touched nets routed again, in the functional and then the shift mode,
+# round after round until a round changes nothing, at most three rounds
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/5_3_eco.odb: $(BUILD)/stamps/eco.sha256
-	@mkdir -p $(BUILD)/reports $(BUILD)/eco
-	DB_FILE=$(BUILD)/layout/5_2_route.odb DEF_FILE=$(BUILD)/eco/5_2_route.def $(VIEWS)
-	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef" \
-	    DEF_FILE=$(BUILD)/eco/5_2_route.def RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules VIEWS_DIR=$(BUILD)/eco \
-	    CAP_SCALES="slow 1.12 fast 0.88" openroad -no_init -no_splash -threads $(THREADS) -exit flow/parasitics.tcl \
-	    > $(BUILD)/eco/parasitics.log 2>&1
-	DB_FILE=$(BUILD)/layout/5_2_route.odb OUTPUT_DB=$@ REPORTS_DIR=$(BUILD)/reports \
-	    SLOW_SPEF=$(BUILD)/eco/korcula_rrx_slow.spef FAST_SPEF=$(BUILD)/eco/korcula_rrx_fast.spef \
-	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc \
-	    RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
-	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 \
-	    || { tail -20 $(BUILD)/reports/eco.log; false; }
-	cat $(BUILD)/reports/eco.txt
+	$(call repair_rounds,$(BUILD)/layout/5_2_route.odb,$(BUILD)/eco,$@)
+	@if tail -n 10 $(BUILD)/reports/eco_rounds.txt | grep "after:" | grep -q -- "_wns -"; then \
+	    echo "eco: a corner still misses timing after the last round, left to sign-off"; fi
 
 else
 include tools/eco.mk
