@@ -2,8 +2,10 @@
 // Each segment is read from the banks twice. Pass one squares two taps a
 // cycle and keeps the peak and the noise sum, then the threshold is formed
 // while pass two reads back from the peak's pair to taps 0 and 1 and keeps
-// the lowest tap above it. The result is held until it is taken, and the
-// next segment starts in the following cycle.
+// the lowest tap above it. Every compare on a pair's powers lands in a flag
+// register, and the peak and first path are updated from those flags a cycle
+// later. The result is held until it is taken, and the next segment starts
+// in the cycle after that.
 module krx_detector #(
   parameter int NUM_TAPS = 128
 ) (
@@ -34,13 +36,16 @@ module krx_detector #(
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
+    SCAN_END,
     PEAK,
     SEARCH,
+    SEARCH_END,
     HOLD
   } phase_t;
 
   phase_t phase;
   logic [1:0] segment;
+  logic next_segment;
 
   logic [6:0] issue_pair;
   logic [6:0] issue_next_pair;
@@ -61,21 +66,31 @@ module krx_detector #(
   logic [31:0] power [2];
 
   logic [6:0] exit_pair;
+  logic peak_update;
+  logic peak_even;
   logic [7:0] peak_index;
   logic [31:0] peak_power;
   logic [36:0] noise_sum;
+  logic noise_active;
   logic noise_ready;
 
-  logic [31:0] product_low;
-  logic [35:0] product_high;
-  logic product_of_peak;
-  logic product_valid;
+  logic [31:0] work_low;
+  logic [35:0] work_high;
+  logic sum_valid;
+  logic sum_of_peak;
+  logic term_valid;
+  logic term_of_peak;
+  logic threshold_raise;
   logic [35:0] threshold;
 
+  logic path_hit;
+  logic path_even;
   logic [7:0] first_path;
   logic found;
 
   // Sequencing
+  // A taken result starts the next segment through a register, so that the
+  // report's ready reaches no read or clock gate in the same cycle.
   logic take;
   logic last_segment;
   logic launch_scan;
@@ -85,7 +100,7 @@ module krx_detector #(
 
   assign take = (phase == HOLD) && result_ready;
   assign last_segment = ({1'b0, segment} + 3'd1) == seg_count;
-  assign launch_scan = ((phase == IDLE) && start) || (take && !last_segment);
+  assign launch_scan = ((phase == IDLE) && start) || next_segment;
   assign launch_search = phase == PEAK;
   assign scan_exit = power_valid && (phase == SCAN);
   assign search_exit = power_valid && (phase == SEARCH);
@@ -96,9 +111,11 @@ module krx_detector #(
     end else begin
       case (phase)
         IDLE: if (start) phase <= SCAN;
-        SCAN: if (scan_exit && exit_pair == LAST_PAIR) phase <= PEAK;
+        SCAN: if (scan_exit && exit_pair == LAST_PAIR) phase <= SCAN_END;
+        SCAN_END: phase <= PEAK;
         PEAK: phase <= SEARCH;
-        SEARCH: if (search_exit && exit_pair == 7'd0) phase <= HOLD;
+        SEARCH: if (search_exit && exit_pair == 7'd0) phase <= SEARCH_END;
+        SEARCH_END: phase <= HOLD;
         HOLD: if (take) phase <= last_segment ? IDLE : SCAN;
         default: phase <= IDLE;
       endcase
@@ -106,10 +123,12 @@ module krx_detector #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abort) begin
+      next_segment <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= take && last_segment && !abort;
+      next_segment <= take && !last_segment;
+      done <= take && last_segment;
     end
   end
 
@@ -313,35 +332,90 @@ module krx_detector #(
     end
   end
 
-  // Peak
-  // The three compares run side by side. The even tap wins a tie within the
-  // pair and the held peak wins a tie with a later pair.
-  logic first_pair;
+  // Work registers
+  // During the scan they hold the previous pair's powers for the peak
+  // update. After it they take the threshold's two nibble products, the low
+  // one without its bottom four bits, which fall below every term, and then
+  // their sum in the high one.
+  logic work_clk;
+  logic product_start;
+  logic [7:0] multiplier;
   logic even_wins;
+
+  assign product_start = (phase == SCAN_END) || (term_valid && !term_of_peak);
+  assign multiplier = term_valid ? peak_frac : noise_mult;
+
+  krx_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (scan_exit || product_start || sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (scan_exit) begin
+      work_low <= power[0];
+      work_high <= {4'd0, power[1]};
+      peak_even <= even_wins;
+    end else if (product_start) begin
+      work_low <= 32'((36'(noise_sum[31:0]) * multiplier[3:0]) >> 4);
+      work_high <= noise_sum[31:0] * multiplier[7:4];
+      sum_of_peak <= term_valid;
+    end else begin
+      work_high <= {4'd0, work_low} + work_high;
+      term_of_peak <= sum_of_peak;
+    end
+  end
+
+  // Peak
+  // The pair is compared with the peak as it stands after the previous
+  // pair's pending update. The even tap wins a tie within the pair and the
+  // held peak wins a tie with a later pair. The peak starts at zero, which
+  // the first pair replaces unless both its taps are zero.
+  logic [31:0] next_peak;
   logic even_above;
   logic odd_above;
   logic peak_clk;
 
-  assign first_pair = exit_pair == 7'd0;
+  assign next_peak = !peak_update ? peak_power : peak_even ? work_low : work_high[31:0];
   assign even_wins = power[0] >= power[1];
-  assign even_above = first_pair || (power[0] > peak_power);
-  assign odd_above = first_pair || (power[1] > peak_power);
+  assign even_above = power[0] > next_peak;
+  assign odd_above = power[1] > next_peak;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      peak_update <= 1'b0;
+    end else begin
+      peak_update <= scan_exit && (even_wins ? even_above : odd_above);
+    end
+  end
 
   krx_clock_gate u_peak_gate (
     .clk         (clk),
-    .enable      (scan_exit && (even_wins ? even_above : odd_above)),
+    .enable      (launch_scan || peak_update),
     .test_enable (scan_en),
     .gated_clk   (peak_clk)
   );
 
   always_ff @(posedge peak_clk) begin
-    peak_power <= even_wins ? power[0] : power[1];
-    peak_index <= {exit_pair, !even_wins};
+    if (launch_scan) begin
+      peak_power <= 32'd0;
+      peak_index <= 8'd0;
+    end else begin
+      peak_power <= peak_even ? work_low : work_high[31:0];
+      peak_index <= {exit_pair - 7'd1, !peak_even};
+    end
   end
 
   // Noise floor
+  // Once its pairs are summed, the noise sum is shifted down to the noise
+  // floor, and after the noise term's product it takes the peak power. It is
+  // then the multiplicand of both terms.
   logic [6:0] noise_pairs;
   logic [31:0] noise_floor;
+  logic noise_add;
+  logic noise_last;
+  logic load_peak;
   logic noise_clk;
 
   always_comb begin
@@ -360,80 +434,69 @@ module krx_detector #(
     endcase
   end
 
+  assign noise_add = scan_exit && noise_active;
+  assign noise_last = exit_pair == noise_pairs - 7'd1;
+  assign load_peak = sum_valid && !sum_of_peak;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      noise_active <= 1'b0;
+      noise_ready <= 1'b0;
+    end else begin
+      noise_active <= launch_scan || (noise_active && !(scan_exit && noise_last));
+      noise_ready <= noise_add && noise_last;
+    end
+  end
+
   krx_clock_gate u_noise_gate (
     .clk         (clk),
-    .enable      (scan_exit && (exit_pair < noise_pairs)),
+    .enable      (launch_scan || noise_add || noise_ready || load_peak),
     .test_enable (scan_en),
     .gated_clk   (noise_clk)
   );
 
   always_ff @(posedge noise_clk) begin
-    noise_sum <= (first_pair ? 37'd0 : noise_sum) + 37'(power[0]) + 37'(power[1]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      noise_ready <= 1'b0;
+    if (noise_add) begin
+      noise_sum <= noise_sum + 37'(power[0]) + 37'(power[1]);
+    end else if (launch_scan) begin
+      noise_sum <= 37'd0;
+    end else if (noise_ready) begin
+      noise_sum <= 37'(noise_floor);
     end else begin
-      noise_ready <= scan_exit && (exit_pair == noise_pairs - 7'd1);
+      noise_sum <= 37'(peak_power);
     end
   end
 
   // Threshold
-  // One 32x8 multiplier serves both terms, the noise term once the noise sum
-  // is complete and the peak term in the PEAK cycle. Its two nibble products
-  // are registered before the sum, the low one without its bottom four bits,
-  // which fall below every term.
-  logic product_start;
-  logic [31:0] multiplicand;
-  logic [7:0] multiplier;
-  logic product_clk;
-
-  assign product_start = noise_ready || launch_search;
-  assign multiplicand = launch_search ? peak_power : noise_floor;
-  assign multiplier = launch_search ? peak_frac : noise_mult;
-
-  krx_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (product_start),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_low <= 32'((36'(multiplicand) * multiplier[3:0]) >> 4);
-    product_high <= multiplicand * multiplier[7:4];
-    product_of_peak <= launch_search;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= product_start;
-    end
-  end
-
-  logic [35:0] product;
+  // The noise term is formed in the last scan cycle and the peak term right
+  // after it. The peak term is compared with the noise term in one cycle and
+  // replaces it in the next, all before the first pass-two power arrives.
   logic [35:0] peak_term;
   logic threshold_clk;
 
-  assign product = {4'd0, product_low} + product_high;
-  assign peak_term = {4'd0, product[35:4]};
+  assign peak_term = {4'd0, work_high[35:4]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      sum_valid <= 1'b0;
+      term_valid <= 1'b0;
+      threshold_raise <= 1'b0;
+    end else begin
+      sum_valid <= product_start;
+      term_valid <= sum_valid;
+      threshold_raise <= term_valid && term_of_peak && (peak_term > threshold);
+    end
+  end
 
   krx_clock_gate u_threshold_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      ((term_valid && !term_of_peak) || threshold_raise),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );
 
   always_ff @(posedge threshold_clk) begin
-    if (!product_of_peak) begin
-      threshold <= product;
-    end else begin
-      threshold <= (peak_term > threshold) ? peak_term : threshold;
-    end
+    threshold <= threshold_raise ? peak_term : work_high;
   end
 
   // Backward search
@@ -446,9 +509,21 @@ module krx_detector #(
   assign odd_hit = ({4'd0, power[1]} > threshold)
                 && !((exit_pair == peak_index[7:1]) && !peak_index[0]);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      path_hit <= 1'b0;
+    end else begin
+      path_hit <= search_exit && (even_hit || odd_hit);
+    end
+  end
+
+  always_ff @(posedge exit_clk) begin
+    path_even <= even_hit;
+  end
+
   krx_clock_gate u_path_gate (
     .clk         (clk),
-    .enable      (launch_search || (search_exit && (even_hit || odd_hit))),
+    .enable      (launch_search || path_hit),
     .test_enable (scan_en),
     .gated_clk   (path_clk)
   );
@@ -458,7 +533,7 @@ module krx_detector #(
       first_path <= peak_index;
       found <= 1'b0;
     end else begin
-      first_path <= {exit_pair, !even_hit};
+      first_path <= {exit_pair + 7'd1, !path_even};
       found <= 1'b1;
     end
   end
