@@ -2,10 +2,10 @@
 // Each segment is read from the banks twice. Pass one squares two taps a
 // cycle and keeps the peak and the noise sum, then the threshold is formed
 // while pass two reads back from the peak's pair to taps 0 and 1 and keeps
-// the lowest tap above it. Every compare on a pair's powers lands in a flag
-// register, and the peak and first path are updated from those flags a cycle
-// later. The result is held until it is taken, and the next segment starts
-// in the cycle after that.
+// the lowest tap above it. Every compare of two words lands in flag
+// registers as halves, and the peak, threshold and first path are updated
+// from those flags a cycle later. The result is held until it is taken, and
+// the next segment starts in the cycle after that.
 module krx_detector #(
   parameter int NUM_TAPS = 128
 ) (
@@ -60,14 +60,19 @@ module krx_detector #(
 
   logic signed [15:0] tap_i [2];
   logic signed [15:0] tap_q [2];
-  logic [14:0] high_square [2][2];
-  logic [15:0] low_square [2][2];
-  logic signed [16:0] cross_product [2][2];
+  logic [13:0] high_square [2][2];
+  logic [14:0] low_square [2][2];
+  logic signed [15:0] cross_product [2][2];
   logic [31:0] power [2];
 
   logic [6:0] exit_pair;
-  logic peak_update;
-  logic peak_even;
+  logic peak_valid;
+  logic previous_valid;
+  logic [2:0] odd_wins_halves;
+  logic [2:0] even_halves;
+  logic [2:0] odd_halves;
+  logic [2:0] even_previous_halves;
+  logic [2:0] odd_previous_halves;
   logic [7:0] peak_index;
   logic [31:0] peak_power;
   logic [36:0] noise_sum;
@@ -76,17 +81,32 @@ module krx_detector #(
 
   logic [31:0] work_low;
   logic [35:0] work_high;
+  logic [7:0] multiplier;
   logic sum_valid;
   logic sum_of_peak;
   logic term_valid;
   logic term_of_peak;
-  logic threshold_raise;
-  logic [35:0] threshold;
+  logic raise_valid;
+  logic [2:0] raise_halves;
+  logic [31:0] threshold;
+  logic threshold_over;
 
-  logic path_hit;
-  logic path_even;
+  logic path_valid;
   logic [7:0] first_path;
   logic found;
+
+  // Split compares
+  // A compare of two 32-bit words is registered as high half greater, high
+  // halves equal and low half greater, and the halves are combined a cycle
+  // later. Synthesis builds a compare with slack as a ripple chain, which at
+  // 32 bits fills the cycle on its own.
+  function automatic logic [2:0] greater_halves(input logic [31:0] a, input logic [31:0] b);
+    greater_halves = {a[31:16] > b[31:16], a[31:16] == b[31:16], a[15:0] > b[15:0]};
+  endfunction
+
+  function automatic logic greater(input logic [2:0] halves);
+    greater = halves[2] || (halves[1] && halves[0]);
+  endfunction
 
   // Sequencing
   // A taken result starts the next segment through a register, so that the
@@ -263,9 +283,13 @@ module krx_detector #(
   // Squares
   // Each value is split into a signed high byte and an unsigned low byte, and
   // only the byte products are formed here, index 0 for I and 1 for Q. The
-  // power stage adds (high << 16) + (cross << 9) + low for both.
+  // power stage adds (high << 16) + (cross << 9) + low for both. The cross
+  // product lies within -128 x 255 and 127 x 255, so 16 bits hold it, and bit
+  // 1 of a square is always zero, so it is not stored.
   logic square_clk;
   logic signed [15:0] component [2][2];
+  logic [14:0] high_full [2][2];
+  logic [15:0] low_full [2][2];
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
@@ -281,12 +305,20 @@ module krx_detector #(
     .gated_clk   (square_clk)
   );
 
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < 2; c++) begin
+        high_full[t][c] = 15'($signed(component[t][c][15:8]) * $signed(component[t][c][15:8]));
+        low_full[t][c] = component[t][c][7:0] * component[t][c][7:0];
+      end
+    end
+  end
+
   always_ff @(posedge square_clk) begin
     for (int t = 0; t < 2; t++) begin
       for (int c = 0; c < 2; c++) begin
-        high_square[t][c] <= 15'($signed(component[t][c][15:8])
-                               * $signed(component[t][c][15:8]));
-        low_square[t][c] <= component[t][c][7:0] * component[t][c][7:0];
+        high_square[t][c] <= {high_full[t][c][14:2], high_full[t][c][0]};
+        low_square[t][c] <= {low_full[t][c][15:2], low_full[t][c][0]};
         cross_product[t][c] <= $signed(component[t][c][15:8]) * $signed({1'b0, component[t][c][7:0]});
       end
     end
@@ -303,10 +335,12 @@ module krx_detector #(
 
   always_ff @(posedge power_clk) begin
     for (int t = 0; t < 2; t++) begin
-      power[t] <= {1'b0, high_square[t][0], low_square[t][0]}
-                + {1'b0, high_square[t][1], low_square[t][1]}
-                + {{6{cross_product[t][0][16]}}, cross_product[t][0], 9'd0}
-                + {{6{cross_product[t][1][16]}}, cross_product[t][1], 9'd0};
+      power[t] <= {1'b0, high_square[t][0][13:1], 1'b0, high_square[t][0][0],
+                   low_square[t][0][14:1], 1'b0, low_square[t][0][0]}
+                + {1'b0, high_square[t][1][13:1], 1'b0, high_square[t][1][0],
+                   low_square[t][1][14:1], 1'b0, low_square[t][1][0]}
+                + {{7{cross_product[t][0][15]}}, cross_product[t][0], 9'd0}
+                + {{7{cross_product[t][1][15]}}, cross_product[t][1], 9'd0};
     end
   end
 
@@ -339,11 +373,8 @@ module krx_detector #(
   // their sum in the high one.
   logic work_clk;
   logic product_start;
-  logic [7:0] multiplier;
-  logic even_wins;
 
   assign product_start = (phase == SCAN_END) || (term_valid && !term_of_peak);
-  assign multiplier = term_valid ? peak_frac : noise_mult;
 
   krx_clock_gate u_work_gate (
     .clk         (clk),
@@ -356,7 +387,6 @@ module krx_detector #(
     if (scan_exit) begin
       work_low <= power[0];
       work_high <= {4'd0, power[1]};
-      peak_even <= even_wins;
     end else if (product_start) begin
       work_low <= 32'((36'(noise_sum[31:0]) * multiplier[3:0]) >> 4);
       work_high <= noise_sum[31:0] * multiplier[7:4];
@@ -368,25 +398,59 @@ module krx_detector #(
   end
 
   // Peak
-  // The pair is compared with the peak as it stands after the previous
-  // pair's pending update. The even tap wins a tie within the pair and the
-  // held peak wins a tie with a later pair. The peak starts at zero, which
-  // the first pair replaces unless both its taps are zero.
-  logic [31:0] next_peak;
-  logic even_above;
-  logic odd_above;
+  // A pair's larger power is compared with the peak held before the
+  // previous pair and with the previous pair's larger power, and it replaces
+  // the peak when it lies above both. Neither compare waits for the previous
+  // pair's update. The even tap wins a tie within the pair and the held peak
+  // wins a tie with a later pair. The peak starts at zero, which the first
+  // pair replaces unless both its taps are zero.
+  logic peak_even;
+  logic above_peak;
+  logic above_previous;
+  logic peak_update;
+  logic [31:0] previous_max;
   logic peak_clk;
 
-  assign next_peak = !peak_update ? peak_power : peak_even ? work_low : work_high[31:0];
-  assign even_wins = power[0] >= power[1];
-  assign even_above = power[0] > next_peak;
-  assign odd_above = power[1] > next_peak;
+  assign peak_even = !greater(odd_wins_halves);
+  assign above_peak = greater(peak_even ? even_halves : odd_halves);
+  assign above_previous = greater(peak_even ? even_previous_halves : odd_previous_halves);
+  assign peak_update = peak_valid && above_peak && (above_previous || !previous_valid);
+  assign previous_max = peak_even ? work_low : work_high[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      peak_update <= 1'b0;
+      peak_valid <= 1'b0;
+      previous_valid <= 1'b0;
     end else begin
-      peak_update <= scan_exit && (even_wins ? even_above : odd_above);
+      peak_valid <= scan_exit;
+      previous_valid <= peak_valid;
+    end
+  end
+
+  // Pass one compares with the peak and pass two, through the same
+  // comparators, with the threshold.
+  logic [31:0] level;
+  logic [2:0] even_level_halves;
+  logic [2:0] odd_level_halves;
+  logic [2:0] threshold_mask;
+  logic odd_allowed;
+
+  assign level = (phase == SEARCH) ? threshold : peak_power;
+  assign even_level_halves = greater_halves(power[0], level);
+  assign odd_level_halves = greater_halves(power[1], level);
+  assign threshold_mask = threshold_over ? 3'b001 : 3'b111;
+  assign odd_allowed = !((exit_pair == peak_index[7:1]) && !peak_index[0]);
+
+  always_ff @(posedge exit_clk) begin
+    if (phase == SEARCH) begin
+      even_halves <= even_level_halves & threshold_mask;
+      odd_halves <= odd_level_halves & threshold_mask & {3{odd_allowed}};
+    end else begin
+      odd_wins_halves <= greater_halves(power[1], power[0]);
+      even_halves <= even_level_halves;
+      odd_halves <= odd_level_halves;
+      even_previous_halves <= greater_halves(power[0], previous_max);
+      odd_previous_halves <= greater_halves(power[1], previous_max);
     end
   end
 
@@ -410,7 +474,8 @@ module krx_detector #(
   // Noise floor
   // Once its pairs are summed, the noise sum is shifted down to the noise
   // floor, and after the noise term's product it takes the peak power. It is
-  // then the multiplicand of both terms.
+  // then the multiplicand of both terms, and the multiplier register follows
+  // it from M to F.
   logic [6:0] noise_pairs;
   logic [31:0] noise_floor;
   logic noise_add;
@@ -460,32 +525,40 @@ module krx_detector #(
       noise_sum <= noise_sum + 37'(power[0]) + 37'(power[1]);
     end else if (launch_scan) begin
       noise_sum <= 37'd0;
+      multiplier <= noise_mult;
     end else if (noise_ready) begin
       noise_sum <= 37'(noise_floor);
     end else begin
       noise_sum <= 37'(peak_power);
+      multiplier <= peak_frac;
     end
   end
 
   // Threshold
   // The noise term is formed in the last scan cycle and the peak term right
   // after it. The peak term is compared with the noise term in one cycle and
-  // replaces it in the next, all before the first pass-two power arrives.
-  logic [35:0] peak_term;
+  // replaces it in the next, all before the first pass-two power arrives. A
+  // threshold at or above 2^32 lies above every power, so only its low word
+  // and a flag for the rest are kept.
+  logic threshold_raise;
   logic threshold_clk;
 
-  assign peak_term = {4'd0, work_high[35:4]};
+  assign threshold_raise = raise_valid && greater(raise_halves);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       sum_valid <= 1'b0;
       term_valid <= 1'b0;
-      threshold_raise <= 1'b0;
+      raise_valid <= 1'b0;
     end else begin
       sum_valid <= product_start;
       term_valid <= sum_valid;
-      threshold_raise <= term_valid && term_of_peak && (peak_term > threshold);
+      raise_valid <= term_valid && term_of_peak;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    raise_halves <= greater_halves(work_high[35:4], threshold) & threshold_mask;
   end
 
   krx_clock_gate u_threshold_gate (
@@ -496,7 +569,13 @@ module krx_detector #(
   );
 
   always_ff @(posedge threshold_clk) begin
-    threshold <= threshold_raise ? peak_term : work_high;
+    if (threshold_raise) begin
+      threshold <= work_high[35:4];
+      threshold_over <= 1'b0;
+    end else begin
+      threshold <= work_high[31:0];
+      threshold_over <= work_high[35:32] != 4'd0;
+    end
   end
 
   // Backward search
@@ -505,25 +584,20 @@ module krx_detector #(
   logic odd_hit;
   logic path_clk;
 
-  assign even_hit = {4'd0, power[0]} > threshold;
-  assign odd_hit = ({4'd0, power[1]} > threshold)
-                && !((exit_pair == peak_index[7:1]) && !peak_index[0]);
+  assign even_hit = greater(even_halves);
+  assign odd_hit = greater(odd_halves);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      path_hit <= 1'b0;
+      path_valid <= 1'b0;
     end else begin
-      path_hit <= search_exit && (even_hit || odd_hit);
+      path_valid <= search_exit;
     end
-  end
-
-  always_ff @(posedge exit_clk) begin
-    path_even <= even_hit;
   end
 
   krx_clock_gate u_path_gate (
     .clk         (clk),
-    .enable      (launch_search || path_hit),
+    .enable      (launch_search || (path_valid && (even_hit || odd_hit))),
     .test_enable (scan_en),
     .gated_clk   (path_clk)
   );
@@ -533,7 +607,7 @@ module krx_detector #(
       first_path <= peak_index;
       found <= 1'b0;
     end else begin
-      first_path <= {exit_pair + 7'd1, !path_even};
+      first_path <= {exit_pair + 7'd1, !even_hit};
       found <= 1'b1;
     end
   end
