@@ -2,8 +2,10 @@
 // Each segment is read from the banks twice. Pass one squares two taps a
 // cycle and keeps the peak and the noise sum, then the threshold is formed
 // while pass two reads back from the peak's pair to taps 0 and 1 and keeps
-// the lowest tap above it. The result is held until it is taken, and the
-// next segment starts in the following cycle.
+// the lowest tap above it. Every compare of two words lands in flag
+// registers as halves, and the peak, threshold and first path are updated
+// from those flags a cycle later. The result is held until it is taken, and
+// the next segment starts in the cycle after that.
 module krx_detector #(
   parameter int NUM_TAPS = 128
 ) (
@@ -34,13 +36,16 @@ module krx_detector #(
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
+    SCAN_END,
     PEAK,
     SEARCH,
+    SEARCH_END,
     HOLD
   } phase_t;
 
   phase_t phase;
   logic [1:0] segment;
+  logic next_segment;
 
   logic [6:0] issue_pair;
   logic [6:0] issue_next_pair;
@@ -55,27 +60,57 @@ module krx_detector #(
 
   logic signed [15:0] tap_i [2];
   logic signed [15:0] tap_q [2];
-  logic [14:0] high_square [2][2];
-  logic [15:0] low_square [2][2];
-  logic signed [16:0] cross_product [2][2];
+  logic [13:0] high_square [2][2];
+  logic [14:0] low_square [2][2];
+  logic signed [15:0] cross_product [2][2];
   logic [31:0] power [2];
 
   logic [6:0] exit_pair;
+  logic peak_valid;
+  logic previous_valid;
+  logic [2:0] odd_wins_halves;
+  logic [2:0] even_halves;
+  logic [2:0] odd_halves;
+  logic [2:0] even_previous_halves;
+  logic [2:0] odd_previous_halves;
   logic [7:0] peak_index;
   logic [31:0] peak_power;
   logic [36:0] noise_sum;
+  logic noise_active;
   logic noise_ready;
 
-  logic [31:0] product_low;
-  logic [35:0] product_high;
-  logic product_of_peak;
-  logic product_valid;
-  logic [35:0] threshold;
+  logic [31:0] work_low;
+  logic [35:0] work_high;
+  logic [7:0] multiplier;
+  logic sum_valid;
+  logic sum_of_peak;
+  logic term_valid;
+  logic term_of_peak;
+  logic raise_valid;
+  logic [2:0] raise_halves;
+  logic [31:0] threshold;
+  logic threshold_over;
 
+  logic path_valid;
   logic [7:0] first_path;
   logic found;
 
+  // Split compares
+  // A compare of two 32-bit words is registered as high half greater, high
+  // halves equal and low half greater, and the halves are combined a cycle
+  // later. Synthesis builds a compare with slack as a ripple chain, which at
+  // 32 bits fills the cycle on its own.
+  function automatic logic [2:0] greater_halves(input logic [31:0] a, input logic [31:0] b);
+    greater_halves = {a[31:16] > b[31:16], a[31:16] == b[31:16], a[15:0] > b[15:0]};
+  endfunction
+
+  function automatic logic greater(input logic [2:0] halves);
+    greater = halves[2] || (halves[1] && halves[0]);
+  endfunction
+
   // Sequencing
+  // A taken result starts the next segment through a register, so that the
+  // report's ready reaches no read or clock gate in the same cycle.
   logic take;
   logic last_segment;
   logic launch_scan;
@@ -85,7 +120,7 @@ module krx_detector #(
 
   assign take = (phase == HOLD) && result_ready;
   assign last_segment = ({1'b0, segment} + 3'd1) == seg_count;
-  assign launch_scan = ((phase == IDLE) && start) || (take && !last_segment);
+  assign launch_scan = ((phase == IDLE) && start) || next_segment;
   assign launch_search = phase == PEAK;
   assign scan_exit = power_valid && (phase == SCAN);
   assign search_exit = power_valid && (phase == SEARCH);
@@ -96,9 +131,11 @@ module krx_detector #(
     end else begin
       case (phase)
         IDLE: if (start) phase <= SCAN;
-        SCAN: if (scan_exit && exit_pair == LAST_PAIR) phase <= PEAK;
+        SCAN: if (scan_exit && exit_pair == LAST_PAIR) phase <= SCAN_END;
+        SCAN_END: phase <= PEAK;
         PEAK: phase <= SEARCH;
-        SEARCH: if (search_exit && exit_pair == 7'd0) phase <= HOLD;
+        SEARCH: if (search_exit && exit_pair == 7'd0) phase <= SEARCH_END;
+        SEARCH_END: phase <= HOLD;
         HOLD: if (take) phase <= last_segment ? IDLE : SCAN;
         default: phase <= IDLE;
       endcase
@@ -106,10 +143,12 @@ module krx_detector #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abort) begin
+      next_segment <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= take && last_segment && !abort;
+      next_segment <= take && !last_segment;
+      done <= take && last_segment;
     end
   end
 
@@ -244,9 +283,13 @@ module krx_detector #(
   // Squares
   // Each value is split into a signed high byte and an unsigned low byte, and
   // only the byte products are formed here, index 0 for I and 1 for Q. The
-  // power stage adds (high << 16) + (cross << 9) + low for both.
+  // power stage adds (high << 16) + (cross << 9) + low for both. The cross
+  // product lies within -128 x 255 and 127 x 255, so 16 bits hold it, and bit
+  // 1 of a square is always zero, so it is not stored.
   logic square_clk;
   logic signed [15:0] component [2][2];
+  logic [14:0] high_full [2][2];
+  logic [15:0] low_full [2][2];
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
@@ -262,12 +305,20 @@ module krx_detector #(
     .gated_clk   (square_clk)
   );
 
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < 2; c++) begin
+        high_full[t][c] = 15'($signed(component[t][c][15:8]) * $signed(component[t][c][15:8]));
+        low_full[t][c] = component[t][c][7:0] * component[t][c][7:0];
+      end
+    end
+  end
+
   always_ff @(posedge square_clk) begin
     for (int t = 0; t < 2; t++) begin
       for (int c = 0; c < 2; c++) begin
-        high_square[t][c] <= 15'($signed(component[t][c][15:8])
-                               * $signed(component[t][c][15:8]));
-        low_square[t][c] <= component[t][c][7:0] * component[t][c][7:0];
+        high_square[t][c] <= {high_full[t][c][14:2], high_full[t][c][0]};
+        low_square[t][c] <= {low_full[t][c][15:2], low_full[t][c][0]};
         cross_product[t][c] <= $signed(component[t][c][15:8]) * $signed({1'b0, component[t][c][7:0]});
       end
     end
@@ -284,10 +335,12 @@ module krx_detector #(
 
   always_ff @(posedge power_clk) begin
     for (int t = 0; t < 2; t++) begin
-      power[t] <= {1'b0, high_square[t][0], low_square[t][0]}
-                + {1'b0, high_square[t][1], low_square[t][1]}
-                + {{6{cross_product[t][0][16]}}, cross_product[t][0], 9'd0}
-                + {{6{cross_product[t][1][16]}}, cross_product[t][1], 9'd0};
+      power[t] <= {1'b0, high_square[t][0][13:1], 1'b0, high_square[t][0][0],
+                   low_square[t][0][14:1], 1'b0, low_square[t][0][0]}
+                + {1'b0, high_square[t][1][13:1], 1'b0, high_square[t][1][0],
+                   low_square[t][1][14:1], 1'b0, low_square[t][1][0]}
+                + {{7{cross_product[t][0][15]}}, cross_product[t][0], 9'd0}
+                + {{7{cross_product[t][1][15]}}, cross_product[t][1], 9'd0};
     end
   end
 
@@ -313,35 +366,121 @@ module krx_detector #(
     end
   end
 
+  // Work registers
+  // During the scan they hold the previous pair's powers for the peak
+  // update. After it they take the threshold's two nibble products, the low
+  // one without its bottom four bits, which fall below every term, and then
+  // their sum in the high one.
+  logic work_clk;
+  logic product_start;
+
+  assign product_start = (phase == SCAN_END) || (term_valid && !term_of_peak);
+
+  krx_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (scan_exit || product_start || sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (scan_exit) begin
+      work_low <= power[0];
+      work_high <= {4'd0, power[1]};
+    end else if (product_start) begin
+      work_low <= 32'((36'(noise_sum[31:0]) * multiplier[3:0]) >> 4);
+      work_high <= noise_sum[31:0] * multiplier[7:4];
+      sum_of_peak <= term_valid;
+    end else begin
+      work_high <= {4'd0, work_low} + work_high;
+      term_of_peak <= sum_of_peak;
+    end
+  end
+
   // Peak
-  // The three compares run side by side. The even tap wins a tie within the
-  // pair and the held peak wins a tie with a later pair.
-  logic first_pair;
-  logic even_wins;
-  logic even_above;
-  logic odd_above;
+  // A pair's larger power is compared with the peak held before the
+  // previous pair and with the previous pair's larger power, and it replaces
+  // the peak when it lies above both. Neither compare waits for the previous
+  // pair's update. The even tap wins a tie within the pair and the held peak
+  // wins a tie with a later pair. The peak starts at zero, which the first
+  // pair replaces unless both its taps are zero.
+  logic peak_even;
+  logic above_peak;
+  logic above_previous;
+  logic peak_update;
+  logic [31:0] previous_max;
   logic peak_clk;
 
-  assign first_pair = exit_pair == 7'd0;
-  assign even_wins = power[0] >= power[1];
-  assign even_above = first_pair || (power[0] > peak_power);
-  assign odd_above = first_pair || (power[1] > peak_power);
+  assign peak_even = !greater(odd_wins_halves);
+  assign above_peak = greater(peak_even ? even_halves : odd_halves);
+  assign above_previous = greater(peak_even ? even_previous_halves : odd_previous_halves);
+  assign peak_update = peak_valid && above_peak && (above_previous || !previous_valid);
+  assign previous_max = peak_even ? work_low : work_high[31:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      peak_valid <= 1'b0;
+      previous_valid <= 1'b0;
+    end else begin
+      peak_valid <= scan_exit;
+      previous_valid <= peak_valid;
+    end
+  end
+
+  // Pass one compares with the peak and pass two, through the same
+  // comparators, with the threshold.
+  logic [31:0] level;
+  logic [2:0] even_level_halves;
+  logic [2:0] odd_level_halves;
+  logic [2:0] threshold_mask;
+  logic odd_allowed;
+
+  assign level = (phase == SEARCH) ? threshold : peak_power;
+  assign even_level_halves = greater_halves(power[0], level);
+  assign odd_level_halves = greater_halves(power[1], level);
+  assign threshold_mask = threshold_over ? 3'b001 : 3'b111;
+  assign odd_allowed = !((exit_pair == peak_index[7:1]) && !peak_index[0]);
+
+  always_ff @(posedge exit_clk) begin
+    if (phase == SEARCH) begin
+      even_halves <= even_level_halves & threshold_mask;
+      odd_halves <= odd_level_halves & threshold_mask & {3{odd_allowed}};
+    end else begin
+      odd_wins_halves <= greater_halves(power[1], power[0]);
+      even_halves <= even_level_halves;
+      odd_halves <= odd_level_halves;
+      even_previous_halves <= greater_halves(power[0], previous_max);
+      odd_previous_halves <= greater_halves(power[1], previous_max);
+    end
+  end
 
   krx_clock_gate u_peak_gate (
     .clk         (clk),
-    .enable      (scan_exit && (even_wins ? even_above : odd_above)),
+    .enable      (launch_scan || peak_update),
     .test_enable (scan_en),
     .gated_clk   (peak_clk)
   );
 
   always_ff @(posedge peak_clk) begin
-    peak_power <= even_wins ? power[0] : power[1];
-    peak_index <= {exit_pair, !even_wins};
+    if (launch_scan) begin
+      peak_power <= 32'd0;
+      peak_index <= 8'd0;
+    end else begin
+      peak_power <= peak_even ? work_low : work_high[31:0];
+      peak_index <= {exit_pair - 7'd1, !peak_even};
+    end
   end
 
   // Noise floor
+  // Once its pairs are summed, the noise sum is shifted down to the noise
+  // floor, and after the noise term's product it takes the peak power. It is
+  // then the multiplicand of both terms, and the multiplier register follows
+  // it from M to F.
   logic [6:0] noise_pairs;
   logic [31:0] noise_floor;
+  logic noise_add;
+  logic noise_last;
+  logic load_peak;
   logic noise_clk;
 
   always_comb begin
@@ -360,79 +499,82 @@ module krx_detector #(
     endcase
   end
 
+  assign noise_add = scan_exit && noise_active;
+  assign noise_last = exit_pair == noise_pairs - 7'd1;
+  assign load_peak = sum_valid && !sum_of_peak;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      noise_active <= 1'b0;
+      noise_ready <= 1'b0;
+    end else begin
+      noise_active <= launch_scan || (noise_active && !(scan_exit && noise_last));
+      noise_ready <= noise_add && noise_last;
+    end
+  end
+
   krx_clock_gate u_noise_gate (
     .clk         (clk),
-    .enable      (scan_exit && (exit_pair < noise_pairs)),
+    .enable      (launch_scan || noise_add || noise_ready || load_peak),
     .test_enable (scan_en),
     .gated_clk   (noise_clk)
   );
 
   always_ff @(posedge noise_clk) begin
-    noise_sum <= (first_pair ? 37'd0 : noise_sum) + 37'(power[0]) + 37'(power[1]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      noise_ready <= 1'b0;
+    if (noise_add) begin
+      noise_sum <= noise_sum + 37'(power[0]) + 37'(power[1]);
+    end else if (launch_scan) begin
+      noise_sum <= 37'd0;
+      multiplier <= noise_mult;
+    end else if (noise_ready) begin
+      noise_sum <= 37'(noise_floor);
     end else begin
-      noise_ready <= scan_exit && (exit_pair == noise_pairs - 7'd1);
+      noise_sum <= 37'(peak_power);
+      multiplier <= peak_frac;
     end
   end
 
   // Threshold
-  // One 32x8 multiplier serves both terms, the noise term once the noise sum
-  // is complete and the peak term in the PEAK cycle. Its two nibble products
-  // are registered before the sum, the low one without its bottom four bits,
-  // which fall below every term.
-  logic product_start;
-  logic [31:0] multiplicand;
-  logic [7:0] multiplier;
-  logic product_clk;
+  // The noise term is formed in the last scan cycle and the peak term right
+  // after it. The peak term is compared with the noise term in one cycle and
+  // replaces it in the next, all before the first pass-two power arrives. A
+  // threshold at or above 2^32 lies above every power, so only its low word
+  // and a flag for the rest are kept.
+  logic threshold_raise;
+  logic threshold_clk;
 
-  assign product_start = noise_ready || launch_search;
-  assign multiplicand = launch_search ? peak_power : noise_floor;
-  assign multiplier = launch_search ? peak_frac : noise_mult;
-
-  krx_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (product_start),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_low <= 32'((36'(multiplicand) * multiplier[3:0]) >> 4);
-    product_high <= multiplicand * multiplier[7:4];
-    product_of_peak <= launch_search;
-  end
+  assign threshold_raise = raise_valid && greater(raise_halves);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      term_valid <= 1'b0;
+      raise_valid <= 1'b0;
     end else begin
-      product_valid <= product_start;
+      sum_valid <= product_start;
+      term_valid <= sum_valid;
+      raise_valid <= term_valid && term_of_peak;
     end
   end
 
-  logic [35:0] product;
-  logic [35:0] peak_term;
-  logic threshold_clk;
-
-  assign product = {4'd0, product_low} + product_high;
-  assign peak_term = {4'd0, product[35:4]};
+  always_ff @(posedge clk) begin
+    raise_halves <= greater_halves(work_high[35:4], threshold) & threshold_mask;
+  end
 
   krx_clock_gate u_threshold_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      ((term_valid && !term_of_peak) || threshold_raise),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );
 
   always_ff @(posedge threshold_clk) begin
-    if (!product_of_peak) begin
-      threshold <= product;
+    if (threshold_raise) begin
+      threshold <= work_high[35:4];
+      threshold_over <= 1'b0;
     end else begin
-      threshold <= (peak_term > threshold) ? peak_term : threshold;
+      threshold <= work_high[31:0];
+      threshold_over <= work_high[35:32] != 4'd0;
     end
   end
 
@@ -442,13 +584,20 @@ module krx_detector #(
   logic odd_hit;
   logic path_clk;
 
-  assign even_hit = {4'd0, power[0]} > threshold;
-  assign odd_hit = ({4'd0, power[1]} > threshold)
-                && !((exit_pair == peak_index[7:1]) && !peak_index[0]);
+  assign even_hit = greater(even_halves);
+  assign odd_hit = greater(odd_halves);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      path_valid <= 1'b0;
+    end else begin
+      path_valid <= search_exit;
+    end
+  end
 
   krx_clock_gate u_path_gate (
     .clk         (clk),
-    .enable      (launch_search || (search_exit && (even_hit || odd_hit))),
+    .enable      (launch_search || (path_valid && (even_hit || odd_hit))),
     .test_enable (scan_en),
     .gated_clk   (path_clk)
   );
@@ -458,7 +607,7 @@ module krx_detector #(
       first_path <= peak_index;
       found <= 1'b0;
     end else begin
-      first_path <= {exit_pair, !even_hit};
+      first_path <= {exit_pair + 7'd1, !even_hit};
       found <= 1'b1;
     end
   end
