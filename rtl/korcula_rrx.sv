@@ -203,6 +203,7 @@ module korcula_rrx #(
   logic         bc_first;
   logic         flush_valid;
   logic [4:0]   flush_tap;
+  logic [TAPS-1:0] flush_select;
   logic         flush_write;
   logic [1:0]   flush_segment;
   logic         underrun;
@@ -234,6 +235,7 @@ module korcula_rrx #(
     .beat_first           (bc_first),
     .flush_valid          (flush_valid),
     .flush_tap            (flush_tap),
+    .flush_select         (flush_select),
     .flush_write          (flush_write),
     .flush_segment        (flush_segment),
     .underrun             (underrun),
@@ -276,6 +278,7 @@ module korcula_rrx #(
       .beat_first    (bc_first),
       .flush_valid   (flush_valid),
       .flush_tap     (flush_tap),
+      .flush_select  (flush_select),
       .flush_write   (flush_write),
       .flush_segment (flush_segment),
       .read_valid    (bank_read_valid[phase]),

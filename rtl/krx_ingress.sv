@@ -31,6 +31,7 @@ module krx_ingress #(
   output logic        beat_first,
   output logic        flush_valid,
   output logic [4:0]  flush_tap,
+  output logic [NUM_TAPS/8-1:0] flush_select,
   output logic        flush_write,
   output logic [1:0]  flush_segment,
   output logic        underrun,
@@ -143,14 +144,35 @@ module krx_ingress #(
 
   // Flush command
   // A drain and a window flush never meet, because the drain takes Q cycles
-  // and the next segment's first window flush comes at its beat 32.
-  logic window_flush;
+  // and the next segment's first window flush comes at its beat 32. The tap
+  // number has a register of its own, loaded with the value that the counters
+  // give it in the next cycle, so that its broadcast starts at a flop. A
+  // one-hot copy goes to the slices' restart registers, which then need no
+  // decoder at the far end of the broadcast.
+  logic       window_flush;
+  logic [4:0] next_flush_tap;
 
   assign window_flush = accept & (beat_index[11:5] != 7'd0) & (beat_index[4:0] < 5'(TAPS));
   assign flush_valid = window_flush | draining;
-  assign flush_tap = draining ? drain_tap : beat_index[4:0];
   assign flush_write = !draining & (beat_index[11:6] == 6'd0);
   assign flush_segment = draining ? drain_segment : segment;
+
+  always_comb begin
+    if (!rst_n || abort || start || segment_end) begin
+      next_flush_tap = 5'd0;
+    end else if (draining && !drain_last_tap) begin
+      next_flush_tap = drain_tap + 5'd1;
+    end else if (accept) begin
+      next_flush_tap = beat_index[4:0] + 5'd1;
+    end else begin
+      next_flush_tap = beat_index[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_tap    <= next_flush_tap;
+    flush_select <= TAPS'(1) << next_flush_tap;
+  end
 
   // Events
   assign underrun = accept & !pol_ready;

@@ -2,8 +2,8 @@
 //
 // The slice registers its sample and the broadcast controls on entry, and every
 // tap adds or subtracts the sample by the polarity of the pulse it lags, kept in
-// a short history with a live bit per pulse. An underrun beat shifts in a
-// dead pulse and adds nothing itself. A flush command moves one tap's
+// a short history with a bit for each sign per pulse. An underrun beat shifts
+// in a dead pulse and adds nothing itself. A flush command moves one tap's
 // window sum to the flush register and restarts the tap in the same cycle. The
 // window sum then goes through a read, capture, add-and-saturate and write
 // pipeline into the bank, whose port A the detector and readback share.
@@ -22,6 +22,7 @@ module krx_tap_slice #(
   input  logic        beat_first,
   input  logic        flush_valid,
   input  logic [4:0]  flush_tap,
+  input  logic [TAPS-1:0] flush_select,
   input  logic        flush_write,
   input  logic [1:0]  flush_segment,
   input  logic        read_valid,
@@ -31,9 +32,9 @@ module krx_tap_slice #(
 );
 
   // Entry controls
-  // A clear or a reset zeroes the taps one cycle later from the local zero
-  // register, which keeps the reset tree out of the add loop. The reset lasts
-  // at least two edges, so every tap is zero when it ends.
+  // A clear or a reset zeroes the taps and the history one cycle later from
+  // local registers, which keeps the reset tree out of the add loop. The reset
+  // lasts at least two edges, so every tap is zero when it ends.
   logic entry_zero;
   logic entry_beat_valid;
   logic entry_flush_valid;
@@ -77,13 +78,10 @@ module krx_tap_slice #(
   end
 
   // Entry flush command
-  // The tap number is also decoded ahead of the register, so that the add loop
-  // sees a single flop and gate rather than a five-bit compare.
-  logic            command_clk;
-  logic [4:0]      entry_flush_tap;
-  logic [TAPS-1:0] entry_flush_select;
-  logic            entry_flush_write;
-  logic [1:0]      entry_flush_segment;
+  logic       command_clk;
+  logic [4:0] entry_flush_tap;
+  logic       entry_flush_write;
+  logic [1:0] entry_flush_segment;
 
   krx_clock_gate u_command_gate (
     .clk         (clk),
@@ -94,9 +92,50 @@ module krx_tap_slice #(
 
   always_ff @(posedge command_clk) begin
     entry_flush_tap     <= flush_tap;
-    entry_flush_select  <= TAPS'(1) << flush_tap;
     entry_flush_write   <= flush_write;
     entry_flush_segment <= flush_segment;
+  end
+
+  // Entry tap decisions
+  // Whether a tap adds the beat, and whether it restarts, is decided ahead of
+  // the entry register, so that the add loop starts at one flop and one gate.
+  // The lagging taps read their add decision from a copy per group of four,
+  // which keeps each copy's loads near it. A restart is a clear or the tap's
+  // own flush, and its gate opens again in the next cycle to drop it.
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (TAPS + GROUP - 2) / GROUP;
+
+  logic              beat_live;
+  logic              entry_live;
+  logic [GROUPS-1:0] entry_continue;
+  logic              restart_clk;
+  logic [TAPS-1:0]   entry_restart;
+
+  assign beat_live = beat_valid & !beat_dead & !clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_live     <= 1'b0;
+      entry_continue <= '0;
+    end else begin
+      entry_live     <= beat_live;
+      entry_continue <= {GROUPS{beat_live & !beat_first}};
+    end
+  end
+
+  krx_clock_gate u_restart_gate (
+    .clk         (clk),
+    .enable      (!rst_n | clear | flush_valid | entry_zero | entry_flush_valid),
+    .test_enable (scan_en),
+    .gated_clk   (restart_clk)
+  );
+
+  always_ff @(posedge restart_clk) begin
+    if (!rst_n) begin
+      entry_restart <= '1;
+    end else begin
+      entry_restart <= {TAPS{clear}} | ({TAPS{flush_valid}} & flush_select);
+    end
   end
 
   // Entry read request
@@ -116,11 +155,13 @@ module krx_tap_slice #(
 
   // Polarity history
   // Entry i holds the pulse i beats back, and the beat itself stands for entry
-  // 0. The older live bits clear at a segment's first beat, so that a tap never
-  // correlates across a segment boundary.
+  // 0. A live pulse sets its plus or its minus bit, and a dead one neither, so
+  // a tap's add decision is one gate from the history. The older entries
+  // clear at a segment's first beat, so that a tap never correlates across a
+  // segment boundary.
   logic            history_clk;
-  logic [TAPS-1:1] history_negative;
-  logic [TAPS-1:1] history_live;
+  logic [TAPS-1:1] history_plus;
+  logic [TAPS-1:1] history_minus;
 
   krx_clock_gate u_history_gate (
     .clk         (clk),
@@ -130,40 +171,24 @@ module krx_tap_slice #(
   );
 
   always_ff @(posedge history_clk) begin
-    history_negative <= {history_negative[TAPS-2:1], entry_negative};
-  end
-
-  always_ff @(posedge history_clk) begin
     if (entry_zero) begin
-      history_live <= '0;
+      history_plus  <= '0;
+      history_minus <= '0;
     end else begin
-      history_live <= {history_live[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead};
+      history_plus  <= {history_plus[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead & !entry_negative};
+      history_minus <= {history_minus[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead & entry_negative};
     end
   end
 
   // Tap accumulators
-  // The sample and its complement are masked once for the slice, and each tap
-  // picks one of them and adds the carry for a negative pulse.
-  logic                  beat_active;
-  logic [5:0]            plus_i;
-  logic [5:0]            minus_i;
-  logic [5:0]            plus_q;
-  logic [5:0]            minus_q;
+  // Each tap adds the sample, or its complement and a carry for a negative
+  // pulse, when its pulse is live.
   logic [TAPS-1:0][23:0] tap_sum;
 
-  assign beat_active = entry_beat_valid & !entry_zero & !entry_dead;
-  assign plus_i = {6{beat_active}} & entry_sample_i;
-  assign minus_i = {6{beat_active}} & ~entry_sample_i;
-  assign plus_q = {6{beat_active}} & entry_sample_q;
-  assign minus_q = {6{beat_active}} & ~entry_sample_q;
-
   for (genvar q = 0; q < TAPS; q++) begin : g_tap
-    logic        negative;
-    logic        live;
     logic        take_plus;
     logic        take_minus;
     logic        carry;
-    logic        restart;
     logic [5:0]  pick_i;
     logic [5:0]  pick_q;
     logic [11:0] base_i;
@@ -173,32 +198,64 @@ module krx_tap_slice #(
     logic [11:0] sum_q;
 
     if (q == 0) begin : g_current
-      assign negative = entry_negative;
-      assign live = 1'b1;
+      assign take_plus = entry_live & !entry_negative;
+      assign take_minus = entry_live & entry_negative;
     end else begin : g_history
-      assign negative = history_negative[q];
-      assign live = history_live[q] & !entry_first;
+      assign take_plus = entry_continue[(q - 1) / GROUP] & history_plus[q];
+      assign take_minus = entry_continue[(q - 1) / GROUP] & history_minus[q];
     end
 
-    assign take_plus = live & !negative;
-    assign take_minus = live & negative;
-    assign carry = take_minus & beat_active;
-    assign pick_i = ({6{take_plus}} & plus_i) | ({6{take_minus}} & minus_i);
-    assign pick_q = ({6{take_plus}} & plus_q) | ({6{take_minus}} & minus_q);
-    assign restart = entry_zero | (entry_flush_valid & entry_flush_select[q]);
-    assign base_i = restart ? 12'd0 : sum_i;
-    assign base_q = restart ? 12'd0 : sum_q;
+    assign carry = take_minus;
+    assign pick_i = ({6{take_plus}} & entry_sample_i) | ({6{take_minus}} & ~entry_sample_i);
+    assign pick_q = ({6{take_plus}} & entry_sample_q) | ({6{take_minus}} & ~entry_sample_q);
+    assign base_i = entry_restart[q] ? 12'd0 : sum_i;
+    assign base_q = entry_restart[q] ? 12'd0 : sum_q;
 
     krx_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((beat_active & live) | restart),
+      .enable      (take_plus | take_minus | entry_restart[q]),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)
     );
 
+    // Split add
+    // The pick adds into the low six bits. The high half can only step by
+    // -1, 0 or +1, so its steps are prepared from the stored bits and the low
+    // half's carry only selects one. The kept wires hold that form through
+    // synthesis, which would otherwise rebuild a twelve-bit chain.
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic [11:0] base;
+      logic [5:0]  pick;
+      logic [6:0]  low;
+      (* keep *) logic       up;
+      (* keep *) logic       down;
+      (* keep *) logic [5:0] ones;
+      (* keep *) logic [5:0] zeros;
+      logic [11:0] next;
+
+      assign base = lane ? base_i : base_q;
+      assign pick = lane ? pick_i : pick_q;
+      assign low = {1'b0, base[5:0]} + {1'b0, pick} + {6'd0, carry};
+      assign up = low[6] & !pick[5];
+      assign down = !low[6] & pick[5];
+
+      for (genvar b = 0; b < 6; b++) begin : g_bit
+        if (b == 0) begin : g_first
+          assign ones[b] = 1'b1;
+          assign zeros[b] = 1'b1;
+        end else begin : g_next
+          assign ones[b] = ones[b - 1] & base[6 + b - 1];
+          assign zeros[b] = zeros[b - 1] & !base[6 + b - 1];
+        end
+        assign next[6 + b] = base[6 + b] ^ ((up & ones[b]) | (down & zeros[b]));
+      end
+
+      assign next[5:0] = low[5:0];
+    end
+
     always_ff @(posedge tap_clk) begin
-      sum_i <= base_i + {{6{pick_i[5]}}, pick_i} + {11'd0, carry};
-      sum_q <= base_q + {{6{pick_q[5]}}, pick_q} + {11'd0, carry};
+      sum_i <= g_lane[1].next;
+      sum_q <= g_lane[0].next;
     end
 
     assign tap_sum[q] = {sum_i, sum_q};
@@ -210,7 +267,7 @@ module krx_tap_slice #(
   always_comb begin
     flush_sum = '0;
     for (int q = 0; q < TAPS; q++) begin
-      flush_sum = flush_sum | (tap_sum[q] & {24{entry_flush_select[q]}});
+      flush_sum = flush_sum | (tap_sum[q] & {24{entry_flush_tap == 5'(q)}});
     end
   end
 
