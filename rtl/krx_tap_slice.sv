@@ -5,8 +5,9 @@
 // a short history with a bit for each sign per pulse. An underrun beat shifts
 // in a dead pulse and adds nothing itself. A flush command moves one tap's
 // window sum to the flush register and restarts the tap in the same cycle. The
-// window sum then goes through a read, capture, add-and-saturate and write
-// pipeline into the bank, whose port A the detector and readback share.
+// window sum then goes through a read, capture, add and write pipeline, and is
+// clamped on its way into the bank, whose port A the detector and readback
+// share.
 module krx_tap_slice #(
   parameter int TAPS  = 16,
   parameter int PHASE = 0
@@ -272,8 +273,10 @@ module krx_tap_slice #(
   end
 
   // Flush register
-  // The pipeline carries the segment and tap as a 7-bit index, because bank
-  // address bit 5 is always zero with at most 20 taps a segment.
+  // A read-modify-write reads the bank as its command enters, so that DOUT
+  // comes out while the window sum sits in this register. The pipeline
+  // carries the segment and tap as a 7-bit index, because bank address bit 5
+  // is always zero with at most 20 taps a segment.
   logic        flush_clk;
   logic        stage_flush_valid;
   logic        stage_flush_write;
@@ -312,8 +315,8 @@ module krx_tap_slice #(
   logic [7:0]  write_address;
   logic [31:0] write_data;
 
-  assign flush_address = {stage_flush_index[6:5], 1'b0, stage_flush_index[4:0]};
-  assign bank_read_enable = entry_read_valid | (stage_flush_valid & !stage_flush_write);
+  assign flush_address = {entry_flush_segment, 1'b0, entry_flush_tap};
+  assign bank_read_enable = entry_read_valid | (entry_flush_valid & !entry_flush_write);
   assign bank_read_address = entry_read_valid ? entry_read_address : flush_address;
 
   krx_cir_bank u_bank (
@@ -326,109 +329,71 @@ module krx_tap_slice #(
     .write_data    (write_data)
   );
 
-  // Read stage
-  logic        read_stage_clk;
-  logic        stage_read_valid;
-  logic        stage_read_write;
-  logic [6:0]  stage_read_index;
-  logic [23:0] stage_read_sum;
-  logic        read_pending;
-
-  krx_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (stage_flush_valid),
-    .test_enable (scan_en),
-    .gated_clk   (read_stage_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_read_valid <= 1'b0;
-      read_pending     <= 1'b0;
-    end else begin
-      stage_read_valid <= stage_flush_valid;
-      read_pending     <= entry_read_valid;
-    end
-  end
-
-  always_ff @(posedge read_stage_clk) begin
-    stage_read_write <= stage_flush_write;
-    stage_read_index <= stage_flush_index;
-    stage_read_sum   <= stage_flush_sum;
-  end
-
   // Capture stage
   // DOUT goes straight into its register, because clock to DOUT leaves less
   // than a nanosecond of the cycle.
   logic        capture_clk;
+  logic        read_pending;
   logic [31:0] capture_word;
   logic        stage_add_valid;
-  logic        stage_add_write;
+  logic [1:0]  stage_add_write;
   logic [6:0]  stage_add_index;
   logic [23:0] stage_add_sum;
 
   krx_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (stage_read_valid | read_pending),
+    .enable      (stage_flush_valid | read_pending),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_pending    <= 1'b0;
       stage_add_valid <= 1'b0;
     end else begin
-      stage_add_valid <= stage_read_valid;
+      read_pending    <= entry_read_valid;
+      stage_add_valid <= stage_flush_valid;
     end
   end
 
   always_ff @(posedge capture_clk) begin
     capture_word    <= bank_read_data;
-    stage_add_write <= stage_read_write;
-    stage_add_index <= stage_read_index;
-    stage_add_sum   <= stage_read_sum;
+    stage_add_write <= {2{stage_flush_write}};
+    stage_add_index <= stage_flush_index;
+    stage_add_sum   <= stage_flush_sum;
   end
 
   assign read_data = capture_word;
 
-  // Add and saturate
-  function automatic logic [15:0] saturate_add(input logic [15:0] stored, input logic [11:0] window);
-    logic [16:0] total;
-    total = {stored[15], stored} + {{5{window[11]}}, window};
-    if (total[16] != total[15]) begin
-      saturate_add = total[16] ? 16'h8000 : 16'h7fff;
-    end else begin
-      saturate_add = total[15:0];
-    end
-  endfunction
+  // Add stage
+  // The window sum is added to the stored word's low twelve bits, and the
+  // write register takes that sum and its carry with the stored top bits and
+  // the window's sign. The top bits are added and the word clamped on the way
+  // into the bank, whose DIN has most of the next cycle to spare, so the chain
+  // out of DOUT's register stays twelve bits long. A first-window write adds
+  // to zero instead, and each half of the word has its own copy of that flag.
+  logic [15:0] stored_i;
+  logic [15:0] stored_q;
+  logic [12:0] low_i;
+  logic [12:0] low_q;
 
-  logic [15:0] merged_i;
-  logic [15:0] merged_q;
-
-  always_comb begin
-    if (stage_add_write) begin
-      merged_i = {{4{stage_add_sum[23]}}, stage_add_sum[23:12]};
-      merged_q = {{4{stage_add_sum[11]}}, stage_add_sum[11:0]};
-    end else begin
-      merged_i = saturate_add(capture_word[31:16], stage_add_sum[23:12]);
-      merged_q = saturate_add(capture_word[15:0], stage_add_sum[11:0]);
-    end
-  end
-
-  // Clamp detection
-  function automatic logic overflows(input logic [15:0] stored, input logic [11:0] window);
-    logic [16:0] total;
-    total = {stored[15], stored} + {{5{window[11]}}, window};
-    overflows = total[16] != total[15];
-  endfunction
-
-  logic clamped;
-
-  assign clamped = !stage_add_write && (overflows(capture_word[31:16], stage_add_sum[23:12])
-                                        || overflows(capture_word[15:0], stage_add_sum[11:0]));
+  assign stored_i = stage_add_write[1] ? 16'd0 : capture_word[31:16];
+  assign stored_q = stage_add_write[0] ? 16'd0 : capture_word[15:0];
+  assign low_i = {1'b0, stored_i[11:0]} + {1'b0, stage_add_sum[23:12]};
+  assign low_q = {1'b0, stored_q[11:0]} + {1'b0, stage_add_sum[11:0]};
 
   // Write register
-  logic write_clk;
+  logic        write_clk;
+  logic        write_first;
+  logic [11:0] write_low_i;
+  logic [11:0] write_low_q;
+  logic        write_carry_i;
+  logic        write_carry_q;
+  logic [3:0]  write_high_i;
+  logic [3:0]  write_high_q;
+  logic        write_sign_i;
+  logic        write_sign_q;
 
   krx_clock_gate u_write_gate (
     .clk         (clk),
@@ -447,18 +412,54 @@ module krx_tap_slice #(
 
   always_ff @(posedge write_clk) begin
     write_address <= {stage_add_index[6:5], 1'b0, stage_add_index[4:0]};
-    write_data    <= {merged_i, merged_q};
+    write_first   <= stage_add_write[0];
+    write_low_i   <= low_i[11:0];
+    write_low_q   <= low_q[11:0];
+    write_carry_i <= low_i[12];
+    write_carry_q <= low_q[12];
+    write_high_i  <= stored_i[15:12];
+    write_high_q  <= stored_q[15:12];
+    write_sign_i  <= stage_add_sum[23];
+    write_sign_q  <= stage_add_sum[11];
   end
+
+  // Top bits and clamp
+  function automatic logic [15:0] clamp(input logic [4:0] top, input logic [11:0] low);
+    if (top[4] != top[3]) begin
+      clamp = top[4] ? 16'h8000 : 16'h7fff;
+    end else begin
+      clamp = {top[3:0], low};
+    end
+  endfunction
+
+  logic [4:0] top_i;
+  logic [4:0] top_q;
+  logic       clamped;
+
+  assign top_i = {write_high_i[3], write_high_i} + {5{write_sign_i}} + {4'd0, write_carry_i};
+  assign top_q = {write_high_q[3], write_high_q} + {5{write_sign_q}} + {4'd0, write_carry_q};
+  assign write_data = {clamp(top_i, write_low_i), clamp(top_q, write_low_q)};
+  assign clamped = (top_i[4] != top_i[3]) || (top_q[4] != top_q[3]);
 
   // Clip flags
   // No reset: a segment's first-window write clears its flag, and every
   // measurement makes those writes before any read-modify-write of the
-  // segment, so a flag never reaches a report word from an earlier one.
-  always_ff @(posedge write_clk) begin
-    if (stage_add_write) begin
-      clipped[stage_add_index[6:5]] <= 1'b0;
+  // segment, so a flag never reaches a report word from an earlier one. The
+  // flags load in the cycle after the write register, as the bank is written.
+  logic flag_clk;
+
+  krx_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (write_first) begin
+      clipped[write_address[7:6]] <= 1'b0;
     end else if (clamped) begin
-      clipped[stage_add_index[6:5]] <= 1'b1;
+      clipped[write_address[7:6]] <= 1'b1;
     end
   end
 
