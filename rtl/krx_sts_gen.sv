@@ -35,24 +35,46 @@ module krx_sts_gen (
   logic [3:0]   aes_round;
   logic         final_round;
 
+  // Local reset and abort
+  // The reset and the abort come from across the die, so they are registered
+  // here and act a cycle later. Neither needs that cycle: the core is not
+  // ready for a command until twelve cycles after a reset, and after an abort
+  // the ingress takes no beat, so nothing reads the polarity before the next
+  // start.
+  logic local_rst_n;
+  logic local_abort;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+    local_abort <= abort;
+  end
+
   // Sequence events
+  // pol_take crosses the die and arrives late, so it only selects between
+  // next values that are formed without it.
   logic         last_column;
   logic         block_finish;
   logic         take;
-  logic         last_take;
+  logic         last_pulse;
+  logic         wrap_ready;
+  logic         wrap_late;
   logic         first_transfer;
   logic         wrap_transfer;
   logic         transfer;
+  logic         block_late;
   logic         buffered;
   logic         priming;
 
   assign last_column    = engine_busy && !key_phase && (column == 2'd3);
   assign block_finish   = last_column && final_round;
   assign take           = pol_take;
-  assign last_take      = take && pol_ready && (pulse_index == 7'd127);
+  assign last_pulse     = pol_ready && (pulse_index == 7'd127);
+  assign wrap_ready     = last_pulse && block_done;
+  assign wrap_late      = last_pulse && !block_done;
   assign first_transfer = block_done && !buffered;
-  assign wrap_transfer  = block_done && last_take;
+  assign wrap_transfer  = take && wrap_ready;
   assign transfer       = first_transfer || wrap_transfer;
+  assign block_late     = take && wrap_late;
   assign priming        = buffered && !pol_ready;
 
   // Start values
@@ -71,7 +93,11 @@ module krx_sts_gen (
   end
 
   // Block counter
-  logic counter_clk;
+  // The counter steps once a block, so each byte's carry out is kept as a
+  // flag that is registered with the byte, and a byte steps when the flags
+  // below it are all set. A 32-bit carry chain would not fit in one cycle.
+  logic       counter_clk;
+  logic [2:0] byte_full;
 
   krx_clock_gate u_counter_gate (
     .clk         (clk),
@@ -80,11 +106,31 @@ module krx_sts_gen (
     .gated_clk   (counter_clk)
   );
 
-  always_ff @(posedge counter_clk) begin
-    if (start) begin
-      block_counter <= counter;
-    end else begin
-      block_counter <= block_counter + 32'd1;
+  for (genvar part = 0; part < 4; part++) begin : g_counter_byte
+    logic step;
+
+    if (part == 0) begin : g_low
+      assign step = 1'b1;
+    end else begin : g_high
+      assign step = &byte_full[part - 1:0];
+    end
+
+    always_ff @(posedge counter_clk) begin
+      if (start) begin
+        block_counter[8 * part +: 8] <= counter[8 * part +: 8];
+      end else begin
+        block_counter[8 * part +: 8] <= block_counter[8 * part +: 8] + {7'd0, step};
+      end
+    end
+
+    if (part < 3) begin : g_flag
+      always_ff @(posedge counter_clk) begin
+        if (start) begin
+          byte_full[part] <= &counter[8 * part +: 8];
+        end else if (step) begin
+          byte_full[part] <= (block_counter[8 * part +: 8] == 8'hfe);
+        end
+      end
     end
   end
 
@@ -93,7 +139,7 @@ module krx_sts_gen (
 
   krx_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (!rst_n || block_load || engine_busy),
+    .enable      (!local_rst_n || block_load || engine_busy),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
@@ -126,7 +172,7 @@ module krx_sts_gen (
   end
 
   always_ff @(posedge sequence_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       key_phase   <= 1'b0;
       column      <= 2'd0;
       aes_round   <= 4'd0;
@@ -293,13 +339,13 @@ module krx_sts_gen (
 
   krx_clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (!rst_n || start || take),
+    .enable      (!local_rst_n || start || take),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
 
   always_ff @(posedge index_clk) begin
-    if (!rst_n || start) begin
+    if (!local_rst_n || start) begin
       pulse_index <= 7'd0;
     end else begin
       pulse_index <= pulse_index + 7'd1;
@@ -310,11 +356,15 @@ module krx_sts_gen (
   // The bit of the next pulse is picked ahead into a register, so that the
   // broadcast to the slices starts at a flop. After the first block moves in,
   // one priming cycle picks its first bit, and beats in that cycle are still
-  // underruns.
-  logic [6:0] next_index;
-  logic       next_clk;
+  // underruns. The bits of the current and the following pulse are both
+  // picked, and the take chooses between them. The two are kept wires, or
+  // synthesis would fold the take back into the buffer's select.
+  (* keep *) logic current_bit;
+  (* keep *) logic following_bit;
+  logic next_clk;
 
-  assign next_index = pulse_index + {6'd0, take};
+  assign current_bit   = pulse_buffer[7'd127 - pulse_index];
+  assign following_bit = wrap_ready ? output_block[127] : pulse_buffer[7'd126 - pulse_index];
 
   krx_clock_gate u_next_gate (
     .clk         (clk),
@@ -324,20 +374,12 @@ module krx_sts_gen (
   );
 
   always_ff @(posedge next_clk) begin
-    if (wrap_transfer) begin
-      pol_negative <= output_block[127];
-    end else begin
-      pol_negative <= pulse_buffer[7'd127 - next_index];
-    end
+    pol_negative <= take ? following_bit : current_bit;
   end
 
   // Control
-  logic block_late;
-
-  assign block_late = last_take && !block_done;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       block_load  <= 1'b0;
       engine_busy <= 1'b0;
       block_done  <= 1'b0;
@@ -349,7 +391,7 @@ module krx_sts_gen (
       block_done  <= 1'b0;
       buffered    <= 1'b0;
       pol_ready   <= 1'b0;
-    end else if (abort) begin
+    end else if (local_abort) begin
       block_load  <= 1'b0;
       engine_busy <= 1'b0;
       block_done  <= 1'b0;
