@@ -196,72 +196,27 @@ module krx_sts_gen (
   assign position[2] = diagonal[2];
   assign position[3] = diagonal[3];
 
-  // S-box inputs
-  logic [7:0] sbox_in [4];
-  logic [7:0] sbox_out [4];
-
-  for (genvar row = 0; row < 4; row++) begin : g_sbox
-    assign sbox_in[row] = key_phase ? round_key[3][31 - 8 * ((row + 1) % 4) -: 8]
-                                    : state[position[row]][row];
-
-    krx_aes_sbox u_sbox (
-      .data_in  (sbox_in[row]),
-      .data_out (sbox_out[row])
-    );
-  end
-
-  // MixColumns
-  function automatic logic [7:0] xtime(input logic [7:0] value);
-    xtime = {value[6:0], 1'b0} ^ (value[7] ? 8'h1b : 8'h00);
-  endfunction
-
-  logic [7:0] mixed [4];
-  logic [7:0] new_byte [4];
-
-  for (genvar row = 0; row < 4; row++) begin : g_mix
-    assign mixed[row] = xtime(sbox_out[row])
-                      ^ xtime(sbox_out[(row + 1) % 4])
-                      ^ sbox_out[(row + 1) % 4]
-                      ^ sbox_out[(row + 2) % 4]
-                      ^ sbox_out[(row + 3) % 4];
-
-    assign new_byte[row] = (final_round ? sbox_out[row] : mixed[row])
-                         ^ round_key[3][31 - 8 * row -: 8];
-  end
-
-  // AES state
-  logic [127:0] first_block;
-
-  assign first_block = {held_seed, block_counter} ^ held_key;
-
-  for (genvar col = 0; col < 4; col++) begin : g_state_column
-    for (genvar row = 0; row < 4; row++) begin : g_state_byte
-      logic       byte_clk;
-      logic [7:0] stored;
-
-      krx_clock_gate u_byte_gate (
-        .clk         (clk),
-        .enable      (block_load || (engine_busy && !key_phase && position[row] == col)),
-        .test_enable (scan_en),
-        .gated_clk   (byte_clk)
-      );
-
-      always_ff @(posedge byte_clk) begin
-        if (block_load) begin
-          stored <= first_block[127 - 32 * col - 8 * row -: 8];
-        end else begin
-          stored <= new_byte[row];
-        end
-      end
-
-      assign state[col][row] = stored;
-    end
-  end
-
-  // Key schedule
+  // Round datapath
+  // A cycle's S-box results are registered, and the next cycle mixes them
+  // and writes the bytes into the state, or makes the round key's first word
+  // from them after a key phase, while the S-boxes take the next column. So
+  // the S-boxes and the MixColumns XOR trees each have a cycle of their own,
+  // and the first block still takes 51 cycles, as the last column's write
+  // overlaps the cycle that moves the block into the pulse buffer.
+  logic [7:0]  sbox_in [4];
+  logic [7:0]  sbox_out [4];
+  logic [7:0]  sbox_result [4];
+  logic        mix_pending;
+  logic        mix_final;
+  logic [1:0]  mix_position [4];
+  logic [7:0]  new_byte [4];
   logic [7:0]  round_constant;
   logic [31:0] next_word;
 
+  // Key schedule
+  // Columns 0 to 3 each make one word of the round key and shift it in,
+  // column 0 from the key phase's S-box result. The word that a column's
+  // bytes need is then in the last slot while they are mixed, a cycle later.
   always_comb begin
     case (aes_round)
       4'd1:    round_constant = 8'h01;
@@ -278,19 +233,15 @@ module krx_sts_gen (
     endcase
   end
 
-  // The key phase makes word 0 of the round key and shifts it in, and columns
-  // 0 to 2 make words 1 to 3. Column c then always finds word c in the last
-  // slot, and column 3 leaves the register still for the next key phase.
   logic [31:0] substituted;
+  logic        key_clk;
 
-  assign substituted = {sbox_out[0] ^ round_constant, sbox_out[1], sbox_out[2], sbox_out[3]};
-  assign next_word   = round_key[0] ^ (key_phase ? substituted : round_key[3]);
-
-  logic key_clk;
+  assign substituted = {sbox_result[0] ^ round_constant, sbox_result[1], sbox_result[2], sbox_result[3]};
+  assign next_word   = round_key[0] ^ ((column == 2'd0) ? substituted : round_key[3]);
 
   krx_clock_gate u_key_gate (
     .clk         (clk),
-    .enable      (block_load || (engine_busy && !last_column)),
+    .enable      (block_load || (engine_busy && !key_phase)),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
@@ -309,12 +260,148 @@ module krx_sts_gen (
     end
   end
 
+  // S-box inputs
+  // The S-box inputs are picked a cycle ahead into a register, so that the
+  // round path starts at a flop rather than at the column select. The key
+  // phase takes the last key word as it is shifted in, or the loaded key's.
+  // A column reads one column on from the one before, and column 0 reads
+  // where the key phase already points. A column reads no byte of the column
+  // in the state's write port, except that the first column of a round reads
+  // in row 3 the byte of the round before's last column, so the pick takes
+  // that byte from the write port.
+  logic       pick_clk;
+  logic [1:0] pick_position [4];
+
+  krx_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (block_load || engine_busy),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  for (genvar row = 0; row < 4; row++) begin : g_sbox
+    assign pick_position[row] = key_phase ? position[row] : position[row] + 2'd1;
+
+    always_ff @(posedge pick_clk) begin
+      if (block_load) begin
+        sbox_in[row] <= held_key[31 - 8 * ((row + 1) % 4) -: 8];
+      end else if (last_column) begin
+        sbox_in[row] <= next_word[31 - 8 * ((row + 1) % 4) -: 8];
+      end else if (row == 3 && key_phase && mix_pending) begin
+        sbox_in[row] <= new_byte[row];
+      end else begin
+        sbox_in[row] <= state[pick_position[row]][row];
+      end
+    end
+
+    krx_aes_sbox u_sbox (
+      .data_in  (sbox_in[row]),
+      .data_out (sbox_out[row])
+    );
+  end
+
+  // S-box results
+  logic result_clk;
+  logic mix_clk;
+
+  krx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (engine_busy),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  krx_clock_gate u_mix_gate (
+    .clk         (clk),
+    .enable      (engine_busy && !key_phase),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      mix_pending <= 1'b0;
+    end else begin
+      mix_pending <= engine_busy && !key_phase;
+    end
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : g_result
+    always_ff @(posedge result_clk) begin
+      sbox_result[row] <= sbox_out[row];
+    end
+
+    always_ff @(posedge mix_clk) begin
+      mix_position[row] <= position[row];
+    end
+  end
+
+  always_ff @(posedge mix_clk) begin
+    mix_final <= final_round;
+  end
+
+  // MixColumns and round key
+  // xtime is linear, so the two doubled bytes share one xtime of their sum.
+  function automatic logic [7:0] xtime(input logic [7:0] value);
+    xtime = {value[6:0], 1'b0} ^ (value[7] ? 8'h1b : 8'h00);
+  endfunction
+
+  logic [7:0] mixed [4];
+  logic [7:0] plain [4];
+
+  for (genvar row = 0; row < 4; row++) begin : g_mix
+    assign mixed[row] = xtime(sbox_result[row] ^ sbox_result[(row + 1) % 4])
+                      ^ sbox_result[(row + 1) % 4]
+                      ^ sbox_result[(row + 2) % 4]
+                      ^ sbox_result[(row + 3) % 4]
+                      ^ round_key[3][31 - 8 * row -: 8];
+    assign plain[row] = sbox_result[row] ^ round_key[3][31 - 8 * row -: 8];
+    assign new_byte[row] = mix_final ? plain[row] : mixed[row];
+  end
+
+  // AES state
+  logic [127:0] first_block;
+
+  assign first_block = {held_seed, block_counter} ^ held_key;
+
+  for (genvar col = 0; col < 4; col++) begin : g_state_column
+    for (genvar row = 0; row < 4; row++) begin : g_state_byte
+      logic       byte_clk;
+      logic [7:0] stored;
+
+      krx_clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (block_load || (mix_pending && mix_position[row] == col)),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        if (block_load) begin
+          stored <= first_block[127 - 32 * col - 8 * row -: 8];
+        end else begin
+          stored <= new_byte[row];
+        end
+      end
+
+      assign state[col][row] = stored;
+    end
+  end
+
   // Output block
+  // The last column of round 10 writes the block's last word, and the first
+  // block moves into the pulse buffer while that write is still pending, so
+  // the last word is read from the write port then.
   logic [127:0] output_block;
 
   for (genvar col = 0; col < 4; col++) begin : g_output_column
     for (genvar row = 0; row < 4; row++) begin : g_output_byte
-      assign output_block[127 - 32 * col - 8 * row -: 8] = state[(col + 2 * row) % 4][row];
+      if (col == 3) begin : g_last
+        assign output_block[127 - 32 * col - 8 * row -: 8] = mix_pending ? new_byte[row]
+                                                                          : state[(col + 2 * row) % 4][row];
+      end else begin : g_other
+        assign output_block[127 - 32 * col - 8 * row -: 8] = state[(col + 2 * row) % 4][row];
+      end
     end
   end
 
