@@ -2,11 +2,12 @@
 //
 // The slice registers its sample and the broadcast controls on entry, and every
 // tap adds or subtracts the sample by the polarity of the pulse it lags, kept in
-// a short history with a live bit per pulse. An underrun beat shifts in a
-// dead pulse and adds nothing itself. A flush command moves one tap's
+// a short history with a bit for each sign per pulse. An underrun beat shifts
+// in a dead pulse and adds nothing itself. A flush command moves one tap's
 // window sum to the flush register and restarts the tap in the same cycle. The
-// window sum then goes through a read, capture, add-and-saturate and write
-// pipeline into the bank, whose port A the detector and readback share.
+// window sum then goes through a read, capture, add and write pipeline, and is
+// clamped on its way into the bank, whose port A the detector and readback
+// share.
 module krx_tap_slice #(
   parameter int TAPS  = 16,
   parameter int PHASE = 0
@@ -22,6 +23,7 @@ module krx_tap_slice #(
   input  logic        beat_first,
   input  logic        flush_valid,
   input  logic [4:0]  flush_tap,
+  input  logic [TAPS-1:0] flush_select,
   input  logic        flush_write,
   input  logic [1:0]  flush_segment,
   input  logic        read_valid,
@@ -31,9 +33,9 @@ module krx_tap_slice #(
 );
 
   // Entry controls
-  // A clear or a reset zeroes the taps one cycle later from the local zero
-  // register, which keeps the reset tree out of the add loop. The reset lasts
-  // at least two edges, so every tap is zero when it ends.
+  // A clear or a reset zeroes the taps and the history one cycle later from
+  // local registers, which keeps the reset tree out of the add loop. The reset
+  // lasts at least two edges, so every tap is zero when it ends.
   logic entry_zero;
   logic entry_beat_valid;
   logic entry_flush_valid;
@@ -77,13 +79,10 @@ module krx_tap_slice #(
   end
 
   // Entry flush command
-  // The tap number is also decoded ahead of the register, so that the add loop
-  // sees a single flop and gate rather than a five-bit compare.
-  logic            command_clk;
-  logic [4:0]      entry_flush_tap;
-  logic [TAPS-1:0] entry_flush_select;
-  logic            entry_flush_write;
-  logic [1:0]      entry_flush_segment;
+  logic       command_clk;
+  logic [4:0] entry_flush_tap;
+  logic       entry_flush_write;
+  logic [1:0] entry_flush_segment;
 
   krx_clock_gate u_command_gate (
     .clk         (clk),
@@ -94,9 +93,50 @@ module krx_tap_slice #(
 
   always_ff @(posedge command_clk) begin
     entry_flush_tap     <= flush_tap;
-    entry_flush_select  <= TAPS'(1) << flush_tap;
     entry_flush_write   <= flush_write;
     entry_flush_segment <= flush_segment;
+  end
+
+  // Entry tap decisions
+  // Whether a tap adds the beat, and whether it restarts, is decided ahead of
+  // the entry register, so that the add loop starts at one flop and one gate.
+  // The lagging taps read their add decision from a copy per group of four,
+  // which keeps each copy's loads near it. A restart is a clear or the tap's
+  // own flush, and its gate opens again in the next cycle to drop it.
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (TAPS + GROUP - 2) / GROUP;
+
+  logic              beat_live;
+  logic              entry_live;
+  logic [GROUPS-1:0] entry_continue;
+  logic              restart_clk;
+  logic [TAPS-1:0]   entry_restart;
+
+  assign beat_live = beat_valid & !beat_dead & !clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_live     <= 1'b0;
+      entry_continue <= '0;
+    end else begin
+      entry_live     <= beat_live;
+      entry_continue <= {GROUPS{beat_live & !beat_first}};
+    end
+  end
+
+  krx_clock_gate u_restart_gate (
+    .clk         (clk),
+    .enable      (!rst_n | clear | flush_valid | entry_zero | entry_flush_valid),
+    .test_enable (scan_en),
+    .gated_clk   (restart_clk)
+  );
+
+  always_ff @(posedge restart_clk) begin
+    if (!rst_n) begin
+      entry_restart <= '1;
+    end else begin
+      entry_restart <= {TAPS{clear}} | ({TAPS{flush_valid}} & flush_select);
+    end
   end
 
   // Entry read request
@@ -116,11 +156,13 @@ module krx_tap_slice #(
 
   // Polarity history
   // Entry i holds the pulse i beats back, and the beat itself stands for entry
-  // 0. The older live bits clear at a segment's first beat, so that a tap never
-  // correlates across a segment boundary.
+  // 0. A live pulse sets its plus or its minus bit, and a dead one neither, so
+  // a tap's add decision is one gate from the history. The older entries
+  // clear at a segment's first beat, so that a tap never correlates across a
+  // segment boundary.
   logic            history_clk;
-  logic [TAPS-1:1] history_negative;
-  logic [TAPS-1:1] history_live;
+  logic [TAPS-1:1] history_plus;
+  logic [TAPS-1:1] history_minus;
 
   krx_clock_gate u_history_gate (
     .clk         (clk),
@@ -130,40 +172,24 @@ module krx_tap_slice #(
   );
 
   always_ff @(posedge history_clk) begin
-    history_negative <= {history_negative[TAPS-2:1], entry_negative};
-  end
-
-  always_ff @(posedge history_clk) begin
     if (entry_zero) begin
-      history_live <= '0;
+      history_plus  <= '0;
+      history_minus <= '0;
     end else begin
-      history_live <= {history_live[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead};
+      history_plus  <= {history_plus[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead & !entry_negative};
+      history_minus <= {history_minus[TAPS-2:1] & {(TAPS-2){!entry_first}}, !entry_dead & entry_negative};
     end
   end
 
   // Tap accumulators
-  // The sample and its complement are masked once for the slice, and each tap
-  // picks one of them and adds the carry for a negative pulse.
-  logic                  beat_active;
-  logic [5:0]            plus_i;
-  logic [5:0]            minus_i;
-  logic [5:0]            plus_q;
-  logic [5:0]            minus_q;
+  // Each tap adds the sample, or its complement and a carry for a negative
+  // pulse, when its pulse is live.
   logic [TAPS-1:0][23:0] tap_sum;
 
-  assign beat_active = entry_beat_valid & !entry_zero & !entry_dead;
-  assign plus_i = {6{beat_active}} & entry_sample_i;
-  assign minus_i = {6{beat_active}} & ~entry_sample_i;
-  assign plus_q = {6{beat_active}} & entry_sample_q;
-  assign minus_q = {6{beat_active}} & ~entry_sample_q;
-
   for (genvar q = 0; q < TAPS; q++) begin : g_tap
-    logic        negative;
-    logic        live;
     logic        take_plus;
     logic        take_minus;
     logic        carry;
-    logic        restart;
     logic [5:0]  pick_i;
     logic [5:0]  pick_q;
     logic [11:0] base_i;
@@ -173,32 +199,64 @@ module krx_tap_slice #(
     logic [11:0] sum_q;
 
     if (q == 0) begin : g_current
-      assign negative = entry_negative;
-      assign live = 1'b1;
+      assign take_plus = entry_live & !entry_negative;
+      assign take_minus = entry_live & entry_negative;
     end else begin : g_history
-      assign negative = history_negative[q];
-      assign live = history_live[q] & !entry_first;
+      assign take_plus = entry_continue[(q - 1) / GROUP] & history_plus[q];
+      assign take_minus = entry_continue[(q - 1) / GROUP] & history_minus[q];
     end
 
-    assign take_plus = live & !negative;
-    assign take_minus = live & negative;
-    assign carry = take_minus & beat_active;
-    assign pick_i = ({6{take_plus}} & plus_i) | ({6{take_minus}} & minus_i);
-    assign pick_q = ({6{take_plus}} & plus_q) | ({6{take_minus}} & minus_q);
-    assign restart = entry_zero | (entry_flush_valid & entry_flush_select[q]);
-    assign base_i = restart ? 12'd0 : sum_i;
-    assign base_q = restart ? 12'd0 : sum_q;
+    assign carry = take_minus;
+    assign pick_i = ({6{take_plus}} & entry_sample_i) | ({6{take_minus}} & ~entry_sample_i);
+    assign pick_q = ({6{take_plus}} & entry_sample_q) | ({6{take_minus}} & ~entry_sample_q);
+    assign base_i = entry_restart[q] ? 12'd0 : sum_i;
+    assign base_q = entry_restart[q] ? 12'd0 : sum_q;
 
     krx_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((beat_active & live) | restart),
+      .enable      (take_plus | take_minus | entry_restart[q]),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)
     );
 
+    // Split add
+    // The pick adds into the low six bits. The high half can only step by
+    // -1, 0 or +1, so its steps are prepared from the stored bits and the low
+    // half's carry only selects one. The kept wires hold that form through
+    // synthesis, which would otherwise rebuild a twelve-bit chain.
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic [11:0] base;
+      logic [5:0]  pick;
+      logic [6:0]  low;
+      (* keep *) logic       up;
+      (* keep *) logic       down;
+      (* keep *) logic [5:0] ones;
+      (* keep *) logic [5:0] zeros;
+      logic [11:0] next;
+
+      assign base = lane ? base_i : base_q;
+      assign pick = lane ? pick_i : pick_q;
+      assign low = {1'b0, base[5:0]} + {1'b0, pick} + {6'd0, carry};
+      assign up = low[6] & !pick[5];
+      assign down = !low[6] & pick[5];
+
+      for (genvar b = 0; b < 6; b++) begin : g_bit
+        if (b == 0) begin : g_first
+          assign ones[b] = 1'b1;
+          assign zeros[b] = 1'b1;
+        end else begin : g_next
+          assign ones[b] = ones[b - 1] & base[6 + b - 1];
+          assign zeros[b] = zeros[b - 1] & !base[6 + b - 1];
+        end
+        assign next[6 + b] = base[6 + b] ^ ((up & ones[b]) | (down & zeros[b]));
+      end
+
+      assign next[5:0] = low[5:0];
+    end
+
     always_ff @(posedge tap_clk) begin
-      sum_i <= base_i + {{6{pick_i[5]}}, pick_i} + {11'd0, carry};
-      sum_q <= base_q + {{6{pick_q[5]}}, pick_q} + {11'd0, carry};
+      sum_i <= g_lane[1].next;
+      sum_q <= g_lane[0].next;
     end
 
     assign tap_sum[q] = {sum_i, sum_q};
@@ -210,13 +268,15 @@ module krx_tap_slice #(
   always_comb begin
     flush_sum = '0;
     for (int q = 0; q < TAPS; q++) begin
-      flush_sum = flush_sum | (tap_sum[q] & {24{entry_flush_select[q]}});
+      flush_sum = flush_sum | (tap_sum[q] & {24{entry_flush_tap == 5'(q)}});
     end
   end
 
   // Flush register
-  // The pipeline carries the segment and tap as a 7-bit index, because bank
-  // address bit 5 is always zero with at most 20 taps a segment.
+  // A read-modify-write reads the bank as its command enters, so that DOUT
+  // comes out while the window sum sits in this register. The pipeline
+  // carries the segment and tap as a 7-bit index, because bank address bit 5
+  // is always zero with at most 20 taps a segment.
   logic        flush_clk;
   logic        stage_flush_valid;
   logic        stage_flush_write;
@@ -255,8 +315,8 @@ module krx_tap_slice #(
   logic [7:0]  write_address;
   logic [31:0] write_data;
 
-  assign flush_address = {stage_flush_index[6:5], 1'b0, stage_flush_index[4:0]};
-  assign bank_read_enable = entry_read_valid | (stage_flush_valid & !stage_flush_write);
+  assign flush_address = {entry_flush_segment, 1'b0, entry_flush_tap};
+  assign bank_read_enable = entry_read_valid | (entry_flush_valid & !entry_flush_write);
   assign bank_read_address = entry_read_valid ? entry_read_address : flush_address;
 
   krx_cir_bank u_bank (
@@ -269,109 +329,71 @@ module krx_tap_slice #(
     .write_data    (write_data)
   );
 
-  // Read stage
-  logic        read_stage_clk;
-  logic        stage_read_valid;
-  logic        stage_read_write;
-  logic [6:0]  stage_read_index;
-  logic [23:0] stage_read_sum;
-  logic        read_pending;
-
-  krx_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (stage_flush_valid),
-    .test_enable (scan_en),
-    .gated_clk   (read_stage_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_read_valid <= 1'b0;
-      read_pending     <= 1'b0;
-    end else begin
-      stage_read_valid <= stage_flush_valid;
-      read_pending     <= entry_read_valid;
-    end
-  end
-
-  always_ff @(posedge read_stage_clk) begin
-    stage_read_write <= stage_flush_write;
-    stage_read_index <= stage_flush_index;
-    stage_read_sum   <= stage_flush_sum;
-  end
-
   // Capture stage
   // DOUT goes straight into its register, because clock to DOUT leaves less
   // than a nanosecond of the cycle.
   logic        capture_clk;
+  logic        read_pending;
   logic [31:0] capture_word;
   logic        stage_add_valid;
-  logic        stage_add_write;
+  logic [1:0]  stage_add_write;
   logic [6:0]  stage_add_index;
   logic [23:0] stage_add_sum;
 
   krx_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (stage_read_valid | read_pending),
+    .enable      (stage_flush_valid | read_pending),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_pending    <= 1'b0;
       stage_add_valid <= 1'b0;
     end else begin
-      stage_add_valid <= stage_read_valid;
+      read_pending    <= entry_read_valid;
+      stage_add_valid <= stage_flush_valid;
     end
   end
 
   always_ff @(posedge capture_clk) begin
     capture_word    <= bank_read_data;
-    stage_add_write <= stage_read_write;
-    stage_add_index <= stage_read_index;
-    stage_add_sum   <= stage_read_sum;
+    stage_add_write <= {2{stage_flush_write}};
+    stage_add_index <= stage_flush_index;
+    stage_add_sum   <= stage_flush_sum;
   end
 
   assign read_data = capture_word;
 
-  // Add and saturate
-  function automatic logic [15:0] saturate_add(input logic [15:0] stored, input logic [11:0] window);
-    logic [16:0] total;
-    total = {stored[15], stored} + {{5{window[11]}}, window};
-    if (total[16] != total[15]) begin
-      saturate_add = total[16] ? 16'h8000 : 16'h7fff;
-    end else begin
-      saturate_add = total[15:0];
-    end
-  endfunction
+  // Add stage
+  // The window sum is added to the stored word's low twelve bits, and the
+  // write register takes that sum and its carry with the stored top bits and
+  // the window's sign. The top bits are added and the word clamped on the way
+  // into the bank, whose DIN has most of the next cycle to spare, so the chain
+  // out of DOUT's register stays twelve bits long. A first-window write adds
+  // to zero instead, and each half of the word has its own copy of that flag.
+  logic [15:0] stored_i;
+  logic [15:0] stored_q;
+  logic [12:0] low_i;
+  logic [12:0] low_q;
 
-  logic [15:0] merged_i;
-  logic [15:0] merged_q;
-
-  always_comb begin
-    if (stage_add_write) begin
-      merged_i = {{4{stage_add_sum[23]}}, stage_add_sum[23:12]};
-      merged_q = {{4{stage_add_sum[11]}}, stage_add_sum[11:0]};
-    end else begin
-      merged_i = saturate_add(capture_word[31:16], stage_add_sum[23:12]);
-      merged_q = saturate_add(capture_word[15:0], stage_add_sum[11:0]);
-    end
-  end
-
-  // Clamp detection
-  function automatic logic overflows(input logic [15:0] stored, input logic [11:0] window);
-    logic [16:0] total;
-    total = {stored[15], stored} + {{5{window[11]}}, window};
-    overflows = total[16] != total[15];
-  endfunction
-
-  logic clamped;
-
-  assign clamped = !stage_add_write && (overflows(capture_word[31:16], stage_add_sum[23:12])
-                                        || overflows(capture_word[15:0], stage_add_sum[11:0]));
+  assign stored_i = stage_add_write[1] ? 16'd0 : capture_word[31:16];
+  assign stored_q = stage_add_write[0] ? 16'd0 : capture_word[15:0];
+  assign low_i = {1'b0, stored_i[11:0]} + {1'b0, stage_add_sum[23:12]};
+  assign low_q = {1'b0, stored_q[11:0]} + {1'b0, stage_add_sum[11:0]};
 
   // Write register
-  logic write_clk;
+  logic        write_clk;
+  logic        write_first;
+  logic [11:0] write_low_i;
+  logic [11:0] write_low_q;
+  logic        write_carry_i;
+  logic        write_carry_q;
+  logic [3:0]  write_high_i;
+  logic [3:0]  write_high_q;
+  logic        write_sign_i;
+  logic        write_sign_q;
 
   krx_clock_gate u_write_gate (
     .clk         (clk),
@@ -390,18 +412,54 @@ module krx_tap_slice #(
 
   always_ff @(posedge write_clk) begin
     write_address <= {stage_add_index[6:5], 1'b0, stage_add_index[4:0]};
-    write_data    <= {merged_i, merged_q};
+    write_first   <= stage_add_write[0];
+    write_low_i   <= low_i[11:0];
+    write_low_q   <= low_q[11:0];
+    write_carry_i <= low_i[12];
+    write_carry_q <= low_q[12];
+    write_high_i  <= stored_i[15:12];
+    write_high_q  <= stored_q[15:12];
+    write_sign_i  <= stage_add_sum[23];
+    write_sign_q  <= stage_add_sum[11];
   end
+
+  // Top bits and clamp
+  function automatic logic [15:0] clamp(input logic [4:0] top, input logic [11:0] low);
+    if (top[4] != top[3]) begin
+      clamp = top[4] ? 16'h8000 : 16'h7fff;
+    end else begin
+      clamp = {top[3:0], low};
+    end
+  endfunction
+
+  logic [4:0] top_i;
+  logic [4:0] top_q;
+  logic       clamped;
+
+  assign top_i = {write_high_i[3], write_high_i} + {5{write_sign_i}} + {4'd0, write_carry_i};
+  assign top_q = {write_high_q[3], write_high_q} + {5{write_sign_q}} + {4'd0, write_carry_q};
+  assign write_data = {clamp(top_i, write_low_i), clamp(top_q, write_low_q)};
+  assign clamped = (top_i[4] != top_i[3]) || (top_q[4] != top_q[3]);
 
   // Clip flags
   // No reset: a segment's first-window write clears its flag, and every
   // measurement makes those writes before any read-modify-write of the
-  // segment, so a flag never reaches a report word from an earlier one.
-  always_ff @(posedge write_clk) begin
-    if (stage_add_write) begin
-      clipped[stage_add_index[6:5]] <= 1'b0;
+  // segment, so a flag never reaches a report word from an earlier one. The
+  // flags load in the cycle after the write register, as the bank is written.
+  logic flag_clk;
+
+  krx_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (write_first) begin
+      clipped[write_address[7:6]] <= 1'b0;
     end else if (clamped) begin
-      clipped[stage_add_index[6:5]] <= 1'b1;
+      clipped[write_address[7:6]] <= 1'b1;
     end
   end
 
