@@ -20,6 +20,13 @@ are offered, core reset, one to four segments, ``SEG_LEN`` 1, underruns, back
 to back measurements, refused starts and readback). The faults were in the
 ECO's procedure and its estimate.
 
+Release 2.0 (the 166.4 MHz grade and the spare cells, ``plan.rst``, 166.4 MHz
+grade and Spare cells) was reviewed in the same way, from the requirements,
+the change request and the changed plan alone, with the kit's Liberty files to
+recompute the budgets at both corners. It gave DR-24 to DR-32. The input
+budgets, the ring, the crossings' bound, the DOUT capture hold at the fast
+corner and the verdict bound (about 700 of 1,200 cycles) held.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -277,8 +284,90 @@ ECO's procedure and its estimate.
        which buffers them. Every other start net and every start cell stays
        held.
      - Sign-off's electrical check on the ECO layout.
+   * - DR-24
+     - A bank clocked 0.6 ns ahead (the plan's first window) keeps 0.545 ns
+       after OCV, so DIN hold at the slow corner (1.011 ns) misses by 0.21 ns
+       once the delay cells are gone. The search also allowed a net below a
+       clock gate, where a bank would miss the edges of idle cycles, and three
+       of eight banks had found no net in the trial.
+     - serious
+     - Banks take only nets that reach the clock port through buffers, in a
+       window 0.8 to 1.2 ns ahead of their capture registers, widened by 0.3
+       ns and to 800 um for a bank that finds none. Hold repair pads what the
+       advance leaves, and the plan no longer says the delay cells go.
+     - The bank lines of the clock tree log and the hold report in
+       ``runs/``, sign-off's hold at both corners, and the bench on the final
+       netlist (gate simulation), which a bank on a gated clock fails.
+   * - DR-25
+     - The plan gave the report and readback outputs 2.16 ns, leaving out the
+       0.21 ns of uncertainty. At 1.95 ns, release 1.1's ``report_data``
+       path (2.13 ns) misses by 0.18 ns.
+     - serious
+     - The budget is 1.95 ns. The output registers stand under their pins
+       and drive the pin buffers alone.
+     - Sign-off's slack and port checks at 6.009 ns.
+   * - DR-26
+     - The slices' flush select (+0.601 ns at 7.011 ns) and the clip flag's
+       clamp (+0.260 ns) would miss by 0.40 and 0.74 ns at 6.009 ns, and a
+       clamp from the signs still waits on the carry of the top bit.
+     - medium
+     - The add and restart decisions of the taps are registered on entry,
+       the flush tap also comes one-hot from a register, and the
+       read-modify-write adds 12 bits before the write register, with the
+       top bits, the clamp and the clip flags after it.
+     - Path classes at placement in ``runs/``, sign-off's slack, the
+       ``saturate``, ``rebound``, ``rail`` and ``phases`` cases.
+   * - DR-27
+     - With one period in the grade file, the 142.63 MHz sign-off and its
+       views' SDC would be timed at 6.009 ns, or the layout built at 7.011 ns.
+     - medium
+     - The grade file holds both periods, each sign-off level names its
+       grade, the views carry the SDC of each grade and mode, and the view
+       check compares each with the block's own.
+     - ``make check-views`` (every port's slack with the written SDC against
+       the block's, each grade and mode), and both whole sign-offs.
+   * - DR-28
+     - The spares hold no flop, so a 2.x change that needs state cannot be
+       made in metal, and a slice's share (about 9 MUX2) cannot take a 32-bit
+       change of its saturated word.
+     - medium
+     - No change. The spares serve small fixes of gates, and the plan says
+       so. A flop with a tied clock would stand as an unclocked register, and
+       one on a live leaf would need scan, equivalence and the register
+       comparison of sign-off to treat an extra register, which release 2.0
+       does not show.
+     - The plan's Spare cells section and the integration notes.
+   * - DR-29
+     - The new registers, copies and spares take the utilization past 54%,
+       the top of the frozen 53% plus one, and the plan gave no figure.
+     - medium
+     - The slices lost a read stage (-184 flops) against the detector's and
+       the STS generator's new ones, so the floorplan utilization is 53.87%
+       and the placed 53.95% with the spares, inside 53 +- 1%.
+     - ``make check-floorplan``.
+   * - DR-30
+     - The spares go in after the last global placement, so a CI run that
+       stops at global placement would have none to count.
+     - minor
+     - CI's placement runs through detailed placement and repair, after the
+       spares go in, and the floorplan check counts them there.
+     - ``make ci`` (``check-floorplan`` on the placed DEF).
+   * - DR-31
+     - The plan said the reset and scan port budgets follow the period, and
+       that shift keeps its 40 ns, and the reset budget changes with the
+       grade without a word to the top.
+     - minor
+     - In the functional mode the reset and scan ports take half of the
+       ``clk_core`` period of the grade, in the shift mode half of 40 ns. The
+       integration notes give the reset budget of each grade.
+     - Sign-off's sdc check at both grades, and the integration notes.
+   * - DR-32
+     - The kit's fast SRAM model is at -55 C against the cells' -40 C.
+     - minor
+     - The plan marks its fast-corner bank figures as estimates.
+     - Document only.
 
-The review also named risks without a failing case. A chain may be joined
+The review of release 1.1 also named risks without a failing case. A chain may be joined
 where it leaves a clock gate's group, and a new leaf buffer hung from a
 higher net of a gate's tree is clocked earlier than its neighbours: both are
 timed in the repair rounds and by sign-off in both modes. The copied cones
@@ -287,3 +376,12 @@ patched netlist reads and the 1.0 netlist lacks stops the ECO stage, and the
 equivalence of the final netlist with the patched RTL catches any register
 whose function changed unnoticed. The repair loop stops after three rounds.
 The incremental route of the ECO ended with no violation in the channels.
+
+The review of release 2.0 also named risks without a failing case. A verdict
+taken one cycle later by the core control meets an abort in a new order, and
+a longer readback path needs one more entry of credit. The ``abort`` run
+aborts at several points of a measurement and the ``stalls`` run stalls both
+ports at random on the new RTL, but neither aims at those exact cycles. Register copies could be merged by
+synthesis, which keeps every register by name. Current rises with the clock,
+so static IR drop is checked again by sign-off at the 166.4 MHz activity. The
+fast corner's extraction is the nominal one scaled, as sign-off's own.
