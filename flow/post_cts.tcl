@@ -22,8 +22,8 @@ set_false_path -from [get_ports scan_en]
 # the mean clock of its slice's capture registers, has room under the fanout
 # limit of 8 and a driver of size 4 or more, since a small leaf buffer slowed
 # by the extra wire gave up to 0.55 ns of its advance. Where the tree has no
-# such net within 400 um, the window widens by 0.3 ns each way and the reach
-# doubles. Hold repair pads what the advance leaves of the banks' hold. The
+# such net within 400 um, the window widens by 0.3 ns each way, the reach
+# doubles, and the net nearest the window's middle in arrival is taken. Hold repair pads what the advance leaves of the banks' hold. The
 # tail of tree buffers that drove only the bank is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -77,20 +77,29 @@ foreach net [$block getNets] {
     lappend tree_nets [list $net $arrival [$cell_box xMin] [$cell_box yMin] $loads]
 }
 
-# The nearest tree net with room whose arrival lies in a window
-proc find_tap {tree_nets pin_x pin_y early late reach} {
+# The tree net with room whose arrival lies in a window: the nearest, or with
+# a target arrival, the one whose arrival and wire to the bank (0.5 ps/um)
+# come closest to it
+proc find_tap {tree_nets pin_x pin_y early late reach {target ""}} {
     set tap NULL
     set tap_arrival 0.0
     set best_distance 0
+    set best_score 0.0
     foreach entry $tree_nets {
         lassign $entry net arrival x y loads
         if {$loads >= 7 || $arrival < $early || $arrival > $late} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance > $reach} continue
-        if {$tap eq "NULL" || $distance < $best_distance} {
+        if {$target eq ""} {
+            set score $distance
+        } else {
+            set score [expr {abs($arrival + 0.0005 * [ord::dbu_to_microns $distance] - $target)}]
+        }
+        if {$tap eq "NULL" || $score < $best_score} {
             set tap $net
             set tap_arrival $arrival
             set best_distance $distance
+            set best_score $score
         }
     }
     return [list $tap $tap_arrival $best_distance]
@@ -118,7 +127,7 @@ foreach bank $banks {
         tap tap_arrival best_distance
     if {$tap eq "NULL"} {
         lassign [find_tap $tree_nets $pin_x $pin_y [expr {$capture - $earliest - 0.3}] [expr {$capture - $latest + 0.3}] \
-            [expr {2 * $reach}]] tap tap_arrival best_distance
+            [expr {2 * $reach}] [expr {$capture - ($earliest + $latest) / 2.0}]] tap tap_arrival best_distance
         if {$tap ne "NULL"} {
             puts "bank clocks: $name takes a net outside its window"
         }
