@@ -1,6 +1,6 @@
 // Consistency check, verdict and report port
 // Once the Ipatov values are captured, a serial multiplier forms the least
-// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 105 cycles. A
+// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 134 cycles. A
 // detector result is taken into a check stage, where the index check is
 // formed, and its segment word is pushed one cycle later. The verdict word
 // follows the last segment's word. Words pass through an output register under
@@ -77,9 +77,17 @@ module krx_report (
   end
 
   // Amplitude threshold
-  // Three serial steps: the amplitude times A, MSB first over A, then that
-  // times the amplitude, MSB first over the amplitude, then one right shift a
-  // cycle. The counter runs down through each step.
+  // Three serial steps: A times the amplitude, then that times the amplitude,
+  // both LSB first over the amplitude's bits, then S right shifts, two a
+  // cycle. The counter runs down through each step. A multiplying step adds
+  // the multiplicand into the upper part of its register and shifts the whole
+  // register right. The product's step takes three cycles, one for each 11-bit
+  // third of the add, and the third being added and the multiplicand's third
+  // rotate into the same place each cycle, so one short adder with fixed
+  // inputs serves all three. The multiplier bit of each step is picked ahead
+  // into a register and only chooses between the sum and the old value, so
+  // neither the counter's select nor the bit's fanout lies in front of a
+  // carry chain.
   typedef enum logic [1:0] {
     PRODUCT_IDLE,
     PRODUCT_RATIO,
@@ -90,8 +98,15 @@ module krx_report (
   product_step_t product_step;
   logic          threshold_ready;
   logic [6:0]    product_count;
+  logic          multiplier_bit;
   logic [32:0]   scaled_amplitude;
   logic [57:0]   product;
+  logic [1:0]    product_phase;
+  logic          phase_carry;
+  logic          last_phase;
+  logic [8:0]    ratio_sum;
+  logic [11:0]   square_sum;
+  logic [6:0]    count_minus_one;
   logic [31:0]   amplitude_bits;
   logic [32:0]   amplitude_threshold;
   logic          product_busy;
@@ -99,6 +114,12 @@ module krx_report (
 
   assign product_busy = product_step != PRODUCT_IDLE;
   assign amplitude_bits = 32'(ipatov_amplitude);
+
+  assign ratio_sum = 9'(scaled_amplitude[32:25]) + 9'(amp_ratio);
+  assign square_sum = 12'(product[35:25]) + 12'(scaled_amplitude[10:0]) + 12'(phase_carry);
+
+  assign last_phase = product_phase == 2'd2;
+  assign count_minus_one = product_count - 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
@@ -117,7 +138,7 @@ module krx_report (
           end
         end
         PRODUCT_SQUARE: begin
-          if (product_count == 7'd0) begin
+          if (last_phase && product_count == 7'd0) begin
             product_step <= PRODUCT_SHIFT;
           end
         end
@@ -143,27 +164,45 @@ module krx_report (
       PRODUCT_IDLE: begin
         scaled_amplitude <= '0;
         product          <= '0;
-        product_count    <= 7'd7;
+        product_count    <= 7'd24;
+        product_phase    <= 2'd0;
+        phase_carry      <= 1'b0;
+        multiplier_bit   <= amplitude_bits[0];
       end
       PRODUCT_RATIO: begin
-        scaled_amplitude <= {scaled_amplitude[31:0], 1'b0}
-                          + (amp_ratio[product_count[2:0]] ? 33'(ipatov_amplitude) : 33'd0);
-        product_count    <= (product_count == 7'd0) ? 7'd24 : product_count - 7'd1;
+        scaled_amplitude <= {multiplier_bit ? ratio_sum : 9'(scaled_amplitude[32:25]), scaled_amplitude[24:1]};
+        product_count    <= (product_count == 7'd0) ? 7'd24 : count_minus_one;
+        multiplier_bit   <= (product_count == 7'd0) ? amplitude_bits[0]
+                                                     : amplitude_bits[5'd24 - count_minus_one[4:0]];
       end
       PRODUCT_SQUARE: begin
-        product          <= {product[56:0], 1'b0}
-                          + (amplitude_bits[product_count[4:0]] ? 58'(scaled_amplitude) : 58'd0);
-        product_count    <= (product_count == 7'd0) ? 7'd7 + 7'(amp_shift) : product_count - 7'd1;
+        product_phase    <= last_phase ? 2'd0 : product_phase + 2'd1;
+        scaled_amplitude <= {scaled_amplitude[10:0], scaled_amplitude[32:11]};
+        if (!last_phase) begin
+          product[57:25]   <= {multiplier_bit ? square_sum[10:0] : product[35:25], product[57:36]};
+          phase_carry      <= multiplier_bit && square_sum[11];
+        end else begin
+          product          <= {multiplier_bit ? square_sum : 12'(product[35:25]), product[57:36], product[24:1]};
+          phase_carry      <= 1'b0;
+          product_count    <= (product_count == 7'd0) ? 7'(amp_shift) : count_minus_one;
+          multiplier_bit   <= amplitude_bits[5'd24 - count_minus_one[4:0]];
+        end
       end
       default: begin
-        product          <= {1'b0, product[57:1]};
-        product_count    <= product_count - 7'd1;
+        if (product_count >= 7'd2) begin
+          product          <= {2'd0, product[57:2]};
+          product_count    <= product_count - 7'd2;
+        end else if (product_count == 7'd1) begin
+          product          <= {1'b0, product[57:1]};
+          product_count    <= 7'd0;
+        end
       end
     endcase
   end
 
-  // Anything above 32 bits lies beyond every peak power.
-  assign amplitude_threshold = {|product[57:32], product[31:0]};
+  // The fixed shift by 8 is taken in the wiring. Anything above 32 bits lies
+  // beyond every peak power.
+  assign amplitude_threshold = {|product[57:40], product[39:8]};
 
   // Check stage
   logic take;
