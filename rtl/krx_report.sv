@@ -1,8 +1,9 @@
 // Consistency check, verdict and report port
 // Once the Ipatov values are captured, a serial multiplier forms the least
-// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 134 cycles. A
-// detector result is taken into a check stage, where the index check is
-// formed, and its segment word is pushed one cycle later. The verdict word
+// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 134 cycles, and
+// the accepted first path indices are turned into a range. A detector result
+// is captured into a check stage, both checks are formed from the copy in the
+// next cycle, and its segment word is pushed one cycle later. The verdict word
 // follows the last segment's word. Words pass through an output register under
 // the pins and one skid word, so that report_ready can drive the output
 // register's load enable directly.
@@ -44,6 +45,7 @@ module krx_report (
   logic [7:0] check_peak_index;
   logic [31:0] check_peak_power;
   logic check_index_ok;
+  logic check_amplitude_ok;
   logic check_clipped;
 
   logic verdict_pending;
@@ -204,24 +206,64 @@ module krx_report (
   // beyond every peak power.
   assign amplitude_threshold = {|product[57:40], product[39:8]};
 
+  // Index range
+  // |fp + WIN_START - ipatov_index| <= INDEX_TOL holds exactly when fp lies
+  // in [ipatov_index - WIN_START - INDEX_TOL, ipatov_index - WIN_START + INDEX_TOL],
+  // so both ends are formed once per measurement and a result is only
+  // compared. Both ends first take ipatov_index - WIN_START and then the
+  // tolerance a cycle later, so that no second add follows the wires from the
+  // ingress and the core control.
+  logic signed [11:0] index_low;
+  logic signed [11:0] index_high;
+  logic offset_loaded;
+  logic range_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_loaded <= 1'b0;
+    end else begin
+      offset_loaded <= ipatov_taken;
+    end
+  end
+
+  krx_clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (ipatov_taken || offset_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
+    if (offset_loaded) begin
+      index_low <= index_low - $signed({4'd0, index_tol});
+      index_high <= index_high + $signed({4'd0, index_tol});
+    end else begin
+      index_low <= $signed({2'd0, ipatov_index}) - $signed({2'd0, win_start});
+      index_high <= $signed({2'd0, ipatov_index}) - $signed({2'd0, win_start});
+    end
+  end
+
   // Check stage
+  // The result is captured as it comes, with nothing on the wire from the
+  // detector, and the checks are formed from the copy while checked is low.
+  // The stage takes the next result in the cycle that pushes its word.
   logic take;
-  logic signed [11:0] index_distance;
-  logic [10:0] index_magnitude;
+  logic checked;
+  logic signed [11:0] first_path;
   logic check_clk;
+  logic compare_clk;
 
-  assign result_ready = threshold_ready && (!check_valid || !skid_valid);
+  assign result_ready = threshold_ready && (!check_valid || (checked && !skid_valid));
   assign take = result_valid && result_ready;
-
-  assign index_distance = $signed({4'd0, result_first_path}) + $signed({2'd0, win_start})
-                        - $signed({2'd0, ipatov_index});
-  assign index_magnitude = index_distance[11] ? 11'(-index_distance) : index_distance[10:0];
+  assign first_path = $signed({4'd0, check_first_path});
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       check_valid <= 1'b0;
+      checked <= 1'b0;
     end else begin
       check_valid <= take || (check_valid && !push_segment);
+      checked <= check_valid && !push_segment;
     end
   end
 
@@ -238,12 +280,31 @@ module krx_report (
     check_first_path <= result_first_path;
     check_peak_index <= result_peak_index;
     check_peak_power <= result_peak_power;
-    check_index_ok <= index_magnitude <= {3'd0, index_tol};
     check_clipped <= segment_clipped[result_segment];
   end
 
+  // The amplitude compare goes by halves to keep its carry chains short.
+  logic upper_above;
+  logic upper_equal;
+  logic lower_ok;
+
+  assign upper_above = check_peak_power[31:16] > amplitude_threshold[31:16];
+  assign upper_equal = check_peak_power[31:16] == amplitude_threshold[31:16];
+  assign lower_ok = check_peak_power[15:0] >= amplitude_threshold[15:0];
+
+  krx_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (check_valid && !checked),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    check_index_ok <= first_path >= index_low && first_path <= index_high;
+    check_amplitude_ok <= !amplitude_threshold[32] && (upper_above || (upper_equal && lower_ok));
+  end
+
   // Segment and verdict words
-  logic amplitude_ok;
   logic passed;
   logic last_segment;
   logic [3:0] measured;
@@ -251,8 +312,7 @@ module krx_report (
   logic [63:0] segment_word;
   logic [63:0] verdict_word;
 
-  assign amplitude_ok = {1'b0, check_peak_power} >= amplitude_threshold;
-  assign passed = check_found && check_index_ok && amplitude_ok;
+  assign passed = check_found && check_index_ok && check_amplitude_ok;
   assign last_segment = ({1'b0, check_segment} + 3'd1) == seg_count;
   assign segments_minus_one = 2'(seg_count - 3'd1);
 
@@ -268,12 +328,12 @@ module krx_report (
   assign verdict_underrun = underrun_count != 8'd0;
   assign verdict_pass = ((segment_pass & measured) == measured) && !verdict_underrun;
 
-  assign segment_word = {4'h1, check_segment, check_found, check_index_ok, amplitude_ok, passed,
+  assign segment_word = {4'h1, check_segment, check_found, check_index_ok, check_amplitude_ok, passed,
                          check_clipped, 5'd0, check_first_path, check_peak_index, check_peak_power};
   assign verdict_word = {4'h2, segment_pass, verdict_pass, verdict_underrun, segments_minus_one,
                          underrun_count, 2'd0, ipatov_index, 7'd0, ipatov_amplitude};
 
-  assign push_segment = check_valid && !skid_valid;
+  assign push_segment = check_valid && checked && !skid_valid;
   assign push_verdict = verdict_pending && !check_valid && !skid_valid;
   assign push = push_segment || push_verdict;
   assign push_data = push_verdict ? verdict_word : segment_word;
