@@ -108,8 +108,12 @@ module krx_core_ctrl (
   end
 
   // Command decode
+  // verdict_taken comes from a register behind the report port, a cycle
+  // after the transfer. The core counts as idle in that cycle already, so a
+  // command is treated as if the state had moved at the transfer.
   state_t state;
   logic   busy;
+  logic   idle;
   logic   take;
   logic   verdict_end;
   logic   take_start;
@@ -120,12 +124,13 @@ module krx_core_ctrl (
   assign busy = state != IDLE && state != READBACK;
   assign take = core_ready && request_seen && !command_acknowledge;
   assign verdict_end = state == VERDICT && verdict_taken;
-  assign take_start = take && command_code == CODE_START && state == IDLE;
+  assign idle = state == IDLE || verdict_end;
+  assign take_start = take && command_code == CODE_START && idle;
   // Once the detector has handed over its last result, the verdict goes out
   // and an abort no longer applies.
   assign take_abort = take && command_code == CODE_ABORT && busy && state != VERDICT;
-  assign take_readback = take && command_code == CODE_READBACK && state == IDLE;
-  assign take_refused = take && (command_code == CODE_START || command_code == CODE_READBACK) && state != IDLE;
+  assign take_readback = take && command_code == CODE_READBACK && idle;
+  assign take_refused = take && (command_code == CODE_START || command_code == CODE_READBACK) && !idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,15 +153,12 @@ module krx_core_ctrl (
       state <= IDLE;
     end else if (take_abort) begin
       state <= IDLE;
+    end else if (take_start) begin
+      state <= MEASURE;
+    end else if (take_readback) begin
+      state <= READBACK;
     end else begin
       case (state)
-        IDLE: begin
-          if (take_start) begin
-            state <= MEASURE;
-          end else if (take_readback) begin
-            state <= READBACK;
-          end
-        end
         MEASURE: begin
           if (last_beat) begin
             state <= DRAIN;

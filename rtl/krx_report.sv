@@ -6,7 +6,8 @@
 // next cycle, and its segment word is pushed one cycle later. The verdict word
 // follows the last segment's word. Words pass through an output register under
 // the pins and one skid word, so that report_ready can drive the output
-// register's load enable directly.
+// register's load enable directly. The verdict's transfer reaches the core
+// control through a register.
 module krx_report (
   input  logic        clk,
   input  logic        rst_n,
@@ -407,6 +408,14 @@ module krx_report (
 
   // Verdict handshake
   // Bit 61 is set in the verdict word's type and clear in the segment word's.
-  assign verdict_taken = report_valid && report_ready && report_data[61];
+  // The transfer is registered here under the pins, so the core control sees
+  // it a cycle later and report_ready goes no further.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_taken <= 1'b0;
+    end else begin
+      verdict_taken <= report_valid && report_ready && report_data[61];
+    end
+  end
 
 endmodule
