@@ -4,9 +4,9 @@
 // the accepted first path indices are turned into a range. A detector result
 // is captured into a check stage, both checks are formed from the copy in the
 // next cycle, and its segment word is pushed one cycle later. The verdict word
-// follows the last segment's word. Words pass through an output register under
-// the pins and one skid word, so that report_ready can drive the output
-// register's load enable directly. The verdict's transfer reaches the core
+// follows the last segment's word. Every word passes through a staging word
+// and the output register under the pins. report_ready only selects the
+// output register's data input, and the verdict's transfer reaches the core
 // control through a register.
 module krx_report (
   input  logic        clk,
@@ -53,8 +53,8 @@ module krx_report (
   logic [7:0] underrun_count;
   logic [3:0] segment_pass;
 
-  logic skid_valid;
-  logic [63:0] skid_data;
+  logic stage_valid;
+  logic [63:0] stage_data;
 
   logic push_segment;
   logic push_verdict;
@@ -254,7 +254,7 @@ module krx_report (
   logic check_clk;
   logic compare_clk;
 
-  assign result_ready = threshold_ready && (!check_valid || (checked && !skid_valid));
+  assign result_ready = threshold_ready && (!check_valid || (checked && !stage_valid));
   assign take = result_valid && result_ready;
   assign first_path = $signed({4'd0, check_first_path});
 
@@ -334,8 +334,8 @@ module krx_report (
   assign verdict_word = {4'h2, segment_pass, verdict_pass, verdict_underrun, segments_minus_one,
                          underrun_count, 2'd0, ipatov_index, 7'd0, ipatov_amplitude};
 
-  assign push_segment = check_valid && checked && !skid_valid;
-  assign push_verdict = verdict_pending && !check_valid && !skid_valid;
+  assign push_segment = check_valid && checked && !stage_valid;
+  assign push_verdict = verdict_pending && !check_valid && !stage_valid;
   assign push = push_segment || push_verdict;
   assign push_data = push_verdict ? verdict_word : segment_word;
 
@@ -364,46 +364,54 @@ module krx_report (
     end
   end
 
-  // Output register and skid word
-  // Words are pushed only while the skid word is free, so nothing upstream
-  // depends on report_ready. The skid word loads at every push and is only
-  // marked valid when the output register cannot take the word.
+  // Staging word and output register
+  // A word is pushed only into an empty staging word, so nothing upstream
+  // depends on report_ready, and the output register takes the staging word
+  // whenever it is free. The report's words are far apart, so a word every
+  // second cycle is enough, and the wires from the check stage end at the
+  // staging word without a ready in their cycle.
+  // report_ready arrives late, so it is the last select in front of the
+  // output register and never reaches a clock gate's enable, which is timed a
+  // clock tree earlier.
   logic output_free;
+  logic [63:0] held_word;
+  logic stage_clk;
   logic output_clk;
-  logic skid_clk;
 
   assign output_free = !report_valid || report_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
+      stage_valid <= 1'b0;
       report_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      report_valid <= skid_valid || push || !output_free;
-      skid_valid <= !output_free && (skid_valid || push);
+      stage_valid <= push || (stage_valid && !output_free);
+      report_valid <= stage_valid || !output_free;
     end
+  end
+
+  krx_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= push_data;
   end
 
   krx_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free && (skid_valid || push)),
+    .enable      (stage_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  assign held_word = report_valid ? report_data : stage_data;
+
   always_ff @(posedge output_clk) begin
-    report_data <= skid_valid ? skid_data : push_data;
-  end
-
-  krx_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= push_data;
+    report_data <= report_ready ? stage_data : held_word;
   end
 
   // Verdict handshake
