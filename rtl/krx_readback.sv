@@ -1,9 +1,10 @@
 // CIR readback stream
 // One tap is read a cycle, in tap order, while the words issued and not yet
-// taken fit in the six word slots: the output register under the pins, its
-// skid word and a four-word queue. Six slots cover the loop from a read to
-// the transfer that frees its slot, so the stream runs at one word a cycle
-// while readback_ready stays high.
+// taken fit in the seven word slots: a five-word queue, the output register
+// under the pins and its skid word. Every word arrives in the queue, which is
+// the register stage between the banks and the pins. Seven slots cover the
+// loop from a read to the transfer that frees its slot, so the stream runs at
+// one word a cycle while readback_ready stays high.
 module krx_readback #(
   parameter int NUM_TAPS = 128
 ) (
@@ -22,7 +23,8 @@ module krx_readback #(
 );
 
   localparam logic [7:0] LAST_TAP = 8'(NUM_TAPS - 1);
-  localparam logic [2:0] SLOTS = 3'd6;
+  localparam logic [2:0] SLOTS = 3'd7;
+  localparam logic [2:0] LAST_ENTRY = 3'd4;
 
   logic issuing;
   logic [7:0] issue_tap;
@@ -32,9 +34,9 @@ module krx_readback #(
   logic [2:0] in_flight;
   logic [2:0] arrival_bank;
 
-  logic [31:0] queue [4];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
+  logic [31:0] queue [5];
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
   logic [2:0] queue_count;
 
   logic skid_valid;
@@ -48,8 +50,9 @@ module krx_readback #(
   logic issue;
   logic control_clk;
 
+  // taken comes from under the pins, so it enters the issue as one term.
   assign in_use = outstanding - {2'd0, taken};
-  assign issue = issuing && (in_use < SLOTS);
+  assign issue = issuing && (outstanding != SLOTS || taken);
 
   krx_clock_gate u_control_gate (
     .clk         (clk),
@@ -116,8 +119,9 @@ module krx_readback #(
   end
 
   // Queue
-  // An arrival goes straight to the output stage when the queue is empty and
-  // the skid word is free, and into the queue otherwise.
+  // Words leave the queue for the output stage while the skid word is free.
+  // The queue never holds more than five, because it only grows while the
+  // output register and the skid word hold two of the seven slots.
   logic queue_empty;
   logic push;
   logic [31:0] push_data;
@@ -126,10 +130,19 @@ module krx_readback #(
   logic pointer_clk;
 
   assign queue_empty = queue_count == 3'd0;
-  assign push = !skid_valid && (arrival || !queue_empty);
-  assign push_data = queue_empty ? arrival_data : queue[queue_read];
-  assign queue_pop = push && !queue_empty;
-  assign queue_push = arrival && !(push && queue_empty);
+  assign push = !skid_valid && !queue_empty;
+  assign queue_pop = push;
+  assign queue_push = arrival;
+
+  // Five entries leave three pointer codes unused, and they read entry 0.
+  always_comb begin
+    push_data = queue[0];
+    for (int e = 1; e < 5; e++) begin
+      if (queue_read == 3'(e)) begin
+        push_data = queue[e];
+      end
+    end
+  end
 
   krx_clock_gate u_pointer_gate (
     .clk         (clk),
@@ -140,23 +153,27 @@ module krx_readback #(
 
   always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
       queue_count <= 3'd0;
     end else begin
-      queue_write <= queue_write + {1'b0, queue_push};
-      queue_read <= queue_read + {1'b0, queue_pop};
+      if (queue_push) begin
+        queue_write <= (queue_write == LAST_ENTRY) ? 3'd0 : queue_write + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= (queue_read == LAST_ENTRY) ? 3'd0 : queue_read + 3'd1;
+      end
       queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
     end
   end
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < 5; e++) begin : g_entry
     logic entry_clk;
     logic [31:0] entry;
 
     krx_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (queue_push && (queue_write == 2'(e))),
+      .enable      (queue_push && (queue_write == 3'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -169,7 +186,11 @@ module krx_readback #(
   end
 
   // Output register and skid word
+  // readback_ready is the last select in front of the output register and
+  // reaches no clock gate's enable, which is timed a clock tree earlier.
   logic output_free;
+  logic [31:0] next_word;
+  logic [31:0] held_word;
   logic output_clk;
   logic skid_clk;
 
@@ -188,13 +209,16 @@ module krx_readback #(
 
   krx_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free && (skid_valid || push)),
+    .enable      (skid_valid || push),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  assign next_word = skid_valid ? skid_data : push_data;
+  assign held_word = readback_valid ? readback_data : next_word;
+
   always_ff @(posedge output_clk) begin
-    readback_data <= skid_valid ? skid_data : push_data;
+    readback_data <= readback_ready ? next_word : held_word;
   end
 
   krx_clock_gate u_skid_gate (
