@@ -143,10 +143,22 @@ module krx_core_ctrl (
   end
 
   // Sequence
+  // last_beat is decoded from the ingress's counters and the configuration,
+  // so it is registered before it steers the state. The drain after it takes
+  // Q cycles, so the cycle this costs shows nowhere.
   logic [2:0] drain_wait;
   logic       drain_over;
+  logic       last_beat_seen;
 
   assign drain_over = drain_wait == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_beat_seen <= 1'b0;
+    end else begin
+      last_beat_seen <= last_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +172,7 @@ module krx_core_ctrl (
     end else begin
       case (state)
         MEASURE: begin
-          if (last_beat) begin
+          if (last_beat_seen) begin
             state <= DRAIN;
           end
         end
