@@ -1,10 +1,11 @@
 # Placement regions and channel blockages
 # Slice j is held under bank j, with its DOUT capture registers in a strip
 # right under the bank's pins. The detector and the STS generator keep to the
-# free third of the last tile row and the bottom band below it, and the ring
-# interface to a corner of the free third. The rest of the bottom band stays
-# open for the port registers, the report, the readback and the core control,
-# which work next to the bottom pins.
+# free third of the last tile row and the bottom band above a strip along the
+# bottom edge, and the ring interface to a corner of the free third. The strip
+# holds the report and readback port registers next to their pins. The rest
+# of the bottom band stays open for the report, the readback and the core
+# control, which work next to the bottom pins.
 
 source $::env(FLOORPLAN_SETTINGS)
 lassign $floorplan_core core_left core_bottom core_right core_top
@@ -15,6 +16,7 @@ set slice_pattern {^gen_phase\[(\d+)\]\.u_slice[./]}
 set backend_pattern {^(u_detector|u_sts_gen)[./]}
 set ring_pattern {^u_ring_if[./]}
 set ingress_pattern {^u_ingress[./]}
+set port_pattern {^u_(report|readback)\.(report_data\[\d+\]|report_valid|stage_valid|verdict_taken|readback_data\[\d+\]|readback_valid|skid_valid|taken)\$}
 
 proc microns {value} {
     return [ord::microns_to_dbu $value]
@@ -49,7 +51,56 @@ foreach inst [$block getInsts] {
         lappend members(ring) $inst
         set master [$inst getMaster]
         set ring_area [expr {$ring_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    } elseif {[regexp $port_pattern $name -> unit]} {
+        lappend members(port_$unit) $inst
     }
+}
+
+# Port logic
+# A port register takes along the cell in front of its D pin and every cell
+# between the ready input and the registers, all of them within its unit.
+# Left outside, the cells where the ready selects the next value stood
+# hundreds of um from the registers they feed.
+proc port_logic {inst unit} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+        return 0
+    }
+    return [regexp "^u_$unit\[./\]" [string map {\\ ""} [$inst getName]]]
+}
+
+foreach unit {report readback} {
+    set logic {}
+    foreach inst $members(port_$unit) {
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        foreach iterm [[$data getNet] getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [port_logic $driver $unit] && ![info exists picked($driver)]} {
+                set picked($driver) 1
+                lappend logic $driver
+            }
+        }
+    }
+    set frontier [list [[$block findBTerm ${unit}_ready] getNet]]
+    while {[llength $frontier]} {
+        set nets $frontier
+        set frontier {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || ![port_logic $load $unit] || [info exists picked($load)]} continue
+                set picked($load) 1
+                lappend logic $load
+                foreach pin [$load getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend frontier [$pin getNet]
+                    }
+                }
+            }
+        }
+    }
+    lappend members(port_$unit) {*}$logic
 }
 # DOUT capture registers, in a strip right under their bank's pins
 # The SRAM's clock to DOUT leaves well under a nanosecond, so these registers
@@ -86,7 +137,7 @@ foreach phase {0 1 2 3 4 5 6 7} {
         error "regions: no instances for slice $phase"
     }
 }
-foreach group {backend ring ingress} {
+foreach group {backend ring ingress port_report port_readback} {
     if {![info exists members($group)]} {
         error "regions: no instances for $group"
     }
@@ -106,8 +157,33 @@ set ring_width [expr {0.48 * ceil($ring_area / 0.75 / $ring_height / 0.48)}]
 set ring_right [expr {$free_left + $ring_width}]
 set ring_top [expr {$free_bottom + $ring_height}]
 
+# Port registers next to their pins
+# Six rows along the bottom edge, split halfway between the report's last pin
+# and the readback's first, each part under its own port's pins. Left to
+# global placement, these registers stood beside the rest of their units, up
+# to 1,500 um from their pins, and that wire came out of the budgets of the
+# ready inputs and the data outputs.
+proc pin_span {pattern} {
+    set left {}
+    set right {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp $pattern [$bterm getName]]} continue
+        set x [ord::dbu_to_microns [[$bterm getBBox] xMin]]
+        set left [expr {$left eq "" ? $x : min($left, $x)}]
+        set right [expr {$right eq "" ? $x : max($right, $x)}]
+    }
+    return [list $left $right]
+}
+
+set port_top [expr {$band_bottom + 22.68}]
+lassign [pin_span {^report_}] report_left report_right
+set readback_left [lindex [pin_span {^readback_}] 0]
+set port_split [expr {($report_right + $readback_left) / 2.0}]
+set regions(port_report) [list [list [expr {$report_left - 10.0}] $band_bottom $port_split $port_top]]
+set regions(port_readback) [list [list $port_split $band_bottom $band_right $port_top]]
+
 set regions(ring) [list [list $free_left $free_bottom $ring_right $ring_top]]
-set regions(backend) [list [list $free_left $band_bottom $band_right $band_top] \
+set regions(backend) [list [list $free_left $port_top $band_right $band_top] \
     [list $ring_right $free_bottom $free_right $ring_top] [list $free_left $ring_top $free_right $free_top]]
 # Ingress at the foot of channel 0, at half density
 # The ingress broadcasts every beat to all eight slices, and channel 0 carries
