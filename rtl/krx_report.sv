@@ -1,11 +1,13 @@
 // Consistency check, verdict and report port
 // Once the Ipatov values are captured, a serial multiplier forms the least
-// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 105 cycles. A
-// detector result is taken into a check stage, where the index check is
-// formed, and its segment word is pushed one cycle later. The verdict word
-// follows the last segment's word. Words pass through an output register under
-// the pins and one skid word, so that report_ready can drive the output
-// register's load enable directly.
+// passing peak power, (amplitude^2 x A) >> (8 + S), in at most 134 cycles, and
+// the accepted first path indices are turned into a range. A detector result
+// is captured into a check stage, both checks are formed from the copy in the
+// next cycle, and its segment word is pushed one cycle later. The verdict word
+// follows the last segment's word. Every word passes through a staging word
+// and the output register under the pins. report_ready only selects the
+// output register's data input, and the verdict's transfer reaches the core
+// control through a register.
 module krx_report (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,14 +46,15 @@ module krx_report (
   logic [7:0] check_peak_index;
   logic [31:0] check_peak_power;
   logic check_index_ok;
+  logic check_amplitude_ok;
   logic check_clipped;
 
   logic verdict_pending;
   logic [7:0] underrun_count;
   logic [3:0] segment_pass;
 
-  logic skid_valid;
-  logic [63:0] skid_data;
+  logic stage_valid;
+  logic [63:0] stage_data;
 
   logic push_segment;
   logic push_verdict;
@@ -77,9 +80,17 @@ module krx_report (
   end
 
   // Amplitude threshold
-  // Three serial steps: the amplitude times A, MSB first over A, then that
-  // times the amplitude, MSB first over the amplitude, then one right shift a
-  // cycle. The counter runs down through each step.
+  // Three serial steps: A times the amplitude, then that times the amplitude,
+  // both LSB first over the amplitude's bits, then S right shifts, two a
+  // cycle. The counter runs down through each step. A multiplying step adds
+  // the multiplicand into the upper part of its register and shifts the whole
+  // register right. The product's step takes three cycles, one for each 11-bit
+  // third of the add, and the third being added and the multiplicand's third
+  // rotate into the same place each cycle, so one short adder with fixed
+  // inputs serves all three. The multiplier bit of each step is picked ahead
+  // into a register and only chooses between the sum and the old value, so
+  // neither the counter's select nor the bit's fanout lies in front of a
+  // carry chain.
   typedef enum logic [1:0] {
     PRODUCT_IDLE,
     PRODUCT_RATIO,
@@ -90,8 +101,15 @@ module krx_report (
   product_step_t product_step;
   logic          threshold_ready;
   logic [6:0]    product_count;
+  logic          multiplier_bit;
   logic [32:0]   scaled_amplitude;
   logic [57:0]   product;
+  logic [1:0]    product_phase;
+  logic          phase_carry;
+  logic          last_phase;
+  logic [8:0]    ratio_sum;
+  logic [11:0]   square_sum;
+  logic [6:0]    count_minus_one;
   logic [31:0]   amplitude_bits;
   logic [32:0]   amplitude_threshold;
   logic          product_busy;
@@ -99,6 +117,12 @@ module krx_report (
 
   assign product_busy = product_step != PRODUCT_IDLE;
   assign amplitude_bits = 32'(ipatov_amplitude);
+
+  assign ratio_sum = 9'(scaled_amplitude[32:25]) + 9'(amp_ratio);
+  assign square_sum = 12'(product[35:25]) + 12'(scaled_amplitude[10:0]) + 12'(phase_carry);
+
+  assign last_phase = product_phase == 2'd2;
+  assign count_minus_one = product_count - 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
@@ -117,7 +141,7 @@ module krx_report (
           end
         end
         PRODUCT_SQUARE: begin
-          if (product_count == 7'd0) begin
+          if (last_phase && product_count == 7'd0) begin
             product_step <= PRODUCT_SHIFT;
           end
         end
@@ -143,46 +167,104 @@ module krx_report (
       PRODUCT_IDLE: begin
         scaled_amplitude <= '0;
         product          <= '0;
-        product_count    <= 7'd7;
+        product_count    <= 7'd24;
+        product_phase    <= 2'd0;
+        phase_carry      <= 1'b0;
+        multiplier_bit   <= amplitude_bits[0];
       end
       PRODUCT_RATIO: begin
-        scaled_amplitude <= {scaled_amplitude[31:0], 1'b0}
-                          + (amp_ratio[product_count[2:0]] ? 33'(ipatov_amplitude) : 33'd0);
-        product_count    <= (product_count == 7'd0) ? 7'd24 : product_count - 7'd1;
+        scaled_amplitude <= {multiplier_bit ? ratio_sum : 9'(scaled_amplitude[32:25]), scaled_amplitude[24:1]};
+        product_count    <= (product_count == 7'd0) ? 7'd24 : count_minus_one;
+        multiplier_bit   <= (product_count == 7'd0) ? amplitude_bits[0]
+                                                     : amplitude_bits[5'd24 - count_minus_one[4:0]];
       end
       PRODUCT_SQUARE: begin
-        product          <= {product[56:0], 1'b0}
-                          + (amplitude_bits[product_count[4:0]] ? 58'(scaled_amplitude) : 58'd0);
-        product_count    <= (product_count == 7'd0) ? 7'd7 + 7'(amp_shift) : product_count - 7'd1;
+        product_phase    <= last_phase ? 2'd0 : product_phase + 2'd1;
+        scaled_amplitude <= {scaled_amplitude[10:0], scaled_amplitude[32:11]};
+        if (!last_phase) begin
+          product[57:25]   <= {multiplier_bit ? square_sum[10:0] : product[35:25], product[57:36]};
+          phase_carry      <= multiplier_bit && square_sum[11];
+        end else begin
+          product          <= {multiplier_bit ? square_sum : 12'(product[35:25]), product[57:36], product[24:1]};
+          phase_carry      <= 1'b0;
+          product_count    <= (product_count == 7'd0) ? 7'(amp_shift) : count_minus_one;
+          multiplier_bit   <= amplitude_bits[5'd24 - count_minus_one[4:0]];
+        end
       end
       default: begin
-        product          <= {1'b0, product[57:1]};
-        product_count    <= product_count - 7'd1;
+        if (product_count >= 7'd2) begin
+          product          <= {2'd0, product[57:2]};
+          product_count    <= product_count - 7'd2;
+        end else if (product_count == 7'd1) begin
+          product          <= {1'b0, product[57:1]};
+          product_count    <= 7'd0;
+        end
       end
     endcase
   end
 
-  // Anything above 32 bits lies beyond every peak power.
-  assign amplitude_threshold = {|product[57:32], product[31:0]};
+  // The fixed shift by 8 is taken in the wiring. Anything above 32 bits lies
+  // beyond every peak power.
+  assign amplitude_threshold = {|product[57:40], product[39:8]};
+
+  // Index range
+  // |fp + WIN_START - ipatov_index| <= INDEX_TOL holds exactly when fp lies
+  // in [ipatov_index - WIN_START - INDEX_TOL, ipatov_index - WIN_START + INDEX_TOL],
+  // so both ends are formed once per measurement and a result is only
+  // compared. Both ends first take ipatov_index - WIN_START and then the
+  // tolerance a cycle later, so that no second add follows the wires from the
+  // ingress and the core control.
+  logic signed [11:0] index_low;
+  logic signed [11:0] index_high;
+  logic offset_loaded;
+  logic range_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_loaded <= 1'b0;
+    end else begin
+      offset_loaded <= ipatov_taken;
+    end
+  end
+
+  krx_clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (ipatov_taken || offset_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
+    if (offset_loaded) begin
+      index_low <= index_low - $signed({4'd0, index_tol});
+      index_high <= index_high + $signed({4'd0, index_tol});
+    end else begin
+      index_low <= $signed({2'd0, ipatov_index}) - $signed({2'd0, win_start});
+      index_high <= $signed({2'd0, ipatov_index}) - $signed({2'd0, win_start});
+    end
+  end
 
   // Check stage
+  // The result is captured as it comes, with nothing on the wire from the
+  // detector, and the checks are formed from the copy while checked is low.
+  // The stage takes the next result in the cycle that pushes its word.
   logic take;
-  logic signed [11:0] index_distance;
-  logic [10:0] index_magnitude;
+  logic checked;
+  logic signed [11:0] first_path;
   logic check_clk;
+  logic compare_clk;
 
-  assign result_ready = threshold_ready && (!check_valid || !skid_valid);
+  assign result_ready = threshold_ready && (!check_valid || (checked && !stage_valid));
   assign take = result_valid && result_ready;
-
-  assign index_distance = $signed({4'd0, result_first_path}) + $signed({2'd0, win_start})
-                        - $signed({2'd0, ipatov_index});
-  assign index_magnitude = index_distance[11] ? 11'(-index_distance) : index_distance[10:0];
+  assign first_path = $signed({4'd0, check_first_path});
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       check_valid <= 1'b0;
+      checked <= 1'b0;
     end else begin
       check_valid <= take || (check_valid && !push_segment);
+      checked <= check_valid && !push_segment;
     end
   end
 
@@ -199,12 +281,31 @@ module krx_report (
     check_first_path <= result_first_path;
     check_peak_index <= result_peak_index;
     check_peak_power <= result_peak_power;
-    check_index_ok <= index_magnitude <= {3'd0, index_tol};
     check_clipped <= segment_clipped[result_segment];
   end
 
+  // The amplitude compare goes by halves to keep its carry chains short.
+  logic upper_above;
+  logic upper_equal;
+  logic lower_ok;
+
+  assign upper_above = check_peak_power[31:16] > amplitude_threshold[31:16];
+  assign upper_equal = check_peak_power[31:16] == amplitude_threshold[31:16];
+  assign lower_ok = check_peak_power[15:0] >= amplitude_threshold[15:0];
+
+  krx_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (check_valid && !checked),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    check_index_ok <= first_path >= index_low && first_path <= index_high;
+    check_amplitude_ok <= !amplitude_threshold[32] && (upper_above || (upper_equal && lower_ok));
+  end
+
   // Segment and verdict words
-  logic amplitude_ok;
   logic passed;
   logic last_segment;
   logic [3:0] measured;
@@ -212,8 +313,7 @@ module krx_report (
   logic [63:0] segment_word;
   logic [63:0] verdict_word;
 
-  assign amplitude_ok = {1'b0, check_peak_power} >= amplitude_threshold;
-  assign passed = check_found && check_index_ok && amplitude_ok;
+  assign passed = check_found && check_index_ok && check_amplitude_ok;
   assign last_segment = ({1'b0, check_segment} + 3'd1) == seg_count;
   assign segments_minus_one = 2'(seg_count - 3'd1);
 
@@ -229,13 +329,13 @@ module krx_report (
   assign verdict_underrun = underrun_count != 8'd0;
   assign verdict_pass = ((segment_pass & measured) == measured) && !verdict_underrun;
 
-  assign segment_word = {4'h1, check_segment, check_found, check_index_ok, amplitude_ok, passed,
+  assign segment_word = {4'h1, check_segment, check_found, check_index_ok, check_amplitude_ok, passed,
                          check_clipped, 5'd0, check_first_path, check_peak_index, check_peak_power};
   assign verdict_word = {4'h2, segment_pass, verdict_pass, verdict_underrun, segments_minus_one,
                          underrun_count, 2'd0, ipatov_index, 7'd0, ipatov_amplitude};
 
-  assign push_segment = check_valid && !skid_valid;
-  assign push_verdict = verdict_pending && !check_valid && !skid_valid;
+  assign push_segment = check_valid && checked && !stage_valid;
+  assign push_verdict = verdict_pending && !check_valid && !stage_valid;
   assign push = push_segment || push_verdict;
   assign push_data = push_verdict ? verdict_word : segment_word;
 
@@ -264,50 +364,66 @@ module krx_report (
     end
   end
 
-  // Output register and skid word
-  // Words are pushed only while the skid word is free, so nothing upstream
-  // depends on report_ready. The skid word loads at every push and is only
-  // marked valid when the output register cannot take the word.
+  // Staging word and output register
+  // A word is pushed only into an empty staging word, so nothing upstream
+  // depends on report_ready, and the output register takes the staging word
+  // whenever it is free. The report's words are far apart, so a word every
+  // second cycle is enough, and the wires from the check stage end at the
+  // staging word without a ready in their cycle.
+  // report_ready arrives late, so it is the last select in front of the
+  // output register and never reaches a clock gate's enable, which is timed a
+  // clock tree earlier.
   logic output_free;
+  logic [63:0] held_word;
+  logic stage_clk;
   logic output_clk;
-  logic skid_clk;
 
   assign output_free = !report_valid || report_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
+      stage_valid <= 1'b0;
       report_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      report_valid <= skid_valid || push || !output_free;
-      skid_valid <= !output_free && (skid_valid || push);
+      stage_valid <= push || (stage_valid && !output_free);
+      report_valid <= stage_valid || !output_free;
     end
+  end
+
+  krx_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= push_data;
   end
 
   krx_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_free && (skid_valid || push)),
+    .enable      (stage_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  assign held_word = report_valid ? report_data : stage_data;
+
   always_ff @(posedge output_clk) begin
-    report_data <= skid_valid ? skid_data : push_data;
-  end
-
-  krx_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= push_data;
+    report_data <= report_ready ? stage_data : held_word;
   end
 
   // Verdict handshake
   // Bit 61 is set in the verdict word's type and clear in the segment word's.
-  assign verdict_taken = report_valid && report_ready && report_data[61];
+  // The transfer is registered here under the pins, so the core control sees
+  // it a cycle later and report_ready goes no further.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_taken <= 1'b0;
+    end else begin
+      verdict_taken <= report_valid && report_ready && report_data[61];
+    end
+  end
 
 endmodule
