@@ -107,10 +107,26 @@ When every tap is zero, Pmax, kmax, T and the first path are all zero and
 found is clear.
 
 Pass one reads two taps a cycle (taps 2i and 2i+1 lie in banks 2i mod 8 and
-2i+1 mod 8 at the same address), squares them in a pipeline, and keeps the
-peak and the noise sum. Pass two reads backward from the pair that holds kmax
-down to taps 0 and 1, and keeps the lowest index above T. A segment takes at
-most NUM_TAPS + 30 cycles.
+2i+1 mod 8 at the same address). After the read data is captured, three
+register stages follow: the byte products, the power, and the pair's compare
+flags. Every compare of two 32-bit words is registered as its high half
+greater, its high halves equal and its low half greater, and the peak, the
+threshold and the first path are updated from these flags a cycle later. A
+pair replaces the peak when its larger power lies above both the peak held
+before the previous pair and the previous pair's larger power, so no compare
+waits for an update. The previous pair's powers wait in two work registers,
+which hold the threshold's partial products after the scan.
+
+The noise sum is cleared when the segment starts, shifted down to Nf once its
+pairs are in, and loaded with Pmax after the noise term's product, so the
+multiplier always takes a register as its multiplicand. From the last scan
+cycle on, the noise term's product and sum, and then the peak term's product,
+sum, compare and select, take one cycle each. Pass two reads backward from the
+pair that holds kmax down to taps 0 and 1, through the same comparators, and
+keeps the lowest index above T. With NP = NUM_TAPS / 2 pairs and m pairs read
+back, a segment takes NP + m + 16 cycles from its start to its result, and a
+taken result starts the next segment a cycle later, so a segment takes at
+most NUM_TAPS + 17 cycles, within the NUM_TAPS + 30 of the latency budget.
 
 Consistency check and verdict
 -----------------------------
@@ -133,11 +149,19 @@ an STS peak of 500,000, and the same settings give the same answer at
 4,000,000 against 2,000.
 
 The report unit forms the right-hand side once per measurement, after the
-Ipatov capture, with a serial shift-and-add multiplier: 8 cycles for the
-amplitude times A, 25 for the product times the amplitude, and one cycle per
-bit of the shift, at most 105 cycles in all. The first segment result comes
-at least 64 beats and one detection pass after the capture, so the value is
-always ready in time, and the report unit takes no result before it is.
+Ipatov capture, with a serial shift-and-add multiplier that runs LSB first
+over the amplitude's 25 bits. A times the amplitude takes 25 cycles, with a
+9-bit add each cycle. That product times the amplitude takes 75 cycles,
+adding one 11-bit third each cycle with the carry kept between thirds, and
+the S right shifts follow at two a cycle, so the whole takes at most 134
+cycles. The fixed shift by 8 is taken from the product's bits. The index
+check compares the first path with the range ipatov_index - WIN_START -+
+INDEX_TOL, formed in the two cycles after the capture. The first segment
+result comes at least 64 beats, the drain and a detection pass after the
+capture (152 cycles in the shortest testbench run), so the threshold is ready
+in time, and the report unit takes no result before it is. A result is
+captured with nothing on its wires from the detector, and both checks are
+formed from the copy in the next cycle.
 
 A segment passes when found, the index check and the amplitude check all hold.
 The measurement passes when every measured segment passes and no beat was an
@@ -155,11 +179,16 @@ slices as a plain pipeline hop of about 2 mm. Each slice registers its own 12-bi
 accumulates out of that local register. The one-cycle add loop and the valid's
 clock gates stay inside the slice.
 
-Each slice keeps the polarities of the last Q - 1 pulses with a live bit each.
-A new beat shifts its own polarity in, live unless it is an underrun, and a
-segment-start beat clears the live bits of the older entries. Tap q adds
+Each slice keeps the last Q - 1 pulses as a plus and a minus bit each, both
+clear for a dead pulse. A new beat shifts its own pulse in, dead when it is an
+underrun, and a segment-start beat clears the older entries. Tap q adds
 ``+x`` or ``-x`` by the polarity of entry q, and only when entry q is live and
-the beat itself is not an underrun (entry 0 is the beat itself).
+the beat itself is not an underrun (entry 0 is the beat itself). Whether a tap
+adds the beat and whether it restarts are decided ahead of the slice's entry
+register. The add decision is held in one copy for tap 0 and one for each
+group of four lagging taps, and each tap has its own restart flop, so that no
+register drives more than a few dozen loads. The top six bits of a tap's
+12-bit add only step by -1, 0 or +1 from the low half's carry.
 
 The ingress counts the segment beat m and issues at most one flush command a
 cycle, which all eight slices execute together:
@@ -177,9 +206,14 @@ beat q, and its drain falls no later than the cycle in which beat q can
 arrive, so a drain never loses a contribution. The next segment's first window
 flush comes at beat 32 or later, after the drain of every tap (Q <= 20).
 
-The slice's read-modify-write pipeline has four stages after the flush
-register: bank read on port A, DOUT captured into a register under the bank's
-pins with no logic in between, add and saturate, and the write on port B. Two
+The ingress sends the flush tap as a number and as a one-hot select, both
+from registers loaded with the next cycle's value. The slice's
+read-modify-write reads port A as its command enters the slice, so DOUT is
+captured, into a register under the bank's pins with no logic in between,
+while the window sum sits in the flush register. The add stage adds the window
+to the stored word's low twelve bits. The write register holds that sum, its
+carry, the stored top four bits and the window's sign, and the top bits are
+added and the word is clamped between the write register and DIN. Two
 flushes of the same address are at least 32 cycles apart (a window is 32
 beats, and the last window flush of tap q comes at least 31 - q beats before
 the segment's last beat, with the drain q + 1 cycles after it), so the
@@ -192,13 +226,13 @@ Release 1.1 reports whether a segment's CIR was clamped (segment word bit 53,
 ``interface.rst``). Release 1.0 lacks the flags described here and sends zero
 in that bit.
 
-Each slice keeps one flag per segment, four in all, next to its add-and-saturate
-stage. In the add stage a read-modify-write clamps I or Q when the 17-bit sum
-of the stored value and the window sum leaves the 16-bit range. At the edge
-that loads the write register, the flag of the command's segment is then set.
-A first-window write (``flush_write``) of the segment clears it at the same
-edge instead. The flags load only with the write register, behind the same
-clock gate, and have no reset.
+Each slice keeps one flag per segment, four in all, next to its
+read-modify-write. A read-modify-write clamps I or Q when the 17-bit sum of
+the stored value and the window sum leaves the 16-bit range. The flags load
+in the cycle after the write register, from its registered bits, behind a
+gate of their own, and the flag of the command's segment is then set. A
+first-window write (``flush_write``) of the segment clears it instead. The
+flags have no reset.
 
 A segment's first-window writes always come before any read-modify-write of
 it. Every measured segment has them, for taps 0 to Q-1 at segment beats 32 to
@@ -229,10 +263,12 @@ Step                             Cycles
 ===============================  =====================================
 beat path to the slice           3
 drain commands                   Q
-read-modify-write of the last    5
+read-modify-write of the last    4
+settle                           1
 detector start                   2
-detection, each segment          at most NUM_TAPS + 30
-report word after a segment      2
+detection, each segment          at most NUM_TAPS + 17
+report words after the last      5
+segment's result
 ===============================  =====================================
 
 The bound stated in ``interface.rst`` is ``40 + SEG_COUNT x (NUM_TAPS + 30)``.
@@ -342,18 +378,24 @@ Module                        Job
                               read-modify-write into its bank, read port for the detector
 ``krx_cir_bank`` (x8)         wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 ``krx_detector``              power, peak, noise floor, threshold, backward search
-``krx_report``                consistency check, verdict, report port with skid word
-``krx_readback``              CIR readback port with skid word
+``krx_report``                consistency check, verdict, report port with staging word
+``krx_readback``              CIR readback port with five-word queue and skid word
 ``krx_core_ctrl``             measurement sequence, commands, status, core side of the crossings
 ``krx_ring_if``               ring packets, register file, ring side of the crossings
 ``krx_clock_gate``            wrapper of ``sg13g2_slgcp_1``
 ``krx_sync``                  two-flop synchronizer
 ============================  ==========================================================
 
-The report and readback ports each hold their output in a register under the
-pins. The consumer's ready drives that register's load enable directly (2.95
-ns from pin to enable), and one skid word sits behind it, because a registered
-ready would lose or repeat a word at every change of ready.
+The report and readback ports each hold their output in a register next to
+the pins. The consumer's ready is the last select in front of that register's
+data input and reaches no clock gate's enable, because an enable is timed at
+the gate's own clock pin, about a clock tree earlier than the registers. A
+registered ready would lose or repeat a word at every change of ready. The
+report's words pass through a staging word that takes a word only while it is
+empty, which allows a word every second cycle. The readback's words land in a
+five-word queue, the register stage from the banks, with a skid word behind
+the output register, so the stream runs at one word a cycle. The report's
+verdict transfer reaches the core control through a register.
 
 Unit interfaces
 ---------------
@@ -412,7 +454,10 @@ that the slice's entry register is the second stage of the beat path.
 at ``start``), outputs ``pol_ready`` and ``pol_negative``, input ``pol_take``.
 The first block is ready within 64 cycles of ``start`` (54 as built: 51 for
 the block, one to move it into the pulse buffer and one to pick its first
-pulse). Every ``pol_take`` advances the pulse index, also before the first
+pulse). S-box inputs are registered one cycle ahead and S-box results are
+registered, and the next cycle mixes, adds the round key and writes the state,
+so a block still takes 51 cycles. The generator registers its reset and
+abort locally. Every ``pol_take`` advances the pulse index, also before the first
 block is ready, and the buffer is read at that index, so that beat n always
 meets pulse n. The polarity of the next pulse is picked into a register
 ahead of its beat, so the broadcast starts at a flop. The
@@ -425,7 +470,8 @@ block of 128 pulses lasts at least 128 cycles.
 ``krx_tap_slice #(TAPS, PHASE)``: ``clear`` (pulse at start), the broadcast
 inputs ``beat_valid``, ``beat_sample[11:0]`` (``{Q, I}`` of its phase),
 ``beat_negative``, ``beat_dead``, ``beat_first``, ``flush_valid``, ``flush_tap[4:0]``,
-``flush_write``, ``flush_segment[1:0]``, the read port ``read_valid``,
+``flush_write``, ``flush_segment[1:0]``, ``flush_select[Q-1:0]`` (the flush tap
+one-hot, from the ingress), the read port ``read_valid``,
 ``read_address[7:0]``, output ``read_data[31:0]``, valid exactly 3 cycles after
 ``read_valid``, and output ``clipped[3:0]``, the slice's clip flags (release
 1.1). A read is never issued while the slice's flush pipeline is busy. The
@@ -486,8 +532,10 @@ right edges, so the two channels between them are ``(W - 3 x 702.83) / 2``
 wide, at least 40 um, which needs a core at least 2,190 um wide. The frozen
 core gives 125.1 um channels. The detector and STS generator fill the third
 row's free third and the band along the bottom edge, and the report, readback
-and core control sit in the bottom band, the report's port registers under
-their pins. The ingress sits at the foot of the left
+and core control sit in the bottom band. The report and readback port
+registers, with the cells between each ready input and them, are held in a
+strip six rows tall along the bottom edge, each port's part under its own
+pins, and the detector's part of the bottom band starts above it. The ingress sits at the foot of the left
 channel, which carries its beat broadcast up to the slices of the left column.
 The ring interface takes the lower left corner of
 the free third, next to the STS generator, which reads 256 of its register
@@ -521,7 +569,8 @@ SRAM DOUT to capture register  clock to DOUT of 5.5 ns x 1.05 leaves about 0.8 n
 Accumulate loop                XOR, 12-bit add and clear in about 2.5 ns
 Beat port to slice register    about 2 mm of buffered wire in one cycle
 Beat input                     7.011 - 2.8 - 0.21 leaves 4.0 ns to the port register
-Report and readback outputs    2.95 ns from register to pin
+Report and readback outputs    period - 3.85 - 0.21 from register to pin (2.95 ns at 7.011 ns)
+Report and readback ready      the same from pin to the output registers' data inputs, less setup
 SRAM input hold                up to 1.15 ns at the slow corner on DIN and ADDR, about 0.4 ns on
                                MEN, WEN and REN, met by clocking each bank early and by delay
                                cells in front of the banks
