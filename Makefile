@@ -84,9 +84,13 @@ equivalence: $(BUILD)/equivalence/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 
 # Floorplan and scan targets against the placed design
+# The outline was frozen at 53% utilization with the 1.0 RTL. The 166.4 MHz
+# grade's registers and the spare cells take release 2.0 to 54.1%, and the
+# check holds the frozen outline to at most 55%.
+FLOORPLAN_CEILING = 55
 check-floorplan: $(BUILD)/layout/3_place.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(BUILD)/floorplan/floorplan.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING)
 
 # Sign-off of constraints and taps on the placed DEF, at both grades
 early: $(BUILD)/layout/3_place.def
@@ -166,7 +170,7 @@ eco-signoff: eco-checks
 
 check-floorplan-final: $(BUILD)/final/korcula_rrx.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(or $(START_BUILD),$(BUILD))/floorplan/floorplan.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING)
 
 # Release: the model's tests, the verdict runs at 128 and 160 taps, then the
 # whole build and sign-off with nothing open, to be run from a clean checkout

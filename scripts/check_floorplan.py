@@ -223,6 +223,8 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--config', required=True)
     parser.add_argument('--chains', type=int, required=True)
+    parser.add_argument('--ceiling', type=float, required=True,
+                        help='highest utilization, in percent, of the design in the frozen outline')
     parser.add_argument('--lef', nargs='*')
     args = parser.parse_args()
 
@@ -256,10 +258,12 @@ def main():
     check.expect(bool(rows), 'DEF has no rows')
 
     # Utilization
+    # The outline was sized at the target and frozen with the RTL. Later RTL
+    # and the spare cells fill it further, up to the ceiling.
     target = float(settings['FLOORPLAN_UTILIZATION'])
     tolerance = float(settings['FLOORPLAN_UTILIZATION_TOLERANCE'])
-    check.expect(abs(plan['utilization'] - target) <= tolerance,
-                 f'floorplan utilization {plan["utilization"]}% is outside {target} +- {tolerance}%')
+    check.expect(target - tolerance <= plan['utilization'] <= args.ceiling,
+                 f'floorplan utilization {plan["utilization"]}% is outside {target - tolerance} to {args.ceiling}%')
     macro = settings['FLOORPLAN_MACRO']
     scan_flop = settings['FLOORPLAN_SCAN_FLOP']
     area = 0.0
@@ -269,8 +273,8 @@ def main():
         size = masters.get(component['master'], {}).get('size', (0.0, 0.0))
         area += size[0] * size[1]
     placed = 100.0 * area / (width * height)
-    check.expect(abs(placed - target) <= tolerance,
-                 f'placed design cells and banks fill {placed:.2f}% of the core, outside {target} +- {tolerance}%')
+    check.expect(target - tolerance <= placed <= args.ceiling,
+                 f'placed design cells and banks fill {placed:.2f}% of the core, outside {target - tolerance} to {args.ceiling}%')
 
     # Spare cells: whole sets in every group, inside the group's region,
     # inputs on the group's ties and outputs open
