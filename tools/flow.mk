@@ -130,7 +130,8 @@ check-selftest: $(CHECK_NETLIST)
 	! python3 scripts/gating_fraction.py tests/cases/gating_short.v
 	! python3 scripts/check_beat_exceptions.py tests/cases/beat_exception_bad.sdc
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 > $(BUILD)/reports/floorplan_bad.log
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) > $(BUILD)/reports/floorplan_bad.log
+	grep -q "floorplan utilization 49.1% is outside 52.0 to 55.0%" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare group ingress is missing" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare group ring holds .*, not whole sets" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare cells of detector lie outside its region" $(BUILD)/reports/floorplan_bad.log
