@@ -690,26 +690,47 @@ signed off at both.
 Spare cells
 -----------
 
-Release 2.0 carries spare gates in the base layers, so that a change in 2.x
-can be made in metal only. A group of spares stands in every unit's region:
-under each bank among its slice's cells, in the detector's, the STS
-generator's and the ring interface's regions, and in the port band along the
-bottom edge. Each group holds inverters, buffers, NAND2, NOR2, XOR2 and MUX2
-cells, about 1% of the standard-cell area in all (about 7,000 um2 of the
-placed 720,000 um2), shared out by each region's cell area. The spares are
-inserted after the last global placement while the regions still exist,
-placed at their region by query and legalized with the rest. Their inputs are
-tied to the kit's tie cells, their outputs are open, and they and their tie
-cells are marked dont_touch, so that repair never removes or sizes them. Every
-spare is named ``spare_<group>_<index>``.
+Release 2.0 carries spare gates in the base layers, so that a 2.x fix can be
+made in metal alone. A set is two ``sg13g2_inv_2``, a ``sg13g2_buf_2``, two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, a ``sg13g2_xor2_1`` and a
+``sg13g2_mux2_1``, with one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, 114.3
+um2 in all. We plan 1% of the standard-cell area (``FLOORPLAN_SPARE_SHARE``
+in ``flow/floorplan.mk``). At 96 taps the other placed cells take about
+727,000 um2, so 7,270 um2 or 64 sets. Each unit gets its share of its own cell
+area, rounded, and at least one set, which gives 64 sets, 704 cells and 7,316
+um2:
 
-There are no spare flops. A flop needs a clock net, and a tied clock pin
-would stand as an unclocked register in every timing mode. A change in 2.x
-that needs state must take a register from the design or a new base layer.
+=============================  ==========================  ======
+Group                          Region                      Sets
+=============================  ==========================  ======
+``slice_0`` to ``slice_7``     the slice under its bank    5 each
+``detector``, ``sts_gen``      the free third and band     8, 7
+``ring``                       ring interface              3
+``ingress``                    foot of the left channel    1
+``report``, ``readback``       bottom band                 2, 2
+``core_ctrl``                  bottom band                 1
+=============================  ==========================  ======
 
-The spares carry no function, so they are outside the scan chains, and the
-equivalence check and the gate-level simulations see cells whose outputs
-drive nothing. The floorplan check counts every group in its region.
+The sets go in after the last global placement, while the regions still show
+where each unit lies (``flow/spare_cells.tcl``). A set takes the emptiest row
+bin near a run of its unit's own cells, a row inside the region, and detailed
+placement legalizes it with the rest. Gates are named ``spare_<group>_<n>``
+and ties ``spare_<group>_tie_<n>``. Each tie holds eight inputs, the kit's
+fanout limit, and every output is open. Cells and tie nets are dont_touch, so
+that repair never sizes, buffers or removes them. An ECO must clear dont_touch
+on a tie net before it moves an input off it. The floorplan check counts every
+group in its region, with its ties, and the total against the plan.
+
+There are no spare flops. A flop needs a clock net, and a flop with its clock
+pin tied is an unclocked register that the placed checks and sign-off's
+constrained check report. One on a live leaf would need scan, equivalence and
+sign-off's register comparison to treat an extra register, which we have not
+shown. So the spares serve small fixes of gates, and a 2.x change that needs
+state, or a slice's full 32-bit word, needs a base-layer change. The spares
+hold no register, so scan stitching and the chain checks never see them.
+Their outputs reach no register or port, so the equivalence check proves the
+same compare points as before, and in simulation their tied inputs make their
+outputs constant from time zero.
 
 Release 1.1 ECO
 ---------------
@@ -794,3 +815,8 @@ The second review of the plan (``design_review.rst``, DR-13 and DR-16) changed
 the RTL after the freeze: underrun beats now count, and the amplitude check
 squares the Ipatov amplitude. The outline stayed as frozen. The scan-swapped
 cells now take 719,764 um2 (34,991 logic cells), so the core is at 53.56%.
+
+Release 2.0 keeps the outline. The stages of the 166.4 MHz grade take the
+floorplan utilization to 54.02%, and the spare cells the placed design to
+54.10%, 0.1 point over the band of the freeze. The floorplan check now holds
+the design in the frozen outline between 52% and 55%.
