@@ -20,7 +20,7 @@ SIGNOFF_FLAGS ?=
 include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
-.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict clean FORCE
+.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict extraction-corners clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
@@ -200,6 +200,29 @@ check-constraints:
 gating: $(BUILD)/synth/korcula_rrx.v $(BUILD)/layout/3_place.v
 	python3 scripts/gating_fraction.py $(BUILD)/synth/korcula_rrx.v
 	python3 scripts/gating_fraction.py $(BUILD)/layout/3_place.v
+
+# Corner extraction against the scaled nominal one
+# The kit's OpenRCX patterns are nominal, and the post-route stage, the views
+# and sign-off scale their capacitance by 1.12 and 0.88. The kit also has
+# rule files for its RC corners, and this times the routed block with each,
+# setup at the slow corner and hold at the fast one.
+RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+EXTRACTION_OUT = $(BUILD)/reports/extraction
+extraction-corners: $(BUILD)/views/korcula_rrx.lef
+	@mkdir -p $(EXTRACTION_OUT)
+	for rc in max min; do \
+	    LEF_FILES="$(ECO_LEFS)" DEF_FILE=$(BUILD)/final/korcula_rrx.def RCX_RULES=$(RCX_DIR)/ihp-sg13g2.$$rc.magic.rules \
+	        SPEF_FILE=$(EXTRACTION_OUT)/korcula_rrx_$$rc.spef openroad -no_init -no_splash -threads $(THREADS) \
+	        -exit flow/extraction_corners.tcl > $(EXTRACTION_OUT)/extract_$$rc.log 2>&1 || exit 1; \
+	done
+	for spef in $(BUILD)/views/korcula_rrx_slow.spef $(EXTRACTION_OUT)/korcula_rrx_max.spef; do \
+	    LIB_FILES="$(SLOW_LIBS)" NETLIST=$(BUILD)/views/korcula_rrx.v SPEF_FILE=$$spef CHECK=-max SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc \
+	        sta -no_init -no_splash -threads $(THREADS) -exit flow/extraction_timing.tcl 2>&1 | grep "^extraction:" || exit 1; \
+	done
+	for spef in $(BUILD)/views/korcula_rrx_fast.spef $(EXTRACTION_OUT)/korcula_rrx_min.spef; do \
+	    LIB_FILES="$(FAST_LIBS)" NETLIST=$(BUILD)/views/korcula_rrx.v SPEF_FILE=$$spef CHECK=-min SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc \
+	        sta -no_init -no_splash -threads $(THREADS) -exit flow/extraction_timing.tcl 2>&1 | grep "^extraction:" || exit 1; \
+	done
 
 # Layout picture of the routed block
 picture: doc/layout.png

@@ -18,6 +18,7 @@ lef_files = [
 # by name as in flow/regions.tcl. The capture registers are found there by
 # their connection to DOUT, and here by their register name.
 UNITS = [
+    ('spare', r'^spare_'),
     ('bank', r'^gen_phase\[(\d+)\][./]u_slice[./]u_bank[./]u_sram$'),
     ('capture', r'^gen_phase\[(\d+)\][./]u_slice[./]capture_word\[\d+\]\$_DFF_P_$'),
     ('slice', r'^gen_phase\[(\d+)\][./]u_slice[./]'),
@@ -39,6 +40,10 @@ STYLE = {
     'capture': ('#d55e00', 'DOUT capture'),
     'bank': ('#34425e', 'bank'),
 }
+
+# Spare cells, drawn 6 um larger over the units, so that a set shows
+SPARE_MARGIN = 6.0
+STYLE['spare'] = ('#e0115f', 'spare cells')
 
 # Cells that an ECO added, drawn 4 um larger over the units when the start
 # DEF is given
@@ -132,6 +137,8 @@ for name, master, x, y, orient in instances:
         slice_centres.setdefault(int(match.group(1)), []).append(box.center())
     elif unit == 'capture':
         capture_phases.add(int(match.group(1)))
+    if unit == 'spare':
+        box = box.enlarged(round(SPARE_MARGIN * units))
     boxes[unit].insert(box)
     if start_def and name not in start_names:
         boxes['added'].insert(box.enlarged(round(4.0 * units)))
