@@ -14,6 +14,21 @@ korcula_rrx,setup_slack_ns,0.600906
 korcula_rrx,synth_cells,37101
 korcula_rrx,timed_endpoints,35089
 korcula_rrx,wire_length_um,3.04906e+06
+korcula_rrx_166,bench_pulse_rate_mhz,72.83
+korcula_rrx_166,bench_verdict_latency_cycles,343
+korcula_rrx_166,cell_area_um2,809513
+korcula_rrx_166,core_area_um2,2.78178e+06
+korcula_rrx_166,die_area_um2,2.85951e+06
+korcula_rrx_166,excepted_endpoints,22270
+korcula_rrx_166,exceptions,11
+korcula_rrx_166,hold_slack_ns,0.080832
+korcula_rrx_166,max_delays_ns,46.009
+korcula_rrx_166,period_ns,6.009
+korcula_rrx_166,power_mw,21.1662
+korcula_rrx_166,setup_slack_ns,0.095634
+korcula_rrx_166,synth_cells,38195
+korcula_rrx_166,timed_endpoints,35262
+korcula_rrx_166,wire_length_um,3.17783e+06
 korcula_rrx_eco,bench_pulse_rate_mhz,62.42
 korcula_rrx_eco,bench_verdict_latency_cycles,329
 korcula_rrx_eco,cell_area_um2,809770
