@@ -3,52 +3,71 @@ Integration notes
 
 Korcula-RRX is handed to the chip as one hard block. These notes give what the
 top level needs to place, connect, time and check it. The ports and their
-behaviour are in ``interface.rst``. Figures name the run that gave them. Runs
-in ``runs/`` are on the layout of commit 5719fca (release 1.0) unless stated.
+behaviour are in ``interface.rst``. Figures name the run that gave them, on
+the release 2.0 layout unless stated (``runs/13_grade_closure.rst``).
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is the release 1.0 layout with the clip flag added by an ECO
-(``runs/10_eco_clip_flag.rst``). For the top, only the segment word changes:
-bit 53 is the new ``clipped`` flag, where release 1.0 sends zero. Ports, pins,
-pin order, outline and the supply straps are those of release 1.0, which the
-ECO's sign-off holds by its frozen check (ports, pins, pin order, outline,
-placement and clock tree). The port timing below and the clock figures are
-measured on the ECO. They differ from release 1.0 by at most 53 ps at any
-port group.
+Release 2.0 is a new layout of the release 1.1 function, signed off at the
+166.4 MHz grade (``clk_core`` at 6.009 ns, the synthesizer divided by 6) and
+at the specification's 142.63 MHz (7.011 ns). It drops in for release 1.1:
+the ports, the pin order and every pin's place, the outline and the supply
+straps are unchanged, and so are ``clk_ring``, the scan shift, the
+uncertainties and the port budgets in ns. For the top, these change:
+
+===========================  ==============================================================
+Item                         Release 2.0
+===========================  ==============================================================
+``clk_core``                 either grade; the block's views carry the SDC of each grade
+                             and mode
+Port timing                  met at both grades with the slacks below; the reset and the
+                             functional scan ports take half of the grade's period
+                             (3.0045 ns at 6.009 ns, 3.5055 ns at 7.011 ns)
+Latency                      the verdict comes 14 cycles later than in 1.1 at every tap
+                             count (343 cycles at 96 taps), inside the bound of
+                             ``interface.rst``; the readback's first word one cycle later
+Spare cells                  704 cells named ``spare_*`` with open outputs, see below
+Power                        see Power, at each grade
+===========================  ==============================================================
 
 Views
 -----
 
-``make views`` rebuilds every view from the checkout, and ``make check-views``
-checks them as the top will read them (``runs/07_views.rst``). The hand-off
-views of release 1.1 were those of the ECO, built from commit c55a785 in
-``build/korcula_rrx_eco/views``. On main the views of the new layout are
-written to ``build/korcula_rrx/views``. They are not kept in the repository.
+``make views`` rebuilds every view from the checkout into
+``build/korcula_rrx/views``, and ``make check-views`` checks them as the top
+will read them (``runs/07_views.rst``). They are not kept in the repository.
 
 ==========================================  =============================================================
-File under ``build/korcula_rrx_eco/views``  Contents
+File under ``build/korcula_rrx/views``      Contents
 ==========================================  =============================================================
 ``korcula_rrx.gds``                         layout with the eight SRAMs merged in, the stream sign-off checks
 ``korcula_rrx.lef``                         abstract: outline, pins, obstructions on Metal1 to TopMetal1
-``korcula_rrx.v``                           final netlist without fill, with the scan chains and clock tree
+``korcula_rrx.v``                           final netlist without fill, with the scan chains, clock tree
+                                            and spare cells
 ``korcula_rrx_slow.lib``                    timing model at 1.08 V and 125 C
 ``korcula_rrx_fast.lib``                    timing model at 1.32 V and -40 C (the SRAMs at -55 C)
 ``korcula_rrx_slow.spef``,                  parasitics of the routed block, one file a corner, extracted
 ``korcula_rrx_fast.spef``                   from the final DEF as sign-off does
-``korcula_rrx_func.sdc``,                   the block's constraints of each mode
-``korcula_rrx_shift.sdc``
+``korcula_rrx_166_func.sdc``,               the block's constraints of each mode at 6.009 ns
+``korcula_rrx_166_shift.sdc``
+``korcula_rrx_142_func.sdc``,               the same at 7.011 ns
+``korcula_rrx_142_shift.sdc``
 ``korcula_rrx_pin_order.csv``               every signal pin with its edge, order, layer and place, equal to
                                             ``doc/pin_order.csv``
 ==========================================  =============================================================
+
+The timing models hold arcs and checks, which do not depend on the period,
+so one pair serves both grades.
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell. The models carry the block's 5%
 derates on their arcs, so the top must give the model's own cell a derate of
 1. Timed in a small top against the flat block at the same corner, every
-port's setup and hold slack agrees within 4.8 ps at slow and 3.2 ps at fast
-(``make check-views``, tolerance 20 ps).
+port's setup and hold slack agrees within 5.3 ps at slow and 3.1 ps at fast
+at 6.009 ns (``make check-views``, tolerance 20 ps). Each written SDC, timed on
+the flat block, gives every port the slack of the block's own constraints
+within 0.4 ps, at both grades and in both modes (tolerance 1 ps).
 
 Outline and pins
 ----------------
@@ -78,71 +97,74 @@ only TopMetal2 over the block.
 The static IR drop is held to 3% of the supply on each rail within the block.
 In the chip this drop adds to that of the chip grid, so the 3% is this level's
 share, and the chip's budget for its own grid is what is left after it. The
-sign-off run (``runs/08_closure.rst``) gave 0.08% (0.95 mV) on ``VDD`` and 0.05%
-(0.63 mV) on ``VSS`` in the workload run, with the supply ideal at every strap
-pin. On the ECO, the sign-off run (``runs/10_eco_clip_flag.rst``) gave
-0.08% (0.94 mV) on ``VDD`` and 0.05% (0.63 mV) on ``VSS``.
+sign-off run at 6.009 ns, with the workload run's activity at that clock, gave
+0.05% (0.63 mV) on ``VDD`` and 0.06% (0.69 mV) on ``VSS`` with the supply ideal at every strap pin, and the run at 7.011 ns
+@@IR142@@.
 
 Clocks
 ------
 
-``clk_core`` (7.011 ns, 142.63 MHz) and ``clk_ring`` (26.04 ns) are
-asynchronous. Each has its own tree inside the block.
+``clk_core`` (6.009 ns at the 166.4 MHz grade, 7.011 ns at 142.63 MHz) and
+``clk_ring`` (26.04 ns) are asynchronous. Each has its own tree inside the
+block, and the trees do not depend on the grade.
 
-=====================================  ===============  ===============
-ECO sign-off run, functional mode      Slow corner      Fast corner
-=====================================  ===============  ===============
-``clk_core`` mean arrival (insertion)  2.006 ns         0.845 ns
-``clk_ring`` mean arrival (insertion)  1.315 ns         0.573 ns
-``clk_core`` port registers from mean  within 0.113 ns  within 0.041 ns
-``clk_ring`` port registers from mean  within 0.024 ns  within 0.013 ns
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============
+Sign-off run at 6.009 ns, functional   Slow corner      Typical corner   Fast corner
+=====================================  ===============  ===============  ===============
+``clk_core`` mean arrival (insertion)  2.254 ns         1.418 ns         0.940 ns
+``clk_ring`` mean arrival (insertion)  1.245 ns         0.793 ns         0.536 ns
+``clk_core`` port registers from mean  within 0.126 ns  within 0.077 ns  within 0.043 ns
+``clk_ring`` port registers from mean  within 0.036 ns  within 0.026 ns  within 0.018 ns
+=====================================  ===============  ===============  ===============
 
-Release 1.0 gave the same arrivals within 1 ps and its port registers within
-0.111 ns at slow. Sign-off gives one skew figure, 0.539 ns on the ECO (0.530
-ns on release 1.0, and 0.278 ns before the banks were clocked early). In our own timing of the views at slow, the worst pair of
-``report_clock_skew`` is a slice register into a bank's ``A_CLK``, which is
-clocked ahead on purpose. The clock slew at the register pins is at most
-75.3 ps at the typical corner, on release 1.0 and on the ECO.
-
-The port budgets of the specification count from the mean clock arrival at
-the block's registers, which the SDC finds with ``at_mean_arrival``, so the
-top balances its launch and capture registers against that arrival, as the
-timing models already do. The eight banks are clocked ahead of the registers
-around them on purpose (0.46 to 0.69 ns at slow), which is inside the block
-and needs nothing from the top.
+Sign-off gives one skew figure, 0.286 ns (0.539 ns on release 1.1), and the
+clock slew at the register pins is at most 74.6 ps at the typical corner. The
+insertion is 0.25 ns longer than release 1.1's at the slow corner. The port
+budgets of the specification count from the mean clock arrival at the
+block's registers, which the SDC finds with ``at_mean_arrival``, so the top
+balances its launch and capture registers against that arrival, as the
+timing models already do. The eight banks are clocked ahead of their
+registers on purpose (0.58 to 0.99 ns at slow), which is inside the block and
+needs nothing from the top.
 
 In the shift mode both clocks run at 40 ns (25 MHz) from the tester.
 
 Port timing
 -----------
 
-The slack that the timing models of release 1.1 give at each group of ports,
-with the specification's budgets, a ``sg13g2_buf_4`` driver on each input and
-20 fF on each output (``make check-views`` on the ECO's views, functional
-mode, in ns). The largest change against release 1.0 is 53 ps less setup
-slack on ``report_valid`` at the slow corner:
+The slack that the timing models give at each group of ports, with the
+specification's budgets, a ``sg13g2_buf_4`` driver on each input and 20 fF on
+each output, functional mode, in ns (``make check-views`` at each grade, the
+142.63 MHz figures with ``CORE_GRADE=142``). Hold does not depend on the
+period, and the ring ports run on ``clk_ring`` at both grades:
 
-====================  ======  ===============  ===============  ===============  ===============
-Ports                 Dir.    Setup, slow      Hold, slow       Setup, fast      Hold, fast
-====================  ======  ===============  ===============  ===============  ===============
-``beat_data``         in      2.318            0.376            3.417            0.078
-``beat_valid``        in      1.764            1.141            3.191            0.344
-``ipatov_index``      in      2.334            0.483            3.169            0.133
-``ipatov_amplitude``  in      2.085            0.497            3.086            0.134
-``report_data``       out     0.820            0.943            2.074            0.323
-``report_valid``      out     1.515            1.150            2.415            0.399
-``report_ready``      in      0.619            0.848            2.070            0.295
-``readback_data``     out     1.117            0.870            2.304            0.305
-``readback_valid``    out     1.137            1.462            2.255            0.538
-``readback_ready``    in      0.766            0.669            2.100            0.241
-``ring_in_data``      in      12.520           1.429            14.040           0.447
-``ring_in_valid``     in      11.941           1.680            13.791           0.564
-``ring_out_data``     out     12.488           1.599            14.027           0.554
-``ring_out_valid``    out     13.090           1.417            14.225           0.478
-``rst_core_n``        in      1.244            0.762            2.538            0.217
-``rst_ring_n``        in      8.932            1.051            11.019           0.393
-====================  ======  ===============  ===============  ===============  ===============
+====================  ======  ==============  ==============  ==============  ==============  ==========  ==========
+Ports                 Dir.    Setup, slow     Setup, slow     Setup, fast     Setup, fast     Hold, slow  Hold, fast
+                              6.009 ns        7.011 ns        6.009 ns        7.011 ns
+====================  ======  ==============  ==============  ==============  ==============  ==========  ==========
+``beat_data``         in      1.275           2.277           2.350           3.352           0.408       0.121
+``beat_valid``        in      0.777           1.779           2.195           3.197           0.619       0.185
+``ipatov_index``      in      1.012           2.014           2.004           3.006           0.427       0.135
+``ipatov_amplitude``  in      1.024           2.026           2.057           3.059           0.539       0.170
+``report_data``       out     1.029           2.031           1.584           2.586           0.510       0.185
+``report_valid``      out     1.206           2.208           1.656           2.658           0.595       0.203
+``report_ready``      in      0.381           1.383           1.323           2.325           0.517       0.153
+``readback_data``     out     1.086           2.088           1.616           2.618           0.462       0.158
+``readback_valid``    out     1.073           2.075           1.620           2.622           0.716       0.236
+``readback_ready``    in      0.364           1.366           1.308           2.310           0.383       0.141
+``ring_in_data``      in      12.380          12.380          13.978          13.978          1.344       0.444
+``ring_in_valid``     in      12.157          12.157          13.861          13.861          1.655       0.566
+``ring_out_data``     out     12.434          12.434          13.998          13.998          1.633       0.567
+``ring_out_valid``    out     12.831          12.831          14.140          14.140          1.613       0.545
+``rst_core_n``        in      0.492           0.993           1.954           2.455           0.677       0.203
+``rst_ring_n``        in      8.430           8.430           10.884          10.884          1.448       0.480
+====================  ======  ==============  ==============  ==============  ==============  ==========  ==========
+
+``rst_core_n`` has half the ``clk_core`` period as its budget, so it gains
+only half a nanosecond at 7.011 ns. Release 1.1 had 0.619 ns of setup slack on
+``report_ready`` and 0.820 ns on ``report_data`` at 7.011 ns, against 1.383
+and 2.031 ns now, because the ready inputs end in the port registers' data
+selects and the port registers stand in a strip under their pins.
 
 Resets
 ------
@@ -172,36 +194,70 @@ Scan
 
 There are nine chains, from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7
 on ``clk_core`` and chain 8 on ``clk_ring``. Each chain takes the flops behind
-one clock gate together, so their lengths differ a little:
+one clock gate together, so their lengths differ:
 
 =======  ===  ===  ===  ===  ===  ===  ===  ===  ===
 Chain    0    1    2    3    4    5    6    7    8
-Flops    783  781  784  795  786  783  767  772  400
+Flops    805  940  608  791  781  808  757  784  400
 =======  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 ``scan_en`` switches every flop and clock gate to shift. It is timed in the
 shift mode against both shift clocks with half the period as its budget. On
-the final layout it reaches its 6,921 enable pins at most 4.8 ns after the
-port at the slow corner, with a slew of at most 0.51 ns, and meets setup with
-14.2 ns and hold with 0.59 ns to spare (``make scan-en-timing``). Every chain
-starts and ends at the left edge, next to its pins, and was shifted through
-on the final netlist (``make check-scan``).
+the final layout it reaches its 6,958 enable pins at most 6.5 ns after the
+port at the slow corner, with a slew of at most 0.45 ns, and meets setup with
+13.9 ns to spare (``make scan-en-timing``). Every chain starts and ends at the
+left edge, next to its pins, and was shifted through on the final netlist
+(``make check-scan``).
+
+Spare cells
+-----------
+
+The block holds 704 spare cells for metal-only changes in 2.x, all named
+``spare_*``: 576 gates ``spare_<group>_<n>`` (128 ``sg13g2_inv_2``, 64
+``sg13g2_buf_2``, 128 ``sg13g2_nand2_2``, 128 ``sg13g2_nor2_2``, 64
+``sg13g2_xor2_1`` and 64 ``sg13g2_mux2_1``) and 128 ties
+``spare_<group>_tie_<n>``. They are in the final netlist of the views with
+their inputs tied and their outputs open, so a connectivity or LVS check at the
+top may list the open outputs, which are meant to be open. They have no timing
+arc to any port. The groups and their places (lower left
+corners of the sets as inserted, before legalization, in um, from
+``build/korcula_rrx/layout/spare_cells.txt``):
+
+==========================  ======  ==========================================
+Group                       Sets    Places
+==========================  ======  ==========================================
+``slice_0`` to ``slice_7``  5 each  under each bank, among its slice's cells
+``detector``                8       x 1673 to 2097, y 121 to 446
+``sts_gen``                 7       x 2006 to 2308, y 83 to 423
+``ring``                    3       x 1704 to 1885, y 155 to 246
+``ingress``                 1       (766, 23)
+``report``, ``readback``    2, 2    (71, 30), (343, 76); (1038, 23), (1310, 38)
+``core_ctrl``               1       (494, 94)
+==========================  ======  ==========================================
 
 Power
 -----
 
-In the testbench's workload run (four segments, 7 beats in 16 cycles at
-142.63 MHz) the sign-off run gave 18.42 mW at the typical corner, 6.03 mW of it in the
-clock tree.
+In the testbench's workload run (four segments, 7 beats in 16 cycles), at the
+typical corner:
+
+========================  ===============  ===============  ===============
+Sign-off run              Total            Clock tree       SRAMs
+========================  ===============  ===============  ===============
+2.0 at 6.009 ns           21.17 mW         6.93 mW          0.66 mW
+2.0 at 7.011 ns           @@P142@@
+1.1 at 7.011 ns           18.53 mW         6.05 mW
+========================  ===============  ===============  ===============
 
 What was not checked
 --------------------
 
 The SRAMs are the kit's and are taken as black boxes by LVS and by the
 equivalence checks, which compare them at their pins. The top was not routed
-against the abstract, and the views' SDC files and the typical corner were
-not compared with the block's own timing. Antenna ratios were checked only by
-sign-off's antenna check on the block's own wires, not with the stricter
-deck that counts drivers joined only on a higher metal. IR drop is static,
-with the supply ideal at the block's TopMetal1 pins, so the chip grid's own
-drop is not in it.
+against the abstract, and the typical corner was not compared with the
+block's own timing. Antenna ratios were checked only by sign-off's antenna
+check on the block's own wires, not with the stricter deck that counts
+drivers joined only on a higher metal. IR drop is static, with the supply
+ideal at the block's TopMetal1 pins, so the chip grid's own drop is not in it.
+The views' SDC files are compared with the block's own by the slack of every
+port, not by the paths between the clocks inside the block.

@@ -639,24 +639,33 @@ wires read worse than the estimate. Each class is therefore fixed at its cause:
   advance (DIN and ADDR setup is negative, WEN and REN at most 0.85 ns). The
   advance covers most of the banks' hold at the slow corner (0.96 to 1.03 ns
   on DIN, 0.78 to 0.89 ns on ADDR), and hold repair pads what is left, at
-  both corners. A bank that finds no such net keeps its leaf and is reported.
-* Ready ports. ``report_ready`` and ``readback_ready`` go only into the load
-  select of the output and skid registers under their pins, as plain
-  multiplexers in front of the flops, never to a clock gate's enable. The core
-  control learns of a taken verdict from a register one cycle later.
-* Readback data and the report's index check get a register stage on their
-  way across the die. Each adds one cycle to the readback's and the verdict's
-  latency, inside the bounds that ``interface.rst`` states.
-* Detector. The selected taps are registered before the squarers, and the
-  threshold's multiply and compare, the noise sum and the first-path compare
-  each start from registers. Each stage adds a cycle to a segment's pass,
-  inside NUM_TAPS + 30 cycles.
-* Slices. The entry registers are copied for groups of taps, so that no copy
-  drives more than a few dozen loads. The read-modify-write's clamp is decided
-  from the signs of the operands and the sum, apart from the carry chain.
-* STS generator. The block counter's increment and the round control's
-  fanout are split or copied, keeping the first block within 54 cycles of the
-  start.
+  both corners. A bank that finds no such net within 400 um takes, within
+  800 um and a window 0.3 ns wider each way, the net whose arrival with its
+  wire comes nearest the window's middle, and a bank with none at all keeps
+  its leaf and is reported.
+* Ready ports. ``report_ready`` and ``readback_ready`` go only into the data
+  select of the output registers under their pins, never to a clock gate's
+  enable, and those registers stand in a strip along the bottom edge under
+  their own pins. The report unit registers the verdict transfer before the
+  core control sees it, and the core control registers the ingress's last
+  beat before it moves its state.
+* Readback data lands in a five-word queue, which is the register stage from
+  the slices' capture registers to the output register (the first word comes
+  a cycle later). The report unit forms the index check's range once per
+  measurement, captures a detector result with nothing on its wires and
+  checks it a cycle later, and passes every word through a staging word. Its
+  multiplier adds 11-bit thirds in turn. The verdict comes 3 cycles later.
+* Detector. The threshold's multiplicand and multiplier come from registers,
+  the products, sums and compares each take a cycle, and every 32-bit compare
+  is registered in 16-bit halves. The verdict comes 11 cycles later, inside
+  NUM_TAPS + 30 cycles a segment.
+* Slices. The taps' add and restart decisions are registered on entry, in
+  copies for groups of taps, and the flush tap also arrives one-hot. The
+  read-modify-write adds 12 bits before the write register, and the top bits,
+  the clamp and the clip flags come after it.
+* STS generator. The S-box inputs and results are registered, the block
+  counter steps by bytes, and reset and abort are registered in the unit. The
+  first block stays ready 54 cycles after the start.
 
 Port budgets at 6.009 ns, counted from the registers' mean clock arrival:
 

@@ -5,8 +5,8 @@ Before any RTL change for the 166.4 MHz grade, we built the release 1.1
 sources at 6.009 ns with the 1.1 flow, to see which paths would miss and why.
 Each run below is ``make place cts grt`` or ``make final`` on 4 or 8 threads
 (about 2 minutes to global route and 4 more to GDS), on the commits from
-3ea56ca to 0622342, with the release 1.1 RTL. The path classes come from ``flow/path_classes.tcl``, which every
-stage report now ends with.
+3ea56ca to 0622342, with the release 1.1 RTL. The path classes come from
+``flow/path_classes.tcl``, which every stage report now ends with.
 
 Path classes at 6.009 ns
 ------------------------

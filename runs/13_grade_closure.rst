@@ -87,3 +87,42 @@ The post-route stage now runs round after round in the functional and the
 shift mode, and reroutes every net that the setup repair left without wires:
 in one earlier run a round that changed no cell had left 426 nets open, and
 the final report's extraction stopped on them (RCX-0577).
+
+Sign-off at 6.009 ns
+--------------------
+
+``signoff run signoff/korcula_rrx_166.toml -j 8 --record`` on this layout
+(built from commit 01da688, whose layout inputs no later commit changes) took
+58 minutes, most of it in the extra DRC
+rules::
+
+   PASS  slack        30 of 30 items passed, 535 s
+   PASS  clocks       16 of 16 items passed, 847 s
+   PASS  rtl          7 of 7 items passed, 918 s
+   PASS  drc          3 of 3 items passed, 3470 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... power_mw=21.166 period_ns=6.009 setup_slack_ns=0.095634 hold_slack_ns=0.080832
+   SIGNOFF PASS korcula_rrx_166: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path runs inside the readback, from its queue's read pointer
+to an output register (+0.096 ns), and the worst hold is at the fast corner
+(+0.081 ns). The static IR drop is 0.06% (0.69 mV on ``VSS``), the clock tree
+2.254 ns at slow with a skew figure of 0.286 ns, and the workload's power
+21.17 mW at the typical corner. The DRC ran the kit's 862 rules with no
+marker, and LVS is clean. Sign-off's RTL comparison proves 6,643 of 6,674
+registers' next states and takes the rest (the detector's cross products) by
+20,000 random cycles. ``make equivalence-final`` proves all 3,423 compare
+points of the final netlist.
+
+The own checks on the same layout, from ``make signoff``'s list::
+
+   floorplan check: core 2358.72 x 1179.36 um, floorplan utilization 54.02%, placed 54.10%, 6674 scan flops
+   floorplan check: 704 spare cells in 64 sets, 7316 um2 (planned 7275 um2), placed 53.84% without them
+   compare points 3423 of 3423 UNSAT
+   scan_en: 6958 SCE pins, arrival 3.404 to 26.535 ns, largest slew 0.445 ns
+   chain 1: 940 flops, 256 bits compared, 0 wrong      (and chains 0 to 8 alike)
+   reset check finished: 400 cycles watched, 0 with an unknown control output
+   PASS gated flops 6486 of 6674 (97.2%), least 75%
+   PASS corner slow: largest difference +5.3 ps, hold of scan_out[3]
+   sdc 166 func: PASS corner slow: largest difference -0.4 ps, setup of ring_out_data[3]
+   every view check failed on its bad input

@@ -3,6 +3,7 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner with 5%
 OCV and 0.21 ns of setup uncertainty, hold at the fast corner unless stated.
+Runs from the grade trial on are at 6.009 ns unless named for 7.011 ns.
 Up to the clock tree the clocks are ideal. Area is the standard cells without
 fill. Each record gives the paths, the diagnosis and the figures before and
 after.
@@ -45,4 +46,15 @@ ECO sign-off 1 (stopped)    96         sign-off     n/a        n/a    n/a       
 ECO, a leaf for each gate   96         ECO          +0.259     0      +0.079       n/a         0      809,770     ``10_eco_clip_flag.rst``
 ECO sign-off (PASS)         96         sign-off     +0.260     0      +0.078       n/a         0      809,770     ``10_eco_clip_flag.rst``
 release 1.1 (PASS)          96         sign-off     +0.260     0      +0.078       n/a         0      809,770     ``11_release_1_1.rst``
+grade trial, 1.1 RTL        96         placement    -0.311     -29.2  n/a          n/a         n/a    n/a         ``12_grade_trial.rst``
+grade trial, 1.1 RTL        96         global rt.   -0.165     -3.22  +0.055       2           n/a    802,248     ``12_grade_trial.rst``
+banks on size 4 nets        96         global rt.   +0.078     0      +0.049       1           n/a    802,342     ``12_grade_trial.rst``
+banks on size 4 nets        96         sign-off     -0.008     -0.02  +0.046       n/a         n/a    n/a         ``12_grade_trial.rst``
+ungated window, 6 of 8      96         post-route   -0.445     -1.56  +0.047       n/a         n/a    n/a         ``12_grade_trial.rst``
+widened window              96         global rt.   +0.027     0      +0.079       n/a         n/a    808,894     ``12_grade_trial.rst``
+detector, slices, spares    96         global rt.   +0.204     0      +0.060       n/a         n/a    805,389     ``13_grade_closure.rst``
+detector, slices, spares    96         sign-off     +0.060     0      +0.062       n/a         n/a    n/a         ``13_grade_closure.rst``
+release 2.0 layout          96         global rt.   +0.355     0      +0.060       2           n/a    809,495     ``13_grade_closure.rst``
+release 2.0 layout          96         post-route   +0.096     0      +0.126 slow  n/a         0      n/a         ``13_grade_closure.rst``
+@@SIGNOFF_ROWS@@
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
