@@ -99,7 +99,7 @@ In the chip this drop adds to that of the chip grid, so the 3% is this level's
 share, and the chip's budget for its own grid is what is left after it. The
 sign-off run at 6.009 ns, with the workload run's activity at that clock, gave
 0.05% (0.63 mV) on ``VDD`` and 0.06% (0.69 mV) on ``VSS`` with the supply ideal at every strap pin, and the run at 7.011 ns
-@@IR142@@.
+0.04% (0.54 mV) on ``VDD`` and 0.05% (0.59 mV) on ``VSS``.
 
 Clocks
 ------
@@ -245,8 +245,8 @@ typical corner:
 Sign-off run              Total            Clock tree       SRAMs
 ========================  ===============  ===============  ===============
 2.0 at 6.009 ns           21.17 mW         6.93 mW          0.66 mW
-2.0 at 7.011 ns           @@P142@@
-1.1 at 7.011 ns           18.53 mW         6.05 mW
+2.0 at 7.011 ns           18.94 mW         6.08 mW          0.62 mW
+1.1 at 7.011 ns           18.53 mW         6.05 mW          n/a
 ========================  ===============  ===============  ===============
 
 What was not checked

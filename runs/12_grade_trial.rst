@@ -37,20 +37,20 @@ Bank clocks
 bank's branch. A bank takes the nearest net that reaches the clock port
 through buffers alone, arrives in a window ahead of the mean clock of its
 capture registers, has room under the fanout limit and a driver of size 4 or
-more. Three runs decided the rule:
+more. Four runs decided the rule:
 
 ==========================================  ===============================  =================================
 Run                                         Banks, advance on capture        Result
 ==========================================  ===============================  =================================
-any buffer, 0.6 to 1.1 ns ahead              8 of 8, but bank 7 hung on a     bank 7 read -0.428 ns at the
-                                            ``sg13g2_buf_1`` leaf 152 um      clock tree: the leaf slowed by
-                                            away                              0.55 ns
-size 4 or more, 0.6 to 1.1 ns ahead          8 of 8, 0.46 to 0.86 ns           global route +0.078 ns, no end
-                                                                              misses; bank reads +0.223 ns
-ungated, 0.8 to 1.2 ns ahead (review)        6 of 8, banks 1 and 2 kept        post-route -0.445 ns on the two
-                                            their leaf                        banks
-window widened by 0.3 ns and 800 um reach    8 of 8, 0.43 to 0.87 ns           global route +0.027 ns, no end
-for a bank that finds none                                                    misses
+any buffer, 0.6 to 1.1 ns ahead             8 of 8, but bank 7 hung on a     bank 7 read -0.428 ns at the
+                                            ``sg13g2_buf_1`` leaf 152 um     clock tree: the leaf slowed by
+                                            away                             0.55 ns
+size 4 or more, 0.6 to 1.1 ns ahead         8 of 8, 0.46 to 0.86 ns          global route +0.078 ns, no end
+                                                                             misses; bank reads +0.223 ns
+ungated, 0.8 to 1.2 ns ahead (review)       6 of 8, banks 1 and 2 kept       post-route -0.445 ns on the two
+                                            their leaf                       banks
+window widened by 0.3 ns and 800 um reach   8 of 8, 0.43 to 0.87 ns          global route +0.027 ns, no end
+for a bank that finds none                                                   misses
 ==========================================  ===============================  =================================
 
 The review asked for ungated nets only (``doc/design_review.rst``, DR-24),

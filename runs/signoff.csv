@@ -1,19 +1,19 @@
 name,figure,value
 korcula_rrx,bench_pulse_rate_mhz,62.42
-korcula_rrx,bench_verdict_latency_cycles,329
-korcula_rrx,cell_area_um2,797068
+korcula_rrx,bench_verdict_latency_cycles,343
+korcula_rrx,cell_area_um2,809513
 korcula_rrx,core_area_um2,2.78178e+06
 korcula_rrx,die_area_um2,2.85951e+06
-korcula_rrx,excepted_endpoints,22147
+korcula_rrx,excepted_endpoints,22270
 korcula_rrx,exceptions,11
-korcula_rrx,hold_slack_ns,0.077501
+korcula_rrx,hold_slack_ns,0.080832
 korcula_rrx,max_delays_ns,47.011
 korcula_rrx,period_ns,7.011
-korcula_rrx,power_mw,18.4236
-korcula_rrx,setup_slack_ns,0.600906
-korcula_rrx,synth_cells,37101
-korcula_rrx,timed_endpoints,35089
-korcula_rrx,wire_length_um,3.04906e+06
+korcula_rrx,power_mw,18.9382
+korcula_rrx,setup_slack_ns,0.987815
+korcula_rrx,synth_cells,38195
+korcula_rrx,timed_endpoints,35262
+korcula_rrx,wire_length_um,3.17783e+06
 korcula_rrx_166,bench_pulse_rate_mhz,72.83
 korcula_rrx_166,bench_verdict_latency_cycles,343
 korcula_rrx_166,cell_area_um2,809513
