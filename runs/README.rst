@@ -58,4 +58,5 @@ release 2.0 layout          96         global rt.   +0.355     0      +0.060    
 release 2.0 layout          96         post-route   +0.096     0      +0.126 slow  n/a         0      n/a         ``13_grade_closure.rst``
 sign-off 6.009 ns (PASS)     96         sign-off     +0.096     0      +0.081       2           0      809,513     ``13_grade_closure.rst``
 sign-off 7.011 ns (PASS)     96         sign-off     +0.988     0      +0.081       2           0      809,513     ``13_grade_closure.rst``
+release 2.0 (PASS)          96         sign-off     +0.096     0      +0.081       2           0      809,513     ``14_release_2_0.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

@@ -15,11 +15,19 @@ fill, routing and the power grid are left out.
 
 ## Release 2.0
 
-The layout of release 2.0 is the one that `make final` builds from the
-sources of commit 01da688 (no later commit changes an input of the layout),
-and its figures below come from the whole sign-off runs with `--record` on
-it. The release run from a clean checkout (`make release`) is not recorded
-yet.
+Release 2.0 was built from commit b17d41b on a clean checkout with an empty
+`build/` by `make release`, which ran the model's tests and the verdict runs,
+rebuilt everything from synthesis to GDS, the views and the own checks, and
+then the whole sign-off at each grade with `--release`, which fails on any
+open item. Both end in **SIGNOFF PASS** (30 checks passed each, every figure
+equal to the recorded runs), with the same final DEF as the recorded runs, in
+56 minutes ([runs/14_release_2_0.rst](runs/14_release_2_0.rst)). The layout
+is the one that `make final` builds from the sources of commit 01da688 (no
+later commit changes an input of the layout), and the figures below come
+from the whole sign-off runs with `--record` on it
+([runs/13_grade_closure.rst](runs/13_grade_closure.rst)). At this size a
+release runs the kit's main DRC deck alone; the extra rules ran in both
+recorded runs on the same layout, with no marker.
 
 Release 2.0 is a new layout of release 1.1's function (the clip flag
 included), from synthesis to GDS, built for `clk_core` at 6.009 ns (166.4
@@ -119,6 +127,12 @@ Still open, or not checked:
 * Sign-off's RTL comparison rests on random cycles for 30 compare points
   (the detector's cross products); `make equivalence-final` proves all 3,423
   of its compare points on the final netlist.
+* A hole of the locked testbench: no case forms a detector threshold of 2^32
+  or more, so the detector's overflow branch of the threshold is reached by
+  no run (coverage still passes, at 99.4% of branches). A directed case with
+  a saturated segment and `NOISE_MULT` = 0x21 passed bit-exact in a scratch
+  run and failed with the branch removed; it is not in the testbench, which
+  this release does not change.
 * Not checked: the typical corner against the views, a top routed against the
   abstract, and the kit's stricter antenna deck.
 
@@ -153,7 +167,8 @@ equivalence of the placed netlist with the RTL, sign-off's early check of the
 constraints on the placed DEF at both grades, the floorplan, spare and scan
 check, the clock-gating share, the beat-bus exception check, the scan shift
 and reset checks, each own check on its bad input, and the verdict runs at
-128 and 160 taps.
+128 and 160 taps. A clean clone of commit b17d41b with an empty `HOME` passed
+it through `.ci/run` in 8 minutes on 8 cores.
 
 | Target | What it builds or checks |
 |---|---|
