@@ -123,10 +123,11 @@ ECO_BUILD_DIR ?= build/korcula_rrx_eco
 ECO_BUILD := $(abspath $(ECO_BUILD_DIR))
 ECO_SOURCES = $(ECO_BUILD_DIR)/src
 ECO_CONFIG ?=
+ECO_CONFIG_166 ?=
 ECO_NETLIST = $(ECO_BUILD)/final/korcula_rrx.v
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json \
            DESIGN_ROOT=$(CURDIR)/ FUNCTIONAL_ECO=1 START_BUILD=$(BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG)
-ECO_SOURCE_INPUTS = $(ECO_PATCH) scripts/eco_design.py $(shell find rtl tb model tests/cases -type f | sort) design.json
+ECO_SOURCE_INPUTS = $(ECO_PATCH) scripts/eco_design.py $(shell find rtl tb model tests/cases designs -type f | sort) design.json
 
 eco-patch:
 	@test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "eco: ECO_PATCH names no patch"; false; }
@@ -140,9 +141,10 @@ eco-sources: eco-patch
 	    rm $(ECO_BUILD)/sources.sha256.new; \
 	else \
 	    rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests && \
-	    cp -r rtl tb model design.json $(ECO_SOURCES)/ && cp -r tests/cases $(ECO_SOURCES)/tests/ && \
+	    cp -r rtl tb model designs design.json $(ECO_SOURCES)/ && cp -r tests/cases $(ECO_SOURCES)/tests/ && \
 	    patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH) && \
 	    python3 scripts/eco_design.py $(ECO_SOURCES)/design.json --prefix $(ECO_SOURCES) && \
+	    python3 scripts/eco_design.py $(ECO_SOURCES)/designs/korcula_rrx_166.json --prefix $(ECO_SOURCES) && \
 	    mv $(ECO_BUILD)/sources.sha256.new $(ECO_BUILD)/sources.sha256 && echo "eco: patched sources in $(ECO_SOURCES)"; \
 	fi
 
@@ -152,6 +154,7 @@ eco-model-test: eco-sources
 
 eco-bench: eco-model-test
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
+	$(if $(ECO_CONFIG_166),signoff run $(ECO_CONFIG_166) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench_166)
 
 # The ECO's layout and views
 eco-final: final eco-sources
