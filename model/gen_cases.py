@@ -381,6 +381,38 @@ def case_nopath(rng, num_taps):
     raise CaseError("nopath: no noise segment stayed under its own floor")
 
 
+def case_overflow(rng, num_taps):
+    # taps 0 to 7 are the noise taps: 0 to 6 clamp on the positive rail, 7 on the negative one
+    regs = random_regs(rng, 1, 17, noise_taps=0, peak_frac=0x40, noise_mult=0x21,
+                       index_tol=0, amp_ratio=0x40, amp_shift=2, win_start=rng.randrange(900))
+    signs = polarity_signs(regs, 17 * 64)
+    beats = []
+    for sign in signs:
+        along, against = (31, -32) if sign > 0 else (-32, 31)
+        beats.append([(along, along)] * 7 + [(against, against)])
+
+    config = model.config_from_regs(regs)
+    peak_tap = 7
+    ipatov_index = config.win_start + peak_tap
+    ipatov_amplitude = largest_passing_amplitude(1 << 31, 0x40, 2)
+    result = measure(regs, beats, ipatov_index, ipatov_amplitude, num_taps)
+
+    segment = result.results[0]
+    detection = segment.detection
+    powers = model.tap_powers(result.cirs[0])
+    low_word = detection.threshold & 0xFFFFFFFF
+    peak_term = (detection.peak_power * 0x40) >> 8
+    require(detection.threshold >= 1 << 32, "overflow: the threshold must reach 2^32")
+    require(detection.peak_index == peak_tap and detection.peak_power == 1 << 31,
+            "overflow: the peak must be tap 7 on the negative rail")
+    require(not detection.found and detection.first_path == peak_tap, "overflow: found must be clear")
+    # a block that kept only the low word, or let the peak term replace it, would find tap 0
+    require(low_word < peak_term < powers[0], "overflow: the low word and the peak term must lie below tap 0")
+    require(segment.index_ok and segment.amplitude_ok and segment.clipped and not segment.passed,
+            "overflow must fail on found alone")
+    return Case("overflow", regs, ipatov_index, ipatov_amplitude, beats, result)
+
+
 def _level_case(name, rng, num_taps, scale):
     """Two segments of one path, the second at half the gain of the first."""
     regs = random_regs(rng, 2, 1, noise_taps=0, peak_frac=0x40, noise_mult=0x10,
@@ -666,6 +698,7 @@ CASES = {
     "phases": (case_phases, 0x4B52_0013),
     "phases2": (case_phases2, 0x4B52_0014),
     "clean": (case_clean, 0x4B52_0015),
+    "overflow": (case_overflow, 0x4B52_0016),
     "workload128": (case_workload, 0x4B52_0001),
     "workload160": (case_workload, 0x4B52_0001),
 }

@@ -1362,6 +1362,7 @@ module korcula_rrx_tb;
     run_case("counterwrap", SPREAD, 1'b1);
     run_case("earlypeak", DENSE, 1'b1);
     check_nopath();
+    check_overflow();
     check_level();
 
     // No case has three segments. We run the first three of the workload,
@@ -1410,6 +1411,20 @@ module korcula_rrx_tb;
       $error("nopath: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]);
     if (verdict[55] !== 1'b0 || verdict[56] !== 1'b0)
       $error("nopath: verdict %h passes", verdict);
+  endtask
+
+  // Threshold overflow: the noise term reaches 2^32, so no tap lies above the
+  // threshold, while its low word and the peak term lie below the noise taps.
+  task automatic check_overflow();
+    logic [63:0] segment;
+    run_case("overflow", DENSE, 1'b1);
+    check_clipped(4'b0001);
+    if (report_words.size() != 2) return;  // check_report has flagged it
+    segment = report_words[0];
+    if (segment[57] !== 1'b0) $error("overflow: segment word %h has found set", segment);
+    if (segment[56:55] !== 2'b11) $error("overflow: segment word %h fails the index or amplitude check", segment);
+    if (segment[47:40] !== segment[39:32])
+      $error("overflow: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]);
   endtask
 
   // The amplitude check compares powers, so twice the signal and twice the
@@ -1951,6 +1966,7 @@ module korcula_rrx_tb;
       "registers":  test_registers();
       "underrun":   test_underrun();
       "busy":       test_busy();
+      "overflow":   check_overflow();
       "ring_reset_registers": test_ring_reset_registers();
       default:      $fatal(1, "unknown test %s", test_name);
     endcase
