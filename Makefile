@@ -20,6 +20,7 @@ SIGNOFF_FLAGS ?=
 include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
+.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict extraction-corners clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
@@ -173,7 +174,48 @@ eco-signoff: eco-checks
 
 check-floorplan-final: $(BUILD)/final/korcula_rrx.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(or $(START_BUILD),$(BUILD))/floorplan/floorplan.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING)
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) \
+	    $(if $(METAL_ECO),--used-spares $(BUILD)/layout/used_spares.txt)
+
+# Metal-only ECO on the routed database
+# A change that the spare cells can make comes as the patch of the sources
+# and a script that rewires the spares (make eco-metal-signoff
+# ECO_PATCH=eco/NAME.patch ECO_METAL_EDIT=eco/NAME.tcl ECO_CONFIG=...
+# ECO_CONFIG_166=...). The patched copy is synthesized for the equivalence
+# checks, and the layout is this build's routed database with the spares
+# rewired and only the changed nets routed again.
+ECO_METAL_EDIT ?=
+ECO_METAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json \
+                 DESIGN_ROOT=$(CURDIR)/ METAL_ECO=1 ECO_METAL_EDIT=$(ECO_METAL_EDIT) START_BUILD=$(BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG)
+BASE_LAYERS = $(KLAYOUT_PYTHON) scripts/check_base_layers.py --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+eco-metal-final: final eco-sources
+	@test -n "$(ECO_METAL_EDIT)" -a -f "$(ECO_METAL_EDIT)" || { echo "eco: ECO_METAL_EDIT names no script"; false; }
+	$(ECO_METAL_MAKE) synth final views
+
+eco-metal-checks: eco-metal-final
+	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers check-constraints check-views equivalence-final scan-en-timing
+	$(ECO_METAL_MAKE) check-scan check-reset check-selftest CHECK_NETLIST=$(ECO_NETLIST)
+	python3 scripts/gating_fraction.py $(ECO_NETLIST)
+
+eco-metal-signoff: eco-metal-checks
+	$(if $(ECO_CONFIG_166),signoff run $(ECO_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS))
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Base layers of the change against its start, which sign-off compares by
+# cell but not shape by shape; the check must fail on a copy with one poly
+# shape added, and the floorplan check on the start, whose spare is not wired
+check-base-layers: $(BUILD)/final/korcula_rrx.gds
+	$(BASE_LAYERS) --start $(START_BUILD)/final/korcula_rrx.gds --eco $< --report $(BUILD)/reports/base_layers.txt
+	$(BASE_LAYERS) --start $(START_BUILD)/final/korcula_rrx.gds --eco $< --bad $(BUILD)/reports/base_layers_bad.gds
+	! $(BASE_LAYERS) --start $(START_BUILD)/final/korcula_rrx.gds --eco $(BUILD)/reports/base_layers_bad.gds \
+	    > $(BUILD)/reports/base_layers_bad.txt
+	grep -q "layers below Metal1 differ: GatPoly.drawing 5/0" $(BUILD)/reports/base_layers_bad.txt
+	! python3 scripts/check_floorplan.py --def $(START_BUILD)/final/korcula_rrx.def --floorplan $(START_BUILD)/floorplan/floorplan.json \
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) \
+	    --used-spares $(BUILD)/layout/used_spares.txt > $(BUILD)/reports/used_spares_bad.txt
+	grep -q "is listed as used, but its output drives nothing" $(BUILD)/reports/used_spares_bad.txt
+	@echo "base layers: the checks failed on their bad inputs"
 
 # Release: the model's tests, the verdict runs at 128 and 160 taps, then the
 # whole build and sign-off with nothing open, to be run from a clean checkout

@@ -226,6 +226,7 @@ def main():
     parser.add_argument('--ceiling', type=float, required=True,
                         help='highest utilization, in percent, of the design in the frozen outline')
     parser.add_argument('--lef', nargs='*')
+    parser.add_argument('--used-spares', help='file naming the spare cells that a metal-only change wired, one a line')
     args = parser.parse_args()
 
     settings = read_make_settings(args.settings)
@@ -295,6 +296,11 @@ def main():
     check.expect(set(members) <= set(SPARE_GROUPS),
                  f'spare cells outside the groups: {sorted(set(members) - set(SPARE_GROUPS))}')
     ties = {name for name in spares if spares[name]['master'] in SPARE_TIES}
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as file:
+            used = {line.strip() for line in file if line.strip()}
+        check.expect(used <= set(spares) - ties, f'used spares that are no spare cells: {sorted(used - (set(spares) - ties))}')
     sets = 0
     for group in SPARE_GROUPS:
         if group not in members:
@@ -315,6 +321,12 @@ def main():
                                              and y1 - 1e-6 <= spare['y'] and spare['y'] + size[1] <= y2 + 1e-6
                                              for x1, y1, x2, y2 in boxes):
                 outside.append(name)
+            if name in used:
+                outputs = [pin for pin, direction in masters.get(spare['master'], {'pins': {}})['pins'].items()
+                           if direction == 'OUTPUT']
+                check.expect(any(len(design['nets'].get(netlist.net_of.get((name, pin)), [])) > 1 for pin in outputs),
+                             f'spare {name} is listed as used, but its output drives nothing')
+                continue
             for pin, direction in sorted(masters.get(spare['master'], {'pins': {}})['pins'].items()):
                 net = netlist.net_of.get((name, pin))
                 if direction == 'OUTPUT' and name in ties:
@@ -499,6 +511,9 @@ def main():
           f'placed {placed:.2f}%, {len(flops)} scan flops')
     print(f'floorplan check: {len(spares)} spare cells in {sets} sets, {spare_area:.0f} um2 '
           f'(planned {planned:.0f} um2), placed {without_spares:.2f}% without them')
+    if used:
+        print(f'floorplan check: {len(used)} spare cells wired by a change ({", ".join(sorted(used))}), '
+              f'{len(spares) - len(ties) - len(used)} left unused')
     if check.failures:
         print(f'floorplan check: {len(check.failures)} failed, {check.passes} passed')
         sys.exit(1)
