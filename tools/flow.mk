@@ -252,6 +252,7 @@ else
 include tools/eco.mk
 endif
 
+ifeq ($(METAL_ECO),)
 # Fill cells, the final database, extraction and the GDS merged with the SRAMs
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/final.sha256
@@ -269,6 +270,9 @@ $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/final.sha256
 	cp $(RESULTS)/6_final.odb $@
 
 $(BUILD)/layout/6_final.def $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds: $(BUILD)/layout/6_final.odb
+else
+include tools/eco_metal.mk
+endif
 
 # Hand-off views, each corner and each mode in a session of its own
 # With several corners loaded, a timing model takes the slow corner's

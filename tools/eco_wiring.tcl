@@ -1,0 +1,2 @@
+# Opens, dead ends, rings and joints in the wiring, by laypnr's own check
+check_wiring
