@@ -20,7 +20,7 @@ SIGNOFF_FLAGS ?=
 include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
-.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers
+.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict extraction-corners clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
@@ -201,6 +201,20 @@ eco-metal-checks: eco-metal-final
 eco-metal-signoff: eco-metal-checks
 	$(if $(ECO_CONFIG_166),signoff run $(ECO_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS))
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Slack through each rewired net, each grade and corner in a session of its own
+eco-paths: $(BUILD)/views/korcula_rrx.lef
+	rm -f $(BUILD)/reports/eco_paths.txt
+	for grade in $(GRADES); do \
+	    for corner in slow fast; do \
+	        check=setup; libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then check=hold; libs="$(FAST_LIBS)"; fi; \
+	        GRADE=$$grade CORNER=$$corner CHECK=$$check LIB_FILES="$$libs" NETLIST=$(BUILD)/final/korcula_rrx.v \
+	            SPEF_FILE=$(BUILD)/views/korcula_rrx_$$corner.spef SDC_FILE=$(BUILD)/constraints/$$grade/korcula_rrx_func.sdc \
+	            CHANGED_NETS=$(BUILD)/eco_metal/changed_nets.txt sta -no_init -no_splash -exit flow/eco_paths.tcl \
+	            >> $(BUILD)/reports/eco_paths.txt 2>&1 || exit 1; \
+	    done; \
+	done
+	grep "^eco path:" $(BUILD)/reports/eco_paths.txt
 
 # Base layers of the change against its start, which sign-off compares by
 # cell but not shape by shape; the check must fail on a copy with one poly
