@@ -51,8 +51,8 @@ reason = "the command code and the measurement registers are held and locked fro
 [frozen]
 start = "build/korcula_rrx/final/korcula_rrx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 reuses every base mask of release 2.0 and its Metal4 and above; the change rewires one spare multiplexer on Metal1 to Metal3"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 reuses every base mask of release 2.0 and its masks from Via3 up; the change rewires one spare multiplexer on Metal1 to Metal3"
 
 # ECO size, from the plan's count of the changed nets (Release 2.1 ECO)
 [[goal]]
