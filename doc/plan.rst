@@ -811,6 +811,161 @@ capture register through the same 17-bit add as the write data, which meets
 timing in 1.0, and the flags to ``check_clipped`` cross the die in a cycle of
 7 ns. The 33 new flops add about 0.5% of flops, all behind clock gates.
 
+Release 2.1 ECO
+---------------
+
+Release 2.1 changes one rule: a segment passes only when found, the index
+check and the amplitude check hold and its clip flag is clear. Releases up to
+2.0 pass a clipped segment. Segment word bit 54, verdict bits 59:56 and 55 and
+``STATUS.pass`` all come from the segment's pass, so they follow. The change is
+made in metal on the routed 2.0 database, so that 2.1 reuses every base mask
+of 2.0. As in 1.1, the sources of main stay those of 2.0, and the change to
+the RTL, model, testbench and cases is a patch (``eco/clip_fail.patch``) that
+``make`` applies to a copy. The copy is synthesized with the 2.0 script and
+constraints, and sign-off proves the final netlist against that synthesis and
+against the patched RTL.
+
+Where the pass lives
+~~~~~~~~~~~~~~~~~~~~
+
+In the RTL the pass is ``passed`` in ``krx_report.sv``, the AND of
+``check_found``, ``check_index_ok`` and ``check_amplitude_ok``. It reaches two
+places: bit 54 of the segment word, which the staging word takes on a
+segment push, and ``segment_pass[check_segment]``, which the pass gate loads
+on the same push. Verdict bits 59:56 are ``segment_pass``, bit 55 and
+``STATUS.pass`` are formed from it, so nothing else carries the rule.
+
+In the 2.0 netlist synthesis made one gate of it, ``u_report._1680_``
+(``sg13g2_nand3_1``), whose output ``u_report._0340_`` carries not pass. The
+net has two loads:
+
+======================  ====================  ===============================================
+Load                    Cell                  Leads to
+======================  ====================  ===============================================
+``u_report._1682_/A2``  ``sg13g2_a22oi_1``    bit 54 of the push data (segment word or
+                                              verdict underrun), into ``stage_data[54]``
+``u_report._2482_/A``   ``sg13g2_or2_1``      not pass or ``start`` (``_1142_``), into the
+                                              D selects of ``segment_pass[0]`` to ``[3]``
+======================  ====================  ===============================================
+
+The stage finds this by query, not by name: the one gate whose inputs are
+exactly the three check registers, then the backward cone of the D pins of
+``stage_data[54]`` and the four ``segment_pass`` registers, up to registers
+and ties. The cone holds 41 cells, and the nand3 is the only one that reads a
+check register, so its output is the only net that carries the pass into
+those five registers. There is no copy to change. The stage stops if any of
+this is not so, or if the gate is not a nand3.
+
+The new logic
+~~~~~~~~~~~~~
+
+Not pass becomes ``clipped ? 1 : not pass``, which one spare ``sg13g2_mux2_1``
+forms with its A1 left on the set's high tie: A0 takes ``u_report._0340_``, S
+takes ``u_report.check_clipped``, and X drives a new net,
+``u_report.segment_fail``, to both loads. A nor2 and an inverter would do the
+same with two cells and one more net. The stage takes the free spare
+multiplexer that needs the least wire (clip register, nand3 and both loads,
+by Manhattan distance):
+
+=====================  ===========  ===========  ========================================
+Spare                  Group        Wire (um)    Distances (um)
+=====================  ===========  ===========  ========================================
+``spare_core_ctrl_8``  core_ctrl    696          478 to the clip register, 76 to the
+                                                 nand3, 68 and 74 to the two loads
+``spare_ingress_8``    ingress      1,095
+``spare_report_17``    report       1,144
+=====================  ===========  ===========  ========================================
+
+The pass logic sits at x = 500 um in the bottom band and the clip register at
+x = 940 um, while the report group's own sets lie at x = 80 and 350 um, so the
+core control's only set wins. The core control keeps its other gates (two
+inverters, a buffer, two nand2, two nor2, an xor2).
+
+Connections cut and made:
+
+======================================  ===========================  ===========================
+Pin                                     Cut from                     Made to
+======================================  ===========================  ===========================
+``spare_core_ctrl_8/A0``                ``spare_core_ctrl_high_0``   ``u_report._0340_``
+``spare_core_ctrl_8/S``                 ``spare_core_ctrl_low_0``    ``u_report.check_clipped``
+``spare_core_ctrl_8/X``                 (open)                       ``u_report.segment_fail``
+``u_report._1682_/A2``                  ``u_report._0340_``          ``u_report.segment_fail``
+``u_report._2482_/A``                   ``u_report._0340_``          ``u_report.segment_fail``
+======================================  ===========================  ===========================
+
+So five nets change: the three named in the table's right column and the two
+ties, which each lose one input. No cell is added, removed, moved or resized,
+and the spare and its ties stay dont_touch. The sign-off goals hold
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0
+and ``nets_rerouted`` at 5.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The router loads the wires already in a design and may move them to make way,
+so the stage holds every other net. Each one's wire is detached and its
+shapes stand in as special wires, which the router keeps to; after the route
+the copies go and the original wires are attached again. The five nets lose
+their old wires and are routed on Metal1 to Metal3, and the global router's
+own gcell grid is replaced by the start's. In the run on the 2.0 database
+(``flow/eco_metal_route.tcl``), 45,669 nets were held with 741,880 shapes, and
+the five nets took 739 um of wire with no violation:
+
+================================  ==========  =====================================
+Net                               Wire (um)   Layers
+================================  ==========  =====================================
+``u_report.check_clipped``        547         Metal3 mostly, Metal1 and Metal2
+``u_report.segment_fail``         86          Metal2
+``u_report._0340_``               74          Metal2
+``spare_core_ctrl_high_0``        17          Metal1 and Metal2
+``spare_core_ctrl_low_0``         17          Metal1 to Metal3
+================================  ==========  =====================================
+
+The old wires of these nets lay on Metal1 to Metal3 as well. So the masks
+that change are Metal1, Via1, Metal2, Via2 and Metal3; Via3 and everything
+above it, and every layer below Metal1, stay those of 2.0. The 2.0 layout has
+no metal fill (the flow runs no density fill, and sign-off's DRC passed
+without it), so no fill is redone; the fill cells are base-layer cells and
+stay where they are. Sign-off compares cells and the listed layers;
+``make check-base-layers`` adds an XOR of the two GDS files on every layer,
+which must find no shape below Metal1.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiplexer adds a gate after the nand3, and the clip flag now runs
+547 um from its register to the spare (0.133 pF on an ``sg13g2_sdfrbpq_1``,
+0.69 ns slew at the slow corner). From ``make eco-paths`` on the ECO layout,
+with sign-off's extraction and the functional mode:
+
+===============================  ============  ============  ==========  ==========
+Path through                     Setup 6.009   Setup 7.011   Hold 6.009  Hold 7.011
+===============================  ============  ============  ==========  ==========
+``_0340_`` and ``segment_fail``  +1.802        +2.804        +0.456      +0.456
+``check_clipped``                +2.216        +3.218        +0.359      +0.359
+===============================  ============  ============  ==========  ==========
+
+Setup is at the slow corner and hold at the fast one. The worst setup path
+runs from ``check_found`` through the nand3, the multiplexer, the or2 and the
+o21ai to ``segment_pass[3]``; the worst hold path through the clip flag ends
+on the scan input of ``check_segment[1]``, which the flag drove in 2.0 too.
+The ties carry no timed path.
+
+Scan, equivalence, simulation and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiplexer is combinational, so the chains, their order and the shift
+paths stay those of 2.0, and a capture pattern tests the new gate like any
+other. No register is added or renamed, so the equivalence checks compare the
+same registers as in 2.0, now against the patched synthesis and RTL. In
+gate-level simulation the kit's models give A1 a constant 1 from its tie.
+
+The change adds no state. ``check_clipped`` loads with the same take as
+``check_found``, and a pass is read only on a segment push, so after an abort
+or a core reset no stale clip flag can reach a word: a segment is pushed only
+after its own result has loaded all four check registers, and ``segment_pass``
+clears at each start.
+
 RTL freeze
 ----------
 
