@@ -20,7 +20,7 @@ SIGNOFF_FLAGS ?=
 include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
-.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths
+.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict extraction-corners clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
@@ -294,6 +294,14 @@ picture-eco: doc/layout_eco.png
 
 doc/layout_eco.png: $(ECO_BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
 	START_DEF=$(BUILD)/final/korcula_rrx.def DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
+
+# Layout picture of a metal-only change, with the wired spares and the nets
+# routed again marked
+picture-metal-eco: doc/layout_2_1.png
+
+doc/layout_2_1.png: $(ECO_BUILD)/final/korcula_rrx.def flow/layout_picture.py
+	USED_SPARES=$(ECO_BUILD)/layout/used_spares.txt CHANGED_NETS=$(ECO_BUILD)/eco_metal/changed_nets.txt \
+	    DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
 
 clean:
 	rm -rf $(BUILD)/*

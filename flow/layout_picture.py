@@ -51,6 +51,19 @@ start_def = os.environ.get('START_DEF')
 if start_def:
     STYLE['added'] = ('#e0115f', 'added by the ECO')
 
+# A metal-only change: the spares it wired, drawn 12 um larger, and the nets
+# it routed again, drawn 5 um wide, when their lists are given
+used_spares_file = os.environ.get('USED_SPARES')
+changed_nets_file = os.environ.get('CHANGED_NETS')
+used_spares, changed_nets = set(), set()
+if used_spares_file and changed_nets_file:
+    with open(used_spares_file) as source:
+        used_spares = {line.strip() for line in source if line.strip()}
+    with open(changed_nets_file) as source:
+        changed_nets = {line.strip().replace('\\', '') for line in source if line.strip()}
+    STYLE['rerouted'] = ('#000000', 'nets routed by the change')
+    STYLE['used'] = ('#00b050', 'spare cells it wired')
+
 # Macro sizes
 sizes = {}
 for path in lef_files:
@@ -88,6 +101,39 @@ with open(def_file) as source:
             x, y, orient = int(statement[at + 2]), int(statement[at + 3]), statement[at + 5]
             instances.append((statement[1].replace('\\', ''), statement[2], x, y, orient))
         statement = []
+
+# Wires of the changed nets, segment by segment
+wires = db.Region()
+if changed_nets:
+    with open(def_file) as source:
+        for line in source:
+            if line.startswith('NETS'):
+                break
+        statement = []
+        for line in source:
+            if line.startswith('END NETS'):
+                break
+            statement += line.split()
+            if statement[-1:] != [';']:
+                continue
+            if statement[1].replace('\\', '') in changed_nets:
+                found = statement[1].replace('\\', '')
+                points, routed = [], False
+                for index, word in enumerate(statement):
+                    if word in ('NEW', 'ROUTED', ';'):
+                        points = []
+                        routed = routed or word == 'ROUTED'
+                    elif routed and word == '(' and statement[index + 3] == ')':
+                        x, y = statement[index + 1], statement[index + 2]
+                        x = points[-1][0] if x == '*' else int(x)
+                        y = points[-1][1] if y == '*' else int(y)
+                        if points:
+                            wires.insert(db.Path([db.Point(*points[-1]), db.Point(x, y)], round(5.0 * units)).polygon())
+                        points.append((x, y))
+                changed_nets.discard(found)
+            statement = []
+    if changed_nets:
+        raise SystemExit(f'layout_picture: no wires for {sorted(changed_nets)}')
 
 start_names = set()
 if start_def:
@@ -142,6 +188,10 @@ for name, master, x, y, orient in instances:
     boxes[unit].insert(box)
     if start_def and name not in start_names:
         boxes['added'].insert(box.enlarged(round(4.0 * units)))
+    if name in used_spares:
+        boxes['used'].insert(box.enlarged(round(12.0 * units)))
+if used_spares:
+    boxes['rerouted'] = wires
 
 # A renamed register or unit would drop out of its colour without a word.
 for unit in STYLE:
@@ -155,7 +205,7 @@ for phase in range(8):
 # pixel the gaps left by the removed fill only add noise.
 closing = round(2.0 * units)
 for unit, region in boxes.items():
-    if unit not in ('bank', 'added'):
+    if unit not in ('bank', 'added', 'used', 'rerouted'):
         region = region.sized(closing).sized(-closing)
     top.shapes(layers[unit]).insert(region)
 
