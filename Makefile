@@ -231,11 +231,18 @@ check-base-layers: $(BUILD)/final/korcula_rrx.gds
 	grep -q "is listed as used, but its output drives nothing" $(BUILD)/reports/used_spares_bad.txt
 	@echo "base layers: the checks failed on their bad inputs"
 
-# Release: the model's tests, the verdict runs at 128 and 160 taps, then the
-# whole build and sign-off with nothing open, to be run from a clean checkout
-# with an empty build folder
+# Release: the model's tests, the verdict runs at 128 and 160 taps, the 2.0
+# layout from synthesis to GDS, the 2.1 change on it with its own checks, and
+# the whole sign-off of both grades of 2.1 with nothing open, to be run from a
+# clean checkout with an empty build folder
 release: model-test verdict
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory eco-model-test eco-metal-signoff $(RELEASE_ECO) SIGNOFF_FLAGS=--release
+
+# Release 2.1 is the clip rule as a metal-only change of the 2.0 layout, made
+# by eco-metal-signoff with these settings. Release 2.0 and its own sign-off
+# are make signoff.
+RELEASE_ECO = ECO_PATCH=eco/clip_fail.patch ECO_METAL_EDIT=eco/clip_fail.tcl \
+              ECO_CONFIG=signoff/korcula_rrx_eco.toml ECO_CONFIG_166=signoff/korcula_rrx_166_eco.toml
 
 # Reference model
 model-test:
