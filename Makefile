@@ -20,7 +20,7 @@ SIGNOFF_FLAGS ?=
 include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
-.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
+.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers check-eco-edit eco-paths picture-metal-eco
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict extraction-corners clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
@@ -194,7 +194,7 @@ eco-metal-final: final eco-sources
 	$(ECO_METAL_MAKE) synth final views
 
 eco-metal-checks: eco-metal-final
-	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers check-constraints check-views equivalence-final scan-en-timing
+	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers check-eco-edit check-constraints check-views equivalence-final scan-en-timing
 	$(ECO_METAL_MAKE) check-scan check-reset check-selftest CHECK_NETLIST=$(ECO_NETLIST)
 	python3 scripts/gating_fraction.py $(ECO_NETLIST)
 
