@@ -38,3 +38,17 @@ $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/metal_eco.sha256
 	cp $(RESULTS)/6_final.odb $@
 
 $(BUILD)/layout/6_final.def $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds: $(BUILD)/layout/6_final.odb
+
+# The change's query must stop where a second gate of the pass registers'
+# cone reads a check register
+check-eco-edit: $(START_BUILD)/layout/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	DB_FILE=$< OUTPUT_DB=$(BUILD)/reports/second_reader.odb \
+	    $(LAYPNR) -no_init -no_splash -exit tests/eco/second_reader.tcl > $(BUILD)/reports/second_reader.log 2>&1
+	! DB_FILE=$(BUILD)/reports/second_reader.odb REPORT_FILE=$(BUILD)/reports/second_reader.txt \
+	    CHANGED_NETS=$(BUILD)/reports/second_reader_nets.txt USED_SPARES=$(BUILD)/reports/second_reader_spares.txt \
+	    OUTPUT_DB=$(BUILD)/reports/second_reader_edited.odb $(LAYPNR) -no_init -no_splash -exit $(ECO_METAL_EDIT) \
+	    >> $(BUILD)/reports/second_reader.log 2>&1
+	grep -q "cells that read the checks in the pass registers' cone" $(BUILD)/reports/second_reader.log
+	rm -f $(BUILD)/reports/second_reader*.odb
+	@echo "eco: the change's query stopped on its bad input"
