@@ -118,7 +118,7 @@ Bits     Field
 57       found: a tap at or before the peak lies above the threshold
 56       index check passed
 55       amplitude check passed
-54       segment passed (bits 57, 56 and 55 all set)
+54       segment passed: bits 57, 56 and 55 set and bit 53 clear
 53       clipped: the CIR of this segment was clamped at a rail
 52:48    zero
 47:40    first-path tap index (the peak index when bit 57 is clear)
@@ -133,8 +133,15 @@ window brings the value back off the rail. A value that reaches a rail exactly,
 without a clamp, leaves it clear. Only the current measurement counts, so the
 bit never carries a clamp from an earlier measurement, an aborted one or one
 cut short by a core reset. A CIR with a clipped tap gives a biased peak and
-first path, so software discards the segment's result or lowers the receiver
-gain. Release 1.0 lacks the bit and reads zero in bits 53:48.
+first path, so a clipped segment fails whatever its checks say, and software
+lowers the receiver gain before the next measurement. For example, a segment
+word with bits 57 to 53 at ``11101`` (found, both checks passed, clipped) has
+failed.
+
+Releases up to 2.0 pass a clipped segment. There bit 54 is set whenever bits
+57, 56 and 55 are, the verdict and ``STATUS.pass`` follow it, and software has
+to discard the result of a segment with bit 53 set itself. Release 1.0 lacks
+the bit and reads zero in bits 53:48.
 
 Verdict word:
 
@@ -142,7 +149,7 @@ Verdict word:
 Bits     Field
 =======  ======================================================================
 63:60    type, ``4'h2``
-59:56    segment passed, bit 56 + s for segment s (zero for unmeasured segments)
+59:56    segment passed, bit 56 + s for segment s (bit 54 of its word, zero for unmeasured segments)
 55       measurement passed: every measured segment passed and no underrun
 54       underrun: at least one beat was discarded as an underrun
 53:52    number of segments minus one
@@ -152,6 +159,10 @@ Bits     Field
 31:25    zero
 24:0     Ipatov amplitude used
 =======  ======================================================================
+
+Bit 55 and ``STATUS.pass`` are set only when bit 54 was set in every segment
+word of the measurement and no beat was an underrun, so a single clipped
+segment fails the measurement.
 
 Readback port
 -------------
