@@ -69,7 +69,7 @@ failing was fixed at its cause ([doc/plan.rst](doc/plan.rst), 166.4 MHz grade;
 | Verdict at most 1,200 cycles after the last beat (4 segments, 128 taps) | 343 cycles at 96 taps, 411 at 128, 479 at 160 | the same cycles | 329 cycles at 96 taps | testbench workload run, `make verdict` |
 | About 33,000 cells, taps 96 to 160 | 35,960 logic cells at 96 taps (38,195 with buffers), 6,674 registers | the same netlist | 35,247 logic cells | sign-off size |
 | DRC and LVS of the kit, no waiver | no marker (862 rules), LVS clean | no marker (862 rules), LVS clean | no marker (862 rules), LVS clean | sign-off drc, lvs |
-| Bit-exact against the reference model | 12 runs pass, 99.9% lines, 99.4% branches, mutants 30/30 and 20/20 | 12 runs pass | 12 runs pass, 99.7% lines, 99.3% branches, mutants 30/30 and 20/20 | sign-off bench, coverage, mutants |
+| Bit-exact against the reference model | 12 runs pass, 99.9% lines, 99.5% branches, mutants 30/30 and 20/20 | the same | 12 runs pass, 99.7% lines, 99.3% branches, mutants 30/30 and 20/20 | sign-off bench, coverage, mutants, run with the overflow case at each grade ([runs/15_threshold_case.rst](runs/15_threshold_case.rst)) |
 | Final netlist equal to the RTL | 3,423 of 3,423 compare points proved | the same netlist | 3,381 of 3,381 | `make equivalence-final` |
 | Scan: every chain shifts | 9 chains, 608 to 940 flops on clk_core, 400 on clk_ring | the same netlist | 9 chains, 767 to 803 and 400 | `tests/scan/scan_shift_tb.sv` on the final netlist |
 | No control output unknown after reset | none in 400 cycles | the same netlist | none in 400 cycles | `tests/reset/reset_x_tb.sv` |
@@ -100,11 +100,17 @@ SDC within 0.4 ps of the block's own at both grades and in both modes) and
 `scan_en` at both corners. No item is pending: there is no `signoff/pending`,
 and `tb/pending` is empty.
 
-The locked testbench passes unchanged at both periods, the model is
-bit-exact, mutants are caught 30 of 30 and 20 of 20, and coverage reaches
-99.9% of lines and 99.4% of branches. The review of the plan for release 2.0
-gave DR-24 to DR-32 ([doc/design_review.rst](doc/design_review.rst)), each
-fixed or answered with its covering run.
+The testbench passes at both periods and the model is bit-exact. After the
+release the testbench gained the `overflow` case, a saturated segment whose
+detector threshold passes 2^32. No run had reached the detector's overflow
+branch before, and the case fails when that branch is removed. With it,
+sign-off's bench, mutant and coverage runs on the same RTL catch 30 of 30
+and 20 of 20 mutants at both grades and reach 99.9% of lines and 99.5% of
+branches (616 of 619, against 615 at the release), as recorded in
+[runs/15_threshold_case.rst](runs/15_threshold_case.rst). The review of the
+plan for release 2.0 gave DR-24 to DR-32
+([doc/design_review.rst](doc/design_review.rst)), each fixed or answered with
+its covering run.
 
 Still open, or not checked:
 
@@ -127,14 +133,12 @@ Still open, or not checked:
 * Sign-off's RTL comparison rests on random cycles for 30 compare points
   (the detector's cross products); `make equivalence-final` proves all 3,423
   of its compare points on the final netlist.
-* A hole of the locked testbench: no case forms a detector threshold of 2^32
-  or more, so the detector's overflow branch of the threshold is reached by
-  no run (coverage still passes, at 99.4% of branches). A directed case with
-  a saturated segment and `NOISE_MULT` = 0x21 passed bit-exact in a scratch
-  run and failed with the branch removed; it is not in the testbench, which
-  this release does not change.
+* The bench list in `design.json` holds twelve runs, the most that sign-off
+  allows, so a new case must join one of them (`overflow` runs in the limits
+  run).
 * Not checked: the typical corner against the views, a top routed against the
-  abstract, and the kit's stricter antenna deck.
+  abstract, the kit's stricter antenna deck, and the `overflow` case on the
+  synthesized and final netlists (sign-off's gate-level runs).
 
 ## Earlier releases
 
