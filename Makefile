@@ -202,19 +202,24 @@ eco-metal-signoff: eco-metal-checks
 	$(if $(ECO_CONFIG_166),signoff run $(ECO_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS))
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Slack through each rewired net, each grade and corner in a session of its own
+# Slack through each rewired net, at each grade, mode and corner, in the
+# change and in its start, each in a session of its own
+ECO_PATH_RUNS = $(foreach label,eco start,$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,slow fast,$(label)/$(grade)/$(mode)/$(corner)))))
 eco-paths: $(BUILD)/views/korcula_rrx.lef
-	rm -f $(BUILD)/reports/eco_paths.txt
-	for grade in $(GRADES); do \
-	    for corner in slow fast; do \
-	        check=setup; libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then check=hold; libs="$(FAST_LIBS)"; fi; \
-	        GRADE=$$grade CORNER=$$corner CHECK=$$check LIB_FILES="$$libs" NETLIST=$(BUILD)/final/korcula_rrx.v \
-	            SPEF_FILE=$(BUILD)/views/korcula_rrx_$$corner.spef SDC_FILE=$(BUILD)/constraints/$$grade/korcula_rrx_func.sdc \
-	            CHANGED_NETS=$(BUILD)/eco_metal/changed_nets.txt sta -no_init -no_splash -exit flow/eco_paths.tcl \
-	            >> $(BUILD)/reports/eco_paths.txt 2>&1 || exit 1; \
-	    done; \
+	@mkdir -p $(BUILD)/reports/eco_paths
+	echo $(ECO_PATH_RUNS) | tr ' ' '\n' | xargs -P $(THREADS) -I RUN sh -c ' \
+	    set -- $$(echo RUN | tr / " "); label=$$1; grade=$$2; mode=$$3; corner=$$4; \
+	    build=$(BUILD); if [ $$label = start ]; then build=$(START_BUILD); fi; \
+	    libs="$(SLOW_LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
+	    LABEL=$$label GRADE=$$grade MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" NETLIST=$$build/final/korcula_rrx.v \
+	        SPEF_FILE=$$build/views/korcula_rrx_$$corner.spef SDC_FILE=$(BUILD)/constraints/$$grade/korcula_rrx_$$mode.sdc \
+	        CHANGED_NETS=$(BUILD)/eco_metal/changed_nets.txt sta -no_init -no_splash -exit flow/eco_paths.tcl \
+	        > $(BUILD)/reports/eco_paths/$$label-$$grade-$$mode-$$corner.txt 2>&1'
+	for run in $(ECO_PATH_RUNS); do \
+	    grep -q "^eco path:" $(BUILD)/reports/eco_paths/$$(echo $$run | tr / -).txt || { echo "eco paths: $$run gave nothing"; exit 1; }; \
 	done
-	grep "^eco path:" $(BUILD)/reports/eco_paths.txt
+	grep -h "^eco path:" $(addprefix $(BUILD)/reports/eco_paths/,$(addsuffix .txt,$(subst /,-,$(ECO_PATH_RUNS)))) \
+	    | tee $(BUILD)/reports/eco_paths.txt
 
 # Base layers of the change against its start, which sign-off compares by
 # cell but not shape by shape; the check must fail on a copy with one poly

@@ -159,6 +159,69 @@ if {$readers ne [list $pass_gate]} {
     error "eco: cells that read the checks in the pass registers' cone: [lmap inst $readers { plain [$inst getName] }]"
 }
 say "eco: the cone of [llength $pass_regs] pass registers has [llength $cone] cells, and only the pass gate reads the checks"
+# Forward from the checks to every register pin and port they reach
+# Each endpoint other than the pass registers must read fewer than all three
+# checks, so that it cannot carry a copy of the pass.
+proc checks_behind {net check_nets} {
+    set found {}
+    set seen {}
+    set front [list $net]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[lsearch -exact $check_nets $net] >= 0} {
+            lappend found [$net getName]
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+                lappend front {*}[input_nets [$iterm getInst]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+set pass_pins [lmap reg $pass_regs { $reg findITerm D }]
+set endpoints {}
+set seen {}
+set front $check_nets
+while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+        lappend endpoints [list port [$bterm getName] $net]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend endpoints [list pin [pin_name $iterm] $net $iterm]
+        } else {
+            lappend front [output_net $inst]
+        }
+    }
+}
+set copies {}
+foreach endpoint $endpoints {
+    lassign $endpoint kind name net iterm
+    if {$kind eq "pin" && [lsearch -exact $pass_pins $iterm] >= 0} continue
+    if {[llength [checks_behind $net $check_nets]] == 3} {
+        lappend copies $name
+    }
+}
+if {[llength $copies]} {
+    error "eco: endpoints outside the pass registers read all three checks: $copies"
+}
+say "eco: the checks reach [llength $endpoints] register pins and ports; only the five pass registers read all three"
+
+# The clip flag loads with the checks it qualifies
+if {[[$clipped_reg findITerm CLK] getNet] ne [[$found_reg findITerm CLK] getNet]} {
+    error "eco: the clip register and the found register are on different clock nets"
+}
 set fail_loads [loads $fail_net]
 say "eco: loads of not pass: [join [lmap iterm $fail_loads { pin_name $iterm }] {, }]"
 
@@ -204,13 +267,49 @@ say [format "eco: spare %s at (%.1f, %.1f): %.0f um from the clip register, %.0f
 # their ties are dont_touch, which is lifted for the edit and set again.
 set changed [list $fail_net $clipped_net]
 $spare setDoNotTouch 0
-set a1_net [[$spare findITerm A1] getNet]
-if {![string match *_high_* [$a1_net getName]]} {
-    error "eco: A1 of the spare is on [$a1_net getName], a high tie expected"
+proc tie_master {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    return none
 }
+if {[tie_master [[$spare findITerm A1] getNet]] ne "sg13g2_tiehi"} {
+    error "eco: A1 of the spare is not driven by a tiehi"
+}
+
+# Old wires of the changed nets must lie within the layers the route may use,
+# or removing them would change a mask that stays
+proc highest_level {net} {
+    set level 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shape [odb::new_dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set level [expr {max($level, [[$via getTopLayer] getRoutingLevel])}]
+        } else {
+            set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+        }
+    }
+    return $level
+}
+set top_level [[[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 foreach {pin net} [list A0 $fail_net S $clipped_net] {
     set iterm [$spare findITerm $pin]
     set tie [$iterm getNet]
+    if {[tie_master $tie] ni {sg13g2_tiehi sg13g2_tielo}} {
+        error "eco: $pin of the spare is not on a tie"
+    }
     if {[lsearch -exact $changed $tie] < 0} {
         lappend changed $tie
     }
@@ -233,8 +332,14 @@ $spare setDoNotTouch 1
 
 # The changed nets lose their wires
 foreach net $changed {
+    if {[highest_level $net] > $top_level} {
+        error "eco: [$net getName] has wire above $::env(ECO_TOP_LAYER)"
+    }
+}
+foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        say [format "eco: %s loses %.1f um of wire" [plain [$net getName]] [ord::dbu_to_microns [$wire getLength]]]
         odb::dbWire_destroy $wire
     }
     $net setWireAltered 1

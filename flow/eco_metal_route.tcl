@@ -120,10 +120,15 @@ foreach {net wire} $held {
     $net clearSpecial
     $wire attach $net
 }
+set antennas 0
+foreach net $changed {
+    incr antennas [check_antennas -net [$net getName]]
+}
+say "eco route: $antennas antenna violations on the changed nets"
 set faults [source $::env(ECO_WIRING_CHECK)]
 say "eco route: $faults wiring faults"
 close $report
-if {$violations > 0 || $faults > 0} {
+if {$violations > 0 || $faults > 0 || $antennas > 0} {
     error "eco route: the changed nets are not routed clean"
 }
 
