@@ -13,7 +13,7 @@ $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/metal_eco.sha256
 	@test -n "$(ECO_METAL_EDIT)" -a -f "$(ECO_METAL_EDIT)" || { echo "eco: ECO_METAL_EDIT names no script"; false; }
 	@mkdir -p $(ECO_METAL_STAGE) $(BUILD)/reports $(BUILD)/final $(RESULTS) $(@D)
 	DB_FILE=$(START_BUILD)/layout/6_final.odb REPORT_FILE=$(BUILD)/reports/eco_metal_edit.txt \
-	    CHANGED_NETS=$(ECO_METAL_STAGE)/changed_nets.txt USED_SPARES=$(@D)/used_spares.txt OUTPUT_DB=$(ECO_METAL_STAGE)/edited.odb \
+	    CHANGED_NETS=$(ECO_METAL_STAGE)/changed_nets.txt USED_SPARES=$(@D)/used_spares.txt OUTPUT_DB=$(ECO_METAL_STAGE)/edited.odb $(ECO_ROUTE_LAYERS) \
 	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(ECO_METAL_EDIT) > $(BUILD)/reports/eco_metal_edit.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/eco_metal_edit.log; false; }
 	rm -f $(ECO_METAL_STAGE)/route_drc.rpt
@@ -40,15 +40,19 @@ $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/metal_eco.sha256
 $(BUILD)/layout/6_final.def $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds: $(BUILD)/layout/6_final.odb
 
 # The change's query must stop where a second gate of the pass registers'
-# cone reads a check register
+# cone reads a check register, and where a register outside them takes a copy
+# of the pass
 check-eco-edit: $(START_BUILD)/layout/6_final.odb
 	@mkdir -p $(BUILD)/reports
-	DB_FILE=$< OUTPUT_DB=$(BUILD)/reports/second_reader.odb \
-	    $(LAYPNR) -no_init -no_splash -exit tests/eco/second_reader.tcl > $(BUILD)/reports/second_reader.log 2>&1
-	! DB_FILE=$(BUILD)/reports/second_reader.odb REPORT_FILE=$(BUILD)/reports/second_reader.txt \
-	    CHANGED_NETS=$(BUILD)/reports/second_reader_nets.txt USED_SPARES=$(BUILD)/reports/second_reader_spares.txt \
-	    OUTPUT_DB=$(BUILD)/reports/second_reader_edited.odb $(LAYPNR) -no_init -no_splash -exit $(ECO_METAL_EDIT) \
-	    >> $(BUILD)/reports/second_reader.log 2>&1
+	for bad in second_reader second_copy; do \
+	    DB_FILE=$< OUTPUT_DB=$(BUILD)/reports/$$bad.odb \
+	        $(LAYPNR) -no_init -no_splash -exit tests/eco/$$bad.tcl > $(BUILD)/reports/$$bad.log 2>&1 || exit 1; \
+	    if DB_FILE=$(BUILD)/reports/$$bad.odb REPORT_FILE=$(BUILD)/reports/$$bad.txt $(ECO_ROUTE_LAYERS) \
+	        CHANGED_NETS=$(BUILD)/reports/$${bad}_nets.txt USED_SPARES=$(BUILD)/reports/$${bad}_spares.txt \
+	        OUTPUT_DB=$(BUILD)/reports/$${bad}_edited.odb $(LAYPNR) -no_init -no_splash -exit $(ECO_METAL_EDIT) \
+	        >> $(BUILD)/reports/$$bad.log 2>&1; then echo "eco: the query passed $$bad"; exit 1; fi; \
+	    rm -f $(BUILD)/reports/$$bad*.odb; \
+	done
 	grep -q "cells that read the checks in the pass registers' cone" $(BUILD)/reports/second_reader.log
-	rm -f $(BUILD)/reports/second_reader*.odb
-	@echo "eco: the change's query stopped on its bad input"
+	grep -q "endpoints outside the pass registers read all three checks" $(BUILD)/reports/second_copy.log
+	@echo "eco: the change's query stopped on both bad inputs"
