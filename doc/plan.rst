@@ -853,8 +853,14 @@ exactly the three check registers, then the backward cone of the D pins of
 ``stage_data[54]`` and the four ``segment_pass`` registers, up to registers
 and ties. The cone holds 41 cells, and the nand3 is the only one that reads a
 check register, so its output is the only net that carries the pass into
-those five registers. There is no copy to change. The stage stops if any of
-this is not so, or if the gate is not a nand3.
+those five registers. A forward walk from the three check registers then
+finds the 11 register pins and ports they reach, and of those only the five
+read all three checks, so no other register or port can hold a copy of the
+pass (the others are the found, index and amplitude bits of the staging word
+and scan inputs). The stage stops if any of this is not so, or if the gate is
+not a nand3, and ``make check-eco-edit`` shows it stopping on two bad
+databases, one with a second reader in the cone and one with a register
+outside it taking not pass.
 
 The new logic
 ~~~~~~~~~~~~~
@@ -893,8 +899,11 @@ Pin                                     Cut from                     Made to
 ``u_report._2482_/A``                   ``u_report._0340_``          ``u_report.segment_fail``
 ======================================  ===========================  ===========================
 
-So five nets change: the three named in the table's right column and the two
-ties, which each lose one input. No cell is added, removed, moved or resized,
+The stage checks that A1 is driven by a ``sg13g2_tiehi``, that A0 and S come
+off ties, and that the clip register and the found register hang on one clock
+net, so that the flag loads with the checks it qualifies. So five nets
+change: the three named in the table's right column and the two ties, which
+each lose one input. No cell is added, removed, moved or resized,
 and the spare and its ties stay dont_touch. The sign-off goals hold
 ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0
 and ``nets_rerouted`` at 5.
@@ -909,56 +918,80 @@ the copies go and the original wires are attached again. The five nets lose
 their old wires and are routed on Metal1 to Metal3, and the global router's
 own gcell grid is replaced by the start's. In the run on the 2.0 database
 (``flow/eco_metal_route.tcl``), 45,669 nets were held with 741,880 shapes, and
-the five nets took 739 um of wire with no violation:
+the five nets took 740 um of wire with no violation of the router's rules and
+no antenna violation:
 
-================================  ==========  =====================================
-Net                               Wire (um)   Layers
-================================  ==========  =====================================
-``u_report.check_clipped``        547         Metal3 mostly, Metal1 and Metal2
-``u_report.segment_fail``         86          Metal2
-``u_report._0340_``               74          Metal2
-``spare_core_ctrl_high_0``        17          Metal1 and Metal2
-``spare_core_ctrl_low_0``         17          Metal1 to Metal3
-================================  ==========  =====================================
+================================  ==========  ==========  =====================================
+Net                               2.0 (um)    2.1 (um)    Layers in 2.1
+================================  ==========  ==========  =====================================
+``u_report.check_clipped``        54          547         Metal3 mostly, Metal1 and Metal2
+``u_report.segment_fail``         (new)       86          Metal2
+``u_report._0340_``               16          74          Metal2
+``spare_core_ctrl_high_0``        17          17          Metal1 and Metal2
+``spare_core_ctrl_low_0``         15          17          Metal1 to Metal3
+================================  ==========  ==========  =====================================
 
-The old wires of these nets lay on Metal1 to Metal3 as well. So the masks
-that change are Metal1, Via1, Metal2, Via2 and Metal3; Via3 and everything
-above it, and every layer below Metal1, stay those of 2.0. The 2.0 layout has
-no metal fill (the flow runs no density fill, and sign-off's DRC passed
-without it), so no fill is redone; the fill cells are base-layer cells and
-stay where they are. Sign-off compares cells and the listed layers;
+The stage stops if an old wire of a changed net lies above Metal3, and here
+they all lay on Metal1 to Metal3. So the masks that change are Metal1, Via1,
+Metal2, Via2 and Metal3; Via3 and everything above it, and every layer below
+Metal1, stay those of 2.0. Sign-off's frozen check holds Via3 to TopMetal2
+shape for shape and the cells and fill cells in place, and
 ``make check-base-layers`` adds an XOR of the two GDS files on every layer,
 which must find no shape below Metal1.
+
+The block carries no metal fill. The flow runs no density fill, and the
+block's DRC does not check density, which is left to the chip: its fill over
+the block must be made again on Metal1 to Metal3 for 2.1. The fill cells are
+base-layer cells and stay where they are.
+
+The count of rerouted nets is the five above. The spare's output had no net
+in 2.0, so ``segment_fail`` is new; both ties keep loads (seven inputs each),
+so neither goes; and the held nets get their own wires back. Sign-off's goal
+is therefore ``nets_rerouted`` of at most 5, and its frozen check, which
+compares every net's wires with 2.0's, counted exactly 5.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The multiplexer adds a gate after the nand3, and the clip flag now runs
-547 um from its register to the spare (0.133 pF on an ``sg13g2_sdfrbpq_1``,
-0.69 ns slew at the slow corner). From ``make eco-paths`` on the ECO layout,
-with sign-off's extraction and the functional mode:
+547 um from its register to the spare. Its ``sg13g2_sdfrbpq_1`` then drives
+0.133 pF, with a slew of 0.69 ns on the falling edge of the worst path at the
+slow corner. Sign-off's electrical check holds every slew to Liberty's limits. ``make eco-paths`` times the worst path
+through each changed net at each grade, mode and corner, in 2.0 and in 2.1,
+with sign-off's extraction. In the functional mode:
 
-===============================  ============  ============  ==========  ==========
-Path through                     Setup 6.009   Setup 7.011   Hold 6.009  Hold 7.011
-===============================  ============  ============  ==========  ==========
-``_0340_`` and ``segment_fail``  +1.802        +2.804        +0.456      +0.456
-``check_clipped``                +2.216        +3.218        +0.359      +0.359
-===============================  ============  ============  ==========  ==========
+=================================  =========  =============  =============  ===========  ===========
+Worst path through                 Release    Setup 6.009    Setup 7.011    Hold slow    Hold fast
+=================================  =========  =============  =============  ===========  ===========
+``_0340_`` (not pass)              2.0        +2.271         +3.273         +0.972       +0.350
+``_0340_`` and ``segment_fail``    2.1        +1.802         +2.804         +1.274       +0.456
+``check_clipped``                  2.0        +4.631         +5.633         +0.584       +0.202
+``check_clipped``                  2.1        +2.216         +3.218         +1.135       +0.359
+=================================  =========  =============  =============  ===========  ===========
 
-Setup is at the slow corner and hold at the fast one. The worst setup path
-runs from ``check_found`` through the nand3, the multiplexer, the or2 and the
-o21ai to ``segment_pass[3]``; the worst hold path through the clip flag ends
-on the scan input of ``check_segment[1]``, which the flag drove in 2.0 too.
-The ties carry no timed path.
+Setup is at the slow corner. The worst setup path of 2.1 runs from
+``check_found`` through the nand3, the multiplexer, the or2 and the o21ai to
+``segment_pass[3]``. It arrives later than the path from the clip flag,
+because ``check_found`` also drives 0.124 pF and the nand3 adds 0.50 ns before
+the multiplexer. In 2.0 the clip flag's worst setup path ended at
+``stage_data[53]``. The worst hold path through the clip flag ends on the scan
+input of ``check_segment[1]``, which the flag drove in 2.0 too, and the longer
+wire adds 0.16 ns to it at the fast corner. The shift mode gives the same hold
+slacks in 2.1 and setup slack over 35 ns. The ties carry no timed path.
 
 Scan, equivalence, simulation and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The multiplexer is combinational, so the chains, their order and the shift
-paths stay those of 2.0, and a capture pattern tests the new gate like any
-other. No register is added or renamed, so the equivalence checks compare the
-same registers as in 2.0, now against the patched synthesis and RTL. In
-gate-level simulation the kit's models give A1 a constant 1 from its tie.
+paths stay those of 2.0, and every chain is shifted through on the 2.1 netlist
+(``make check-scan``). The project has no capture patterns, so whether a test
+set reaches the new gate is not shown, and A1 stuck at 1 cannot be tested
+behind its tie. No register is added or renamed, so the equivalence checks
+compare the same registers as in 2.0, now against the patched synthesis and
+RTL; no constraint or check names the spare cells. In gate-level simulation
+the kit's models give A1 a constant 1 from its tie. With S unknown and A0 at
+0 the output is unknown, which the four-state reset check on the 2.1 netlist
+would show if a word read it before ``check_clipped`` loads.
 
 The change adds no state. ``check_clipped`` loads with the same take as
 ``check_found``, and a pass is read only on a segment push, so after an abort
