@@ -27,6 +27,13 @@ recompute the budgets at both corners. It gave DR-24 to DR-32. The input
 budgets, the ring, the crossings' bound, the DOUT capture hold at the fast
 corner and the verdict bound (about 700 of 1,200 cycles) held.
 
+Release 2.1 (a clipped segment fails, in metal on the 2.0 layout,
+``plan.rst``, Release 2.1 ECO) was reviewed from the requirements, the change
+request and that plan section alone, with the kit's Liberty and LEF files. It
+gave DR-33 to DR-45. The multiplexer's truth table (not pass when S is 0, a
+fail when S is 1), its drive of the two loads, the untouched verdict
+underrun term of bit 54 and the zero cell count held.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -369,6 +376,122 @@ corner and the verdict bound (about 700 of 1,200 cycles) held.
      - minor
      - The plan marks its fast-corner bank figures as estimates.
      - Document only.
+   * - DR-33
+     - The stage proves only that the five pass registers get the pass through
+       one net. A copy ending elsewhere (a verdict bit or ``STATUS.pass`` formed
+       from the three check registers, or a readable copy of the last segment
+       word) would keep the 2.0 rule: bits 59:56 = 0111 and bit 54 = 0 for a
+       clipped segment 3, but bit 55 = 1.
+     - serious
+     - The stage also walks forward from the three check registers to every
+       register pin and port they reach (11), and stops if any other than the
+       five pass registers reads all three checks. The final netlist is proved
+       against the patched RTL.
+     - ``make check-eco-edit`` (stops on a database whose ``stage_data[57]``
+       takes not pass); ``make equivalence-final`` and sign-off's equiv and
+       rtl checks on 2.1.
+   * - DR-34
+     - The clip flag's wire grows from 54 to 547 um on an x1 flop output
+       (0.133 pF). Its other loads, the bit 53 logic and the scan input of
+       ``check_segment[1]``, get the later edge, and no slack of 2.0 against
+       2.1 is given.
+     - minor
+     - None needed: the plan gives the wire in both releases and the worst
+       slack through each changed net in both, at both grades, modes and
+       corners. The worst through the flag in 2.1 is +2.216 ns setup at 6.009
+       ns and +0.359 ns hold.
+     - ``make eco-paths`` (2.0 and 2.1); sign-off's slack and electrical
+       checks on 2.1.
+   * - DR-35
+     - The timing table gives slow setup and fast hold in the functional mode
+       only, and its clip-flag row looks early: by the Liberty tables the path
+       through S should arrive later than the one through A0.
+     - minor
+     - ``make eco-paths`` now times setup and hold at both corners in both
+       modes. The A0 path is the later one because ``check_found`` also drives
+       0.124 pF and the nand3 adds 0.50 ns, as the path report shows.
+     - ``make eco-paths``; sign-off's slack check in both modes.
+   * - DR-36
+     - The 547 um flag wire on Metal3 could break the antenna rule at the
+       multiplexer's S gate, and no diode, repeater or higher metal may cure it.
+     - minor
+     - The stage checks the antenna rule on the five nets and stops on any
+       violation; the router cures only with metal on Metal1 to Metal3.
+     - ``flow/eco_metal_route.tcl`` (0 antenna violations); sign-off's antenna
+       check on 2.1.
+   * - DR-37
+     - The polarity is right only if A1 is on a high tie and the flag and the
+       checks are the true outputs. With A1 on a low tie every clipped
+       segment would pass.
+     - minor
+     - The stage stops unless A1 is driven by a ``sg13g2_tiehi`` and A0 and S
+       come off ties. The check registers' Q pins are found by query.
+     - ``eco/clip_fail.tcl``; the patched testbench's clipped cases on the
+       final netlist (sign-off's gatesim).
+   * - DR-38
+     - The abort and reset claims rest on ``check_clipped`` loading with the
+       checks. A flag set on a clip and cleared only at a start would fail
+       segment 0 of the next measurement after an abort. Reset values of the
+       pass state and a read right after a core reset are not covered.
+     - minor
+     - The stage stops unless the clip and found registers hang on one clock
+       net. The patch's cases abort and reset a measurement with a clipped
+       segment and access the block in the first cycle after the reset.
+     - ``eco/clip_fail.tcl``; the abort and reset cases of
+       ``eco/clip_fail.patch``.
+   * - DR-39
+     - The claim that the old wires lay on Metal1 to Metal3 is not checked; a
+       2.0 route of the flag on Via3 or Metal4 would change a mask said to
+       stay.
+     - minor
+     - The stage stops if an old wire of a changed net lies above Metal3. The
+       frozen layers of sign-off are Via3 to TopMetal2, and the XOR lists every
+       layer.
+     - Sign-off's frozen check; ``make check-base-layers``.
+   * - DR-40
+     - The block's DRC passing without fill suggests density is left to the
+       chip. If so, the chip's fill over the block on Metal1 to Metal3 must be
+       made again for 2.1, which nothing says.
+     - minor
+     - The plan and the integration notes say that the block's DRC does not
+       check density and that the chip's fill over it is redone on Metal1 to
+       Metal3.
+     - Document only.
+   * - DR-41
+     - ``nets_rerouted`` = 5 holds only if the new net counts, both ties keep
+       loads and the held nets come back exactly. Otherwise a correct change
+       fails sign-off.
+     - minor
+     - The plan derives the count and the goal is at most 5.
+     - Sign-off's frozen check (5 nets, 0 cells).
+   * - DR-42
+     - Scan claims rest on no run: capture is not simulated, A1 stuck at 1 is
+       untestable, and the flag's shift path is longer.
+     - minor
+     - Chains are shifted on the 2.1 netlist and shift-mode slack is given.
+       The missing capture patterns are listed as not checked.
+     - ``make check-scan`` on 2.1; ``make eco-paths`` (shift mode).
+   * - DR-43
+     - Tools could treat cells named ``spare_*`` specially (black boxes,
+       disabled arcs), and an unknown S with A0 at 0 gives an unknown output.
+     - minor
+     - No constraint or check names the spares. The equivalence proof covers
+       the multiplexer, and the four-state reset check runs on 2.1.
+     - ``make equivalence-final`` and ``make check-reset`` on 2.1.
+   * - DR-44
+     - The new wire couples to its neighbours, so the whole block's slack may
+       move.
+     - note
+     - The whole-block slack of 2.1 is compared with 2.0's at both grades.
+     - Sign-off of both grades on 2.1 (``runs/17_clip_rule_eco.rst``).
+   * - DR-45
+     - The wire total (739 against 741 um), the 2.0 length of the flag, the
+       spares left in each group and the XOR's bad input are missing.
+     - note
+     - Totals and lengths corrected (740 um from the database), the spares
+       left are listed in the integration notes, and the XOR check fails on a
+       GDS with a poly shape added.
+     - ``make check-base-layers``.
 
 The review of release 1.1 also named risks without a failing case. A chain may be joined
 where it leaves a clock gate's group, and a new leaf buffer hung from a
