@@ -6,6 +6,57 @@ top level needs to place, connect, time and check it. The ports and their
 behaviour are in ``interface.rst``. Figures name the run that gave them, on
 the release 2.0 layout unless stated (``runs/13_grade_closure.rst``).
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one rule changed: a segment whose CIR was
+clamped at a rail (segment word bit 53) fails the consistency check, so its
+bit 54 is clear, and the measurement's verdict bit 55 and ``STATUS.pass`` are
+clear with it (``interface.rst``). Releases up to 2.0 pass such a segment when
+its checks hold, and software written for them must discard it itself. With
+2.1 it can read bit 54 and ``STATUS.pass`` as they stand. Nothing else
+changes: ports, protocols, latencies, the other fields, the pin order and
+places, the outline, the grid, the clocks and the budgets at both grades are
+those of 2.0.
+
+The change is made in metal on the 2.0 layout, with one of its spare cells
+(``plan.rst``, Release 2.1 ECO). Every cell keeps its master, place and
+orientation, fill cells included, so 2.1 reuses every base mask of 2.0. By
+the XOR of the two GDS files (``make check-base-layers``) and sign-off's frozen
+check, these masks change:
+
+=================================  ===================================================
+Masks                              Release 2.1
+=================================  ===================================================
+Metal1, Via1, Metal2, Via2,        changed, on five nets in the bottom band between
+Metal3                             x = 500 and 990 um (9, 17, 32, 29 and 14 shapes of
+                                   the XOR)
+Via3, Metal4, Via4, Metal5,        those of 2.0
+TopVia1, TopMetal1, TopVia2,
+TopMetal2
+every layer below Metal1           those of 2.0, fill cells included
+=================================  ===================================================
+
+The block carries no metal fill and its DRC does not check density, so the
+chip's fill over the block must be made again on Metal1 to Metal3 for 2.1.
+
+One spare is used: ``spare_core_ctrl_8`` (``sg13g2_mux2_1``) now forms the
+segment's fail from not pass and the clip flag, on the new net
+``u_report.segment_fail``. Its A1 stays on its tie, and so do all other
+spare inputs. The core control's only set has no multiplexer left; every
+other group keeps all its sets:
+
+==========================  ======  ===========================================
+Group                       Sets    Left after 2.1
+==========================  ======  ===========================================
+``core_ctrl``               1       2 inv_2, buf_2, 2 nand2_2, 2 nor2_2, xor2_1
+every other group           63      all 567 gates
+==========================  ======  ===========================================
+
+The views of 2.1 are written as those of 2.0, into
+``build/korcula_rrx_eco/views`` (``make eco-metal-final`` with the release
+settings), and checked the same way.
+
 Release 2.0
 -----------
 
