@@ -300,9 +300,13 @@ $(BUILD)/views/korcula_rrx.lef: $(BUILD)/stamps/views.sha256
 	done
 	rm $(@D)/timing_model.sdc
 	grep -h "^derated" $(@D)/slow.log $(@D)/fast.log
-	cp $(BUILD)/final/korcula_rrx.gds $(@D)/korcula_rrx.gds
 	python3 scripts/pin_order.py $(BUILD)/final/korcula_rrx.def -o $(@D)/korcula_rrx_pin_order.csv
 	ls $(@D)
+
+# The GDS of the views is the stream that sign-off checks, copied again
+# whenever the final stage writes it
+$(BUILD)/views/korcula_rrx.gds: $(BUILD)/final/korcula_rrx.gds $(BUILD)/views/korcula_rrx.lef
+	cp $< $@
 
 # Cell density in each placement region at global placement, the only stage
 # that has the regions
