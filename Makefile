@@ -80,7 +80,7 @@ grt: $(BUILD)/layout/5_1_grt.def
 route: $(BUILD)/layout/5_2_route.def
 eco: $(BUILD)/layout/5_3_eco.odb
 final: $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds
-views: $(BUILD)/views/korcula_rrx.lef
+views: $(BUILD)/views/korcula_rrx.lef $(BUILD)/views/korcula_rrx.gds
 equivalence: $(BUILD)/equivalence/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 
