@@ -74,3 +74,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 5
+
+# Release 2.0's pass in the patched copy. The mutant draw has no mutant on
+# the clipped term, so the bench must show here that it catches the old rule.
+[[fault]]
+patch = "tests/faults/clip_term_removed.patch"
+fails = "bench"
