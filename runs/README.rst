@@ -60,4 +60,5 @@ sign-off 6.009 ns (PASS)     96         sign-off     +0.096     0      +0.081   
 sign-off 7.011 ns (PASS)     96         sign-off     +0.988     0      +0.081       2           0      809,513     ``13_grade_closure.rst``
 release 2.0 (PASS)          96         sign-off     +0.096     0      +0.081       2           0      809,513     ``14_release_2_0.rst``
 threshold overflow case     96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``15_threshold_case.rst``
+release 2.1 sources         96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``16_clip_rule_sources.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
