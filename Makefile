@@ -194,7 +194,7 @@ eco-metal-final: final eco-sources
 	$(ECO_METAL_MAKE) synth final views
 
 eco-metal-checks: eco-metal-final
-	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers check-eco-edit check-constraints check-views equivalence-final scan-en-timing
+	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers check-eco-edit check-constraints check-views equivalence-final scan-en-timing eco-paths
 	$(ECO_METAL_MAKE) check-scan check-reset check-selftest CHECK_NETLIST=$(ECO_NETLIST)
 	python3 scripts/gating_fraction.py $(ECO_NETLIST)
 
