@@ -29,18 +29,33 @@ korcula_rrx_166,setup_slack_ns,0.095634
 korcula_rrx_166,synth_cells,38195
 korcula_rrx_166,timed_endpoints,35262
 korcula_rrx_166,wire_length_um,3.17783e+06
+korcula_rrx_166_eco,bench_pulse_rate_mhz,72.83
+korcula_rrx_166_eco,bench_verdict_latency_cycles,343
+korcula_rrx_166_eco,cell_area_um2,809513
+korcula_rrx_166_eco,core_area_um2,2.78178e+06
+korcula_rrx_166_eco,die_area_um2,2.85951e+06
+korcula_rrx_166_eco,excepted_endpoints,22270
+korcula_rrx_166_eco,exceptions,11
+korcula_rrx_166_eco,hold_slack_ns,0.080832
+korcula_rrx_166_eco,max_delays_ns,46.009
+korcula_rrx_166_eco,period_ns,6.009
+korcula_rrx_166_eco,power_mw,21.1663
+korcula_rrx_166_eco,setup_slack_ns,0.095554
+korcula_rrx_166_eco,synth_cells,38074
+korcula_rrx_166_eco,timed_endpoints,35262
+korcula_rrx_166_eco,wire_length_um,3.17847e+06
 korcula_rrx_eco,bench_pulse_rate_mhz,62.42
-korcula_rrx_eco,bench_verdict_latency_cycles,329
-korcula_rrx_eco,cell_area_um2,809770
+korcula_rrx_eco,bench_verdict_latency_cycles,343
+korcula_rrx_eco,cell_area_um2,809513
 korcula_rrx_eco,core_area_um2,2.78178e+06
 korcula_rrx_eco,die_area_um2,2.85951e+06
-korcula_rrx_eco,excepted_endpoints,22246
+korcula_rrx_eco,excepted_endpoints,22270
 korcula_rrx_eco,exceptions,11
-korcula_rrx_eco,hold_slack_ns,0.078328
+korcula_rrx_eco,hold_slack_ns,0.080832
 korcula_rrx_eco,max_delays_ns,47.011
 korcula_rrx_eco,period_ns,7.011
-korcula_rrx_eco,power_mw,18.5293
-korcula_rrx_eco,setup_slack_ns,0.259837
-korcula_rrx_eco,synth_cells,37458
-korcula_rrx_eco,timed_endpoints,35254
-korcula_rrx_eco,wire_length_um,3.12927e+06
+korcula_rrx_eco,power_mw,18.9383
+korcula_rrx_eco,setup_slack_ns,0.987681
+korcula_rrx_eco,synth_cells,38074
+korcula_rrx_eco,timed_endpoints,35262
+korcula_rrx_eco,wire_length_um,3.17847e+06
