@@ -83,6 +83,46 @@ setup slack through the five nets is +1.802 ns at 6.009 ns and +2.804 ns at
 7.011 ns (2.0: +2.271 and +3.273 ns through ``_0340_``), and the worst fast
 hold +0.359 ns (2.0: +0.202 ns), on the clip flag's scan link.
 
+Sign-off
+--------
+
+DRC and LVS were run first, on the layout of the stage's first complete run
+(its final DEF equals the one signed off below), with the kit's extra rules,
+in a run of their own (``--only routing,antenna,drc,lvs``,
+``build/signoff/eco21_layout``)::
+
+   PASS  antenna      1 of 1 items passed, 104 s
+   PASS  routing      6 of 6 items passed, 553 s
+   PASS  lvs          10 of 10 items passed, 1092 s
+   PASS  drc          3 of 3 items passed, 4599 s
+
+Every other check then ran at each grade with ``--record``, which wrote the
+figures of ``korcula_rrx_166_eco`` and ``korcula_rrx_eco`` into
+``signoff.csv``::
+
+   PASS  frozen       15 of 15 items passed, 187 s
+   PASS  slack        30 of 30 items passed, 577 s
+   PASS  gatesim      24 of 24 items passed, 854 s
+   PASS  faults       1 of 1 items passed, 277 s
+   figures: ... power_mw=21.166 period_ns=6.009 setup_slack_ns=0.095554 hold_slack_ns=0.080832
+   SIGNOFF PARTIAL korcula_rrx_166_eco (not signed off): 29 passed; not applicable: rebuilt, levels, record; not run: drc, lvs
+
+   figures: ... power_mw=18.938 period_ns=7.011 setup_slack_ns=0.98768 hold_slack_ns=0.080832
+   SIGNOFF PARTIAL korcula_rrx_eco (not signed off): 29 passed; not applicable: rebuilt, levels, record; not run: drc, lvs
+
+Against release 2.0's recorded runs, the whole block's setup slack at 6.009
+ns went from +0.095634 to +0.095554 ns (the same path, into a readback data
+register, 0.08 ps less), and every other slack,
+the power to the tenth of a milliwatt and the clock figures are unchanged.
+The frozen check counts 0 cells added, removed, moved or resized and 5 nets
+rerouted, with no change on Via3 to TopMetal2, the base layers, the pins, the
+outline and the clock tree. The equivalence checks prove 6,674 of 6,674
+registers against the patched synthesis; the RTL comparison rests on random
+cycles for 31 of 22,593 compare points (the detector's cross products), as in
+2.0. The fault (release 2.0's pass put back into the patched copy) is caught
+by the bench. The release run of both levels, with DRC and LVS in it, is
+``18_release_2_1.rst``.
+
 What failed on the way
 ----------------------
 

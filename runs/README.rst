@@ -61,4 +61,8 @@ sign-off 7.011 ns (PASS)     96         sign-off     +0.988     0      +0.081   
 release 2.0 (PASS)          96         sign-off     +0.096     0      +0.081       2           0      809,513     ``14_release_2_0.rst``
 threshold overflow case     96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``15_threshold_case.rst``
 release 2.1 sources         96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``16_clip_rule_sources.rst``
+2.1 ECO stage               96         metal ECO    n/a        n/a    n/a          n/a         0      809,513     ``17_clip_rule_eco.rst``
+2.1 DRC, LVS (PASS)         96         sign-off     n/a        n/a    n/a          n/a         0      n/a         ``17_clip_rule_eco.rst``
+2.1 sign-off 6.009 ns       96         sign-off     +0.096     0      +0.081       n/a         n/a    809,513     ``17_clip_rule_eco.rst``
+2.1 sign-off 7.011 ns       96         sign-off     +0.988     0      +0.081       n/a         n/a    809,513     ``17_clip_rule_eco.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
