@@ -154,8 +154,8 @@ eco-model-test: eco-sources
 	cd $(ECO_SOURCES) && python3 -m pytest -q model/test_model.py
 
 eco-bench: eco-model-test
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench
-	$(if $(ECO_CONFIG_166),signoff run $(ECO_CONFIG_166) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench_166)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage,faults --out build/signoff/eco_bench -j $(THREADS)
+	$(if $(ECO_CONFIG_166),signoff run $(ECO_CONFIG_166) --only lock,design,bench,mutants,coverage,faults --out build/signoff/eco_bench_166 -j $(THREADS))
 
 # The ECO's layout and views
 eco-final: final eco-sources
