@@ -55,7 +55,13 @@ every other group           63      all 567 gates
 
 The views of 2.1 are written as those of 2.0, into
 ``build/korcula_rrx_eco/views`` (``make eco-metal-final`` with the release
-settings), and checked the same way.
+settings), and checked the same way (``runs/17_clip_rule_eco.rst``): each
+timing model agrees with the flat block within 5.3 ps at slow and 3.1 ps at
+fast, each written SDC gives every port the slack of the block's own
+constraints within 0.6 ps at both grades and in both modes, and the abstract
+and the pin order equal those of 2.0. The port timing, the clock tree and the
+power are those of 2.0 below: sign-off of 2.1 gives the same worst slacks to
+0.1 ps, 21.17 mW at 6.009 ns and 18.94 mW at 7.011 ns.
 
 Release 2.0
 -----------
