@@ -189,7 +189,7 @@ ECO_METAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_
                  DESIGN_ROOT=$(CURDIR)/ METAL_ECO=1 ECO_METAL_EDIT=$(ECO_METAL_EDIT) START_BUILD=$(BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG)
 BASE_LAYERS = $(KLAYOUT_PYTHON) scripts/check_base_layers.py --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-eco-metal-final: final eco-sources
+eco-metal-final: final views eco-sources
 	@test -n "$(ECO_METAL_EDIT)" -a -f "$(ECO_METAL_EDIT)" || { echo "eco: ECO_METAL_EDIT names no script"; false; }
 	$(ECO_METAL_MAKE) synth final views
 
