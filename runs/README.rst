@@ -65,4 +65,6 @@ release 2.1 sources         96         bench        n/a        n/a    n/a       
 2.1 DRC, LVS (PASS)         96         sign-off     n/a        n/a    n/a          n/a         0      n/a         ``17_clip_rule_eco.rst``
 2.1 sign-off 6.009 ns       96         sign-off     +0.096     0      +0.081       n/a         n/a    809,513     ``17_clip_rule_eco.rst``
 2.1 sign-off 7.011 ns       96         sign-off     +0.988     0      +0.081       n/a         n/a    809,513     ``17_clip_rule_eco.rst``
+release 2.1, first try      96         release      n/a        n/a    n/a          n/a         n/a    n/a         ``18_release_2_1.rst``
+release 2.1 (PASS)          96         sign-off     +0.096     0      +0.081       n/a         0      809,513     ``18_release_2_1.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

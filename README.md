@@ -7,16 +7,95 @@ against the AES-128 counter-mode polarity sequence in a register tap array of
 banks, finds the first path of each segment and checks it against the Ipatov
 result. It is one flat hard block inside a 2:1 outline, at the
 specification's 142.63 MHz and, from release 2.0, at its 166.4 MHz grade.
+From release 2.1 a segment whose CIR was clamped at a rail fails the
+consistency check.
 
-![Routed block of release 2.0 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below and the DOUT capture strips (orange) between; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson, drawn 6 um larger) in every unit](doc/layout.png)
+![Routed block of release 2.1 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson) in every unit; the one spare that release 2.1 wires (green, bottom band at x = 510 um) and the five nets it routes again (black), from the clip register at x = 940 um to the spare and on to the pass logic](doc/layout_2_1.png)
 
-The picture is drawn from the cells of the routed block (`make picture`);
-fill, routing and the power grid are left out.
+The picture is drawn from the cells of the routed block of release 2.1
+(`make picture-metal-eco`), with the spare it wired and the nets it routed
+again marked; fill, other routing and the power grid are left out. Release
+2.0's picture is [doc/layout.png](doc/layout.png).
+
+## Release 2.1
+
+Release 2.1 changes one rule of release 2.0: a segment passes only when it was
+found, its index and amplitude checks hold and its clip flag (segment word bit
+53) is clear. Bit 54, the verdict's bits 59:56 and 55 and `STATUS.pass` follow
+([doc/interface.rst](doc/interface.rst)). Ports, protocols, latencies, the
+other fields and both grades are unchanged. The change is made in metal on
+the routed 2.0 layout with one of its spare cells, so 2.1 reuses every base
+mask of 2.0 ([doc/plan.rst](doc/plan.rst), Release 2.1 ECO).
+
+Main's sources stay those of release 2.0; the 2.1 sources are the patch
+`eco/clip_fail.patch` (RTL, model, testbench and cases), which make applies
+to a copy in `build/korcula_rrx_eco/src`. The layout change is
+`eco/clip_fail.tcl`, which finds by query the one gate that forms the pass in
+the 2.0 netlist, proves that no other register or port carries a copy of it,
+and wires a spare multiplexer between it and its loads, and
+`flow/eco_metal_route.tcl`, which routes only the five changed nets on Metal1
+to Metal3 while every other wire is held. No cell is added, removed, moved or
+resized.
+
+Release 2.1 was built from commit b3a3209 on a clean checkout with an empty
+`build/` by `make release`, which ran the model's tests of main and of the
+patched copy and the verdict runs, rebuilt release 2.0 from synthesis to GDS
+with its views (final DEF equal to release 2.0's, SHA-256 `e64c405aa979...`),
+made the change, built the views of 2.1, ran the change's own checks, and
+then the whole sign-off at each grade with `--release`, which fails on any
+open item. Both end in **SIGNOFF PASS** (32 checks passed each, every figure
+equal to the recorded runs) in 73 minutes
+([runs/18_release_2_1.rst](runs/18_release_2_1.rst)). The figures below
+come from commit b3a3209: the release run, and the runs that recorded them
+with DRC and LVS (the kit's extra rules included) in a run of their own on
+the same layout ([runs/17_clip_rule_eco.rst](runs/17_clip_rule_eco.rst)).
+
+| Target (specification) | 2.1 at 166.4 MHz | 2.1 at 142.63 MHz | 2.0 at 166.4 MHz | 2.0 at 142.63 MHz | Source |
+|---|---|---|---|---|---|
+| Segment passes only when found, both checks and not clipped | yes | yes | no (clipped segments pass) | no | testbench cases `clipfail`, `clipcheck`, `clipmix`, `railpass` |
+| clk_core setup at the slow corner with 5% OCV, both modes | 6.009 ns: +0.096 ns | 7.011 ns: +0.988 ns | +0.096 ns | +0.988 ns | sign-off slack |
+| Hold at slow and fast, both modes | +0.125 ns slow, +0.081 ns fast | the same | the same | the same | sign-off slack |
+| Rewired nets, worst setup and fast hold | +1.802 ns, +0.359 ns | +2.804 ns, +0.359 ns | +2.271 ns, +0.202 ns | +3.273 ns, +0.202 ns | `make eco-paths` |
+| Port budgets | all met; models within 5.3 ps, written SDC within 0.6 ps of the block | all met | all met | all met | sign-off sdc and slack, `make check-views` |
+| Static IR drop at most 3% per rail | 0.06% | 0.05% | 0.06% | 0.05% | sign-off ir |
+| Power in the workload run | 21.17 mW (6.93 mW clock) | 18.94 mW (6.08 mW clock) | 21.17 mW | 18.94 mW | sign-off power |
+| Base masks unchanged | cells, places, orientations and fill cells as 2.0; every layer below Metal1 equal | the same layout | n/a | n/a | sign-off frozen, `make check-base-layers` |
+| ECO size | 0 cells added, removed, moved or resized; 5 nets rerouted | the same layout | n/a | n/a | sign-off frozen and goals |
+| DRC and LVS of the kit, no waiver | no marker, LVS clean | the same layout | no marker, LVS clean | the same layout | sign-off drc, lvs |
+| Bit-exact against the reference model | 12 runs pass, 99.9% lines, 99.5% branches, mutants 30/30 and 20/20, the 2.0 rule planted as a fault is caught | the same | 12 runs pass, the same coverage and mutants | the same | sign-off bench, coverage, mutants, faults |
+| Final netlist equal to the RTL | 3,423 of 3,423 compare points against the patched RTL | the same netlist | 3,423 of 3,423 | the same netlist | `make equivalence-final` |
+| Scan: every chain shifts | 9 chains, 608 to 940 flops and 400 | the same netlist | the same chains | the same netlist | `tests/scan/scan_shift_tb.sv` on the final netlist |
+| Outline, pins, pin order, clock tree | those of 2.0 | the same layout | as frozen | the same layout | sign-off frozen |
+
+Masks: Metal1, Via1, Metal2, Via2 and Metal3 change, on five nets in the
+bottom band; Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every layer below Metal1 are those of 2.0. The block has no
+metal fill, so the chip's fill over it must be made again on Metal1 to Metal3
+([doc/integration.rst](doc/integration.rst)).
+
+| Nets | 2.0 wire (um) | 2.1 wire (um) |
+|---|---|---|
+| `u_report.check_clipped` (clip flag, now also to the spare) | 54 | 547 |
+| `u_report.segment_fail` (new, spare to the two loads) | none | 86 |
+| `u_report._0340_` (not pass, now to the spare only) | 16 | 74 |
+| `spare_core_ctrl_high_0`, `spare_core_ctrl_low_0` (ties) | 17, 15 | 17, 17 |
+
+Spares: one is used, `spare_core_ctrl_8` (`sg13g2_mux2_1`, core control's
+only set, 68 to 76 um from the pass gate and its two loads). The core control keeps its other
+eight gates, and the other 63 sets in 14 groups are untouched: 575 of 576
+spare gates are left.
+
+Release 2.0 is rebuilt from this checkout by `make signoff
+SIGNOFF_FLAGS=--release`: main's sources, constraints and flow are those of
+2.0, and the 2.0 layout built from them has the final DEF of release 2.0
+(SHA-256 `e64c405aa979...`) each time it was rebuilt in this work.
+
 
 ## Release 2.0
 
 Release 2.0 was built from commit b17d41b on a clean checkout with an empty
-`build/` by `make release`, which ran the model's tests and the verdict runs,
+`build/` by that commit's `make release` (on main, `make signoff
+SIGNOFF_FLAGS=--release` does the same), which ran the model's tests and the verdict runs,
 rebuilt everything from synthesis to GDS, the views and the own checks, and
 then the whole sign-off at each grade with `--release`, which fails on any
 open item. Both end in **SIGNOFF PASS** (30 checks passed each, every figure
@@ -87,58 +166,64 @@ spare flops, so a 2.x change that needs state needs a base-layer change.
 
 ## Status
 
-Release 2.0 is signed off at both grades on one layout: the whole sign-off
-with `--record` ends in **SIGNOFF PASS** at 6.009 ns (`korcula_rrx_166`, 29
-checks passed, DRC with the kit's 862 rules and LVS among them) and at 7.011
-ns (`korcula_rrx`, 29 checks passed), and its figures are in
-[runs/signoff.csv](runs/signoff.csv). The own checks on the final netlist and
-layout pass (`make signoff`'s list): the equivalence of the final netlist
-with the RTL (3,423 of 3,423 compare points), the scan shift through all
-nine chains, the reset check, the clock-gating share, the floorplan and spare
-check, the view checks (models within 5.3 ps of the flat block, each written
-SDC within 0.4 ps of the block's own at both grades and in both modes) and
-`scan_en` at both corners. No item is pending: there is no `signoff/pending`,
-and `tb/pending` is empty.
+Release 2.1 is signed off at both grades on the metal-only change of the
+2.0 layout. DRC (with the kit's extra rules) and LVS passed on it in a run of
+their own, and every other check at each grade in runs that recorded the
+figures in [runs/signoff.csv](runs/signoff.csv)
+([runs/17_clip_rule_eco.rst](runs/17_clip_rule_eco.rst)); the release run
+above then passed every check of both levels with nothing open. The own
+checks of the change pass (`make eco-metal-checks`): the floorplan and spare
+check with the used spare listed, the XOR of the base layers, the change's
+query on its two bad databases, the view checks, the equivalence of the
+final netlist with the patched RTL (3,423 of 3,423 compare points), `scan_en`
+at both corners, the scan shift through all nine chains, the reset check, each
+own check on its bad input, and the timing of the rewired nets. No item is
+pending: there is no `signoff/pending`, and `tb/pending` is empty.
 
-The testbench passes at both periods and the model is bit-exact. After the
-release the testbench gained the `overflow` case, a saturated segment whose
-detector threshold passes 2^32. No run had reached the detector's overflow
-branch before, and the case fails when that branch is removed. With it,
-sign-off's bench, mutant and coverage runs on the same RTL catch 30 of 30
-and 20 of 20 mutants at both grades and reach 99.9% of lines and 99.5% of
-branches (616 of 619, against 615 at the release), as recorded in
-[runs/15_threshold_case.rst](runs/15_threshold_case.rst). The review of the
-plan for release 2.0 gave DR-24 to DR-32
+The testbench of main is release 2.0's with the `overflow` case, a saturated
+segment whose detector threshold passes 2^32; no run had reached the
+detector's overflow branch before, and the case fails with that branch
+removed ([runs/15_threshold_case.rst](runs/15_threshold_case.rst)). The 2.1
+patch adds the cases `clipfail`, `clipcheck`, `clipmix` and `railpass`,
+checks the pass rule in every report, and holds a clipped word through an
+abort and through core resets with a ring access in the first core cycle
+after the reset; on the 2.0 RTL it fails six of its twelve runs
+([runs/16_clip_rule_sources.rst](runs/16_clip_rule_sources.rst)). The
+mutants that sign-off draws are the same 30 and 20 as in 2.0, none on the new
+term, so each ECO configuration plants release 2.0's pass as a fault, which
+the bench catches. The review of the 2.1 plan gave DR-33 to DR-45
 ([doc/design_review.rst](doc/design_review.rst)), each fixed or answered with
-its covering run.
+its covering check or run.
 
 Still open, or not checked:
 
+* The chip's metal fill over the block must be made again on Metal1 to
+  Metal3 for 2.1; the block carries no fill and its DRC does not check
+  density.
+* The project has no capture patterns, so no test set is shown to reach the
+  new multiplexer, and its A1, tied high, cannot be tested stuck at 1.
 * The floorplan utilization is 54.02% (54.10% placed with the spares), 0.1
   point over the 53 +- 1% band of the RTL freeze. The outline stays as frozen,
-  and the floorplan check now holds the design between 52% and 55% (DR-29 in
-  [doc/design_review.rst](doc/design_review.rst)).
-* Global routing leaves 2 gcell edges over capacity; detailed routing clears
-  them and sign-off's routing and DRC checks pass.
+  and the floorplan check holds the design between 52% and 55% (DR-29).
+* Global routing of the 2.0 layout leaves 2 gcell edges over capacity;
+  detailed routing clears them and sign-off's routing and DRC checks pass.
 * 383 hold buffers remain, 176 of them on the banks' `B_DIN`, on the banks
-  that the tree clocks only 0.58 to 0.74 ns ahead of their registers (banks
-  0 and 2, at 0.94 to 0.99 ns, have none); 141 sit on the beat inputs, whose
-  minimum input delay is 0 ns.
-* The post-route stage scales one nominal extraction by 1.12 and 0.88, as
-  sign-off does. The kit's own corner rule files were tried
-  (`make extraction-corners`): the max file gives 2.3 times the capacitance
-  and -5.96 ns of setup slack on the same layout, so it is not a corner of
-  the same extraction, and the min file gives -0.005 ns of hold at the fast
-  corner. Neither is used.
-* Sign-off's RTL comparison rests on random cycles for 30 compare points
-  (the detector's cross products); `make equivalence-final` proves all 3,423
-  of its compare points on the final netlist.
-* The bench list in `design.json` holds twelve runs, the most that sign-off
-  allows, so a new case must join one of them (`overflow` runs in the limits
-  run).
+  that the tree clocks only 0.58 to 0.74 ns ahead of their registers; 141 sit
+  on the beat inputs, whose minimum input delay is 0 ns.
+* The post-route stage and sign-off scale one nominal extraction by 1.12 and
+  0.88. The kit's own corner rule files (`make extraction-corners`) give 2.3
+  times the capacitance (max) and -0.005 ns of fast hold (min) on the 2.0
+  layout, so neither is used.
+* Sign-off's RTL comparison rests on random cycles for 31 compare points (the
+  detector's cross products); `make equivalence-final` proves all 3,423.
+* The bench list holds twelve runs, the most that sign-off allows, so new
+  cases join existing runs. Most checks report with `$error` and let a run go
+  on, so a failed run can still print `BENCH PASS` at its end; its `ERROR`
+  lines and exit status mark it. The longest runs of the 2.1 bench end at 427
+  us of the 500 us watchdog, and its case files take 911 KB of the 1 MB that
+  the model's tests allow.
 * Not checked: the typical corner against the views, a top routed against the
-  abstract, the kit's stricter antenna deck, and the `overflow` case on the
-  synthesized and final netlists (sign-off's gate-level runs).
+  abstract, and the kit's stricter antenna deck.
 
 ## Earlier releases
 
@@ -152,8 +237,9 @@ added the clip flag to the routed 1.0 layout as a functional ECO
 ([runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)); its figures stand
 beside release 2.0's above, and its layout picture is
 [doc/layout_eco.png](doc/layout_eco.png). The functional ECO stage stays on
-main for a later change on the 2.0 database (`make eco-final ECO_PATCH=...
-ECO_CONFIG=...`).
+main for a later change on the 2.0 database that needs the base layers
+(`make eco-final ECO_PATCH=... ECO_CONFIG=...`). Release 2.0 is rebuilt from
+this checkout, as the Release 2.1 section says.
 
 The records of every run that decided something are in
 [runs/](runs/README.rst).
@@ -171,8 +257,8 @@ equivalence of the placed netlist with the RTL, sign-off's early check of the
 constraints on the placed DEF at both grades, the floorplan, spare and scan
 check, the clock-gating share, the beat-bus exception check, the scan shift
 and reset checks, each own check on its bad input, and the verdict runs at
-128 and 160 taps. A clean clone of commit b17d41b with an empty `HOME` passed
-it through `.ci/run` in 8 minutes on 8 cores.
+128 and 160 taps. A clean clone of commit b5b4744 with an empty `HOME`
+passed it through `.ci/run` in 9 minutes on 8 cores, beside another build.
 
 | Target | What it builds or checks |
 |---|---|
@@ -180,11 +266,14 @@ it through `.ci/run` in 8 minutes on 8 cores.
 | `make floorplan place` | floorplan, power grid, scan swap, placement and stitching |
 | `make cts grt route eco final` | clock tree, global and detailed routing, the post-route stage, fill and GDS |
 | `make views check-views` | hand-off views ([doc/integration.rst](doc/integration.rst)) and their checks |
-| `make signoff` | the own checks on the layout and its whole sign-off at 6.009 ns and at 7.011 ns |
-| `make release` | the model's tests, the verdict runs, then `make signoff` with nothing open |
-| `make eco-final ECO_PATCH=... ECO_CONFIG=...` | a functional ECO: the patched sources, their synthesis, the ECO stage on the routed database, repair, fill, GDS and views |
-| `make eco-checks eco-bench` | the own checks on the ECO's layout; the patched model's tests, bench, mutants and coverage |
-| `make picture-eco` | the picture of an ECO with the added cells marked |
+| `make signoff` | release 2.0: the own checks on the layout and its whole sign-off at 6.009 ns and at 7.011 ns |
+| `make release` | release 2.1: the model's tests, the verdict runs, the 2.0 layout, the change in metal, its own checks and the sign-off of both grades with nothing open |
+| `make eco-metal-final eco-metal-checks eco-metal-signoff ECO_PATCH=... ECO_METAL_EDIT=... ECO_CONFIG=... ECO_CONFIG_166=...` | a metal-only change: the patched sources and their synthesis, the change's script on the routed database, the route of the changed nets, GDS and views; its own checks; its sign-off at both grades (the release 2.1 settings are `RELEASE_ECO` in the Makefile) |
+| `make eco-paths`, `make check-base-layers` | in a metal-only change's build: slack through each rewired net in the change and its start; the XOR of every layer against the start's GDS |
+| `make picture-metal-eco` | the picture of a metal-only change with the wired spares and the rerouted nets marked |
+| `make eco-final ECO_PATCH=... ECO_CONFIG=...` | a functional ECO, for a change that needs the base layers: the patched sources, their synthesis, the ECO stage on the routed database, repair, fill, GDS and views |
+| `make eco-checks eco-bench` | the own checks on a functional ECO's layout; the patched model's tests, bench, mutants, coverage and faults |
+| `make picture-eco` | the picture of a functional ECO with the added cells marked |
 | `make verdict` | the workload at 128 and 160 taps in the simulator at 6.009 ns (`CORE_GRADE=142` for 7.011 ns) |
 | `make extraction-corners` | the routed block timed with the kit's corner extraction rules |
 | `make sim TEST=workload` | one testbench run in the simulator |
