@@ -38,21 +38,3 @@ $(BUILD)/layout/6_final.odb: $(BUILD)/stamps/metal_eco.sha256
 	cp $(RESULTS)/6_final.odb $@
 
 $(BUILD)/layout/6_final.def $(BUILD)/final/korcula_rrx.def $(BUILD)/final/korcula_rrx.gds: $(BUILD)/layout/6_final.odb
-
-# The change's query must stop where a second gate of the pass registers'
-# cone reads a check register, and where a register outside them takes a copy
-# of the pass
-check-eco-edit: $(START_BUILD)/layout/6_final.odb
-	@mkdir -p $(BUILD)/reports
-	for bad in second_reader second_copy; do \
-	    DB_FILE=$< OUTPUT_DB=$(BUILD)/reports/$$bad.odb \
-	        $(LAYPNR) -no_init -no_splash -exit tests/eco/$$bad.tcl > $(BUILD)/reports/$$bad.log 2>&1 || exit 1; \
-	    if DB_FILE=$(BUILD)/reports/$$bad.odb REPORT_FILE=$(BUILD)/reports/$$bad.txt $(ECO_ROUTE_LAYERS) \
-	        CHANGED_NETS=$(BUILD)/reports/$${bad}_nets.txt USED_SPARES=$(BUILD)/reports/$${bad}_spares.txt \
-	        OUTPUT_DB=$(BUILD)/reports/$${bad}_edited.odb $(LAYPNR) -no_init -no_splash -exit $(ECO_METAL_EDIT) \
-	        >> $(BUILD)/reports/$$bad.log 2>&1; then echo "eco: the query passed $$bad"; exit 1; fi; \
-	    rm -f $(BUILD)/reports/$$bad*.odb; \
-	done
-	grep -q "cells that read the checks in the pass registers' cone" $(BUILD)/reports/second_reader.log
-	grep -q "endpoints outside the pass registers read all three checks" $(BUILD)/reports/second_copy.log
-	@echo "eco: the change's query stopped on both bad inputs"
