@@ -20,8 +20,8 @@ SIGNOFF_FLAGS ?=
 include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
-.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers check-eco-edit eco-paths picture-metal-eco
-.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff release picture verdict extraction-corners clean FORCE
+.PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
+.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
 all: place
 ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
 
@@ -183,8 +183,11 @@ check-floorplan-final: $(BUILD)/final/korcula_rrx.def
 # ECO_PATCH=eco/NAME.patch ECO_METAL_EDIT=eco/NAME.tcl ECO_CONFIG=...
 # ECO_CONFIG_166=...). The patched copy is synthesized for the equivalence
 # checks, and the layout is this build's routed database with the spares
-# rewired and only the changed nets routed again.
+# rewired and only the changed nets routed again. ECO_METAL_CHECKS names the
+# change's own targets, such as the checks that its query stops on bad
+# databases.
 ECO_METAL_EDIT ?=
+ECO_METAL_CHECKS ?=
 ECO_METAL_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json \
                  DESIGN_ROOT=$(CURDIR)/ METAL_ECO=1 ECO_METAL_EDIT=$(ECO_METAL_EDIT) START_BUILD=$(BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG)
 BASE_LAYERS = $(KLAYOUT_PYTHON) scripts/check_base_layers.py --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -194,7 +197,7 @@ eco-metal-final: final views eco-sources
 	$(ECO_METAL_MAKE) synth final views
 
 eco-metal-checks: eco-metal-final
-	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers check-eco-edit check-constraints check-views equivalence-final scan-en-timing eco-paths
+	$(ECO_METAL_MAKE) check-floorplan-final check-base-layers $(ECO_METAL_CHECKS) check-constraints check-views equivalence-final scan-en-timing eco-paths
 	$(ECO_METAL_MAKE) check-scan check-reset check-selftest CHECK_NETLIST=$(ECO_NETLIST)
 	python3 scripts/gating_fraction.py $(ECO_NETLIST)
 
@@ -236,28 +239,20 @@ check-base-layers: $(BUILD)/final/korcula_rrx.gds
 	grep -q "is listed as used, but its output drives nothing" $(BUILD)/reports/used_spares_bad.txt
 	@echo "base layers: the checks failed on their bad inputs"
 
-# Release: the model's tests, the verdict runs at 128 and 160 taps, the 2.0
-# layout from synthesis to GDS, the 2.1 change on it with its own checks, and
-# the whole sign-off of both grades of 2.1 with nothing open, to be run from a
-# clean checkout with an empty build folder
-release: model-test verdict
-	$(MAKE) --no-print-directory eco-model-test eco-metal-signoff $(RELEASE_ECO) SIGNOFF_FLAGS=--release
-
-# Release 2.1 is the clip rule as a metal-only change of the 2.0 layout, made
-# by eco-metal-signoff with these settings. Release 2.0 and its own sign-off
-# are make signoff.
-RELEASE_ECO = ECO_PATCH=eco/clip_fail.patch ECO_METAL_EDIT=eco/clip_fail.tcl \
-              ECO_CONFIG=signoff/korcula_rrx_eco.toml ECO_CONFIG_166=signoff/korcula_rrx_166_eco.toml
+# Releases are rebuilt from their own commits (README, Earlier releases):
+# main holds the release 2.1 function on the release 2.0 flow, and its layout
+# is not a release.
 
 # Reference model
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# Testbench, mutants, coverage and the lock, judged by sign-off, then the
-# testbench at the 166.4 MHz grade's period
+# Testbench, mutants, coverage, the planted faults and the lock, judged by
+# sign-off at each grade's period
+BENCH_CHECKS = lock,design,bench,mutants,coverage,faults
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
-	signoff run $(SIGNOFF_CONFIG_166) --only lock,design,bench --out build/signoff/bench_166
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS) --out build/signoff/bench_166 -j $(THREADS)
 
 # One testbench run in the simulator, for example make sim TEST=stalls SEED=2
 TEST ?= workload

@@ -206,7 +206,10 @@ def case_saturate(rng, num_taps):
     detection = result.results[0].detection
     require(detection.peak_power == 1 << 31 and detection.peak_index == 26
             and detection.first_path == 0, "saturate detection")
-    require(result.results[0].passed, "saturate must pass at its boundaries")
+    segment = result.results[0]
+    require(segment.detection.found and segment.index_ok and segment.amplitude_ok,
+            "saturate must pass its checks at their boundaries")
+    require(not segment.passed, "saturate must fail on the clipped bit")
     require(not model.amplitude_check(1 << 31, ipatov_amplitude + 1, 0x80, 0),
             "saturate amplitude must sit on the boundary")
     return Case("saturate", regs, ipatov_index, ipatov_amplitude, beats, result)
@@ -667,6 +670,107 @@ def case_clean(rng, num_taps):
     return Case("clean", regs, ipatov_index, ipatov_amplitude, beats, result)
 
 
+# clip rule
+
+# Paths of the clip rule cases are steered on tap 30 (phase 6, lag 3) and tap
+# 45 (phase 5, lag 5), on I or Q.
+PATH_TAP = 30
+LATE_TAP = 45
+PATH_I = (6, 0, 3)
+PATH_Q = (6, 1, 3)
+LATE_I = (5, 0, 5)
+
+
+def rule_case(name, rng, num_taps, lines, path_tap, amplitude=None):
+    """Case of 17 x 64 beats a segment with checks that hold at path_tap.
+
+    The Ipatov index points one tap behind path_tap, within the tolerance of
+    one. Without a given amplitude, the amplitude check passes every segment.
+    """
+    seg_count = len(lines)
+    regs = random_regs(rng, seg_count, 17, noise_taps=0, peak_frac=0x40, noise_mult=0x10,
+                       index_tol=1, amp_ratio=0x80, amp_shift=0, win_start=rng.randrange(900))
+    length = 17 * 64
+    signs = polarity_signs(regs, seg_count * length)
+    beats = noise_beats(rng, seg_count * length, 3)
+    for segment, segment_lines in enumerate(lines):
+        for line, sums in segment_lines.items():
+            steer(beats, signs, segment * length, length, line, sums)
+    beats = frozen(beats)
+
+    config = model.config_from_regs(regs)
+    ipatov_index = config.win_start + path_tap + 1
+    if amplitude is None:
+        trial = measure(regs, beats, ipatov_index, 0, num_taps)
+        amplitude = passing_amplitude(trial, 0x80, 0)
+    result = measure(regs, beats, ipatov_index, amplitude, num_taps)
+    return Case(name, regs, ipatov_index, amplitude, beats, result)
+
+
+def checks_hold(result):
+    return result.detection.found and result.index_ok and result.amplitude_ok
+
+
+def case_clipfail(rng, num_taps):
+    # tap 30 I clamps on the negative rail in windows 32 and 33, Q ends near the positive one
+    lines = {PATH_I: [BOTTOM] * 34, PATH_Q: [TOP] * 30 + [0] * 4}
+    case = rule_case("clipfail", rng, num_taps, [lines], PATH_TAP)
+    segment = case.measurement.results[0]
+    require(segment.detection.first_path == PATH_TAP, "clipfail: first path")
+    require(checks_hold(segment) and segment.clipped, "clipfail: every check holds and the segment clipped")
+    require(not segment.passed, "clipfail must fail on the clipped bit alone")
+    return case
+
+
+def case_clipcheck(rng, num_taps):
+    # Segment 0 clamps I and Q of tap 30, 16 taps from the Ipatov index,
+    # and segment 1 clamps I of tap 45 alone, with half the peak power of
+    # segment 0. The amplitude threshold of 1.5 x 2^30 lies between them.
+    lines = [{PATH_I: [BOTTOM] * 34, PATH_Q: [TOP] * 34},
+             {LATE_I: [TOP] * 34}]
+    amplitude = math.isqrt(3 << 30)
+    case = rule_case("clipcheck", rng, num_taps, lines, LATE_TAP, amplitude)
+    first, second = case.measurement.results
+    require(first.detection.first_path == PATH_TAP and second.detection.first_path == LATE_TAP,
+            "clipcheck: first paths")
+    require(first.detection.found and not first.index_ok and first.amplitude_ok,
+            "clipcheck: segment 0 must fail the index check alone")
+    require(second.detection.found and second.index_ok and not second.amplitude_ok,
+            "clipcheck: segment 1 must fail the amplitude check alone")
+    require(first.clipped and second.clipped, "clipcheck: both segments clipped")
+    return case
+
+
+def case_clipmix(rng, num_taps):
+    # tap 30 I: near the negative rail, clamped there, half scale, near the positive rail
+    lines = [{PATH_I: [BOTTOM] * 31 + [0] * 3},
+             {PATH_I: [BOTTOM] * 34},
+             {PATH_I: [TOP] * 17 + [0] * 17},
+             {PATH_I: [TOP] * 31 + [0] * 3}]
+    case = rule_case("clipmix", rng, num_taps, lines, PATH_TAP)
+    results = case.measurement.results
+    require(all(checks_hold(r) and r.detection.first_path == PATH_TAP for r in results),
+            "clipmix: every segment passes its checks at tap 30")
+    require([r.clipped for r in results] == [False, True, False, False],
+            "clipmix: only segment 1 clipped")
+    require([r.passed for r in results] == [True, False, True, True], "clipmix verdicts")
+    return case
+
+
+def case_railpass(rng, num_taps):
+    # tap 30 I lands exactly on the negative rail and Q on the positive one in
+    # window 32, and both stay there through window 33
+    lines = {PATH_I: [BOTTOM] * 32 + [land_on(-32768), 0],
+             PATH_Q: [TOP] * 32 + [land_on(32767), 0]}
+    case = rule_case("railpass", rng, num_taps, [lines], PATH_TAP)
+    result = case.measurement
+    segment = result.results[0]
+    require(result.cirs[0][PATH_TAP] == (-32768, 32767), "railpass: tap 30 must end on both rails")
+    require(not result.clamps[0] and not result.saturation, "railpass: nothing may clamp")
+    require(segment.passed and not segment.clipped, "railpass must pass")
+    return case
+
+
 def lone_clamp_phases(measurements):
     """Phases that are the only clamping phase of some segment."""
     lone = set()
@@ -699,6 +803,10 @@ CASES = {
     "phases2": (case_phases2, 0x4B52_0014),
     "clean": (case_clean, 0x4B52_0015),
     "overflow": (case_overflow, 0x4B52_0016),
+    "clipfail": (case_clipfail, 0x4B52_0020),
+    "clipcheck": (case_clipcheck, 0x4B52_0021),
+    "clipmix": (case_clipmix, 0x4B52_0022),
+    "railpass": (case_railpass, 0x4B52_0023),
     "workload128": (case_workload, 0x4B52_0001),
     "workload160": (case_workload, 0x4B52_0001),
 }

@@ -343,7 +343,9 @@ class SegmentResult:
 
     @property
     def passed(self):
-        return self.detection.found and self.index_ok and self.amplitude_ok
+        # releases up to 2.0 pass a clipped segment
+        return (self.detection.found and self.index_ok and self.amplitude_ok
+                and not self.clipped)
 
     @property
     def word(self):

@@ -292,6 +292,24 @@ def test_clip_flag_on_q_alone():
     assert measurement.results[0].clipped
 
 
+def test_clip_flag_fails_a_passing_segment():
+    # with the Ipatov values on tap 38, both segments pass their checks
+    regs = bytearray(model.regs_from_config(model.Config(
+        key=KEY, seed=SEED, counter=0x2A, seg_count=2, seg_len=17, peak_frac=0x40,
+        index_tol=0, amp_ratio=0x80)))
+    negative = model.polarity_bits(KEY, SEED, 0x2A, 2 * 64 * 17)
+    samples = level_samples(negative, 64 * 17, {(6, 0): (4, [-31] * 33 + [0])})
+    samples += level_samples(negative, 64 * 17, {(6, 0): (4, [-31] * 34)}, 64 * 17)
+    measurement = model.run_measurement(regs, samples, 38, 1 << 15, 96)
+    near, over = measurement.results
+    assert [r.detection.first_path for r in (near, over)] == [38, 38]
+    assert near.index_ok and near.amplitude_ok and over.index_ok and over.amplitude_ok
+    assert near.passed and not near.clipped
+    assert over.clipped and not over.passed
+    assert [(word >> 53) & 0x1F for word in measurement.words[:2]] == [0b11110, 0b11101]
+    assert (measurement.words[2] >> 55) & 0x1F == 0b00010
+
+
 def test_clip_flag_leaves_other_fields():
     plain = clip_measurement(17, [{(6, 0): (4, [-31] * 33 + [0])}])
     clipped = clip_measurement(17, [{(6, 0): (4, [-31] * 34)}])
@@ -439,13 +457,34 @@ def test_segment_word():
 def test_segment_word_clipped_bit():
     clipped = result(1, True)
     clipped.clipped = True
-    assert clipped.word == 0x17E0159F80000000
-    assert clipped.word ^ result(1, True).word == 1 << 53
+    assert clipped.word == 0x17A0159F80000000
+    assert clipped.word ^ result(1, True).word == 3 << 53
     for segment, found in ((0, False), (3, True)):
         word = result(segment, found)
         word.clipped = True
         assert (word.word >> 48) & 0x3F == 0x20
-    assert model.verdict_word([clipped], 0, 0) == model.verdict_word([result(1, True)], 0, 0)
+
+
+@pytest.mark.parametrize("found,index_ok,amplitude_ok", [
+    (True, True, True), (False, True, True), (True, False, True), (True, True, False)])
+def test_clipped_segment_fails(found, index_ok, amplitude_ok):
+    clipped = result(2, found, index_ok, amplitude_ok)
+    clipped.clipped = True
+    assert not clipped.passed
+    assert (clipped.word >> 53) & 0x3 == 0x1
+    assert (clipped.word >> 55) & 0x7 == (found << 2 | index_ok << 1 | amplitude_ok)
+    plain = result(2, found, index_ok, amplitude_ok)
+    assert plain.passed == (found and index_ok and amplitude_ok)
+
+
+def test_verdict_with_one_clipped_segment():
+    segments = [result(s, True) for s in range(4)]
+    segments[1].clipped = True
+    verdict = model.verdict_word(segments, 0x123, 0x45678)
+    assert verdict == 0x2D30012300045678
+    assert (verdict >> 56) & 0xF == 0b1101 and not (verdict >> 55) & 1
+    segments[1].clipped = False
+    assert model.verdict_word(segments, 0x123, 0x45678) == verdict | 0x2 << 56 | 1 << 55
 
 
 def test_verdict_word():

@@ -313,7 +313,7 @@ module krx_report (
   logic [63:0] segment_word;
   logic [63:0] verdict_word;
 
-  assign passed = check_found && check_index_ok && check_amplitude_ok;
+  assign passed = check_found && check_index_ok && check_amplitude_ok && !check_clipped;
   assign last_segment = ({1'b0, check_segment} + 3'd1) == seg_count;
   assign segments_minus_one = 2'(seg_count - 3'd1);
 

@@ -41,3 +41,10 @@ reason = "the status word is loaded only while its request is low and is copied 
 scheme = "qualified"
 from = ["u_ring_if.command_code", "u_ring_if.g_register[*].value"]
 reason = "the command code and the measurement registers are held and locked from the request until the acknowledge, and the core copies them when the synchronized request rises"
+
+# Release 2.0's pass planted back. Sign-off's mutant draw has no mutant on the
+# clipped term of the pass, so the bench must show here that it catches the
+# old rule.
+[[fault]]
+patch = "tests/faults/clip_term_removed.patch"
+fails = "bench"

@@ -656,6 +656,74 @@ module korcula_rrx_tb;
     for (int i = 0; i < seg_count && i < report_words.size(); i++)
       if (report_words[i][52:48] !== 5'd0)
         $error("case %s: segment word %h has bits 52:48 set", case_name, report_words[i]);
+    check_pass_rule();
+    check_rule_fields();
+  endtask
+
+  // A segment passes only when found and both checks are set and clipped is
+  // clear, and the verdict's pass bits follow from its segment words.
+  task automatic check_pass_rule();
+    logic [3:0] passes;
+    logic [63:0] verdict;
+    if (report_words.size() != seg_count + 1) return;  // check_report has flagged it
+    passes = 4'd0;
+    for (int s = 0; s < seg_count; s++) begin
+      passes[s] = report_words[s][54];
+      if (report_words[s][54] !== (&report_words[s][57:55] && !report_words[s][53]))
+        $error("case %s: segment word %h breaks the pass rule", case_name, report_words[s]);
+    end
+    verdict = report_words[seg_count];
+    if (verdict[59:56] !== passes || verdict[55] !== (passes == 4'((1 << seg_count) - 1) && !verdict[54]))
+      $error("case %s: verdict %h does not follow its segment words", case_name, verdict);
+  endtask
+
+  // flags and verdict bits of the clip rule cases
+  task automatic check_rule_fields();
+    case (case_name)
+      "saturate": begin
+        check_fields(0, 5'b11101);
+        check_verdict_fields(5'b00000);
+      end
+      "clipfail": begin
+        check_fields(0, 5'b11101);
+        check_verdict_fields(5'b00000);
+      end
+      "overflow": begin
+        check_fields(0, 5'b01101);
+        check_verdict_fields(5'b00000);
+      end
+      "clipcheck": begin
+        check_fields(0, 5'b10101);
+        check_fields(1, 5'b11001);
+        check_verdict_fields(5'b00000);
+      end
+      "clipmix": begin
+        check_fields(0, 5'b11110);
+        check_fields(1, 5'b11101);
+        check_fields(2, 5'b11110);
+        check_fields(3, 5'b11110);
+        check_verdict_fields(5'b11010);
+      end
+      "railpass": begin
+        check_fields(0, 5'b11110);
+        check_verdict_fields(5'b00011);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // bits 57:53 of segment word s: found, index check, amplitude check, passed, clipped
+  task automatic check_fields(int s, logic [4:0] expected);
+    if (report_words.size() <= s) return;  // check_report has flagged it
+    if (report_words[s][57:53] !== expected)
+      $error("case %s: segment %0d bits 57:53 are %b, expected %b", case_name, s, report_words[s][57:53], expected);
+  endtask
+
+  // bits 59:55 of the verdict: segment pass bits and measurement pass
+  task automatic check_verdict_fields(logic [4:0] expected);
+    if (report_words.size() <= seg_count) return;  // check_report has flagged it
+    if (report_words[seg_count][59:55] !== expected)
+      $error("case %s: verdict bits 59:55 are %b, expected %b", case_name, report_words[seg_count][59:55], expected);
   endtask
 
   // clipped bit of each segment word, segment s in bit s
@@ -844,9 +912,29 @@ module korcula_rrx_tb;
     readback_all();
 
     // a clean measurement started right after one clipped in every segment
-    load_case("clean");
+    start_behind("phases", 4'b1111, "clean");
+    check_clipped(4'b0000);
+    readback_all();
+
+    // taps on both rails right after a measurement failed by its clipped segment 1
+    start_behind("clipmix", 4'b0010, "railpass");
+    check_clipped(4'b0000);
+    readback_all();
+    if (readback_words.size() > 30 && readback_words[30] !== 32'h80007FFF)
+      $error("railpass: tap 30 reads back %h, expected 80007fff", readback_words[30]);
+  endtask
+
+  // The second case is started right after the verdict of the first, with
+  // its registers written while the first takes its beats.
+  task automatic start_behind(string first, logic [3:0] first_clipped, string second);
+    int tag;
+    bit ok;
+    logic [7:0] header_out, data_out, word;
+    logic [7:0] next_regs[0:42];
+
+    load_case(second);
     next_regs = case_regs;
-    load_case("phases");
+    load_case(first);
     program_case();
     start_measurement();
     fork
@@ -856,19 +944,17 @@ module korcula_rrx_tb;
     wait_words(seg_count + 1, 20000);
     ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tag);
     check_report();
-    check_clipped(4'b1111);
+    check_clipped(first_clipped);
     ring_wait(tag, 60, ok, header_out, data_out);
-    if (!ok) $error("start right after a clipped verdict never came back");
-    void'(check_refusal(header_out, ACCEPT, "start right after a clipped verdict"));
-    load_case("clean");
+    if (!ok) $error("start right after the verdict of %s never came back", first);
+    void'(check_refusal(header_out, ACCEPT, $sformatf("start right after the verdict of %s", first)));
+    load_case(second);
     report_words.delete();
     wait_status(8'h01, 8'h01, 20, word, "busy");
     core_cycles(80);
     send_beats(DENSE, 0, num_beats);
     check_report();
     check_done(1'b0, 1'b0);
-    check_clipped(4'b0000);
-    readback_all();
   endtask
 
   // ready stalls
@@ -991,6 +1077,80 @@ module korcula_rrx_tb;
     repeat (8) @(negedge clk_ring);
   endtask
 
+  // Starts a case and takes its words up to the given segment's, which has
+  // clipped and stays offered while the detector goes on.
+  task automatic offer_clipped_word(string name, int segment);
+    load_case(name);
+    program_case();
+    start_measurement();
+    ready_stop = segment;
+    report_mode = UNTIL;
+    send_beats(DENSE, 0, num_beats);
+    for (int i = 0; i < 4000 && !(report_valid === 1'b1 && report_words.size() == segment); i++)
+      @(negedge clk_core);
+    if (report_valid !== 1'b1 || report_data !== case_report[segment] || report_data[53] !== 1'b1)
+      $error("%s: clipped word of segment %0d not offered (valid %b, %h)", name, segment, report_valid, report_data);
+  endtask
+
+  // Core reset whose ring packet has its data byte sampled in the middle of
+  // the first core cycle out of reset, between core edges 1 and 2 counted as
+  // in the ready probe. The packet goes into the queue at a ring rising edge,
+  // so its data byte is sampled three ring edges later, and the release is
+  // picked to put core edge 1 30% to 70% of a core period ahead of that.
+  task automatic access_after_core_reset(logic [7:0] address, logic [7:0] data, int refusal);
+    real target, edge_one, offset;
+    bit placed, ok, refused;
+    int tag;
+    logic [7:0] header_out, data_out;
+    string what;
+
+    wait_ring_drained();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(20);
+
+    placed = 1'b0;
+    for (int i = 0; i < 60 && !placed; i++) begin
+      @(posedge clk_ring);
+      target = $realtime + 3.0 * RING_PERIOD_NS;
+      edge_one = core_rise_time + real'($rtoi((target - core_rise_time) / period_ns)) * period_ns;
+      offset = target - edge_one;
+      placed = offset > 0.3 * period_ns && offset < 0.7 * period_ns;
+    end
+    if (!placed) begin
+      $error("access after a core reset: no ring edge found in the middle of a core cycle");
+      rst_core_n = 1'b1;
+      wait_ready();
+      return;
+    end
+
+    ring_send({3'b000, NODE}, address, data, 1'b0, tag);
+    data_sample_time[tag] = -1.0;
+    do @(negedge clk_core); while (!same_time(core_rise_time + 2.0 * period_ns, edge_one) && $realtime < edge_one);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    if (!same_time($realtime + period_ns, edge_one))
+      $error("access after a core reset: core edge 1 at %0.3f ns, predicted %0.3f ns", $realtime + period_ns, edge_one);
+    ring_wait(tag, 20, ok, header_out, data_out);
+
+    if (address == COMMAND) what = $sformatf("command %h", data);
+    else what = $sformatf("write of %h to %h", data, address);
+    what = $sformatf("%s, %0.3f ns after core edge 1", what, offset);
+    if (!ok) $error("access after a core reset: %s never came back", what);
+    else if (!same_time(data_sample_time[tag], target))
+      $error("access after a core reset: %s had its data byte sampled at %0.3f ns, expected %0.3f ns", what,
+             data_sample_time[tag], target);
+    refused = check_refusal(header_out, refusal, $sformatf("access after a core reset: %s", what));
+    if (data_out !== data) $error("access after a core reset: %s returned data %h", what, data_out);
+    if (!refused && address < 8'h2B) begin
+      shadow[address] = data;
+      shadow_known[address] = 1'b1;
+    end
+    $display("access after a core reset: %s: header %h", what, header_out);
+    report_mode = HIGH;
+    wait_ready();
+  endtask
+
   // core reset
   task automatic test_core_reset();
     logic [7:0] word;
@@ -1070,6 +1230,14 @@ module korcula_rrx_tb;
     expect_silence(400, "after a core reset in a clipped measurement");
     run_case("lateclip", SPREAD, 1'b1);
     check_clipped(4'b1000);
+
+    // core reset with the word of a clipped segment offered, and a readback
+    // command in the first core cycle out of reset
+    offer_clipped_word("clipmix", 1);
+    access_after_core_reset(COMMAND, READBACK, REFUSE);
+    expect_status(8'hC0, "ready and refused after a readback in the first cycle out of reset");
+    run_case("railpass", DENSE, 1'b1);
+    check_clipped(4'b0000);
 
     load_case("small");
     program_case();
@@ -1320,6 +1488,18 @@ module korcula_rrx_tb;
     run_case("lateclip", DENSE, 1'b1);
     check_clipped(4'b1000);
 
+    // abort with the word of a clipped segment offered, then taps on the rails
+    offer_clipped_word("clipmix", 1);
+    abort_sent = 1'b1;
+    issue(ABORT);
+    wait_status(8'h13, 8'h10, 20, word, "aborted with a clipped word offered");
+    if (report_valid !== 1'b0) $error("clipped word still offered after an abort");
+    report_mode = HIGH;
+    expect_silence(500, "after an abort with a clipped word offered");
+    abort_sent = 1'b0;
+    run_case("railpass", SPREAD, 1'b1);
+    check_clipped(4'b0000);
+
     load_case("small");
     program_case();
     measure(SPREAD);
@@ -1347,6 +1527,10 @@ module korcula_rrx_tb;
     check_clipped(4'b1111);
     run_case("phases2", GAPPY, 1'b1);
     check_clipped(4'b1111);
+    run_case("clipfail", DENSE, 1'b1);
+    check_clipped(4'b0001);
+    run_case("clipcheck", GAPPY, 1'b1);
+    check_clipped(4'b0011);
     run_case("empty", SPREAD, 1'b1);
 
     load_case("ties");
@@ -1888,6 +2072,14 @@ module korcula_rrx_tb;
     write(SEG_COUNT, case_regs[SEG_COUNT]);
     measure(DENSE);
     readback_all();
+
+    // a write in the first core cycle out of a core reset that cut a clipped measurement
+    offer_clipped_word("clipfail", 0);
+    access_after_core_reset(READBACK_SEG, 8'h02, ACCEPT);
+    read_register(READBACK_SEG, ACCEPT, value);
+    expect_status(8'h80, "idle after a write in the first cycle out of reset");
+    measure(DENSE);
+    check_clipped(4'b0001);
   endtask
 
   // run
