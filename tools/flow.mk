@@ -188,6 +188,21 @@ $(BUILD)/layout/5_1_grt.odb: $(BUILD)/stamps/grt.sha256
 $(BUILD)/layout/5_1_grt.def: $(BUILD)/layout/5_1_grt.odb
 	DB_FILE=$< DEF_FILE=$@ $(VIEWS)
 
+# Slack of the globally routed database at each grade, mode and corner, each
+# in a session of its own on one thread
+GRT_TIMING_RUNS = $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,slow fast,$(grade)-$(mode)-$(corner))))
+.PHONY: grt-timing
+grt-timing: $(BUILD)/layout/5_1_grt.odb $(foreach grade,$(GRADES),$(foreach mode,func shift,$(BUILD)/constraints/$(grade)/korcula_rrx_$(mode).sdc))
+	@mkdir -p $(BUILD)/reports/grt_timing
+	echo $(GRT_TIMING_RUNS) | tr ' ' '\n' | xargs -P $(THREADS) -I RUN sh -c ' \
+	    set -- $$(echo RUN | tr - " "); libs="$(SLOW_LIBS)"; if [ $$3 = fast ]; then libs="$(FAST_LIBS)"; fi; \
+	    LABEL=RUN LIB_FILES="$$libs" DB_FILE=$< SDC_FILE=$(BUILD)/constraints/$$1/korcula_rrx_$$2.sdc RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	        $(LAYPNR) -no_init -no_splash -threads 1 -exit flow/grt_timing.tcl > $(BUILD)/reports/grt_timing/RUN.txt 2>&1'
+	for run in $(GRT_TIMING_RUNS); do \
+	    grep -q "^grt timing: $$run " $(BUILD)/reports/grt_timing/$$run.txt || { echo "grt timing: $$run gave nothing"; tail -5 $(BUILD)/reports/grt_timing/$$run.txt; exit 1; }; \
+	done
+	grep -h "^grt timing:" $(addprefix $(BUILD)/reports/grt_timing/,$(addsuffix .txt,$(GRT_TIMING_RUNS))) | tee $(BUILD)/reports/grt_timing_grades.txt
+
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Repair rounds on a routed database: $(1) start, $(2) work folder, $(3) result
