@@ -10,12 +10,48 @@ specification's 142.63 MHz and, from release 2.0, at its 166.4 MHz grade.
 From release 2.1 a segment whose CIR was clamped at a rail fails the
 consistency check.
 
+Main holds the release 2.1 function on the release 2.0 flow. Its layout is
+not a release: releases 2.1 and 2.0 are rebuilt from commit 2af75b1 (see
+Earlier releases), and the next layout to be released is 3.0.
+
 ![Routed block of release 2.1 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson) in every unit; the one spare that release 2.1 wires (green, bottom band at x = 510 um) and the five nets it routes again (black), from the clip register at x = 940 um to the spare and on to the pass logic](doc/layout_2_1.png)
 
 The picture is drawn from the cells of the routed block of release 2.1
 (`make picture-metal-eco`), with the spare it wired and the nets it routed
 again marked; fill, other routing and the power grid are left out. Release
 2.0's picture is [doc/layout.png](doc/layout.png).
+
+## Main
+
+The RTL, model, testbench and cases on main are exactly the sources of
+release 2.1: the patch that release 2.1's build applied to a copy of the 2.0
+sources is now applied in place, and a diff against that copy finds nothing
+in `rtl/`, `model/`, `tb/` or `tests/cases/`. The constraints and the flow
+are those of release 2.0. `make final` builds a new layout of these sources,
+which is not a release. Release 3.0 is planned as a new layout of the 2.1
+function at both grades, in the frozen outline, that draws less power and
+needs fewer cells ([doc/plan.rst](doc/plan.rst), Release 3.0: power and
+area).
+
+Main's sources through the 2.0 flow to global routing, commit 1f92765
+([runs/21_baseline_3_0.rst](runs/21_baseline_3_0.rst)):
+
+| Figure | Main at global routing | Release 2.0 layout |
+|---|---|---|
+| Setup, slow corner, functional mode | +0.355 ns at 6.009 ns, +1.357 ns at 7.011 ns | +0.355 ns at 6.009 ns |
+| Hold, fast corner, as sign-off times it | +0.029 ns | +0.060 ns (flow's report) |
+| Cells and cell area | 46,158 cells, 811,824 um2 | 45,845 cells, 809,495 um2 |
+| Hold buffers | 549, 249 of them on the banks' `B_DIN` and 132 on the port inputs to the ingress | 383 (final) |
+| Floorplan utilization, placed with spares | 53.99%, 54.06% | 54.02%, 54.10% |
+| Global routing overflow | 11 gcell edges | 2 gcell edges |
+
+Sign-off's mutant draw on main has no mutant on the clipped term of the pass
+rule, so both grades' configurations plant release 2.0's pass as a fault
+(`tests/faults/clip_term_removed.patch`), which the bench must catch. On
+commit edeac6c, `make bench` passed at both grades: 12 runs (16 items),
+lines 1,135 of 1,136, branches 616 of 619, mutants 30 of 30 and 20 of 20,
+and the planted fault caught, with a pulse rate of 72.83 MHz at 6.009 ns and
+62.42 MHz at 7.011 ns and a verdict 343 cycles after the last beat.
 
 ## Release 2.1
 
@@ -27,10 +63,10 @@ other fields and both grades are unchanged. The change is made in metal on
 the routed 2.0 layout with one of its spare cells, so 2.1 reuses every base
 mask of 2.0 ([doc/plan.rst](doc/plan.rst), Release 2.1 ECO).
 
-Main's sources stay those of release 2.0; the 2.1 sources are the patch
-`eco/clip_fail.patch` (RTL, model, testbench and cases), which make applies
-to a copy in `build/korcula_rrx_eco/src`. The layout change is
-`eco/clip_fail.tcl`, which finds by query the one gate that forms the pass in
+At commit 2af75b1 the 2.1 sources are the patch `eco/clip_fail.patch` on the
+2.0 sources (RTL, model, testbench and cases), which make applies to a copy
+in `build/korcula_rrx_eco/src`; main now holds them in place. The layout
+change is `eco/clip_fail.tcl`, which finds by query the one gate that forms the pass in
 the 2.0 netlist, proves that no other register or port carries a copy of it,
 and wires a spare multiplexer between it and its loads, and
 `flow/eco_metal_route.tcl`, which routes only the five changed nets on Metal1
@@ -85,16 +121,16 @@ only set, 68 to 76 um from the pass gate and its two loads). The core control ke
 eight gates, and the other 63 sets in 14 groups are untouched: 575 of 576
 spare gates are left.
 
-Release 2.0 is rebuilt from this checkout by `make signoff
-SIGNOFF_FLAGS=--release`: main's sources, constraints and flow are those of
-2.0, and the 2.0 layout built from them has the final DEF of release 2.0
-(SHA-256 `e64c405aa979...`) each time it was rebuilt in this work.
+Release 2.0 is rebuilt from commit 2af75b1 by `make signoff
+SIGNOFF_FLAGS=--release`: that commit's sources, constraints and flow are
+those of 2.0, and the 2.0 layout built from them has the final DEF of release
+2.0 (SHA-256 `e64c405aa979...`) each time it was rebuilt in this work.
 
 
 ## Release 2.0
 
 Release 2.0 was built from commit b17d41b on a clean checkout with an empty
-`build/` by that commit's `make release` (on main, `make signoff
+`build/` by that commit's `make release` (at commit 2af75b1, `make signoff
 SIGNOFF_FLAGS=--release` does the same), which ran the model's tests and the verdict runs,
 rebuilt everything from synthesis to GDS, the views and the own checks, and
 then the whole sign-off at each grade with `--release`, which fails on any
@@ -236,10 +272,22 @@ at both ([runs/11_release_1_1.rst](runs/11_release_1_1.rst)). Release 1.1
 added the clip flag to the routed 1.0 layout as a functional ECO
 ([runs/10_eco_clip_flag.rst](runs/10_eco_clip_flag.rst)); its figures stand
 beside release 2.0's above, and its layout picture is
-[doc/layout_eco.png](doc/layout_eco.png). The functional ECO stage stays on
-main for a later change on the 2.0 database that needs the base layers
-(`make eco-final ECO_PATCH=... ECO_CONFIG=...`). Release 2.0 is rebuilt from
-this checkout, as the Release 2.1 section says.
+[doc/layout_eco.png](doc/layout_eco.png).
+
+Releases 2.0 and 2.1 are rebuilt from commit 2af75b1, the last commit of
+release 2.1, whose sources are 2.0's with the 2.1 change as a patch. On a
+clean checkout of 2af75b1 with an empty `build/`, `make release` rebuilds
+release 2.0 from synthesis to GDS, makes the 2.1 change in metal on it, runs
+its own checks and signs off both grades of 2.1 with `--release`
+([runs/18_release_2_1.rst](runs/18_release_2_1.rst), on the release commit
+b3a3209, whose files differ from 2af75b1's only in the README), and `make
+signoff SIGNOFF_FLAGS=--release` signs off release 2.0 itself.
+
+The functional and the metal-only ECO stages stay on main for later changes
+(`make eco-final ECO_PATCH=... ECO_CONFIG=...` on a routed database when the
+change needs the base layers, `make eco-metal-signoff ECO_PATCH=...
+ECO_METAL_EDIT=... ECO_CONFIG=... ECO_CONFIG_166=...` when spare cells can
+make it).
 
 The records of every run that decided something are in
 [runs/](runs/README.rst).
@@ -250,8 +298,8 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the model's tests, sign-off's lock, design, bench, mutant and
-coverage checks at 7.011 ns and its bench at 6.009 ns, synthesis, the
+It runs the model's tests, sign-off's lock, design, bench, mutant, coverage
+and fault checks at 7.011 ns and at 6.009 ns, synthesis, the
 floorplan, placement with scan stitching, spare cells and repair at 6.009 ns,
 equivalence of the placed netlist with the RTL, sign-off's early check of the
 constraints on the placed DEF at both grades, the floorplan, spare and scan
@@ -266,9 +314,9 @@ passed it through `.ci/run` in 9 minutes on 8 cores, beside another build.
 | `make floorplan place` | floorplan, power grid, scan swap, placement and stitching |
 | `make cts grt route eco final` | clock tree, global and detailed routing, the post-route stage, fill and GDS |
 | `make views check-views` | hand-off views ([doc/integration.rst](doc/integration.rst)) and their checks |
-| `make signoff` | release 2.0: the own checks on the layout and its whole sign-off at 6.009 ns and at 7.011 ns |
-| `make release` | release 2.1: the model's tests, the verdict runs, the 2.0 layout, the change in metal, its own checks and the sign-off of both grades with nothing open |
-| `make eco-metal-final eco-metal-checks eco-metal-signoff ECO_PATCH=... ECO_METAL_EDIT=... ECO_CONFIG=... ECO_CONFIG_166=...` | a metal-only change: the patched sources and their synthesis, the change's script on the routed database, the route of the changed nets, GDS and views; its own checks; its sign-off at both grades (the release 2.1 settings are `RELEASE_ECO` in the Makefile) |
+| `make grt-timing` | slack of the globally routed database at both grades, modes and corners |
+| `make signoff` | main's layout (not a release): the own checks and the whole sign-off at 6.009 ns and at 7.011 ns |
+| `make eco-metal-final eco-metal-checks eco-metal-signoff ECO_PATCH=... ECO_METAL_EDIT=... ECO_CONFIG=... ECO_CONFIG_166=...` | a metal-only change: the patched sources and their synthesis, the change's script on the routed database, the route of the changed nets, GDS and views; its own checks; its sign-off at both grades (release 2.1's settings are `RELEASE_ECO` in the Makefile of commit 2af75b1) |
 | `make eco-paths`, `make check-base-layers` | in a metal-only change's build: slack through each rewired net in the change and its start; the XOR of every layer against the start's GDS |
 | `make picture-metal-eco` | the picture of a metal-only change with the wired spares and the rerouted nets marked |
 | `make eco-final ECO_PATCH=... ECO_CONFIG=...` | a functional ECO, for a change that needs the base layers: the patched sources, their synthesis, the ECO stage on the routed database, repair, fill, GDS and views |
