@@ -1,6 +1,10 @@
 // Self-checking top-level testbench of Korcula-RRX
 `timescale 1ns/1ps
 
+// check failures, counted for the end line
+`define BENCH_ERROR(message) report_error(`__FILE__, `__LINE__, $sformatf message)
+`define BENCH_FATAL(message) report_fatal(`__FILE__, `__LINE__, $sformatf message)
+
 module korcula_rrx_tb;
 
   localparam logic [4:0] NODE = 5'h0B;
@@ -104,6 +108,38 @@ module korcula_rrx_tb;
   int unsigned seed = 1;
   real         period_ns = 7.011;
 
+  // error count and end line
+  // Checks do not call $error, because Verilator ends a run at its first
+  // $error and the count and end line would be lost. A run that reaches
+  // ERROR_LIMIT errors ends there, so a broken ring does not fill the log.
+  localparam int ERROR_LIMIT = 100;
+  int error_count = 0;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      if (error_count == 1) $display("BENCH FAIL 1 error");
+      else $display("BENCH FAIL %0d errors", error_count);
+      $fatal(1, "run failed");
+    end
+  endfunction
+
+  function automatic void report_error(string file, int line, string message);
+    error_count++;
+    $display("ERROR: %s:%0d: %s (%0.3f us)", file, line, message, $realtime / 1000.0);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("run ended at the limit of %0d errors", ERROR_LIMIT);
+      finish_run();
+    end
+  endfunction
+
+  function automatic void report_fatal(string file, int line, string message);
+    report_error(file, line, message);
+    finish_run();
+  endfunction
+
   // random numbers
   // Streams: 0 general, 1 and 2 the ready stalls, 3 idle ring bytes, 4 the
   // Ipatov port noise.
@@ -151,7 +187,7 @@ module korcula_rrx_tb;
     $readmemh({path, ".underrun_report.hex"}, underrun_report);
     $readmemh({path, ".underrun_cir.hex"}, underrun_cir);
     if ($isunknown(underrun_report[UNDERRUN_ROWS * (seg_count + 1) - 1]))
-      $fatal(1, "case %s: underrun report rows missing", case_name);
+      `BENCH_FATAL(("case %s: underrun report rows missing", case_name));
   endtask
 
   task automatic load_case(string name);
@@ -172,7 +208,7 @@ module korcula_rrx_tb;
     num_beats = int'(case_meta[3]);
     if ($isunknown(case_meta[3]) || num_beats != seg_count * seg_beats || num_beats > MAX_BEATS ||
         seg_count * num_taps > MAX_WORDS || seg_count < 1 || seg_count > 4)
-      $fatal(1, "case %s: unusable meta file", name);
+      `BENCH_FATAL(("case %s: unusable meta file", name));
     $display("case %s: %0d taps, %0d x %0d beats", name, num_taps, seg_count, seg_beats);
   endtask
 
@@ -232,15 +268,15 @@ module korcula_rrx_tb;
   always @(negedge clk_core) begin
     if (checking) begin
       if ($isunknown(report_valid) || $isunknown(readback_valid))
-        $error("report_valid or readback_valid unknown at cycle %0d", core_cycle);
+        `BENCH_ERROR(("report_valid or readback_valid unknown at cycle %0d", core_cycle));
       if (!core_reset_seen[1] && (report_valid || readback_valid))
-        $error("report_valid %b readback_valid %b in core reset at cycle %0d", report_valid, readback_valid, core_cycle);
+        `BENCH_ERROR(("report_valid %b readback_valid %b in core reset at cycle %0d", report_valid, readback_valid, core_cycle));
       if (report_held && core_reset_seen == 2'b11 && !abort_sent &&
           (report_valid !== 1'b1 || report_data !== report_held_data))
-        $error("report word %h changed or withdrawn before it was taken (cycle %0d)", report_held_data, core_cycle);
+        `BENCH_ERROR(("report word %h changed or withdrawn before it was taken (cycle %0d)", report_held_data, core_cycle));
       if (readback_held && core_reset_seen == 2'b11 &&
           (readback_valid !== 1'b1 || readback_data !== readback_held_data))
-        $error("readback word %h changed or withdrawn before it was taken (cycle %0d)", readback_held_data, core_cycle);
+        `BENCH_ERROR(("readback word %h changed or withdrawn before it was taken (cycle %0d)", readback_held_data, core_cycle));
     end
 
     report_ready = ready_for(report_mode, 0, report_valid, report_data[63:60]);
@@ -350,9 +386,9 @@ module korcula_rrx_tb;
       expect_valid = ring_clean_edges >= 4 && history_valid[entry];
       if (ring_clean_edges == 0) ring_zero_window = 1'b1;
       if (ring_out_valid !== expect_valid)
-        $error("ring_out_valid %b, expected %b (ring edge %0d)", ring_out_valid, expect_valid, ring_edge);
+        `BENCH_ERROR(("ring_out_valid %b, expected %b (ring edge %0d)", ring_out_valid, expect_valid, ring_edge));
       if (ring_zero_window && ring_out_valid === 1'b0 && ring_out_data !== 8'h00)
-        $error("ring_out_data %h after a ring reset, expected 00", ring_out_data);
+        `BENCH_ERROR(("ring_out_data %h after a ring reset, expected 00", ring_out_data));
       if (ring_out_valid === 1'b1) ring_zero_window = 1'b0;
       if (expect_valid && ring_out_valid === 1'b1) begin
         position = history_position[entry];
@@ -365,16 +401,16 @@ module korcula_rrx_tb;
         ours = complete && in_header[4:0] == NODE && !in_header[6];
         if (!ours || position == 1) begin
           if (ring_out_data !== in_byte)
-            $error("ring byte %h left as %h, expected unchanged (position %0d)", in_byte, ring_out_data, position);
+            `BENCH_ERROR(("ring byte %h left as %h, expected unchanged (position %0d)", in_byte, ring_out_data, position));
         end else if (position == 0) begin
           if (ring_out_data[7] !== in_byte[7] || ring_out_data[6] !== 1'b1 || ring_out_data[4:0] !== in_byte[4:0])
-            $error("served header %h left as %h", in_byte, ring_out_data);
+            `BENCH_ERROR(("served header %h left as %h", in_byte, ring_out_data));
           history_header_out[header] = ring_out_data;
         end else begin
           if (!in_header[7] && ring_out_data !== in_byte)
-            $error("write data %h left as %h, expected unchanged", in_byte, ring_out_data);
+            `BENCH_ERROR(("write data %h left as %h, expected unchanged", in_byte, ring_out_data));
           if (in_header[7] && history_header_out[header][5] && ring_out_data !== 8'h00)
-            $error("refused read returned %h, expected 00", ring_out_data);
+            `BENCH_ERROR(("refused read returned %h, expected 00", ring_out_data));
         end
         if (history_tag[entry] != 0) begin
           if (position == 0) begin
@@ -432,7 +468,7 @@ module korcula_rrx_tb;
     bit ok;
     ring_send(header, address, data, 1'b0, tag);
     ring_wait(tag, 60 + ring_queue.size(), ok, header_out, data_out);
-    if (!ok) $error("ring packet %h %h %h never came back", header, address, data);
+    if (!ok) `BENCH_ERROR(("ring packet %h %h %h never came back", header, address, data));
   endtask
 
   // registers
@@ -450,9 +486,9 @@ module korcula_rrx_tb;
 
   function automatic bit check_refusal(logic [7:0] header_out, int refusal, string what);
     if (header_out[6] !== 1'b1)
-      $error("%s: header %h not marked served", what, header_out);
-    if (refusal == ACCEPT && header_out[5] !== 1'b0) $error("%s: refused, expected accepted", what);
-    if (refusal == REFUSE && header_out[5] !== 1'b1) $error("%s: accepted, expected refused", what);
+      `BENCH_ERROR(("%s: header %h not marked served", what, header_out));
+    if (refusal == ACCEPT && header_out[5] !== 1'b0) `BENCH_ERROR(("%s: refused, expected accepted", what));
+    if (refusal == REFUSE && header_out[5] !== 1'b1) `BENCH_ERROR(("%s: accepted, expected refused", what));
     return header_out[5];
   endfunction
 
@@ -460,7 +496,7 @@ module korcula_rrx_tb;
     logic [7:0] header_out, data_out;
     ring_access({3'b000, NODE}, address, data, header_out, data_out);
     refused = check_refusal(header_out, refusal, $sformatf("write %h to %h", data, address));
-    if (data_out !== data) $error("write %h to %h returned data %h", data, address, data_out);
+    if (data_out !== data) `BENCH_ERROR(("write %h to %h returned data %h", data, address, data_out));
     if (!refused && address < 8'h2B) begin
       shadow[address] = data;
       shadow_known[address] = 1'b1;
@@ -478,17 +514,17 @@ module korcula_rrx_tb;
     ring_access({3'b100, NODE}, address, 8'h5A, header_out, value);
     refused = check_refusal(header_out, refusal, $sformatf("read of %h", address));
     if (refused) begin
-      if (value !== 8'h00) $error("refused read of %h returned %h", address, value);
+      if (value !== 8'h00) `BENCH_ERROR(("refused read of %h returned %h", address, value));
     end else if (address < 8'h10 || address == COMMAND) begin
-      if (value !== 8'h00) $error("read of %h returned %h, expected 00", address, value);
+      if (value !== 8'h00) `BENCH_ERROR(("read of %h returned %h, expected 00", address, value));
     end else if (address < 8'h2B) begin
       if (shadow_known[address] && value !== shadow[address])
-        $error("read of %h returned %h, expected %h", address, value, shadow[address]);
+        `BENCH_ERROR(("read of %h returned %h, expected %h", address, value, shadow[address]));
     end else if (address == STATUS) begin
-      assert (status_legal(value)) else $error("illegal STATUS %b", value);
+      assert (status_legal(value)) else `BENCH_ERROR(("illegal STATUS %b", value));
     end else if (address == TAP_GROUPS) begin
       if (expected_tap_groups >= 0 && value !== 8'(expected_tap_groups))
-        $error("TAP_GROUPS reads %0d, the case has %0d taps", value, num_taps);
+        `BENCH_ERROR(("TAP_GROUPS reads %0d, the case has %0d taps", value, num_taps));
     end
   endtask
 
@@ -501,7 +537,7 @@ module korcula_rrx_tb;
       read_status(word);
       if ((word & mask) === value) return;
     end
-    $error("STATUS never showed %s (last %b)", what, word);
+    `BENCH_ERROR(("STATUS never showed %s (last %b)", what, word));
   endtask
 
   // background STATUS reads
@@ -518,7 +554,7 @@ module korcula_rrx_tb;
         data = 8'(random_word(3));
         ring_access(8'h0C, COMMAND, data, header_out, data_out);
         if (header_out !== 8'h0C || data_out !== data)
-          $error("packet for node 0C left as %h .. %h", header_out, data_out);
+          `BENCH_ERROR(("packet for node 0C left as %h .. %h", header_out, data_out));
       end
     end
   endtask
@@ -635,27 +671,27 @@ module korcula_rrx_tb;
     verdict_offer_cycle = -1;
     issue(START);
     wait_status(8'h01, 8'h01, 20, word, "busy after a start");
-    if ((word & 8'h7E) != 8'h00) $error("STATUS %b right after a start, expected only busy and ready", word);
+    if ((word & 8'h7E) != 8'h00) `BENCH_ERROR(("STATUS %b right after a start, expected only busy and ready", word));
     core_cycles(80);
   endtask
 
   task automatic wait_words(int count, int cycles);
     for (int i = 0; i < cycles && report_words.size() < count; i++) @(negedge clk_core);
     if (report_words.size() < count)
-      $error("%0d of %0d report words after %0d cycles", report_words.size(), count, cycles);
+      `BENCH_ERROR(("%0d of %0d report words after %0d cycles", report_words.size(), count, cycles));
   endtask
 
   task automatic check_report();
     wait_words(seg_count + 1, 20000);
     core_cycles(40);
     if (report_words.size() != seg_count + 1)
-      $error("case %s: %0d report words, expected %0d", case_name, report_words.size(), seg_count + 1);
+      `BENCH_ERROR(("case %s: %0d report words, expected %0d", case_name, report_words.size(), seg_count + 1));
     for (int i = 0; i <= seg_count && i < report_words.size(); i++)
       if (report_words[i] !== case_report[i])
-        $error("case %s: report word %0d is %h, expected %h", case_name, i, report_words[i], case_report[i]);
+        `BENCH_ERROR(("case %s: report word %0d is %h, expected %h", case_name, i, report_words[i], case_report[i]));
     for (int i = 0; i < seg_count && i < report_words.size(); i++)
       if (report_words[i][52:48] !== 5'd0)
-        $error("case %s: segment word %h has bits 52:48 set", case_name, report_words[i]);
+        `BENCH_ERROR(("case %s: segment word %h has bits 52:48 set", case_name, report_words[i]));
     check_pass_rule();
     check_rule_fields();
   endtask
@@ -670,11 +706,11 @@ module korcula_rrx_tb;
     for (int s = 0; s < seg_count; s++) begin
       passes[s] = report_words[s][54];
       if (report_words[s][54] !== (&report_words[s][57:55] && !report_words[s][53]))
-        $error("case %s: segment word %h breaks the pass rule", case_name, report_words[s]);
+        `BENCH_ERROR(("case %s: segment word %h breaks the pass rule", case_name, report_words[s]));
     end
     verdict = report_words[seg_count];
     if (verdict[59:56] !== passes || verdict[55] !== (passes == 4'((1 << seg_count) - 1) && !verdict[54]))
-      $error("case %s: verdict %h does not follow its segment words", case_name, verdict);
+      `BENCH_ERROR(("case %s: verdict %h does not follow its segment words", case_name, verdict));
   endtask
 
   // flags and verdict bits of the clip rule cases
@@ -716,14 +752,14 @@ module korcula_rrx_tb;
   task automatic check_fields(int s, logic [4:0] expected);
     if (report_words.size() <= s) return;  // check_report has flagged it
     if (report_words[s][57:53] !== expected)
-      $error("case %s: segment %0d bits 57:53 are %b, expected %b", case_name, s, report_words[s][57:53], expected);
+      `BENCH_ERROR(("case %s: segment %0d bits 57:53 are %b, expected %b", case_name, s, report_words[s][57:53], expected));
   endtask
 
   // bits 59:55 of the verdict: segment pass bits and measurement pass
   task automatic check_verdict_fields(logic [4:0] expected);
     if (report_words.size() <= seg_count) return;  // check_report has flagged it
     if (report_words[seg_count][59:55] !== expected)
-      $error("case %s: verdict bits 59:55 are %b, expected %b", case_name, report_words[seg_count][59:55], expected);
+      `BENCH_ERROR(("case %s: verdict bits 59:55 are %b, expected %b", case_name, report_words[seg_count][59:55], expected));
   endtask
 
   // clipped bit of each segment word, segment s in bit s
@@ -731,7 +767,7 @@ module korcula_rrx_tb;
     if (report_words.size() < seg_count) return;  // check_report has flagged it
     for (int s = 0; s < seg_count; s++)
       if (report_words[s][53] !== expected[s])
-        $error("case %s: segment %0d clipped bit %b, expected %b", case_name, s, report_words[s][53], expected[s]);
+        `BENCH_ERROR(("case %s: segment %0d clipped bit %b, expected %b", case_name, s, report_words[s][53], expected[s]));
   endtask
 
   function automatic bit on_rail(logic [31:0] tap);
@@ -744,7 +780,7 @@ module korcula_rrx_tb;
     verdict = case_report[seg_count];
     expected = {1'b1, refused, 2'b00, underrun, verdict[55] && !underrun, 2'b10};
     wait_status(8'h03, 8'h02, 20, word, "done");
-    if (word !== expected) $error("STATUS %b after the verdict, expected %b", word, expected);
+    if (word !== expected) `BENCH_ERROR(("STATUS %b after the verdict, expected %b", word, expected));
   endtask
 
   task automatic measure(int mode);
@@ -763,11 +799,13 @@ module korcula_rrx_tb;
     for (int i = 0; i < 40000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
     core_cycles(20);
     if (readback_words.size() != num_taps)
-      $error("case %s segment %0d: %0d readback words, expected %0d", case_name, segment, readback_words.size(), num_taps);
+      `BENCH_ERROR(("case %s segment %0d: %0d readback words, expected %0d", case_name, segment,
+                    readback_words.size(), num_taps));
     for (int k = 0; k < num_taps && k < readback_words.size(); k++) begin
       expected = case_cir[segment * num_taps + k];
       if (readback_words[k] !== expected)
-        $error("case %s segment %0d tap %0d reads back %h, expected %h", case_name, segment, k, readback_words[k], expected);
+        `BENCH_ERROR(("case %s segment %0d tap %0d reads back %h, expected %h", case_name, segment, k,
+                      readback_words[k], expected));
     end
     wait_status(8'h20, 8'h00, 20, word, "the readback finished");
   endtask
@@ -789,8 +827,8 @@ module korcula_rrx_tb;
     readbacks = readback_words.size();
     core_cycles(cycles);
     if (report_words.size() != reports || readback_words.size() != readbacks)
-      $error("%s: %0d report and %0d readback words appeared", what,
-             report_words.size() - reports, readback_words.size() - readbacks);
+      `BENCH_ERROR(("%s: %0d report and %0d readback words appeared", what,
+                    report_words.size() - reports, readback_words.size() - readbacks));
   endtask
 
   // resets
@@ -854,7 +892,7 @@ module korcula_rrx_tb;
     real rate;
     load_case(workload_case);
     if (workload_taps > 0 && num_taps != workload_taps)
-      $fatal(1, "case %s has %0d taps, the run is for %0d", case_name, num_taps, workload_taps);
+      `BENCH_FATAL(("case %s has %0d taps, the run is for %0d", case_name, num_taps, workload_taps));
     program_case();
     start_measurement();
     send_beats(SPREAD, 0, num_beats);
@@ -866,11 +904,11 @@ module korcula_rrx_tb;
     $display("FIGURE pulse_rate_mhz %0.2f", rate);
     $display("FIGURE verdict_latency_cycles %0d", latency);
     if (verdict_offer_cycle < 0 || latency > bound)
-      $error("verdict offered %0d cycles after the last beat, bound %0d", latency, bound);
+      `BENCH_ERROR(("verdict offered %0d cycles after the last beat, bound %0d", latency, bound));
     if (latency > latency_limit)
-      $error("verdict offered %0d cycles after the last beat, limit %0d", latency, latency_limit);
+      `BENCH_ERROR(("verdict offered %0d cycles after the last beat, limit %0d", latency, latency_limit));
     if (rate < rate_limit_mhz)
-      $error("beats taken at %0.2f MHz, limit %0.2f MHz", rate, rate_limit_mhz);
+      `BENCH_ERROR(("beats taken at %0.2f MHz, limit %0.2f MHz", rate, rate_limit_mhz));
     readback_all();
   endtask
 
@@ -889,11 +927,11 @@ module korcula_rrx_tb;
     ring_send({3'b000, NODE}, COMMAND, START, 1'b0, tag);
     check_report();
     ring_wait(tag, 60, ok, header_out, data_out);
-    if (!ok) $error("start right after the verdict never came back");
+    if (!ok) `BENCH_ERROR(("start right after the verdict never came back"));
     void'(check_refusal(header_out, ACCEPT, "start right after the verdict"));
     report_words.delete();
     wait_status(8'h01, 8'h01, 20, word, "busy");
-    if (word !== 8'h81) $error("STATUS %b after the second start, expected 10000001", word);
+    if (word !== 8'h81) `BENCH_ERROR(("STATUS %b after the second start, expected 10000001", word));
     core_cycles(80);
 
     load_case("noisefloor");
@@ -921,7 +959,7 @@ module korcula_rrx_tb;
     check_clipped(4'b0000);
     readback_all();
     if (readback_words.size() > 30 && readback_words[30] !== 32'h80007FFF)
-      $error("railpass: tap 30 reads back %h, expected 80007fff", readback_words[30]);
+      `BENCH_ERROR(("railpass: tap 30 reads back %h, expected 80007fff", readback_words[30]));
   endtask
 
   // The second case is started right after the verdict of the first, with
@@ -946,7 +984,7 @@ module korcula_rrx_tb;
     check_report();
     check_clipped(first_clipped);
     ring_wait(tag, 60, ok, header_out, data_out);
-    if (!ok) $error("start right after the verdict of %s never came back", first);
+    if (!ok) `BENCH_ERROR(("start right after the verdict of %s never came back", first));
     void'(check_refusal(header_out, ACCEPT, $sformatf("start right after the verdict of %s", first)));
     load_case(second);
     report_words.delete();
@@ -970,7 +1008,7 @@ module korcula_rrx_tb;
     start_measurement();
     send_beats(DENSE, 0, num_beats);
     core_cycles(1500);
-    if (report_words.size() != 0) $error("report words taken while ready was low");
+    if (report_words.size() != 0) `BENCH_ERROR(("report words taken while ready was low"));
     report_mode = STALLS;
     check_report();
     check_done(1'b0, 1'b0);
@@ -984,16 +1022,16 @@ module korcula_rrx_tb;
     readback_mode = STALLS;
     for (int i = 0; i < 40000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
     core_cycles(20);
-    if (readback_words.size() != num_taps) $error("%0d readback words under stalls", readback_words.size());
+    if (readback_words.size() != num_taps) `BENCH_ERROR(("%0d readback words under stalls", readback_words.size()));
     for (int k = 0; k < num_taps && k < readback_words.size(); k++)
       if (readback_words[k] !== case_cir[2 * num_taps + k])
-        $error("stalled readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[2 * num_taps + k]);
+        `BENCH_ERROR(("stalled readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[2 * num_taps + k]));
   endtask
 
   task automatic expect_streaming();
     logic [7:0] word;
     read_status(word);
-    if (word[STREAMING] !== 1'b1) $error("STATUS %b during a stalled readback, expected the readback bit", word);
+    if (word[STREAMING] !== 1'b1) `BENCH_ERROR(("STATUS %b during a stalled readback, expected the readback bit", word));
   endtask
 
   // ready at the exact ring edge after a core reset
@@ -1037,7 +1075,7 @@ module korcula_rrx_tb;
       end
     end
     if (!released) begin
-      $error("ready probe: no release phase found in 60 core cycles");
+      `BENCH_ERROR(("ready probe: no release phase found in 60 core cycles"));
       rst_core_n = 1'b1;
       wait_ready();
       return;
@@ -1045,7 +1083,8 @@ module korcula_rrx_tb;
 
     @(posedge clk_core);
     if (!same_time($realtime + real'(READY_EDGE) * period_ns, rise))
-      $error("ready probe: core edge 13 at %0.3f ns, predicted %0.3f ns", $realtime + real'(READY_EDGE) * period_ns, rise);
+      `BENCH_ERROR(("ready probe: core edge 13 at %0.3f ns, predicted %0.3f ns",
+                    $realtime + real'(READY_EDGE) * period_ns, rise));
 
     // The packet goes into the queue at a ring rising edge, so its header
     // leaves at the next falling edge and its data byte is sampled three ring
@@ -1060,14 +1099,15 @@ module korcula_rrx_tb;
     expect_ready = sample_edge >= 2;
     what = $sformatf("%s at R%0d, ring edge %0.3f ns %s core edge 13", address == STATUS ? "STATUS read" : "abort",
                      sample_edge, offset, phase == RING_AFTER ? "after" : "before");
-    if (!ok) $error("ready probe: %s never came back", what);
+    if (!ok) `BENCH_ERROR(("ready probe: %s never came back", what));
     else if (!same_time(data_sample_time[tag], target))
-      $error("ready probe: %s had its data byte sampled at %0.3f ns, expected %0.3f ns", what, data_sample_time[tag], target);
+      `BENCH_ERROR(("ready probe: %s had its data byte sampled at %0.3f ns, expected %0.3f ns", what,
+                    data_sample_time[tag], target));
     else if (address == STATUS) begin
-      if (header_out[6:5] !== 2'b10) $error("ready probe: %s came back with header %h", what, header_out);
-      assert (status_legal(data_out)) else $error("illegal STATUS %b", data_out);
+      if (header_out[6:5] !== 2'b10) `BENCH_ERROR(("ready probe: %s came back with header %h", what, header_out));
+      assert (status_legal(data_out)) else `BENCH_ERROR(("illegal STATUS %b", data_out));
       if (data_out[READY] !== expect_ready)
-        $error("ready probe: %s reads %b, expected ready %b", what, data_out, expect_ready);
+        `BENCH_ERROR(("ready probe: %s reads %b, expected ready %b", what, data_out, expect_ready));
     end else begin
       void'(check_refusal(header_out, expect_ready ? ACCEPT : REFUSE, $sformatf("ready probe: %s", what)));
     end
@@ -1089,7 +1129,7 @@ module korcula_rrx_tb;
     for (int i = 0; i < 4000 && !(report_valid === 1'b1 && report_words.size() == segment); i++)
       @(negedge clk_core);
     if (report_valid !== 1'b1 || report_data !== case_report[segment] || report_data[53] !== 1'b1)
-      $error("%s: clipped word of segment %0d not offered (valid %b, %h)", name, segment, report_valid, report_data);
+      `BENCH_ERROR(("%s: clipped word of segment %0d not offered (valid %b, %h)", name, segment, report_valid, report_data));
   endtask
 
   // Core reset whose ring packet has its data byte sampled in the middle of
@@ -1118,7 +1158,7 @@ module korcula_rrx_tb;
       placed = offset > 0.3 * period_ns && offset < 0.7 * period_ns;
     end
     if (!placed) begin
-      $error("access after a core reset: no ring edge found in the middle of a core cycle");
+      `BENCH_ERROR(("access after a core reset: no ring edge found in the middle of a core cycle"));
       rst_core_n = 1'b1;
       wait_ready();
       return;
@@ -1130,18 +1170,18 @@ module korcula_rrx_tb;
     rst_core_n = 1'b1;
     @(posedge clk_core);
     if (!same_time($realtime + period_ns, edge_one))
-      $error("access after a core reset: core edge 1 at %0.3f ns, predicted %0.3f ns", $realtime + period_ns, edge_one);
+      `BENCH_ERROR(("access after a core reset: core edge 1 at %0.3f ns, predicted %0.3f ns", $realtime + period_ns, edge_one));
     ring_wait(tag, 20, ok, header_out, data_out);
 
     if (address == COMMAND) what = $sformatf("command %h", data);
     else what = $sformatf("write of %h to %h", data, address);
     what = $sformatf("%s, %0.3f ns after core edge 1", what, offset);
-    if (!ok) $error("access after a core reset: %s never came back", what);
+    if (!ok) `BENCH_ERROR(("access after a core reset: %s never came back", what));
     else if (!same_time(data_sample_time[tag], target))
-      $error("access after a core reset: %s had its data byte sampled at %0.3f ns, expected %0.3f ns", what,
-             data_sample_time[tag], target);
+      `BENCH_ERROR(("access after a core reset: %s had its data byte sampled at %0.3f ns, expected %0.3f ns", what,
+                    data_sample_time[tag], target));
     refused = check_refusal(header_out, refusal, $sformatf("access after a core reset: %s", what));
-    if (data_out !== data) $error("access after a core reset: %s returned data %h", what, data_out);
+    if (data_out !== data) `BENCH_ERROR(("access after a core reset: %s returned data %h", what, data_out));
     if (!refused && address < 8'h2B) begin
       shadow[address] = data;
       shadow_known[address] = 1'b1;
@@ -1192,7 +1232,7 @@ module korcula_rrx_tb;
     start_measurement();
     send_beats(DENSE, 0, num_beats);
     for (int i = 0; i < 2000 && report_valid !== 1'b1; i++) @(negedge clk_core);
-    if (report_valid !== 1'b1) $error("no report word offered");
+    if (report_valid !== 1'b1) `BENCH_ERROR(("no report word offered"));
     core_reset(3);
     report_mode = HIGH;
     wait_ready();
@@ -1202,7 +1242,7 @@ module korcula_rrx_tb;
     write(READBACK_SEG, 8'h01);
     issue(READBACK);
     for (int i = 0; i < 2000 && readback_valid !== 1'b1; i++) @(negedge clk_core);
-    if (readback_valid !== 1'b1) $error("no readback word offered");
+    if (readback_valid !== 1'b1) `BENCH_ERROR(("no readback word offered"));
     core_reset(3);
     readback_mode = HIGH;
     wait_ready();
@@ -1213,7 +1253,7 @@ module korcula_rrx_tb;
     issue(READBACK);
     for (int i = 0; i < 2000 && readback_words.size() < 40; i++) @(negedge clk_core);
     core_reset(3);
-    if (readback_words.size() >= num_taps) $error("readback finished before the core reset");
+    if (readback_words.size() >= num_taps) `BENCH_ERROR(("readback finished before the core reset"));
     wait_ready();
     expect_silence(400, "after a core reset in a running readback");
     measure(SPREAD);
@@ -1253,7 +1293,7 @@ module korcula_rrx_tb;
       core_cycles(delay);
       core_reset(2 + delay % 7);
       ring_wait(tag, 60, ok, header_out, data_out);
-      if (!ok) $error("start before a core reset never came back");
+      if (!ok) `BENCH_ERROR(("start before a core reset never came back"));
       wait_ready();
       wait_core_word_cleared();
       read_status(word);
@@ -1339,17 +1379,17 @@ module korcula_rrx_tb;
         ring_reset(3);
         ring_send({3'b000, NODE}, READBACK_SEG, 8'h03, 1'b0, tag);
         ring_wait(tag, 60, ok, header_out, data_out);
-        if (!ok) $error("write in the first ring cycle after reset never came back");
+        if (!ok) `BENCH_ERROR(("write in the first ring cycle after reset never came back"));
         void'(check_refusal(header_out, ACCEPT, "write in the first ring cycle after reset"));
         shadow[READBACK_SEG] = 8'h03;
         read_register(READBACK_SEG, ACCEPT, word);
         ring_reset(2);
         ring_send({3'b100, NODE}, STATUS, 8'h00, 1'b0, tag);
         ring_wait(tag, 60, ok, header_out, word);
-        if (!ok) $error("STATUS read in the first ring cycle after reset never came back");
+        if (!ok) `BENCH_ERROR(("STATUS read in the first ring cycle after reset never came back"));
         void'(check_refusal(header_out, ACCEPT, "STATUS read in the first ring cycle after reset"));
-        assert (status_legal(word)) else $error("illegal STATUS %b after a ring reset", word);
-        if ((word & 8'h7E) != 8'h00) $error("STATUS %b after a ring reset in a measurement, expected zero or busy", word);
+        assert (status_legal(word)) else `BENCH_ERROR(("illegal STATUS %b after a ring reset", word));
+        if ((word & 8'h7E) != 8'h00) `BENCH_ERROR(("STATUS %b after a ring reset in a measurement, expected zero or busy", word));
       end
     join
     check_report();
@@ -1383,20 +1423,20 @@ module korcula_rrx_tb;
       $display("ring reset %0d cycles after the start's data byte: %s", offset, word[BUSY] ? "taken" : "lost");
       if (word[BUSY]) begin
         taken++;
-        if (word !== 8'h81) $error("STATUS %b after a start taken across a ring reset, expected 10000001", word);
-        if (offset <= 0) $error("start taken although its data byte met the ring reset");
+        if (word !== 8'h81) `BENCH_ERROR(("STATUS %b after a start taken across a ring reset, expected 10000001", word));
+        if (offset <= 0) `BENCH_ERROR(("start taken although its data byte met the ring reset"));
         core_cycles(80);
         send_beats(DENSE, 0, num_beats);
         check_report();
         check_done(1'b0, 1'b0);
       end else begin
         if (word !== idle_word)
-          $error("STATUS %b after a start lost to a ring reset, expected %b as before", word, idle_word);
+          `BENCH_ERROR(("STATUS %b after a start lost to a ring reset, expected %b as before", word, idle_word));
         repeat (10) @(negedge clk_ring);
         read_status(word);
-        if (word[BUSY]) $error("busy rose late after a ring reset at offset %0d", offset);
+        if (word[BUSY]) `BENCH_ERROR(("busy rose late after a ring reset at offset %0d", offset));
         expect_silence(50, "after a start that was not taken");
-        if (offset >= 12) $error("start not taken with the ring reset %0d cycles after it", offset);
+        if (offset >= 12) `BENCH_ERROR(("start not taken with the ring reset %0d cycles after it", offset));
       end
     end
     $display("ring reset sweep: %0d of 20 starts taken", taken);
@@ -1428,11 +1468,11 @@ module korcula_rrx_tb;
     start_measurement();
     send_beats(DENSE, 0, num_beats);
     for (int i = 0; i < 2000 && report_valid !== 1'b1; i++) @(negedge clk_core);
-    if (report_valid !== 1'b1) $error("no report word offered");
+    if (report_valid !== 1'b1) `BENCH_ERROR(("no report word offered"));
     abort_sent = 1'b1;
     issue(ABORT);
     wait_status(8'h13, 8'h10, 20, word, "aborted in detection");
-    if (report_valid !== 1'b0) $error("report word still offered after an abort");
+    if (report_valid !== 1'b0) `BENCH_ERROR(("report word still offered after an abort"));
     report_mode = HIGH;
     expect_silence(500, "after an abort in detection");
     abort_sent = 1'b0;
@@ -1445,7 +1485,7 @@ module korcula_rrx_tb;
     issue(ABORT);
     repeat (20) @(negedge clk_ring);
     read_status(word);
-    if (word[ABORTED] || !word[BUSY]) $error("STATUS %b after an abort with the verdict offered", word);
+    if (word[ABORTED] || !word[BUSY]) `BENCH_ERROR(("STATUS %b after an abort with the verdict offered", word));
     report_mode = HIGH;
     check_report();
     check_done(1'b0, 1'b0);
@@ -1465,10 +1505,10 @@ module korcula_rrx_tb;
     readback_mode = STALLS;
     for (int i = 0; i < 20000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
     core_cycles(20);
-    if (readback_words.size() != num_taps) $error("%0d readback words after an abort", readback_words.size());
+    if (readback_words.size() != num_taps) `BENCH_ERROR(("%0d readback words after an abort", readback_words.size()));
     for (int k = 0; k < num_taps && k < readback_words.size(); k++)
       if (readback_words[k] !== case_cir[num_taps + k])
-        $error("readback tap %0d after an abort: %h, expected %h", k, readback_words[k], case_cir[num_taps + k]);
+        `BENCH_ERROR(("readback tap %0d after an abort: %h, expected %h", k, readback_words[k], case_cir[num_taps + k]));
     readback_mode = HIGH;
     check_done(1'b0, 1'b0);
 
@@ -1493,7 +1533,7 @@ module korcula_rrx_tb;
     abort_sent = 1'b1;
     issue(ABORT);
     wait_status(8'h13, 8'h10, 20, word, "aborted with a clipped word offered");
-    if (report_valid !== 1'b0) $error("clipped word still offered after an abort");
+    if (report_valid !== 1'b0) `BENCH_ERROR(("clipped word still offered after an abort"));
     report_mode = HIGH;
     expect_silence(500, "after an abort with a clipped word offered");
     abort_sent = 1'b0;
@@ -1571,12 +1611,12 @@ module korcula_rrx_tb;
     run_case("rebound", DENSE, 1'b1);
     check_clipped(4'b0001);
     foreach (readback_words[k])
-      if (on_rail(readback_words[k])) $error("rebound: tap %0d ends on a rail (%h)", k, readback_words[k]);
+      if (on_rail(readback_words[k])) `BENCH_ERROR(("rebound: tap %0d ends on a rail (%h)", k, readback_words[k]));
     run_case("rail", SPREAD, 1'b1);
     check_clipped(4'b0000);
     rails = 0;
     foreach (readback_words[k]) rails += on_rail(readback_words[k]);
-    if (rails == 0) $error("rail: no tap ends on a rail");
+    if (rails == 0) `BENCH_ERROR(("rail: no tap ends on a rail"));
   endtask
 
   // No path: the threshold lies above the peak, so found is clear, while the
@@ -1587,14 +1627,14 @@ module korcula_rrx_tb;
     if (report_words.size() != 2) return;  // check_report has flagged it
     segment = report_words[0];
     verdict = report_words[1];
-    if (segment[57] !== 1'b0) $error("nopath: segment word %h has found set", segment);
-    if (segment[56] !== 1'b1) $error("nopath: segment word %h fails the index check", segment);
-    if (segment[55] !== 1'b1) $error("nopath: segment word %h fails the amplitude check", segment);
-    if (segment[54] !== 1'b0) $error("nopath: segment word %h passes without a path", segment);
+    if (segment[57] !== 1'b0) `BENCH_ERROR(("nopath: segment word %h has found set", segment));
+    if (segment[56] !== 1'b1) `BENCH_ERROR(("nopath: segment word %h fails the index check", segment));
+    if (segment[55] !== 1'b1) `BENCH_ERROR(("nopath: segment word %h fails the amplitude check", segment));
+    if (segment[54] !== 1'b0) `BENCH_ERROR(("nopath: segment word %h passes without a path", segment));
     if (segment[47:40] !== segment[39:32])
-      $error("nopath: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]);
+      `BENCH_ERROR(("nopath: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]));
     if (verdict[55] !== 1'b0 || verdict[56] !== 1'b0)
-      $error("nopath: verdict %h passes", verdict);
+      `BENCH_ERROR(("nopath: verdict %h passes", verdict));
   endtask
 
   // Threshold overflow: the noise term reaches 2^32, so no tap lies above the
@@ -1605,10 +1645,10 @@ module korcula_rrx_tb;
     check_clipped(4'b0001);
     if (report_words.size() != 2) return;  // check_report has flagged it
     segment = report_words[0];
-    if (segment[57] !== 1'b0) $error("overflow: segment word %h has found set", segment);
-    if (segment[56:55] !== 2'b11) $error("overflow: segment word %h fails the index or amplitude check", segment);
+    if (segment[57] !== 1'b0) `BENCH_ERROR(("overflow: segment word %h has found set", segment));
+    if (segment[56:55] !== 2'b11) `BENCH_ERROR(("overflow: segment word %h fails the index or amplitude check", segment));
     if (segment[47:40] !== segment[39:32])
-      $error("overflow: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]);
+      `BENCH_ERROR(("overflow: first path %0d, expected the peak index %0d", segment[47:40], segment[39:32]));
   endtask
 
   // The amplitude check compares powers, so twice the signal and twice the
@@ -1620,17 +1660,19 @@ module korcula_rrx_tb;
     run_case("doublelevel", SPREAD, 1'b1);
     twice = report_words;
     if (single.size() != 3 || twice.size() != 3) begin
-      $error("level: %0d and %0d report words, expected 3 each", single.size(), twice.size());
+      `BENCH_ERROR(("level: %0d and %0d report words, expected 3 each", single.size(), twice.size()));
       return;
     end
     for (int s = 0; s < 2; s++) begin
       if (twice[s][55] !== single[s][55])
-        $error("level: segment %0d amplitude check %b at the double level, %b at the single", s, twice[s][55], single[s][55]);
+        `BENCH_ERROR(("level: segment %0d amplitude check %b at the double level, %b at the single", s,
+                      twice[s][55], single[s][55]));
       if (34'(twice[s][31:0]) !== 34'(single[s][31:0]) * 34'd4)
-        $error("level: segment %0d peak power %0d at the double level, expected 4 x %0d", s, twice[s][31:0], single[s][31:0]);
+        `BENCH_ERROR(("level: segment %0d peak power %0d at the double level, expected 4 x %0d", s,
+                      twice[s][31:0], single[s][31:0]));
     end
     if (twice[2][59:55] !== single[2][59:55])
-      $error("level: verdict pass bits %b at the double level, %b at the single", twice[2][59:55], single[2][59:55]);
+      `BENCH_ERROR(("level: verdict pass bits %b at the double level, %b at the single", twice[2][59:55], single[2][59:55]));
   endtask
 
   // underruns
@@ -1669,13 +1711,13 @@ module korcula_rrx_tb;
         if (response_header_seen[probe[i]] && !response_header[probe[i]][5]) taken = i;
     end
     if (!response_header_seen[tag] || response_header[tag][6:5] !== 2'b10)
-      $fatal(1, "underrun: start not accepted at the ring (header %h)", response_header[tag]);
-    if (taken < 0) $fatal(1, "underrun: the registers stayed locked after the start");
+      `BENCH_FATAL(("underrun: start not accepted at the ring (header %h)", response_header[tag]));
+    if (taken < 0) `BENCH_FATAL(("underrun: the registers stayed locked after the start"));
     $display("underrun: write %0d behind the start was the first accepted", taken);
     send_beats(DENSE, 0, num_beats);
     for (int i = 0; i < PROBES; i++) begin
       ring_wait(probe[i], 60, ok, header_out, data_out);
-      if (!ok) $error("underrun: write %0d behind the start never came back", i);
+      if (!ok) `BENCH_ERROR(("underrun: write %0d behind the start never came back", i));
     end
     ring_wait(tag, 5, ok, header_out, data_out);
     void'(check_refusal(header_out, ACCEPT, "start ahead of the underrun beats"));
@@ -1683,7 +1725,7 @@ module korcula_rrx_tb;
     wait_words(seg_count + 1, 20000);
     core_cycles(40);
     if (report_words.size() != seg_count + 1) begin
-      $error("underrun: %0d report words, expected %0d", report_words.size(), seg_count + 1);
+      `BENCH_ERROR(("underrun: %0d report words, expected %0d", report_words.size(), seg_count + 1));
       return;
     end
     verdict = report_words[seg_count];
@@ -1691,14 +1733,14 @@ module korcula_rrx_tb;
     $display("underrun: %0d underruns, first beat %0d core cycles after the start's data byte was driven",
              underruns, first_beat_cycle - start_cycle);
     if (underruns < 1 || underruns > FIRST_BLOCK)
-      $error("underrun: count %0d, expected 1 to %0d", underruns, FIRST_BLOCK);
-    if (verdict[54] !== 1'b1) $error("underrun: verdict %h without the underrun flag", verdict);
-    if (verdict[55] !== 1'b0) $error("underrun: verdict %h passes with underruns", verdict);
+      `BENCH_ERROR(("underrun: count %0d, expected 1 to %0d", underruns, FIRST_BLOCK));
+    if (verdict[54] !== 1'b1) `BENCH_ERROR(("underrun: verdict %h without the underrun flag", verdict));
+    if (verdict[55] !== 1'b0) `BENCH_ERROR(("underrun: verdict %h passes with underruns", verdict));
     row = underruns < UNDERRUN_ROWS ? underruns : UNDERRUN_ROWS - 1;
     for (int i = 0; i <= seg_count; i++) begin
       expected = underrun_report[row * (seg_count + 1) + i];
       if (report_words[i] !== expected)
-        $error("underrun: report word %0d is %h, expected %h (row %0d)", i, report_words[i], expected, row);
+        `BENCH_ERROR(("underrun: report word %0d is %h, expected %h (row %0d)", i, report_words[i], expected, row));
     end
     check_done(1'b0, 1'b1);
     for (int k = 0; k < seg_count * num_taps; k++) case_cir[k] = underrun_cir[row * seg_count * num_taps + k];
@@ -1731,14 +1773,14 @@ module korcula_rrx_tb;
       command(START, ACCEPT, refused);
       if (round == 0) begin
         wait_status(8'h40, 8'h40, 20, word, "refused after a start sent to a busy core");
-        if (word !== 8'hC1) $error("STATUS %b after a start sent to a busy core, expected 11000001", word);
+        if (word !== 8'hC1) `BENCH_ERROR(("STATUS %b after a start sent to a busy core, expected 11000001", word));
       end
       issue(ABORT);
       wait_status(8'h11, 8'h10, 20, word, "aborted after a refused start");
-      if (word !== 8'hD0) $error("STATUS %b after an abort behind a refused start, expected 11010000", word);
+      if (word !== 8'hD0) `BENCH_ERROR(("STATUS %b after an abort behind a refused start, expected 11010000", word));
       random_beats(2 * num_beats);
       expect_silence(300, "after an abort behind a refused start");
-      if (report_words.size() != 0) $error("%0d report words after an abort behind a refused start", report_words.size());
+      if (report_words.size() != 0) `BENCH_ERROR(("%0d report words after an abort behind a refused start", report_words.size()));
       measure(DENSE);
       readback_all();
     end
@@ -1757,29 +1799,29 @@ module korcula_rrx_tb;
     for (int i = 0; i < 4000 && readback_words.size() < ready_stop; i++) @(negedge clk_core);
     core_cycles(20);
     if (readback_words.size() != ready_stop || readback_valid !== 1'b1)
-      $error("readback held after %0d words: %0d taken, valid %b", ready_stop, readback_words.size(), readback_valid);
+      `BENCH_ERROR(("readback held after %0d words: %0d taken, valid %b", ready_stop, readback_words.size(), readback_valid));
     expected = {3'b111, 2'b00, case_report[seg_count][55], 2'b10};
     fork
       random_beats(300);
       begin
         command(START, ACCEPT, refused);
         wait_status(8'h40, 8'h40, 20, word, "refused after a start during a readback");
-        if (word !== expected) $error("STATUS %b after a start during a held readback, expected %b", word, expected);
+        if (word !== expected) `BENCH_ERROR(("STATUS %b after a start during a held readback, expected %b", word, expected));
       end
     join
-    if (readback_words.size() != ready_stop) $error("readback words taken while readback_ready was low");
+    if (readback_words.size() != ready_stop) `BENCH_ERROR(("readback words taken while readback_ready was low"));
     readback_mode = HIGH;
     for (int i = 0; i < 4000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
     expect_silence(100, "after the held readback");
     if (readback_words.size() != num_taps)
-      $error("held readback: %0d words, expected %0d", readback_words.size(), num_taps);
+      `BENCH_ERROR(("held readback: %0d words, expected %0d", readback_words.size(), num_taps));
     for (int k = 0; k < num_taps && k < readback_words.size(); k++)
       if (readback_words[k] !== case_cir[num_taps + k])
-        $error("held readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[num_taps + k]);
-    if (report_words.size() != 0) $error("%0d report words after a start refused during a readback", report_words.size());
+        `BENCH_ERROR(("held readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[num_taps + k]));
+    if (report_words.size() != 0) `BENCH_ERROR(("%0d report words after a start refused during a readback", report_words.size()));
     expected[STREAMING] = 1'b0;
     wait_status(8'h20, 8'h00, 20, word, "the readback finished");
-    if (word !== expected) $error("STATUS %b after the held readback, expected %b", word, expected);
+    if (word !== expected) `BENCH_ERROR(("STATUS %b after the held readback, expected %b", word, expected));
 
     load_case("small");
     program_case();
@@ -1806,8 +1848,8 @@ module korcula_rrx_tb;
       ring_send({3'b100, NODE}, 8'(address), 8'hA5, 1'b0, tags[address]);
     for (int address = 0; address < 43; address++) begin
       ring_wait(tags[address], 200, ok, header_out, register_values[address]);
-      if (!ok) $error("read of %h never came back", address);
-      else if (header_out[6:5] !== 2'b10) $error("read of %h came back with header %h", address, header_out);
+      if (!ok) `BENCH_ERROR(("read of %h never came back", address));
+      else if (header_out[6:5] !== 2'b10) `BENCH_ERROR(("read of %h came back with header %h", address, header_out));
     end
   endtask
 
@@ -1857,13 +1899,13 @@ module korcula_rrx_tb;
       $display("ring reset at position %0d, write of %h to %h at %0d to %0d: %s", reset_at, data, address,
                OURS_AT, OURS_AT + 2, outcome);
       if (!right)
-        $error("ring reset at position %0d: register %h reads %h after a write of %h, held %h before (%s)", reset_at,
-               address, value, data, old, must_land ? "must be written" : "must not be written");
+        `BENCH_ERROR(("ring reset at position %0d: register %h reads %h after a write of %h, held %h before (%s)", reset_at,
+                      address, value, data, old, must_land ? "must be written" : "must not be written"));
       for (int a = 0; a < 43; a++) begin
         if (a == int'(address)) continue;
         if (register_values[a] !== (a < 16 ? 8'h00 : shadow[a]))
-          $error("ring reset at position %0d: register %h reads %h, expected %h", reset_at, 8'(a), register_values[a],
-                 a < 16 ? 8'h00 : shadow[a]);
+          `BENCH_ERROR(("ring reset at position %0d: register %h reads %h, expected %h", reset_at, 8'(a), register_values[a],
+                        a < 16 ? 8'h00 : shadow[a]));
       end
       // A write that landed is undone, so the final measurement runs on the
       // case's registers.
@@ -1917,7 +1959,7 @@ module korcula_rrx_tb;
       if (i == 7) header = {3'b011, NODE};
       ring_access(header, SEG_COUNT, 8'h07, header_out, data_out);
       if (header_out !== header || data_out !== 8'h07)
-        $error("packet %h %h %h left as %h .. %h", header, SEG_COUNT, 8'h07, header_out, data_out);
+        `BENCH_ERROR(("packet %h %h %h left as %h .. %h", header, SEG_COUNT, 8'h07, header_out, data_out));
     end
     read_register(SEG_COUNT, ACCEPT, value);
 
@@ -1934,9 +1976,9 @@ module korcula_rrx_tb;
       bit ok;
       ring_wait(tags[i], 5, ok, header_out, data_out);
       if (!ok || header_out[5:0] !== {1'b0, NODE} || !header_out[6])
-        $error("back-to-back packet %0d: ok %b header %h", i, ok, header_out);
-      if (i == 1 && data_out !== 8'h3C) $error("back-to-back read returned %h, expected 3C", data_out);
-      if (i == 3 && data_out !== 8'hC3) $error("back-to-back read returned %h, expected C3", data_out);
+        `BENCH_ERROR(("back-to-back packet %0d: ok %b header %h", i, ok, header_out));
+      if (i == 1 && data_out !== 8'h3C) `BENCH_ERROR(("back-to-back read returned %h, expected 3C", data_out));
+      if (i == 3 && data_out !== 8'hC3) `BENCH_ERROR(("back-to-back read returned %h, expected C3", data_out));
     end
     shadow[8'h12] = 8'h3C;
     shadow[8'h13] = 8'hC3;
@@ -1992,7 +2034,7 @@ module korcula_rrx_tb;
     report_mode = HIGH;
     check_report();
     check_done(1'b1, 1'b0);
-    if (readback_words.size() != 0) $error("a refused readback streamed %0d words", readback_words.size());
+    if (readback_words.size() != 0) `BENCH_ERROR(("a refused readback streamed %0d words", readback_words.size()));
 
     // A command and a write right behind a start meet the same lock, so they
     // must both be refused or both be accepted at the ring.
@@ -2043,13 +2085,14 @@ module korcula_rrx_tb;
     command(READBACK, ACCEPT, refused);
     read_status(word);
     if (word !== {5'b11100, case_report[seg_count][55], 2'b10})
-      $error("STATUS %b with refused commands during a readback", word);
+      `BENCH_ERROR(("STATUS %b with refused commands during a readback", word));
     readback_mode = STALLS;
     for (int i = 0; i < 20000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
     core_cycles(20);
-    if (readback_words.size() != num_taps) $error("%0d readback words", readback_words.size());
+    if (readback_words.size() != num_taps) `BENCH_ERROR(("%0d readback words", readback_words.size()));
     for (int k = 0; k < num_taps && k < readback_words.size(); k++)
-      if (readback_words[k] !== case_cir[k]) $error("readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[k]);
+      if (readback_words[k] !== case_cir[k])
+        `BENCH_ERROR(("readback tap %0d: %h, expected %h", k, readback_words[k], case_cir[k]));
     expect_status({5'b11000, case_report[seg_count][55], 2'b10}, "done after the readback");
 
     write(READBACK_SEG, 8'h03);
@@ -2058,7 +2101,7 @@ module korcula_rrx_tb;
     for (int i = 0; i < 2000 && readback_words.size() < num_taps; i++) @(negedge clk_core);
     expect_silence(50, "after a readback of an unmeasured segment");
     if (readback_words.size() != num_taps)
-      $error("%0d readback words from an unmeasured segment, expected %0d", readback_words.size(), num_taps);
+      `BENCH_ERROR(("%0d readback words from an unmeasured segment, expected %0d", readback_words.size(), num_taps));
 
     // not ready in core reset
     @(negedge clk_core);
@@ -2128,9 +2171,8 @@ module korcula_rrx_tb;
     fork
       begin
         #(watchdog_us * 1000.0);
-        $error("watchdog: test %s still running after %0.0f us", test_name, watchdog_us);
-        $display("BENCH FAIL");
-        $finish;
+        `BENCH_ERROR(("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        finish_run();
       end
     join_none
 
@@ -2160,7 +2202,7 @@ module korcula_rrx_tb;
       "busy":       test_busy();
       "overflow":   check_overflow();
       "ring_reset_registers": test_ring_reset_registers();
-      default:      $fatal(1, "unknown test %s", test_name);
+      default:      `BENCH_FATAL(("unknown test %s", test_name));
     endcase
 
     status_watch = 1'b0;
@@ -2169,8 +2211,10 @@ module korcula_rrx_tb;
     expect_silence(100, "at the end");
     read_status(status_word);
     $display("test %s finished at %0.1f us after %0d background STATUS reads", test_name, $realtime / 1000.0, status_reads);
-    $display("BENCH PASS");
-    $finish;
+    finish_run();
   end
 
 endmodule
+
+`undef BENCH_ERROR
+`undef BENCH_FATAL
