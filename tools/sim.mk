@@ -21,3 +21,27 @@ verdict:
 	        && grep -q "^BENCH PASS" $$log || status=1; \
 	done; \
 	test $$status -eq 0
+
+# End line of a failed run
+# workload_bad is the workload case with one wrong report word, so its run
+# must print exactly one ERROR line, end in BENCH FAIL 1 error and exit
+# non-zero. The same run on workload must end in BENCH PASS and exit 0.
+BENCH_END_DIR = $(BUILD)/bench_end
+BENCH_END_RUN = poppy sim -DFUNCTIONAL $(RTL_FILES) $(BENCH_FILES) $(KIT_MODELS) --top korcula_rrx_tb \
+                +test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: check-bench-end
+check-bench-end:
+	@mkdir -p $(BENCH_END_DIR)
+	$(BENCH_END_RUN) +case=workload_bad > $(BENCH_END_DIR)/workload_bad.log 2>&1; \
+	    status=$$?; grep -E "^ERROR|^BENCH" $(BENCH_END_DIR)/workload_bad.log; echo "exit status $$status"; \
+	    test $$status -ne 0
+	test "$$(grep -c '^ERROR' $(BENCH_END_DIR)/workload_bad.log)" -eq 1
+	grep -q "^ERROR: .*case workload_bad: report word 1 is" $(BENCH_END_DIR)/workload_bad.log
+	grep -qx "BENCH FAIL 1 error" $(BENCH_END_DIR)/workload_bad.log
+	! grep -q "BENCH PASS" $(BENCH_END_DIR)/workload_bad.log
+	$(BENCH_END_RUN) +case=workload > $(BENCH_END_DIR)/workload.log 2>&1; \
+	    status=$$?; grep -E "^ERROR|^BENCH" $(BENCH_END_DIR)/workload.log; echo "exit status $$status"; \
+	    test $$status -eq 0
+	! grep -q -E "^ERROR|BENCH FAIL" $(BENCH_END_DIR)/workload.log
+	test "$$(tail -n 1 $(BENCH_END_DIR)/workload.log)" = "BENCH PASS"
