@@ -23,7 +23,7 @@ include flow/floorplan.mk
 .PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
 .PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
 all: place
-ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict
+ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict check-bench-end
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
