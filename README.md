@@ -253,11 +253,12 @@ Still open, or not checked:
 * Sign-off's RTL comparison rests on random cycles for 31 compare points (the
   detector's cross products); `make equivalence-final` proves all 3,423.
 * The bench list holds twelve runs, the most that sign-off allows, so new
-  cases join existing runs. Most checks report with `$error` and let a run go
-  on, so a failed run can still print `BENCH PASS` at its end; its `ERROR`
-  lines and exit status mark it. The longest runs of the 2.1 bench end at 427
-  us of the 500 us watchdog, and its case files take 911 KB of the 1 MB that
-  the model's tests allow.
+  cases join existing runs. A failed check prints an `ERROR` line and lets
+  the run go on, and the run then ends in `BENCH FAIL` with the count of
+  errors and a non-zero exit status, in sign-off's Verilator runs as in the
+  simulator (`make check-bench-end`, part of `make ci`). The longest runs of
+  the 2.1 bench end at 427 us of the 500 us watchdog, and its case files take
+  911 KB of the 1 MB that the model's tests allow.
 * Not checked: the typical corner against the views, a top routed against the
   abstract, and the kit's stricter antenna deck.
 
