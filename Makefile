@@ -71,6 +71,7 @@ EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUI
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/power.mk
 
 synth: $(BUILD)/synth/korcula_rrx.v
 floorplan: $(BUILD)/layout/2_floorplan.def
