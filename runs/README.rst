@@ -69,6 +69,6 @@ release 2.1, first try      96         release      n/a        n/a    n/a       
 release 2.1 (PASS)          96         sign-off     +0.096     0      +0.081       n/a         0      809,513     ``18_release_2_1.rst``
 2.1 power split, 6.009 ns   96         power        n/a        n/a    n/a          n/a         n/a    809,513     ``20_power_split.rst``
 2.1 power split, 7.011 ns   96         power        n/a        n/a    n/a          n/a         n/a    809,513     ``20_power_split.rst``
-3.0 baseline, 6.009 ns     96         global rt.   +0.355     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
-3.0 baseline, 7.011 ns     96         global rt.   +1.357     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
+3.0 baseline, 6.009 ns      96         global rt.   +0.355     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
+3.0 baseline, 7.011 ns      96         global rt.   +1.357     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
