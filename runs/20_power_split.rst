@@ -431,3 +431,28 @@ What was not measured
   pins in every cycle that does not carry the case's values.
 * The SRAMs' read data is unknown until the first read of each bank (11.7 us),
   and its toggles before then are lost.
+
+Activity behind the 3.0 plan
+----------------------------
+
+``scripts/plan_activity.py`` reads the same final netlist and workload
+waveform and gives two figures that the power and area plan rests on: in how
+many cycles some clock gate of a slice opens, over the run and between the
+slice's first and last beat, and how often the upper bits of the tap
+accumulators change when a tap loads. At both grades (6.009 ns shown, 7.011
+ns in brackets)::
+
+   plan activity: 5581 clk_core cycles
+   plan activity: slice 0 21 gates, some gate open in 43.5% of all cycles; beats in cycles 1805 to 4144,
+       43.8% of them, some gate open in 92.2%
+   plan activity: a 12-bit sum changed in 173003 sum-cycles, its bits 6 and up in 24886 (14.4%)
+   plan activity: a tap (I and Q) changed in 94575 tap-cycles, bits 6 and up of either sum in 21441 (22.7%)
+
+Every slice gives the same within 0.2 points: some gate is open in 43.3 to
+43.5% of all cycles (45.8 to 46.0% at 7.011 ns) and in 92.2% of the cycles of
+the beat phase at both grades, where beats come in 43.8% of the cycles (7 in
+16). Outside the beat phase, before the first beat (1,805 cycles: the ring
+configuration and the start) and after the last (the detection, report and
+readback, 1,436 cycles), the slices' gates are mostly shut. Bits 6 to 11 of a
+sum change in 14.4% of the cycles in which the sum changes, the same at both
+grades since the cycles are the same.
