@@ -1017,3 +1017,259 @@ Release 2.0 keeps the outline. The stages of the 166.4 MHz grade take the
 floorplan utilization to 54.02%, and the spare cells the placed design to
 54.10%, 0.1 point over the band of the freeze. The floorplan check now holds
 the design in the frozen outline between 52% and 55%.
+
+Release 3.0: power and area
+---------------------------
+
+Release 3.0 is a new layout of the release 2.1 function at both grades, in
+the frozen outline, that draws less power and needs fewer cells. Ports, pins,
+pin order, outline, protocols, latencies, both grades and the testbench stay
+as they are. This section plans the changes from the power split of the
+routed 2.1 layout (``runs/20_power_split.rst``) and from main's sources
+through the 2.0 flow to global routing (``runs/21_baseline_3_0.rst``). Power
+is at the typical corner in the testbench's workload run, at 6.009 ns unless
+a figure names 7.011 ns, and every saving below is an estimate until a 3.0
+run measures it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The split gives 21.05 mW at 6.009 ns and 18.83 mW at 7.011 ns, within 0.6%
+of sign-off's 21.17 and 18.94 mW. The timing tool weighs each bank access
+with the square of its probability, because each bank ties MEN to REN on one
+port and to WEN on the other and the tool takes the pins as independent.
+Counted edge by edge from the simulation, the eight banks draw 5.99 mW and
+not 0.65 mW, so the block draws about 26.4 mW at 6.009 ns (23.6 mW at 7.011
+ns). Sign-off's figure carries the same shortfall.
+
+=============================  ========  =====  ====================================================
+Part                           mW        Share  Note
+=============================  ========  =====  ====================================================
+clock network                  12.05     57%    tree from the root 4.84 (buffers and wires 3.70,
+                                                188 ungated flops 1.14), 284 gates 0.93, below the
+                                                gates 6.10 (register clock pins 3.94)
+tap accumulators               9.16      44%    2,304 sum flops, 96 gates, 471 leaf buffers,
+                                                13,882 cells of add logic, share of the root tree
+slices, all                    14.09     67%    eight slices, 1.66 to 1.89 mW each
+banks, counted edges           5.99      n/a    the tool gives 0.65 mW; 111 to 113 reads and 96
+                                                or 97 writes a segment
+ingress                        1.42      7%     0.24 of it on the beat pins' buffers, mostly from
+                                                the testbench's data between beats
+=============================  ========  =====  ====================================================
+
+Inside the beats the accumulators work as tightly as the function allows:
+the tap gates are open in 18.5% of the cycles, the beat rate at the slices,
+and the flops, leaf buffers and add logic spend 2% or less of their power in
+cycles without a beat. What runs in every cycle is the tree from the root to
+the gates, the gates' own clock pins and the 188 ungated flops. The workload
+runs beats in 43.8% of the cycles of its beat phase (7 in 16) and none in
+the 1,805 cycles before it and the 1,436 after it, and some gate of each
+slice is open in 43.5% of all cycles but in 92.2% of the beat phase
+(``scripts/plan_activity.py``). A saving in the tree above the slices' gates
+therefore comes from the cycles between measurements, while one in the
+accumulators' flops comes from the beats themselves.
+
+Slice branch gates
+~~~~~~~~~~~~~~~~~~
+
+Each slice gets a branch gate where its branch leaves the trunk of the tree,
+above its 21 gates and its 12 ungated flops (the stage valids, the clear and
+the add decisions, including the 24 copies of ``entry_continue``). The bank's
+clock pins stay on an ungated tap of the trunk, as in 2.0, because a bank
+must see every edge of its read and write ports.
+
+The branch enable is one flop per slice, on the trunk next to the gate, that
+is set one cycle ahead from what opens a gate of the slice in the next
+cycle: the ingress port register's beat valid (the beat that reaches the
+slice's entry registers a cycle later), each pipeline stage's valid for the
+gate of the stage after it, the core control's flush, read and drain
+commands, the slice's restart condition, the core reset and the abort. It
+also stays set while any ungated stage valid is set, so that the valids are
+clocked back to zero. The 21 gates below keep their enables. The rule that
+every gate's enable implies the branch enable is a property of the RTL: an
+assertion in ``krx_tap_slice`` checks it in every testbench run, and a
+formal proof on the slice alone covers the states that the runs do not
+reach. A gate that opens under a shut branch would drop a load, which the
+bit-exact cases also catch.
+
+Saving. The lower gates' share of the tree from the root is 1.37 mW (0.84 of
+it the tap gates'), the 96 ungated slice flops draw about 0.59 mW at their
+clock pins (the 188 ungated flops draw 1.16 mW), and the 168 lower gates'
+own clock pins about 0.55 mW (the 284 gates draw 0.93 mW). With the branch
+shut in 55% of the cycles, and about 70% of the slices' root share below the
+branch points (the rest is trunk that also clocks the banks), the branch
+gates save about 0.53 + 0.32 + 0.30 = 1.15 mW, less 0.08 mW for the eight
+branch gates and enable flops, so about 1.1 mW at 6.009 ns and 0.9 mW at
+7.011 ns. In the beat phase the branches are open in 92% of the cycles and
+the saving falls to about 0.1 mW. The share of the trunk is an estimate from
+the equal split per sink; the 3.0 tree gives it exactly.
+
+Cost at 6.009 ns. The enable path is one flop on the trunk to one gate, under
+1 ns against about 5.3 ns. Every slice register gets one more gate in its
+clock path, about 0.15 ns at the slow corner, and the banks do not. The bank
+read (the worst path at 6.009 ns, +0.355 ns at global routing) captures that
+much later and gains it. Paths from the slices' capture registers into the
+detector launch that much later and lose it, as do the readback's reads, and
+paths from the ingress into the slices gain it for setup and lose it for
+hold. With 5% OCV the uncommon 0.15 ns adds about 8 ps of pessimism to each
+of those paths. Eight gates, eight flops and about 40 cells of enable logic.
+
+Accumulator upper halves
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A live beat clocks all 24 bits of a tap (a 12-bit I and a 12-bit Q sum), but
+bits 6 to 11 of a sum change in only 14.4% of the loads, and bits 6 to 11 of
+either sum of a tap in 22.7% (``scripts/plan_activity.py``). Each tap's gate
+is therefore split in two: the lower gate clocks bits 0 to 5 of both sums as
+today, and an upper gate clocks bits 6 to 11 of both, enabled on a restart
+or when the carry out of bit 5 of either add differs from its addend's sign.
+The add is written as a 6-bit lower add with its carry and an upper add, so
+the carry is a net of the adder and the enable costs about four cells.
+
+Saving. The sum flops draw 2.57 mW at their clock pins, 1.29 mW in the upper
+halves, of which 77% is saved (0.99 mW). The leaf buffers and wires below the
+tap gates draw 1.43 mW, and the half that moves below the upper gates toggles
+77% less (0.55 mW). The 96 new gates' clock pins cost about 0.31 mW in every
+cycle, 0.14 mW below open branches. Net about 1.3 mW at 6.009 ns and 1.15 mW
+at 7.011 ns, and in the beat phase, where the taps load 2.4 times as often,
+about 3 mW. The estimate takes the clock-pin energy of a sum flop as the same
+whether or not its data changes, which the kit's tables do for the clock pin.
+
+Cost at 6.009 ns. The upper enable leaves the entry registers through the
+polarity XOR and the lower six bits of the add to the gate's clock pin, which
+sees the clock about 0.52 ns before the tap's flops (1.879 against 2.403 ns
+at the slow corner on the 2.1 layout, tap 0 of slice 0). That is about 1.3 ns
+of logic against about 4.9 ns, on a path that stays inside one tap. The
+accumulate loop itself keeps its 2.5 ns. 96 gates and about 384 cells,
+about 6,400 um2 in all, and the leaf buffers below the tap gates fall from
+471 to about 384 (two below each gate of 12 flops, the kit's fanout of 8).
+
+Ungated registers and low-duty gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside the slices, 77 ``clk_core`` flops have no gate (27 in the ingress,
+16 in the detector, 15 in the core control, 10 in the report and readback,
+8 in the STS generator, the reset register) and draw about 0.48 mW at their
+clock pins. The flush command and select, the drain counters and the
+detector's and readback's stage valids get gates that open while the unit
+works or a valid must clear (about eight gates), which saves about 0.27 mW.
+The reset register stays ungated.
+
+Two families of gates cost more in their share of the tree than in what they
+clock: the STS generator's 16 state-byte gates (2.0% duty, 0.13 mW of root
+share against 0.06 mW below) and the ring interface's 43 register gates on
+``clk_ring`` (0.1% duty, 0.06 against 0.03 mW). Each family gets one branch
+gate above it, open when a gate below opens, with the enable formed as for
+the slices, which saves about 0.2 mW. The slices' read request, clip flag and
+flush command gates have the same pattern and are covered by the slice
+branch gates.
+
+Clock tree
+~~~~~~~~~~
+
+The tree's buffers, with the wires they drive, draw 5.92 mW. The kit allows
+a fanout of 8 on clocks, and sign-off takes 150 ps of clock-pin slew at the
+typical corner (2.1: 74.6 ps), so the leaf clusters stay at eight sinks
+(``-sink_clustering_size 8``) and the skew bound at 0.25 ns, which keeps the
+port registers inside sign-off's 300 ps of the mean and the hold buffers
+down. What shrinks the tree is its sinks: with the branch gates, the trunk
+reaches 8 slice branches, 16 bank pins, two family branches and about 100
+gates and flops of the other units, against about 490 sinks now. The saving
+is counted in the items above. A looser skew bound would save trunk buffers
+at the cost of hold buffers and the port register bound, so it stays.
+
+Bank accesses
+~~~~~~~~~~~~~
+
+Per segment, each bank takes 96 writes (eight windows of 12 taps), 84
+read-modify-write reads (every window but the first), 12 detector reads, 2
+to 4 reads of the detector's backward pass and 12 readback reads. The window
+partition is part of the function, since saturation acts after each window,
+the detector must read every tap, and the readback is the software's. No
+access can go, so the banks keep their 5.99 mW (counted), and 3.0 reports
+the counted figure beside the tool's.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The baseline has 549 hold buffers (383 in 2.0): 249 on the banks' ``B_DIN``,
+61 on their addresses, 132 on the beat and Ipatov inputs, 45 from the report
+unit to its outputs, the rest scattered.
+
+* Banks. A bank's ``B_DIN`` hold is 0.96 to 1.03 ns at the slow corner (0.33
+  to 0.37 ns at fast) and its address hold 0.78 to 0.89 ns, against a clock
+  to Q of about 0.4 ns. The bank's early clock pays most of it, and the banks
+  clocked only 0.58 to 0.74 ns ahead of their registers carry the buffers. A
+  later write clock would make this worse, since data from the write
+  registers would then have to be held longer after their own edge. In 3.0
+  ``B_CLK`` gets its own tap of the trunk, at least 1.05 ns (slow) ahead of
+  the write registers, and ``A_CLK`` keeps the 0.8 to 1.2 ns window that the
+  read path needs. Write setup then keeps about 2.9 ns (``B_WEN`` setup at
+  most 0.85 ns). The slice branch gates add about 0.15 ns to every slice
+  register's clock and none to the banks', which adds to both advances. That
+  should remove about 310 buffers, for 8 clock buffers.
+* Beat and Ipatov inputs. Their minimum input delay stays 0 ns: the locked
+  limits give 0 to 2.8 ns (beat) and 0 to 3.15 ns (Ipatov), the
+  specification gives only the maximum and the integration notes give no
+  launch time of the front end from which a larger minimum could be taken.
+  The hold that this asks for is put into the pin buffer itself: each of
+  these inputs gets a ``sg13g2_dlygate4sd1_1`` in place of its
+  ``sg13g2_buf_1`` and hold buffer, which saves 132 cells and costs
+  ``beat_data`` about 0.4 ns of its 1.275 ns of setup slack at 6.009 ns.
+  ``beat_valid`` (0.777 ns) keeps its buffer. The same is done on the report
+  and readback data outputs (45 buffers, 1.03 ns of slack), whose minimum
+  output delay is also 0 ns.
+
+Together about 490 fewer cells, 3,200 um2 less, and 0.1 mW, mostly the input
+buffers' toggling on the testbench's data between beats.
+
+Tie cells
+~~~~~~~~~
+
+The 2.1 layout has 3,162 tie cells. Of these, 1,901 tie the banks' constant
+pins (bit masks, BIST inputs, delay and unused enables), one tie to each pin,
+238 a bank, while the flops' ``RESET_B`` pins share theirs eight at a time.
+In 3.0 each bank's constant pins of one value share a tie per eight pins
+along its pin edge, about 30 a bank: about 1,660 fewer cells and 12,100 um2
+less in the band under the banks, with no timing cost.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan figure (the scan-swapped synthesized cells and the banks over
+the core) is 53.99% in the baseline, inside 53 +- 1% by 0.01 point, and the
+changes above add about 7,600 um2 of logic (0.27 point): the branch gates,
+the upper gates and their enables, and the new gates of the other units.
+The figure also counts the synthesized netlist's 2,217 fanout buffers (about
+19,000 um2, 0.68 point), which placement removes before it starts (2,224 in
+the baseline) and buffers again on placed wires. In 3.0 synthesis leaves
+fanout buffering to placement, so that the figure counts what is placed:
+about 53.6% with the changes. The placed design loses about 1,660 ties and
+490 hold buffers (about 15,300 um2, 0.55 point of the core) and gains the
+7,600 um2 above, so it fills about 0.28 point less of the core than the
+baseline's. Both figures are reported at every 3.0 placement, and the check
+keeps its band.
+
+Estimated total
+~~~~~~~~~~~~~~~
+
+=================================  ===============  ===============  ==================
+Change                             6.009 ns (mW)    7.011 ns (mW)    Cells
+=================================  ===============  ===============  ==================
+baseline (2.1 layout, tool)        21.05            18.83            46,158 (baseline)
+slice branch gates                 -1.1             -0.9             +56
+accumulator upper halves           -1.3             -1.15            +480, -87 buffers
+ungated registers                  -0.27            -0.23            +24
+family branch gates                -0.2             -0.17            +6
+hold buffers                       -0.1             -0.09            -490
+tie cells                          0                0                -1,660
+3.0 estimate (tool)                18.1             16.3             about 44,490
+3.0 estimate, banks counted        23.4             21.1
+=================================  ===============  ===============  ==================
+
+That is about 14% less power in the workload, as the tool counts it (11%
+with the banks counted), and about 1,670 fewer cells (3.6%). In the beat
+phase, at the sustained rate, the saving is about 3.3 mW, nearly all of it
+from the accumulator upper halves. The 3.0 runs measure each item with
+``make power-split`` on the routed layout, over the whole workload and over
+its beat phase, and compare the counted bank figure with sign-off's.
