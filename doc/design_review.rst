@@ -34,6 +34,14 @@ gave DR-33 to DR-45. The multiplexer's truth table (not pass when S is 0, a
 fail when S is 1), its drive of the two loads, the untouched verdict
 underrun term of bit 54 and the zero cell count held.
 
+The release 3.0 power and area plan (``plan.rst``, Release 3.0: power and
+area) was reviewed from the requirements, the change request, the power
+split of 2.1 and that plan section alone, with the kit's Liberty and the
+SRAM's Liberty, LEF and datasheet. It gave DR-46 to DR-58. The diagnosis
+(the beat path spends 2% or less without a beat), the bank access count and
+energy, the earlier write clock, the 0 ns minimum input delay, the upper-half
+carry rule once qualified, the tie sharing and the plan's arithmetic held.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -492,6 +500,144 @@ underrun term of bit 54 and the zero cell count held.
        left are listed in the integration notes, and the XOR check fails on a
        GDS with a poly shape added.
      - ``make check-base-layers``.
+   * - DR-46
+     - A branch gate enabled from a flop loaded a cycle ahead opens a cycle
+       late: the first beat after a gap reaches the port register at edge 0,
+       the flop sets at edge 1, which the shut branch blocks, and the beat
+       is gone at edge 2. Stage valids, a one-cycle abort and the first
+       reset edge are lost the same way, in every slice.
+     - serious
+     - The branch enable is the OR of the slice's 21 gate enables, which
+       already hold the reset and the clear, and nothing registered. Its
+       timing is planned against the worst lower enable (restart, +1.187 ns
+       at 6.009 ns slow), with the branch gate no more than about 0.6 ns
+       above the lower gates. The family branch gates are formed the same
+       way.
+     - Assertion in ``krx_tap_slice`` (no lower enable with the branch
+       shut) in every run; ``abort`` (aborts in detection and while idle,
+       then a measurement), ``core_reset`` (2-cycle resets right after a
+       start, beats in the three cycles after release), every bit-exact case.
+   * - DR-47
+     - The 12 ungated flops of a slice (stage valids, clear, add decisions)
+       have no enable, so under the branch a command or restart in an idle
+       cycle would leave them at their old value and the next beat would add
+       where 2.1 restarts.
+     - serious
+     - They stay on the ungated tree. Flops of the other units that get new
+       gates take enables that hold whenever their D differs from their Q,
+       checked by an assertion in each unit.
+     - The assertions in every run; ``core_reset``, ``abort``, ``stalls``.
+   * - DR-48
+     - An upper-half enable that is not qualified by the tap's load adds the
+       entry registers' last carry in idle cycles: a sum at 63 after a +1
+       gains 64 in each idle cycle, 576 after 9 of 16.
+     - serious
+     - The upper enable is the lower enable AND (restart or clear, or a
+       carry out of bit 5 that differs from the addend's sign, for I or Q).
+     - Assertions in ``krx_tap_slice``: the upper enable implies the lower,
+       and bits 6 to 11 stay when the upper gate is shut; every bit-exact
+       case, ``rail`` and ``saturate`` with full-scale samples.
+   * - DR-49
+     - The plan gives no power at the sustained rate. The beat phase (7
+       beats in 16 cycles) draws far more than the workload's average, and
+       static IR drop is checked only at the average.
+     - serious
+     - Beat-phase power measured on 2.1 and added to the plan with the IR
+       drop scaled to it; 3.0 reports every item per phase.
+     - ``make power-split`` with a window over the beat phase
+       (``runs/20_power_split.rst``); a 3.0 IR run at the beat-phase power.
+   * - DR-50
+     - The branch gate's delay is 0.26 to 0.33 ns loaded, not 0.15 ns, and
+       the plan claimed a bank-read gain that a balanced tree does not give;
+       hold into the slices and port-register skew were not planned.
+     - minor
+     - The tree builder balances every sink; no gain is claimed, the bank
+       taps are chosen after the tree, 15 to 25 ps more OCV is planned on
+       paths between the slices and the other units, and hold buffers are
+       counted at 3.0 global routing against the baseline.
+     - 3.0 clock-tree latency report, sign-off's port-register bound, hold
+       at both corners and modes, ``make grt-timing``.
+   * - DR-51
+     - If the bank read's +0.355 ns lacked OCV, 5% of the 5.3 ns access and
+       the clocks (about 0.48 ns) would make it fail.
+     - minor
+     - The figure is with the SDC's 5% derates (``make grt-timing`` reads
+       the sign-off SDC), and 2.1 signs off at +0.096 ns; no gain is
+       claimed from the branch gates.
+     - Sign-off setup with OCV at 6.009 ns.
+   * - DR-52
+     - Separate taps for ``A_CLK`` and ``B_CLK`` with no bound between them
+       let a same-address read and write cross; the SRAM has no collision
+       handling and no arc between its clocks.
+     - minor
+     - ``B_CLK`` 1.05 to 1.2 ns ahead, ``A_CLK`` 0.8 to 1.2 ns, never more
+       than 0.4 ns apart; an assertion in ``krx_cir_bank`` that no address is
+       written and read in the same or the next cycle, with the shortest
+       distance reported.
+     - The assertion in every run; each bank's clock latencies in the 3.0
+       tree report.
+   * - DR-53
+     - ``sg13g2_dlygate4sd1_1`` is only 0.11 to 0.14 ns slower than
+       ``sg13g2_buf_1`` at slow, so it cannot replace a buffer and a hold
+       cell, and the 0.4 ns setup cost fits ``sd3``.
+     - minor
+     - The delay cell is chosen pin by pin from the hold report (most will
+       need ``sd3``, up to 0.6 ns of setup), ``beat_valid`` keeps its
+       buffer, and the Ipatov inputs' slack is given.
+     - Sign-off hold at slow and fast; the 3.0 cell count.
+   * - DR-54
+     - With a 0 ns minimum output delay the 45 buffers between the report
+       unit and its outputs cannot be output hold buffers.
+     - minor
+     - The outputs' hold counts from the mean clock arrival;
+       ``report_data[7]`` meets it by 0.183 ns at fast with no hold cell on
+       2.1. The 45 come from placement estimates and are named at 3.0 global
+       routing; nothing is planned for them.
+     - ``flow/hold_report.tcl`` on the 3.0 global routing.
+   * - DR-55
+     - Scan through gated branches: the new gates' test pins, hops between
+       branches in shift, and the property in test mode.
+     - minor
+     - Branch gates are ``krx_clock_gate`` with ``scan_en`` as test enable,
+       they add no flop, the chains are unchanged, and the property is
+       checked with ``scan_en`` low.
+     - ``make check-scan`` through every chain; sign-off hold in shift mode.
+   * - DR-56
+     - Savings rest on the activity source and on unsupported factors: the
+       branch gates save only between measurements, the upper halves depend
+       on sample size, the share of the root tree below a branch was assumed
+       70%, the gates' pins differ between the tool and the kit's tables,
+       the new gates' tree was left out, and one duty was not cited.
+     - minor
+     - Every saving is a range per phase: the root share 44 to 70%, the
+       gates' pins by both figures, upper loads from 22.7% (workload) to
+       about 44% (full scale), the new tree up to 0.26 mW, the ungated
+       registers 0.1 to 0.4 mW until measured.
+     - ``make power-split`` over both phases on 3.0;
+       ``scripts/plan_activity.py`` for the upper gates' duty.
+   * - DR-57
+     - The split implies 0.036 pJ a cycle at a sum flop's clock pin, where
+       the kit's table gives about 0.021 pJ, so the savings on flop clock
+       pins may be about 40% lower.
+     - minor
+     - One flop worked by hand against the tool's figure, and the plan
+       states which figure its estimates use.
+     - ``runs/20_power_split.rst`` (one flop by hand).
+   * - DR-58
+     - The testbench locks now, and the cases for DR-46 to DR-48 and DR-52
+       were not named: an abort with the slices idle, a shortest reset then
+       beats, a command in an idle cycle, the shortest write-to-read
+       distance.
+     - minor
+     - Named from the locked testbench: ``abort`` aborts in mid-segment,
+       in detection with the slices idle, with the verdict offered and
+       while idle, each followed by a measurement or a readback;
+       ``core_reset`` sweeps 2- to 8-cycle resets after a start, with beats
+       in the three cycles after each release; every command reaches the
+       core from the ring in a cycle of its own; the write-to-read distance
+       is fixed by the design and the assertion of DR-52 reports it. No case
+       is added.
+     - ``abort`` and ``core_reset`` at both grades.
 
 The review of release 1.1 also named risks without a failing case. A chain may be joined
 where it leaves a clock gate's group, and a new leaf buffer hung from a

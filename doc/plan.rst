@@ -1072,47 +1072,58 @@ accumulators' flops comes from the beats themselves.
 Slice branch gates
 ~~~~~~~~~~~~~~~~~~
 
-Each slice gets a branch gate where its branch leaves the trunk of the tree,
-above its 21 gates and its 12 ungated flops (the stage valids, the clear and
-the add decisions, including the 24 copies of ``entry_continue``). The bank's
-clock pins stay on an ungated tap of the trunk, as in 2.0, because a bank
-must see every edge of its read and write ports.
+Each slice gets a branch gate in its part of the tree, above its 21 gates.
+Its enable is the OR of those 21 gates' enables and nothing else, so the
+branch is open in every cycle in which a gate below it opens, by
+construction: the core reset and the abort's clear reach the slice's
+registers through the restart gate's enable, which already holds them, as
+it does in 2.1. A registered enable, formed a cycle ahead, would be a cycle
+late for the first beat after a gap, for a stage valid and for a one-cycle
+abort, so none is used. The slice's 12 ungated flops (the stage valids, the
+clear and the add decisions with the 24 copies of ``entry_continue``) stay on
+the ungated tree, because they load in every cycle and have no enable that
+the branch could follow. The bank's clock pins stay on ungated taps too,
+because a bank must see every edge. An assertion in ``krx_tap_slice`` checks
+in every testbench run that no lower enable is set while the branch enable is
+clear, which the OR makes true unless the RTL leaves a gate out of it.
 
-The branch enable is one flop per slice, on the trunk next to the gate, that
-is set one cycle ahead from what opens a gate of the slice in the next
-cycle: the ingress port register's beat valid (the beat that reaches the
-slice's entry registers a cycle later), each pipeline stage's valid for the
-gate of the stage after it, the core control's flush, read and drain
-commands, the slice's restart condition, the core reset and the abort. It
-also stays set while any ungated stage valid is set, so that the valids are
-clocked back to zero. The 21 gates below keep their enables. The rule that
-every gate's enable implies the branch enable is a property of the RTL: an
-assertion in ``krx_tap_slice`` checks it in every testbench run, and a
-formal proof on the slice alone covers the states that the runs do not
-reach. A gate that opens under a shut branch would drop a load, which the
-bit-exact cases also catch.
+Timing at 6.009 ns. The lower gates' enables have their worst setup slack at
+the slow corner on the 2.1 layout at the restart gates (+1.187 ns), then the
+command (+1.920), beat (+2.381), request (+2.671) and tap gates (+2.753 ns),
+timed at the gates' own clock pins, which see the clock at 1.74 to 1.92 ns.
+The OR of 21 enables takes about three levels (about 0.35 ns at slow) and the
+branch gate sees the clock earlier than the gates below it by its own delay
+and the buffers between them. The branch gate therefore sits where the
+slice's tree sees the clock no more than about 0.6 ns before the lower gates,
+about the level of the bank's tap (1.32 ns on slice 0), and the restart
+enable keeps about 0.2 ns. Loaded, the gate's own delay is 0.26 to 0.33 ns
+at slow, not its unloaded 0.15 ns. The tree builder balances every
+``clk_core`` sink within its skew bound, so the branch's delay is absorbed in
+the tree and moves neither the mean arrival nor the port registers, and the
+bank taps are chosen against the capture registers after the tree is built,
+as in 2.0. No timing gain is claimed for the bank read, whose +0.355 ns at
+global routing and +0.096 ns at sign-off (2.1) include the 5% OCV of the
+SDC. Paths between the slices and the other units (the broadcast, the
+commands, the detector's and the readback's reads) and between slices in
+shift get 0.3 to 0.5 ns more of clock path that they do not share, about 15
+to 25 ps more pessimism at 5% OCV, and any hold buffers that this needs are
+counted at the 3.0 global routing against the baseline's 549.
 
-Saving. The lower gates' share of the tree from the root is 1.37 mW (0.84 of
-it the tap gates'), the 96 ungated slice flops draw about 0.59 mW at their
-clock pins (the 188 ungated flops draw 1.16 mW), and the 168 lower gates'
-own clock pins about 0.55 mW (the 284 gates draw 0.93 mW). With the branch
-shut in 55% of the cycles, and about 70% of the slices' root share below the
-branch points (the rest is trunk that also clocks the banks), the branch
-gates save about 0.53 + 0.32 + 0.30 = 1.15 mW, less 0.08 mW for the eight
-branch gates and enable flops, so about 1.1 mW at 6.009 ns and 0.9 mW at
-7.011 ns. In the beat phase the branches are open in 92% of the cycles and
-the saving falls to about 0.1 mW. The share of the trunk is an estimate from
-the equal split per sink; the 3.0 tree gives it exactly.
+Scan. The branch gate is a ``krx_clock_gate``, whose test enable is
+``scan_en``, so every branch is open in shift. It adds no flop, so the chains
+are unchanged, and the functional property holds with ``scan_en`` low.
 
-Cost at 6.009 ns. The enable path is one flop on the trunk to one gate, under
-1 ns against about 5.3 ns. Every slice register gets one more gate in its
-clock path, about 0.15 ns at the slow corner, and the banks do not. The bank
-read (the worst path at 6.009 ns, +0.355 ns at global routing) captures that
-much later and gains it. Paths from the slices' capture registers into the
-detector launch that much later and lose it, as do the readback's reads, and
-paths from the ingress into the slices gain it for setup and lose it for
-hold. With 5% OCV the uncommon 0.15 ns adds about 8 ps of pessimism to each
-of those paths. Eight gates, eight flops and about 40 cells of enable logic.
+Saving. The branch is open in 43.5% of the workload's cycles (45.9% at
+7.011 ns), the union of its gates. Below it stop the lower gates' share of
+the tree from the root, 1.37 mW in all (0.84 of it the tap gates'), of which
+the part below the branch point is not known before the 3.0 tree: 44 to 70%,
+0.60 to 0.96 mW, shut in 56.5% of the cycles, 0.34 to 0.54 mW. The 168 lower
+gates' own clock pins draw 0.41 mW by the kit's tables and 0.55 mW as the
+tool gives them, which saves 0.23 to 0.31 mW. Less the eight branch gates,
+about 0.03 mW, the saving is 0.55 to 0.8 mW at 6.009 ns and about 0.5 to
+0.7 mW at 7.011 ns. It comes from the cycles between measurements: in the
+beat phase the branches are open in 92.2% of the cycles and the saving is
+under 0.1 mW. Eight gates and about 170 cells of OR trees.
 
 Accumulator upper halves
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1120,28 +1131,44 @@ Accumulator upper halves
 A live beat clocks all 24 bits of a tap (a 12-bit I and a 12-bit Q sum), but
 bits 6 to 11 of a sum change in only 14.4% of the loads, and bits 6 to 11 of
 either sum of a tap in 22.7% (``scripts/plan_activity.py``). Each tap's gate
-is therefore split in two: the lower gate clocks bits 0 to 5 of both sums as
-today, and an upper gate clocks bits 6 to 11 of both, enabled on a restart
-or when the carry out of bit 5 of either add differs from its addend's sign.
-The add is written as a 6-bit lower add with its carry and an upper add, so
-the carry is a net of the adder and the enable costs about four cells.
+is therefore split in two. The lower gate clocks bits 0 to 5 of both sums
+with today's enable. The upper gate clocks bits 6 to 11 of both and is
+enabled only with the lower gate, on a restart or clear (every term of the
+lower enable that is not the beat's add), or when the carry out of bit 5 of
+either add differs from its addend's sign:
+``upper = lower and (restart or carry_i != sign_i or carry_q != sign_q)``.
+For an addend of either sign the upper half is then unchanged exactly when
+the gate is shut. Without the AND, the entry registers' last sample would
+open the upper gate in idle cycles and add stale carries (a sum at 63 after
+a +1 would gain 64 in each idle cycle). The add is written as a 6-bit lower
+add with its carry and an upper add, so the carry is a net of the adder and
+the enable costs about four cells a tap. Assertions in ``krx_tap_slice``
+check in every run that the upper enable implies the lower one and that bits
+6 to 11 of the next sum equal the present ones whenever the upper gate is
+shut.
 
-Saving. The sum flops draw 2.57 mW at their clock pins, 1.29 mW in the upper
-halves, of which 77% is saved (0.99 mW). The leaf buffers and wires below the
-tap gates draw 1.43 mW, and the half that moves below the upper gates toggles
-77% less (0.55 mW). The 96 new gates' clock pins cost about 0.31 mW in every
-cycle, 0.14 mW below open branches. Net about 1.3 mW at 6.009 ns and 1.15 mW
-at 7.011 ns, and in the beat phase, where the taps load 2.4 times as often,
-about 3 mW. The estimate takes the clock-pin energy of a sum flop as the same
-whether or not its data changes, which the kit's tables do for the clock pin.
+Saving. The sum flops draw 2.57 mW at their clock pins as the tool gives
+them (the kit's table gives about 40% less a flop, which the 3.0 analysis
+settles, ``runs/20_power_split.rst``), 1.29 mW in the upper halves. The
+workload's samples load the upper half in 22.7% of a tap's loads; full-scale
+samples would load it in up to about 44%. That saves 0.73 to 1.0 mW at the
+flops. The leaf buffers and wires below the tap gates draw 1.43 mW, and the
+half below the upper gates toggles as seldom, 0.40 to 0.55 mW. The 96 new
+gates' clock pins cost 0.14 mW below open branches (0.31 mW with every
+branch open), and the tree that reaches them up to 0.26 mW more. Net 0.55 to
+1.4 mW at 6.009 ns, about 1.0 mW with the workload's samples, and 0.5 to 1.2
+mW at 7.011 ns. In the beat phase, where the taps load 2.4 times as often,
+1.5 to 3.2 mW. Glitches in the restructured add are not counted, as
+sign-off does not count them.
 
 Cost at 6.009 ns. The upper enable leaves the entry registers through the
-polarity XOR and the lower six bits of the add to the gate's clock pin, which
-sees the clock about 0.52 ns before the tap's flops (1.879 against 2.403 ns
-at the slow corner on the 2.1 layout, tap 0 of slice 0). That is about 1.3 ns
-of logic against about 4.9 ns, on a path that stays inside one tap. The
-accumulate loop itself keeps its 2.5 ns. 96 gates and about 384 cells,
-about 6,400 um2 in all, and the leaf buffers below the tap gates fall from
+polarity XOR and the lower six bits of the add, about 1.3 ns of logic, to the
+gate's clock pin, which sees the clock about 0.52 ns before the tap's flops
+(1.879 against 2.403 ns at slow, tap 0 of slice 0 on the 2.1 layout), so it
+has about 4.8 ns. The path stays inside one tap, and the accumulate loop
+keeps its 2.5 ns. The gate's latch holds the enable through the clock's high
+phase, so glitches on it do not reach the flops. 96 gates and about 384
+cells, about 6,400 um2, and the leaf buffers below the tap gates fall from
 471 to about 384 (two below each gate of 12 flops, the kit's fanout of 8).
 
 Ungated registers and low-duty gates
@@ -1151,16 +1178,21 @@ Outside the slices, 77 ``clk_core`` flops have no gate (27 in the ingress,
 16 in the detector, 15 in the core control, 10 in the report and readback,
 8 in the STS generator, the reset register) and draw about 0.48 mW at their
 clock pins. The flush command and select, the drain counters and the
-detector's and readback's stage valids get gates that open while the unit
-works or a valid must clear (about eight gates), which saves about 0.27 mW.
-The reset register stays ungated.
+detector's and readback's stage valids get gates (about eight). Each gate's
+enable must hold in every cycle in which one of its flops' D differs from its
+Q (for a stage valid, the valid or its input; for a counter, counting or
+loading), and an assertion in the unit checks exactly that in every run. How
+often these flops change outside the beats is not in the split, so the
+saving is given as 0.1 to 0.4 mW until the 3.0 split measures it. The reset
+register stays ungated.
 
 Two families of gates cost more in their share of the tree than in what they
 clock: the STS generator's 16 state-byte gates (2.0% duty, 0.13 mW of root
 share against 0.06 mW below) and the ring interface's 43 register gates on
 ``clk_ring`` (0.1% duty, 0.06 against 0.03 mW). Each family gets one branch
-gate above it, open when a gate below opens, with the enable formed as for
-the slices, which saves about 0.2 mW. The slices' read request, clip flag and
+gate above it whose enable is the OR of the family's enables, as for the
+slices, which saves 0.15 to 0.2 mW with the same 44 to 70% of the root share
+below the branch. The slices' read request, clip flag and
 flush command gates have the same pattern and are covered by the slice
 branch gates.
 
@@ -1193,35 +1225,53 @@ Hold buffers
 ~~~~~~~~~~~~
 
 The baseline has 549 hold buffers (383 in 2.0): 249 on the banks' ``B_DIN``,
-61 on their addresses, 132 on the beat and Ipatov inputs, 45 from the report
-unit to its outputs, the rest scattered.
+61 on their addresses and 132 on the beat and Ipatov inputs, classed by
+``flow/hold_report.tcl`` on placement estimates, and the rest scattered.
 
-* Banks. A bank's ``B_DIN`` hold is 0.96 to 1.03 ns at the slow corner (0.33
-  to 0.37 ns at fast) and its address hold 0.78 to 0.89 ns, against a clock
-  to Q of about 0.4 ns. The bank's early clock pays most of it, and the banks
-  clocked only 0.58 to 0.74 ns ahead of their registers carry the buffers. A
-  later write clock would make this worse, since data from the write
-  registers would then have to be held longer after their own edge. In 3.0
-  ``B_CLK`` gets its own tap of the trunk, at least 1.05 ns (slow) ahead of
-  the write registers, and ``A_CLK`` keeps the 0.8 to 1.2 ns window that the
-  read path needs. Write setup then keeps about 2.9 ns (``B_WEN`` setup at
-  most 0.85 ns). The slice branch gates add about 0.15 ns to every slice
-  register's clock and none to the banks', which adds to both advances. That
-  should remove about 310 buffers, for 8 clock buffers.
+* Banks. A bank's ``B_DIN`` hold is 0.94 to 1.20 ns at the slow corner
+  (0.33 to 0.37 ns at fast), with a negative setup, and its address hold is
+  0.78 to 0.89 ns, against a clock to Q of about 0.4 ns. The bank's early
+  clock pays most of it, and the banks clocked only 0.58 to 0.74 ns ahead of
+  their registers carry the buffers. A later write clock would make this
+  worse, since data from the write registers would then have to be held
+  longer after their own edge. In 3.0 ``B_CLK`` gets its own ungated tap, 1.05
+  to 1.2 ns (slow) ahead of the write registers' mean clock, and ``A_CLK``
+  keeps the 0.8 to 1.2 ns window that the read path needs, so the two never
+  lie more than 0.4 ns apart. After 5% OCV the write data keeps about 0.09 ns
+  of hold at slow and 0.08 ns at fast, and ``B_WEN`` about 3.2 ns of setup.
+  The SRAM resolves no collision between its ports, and its Liberty has no
+  arc between its two clocks. A tap is read again by the read-modify-write 32
+  beats after its write, and the detector and the readback read a segment
+  only after its last write. An assertion in ``krx_cir_bank`` checks in every
+  run that no address is written and read in the same or the next cycle, and
+  the runs give the shortest distance seen. That should remove about 310
+  buffers, for 8 clock buffers.
 * Beat and Ipatov inputs. Their minimum input delay stays 0 ns: the locked
   limits give 0 to 2.8 ns (beat) and 0 to 3.15 ns (Ipatov), the
   specification gives only the maximum and the integration notes give no
   launch time of the front end from which a larger minimum could be taken.
-  The hold that this asks for is put into the pin buffer itself: each of
-  these inputs gets a ``sg13g2_dlygate4sd1_1`` in place of its
-  ``sg13g2_buf_1`` and hold buffer, which saves 132 cells and costs
-  ``beat_data`` about 0.4 ns of its 1.275 ns of setup slack at 6.009 ns.
-  ``beat_valid`` (0.777 ns) keeps its buffer. The same is done on the report
-  and readback data outputs (45 buffers, 1.03 ns of slack), whose minimum
-  output delay is also 0 ns.
+  The hold that this asks for goes into the pin buffer: each input's pin
+  buffer becomes the delay cell that covers its own hold need, taken pin by
+  pin from the hold report, in place of a ``sg13g2_buf_1`` and a hold cell.
+  ``sg13g2_dlygate4sd1_1`` is only 0.11 to 0.14 ns slower than
+  ``sg13g2_buf_1`` at slow, so most pins will need a slower delay cell
+  (``sg13g2_dlygate4sd3_1`` takes 0.71 to 0.74 ns at slow), which costs up
+  to 0.6 ns of the inputs'
+  setup slack (``beat_data`` +1.275, ``ipatov_index`` +1.012,
+  ``ipatov_amplitude`` +1.024 ns at 6.009 ns). ``beat_valid`` (+0.777 ns)
+  keeps its buffer. That saves up to 131 cells.
+* Outputs. The report and readback outputs count their hold from the
+  registers' mean clock arrival, as the SDC's budgets do, so a 0 ns minimum
+  output delay asks clock to Q and the pin buffer to cover the output
+  register's lead over the mean plus 50 ps. On the 2.1 layout
+  ``report_data[7]`` meets it by 0.183 ns at fast with no hold cell. The 45
+  buffers that the baseline's report puts between the report unit and its
+  outputs come from placement estimates, and are named from the 3.0 global
+  routing before anything is planned for them.
 
-Together about 490 fewer cells, 3,200 um2 less, and 0.1 mW, mostly the input
-buffers' toggling on the testbench's data between beats.
+Together about 440 fewer cells and about 3,800 um2 less. The power is about
+0.1 mW, most of it the input cells' toggling on the testbench's data between
+beats, so no power is counted for this item.
 
 Tie cells
 ~~~~~~~~~
@@ -1237,39 +1287,45 @@ Utilization
 ~~~~~~~~~~~
 
 The floorplan figure (the scan-swapped synthesized cells and the banks over
-the core) is 53.99% in the baseline, inside 53 +- 1% by 0.01 point, and the
-changes above add about 7,600 um2 of logic (0.27 point): the branch gates,
-the upper gates and their enables, and the new gates of the other units.
+the core) is 53.99% in the baseline, inside 53 +- 1% by 0.01 point. The
+changes above add about 9,000 um2 of logic (0.32 point): the branch gates and
+their OR trees, the upper gates and their enables, and the new gates of the
+other units. On today's count the figure would be 54.31%, outside the band.
 The figure also counts the synthesized netlist's 2,217 fanout buffers (about
 19,000 um2, 0.68 point), which placement removes before it starts (2,224 in
 the baseline) and buffers again on placed wires. In 3.0 synthesis leaves
-fanout buffering to placement, so that the figure counts what is placed:
-about 53.6% with the changes. The placed design loses about 1,660 ties and
-490 hold buffers (about 15,300 um2, 0.55 point of the core) and gains the
-7,600 um2 above, so it fills about 0.28 point less of the core than the
-baseline's. Both figures are reported at every 3.0 placement, and the check
-keeps its band.
+fanout buffering to placement, so that the figure counts what placement
+starts from: about 53.6% with the changes. Because that changes what the
+figure counts, every 3.0 placement reports both figures, the old count
+beside the new, and the check keeps its band on the new one. The placed
+design loses about 1,660 ties and 440 hold buffers (about 15,800 um2, 0.57
+point of the core) and gains the 9,000 um2 above, so it fills about 0.25
+point less of the core than the baseline's.
 
 Estimated total
 ~~~~~~~~~~~~~~~
+
+Each saving is given as its range and, in the total, at the middle of it.
+The workload is the testbench's, with 58% of its cycles outside the beat
+phase. The branch gates save in those cycles, the upper halves mostly in the
+beats.
 
 =================================  ===============  ===============  ==================
 Change                             6.009 ns (mW)    7.011 ns (mW)    Cells
 =================================  ===============  ===============  ==================
 baseline (2.1 layout, tool)        21.05            18.83            46,158 (baseline)
-slice branch gates                 -1.1             -0.9             +56
-accumulator upper halves           -1.3             -1.15            +480, -87 buffers
-ungated registers                  -0.27            -0.23            +24
-family branch gates                -0.2             -0.17            +6
-hold buffers                       -0.1             -0.09            -490
+slice branch gates                 -0.55 to -0.8    -0.5 to -0.7     +178
+accumulator upper halves           -0.55 to -1.4    -0.5 to -1.2     +480, -87 buffers
+ungated registers                  -0.1 to -0.4     -0.1 to -0.35    +24
+family branch gates                -0.15 to -0.2    -0.15 to -0.2    +20
+hold buffers                       not counted      not counted      -440
 tie cells                          0                0                -1,660
-3.0 estimate (tool)                18.1             16.3             about 44,490
-3.0 estimate, banks counted        23.4             21.1
+3.0 estimate (tool)                about 19.0       about 17.0       about 44,670
+3.0 estimate, banks counted        about 24.3       about 21.8
 =================================  ===============  ===============  ==================
 
-That is about 14% less power in the workload, as the tool counts it (11%
-with the banks counted), and about 1,670 fewer cells (3.6%). In the beat
-phase, at the sustained rate, the saving is about 3.3 mW, nearly all of it
-from the accumulator upper halves. The 3.0 runs measure each item with
-``make power-split`` on the routed layout, over the whole workload and over
-its beat phase, and compare the counted bank figure with sign-off's.
+That is about 10% less power in the workload, as the tool counts it (8% with
+the banks counted), and about 1,490 fewer cells (3.2%). The 3.0 runs measure
+each item with ``make power-split`` on the routed layout, over the whole
+workload and over its beat phase, and compare the counted bank figure with
+sign-off's.
