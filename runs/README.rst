@@ -67,6 +67,7 @@ release 2.1 sources         96         bench        n/a        n/a    n/a       
 2.1 sign-off 7.011 ns       96         sign-off     +0.988     0      +0.081       n/a         n/a    809,513     ``17_clip_rule_eco.rst``
 release 2.1, first try      96         release      n/a        n/a    n/a          n/a         n/a    n/a         ``18_release_2_1.rst``
 release 2.1 (PASS)          96         sign-off     +0.096     0      +0.081       n/a         0      809,513     ``18_release_2_1.rst``
+bench end line              96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``19_bench_end_line.rst``
 2.1 power split, 6.009 ns   96         power        n/a        n/a    n/a          n/a         n/a    809,513     ``20_power_split.rst``
 2.1 power split, 7.011 ns   96         power        n/a        n/a    n/a          n/a         n/a    809,513     ``20_power_split.rst``
 3.0 baseline, 6.009 ns      96         global rt.   +0.355     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
