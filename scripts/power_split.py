@@ -203,6 +203,130 @@ def activity(args):
           f'{len(clocks.nets)} of them clock nets')
 
 
+# Activity over a time window
+def to_ps(value_ns):
+    return None if value_ns is None else round(float(value_ns) * 1000)
+
+
+def waveform_scope(file, scope='dut'):
+    names = defaultdict(list)
+    depth, inside = 0, False
+    for line in file:
+        if line.startswith('$scope'):
+            depth += 1
+            inside = depth == 2 and line.split()[2] == scope
+        elif line.startswith('$upscope'):
+            depth -= 1
+            inside = inside and depth == 2
+        elif line.startswith('$var') and inside and depth == 2:
+            fields = line.split()
+            width, code, name = int(fields[2]), fields[3], unescape(fields[4].lstrip('\\'))
+            if width == 1:
+                names[code].append([name])
+            elif fields[5].startswith('['):
+                high, low = (int(value) for value in fields[5][1:-1].split(':'))
+                step = -1 if high >= low else 1
+                names[code].append([f'{name}[{high + step * i}]' for i in range(width)])
+        elif line.startswith('$enddefinitions'):
+            return names
+    stop('the waveform has no end of definitions')
+
+
+# Time in each state and 0-1 toggles of every net of the design, from start
+# to end in ps. A toggle at the end itself counts only when the window runs
+# to the end of the waveform, so that windows that meet share no toggle.
+def window_activity(path, start, end):
+    file = open(path)
+    names = waveform_scope(file)
+    widths = {code: len(bits[0]) for code, bits in names.items()}
+    value, since = {}, {}
+    spent = {code: [[0, 0, 0] for _ in range(widths[code])] for code in names}
+    toggles = {code: [0] * widths[code] for code in names}
+    slot = {'0': 0, '1': 1}
+    time = 0
+
+    def change(code, new):
+        old = value.get(code)
+        value[code] = new
+        if old is None:
+            since[code] = time
+            return
+        low, high = max(since[code], start), time if end is None else min(time, end)
+        if high > low:
+            for bit, state in enumerate(old):
+                spent[code][bit][slot.get(state, 2)] += high - low
+        since[code] = time
+        if time < start:
+            return
+        counts = toggles[code]
+        for bit, (before, after) in enumerate(zip(old, new)):
+            if before != after and before in '01' and after in '01':
+                counts[bit] += 1
+
+    for line in file:
+        first = line[0]
+        if first == '#':
+            time = int(line[1:])
+            if end is not None and time >= end:
+                break
+        elif first in '01xzXZ':
+            code = line[1:].rstrip('\n')
+            if code in names:
+                change(code, first.lower())
+        elif first == 'b':
+            bits, code = line[1:].split()
+            if code in names:
+                pad = bits[0] if bits[0] in 'xzXZ' else '0'
+                change(code, bits.lower().rjust(widths[code], pad))
+    last = time
+    file.close()
+    if end is not None and last < end:
+        stop(f'the window {start / 1000:.3f} to {end / 1000:.3f} ns ends after the waveform, which ends at '
+             f'{last / 1000:.3f} ns')
+    stop_time = last if end is None else end
+    if start >= stop_time:
+        stop(f'the window starts at {start / 1000:.3f} ns, not before its end at {stop_time / 1000:.3f} ns')
+    nets = {}
+    for code, aliases in names.items():
+        low, high = max(since.get(code, stop_time), start), stop_time
+        for bit, state in enumerate(value.get(code, '')):
+            if high > low:
+                spent[code][bit][slot.get(state, 2)] += high - low
+        for bits in aliases:
+            for bit, name in enumerate(bits):
+                t0, t1, tx = spent[code][bit]
+                nets[name] = (t0, t1, tx, toggles[code][bit])
+    return stop_time - start, nets
+
+
+def window(args):
+    start, end = to_ps(args.from_ns) or 0, to_ps(args.to_ns)
+    if start < 0:
+        stop(f'the window starts at {args.from_ns} ns, before the waveform')
+    head, _, whole = read_saif(args.saif)
+    duration, nets = window_activity(args.vcd, start, end)
+    missing = sorted(set(whole) - set(nets))
+    if missing:
+        stop(f'the waveform lacks {len(missing)} nets of the activity file, such as {missing[:3]}')
+    if not nets.get('clk_core', (0, 0, 0, 0))[3]:
+        stop(f'clk_core does not toggle in the window {start / 1000:.3f} to {(start + duration) / 1000:.3f} ns')
+    head = re.sub(r'\(DURATION \d+\)', f'(DURATION {duration})', head)
+    with open(args.out, 'w') as file:
+        file.write(head)
+        file.write('(INSTANCE korcula_rrx_tb\n(INSTANCE dut\n(NET\n')
+        for name in whole:
+            file.write(state_line(name, nets[name], True))
+        file.write(')\n)\n)\n)\n')
+    toggles = sum(nets[name][3] for name in whole)
+    print(f'window: {start / 1000:.3f} to {(start + duration) / 1000:.3f} ns, {len(whole)} nets, {toggles} toggles')
+    if args.compare:
+        differ = [name for name in whole if nets[name] != whole[name]]
+        if differ:
+            stop(f'{len(differ)} nets differ from the activity file, such as '
+                 f'{[(name, nets[name], whole[name]) for name in differ[:3]]}')
+        print('window: every net agrees with the activity file')
+
+
 # Power
 def read_annotation(path):
     counts = {}
@@ -457,12 +581,14 @@ def clock_tree(split, duty_nets):
 # has no cell delay, so everything a clock edge starts changes at the time of
 # the edge, and each toggle belongs to the cycle of the edge before it.
 class Cycles:
-    def __init__(self, path, tracked, watch, clock='clk_core'):
+    def __init__(self, path, tracked, watch, clock='clk_core', start=0, end=None):
         self.ids = defaultdict(list)
         self.widths = {}
         self.toggles = {}
         self.samples = defaultdict(list)
         self.rises = defaultdict(bytearray)
+        self.start, self.end = start, end
+        self.edges = 0
         self.cycles = 0
         self.read(path, set(tracked) | set(watch.values()) | {clock}, watch, clock)
 
@@ -502,11 +628,15 @@ class Cycles:
         values = {}
         block = []
         cycle = -1
+        time = 0
         for line in file:
             first = line[0]
             if first == '#':
-                cycle = self.settle(block, values, cycle, codes[clock])
+                cycle = self.settle(block, values, cycle, codes[clock], time)
                 block = []
+                time = int(line[1:])
+                if self.end is not None and time >= self.end and cycle > self.edges:
+                    break
             elif first in '01xzXZ':
                 code = line[1:].rstrip('\n')
                 if code in self.ids:
@@ -515,30 +645,40 @@ class Cycles:
                 value, code = line[1:].split()
                 if code in self.ids:
                     block.append((code, value.rjust(self.widths[code], value[0] if value[0] in 'xz' else '0')))
-        cycle = self.settle(block, values, cycle, codes[clock])
+        else:
+            self.settle(block, values, cycle, codes[clock], time)
         file.close()
-        self.cycles = cycle + 1
+        if not self.edges:
+            stop(f'the window from {self.start / 1000:.3f} ns holds no rising edge of {clock}')
+        self.cycles = self.edges
 
     # Registers sampled at an edge hold the values from before it, so a block
-    # of changes at one time is applied after the samples are taken.
-    def settle(self, block, values, cycle, clock_code):
-        if any(code == clock_code and value == '1' and values.get(code) == '0' for code, value in block):
+    # of changes at one time is applied after the samples are taken. Cycles
+    # are numbered from the window's first edge. The rises of the cycle after
+    # the window are kept too, for the registers that load at its edge.
+    def settle(self, block, values, cycle, clock_code, time):
+        inside = time >= self.start
+        counting = inside and (self.end is None or time < self.end)
+        if inside and any(code == clock_code and value == '1' and values.get(code) == '0' for code, value in block):
             cycle += 1
-            for key, code in self.watch.items():
-                self.samples[key].append(values.get(code, 'x'))
+            if counting:
+                self.edges += 1
+                for key, code in self.watch.items():
+                    self.samples[key].append(values.get(code, 'x'))
         group = max(cycle, 0)
         for code, value in block:
             old = values.get(code)
             values[code] = value
-            if old is None:
+            if old is None or not inside:
                 continue
             for names in self.ids[code]:
                 if isinstance(names, list):
                     for bit, (before, after) in enumerate(zip(old, value)):
-                        if before != after and before in '01' and after in '01':
+                        if counting and before != after and before in '01' and after in '01':
                             self.toggles[names[bit]].append(group)
                 elif old != value and old in '01' and value in '01':
-                    self.toggles[names].append(group)
+                    if counting:
+                        self.toggles[names].append(group)
                     if value == '1':
                         rises = self.rises[names]
                         if len(rises) <= group:
@@ -643,7 +783,7 @@ def idle_power(split, cycles, instances, flags, every_cycle=(), input_flags=None
     return total, idle
 
 
-def beat_analysis(split, vcd, nets, duration, edges, root_share):
+def beat_analysis(split, vcd, nets, duration, edges, root_share, start=0, end=None):
     netlist, clocks = split.netlist, split.clocks
     sources, repeaters, sinks, inputs = broadcast_sets(netlist)
     port_gate = 'u_ingress.u_port_gate.u_cell'
@@ -685,7 +825,7 @@ def beat_analysis(split, vcd, nets, duration, edges, root_share):
                     'B_MEN', 'B_WEN', 'B_REN', 'B_ADDR[7]', 'B_ADDR[6]'):
             watch[(sram, pin)] = netlist.net(sram, pin)
     tracked.update(watch.values())
-    cycles = Cycles(vcd, tracked, watch)
+    cycles = Cycles(vcd, tracked, watch, start=start, end=end)
 
     port_load = cycles.flag(netlist.outputs(port_gate)[0])
     results = {'cycles': cycles.cycles, 'beats_at_port': sum(port_load), 'structures': []}
@@ -822,6 +962,10 @@ def stem(name):
 
 def split_command(args):
     annotated, pins, annotated_share = read_annotation(args.annotation)
+    _, duration, nets = read_saif(args.saif)
+    if args.to_ns and to_ps(args.to_ns) - (to_ps(args.from_ns) or 0) != duration:
+        stop(f'the activity file covers {duration / 1000:.3f} ns, not the window of '
+             f'{(to_ps(args.to_ns) - (to_ps(args.from_ns) or 0)) / 1000:.3f} ns')
     netlist = Netlist(args.connectivity)
     clocks = ClockNetwork(netlist)
     power = read_instances(args.instances)
@@ -830,7 +974,6 @@ def split_command(args):
     if set(power) != set(clock_power) or set(power) != set(input_power):
         stop('the three instance tables do not list the same instances')
     split = Split(netlist, clocks, power, clock_power, input_power)
-    _, duration, nets = read_saif(args.saif)
     total = sum(split.total(instance) for instance in power)
     by_unit, by_kind, matrix = breakdowns(split)
     tree, gates, root_share = clock_tree(split, nets)
@@ -845,6 +988,10 @@ def split_command(args):
         'stray_clock_loads': [list(item) for item in clocks.stray]}
     text = []
     note = f'Generated by scripts/power_split.py ({args.grade}, clk_core at {args.period} ns).'
+    if args.from_ns or args.to_ns:
+        start = to_ps(args.from_ns) or 0
+        summary['window_ns'] = [start / 1000, (start + duration) / 1000]
+        note = note[:-1] + f', from {start / 1000:.3f} to {(start + duration) / 1000:.3f} ns).'
 
     rows = []
     clock_kinds = ('clock tree buffers', 'clock gates', 'register clock pins')
@@ -941,7 +1088,7 @@ def split_command(args):
         if not args.sram_liberty:
             stop('the waveform needs the SRAM Liberty for the bank clock edges')
         beats, cycles = beat_analysis(split, args.vcd, nets, duration * 1e-12, sram_edges(args.sram_liberty),
-                                      root_share)
+                                      root_share, to_ps(args.from_ns) or 0, to_ps(args.to_ns))
         mismatched = [net for net, toggles in cycles.toggles.items() if net in nets and len(toggles) != nets[net][3]]
         if mismatched:
             stop(f'{len(mismatched)} nets toggle differently in the two activity files, such as {mismatched[:3]}')
@@ -1135,6 +1282,97 @@ def record(args):
     print(f'power record: {args.out}')
 
 
+# Phases of the run side by side
+# The windows of a grade must meet end to end and cover its whole run, so
+# that their energies can be held against the whole run's.
+ACCUMULATOR_PARTS = ('accumulator registers', 'tap clock gates', 'clock buffers below the tap gates', 'add logic',
+                     'root tree share of the tap gates')
+
+
+def phase_figures(run):
+    parts = {s['structure']: s['total_mw'] for s in run['beats']['structures']}
+    return {'tool': run['total_mw'], 'counted': run['total_with_counted_sram_edges_mw'],
+            'clock': run['clock_network_mw'], 'accumulators': sum(parts[name] for name in ACCUMULATOR_PARTS),
+            'banks counted': sum(b['corrected_mw'] for b in run['beats']['banks'])}
+
+
+def phases(args):
+    grades = defaultdict(lambda: {'whole': None, 'phases': []})
+    for path in args.json:
+        with open(path) as file:
+            run = json.load(file)
+        if 'beats' not in run:
+            stop(f'{path} has no beat analysis')
+        grade = grades[run['period_ns']]
+        if 'window_ns' in run:
+            grade['phases'].append(run)
+        elif grade['whole'] is not None:
+            stop(f'two whole runs at {run["period_ns"]} ns')
+        else:
+            grade['whole'] = run
+    names = args.names.split(',')
+    for period, grade in grades.items():
+        whole, parts = grade['whole'], sorted(grade['phases'], key=lambda run: run['window_ns'][0])
+        if whole is None:
+            stop(f'no whole run at {period} ns')
+        if len(parts) != len(names):
+            stop(f'{len(parts)} phases at {period} ns for {len(names)} names')
+        edges = [0.0] + [run['window_ns'][1] for run in parts]
+        starts = [run['window_ns'][0] for run in parts]
+        if any(abs(a - b) > 1e-6 for a, b in zip(edges, starts)) or abs(edges[-1] - whole['workload_ns']) > 1e-6:
+            stop(f'the phases at {period} ns do not cover the run from 0 to {whole["workload_ns"]:.3f} ns end to end: '
+                 f'{[run["window_ns"] for run in parts]}')
+        grade['phases'] = parts
+
+    out = [f"Generated by scripts/power_split.py phases from the splits at "
+           f"{' and '.join(f'{period} ns' for period in grades)}.", '']
+
+    def section(title, header, rows):
+        out.extend([title, '~' * len(title), '', rst_table(header, rows), ''])
+
+    rows = []
+    for period, grade in grades.items():
+        for name, run in [*zip(names, grade['phases']), ('whole run', grade['whole'])]:
+            figures = phase_figures(run)
+            start, end = run.get('window_ns', [0.0, run['workload_ns']])
+            rows.append([f'{period} ns', name, f'{start:.3f} to {end:.3f}', run['beats']['cycles'],
+                         run['beats']['beats_at_port'], mw(figures['tool']), mw(figures['counted']),
+                         mw(figures['clock']), mw(figures['accumulators']), mw(figures['banks counted'])])
+    section('Phases', ['Grade', 'Phase', 'Window (ns)', 'Cycles', 'Beats', 'Total, tool (mW)',
+                       'Total, banks counted (mW)', 'Clock network (mW)', 'Tap accumulators (mW)',
+                       'Banks alone, counted (mW)'], rows)
+
+    rows = []
+    for period, grade in grades.items():
+        for key, whole_key, label in (('tool', 'total_mw', 'as the tool counts'),
+                                      ('counted', 'total_with_counted_sram_edges_mw', 'banks counted')):
+            whole_energy = grade['whole'][whole_key] * grade['whole']['workload_ns']
+            energies = [phase_figures(run)[key] * (run['window_ns'][1] - run['window_ns'][0])
+                        for run in grade['phases']]
+            rows.append([f'{period} ns', label] + [f'{value / 1e3:.2f}' for value in energies]
+                        + [f'{sum(energies) / 1e3:.2f}', f'{whole_energy / 1e3:.2f}',
+                           f'{100 * (sum(energies) - whole_energy) / whole_energy:+.3f}%'])
+    section('Energy by phase', ['Grade', 'Total'] + [f'{name} (nJ)' for name in names]
+            + ['Sum (nJ)', 'Whole run (nJ)', 'Difference'], rows)
+
+    for period, grade in grades.items():
+        runs = [*grade['phases'], grade['whole']]
+        rows = []
+        for unit in UNITS:
+            if unit not in grade['whole']['units']:
+                continue
+            rows.append([unit] + sum(([mw(run['units'][unit]['total_mw']), mw(run['units'][unit]['clock_mw'])]
+                                      for run in runs), []))
+        rows.append(['total'] + sum(([mw(run['total_mw']), mw(sum(d['clock_mw'] for d in run['units'].values()))]
+                                     for run in runs), []))
+        section(f'Units at {period} ns', ['Unit'] + sum(([f'{name} (mW)', 'Clock'] for name in
+                                                         [*names, 'whole run']), []), rows)
+
+    with open(args.out, 'w') as file:
+        file.write('\n'.join(out))
+    print(f'power phases: {args.out}')
+
+
 def sta_groups(path):
     groups = {}
     with open(path) as file:
@@ -1154,6 +1392,13 @@ def main():
     command.add_argument('--pins', required=True)
     command.add_argument('--clocks-only', required=True)
     command.add_argument('--data-inputs', required=True)
+    command = commands.add_parser('window', help='net activity over a time window of the waveform')
+    command.add_argument('--vcd', required=True)
+    command.add_argument('--saif', required=True, help='activity of the whole run, for its nets and header')
+    command.add_argument('--from-ns')
+    command.add_argument('--to-ns')
+    command.add_argument('--compare', action='store_true', help='stop unless every net agrees with --saif')
+    command.add_argument('--out', required=True)
     command = commands.add_parser('split', help='tables of the power split')
     command.add_argument('--connectivity', required=True)
     command.add_argument('--annotation', required=True)
@@ -1162,11 +1407,17 @@ def main():
     command.add_argument('--data-inputs', required=True)
     command.add_argument('--saif', required=True)
     command.add_argument('--vcd')
+    command.add_argument('--from-ns', help='start of the window that the activity file covers')
+    command.add_argument('--to-ns', help='its end, by default the end of the run')
     command.add_argument('--sram-liberty')
     command.add_argument('--report')
     command.add_argument('--reference')
     command.add_argument('--grade', required=True)
     command.add_argument('--period', required=True)
+    command.add_argument('--out', required=True)
+    command = commands.add_parser('phases', help='tables of the phases of the run at each grade')
+    command.add_argument('--json', action='append', required=True, help='split of the whole run or of a window')
+    command.add_argument('--names', required=True, help='names of the phases in time order, comma separated')
     command.add_argument('--out', required=True)
     command = commands.add_parser('record', help='tables of two grades side by side')
     command.add_argument('--json', action='append', required=True)
@@ -1175,8 +1426,12 @@ def main():
     args = parser.parse_args()
     if args.command == 'activity':
         activity(args)
+    elif args.command == 'window':
+        window(args)
     elif args.command == 'record':
         record(args)
+    elif args.command == 'phases':
+        phases(args)
     else:
         split_command(args)
 
