@@ -542,8 +542,11 @@ carry rule once qualified, the tie sharing and the plan's arithmetic held.
        beats in 16 cycles) draws far more than the workload's average, and
        static IR drop is checked only at the average.
      - serious
-     - Beat-phase power measured on 2.1 and added to the plan with the IR
-       drop scaled to it; 3.0 reports every item per phase.
+     - Measured on 2.1: the beat phase draws 38.2 mW at 6.009 ns and 32.8
+       mW at 7.011 ns as the tool counts (48.2 and 41.4 mW with the banks
+       counted), against 21.05 and 18.83 mW over the run. Scaled from
+       sign-off's drop, static IR would be about 0.10% (0.13% with the banks
+       counted), inside 3%. The plan gives every item per phase.
      - ``make power-split`` with a window over the beat phase
        (``runs/20_power_split.rst``); a 3.0 IR run at the beat-phase power.
    * - DR-50
@@ -620,8 +623,12 @@ carry rule once qualified, the tie sharing and the plan's arithmetic held.
        the kit's table gives about 0.021 pJ, so the savings on flop clock
        pins may be about 40% lower.
      - minor
-     - One flop worked by hand against the tool's figure, and the plan
-       states which figure its estimates use.
+     - Worked by hand on one sum flop: the tool adds the unconditioned
+       clock-pin table at full weight to the conditioned ones (0.0361 pJ a
+       cycle, exactly its figure), where the states of the cell give 0.0216
+       pJ. The plan keeps the tool's figures, as sign-off counts, and gives
+       the physical ones beside them (register clock pins about 3.04 rather
+       than 5.12 mW over the run).
      - ``runs/20_power_split.rst`` (one flop by hand).
    * - DR-58
      - The testbench locks now, and the cases for DR-46 to DR-48 and DR-52

@@ -1040,7 +1040,14 @@ with the square of its probability, because each bank ties MEN to REN on one
 port and to WEN on the other and the tool takes the pins as independent.
 Counted edge by edge from the simulation, the eight banks draw 5.99 mW and
 not 0.65 mW, so the block draws about 26.4 mW at 6.009 ns (23.6 mW at 7.011
-ns). Sign-off's figure carries the same shortfall.
+ns). Sign-off's figure carries the same shortfall. The tool also adds a
+flop's unconditioned clock-pin table at full weight to its conditioned ones,
+so it counts a sum flop's clock pin at 0.0361 pJ a cycle where the kit's
+tables, state by state, give 0.0216 pJ. Over the run the registers' clock
+pins draw about 3.04 mW rather than the 5.12 mW that the tool gives, which
+takes the physical figure to about 24.3 mW at 6.009 ns (21.8 mW at 7.011 ns).
+The figures below are as the tool counts, as sign-off will measure 3.0,
+unless they say otherwise.
 
 =============================  ========  =====  ====================================================
 Part                           mW        Share  Note
@@ -1068,6 +1075,26 @@ slice is open in 43.5% of all cycles but in 92.2% of the beat phase
 (``scripts/plan_activity.py``). A saving in the tree above the slices' gates
 therefore comes from the cycles between measurements, while one in the
 accumulators' flops comes from the beats themselves.
+
+The power differs strongly between the phases of the run (mW, the banks
+counted at 6.009 and 7.011 ns in the last column):
+
+============================  ========  ========  ===================
+Phase, cycles at 6.009 ns     6.009 ns  7.011 ns  banks counted
+============================  ========  ========  ===================
+before the first beat, 1,805  7.34      6.44      7.36, 6.46
+beat phase, 2,340             38.23     32.83     48.18, 41.35
+after the last beat, 1,436    10.71     9.44      13.74, 12.15
+whole run, 5,581              21.05     18.83     26.38, 23.65
+============================  ========  ========  ===================
+
+In the beat phase, at the sustained rate of 7 beats in 16 cycles, the clock
+network draws 18.9 mW and the tap accumulators 19.3 mW. Static IR drop scales
+with the current: from sign-off's 0.06% at 21.17 mW, the beat phase would
+give about 0.10% (0.13% with the banks counted, 0.10% for the cells alone,
+since the banks' current enters at their own pins), far inside the 3% per
+rail. That is an estimate from the total; 3.0 runs the grid check at the
+beat phase's activity.
 
 Slice branch gates
 ~~~~~~~~~~~~~~~~~~
@@ -1148,8 +1175,7 @@ check in every run that the upper enable implies the lower one and that bits
 shut.
 
 Saving. The sum flops draw 2.57 mW at their clock pins as the tool gives
-them (the kit's table gives about 40% less a flop, which the 3.0 analysis
-settles, ``runs/20_power_split.rst``), 1.29 mW in the upper halves. The
+them (1.53 mW by the kit's tables, see above), 1.29 mW in the upper halves. The
 workload's samples load the upper half in 22.7% of a tap's loads; full-scale
 samples would load it in up to about 44%. That saves 0.73 to 1.0 mW at the
 flops. The leaf buffers and wires below the tap gates draw 1.43 mW, and the
@@ -1158,8 +1184,10 @@ gates' clock pins cost 0.14 mW below open branches (0.31 mW with every
 branch open), and the tree that reaches them up to 0.26 mW more. Net 0.55 to
 1.4 mW at 6.009 ns, about 1.0 mW with the workload's samples, and 0.5 to 1.2
 mW at 7.011 ns. In the beat phase, where the taps load 2.4 times as often,
-1.5 to 3.2 mW. Glitches in the restructured add are not counted, as
-sign-off does not count them.
+1.5 to 3.2 mW. By the kit's tables the flops' part is 40% smaller, and the
+saving 0.3 to 1.0 mW over the run and 1.2 to 2.5 mW in the beat phase.
+Glitches in the restructured add are not counted, as sign-off does not count
+them.
 
 Cost at 6.009 ns. The upper enable leaves the entry registers through the
 polarity XOR and the lower six bits of the add, about 1.3 ns of logic, to the
@@ -1305,10 +1333,10 @@ point less of the core than the baseline's.
 Estimated total
 ~~~~~~~~~~~~~~~
 
-Each saving is given as its range and, in the total, at the middle of it.
-The workload is the testbench's, with 58% of its cycles outside the beat
-phase. The branch gates save in those cycles, the upper halves mostly in the
-beats.
+Each saving is given as its range and, in the total, at the middle of it, as
+the tool counts. The workload is the testbench's, with 58% of its cycles
+outside the beat phase. The branch gates save in those cycles, the upper
+halves mostly in the beats.
 
 =================================  ===============  ===============  ==================
 Change                             6.009 ns (mW)    7.011 ns (mW)    Cells
@@ -1321,11 +1349,17 @@ family branch gates                -0.15 to -0.2    -0.15 to -0.2    +20
 hold buffers                       not counted      not counted      -440
 tie cells                          0                0                -1,660
 3.0 estimate (tool)                about 19.0       about 17.0       about 44,670
-3.0 estimate, banks counted        about 24.3       about 21.8
+3.0 estimate, physical             about 22.7       about 20.3
+beat phase, 2.1 (tool)             38.23            32.83
+beat phase, 3.0 estimate (tool)    about 35.7       about 30.6
 =================================  ===============  ===============  ==================
 
-That is about 10% less power in the workload, as the tool counts it (8% with
-the banks counted), and about 1,490 fewer cells (3.2%). The 3.0 runs measure
-each item with ``make power-split`` on the routed layout, over the whole
-workload and over its beat phase, and compare the counted bank figure with
+That is about 10% less power in the workload as the tool counts it, and
+about 1,490 fewer cells (3.2%). The physical row counts the banks edge by
+edge and the flops' clock pins by the kit's tables (2.1: 24.3 and 21.8 mW),
+with the savings on flop clock pins 40% smaller, about 7% less. In the beat
+phase the saving is about 2.5 mW, most of it from the accumulator upper
+halves. The 3.0 runs measure each item with ``make power-split`` on the
+routed layout, over the whole workload and over each phase, and give the
+tool's figure, the banks counted, and the flops by the tables beside
 sign-off's.
