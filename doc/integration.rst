@@ -306,6 +306,20 @@ Sign-off run              Total            Clock tree       SRAMs
 1.1 at 7.011 ns           18.53 mW         6.05 mW          n/a
 ========================  ===============  ===============  ===============
 
+Two figures of this table are off, and the supply should be planned from the
+project's own split (``make power-split``, ``runs/20_power_split.rst``). The
+timing tool that sign-off uses counts each bank access with the square of
+its probability, because each bank ties MEN to REN or WEN, so the SRAMs
+draw 5.99 mW at 6.009 ns (5.43 mW at 7.011 ns) and not 0.66 mW. It also
+counts a flop's clock pin at about 1.7 times what the cell's tables give
+state by state, about 2.1 mW too much over the run. Counted edge by edge and
+by the tables, release 2.1 draws about 24.3 mW at 6.009 ns and 21.8 mW at
+7.011 ns in the workload. The workload's average also hides its phases: at
+the sustained beat rate (7 beats in 16 cycles) the block draws 48.2 mW at
+6.009 ns and 41.4 mW at 7.011 ns with the banks counted and the flops as the
+tool counts them (about 45 and 38.6 mW by the tables, 38.2 and 32.8 mW as
+the tool counts everything), and 7 to 14 mW between measurements.
+
 What was not checked
 --------------------
 
