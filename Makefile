@@ -21,9 +21,9 @@ include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
 .PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
-.PHONY: all ci model-test bench sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
+.PHONY: all ci model-test bench bench-ci sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
 all: place
-ci: model-test bench place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict check-bench-end
+ci: model-test bench-ci place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict check-bench-end
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -251,9 +251,16 @@ model-test:
 # Testbench, mutants, coverage, the planted faults and the lock, judged by
 # sign-off at each grade's period
 BENCH_CHECKS = lock,design,bench,mutants,coverage,faults
+BENCH_CHECKS_166 ?= $(BENCH_CHECKS)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
-	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS) --out build/signoff/bench_166 -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS_166) --out build/signoff/bench_166 -j $(THREADS)
+
+# CI draws the mutants and measures coverage at 7.011 ns only, since every
+# failing mutant run now goes on to its end line and the draw takes most of
+# the CI's time; make bench runs them at both grades
+bench-ci:
+	$(MAKE) --no-print-directory bench BENCH_CHECKS_166=lock,design,bench,faults
 
 # One testbench run in the simulator, for example make sim TEST=stalls SEED=2
 TEST ?= workload
