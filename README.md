@@ -202,62 +202,86 @@ spare flops, so a 2.x change that needs state needs a base-layer change.
 
 ## Status
 
-Release 2.1 is signed off at both grades on the metal-only change of the
-2.0 layout. DRC (with the kit's extra rules) and LVS passed on it in a run of
-their own, and every other check at each grade in runs that recorded the
-figures in [runs/signoff.csv](runs/signoff.csv)
-([runs/17_clip_rule_eco.rst](runs/17_clip_rule_eco.rst)); the release run
-above then passed every check of both levels with nothing open. The own
-checks of the change pass (`make eco-metal-checks`): the floorplan and spare
-check with the used spare listed, the XOR of the base layers, the change's
-query on its two bad databases, the view checks, the equivalence of the
-final netlist with the patched RTL (3,423 of 3,423 compare points), `scan_en`
-at both corners, the scan shift through all nine chains, the reset check, each
-own check on its bad input, and the timing of the rewired nets. No item is
-pending: there is no `signoff/pending`, and `tb/pending` is empty.
+Release 2.1 is the production block, signed off at both grades on the
+metal-only change of the 2.0 layout (see Release 2.1 above, and
+[runs/17_clip_rule_eco.rst](runs/17_clip_rule_eco.rst) and
+[runs/18_release_2_1.rst](runs/18_release_2_1.rst)); it is rebuilt from
+commit 2af75b1. No sign-off item is pending: there is no `signoff/pending`,
+and `tb/pending` is empty.
 
-The testbench of main is release 2.0's with the `overflow` case, a saturated
-segment whose detector threshold passes 2^32; no run had reached the
-detector's overflow branch before, and the case fails with that branch
-removed ([runs/15_threshold_case.rst](runs/15_threshold_case.rst)). The 2.1
-patch adds the cases `clipfail`, `clipcheck`, `clipmix` and `railpass`,
-checks the pass rule in every report, and holds a clipped word through an
-abort and through core resets with a ring access in the first core cycle
-after the reset; on the 2.0 RTL it fails six of its twelve runs
-([runs/16_clip_rule_sources.rst](runs/16_clip_rule_sources.rst)). The
-mutants that sign-off draws are the same 30 and 20 as in 2.0, none on the new
-term, so each ECO configuration plants release 2.0's pass as a fault, which
-the bench catches. The review of the 2.1 plan gave DR-33 to DR-45
-([doc/design_review.rst](doc/design_review.rst)), each fixed or answered with
-its covering check or run.
+Main holds the 2.1 sources in place, and its bench, mutants, coverage and
+planted fault pass at both grades (see Main). A failed check in a testbench
+run prints an `ERROR` line and counts, and the run ends in `BENCH FAIL` with
+the count of errors and a non-zero exit status, or in `BENCH PASS` only when
+no check failed, the watchdog and the end-of-run checks included, in
+sign-off's Verilator runs as in the simulator. `make check-bench-end`, part
+of `make ci`, runs the bad case `workload_bad` (one report word one off) and
+the good one and must see both outcomes
+([runs/19_bench_end_line.rst](runs/19_bench_end_line.rst)). The testbench
+and its cases stay as they are for release 3.0: `tb/` is that of commit
+8c5a25b and the bench's cases those of commit 0f43e33 (later files in
+`tests/cases` are the power split's bad inputs).
+
+The power of the routed 2.1 block is split by unit, kind of cell, clock
+network and gate with `make power-split`, at the typical corner on the
+workload run's activity ([runs/20_power_split.rst](runs/20_power_split.rst)):
+21.05 mW at 6.009 ns and 18.83 mW at 7.011 ns, 0.6% under sign-off's 21.17
+and 18.94 mW, with the clock network 57% of it and the tap accumulators 44%.
+The timing tool, and so sign-off, counts the banks' accesses at about 8% of
+their energy, because each bank ties MEN to REN or WEN and the tool takes the
+pins as independent. Counted edge by edge, the banks draw 5.99 mW and the
+block about 26.4 mW at 6.009 ns (23.6 mW at 7.011 ns). The tool also counts
+a flop's clock pin at about 1.7 times what the cell's tables give state by
+state (0.0361 against 0.0216 pJ a cycle, one flop worked by hand), so the
+registers' clock pins draw about 3.0 mW rather than 5.1 mW. The power
+differs strongly between the phases of the run: the beat phase (7 beats in 16
+cycles) draws 38.2 mW at 6.009 ns and 32.8 mW at 7.011 ns as the tool counts
+(48.2 and 41.4 mW with the banks counted), and the cycles before the first
+beat and after the last 7.3 and 10.7 mW at 6.009 ns. Scaled from sign-off's
+0.06%, the static IR drop of the beat phase would be about 0.10% (an
+estimate, no grid analysis was run at that activity).
+
+The plan for release 3.0 ([doc/plan.rst](doc/plan.rst), Release 3.0: power
+and area) works through branch gates above each slice's gates, gated upper
+halves of the tap accumulators, gates for the other units' ungated flops and
+low-duty families, the tree's limits, the banks' accesses, the hold buffers
+at their causes and shared tie cells at the banks, and estimates about 19.0
+mW at 6.009 ns and 17.0 mW at 7.011 ns in the workload as the tool counts
+(about 10% less; about 7% less counted physically), about 2.5 mW less in the
+beat phase, and about 1,490 fewer cells. Its review gave DR-46 to DR-58
+([doc/design_review.rst](doc/design_review.rst)), each fixed in the plan with
+the run or assertion that will cover it. The baseline for 3.0 is main's
+sources through the 2.0 flow to global routing (see Main).
 
 Still open, or not checked:
 
+* Sign-off's power figure counts the banks' accesses at about 8% of their
+  energy and, as far as its sequential figure agrees with ours, the flops'
+  clock pins at about 1.7 times theirs (above). No limit is set on power, so
+  sign-off passes; the figures of `make power-split` with the banks counted
+  and the flops by the tables are the ones to give integration, and the
+  beat phase's for the supply.
+* The baseline for 3.0 leaves 11 gcell edges over capacity at global routing,
+  10 of them in the bottom band, and 549 hold buffers; it was not routed
+  further.
+* The floorplan utilization of main's baseline is 53.99%, inside 53 +- 1% by
+  0.01 point (2.1: 54.02%, 54.10% placed with the spares). The plan's
+  changes would take it to about 54.3% on today's count; the plan counts it
+  without synthesis's fanout buffers, which placement removes, and reports
+  both.
 * The chip's metal fill over the block must be made again on Metal1 to
   Metal3 for 2.1; the block carries no fill and its DRC does not check
   density.
-* The project has no capture patterns, so no test set is shown to reach the
-  new multiplexer, and its A1, tied high, cannot be tested stuck at 1.
-* The floorplan utilization is 54.02% (54.10% placed with the spares), 0.1
-  point over the 53 +- 1% band of the RTL freeze. The outline stays as frozen,
-  and the floorplan check holds the design between 52% and 55% (DR-29).
-* Global routing of the 2.0 layout leaves 2 gcell edges over capacity;
-  detailed routing clears them and sign-off's routing and DRC checks pass.
-* 383 hold buffers remain, 176 of them on the banks' `B_DIN`, on the banks
-  that the tree clocks only 0.58 to 0.74 ns ahead of their registers; 141 sit
-  on the beat inputs, whose minimum input delay is 0 ns.
+* The project has no capture patterns, so no test set is shown to reach 2.1's
+  spare multiplexer, and its A1, tied high, cannot be tested stuck at 1.
 * The post-route stage and sign-off scale one nominal extraction by 1.12 and
   0.88. The kit's own corner rule files (`make extraction-corners`) give 2.3
   times the capacitance (max) and -0.005 ns of fast hold (min) on the 2.0
   layout, so neither is used.
 * Sign-off's RTL comparison rests on random cycles for 31 compare points (the
   detector's cross products); `make equivalence-final` proves all 3,423.
-* The bench list holds twelve runs, the most that sign-off allows, so new
-  cases join existing runs. A failed check prints an `ERROR` line and lets
-  the run go on, and the run then ends in `BENCH FAIL` with the count of
-  errors and a non-zero exit status, in sign-off's Verilator runs as in the
-  simulator (`make check-bench-end`, part of `make ci`). The longest runs of
-  the 2.1 bench end at 427 us of the 500 us watchdog, and its case files take
+* The bench list holds twelve runs, the most that sign-off allows. The
+  longest runs end at 427 us of the 500 us watchdog, and the case files take
   911 KB of the 1 MB that the model's tests allow.
 * Not checked: the typical corner against the views, a top routed against the
   abstract, and the kit's stricter antenna deck.
@@ -300,14 +324,18 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's tests, sign-off's lock, design, bench, mutant, coverage
-and fault checks at 7.011 ns and at 6.009 ns, synthesis, the
+and fault checks at 7.011 ns and its lock, design, bench and fault checks at
+6.009 ns (`make bench` draws the mutants and measures coverage at both
+grades), synthesis, the
 floorplan, placement with scan stitching, spare cells and repair at 6.009 ns,
 equivalence of the placed netlist with the RTL, sign-off's early check of the
 constraints on the placed DEF at both grades, the floorplan, spare and scan
 check, the clock-gating share, the beat-bus exception check, the scan shift
 and reset checks, each own check on its bad input, and the verdict runs at
-128 and 160 taps. A clean clone of commit b5b4744 with an empty `HOME`
-passed it through `.ci/run` in 9 minutes on 8 cores, beside another build.
+128 and 160 taps, and `make check-bench-end`, which must see the bench fail on
+a bad case and pass on the good one. A clean clone of commit 02761f4, which
+still drew the mutants at both grades in CI, passed it through `.ci/run` with
+an empty `HOME` in 40 minutes on 8 cores, beside other runs.
 
 | Target | What it builds or checks |
 |---|---|
@@ -316,6 +344,8 @@ passed it through `.ci/run` in 9 minutes on 8 cores, beside another build.
 | `make cts grt route eco final` | clock tree, global and detailed routing, the post-route stage, fill and GDS |
 | `make views check-views` | hand-off views ([doc/integration.rst](doc/integration.rst)) and their checks |
 | `make grt-timing` | slack of the globally routed database at both grades, modes and corners |
+| `make power-split POWER_BUILD_DIR=... POWER_GRADE=166` | the workload on the routed netlist, its activity, and the power split by unit, kind, clock network, gate and phase (`POWER_FROM_NS`, `POWER_TO_NS`) |
+| `make check-bench-end` | the testbench on a bad case, which must end in `BENCH FAIL`, and on the good one |
 | `make signoff` | main's layout (not a release): the own checks and the whole sign-off at 6.009 ns and at 7.011 ns |
 | `make eco-metal-final eco-metal-checks eco-metal-signoff ECO_PATCH=... ECO_METAL_EDIT=... ECO_CONFIG=... ECO_CONFIG_166=...` | a metal-only change: the patched sources and their synthesis, the change's script on the routed database, the route of the changed nets, GDS and views; its own checks; its sign-off at both grades (release 2.1's settings are `RELEASE_ECO` in the Makefile of commit 2af75b1) |
 | `make eco-paths`, `make check-base-layers` | in a metal-only change's build: slack through each rewired net in the change and its start; the XOR of every layer against the start's GDS |
