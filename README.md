@@ -25,8 +25,9 @@ again marked; fill, other routing and the power grid are left out. Release
 
 The RTL, model, testbench and cases on main are exactly the sources of
 release 2.1: the patch that release 2.1's build applied to a copy of the 2.0
-sources is now applied in place, and a diff against that copy finds nothing
-in `rtl/`, `model/`, `tb/` or `tests/cases/`. The constraints and the flow
+sources is now applied in place, and at commit edeac6c a diff against that
+copy found nothing in `rtl/`, `model/`, `tb/` or `tests/cases/`. The
+testbench has since gained its end line and the bad case `workload_bad`. The constraints and the flow
 are those of release 2.0. `make final` builds a new layout of these sources,
 which is not a release. Release 3.0 is planned as a new layout of the 2.1
 function at both grades, in the frozen outline, that draws less power and
@@ -51,7 +52,8 @@ rule, so both grades' configurations plant release 2.0's pass as a fault
 commit edeac6c, `make bench` passed at both grades: 12 runs (16 items),
 lines 1,135 of 1,136, branches 616 of 619, mutants 30 of 30 and 20 of 20,
 and the planted fault caught, with a pulse rate of 72.83 MHz at 6.009 ns and
-62.42 MHz at 7.011 ns and a verdict 343 cycles after the last beat.
+62.42 MHz at 7.011 ns and a verdict 343 cycles after the last beat. With the
+end line, the CI run on commit 02761f4 passed the same checks at both grades.
 
 ## Release 2.1
 
