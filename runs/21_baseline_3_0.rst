@@ -14,24 +14,24 @@ built for 6.009 ns, as release 2.0 was, and timed at 7.011 ns too.
 Figures
 -------
 
-================================  =====================  =====================
-Figure                            3.0 baseline            release 2.0 layout
-================================  =====================  =====================
-synthesis cells (logic cells)     38,082 (35,831)         38,203 (35,968)
-floorplan utilization, placed     53.99%, 54.06%          54.02%, 54.10%
-setup, 6.009 ns, func, slow       +0.355 ns               +0.355 ns
-setup, 6.009 ns, shift, slow      +1.805 ns               n/a
-setup, 7.011 ns, func, slow       +1.357 ns               n/a
-hold, func, fast (sign-off SDC)   +0.029 ns               n/a
-hold, flow's report, fast         -0.008 ns (1 endpoint)  +0.060 ns
-cells after global routing        46,158                  45,845
-cell area after global routing    811,824 um2             809,495 um2
-hold buffers                      549 (5,532 um2)         383 (4,086 um2, final)
-delay cells under other names     17                      n/a
-clock tree cells                  1,763                   1,735
-repeaters                         9,092                   8,763
-overflow, gcell edges             11                      2
-================================  =====================  =====================
+===============================  ======================  ======================
+Figure                           3.0 baseline            release 2.0 layout
+===============================  ======================  ======================
+synthesis cells (logic cells)    38,082 (35,831)         38,203 (35,968)
+floorplan utilization, placed    53.99%, 54.06%          54.02%, 54.10%
+setup, 6.009 ns, func, slow      +0.355 ns               +0.355 ns
+setup, 6.009 ns, shift, slow     +1.805 ns               n/a
+setup, 7.011 ns, func, slow      +1.357 ns               n/a
+hold, func, fast (sign-off SDC)  +0.029 ns               n/a
+hold, flow's report, fast        -0.008 ns (1 endpoint)  +0.060 ns
+cells after global routing       46,158                  45,845
+cell area after global routing   811,824 um2             809,495 um2
+hold buffers                     549 (5,532 um2)         383 (4,086 um2, final)
+delay cells under other names    17                      n/a
+clock tree cells                 1,763                   1,735
+repeaters                        9,092                   8,763
+overflow, gcell edges            11                      2
+===============================  ======================  ======================
 
 Slack at the slow corner, setup, and the fast corner, hold, from
 ``make grt-timing``::
