@@ -1199,6 +1199,22 @@ phase, so glitches on it do not reach the flops. 96 gates and about 384
 cells, about 6,400 um2, and the leaf buffers below the tap gates fall from
 471 to about 384 (two below each gate of 12 flops, the kit's fanout of 8).
 
+Beat broadcast and accumulators without a beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split counts each part's toggles in cycles without a beat (81.7% of the
+workload's cycles at the port, 63.3% at the taps). The broadcast's 28
+repeaters (0.047 mW) and the slices' entry sample registers (0.267 mW)
+toggle only with beats, the accumulator flops spend 0.081 of their 4.01 mW
+without a beat (all of it restarts) and the add logic 0.005 of 2.37 mW. What
+is paid without a beat is the tap gates' own clock pins (0.30 of 0.51 mW) and
+their share of the tree (0.53 of 0.84 mW), which the branch gates take, and
+0.23 mW in the beat pins' buffers and the port register's data inputs,
+because the testbench drives random data on ``beat_data`` whenever
+``beat_valid`` is low. A front end that holds its data between beats does
+not cause that, and the block cannot stop its pins, so nothing is planned
+for the broadcast and that 0.23 mW is not counted as a saving.
+
 Ungated registers and low-duty gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1252,7 +1268,8 @@ the counted figure beside the tool's.
 Hold buffers
 ~~~~~~~~~~~~
 
-The baseline has 549 hold buffers (383 in 2.0): 249 on the banks' ``B_DIN``,
+The baseline has 549 hold buffers (383 in 2.0, 176 of them on the banks'
+``B_DIN`` and 141 on the beat inputs): 249 on the banks' ``B_DIN``,
 61 on their addresses and 132 on the beat and Ipatov inputs, classed by
 ``flow/hold_report.tcl`` on placement estimates, and the rest scattered.
 
