@@ -335,9 +335,11 @@ constraints on the placed DEF at both grades, the floorplan, spare and scan
 check, the clock-gating share, the beat-bus exception check, the scan shift
 and reset checks, each own check on its bad input, and the verdict runs at
 128 and 160 taps, and `make check-bench-end`, which must see the bench fail on
-a bad case and pass on the good one. A clean clone of commit 02761f4, which
-still drew the mutants at both grades in CI, passed it through `.ci/run` with
-an empty `HOME` in 40 minutes on 8 cores, beside other runs.
+a bad case and pass on the good one. A clean clone of commit 4f80ea6 with an
+empty `HOME` passed it through `.ci/run` in 32 minutes on 8 cores, most of it
+in sign-off's bench checks, each of which builds the testbench anew (about
+6 minutes a check since the end line; 2 before). Commit 02761f4, which still
+drew the mutants at both grades in CI, passed in 40 minutes.
 
 | Target | What it builds or checks |
 |---|---|
