@@ -284,7 +284,11 @@ Still open, or not checked:
   detector's cross products); `make equivalence-final` proves all 3,423.
 * The bench list holds twelve runs, the most that sign-off allows. The
   longest runs end at 427 us of the 500 us watchdog, and the case files take
-  911 KB of the 1 MB that the model's tests allow.
+  911 KB of the 1 MB that the model's tests allow. Since the end line each of
+  sign-off's bench checks takes about 6 minutes instead of 2, most of it in
+  building the testbench, and a mutant run that fails now runs on to its end
+  line (or its 100th error). The end line's watchdog and error limit were
+  shown in the simulator only.
 * Not checked: the typical corner against the views, a top routed against the
   abstract, and the kit's stricter antenna deck.
 
