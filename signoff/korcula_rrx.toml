@@ -43,6 +43,15 @@ scheme = "qualified"
 from = ["u_ring_if.command_code", "u_ring_if.g_register[*].value"]
 reason = "the command code and the measurement registers are held and locked from the request until the acknowledge, and the core copies them when the synchronized request rises"
 
+# Release 3.0 targets: power in the workload run and cells placed
+[[goal]]
+figure = "power_mw"
+max = 17.4
+
+[[goal]]
+figure = "placed_cells"
+max = 45000
+
 # Release 2.0's pass planted back. Sign-off's mutant draw has no mutant on the
 # clipped term of the pass, so the bench must show here that it catches the
 # old rule.
