@@ -21,9 +21,23 @@ include flow/floorplan.mk
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
 .PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
-.PHONY: all ci model-test bench bench-ci sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
+.PHONY: all ci ci-bench ci-layout model-test bench bench-ci sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
 all: place
-ci: model-test bench-ci place equivalence early check-floorplan gating check-constraints check-scan check-reset check-selftest verdict check-bench-end
+
+# CI in two branches side by side: the testbench's sign-off checks, and the
+# layout through placement with its checks. Each branch runs its steps in
+# order on its own share of the cores.
+CI_BENCH_THREADS ?= 8
+CI_LAYOUT_THREADS ?= 6
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
+
+ci-bench:
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_BENCH_THREADS) model-test bench-ci
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_LAYOUT_THREADS) place equivalence early check-floorplan gating \
+	    check-constraints check-scan check-reset check-selftest verdict check-bench-end
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -256,11 +270,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS_166) --out build/signoff/bench_166 -j $(THREADS)
 
-# CI draws the mutants and measures coverage at 7.011 ns only, since every
-# failing mutant run now goes on to its end line and the draw takes most of
-# the CI's time; make bench runs them at both grades
+# CI draws the mutants, measures coverage and plants the faults at 7.011 ns
+# only, since both grades simulate the same RTL and the draw takes most of the
+# CI's time; make bench runs them at both grades
 bench-ci:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS_166=lock,design,bench,faults
+	$(MAKE) --no-print-directory bench BENCH_CHECKS_166=lock,design,bench
 
 # One testbench run in the simulator, for example make sim TEST=stalls SEED=2
 TEST ?= workload
