@@ -115,23 +115,39 @@ module krx_ingress #(
   logic       drain_final;
   logic       drain_last_tap;
 
-  assign drain_last_tap = (drain_tap == 5'(TAPS - 1));
+  logic       drain_clk;
+  logic       drain_load;
+  logic [8:0] drain_state;
+  logic [8:0] drain_next;
 
-  always_ff @(posedge clk) begin
+  assign drain_last_tap = (drain_tap == 5'(TAPS - 1));
+  assign drain_state = {draining, drain_tap, drain_segment, drain_final};
+
+  // Start and abort stay in the enable although nothing drains then, because
+  // the tap, segment and final flag keep the last drain's values.
+  assign drain_load = !rst_n || abort || start || segment_end || draining;
+
+  always_comb begin
     if (!rst_n || abort || start) begin
-      draining      <= 1'b0;
-      drain_tap     <= 5'd0;
-      drain_segment <= 2'd0;
-      drain_final   <= 1'b0;
+      drain_next = '0;
     end else if (segment_end) begin
-      draining      <= 1'b1;
-      drain_tap     <= 5'd0;
-      drain_segment <= segment;
-      drain_final   <= final_segment;
+      drain_next = {1'b1, 5'd0, segment, final_segment};
     end else if (draining) begin
-      draining      <= !drain_last_tap;
-      drain_tap     <= drain_tap + 5'd1;
+      drain_next = {!drain_last_tap, drain_tap + 5'd1, drain_segment, drain_final};
+    end else begin
+      drain_next = drain_state;
     end
+  end
+
+  krx_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    {draining, drain_tap, drain_segment, drain_final} <= drain_next;
   end
 
   // Broadcast
@@ -149,8 +165,11 @@ module krx_ingress #(
   // give it in the next cycle, so that its broadcast starts at a flop. A
   // one-hot copy goes to the slices' restart registers, which then need no
   // decoder at the far end of the broadcast.
-  logic       window_flush;
-  logic [4:0] next_flush_tap;
+  logic            window_flush;
+  logic [4:0]      next_flush_tap;
+  logic [TAPS-1:0] next_flush_select;
+  logic            flush_load;
+  logic            flush_clk;
 
   assign window_flush = accept & (beat_index[11:5] != 7'd0) & (beat_index[4:0] < 5'(TAPS));
   assign flush_valid = window_flush | draining;
@@ -169,9 +188,22 @@ module krx_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Flush register gate
+  // Outside these terms the next tap is the beat counter's low bits, which
+  // only move with a beat, and the registers already hold them.
+  assign next_flush_select = TAPS'(1) << next_flush_tap;
+  assign flush_load = !rst_n || abort || start || accept || draining;
+
+  krx_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (flush_load),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
     flush_tap    <= next_flush_tap;
-    flush_select <= TAPS'(1) << next_flush_tap;
+    flush_select <= next_flush_select;
   end
 
   // Events
@@ -200,5 +232,19 @@ module krx_ingress #(
   end
 
   assign ipatov_taken = accept & (segment == 2'd0) & beat_first;
+
+  // Gate checks
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (flush_load || (next_flush_tap == flush_tap && next_flush_select == flush_select))
+        else $error("krx_ingress: flush_tap or flush_select changes with u_flush_gate shut");
+      assert (!flush_load || accept || draining || start || abort)
+        else $error("krx_ingress: u_flush_gate open with no beat, drain, start or abort");
+      assert (drain_load || drain_next == drain_state)
+        else $error("krx_ingress: drain register changes with u_drain_gate shut");
+      assert (!drain_load || segment_end || draining || start || abort)
+        else $error("krx_ingress: u_drain_gate open with no segment end, drain, start or abort");
+    end
+  end
 
 endmodule
