@@ -142,16 +142,6 @@ module krx_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      next_segment <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      next_segment <= take && !last_segment;
-      done <= take && last_segment;
-    end
-  end
-
   logic segment_clk;
 
   krx_clock_gate u_segment_gate (
@@ -417,16 +407,6 @@ module krx_detector #(
   assign peak_update = peak_valid && above_peak && (above_previous || !previous_valid);
   assign previous_max = peak_even ? work_low : work_high[31:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      peak_valid <= 1'b0;
-      previous_valid <= 1'b0;
-    end else begin
-      peak_valid <= scan_exit;
-      previous_valid <= peak_valid;
-    end
-  end
-
   // Pass one compares with the peak and pass two, through the same
   // comparators, with the threshold.
   logic [31:0] level;
@@ -503,16 +483,6 @@ module krx_detector #(
   assign noise_last = exit_pair == noise_pairs - 7'd1;
   assign load_peak = sum_valid && !sum_of_peak;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      noise_active <= 1'b0;
-      noise_ready <= 1'b0;
-    end else begin
-      noise_active <= launch_scan || (noise_active && !(scan_exit && noise_last));
-      noise_ready <= noise_add && noise_last;
-    end
-  end
-
   krx_clock_gate u_noise_gate (
     .clk         (clk),
     .enable      (launch_scan || noise_add || noise_ready || load_peak),
@@ -546,18 +516,6 @@ module krx_detector #(
   assign threshold_raise = raise_valid && greater(raise_halves);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      sum_valid <= 1'b0;
-      term_valid <= 1'b0;
-      raise_valid <= 1'b0;
-    end else begin
-      sum_valid <= product_start;
-      term_valid <= sum_valid;
-      raise_valid <= term_valid && term_of_peak;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     raise_halves <= greater_halves(work_high[35:4], threshold) & threshold_mask;
   end
 
@@ -587,14 +545,6 @@ module krx_detector #(
   assign even_hit = greater(even_halves);
   assign odd_hit = greater(odd_halves);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      path_valid <= 1'b0;
-    end else begin
-      path_valid <= search_exit;
-    end
-  end
-
   krx_clock_gate u_path_gate (
     .clk         (clk),
     .enable      (launch_search || (path_valid && (even_hit || odd_hit))),
@@ -609,6 +559,53 @@ module krx_detector #(
     end else begin
       first_path <= {exit_pair + 7'd1, !even_hit};
       found <= 1'b1;
+    end
+  end
+
+  // Stage valids
+  // The flags of every stage share one gate. Each flag is set by a pass's
+  // powers, a launch, the end of the scan or a taken result, and clears
+  // itself, so the gate opens for those and while any flag is set.
+  logic [9:0] valid_state;
+  logic [9:0] valid_next;
+  logic valid_load;
+  logic valid_clk;
+
+  assign valid_state = {peak_valid, previous_valid, path_valid, noise_active, noise_ready,
+                        sum_valid, term_valid, raise_valid, next_segment, done};
+  assign valid_load = !rst_n || power_valid || launch_scan || (phase == SCAN_END) || take
+                      || (|valid_state);
+
+  always_comb begin
+    if (!rst_n || abort) begin
+      valid_next = '0;
+    end else begin
+      valid_next = {scan_exit, peak_valid, search_exit,
+                    launch_scan || (noise_active && !(scan_exit && noise_last)), noise_add && noise_last,
+                    product_start, sum_valid, term_valid && term_of_peak,
+                    take && !last_segment, take && last_segment};
+    end
+  end
+
+  krx_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_load),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    {peak_valid, previous_valid, path_valid, noise_active, noise_ready,
+     sum_valid, term_valid, raise_valid, next_segment, done} <= valid_next;
+  end
+
+  // Gate checks
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (valid_load || valid_next == valid_state)
+        else $error("krx_detector: a stage valid changes with u_valid_gate shut");
+      assert (!valid_load || power_valid || launch_scan || phase == SCAN_END || take || valid_state != '0)
+        else $error("krx_detector: u_valid_gate open with no power, launch, scan end, take or valid set");
     end
   end
 
