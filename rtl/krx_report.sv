@@ -124,35 +124,60 @@ module krx_report (
   assign last_phase = product_phase == 2'd2;
   assign count_minus_one = product_count - 7'd1;
 
-  always_ff @(posedge clk) begin
+  // Step register gate
+  // The step, the ready flag and offset_loaded below share a gate. Start and
+  // abort stay in its enable because they clear a ready flag left set.
+  product_step_t next_product_step;
+  logic          next_threshold_ready;
+  logic          offset_loaded;
+  logic          step_load;
+  logic          step_clk;
+
+  assign step_load = !rst_n || abort || start || ipatov_taken || product_busy || offset_loaded;
+
+  always_comb begin
+    next_product_step    = product_step;
+    next_threshold_ready = threshold_ready;
     if (!rst_n || abort || start) begin
-      product_step    <= PRODUCT_IDLE;
-      threshold_ready <= 1'b0;
+      next_product_step    = PRODUCT_IDLE;
+      next_threshold_ready = 1'b0;
     end else begin
       case (product_step)
         PRODUCT_IDLE: begin
           if (ipatov_taken) begin
-            product_step <= PRODUCT_RATIO;
+            next_product_step = PRODUCT_RATIO;
           end
         end
         PRODUCT_RATIO: begin
           if (product_count == 7'd0) begin
-            product_step <= PRODUCT_SQUARE;
+            next_product_step = PRODUCT_SQUARE;
           end
         end
         PRODUCT_SQUARE: begin
           if (last_phase && product_count == 7'd0) begin
-            product_step <= PRODUCT_SHIFT;
+            next_product_step = PRODUCT_SHIFT;
           end
         end
         default: begin
           if (product_count == 7'd0) begin
-            product_step    <= PRODUCT_IDLE;
-            threshold_ready <= 1'b1;
+            next_product_step    = PRODUCT_IDLE;
+            next_threshold_ready = 1'b1;
           end
         end
       endcase
     end
+  end
+
+  krx_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    product_step    <= next_product_step;
+    threshold_ready <= next_threshold_ready;
   end
 
   krx_clock_gate u_product_gate (
@@ -216,15 +241,13 @@ module krx_report (
   // ingress and the core control.
   logic signed [11:0] index_low;
   logic signed [11:0] index_high;
-  logic offset_loaded;
+  logic next_offset_loaded;
   logic range_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offset_loaded <= 1'b0;
-    end else begin
-      offset_loaded <= ipatov_taken;
-    end
+  assign next_offset_loaded = rst_n && ipatov_taken;
+
+  always_ff @(posedge step_clk) begin
+    offset_loaded <= next_offset_loaded;
   end
 
   krx_clock_gate u_range_gate (
@@ -257,16 +280,6 @@ module krx_report (
   assign result_ready = threshold_ready && (!check_valid || (checked && !stage_valid));
   assign take = result_valid && result_ready;
   assign first_path = $signed({4'd0, check_first_path});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      check_valid <= 1'b0;
-      checked <= 1'b0;
-    end else begin
-      check_valid <= take || (check_valid && !push_segment);
-      checked <= check_valid && !push_segment;
-    end
-  end
 
   krx_clock_gate u_check_gate (
     .clk         (clk),
@@ -339,14 +352,6 @@ module krx_report (
   assign push = push_segment || push_verdict;
   assign push_data = push_verdict ? verdict_word : segment_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      verdict_pending <= 1'b0;
-    end else begin
-      verdict_pending <= (push_segment && last_segment) || (verdict_pending && !push_verdict);
-    end
-  end
-
   logic pass_clk;
 
   krx_clock_gate u_pass_gate (
@@ -380,16 +385,6 @@ module krx_report (
 
   assign output_free = !report_valid || report_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      stage_valid <= 1'b0;
-      report_valid <= 1'b0;
-    end else begin
-      stage_valid <= push || (stage_valid && !output_free);
-      report_valid <= stage_valid || !output_free;
-    end
-  end
-
   krx_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (push),
@@ -414,15 +409,58 @@ module krx_report (
     report_data <= report_ready ? stage_data : held_word;
   end
 
-  // Verdict handshake
+  // Word valids
+  // The check stage's flags, the pending verdict, the staging and output
+  // valids and the verdict's transfer share a gate. Each is set by a taken
+  // result or by a flag before it and clears itself, so the gate opens on a
+  // take and while any of them is set. report_ready stays out of the enable.
   // Bit 61 is set in the verdict word's type and clear in the segment word's.
   // The transfer is registered here under the pins, so the core control sees
   // it a cycle later and report_ready goes no further.
-  always_ff @(posedge clk) begin
+  logic [5:0] valid_state;
+  logic [5:0] valid_next;
+  logic valid_load;
+  logic valid_clk;
+
+  assign valid_state = {check_valid, checked, verdict_pending, stage_valid, report_valid, verdict_taken};
+  assign valid_load = !rst_n || take || (|valid_state);
+
+  always_comb begin
     if (!rst_n) begin
-      verdict_taken <= 1'b0;
+      valid_next = '0;
+    end else if (abort) begin
+      valid_next = {5'd0, report_valid && report_ready && report_data[61]};
     end else begin
-      verdict_taken <= report_valid && report_ready && report_data[61];
+      valid_next = {take || (check_valid && !push_segment), check_valid && !push_segment,
+                    (push_segment && last_segment) || (verdict_pending && !push_verdict),
+                    push || (stage_valid && !output_free), stage_valid || !output_free,
+                    report_valid && report_ready && report_data[61]};
+    end
+  end
+
+  krx_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_load),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    {check_valid, checked, verdict_pending, stage_valid, report_valid, verdict_taken} <= valid_next;
+  end
+
+  // Gate checks
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (step_load || (next_product_step == product_step && next_threshold_ready == threshold_ready
+                            && next_offset_loaded == offset_loaded))
+        else $error("krx_report: product_step, threshold_ready or offset_loaded changes with u_step_gate shut");
+      assert (!step_load || abort || start || ipatov_taken || product_busy || offset_loaded)
+        else $error("krx_report: u_step_gate open with no start, abort, Ipatov capture or product step");
+      assert (valid_load || valid_next == valid_state)
+        else $error("krx_report: a word valid changes with u_valid_gate shut");
+      assert (!valid_load || take || valid_state != '0)
+        else $error("krx_report: u_valid_gate open with no take or valid set");
     end
   end
 
