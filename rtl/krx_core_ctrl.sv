@@ -229,18 +229,26 @@ module krx_core_ctrl (
   end
 
   // Unit pulses
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start          <= 1'b0;
-      abort          <= 1'b0;
-      detect_start   <= 1'b0;
-      readback_start <= 1'b0;
-    end else begin
-      start          <= take_start;
-      abort          <= take_abort;
-      detect_start   <= state == SETTLE && drain_over && !take_abort;
-      readback_start <= take_readback;
-    end
+  // A pulse is set by a taken command or the settle's end and clears itself.
+  logic [3:0] pulse_state;
+  logic [3:0] pulse_next;
+  logic       pulse_load;
+  logic       clk_pulse;
+
+  assign pulse_state = {start, abort, detect_start, readback_start};
+  assign pulse_next = rst_n ? {take_start, take_abort, state == SETTLE && drain_over && !take_abort, take_readback}
+                            : 4'd0;
+  assign pulse_load = !rst_n || take || state == SETTLE || pulse_state != 4'd0;
+
+  krx_clock_gate u_gate_pulse (
+    .clk         (clk),
+    .enable      (pulse_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pulse)
+  );
+
+  always_ff @(posedge clk_pulse) begin
+    {start, abort, detect_start, readback_start} <= pulse_next;
   end
 
   // Status flags
@@ -349,6 +357,16 @@ module krx_core_ctrl (
 
   always_ff @(posedge clk_readback) begin
     readback_segment <= ring_readback_seg;
+  end
+
+  // Gate checks
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (pulse_load || pulse_next == pulse_state)
+        else $error("krx_core_ctrl: a unit pulse changes with u_gate_pulse shut");
+      assert (!pulse_load || take || state == SETTLE || pulse_state != 4'd0)
+        else $error("krx_core_ctrl: u_gate_pulse open with no command, settle or pulse set");
+    end
   end
 
 endmodule
