@@ -6,16 +6,31 @@ set sources [lrange $argv 4 end]
 set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
-file mkdir $out
 
 # Libraries
 # The cell views are the flow platform's, which layout and sign-off read too.
 # The SRAM's Liberty comes last, since the first file sets the units.
-read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# gatesyn takes the kit's default_max_fanout of 8 as the design's fanout limit
+# and builds buffer trees for it that placement removes before it starts. A
+# design limit can only lower it, so synthesis reads a copy of the library
+# with the default lifted, and placement buffers against the kit's limit.
+set kit_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set file [open $kit_liberty]
+set text [read $file]
+close $file
+if {![regsub {default_max_fanout\s*:\s*[0-9.]+\s*;} $text {default_max_fanout : 100000 ;} text]} {
+    error "synthesis: no default_max_fanout in $kit_liberty"
+}
+set liberty $out/sg13g2_stdcell_slow_1p08V_125C_unbuffered.lib
+file mkdir $out
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+read_liberty $liberty
 read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 read_lef -tech $cells/lef/sg13g2_tech.lef
 read_lef -library $cells/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram.lef
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Cells
 # Scan flops are barred so that no enable is mapped onto a scan mux; they are
