@@ -17,6 +17,7 @@ CAPTURE_ROWS = 3
 def read_liberty(paths):
     areas = {}
     flops = set()
+    buffers = set()
     for path in paths:
         text = Path(path).read_text()
         starts = [m for m in re.finditer(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text, re.M)]
@@ -28,7 +29,11 @@ def read_liberty(paths):
                 areas[match.group(1)] = float(area.group(1))
             if re.search(r'^\s*ff\s*\(', body, re.M):
                 flops.add(match.group(1))
-    return areas, flops
+            functions = re.findall(r'\bfunction\s*:\s*"\s*\(?\s*([^"]*?)\s*\)?\s*"', body)
+            inputs = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?input', body)
+            if len(functions) == 1 and len(inputs) == 1 and functions[0] == inputs[0]:
+                buffers.add(match.group(1))
+    return areas, flops, buffers
 
 
 def read_macro_size(lef, name):
@@ -39,14 +44,27 @@ def read_macro_size(lef, name):
     return float(match.group(1)), float(match.group(2))
 
 
-def count_cells(netlist, known):
+def count_cells(netlist, known, buffers):
+    """Cells by master, and the buffers that placement removes before it starts.
+
+    Placement keeps a buffer only where it drives or is driven by a port of
+    the block.
+    """
+    text = Path(netlist).read_text()
+    ports = set(re.findall(r'^\s*(?:input|output)\s+(?:\[[^\]]*\]\s*)?([A-Za-z_][\w$]*)\s*;', text, re.M))
     counts = {}
-    pattern = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
-    for line in Path(netlist).read_text().splitlines():
-        match = pattern.match(line)
-        if match and match.group(1) in known:
-            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
-    return counts
+    removed = {}
+    pattern = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.M | re.S)
+    for match in pattern.finditer(text):
+        cell = match.group(1)
+        if cell not in known:
+            continue
+        counts[cell] = counts.get(cell, 0) + 1
+        if cell in buffers:
+            nets = [net.strip().split('[')[0] for net in re.findall(r'\.\w+\(([^()]*)\)', match.group(3))]
+            if not any(net in ports for net in nets):
+                removed[cell] = removed.get(cell, 0) + 1
+    return counts, removed
 
 
 def snap(value, step):
@@ -78,16 +96,21 @@ def main():
     args = parser.parse_args()
 
     # Cell area with every flop as a scan flop
-    areas, flops = read_liberty(args.liberty)
+    # The outline is sized on what placement starts from, without the fanout
+    # buffers that it removes. The netlist as synthesized is counted beside it.
+    areas, flops, buffers = read_liberty(args.liberty)
     macro_width, macro_height = read_macro_size(args.macro_lef, args.macro)
     known = set(areas) | {args.macro}
-    counts = count_cells(args.netlist, known)
+    counts, removed = count_cells(args.netlist, known, buffers)
     banks = counts.pop(args.macro, 0)
     if banks != 8:
         sys.exit(f'floorplan: expected 8 instances of {args.macro}, found {banks}')
     flop_count = sum(n for cell, n in counts.items() if cell in flops)
-    cell_area = sum(areas[cell] * n for cell, n in counts.items() if cell not in flops)
-    cell_area += flop_count * areas[args.scan_flop]
+    synthesized_area = sum(areas[cell] * n for cell, n in counts.items() if cell not in flops)
+    synthesized_area += flop_count * areas[args.scan_flop]
+    removed_count = sum(removed.values())
+    removed_area = sum(areas[cell] * n for cell, n in removed.items())
+    cell_area = synthesized_area - removed_area
     macro_area = banks * macro_width * macro_height
 
     # Core: 2:1, bottom edge long
@@ -131,10 +154,13 @@ def main():
     bottom_band = [core[0], core[1], core[2], tiles_bottom]
 
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    synthesized = 100.0 * (synthesized_area + macro_area) / (width * height)
     summary = {
         'core': core, 'die': die, 'core_width': width, 'core_height': height,
         'cell_area': round(cell_area, 1), 'macro_area': round(macro_area, 1), 'flops': flop_count,
         'utilization': round(utilization, 2), 'target_utilization': args.utilization,
+        'synthesized_cell_area': round(synthesized_area, 1), 'utilization_synthesized': round(synthesized, 2),
+        'removed_buffers': removed_count, 'removed_buffer_area': round(removed_area, 1),
         'channel': round(channel, 3), 'halo': args.halo, 'macro': args.macro,
         'macro_size': [macro_width, macro_height], 'banks': {str(p): xy for p, xy in placements.items()},
         'slices': {str(p): box for p, box in slices.items()}, 'captures': {str(p): box for p, box in captures.items()},
@@ -161,7 +187,8 @@ def main():
         tcl.write(f'set floorplan_free_third {{{" ".join(map(str, free_third))}}}\n')
         tcl.write(f'set floorplan_bottom_band {{{" ".join(map(str, bottom_band))}}}\n')
     print(f'core {width:.2f} x {height:.2f} um, channel {channel:.2f} um, '
-          f'utilization {utilization:.2f}% ({flop_count} flops as {args.scan_flop})')
+          f'utilization {utilization:.2f}% of what placement starts from ({flop_count} flops as {args.scan_flop}), '
+          f'{synthesized:.2f}% as synthesized with {removed_count} buffers ({removed_area:.0f} um2) that placement removes')
 
 
 if __name__ == '__main__':
