@@ -259,12 +259,19 @@ def main():
     check.expect(bool(rows), 'DEF has no rows')
 
     # Utilization
-    # The outline was sized at the target and frozen with the RTL. Later RTL
-    # and the spare cells fill it further, up to the ceiling.
+    # The outline was sized at the target and frozen with the RTL. The band
+    # holds on what placement starts from, without the fanout buffers that it
+    # removes. The netlist as synthesized, which 2.x counted, and the placed
+    # design with its spare cells may fill the outline up to the ceiling.
     target = float(settings['FLOORPLAN_UTILIZATION'])
     tolerance = float(settings['FLOORPLAN_UTILIZATION_TOLERANCE'])
-    check.expect(target - tolerance <= plan['utilization'] <= args.ceiling,
-                 f'floorplan utilization {plan["utilization"]}% is outside {target - tolerance} to {args.ceiling}%')
+    synthesized = plan.get('utilization_synthesized', plan['utilization'])
+    check.expect(target - tolerance <= synthesized <= args.ceiling,
+                 f'floorplan utilization {synthesized}% is outside {target - tolerance} to {args.ceiling}% '
+                 f'on the netlist as synthesized')
+    check.expect(target - tolerance <= plan['utilization'] <= target + tolerance,
+                 f'floorplan utilization {plan["utilization"]}% on what placement starts from is outside the band '
+                 f'{target - tolerance} to {target + tolerance}%')
     macro = settings['FLOORPLAN_MACRO']
     scan_flop = settings['FLOORPLAN_SCAN_FLOP']
     area = 0.0
@@ -374,6 +381,49 @@ def main():
         else:
             check.expect(False, f'bank {name} has no phase index')
         boxes.append((x - halo, y - halo, x + macro_width + halo, y + macro_height + halo, name))
+
+    # Bank ties
+    # A bank's constant pins of one value share a tie per eight pins, in the
+    # row under the bank's halo and within its width, and a tie serves no
+    # other pin.
+    tie_masters = {'sg13g2_tielo': 'low', 'sg13g2_tiehi': 'high'}
+    row_height = masters.get('CoreSite', {}).get('size', (0.48, 3.78))[1]
+    bank_ties = 0
+    bank_tie_pins = 0
+    for name, bank in sorted(banks.items()):
+        served = defaultdict(list)
+        for (inst, pin), net in netlist.net_of.items():
+            if inst != name:
+                continue
+            source = netlist.driver(net)
+            if source and source[0] != 'PIN' and design['components'][source[0]]['master'] in tie_masters:
+                served[source[0]].append(pin)
+        levels = Counter()
+        misplaced, strangers, overloaded = [], [], []
+        for tie, pins in sorted(served.items()):
+            component = design['components'][tie]
+            levels[tie_masters[component['master']]] += len(pins)
+            loads = [inst for inst, _ in design['nets'][netlist.net_of[(tie, 'L_LO' if component['master'] ==
+                                                                          'sg13g2_tielo' else 'L_HI')]] if inst != tie]
+            if len(loads) > TIE_FANOUT:
+                overloaded.append(f'{tie} ({len(loads)} pins)')
+            if any(inst != name for inst in loads):
+                strangers.append(tie)
+            tie_width = masters.get(component['master'], {}).get('size', (0.0, 0.0))[0]
+            edge = bank['y'] - halo
+            if component['x'] is None or not (bank['x'] - 1e-6 <= component['x'] <= bank['x'] + macro_width - tie_width
+                                              and edge - 2 * row_height - 1e-6 <= component['y'] <= edge - row_height + 1e-6):
+                misplaced.append(tie)
+        wanted = sum(math.ceil(count / TIE_FANOUT) for count in levels.values())
+        check.expect(len(served) == wanted, f'bank {name} has {len(served)} ties on {sum(levels.values())} constant pins, '
+                                            f'not {wanted}, one per {TIE_FANOUT} pins of a value')
+        check.expect(not overloaded, f'{len(overloaded)} ties of bank {name} drive more than {TIE_FANOUT} pins, '
+                                     f'such as {overloaded[:3]}')
+        check.expect(not strangers, f'{len(strangers)} ties of bank {name} also drive other cells, such as {strangers[:3]}')
+        check.expect(not misplaced, f'{len(misplaced)} ties of bank {name} are not in the row under its halo, '
+                                    f'such as {misplaced[:3]}')
+        bank_ties += len(served)
+        bank_tie_pins += sum(levels.values())
 
     # Channels between the banks of each tile row, and outer banks flush
     tile_rows = defaultdict(list)
@@ -507,8 +557,10 @@ def main():
     check.expect(found == args.chains, f'{found} chains, not {args.chains}')
     check.expect(chained == flops, f'{len(flops - chained)} scan flops are on no chain')
 
-    print(f'floorplan check: core {width:.2f} x {height:.2f} um, floorplan utilization {plan["utilization"]}%, '
-          f'placed {placed:.2f}%, {len(flops)} scan flops')
+    print(f'floorplan check: core {width:.2f} x {height:.2f} um, floorplan utilization {plan["utilization"]}% '
+          f'on what placement starts from (band {target - tolerance} to {target + tolerance}%), {synthesized}% as '
+          f'synthesized, placed {placed:.2f}%, {len(flops)} scan flops')
+    print(f'floorplan check: {bank_tie_pins} constant bank pins on {bank_ties} ties')
     print(f'floorplan check: {len(spares)} spare cells in {sets} sets, {spare_area:.0f} um2 '
           f'(planned {planned:.0f} um2), placed {without_spares:.2f}% without them')
     if used:
