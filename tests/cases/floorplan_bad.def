@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2469600 1247400 ) ;
 ROW ROW_0 CoreSite 10080 11340 FS DO 5103 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 1095310 N DO 5103 BY 1 STEP 480 0 ;
-COMPONENTS 43 ;
+COMPONENTS 44 ;
     - gen_phase\[0\].u_slice.u_bank.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 10080 1099090 ) N ;
     - gen_phase\[1\].u_slice.u_bank.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 883200 1099090 ) N ;
     - gen_phase\[2\].u_slice.u_bank.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 1756690 1099090 ) N ;
@@ -18,6 +18,7 @@ COMPONENTS 43 ;
     - gen_phase\[0\].u_slice.sum_q\[0\] sg13g2_sdfrbpq_1 + PLACED ( 100000 1000000 ) N ;
     - u_ring_if.u_sync.meta\[0\] sg13g2_sdfrbpq_1 + PLACED ( 20000 100000 ) N ;
     - u_ingress.port_data\[0\] sg13g2_dfrbpq_1 + PLACED ( 900000 20000 ) N ;
+    - bank_tie_far sg13g2_tielo + PLACED ( 500000 500000 ) N ;
     - spare_slice_0_tie_0 sg13g2_tielo + PLACED ( 100800 900900 ) N ;
     - spare_slice_0_tie_1 sg13g2_tiehi + PLACED ( 102720 900900 ) N ;
     - spare_slice_0_0 sg13g2_inv_2 + PLACED ( 104640 900900 ) N ;
@@ -65,7 +66,7 @@ PINS 6 ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER TopMetal2 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 60000 ) N ;
 END PINS
-NETS 12 ;
+NETS 13 ;
     - clk_core ( PIN clk_core ) ( gen_phase\[0\].u_slice.sum_q\[0\] CLK ) + USE SIGNAL ;
     - clk_ring ( PIN clk_ring ) ( u_ring_if.u_sync.meta\[0\] CLK ) ( u_ingress.port_data\[0\] CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( gen_phase\[0\].u_slice.sum_q\[0\] SCD ) + USE SIGNAL ;
@@ -78,5 +79,6 @@ NETS 12 ;
     - spare_detector_tie_0 ( spare_detector_tie_0 L_LO ) ( spare_detector_0 A ) ( spare_detector_1 A ) ( spare_detector_2 A ) ( spare_detector_5 A ) ( spare_detector_5 B ) ( spare_detector_6 A ) ( spare_detector_6 B ) ( spare_detector_8 S ) + USE SIGNAL ;
     - spare_detector_tie_1 ( spare_detector_tie_1 L_HI ) ( spare_detector_3 A ) ( spare_detector_3 B ) ( spare_detector_4 A ) ( spare_detector_4 B ) ( spare_detector_7 A ) ( spare_detector_7 B ) ( spare_detector_8 A0 ) ( spare_detector_8 A1 ) + USE SIGNAL ;
     - spare_ring_1_out ( spare_ring_1 Y ) ( u_ingress.port_data\[0\] D ) + USE SIGNAL ;
+    - bank_tie_far ( bank_tie_far L_LO ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[0] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[1] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[2] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[3] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[4] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[5] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[6] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[7] ) ( gen_phase\[1\].u_slice.u_bank.u_sram A_BIST_DIN[8] ) + USE SIGNAL ;
 END NETS
 END DESIGN
