@@ -137,6 +137,8 @@ check-selftest: $(CHECK_NETLIST)
 	grep -q "spare cells of detector lie outside its region" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare inputs of ring are not on a tie of the group, such as \['spare_ring_0/A'\]" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare outputs of ring are connected, such as \['spare_ring_1/Y'\]" $(BUILD)/reports/floorplan_bad.log
+	grep -q "bank gen_phase\[1\].u_slice.u_bank.u_sram has 1 ties on 9 constant pins, not 2" $(BUILD)/reports/floorplan_bad.log
+	grep -q "ties of bank gen_phase\[1\].u_slice.u_bank.u_sram are not in the row under its halo" $(BUILD)/reports/floorplan_bad.log
 	! poppy sim tests/cases/reset_x_bad.sv tests/reset/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reports/reset_x_bad.log 2>&1
 	python3 tests/scan/break_chain.py $(CHECK_NETLIST) $(BUILD)/layout/scan_chains.txt 3 $(BUILD)/reports/scan_cut.v
 	! poppy sim -DFUNCTIONAL $(BUILD)/reports/scan_cut.v tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb \
