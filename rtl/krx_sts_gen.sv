@@ -360,18 +360,34 @@ module krx_sts_gen (
   end
 
   // AES state
+  // The byte gates hang below one branch gate, which stops the tree above
+  // them between blocks. Its enable is the OR of theirs and nothing
+  // registered, because a registered copy would open the branch a cycle late.
   logic [127:0] first_block;
+  logic [15:0]  byte_enable;
+  logic         state_branch_enable;
+  logic         state_clk;
 
   assign first_block = {held_seed, block_counter} ^ held_key;
+  assign state_branch_enable = |byte_enable;
+
+  krx_clock_gate u_state_branch_gate (
+    .clk         (clk),
+    .enable      (state_branch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
 
   for (genvar col = 0; col < 4; col++) begin : g_state_column
     for (genvar row = 0; row < 4; row++) begin : g_state_byte
       logic       byte_clk;
       logic [7:0] stored;
 
+      assign byte_enable[4 * col + row] = block_load || (mix_pending && mix_position[row] == col);
+
       krx_clock_gate u_byte_gate (
-        .clk         (clk),
-        .enable      (block_load || (mix_pending && mix_position[row] == col)),
+        .clk         (state_clk),
+        .enable      (byte_enable[4 * col + row]),
         .test_enable (scan_en),
         .gated_clk   (byte_clk)
       );
@@ -385,6 +401,16 @@ module krx_sts_gen (
       end
 
       assign state[col][row] = stored;
+    end
+  end
+
+  // State branch checks
+  always @(posedge clk) begin
+    if (local_rst_n && !scan_en) begin
+      assert (state_branch_enable || byte_enable == '0)
+        else $error("sts_gen: a state byte gate opens while the state branch is shut");
+      assert (!state_branch_enable || byte_enable != '0)
+        else $error("sts_gen: the state branch opens with no state byte gate open");
     end
   end
 
