@@ -221,13 +221,29 @@ module krx_ring_if #(
 
   // Register file
   // Measurement registers keep their values through a ring reset, so that a
-  // reset never changes a value that the core may be copying.
+  // reset never changes a value that the core may be copying. Their gates
+  // hang below one branch gate, enabled by the OR of their enables.
+  logic [REGISTERS-1:0] register_enable;
+  logic                 register_branch_enable;
+  logic                 clk_registers;
+
+  assign register_branch_enable = |register_enable;
+
+  krx_clock_gate u_register_branch_gate (
+    .clk         (clk_ring),
+    .enable      (register_branch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_registers)
+  );
+
   for (genvar index = 0; index < REGISTERS; index++) begin : g_register
     logic clk_register;
 
+    assign register_enable[index] = register_write && packet_address == 8'(index);
+
     krx_clock_gate u_gate (
-      .clk         (clk_ring),
-      .enable      (register_write && packet_address == 8'(index)),
+      .clk         (clk_registers),
+      .enable      (register_enable[index]),
       .test_enable (scan_en),
       .gated_clk   (clk_register)
     );
@@ -239,6 +255,16 @@ module krx_ring_if #(
     end
 
     assign registers[index] = value;
+  end
+
+  // Register branch checks
+  always @(posedge clk_ring) begin
+    if (rst_ring_n && !scan_en) begin
+      assert (register_branch_enable || register_enable == '0)
+        else $error("ring_if: a register gate opens while the register branch is shut");
+      assert (!register_branch_enable || register_enable != '0)
+        else $error("ring_if: the register branch opens with no register gate open");
+    end
   end
 
   for (genvar index = 0; index < 16; index++) begin : g_key
