@@ -47,4 +47,29 @@ module krx_cir_bank (
     .B_BIST_BM   (32'd0)
   );
 
+  // Collision check
+  // The two clock pins get their own taps up to 0.4 ns apart, and the SRAM
+  // resolves no collision between its ports, so no address may be written and
+  // read in one cycle or in two cycles in a row. The check also runs through
+  // a reset, because the SRAM takes an access at a reset edge like any other,
+  // and it waits for a known enable, which the first reset gives. Only the
+  // check reads the last cycle's access, so synthesis drops its registers.
+  logic       last_read;
+  logic [7:0] last_read_address;
+  logic       last_write;
+  logic [7:0] last_write_address;
+
+  always @(posedge clk) begin
+    if (read_enable || write_enable) begin
+      assert (!(read_enable && write_enable && read_address == write_address)
+              && !(read_enable && last_write && read_address == last_write_address)
+              && !(write_enable && last_read && write_address == last_read_address))
+        else $error("cir_bank: an address is written and read less than two cycles apart");
+    end
+    last_read          <= read_enable;
+    last_read_address  <= read_address;
+    last_write         <= write_enable;
+    last_write_address <= write_address;
+  end
+
 endmodule
