@@ -86,6 +86,7 @@ EQUIVALENCE_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(BUILD)/layout/3_place.v $(BUI
 include tools/flow.mk
 include tools/sim.mk
 include tools/power.mk
+include tools/bank.mk
 
 synth: $(BUILD)/synth/korcula_rrx.v
 floorplan: $(BUILD)/layout/2_floorplan.def
