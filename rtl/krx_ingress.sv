@@ -190,9 +190,11 @@ module krx_ingress #(
 
   // Flush register gate
   // Outside these terms the next tap is the beat counter's low bits, which
-  // only move with a beat, and the registers already hold them.
+  // only move with a beat, and the registers already hold them. A start needs
+  // no term, because the counter and the tap are zero whenever no
+  // measurement runs.
   assign next_flush_select = TAPS'(1) << next_flush_tap;
-  assign flush_load = !rst_n || abort || start || accept || draining;
+  assign flush_load = !rst_n || abort || accept || draining;
 
   krx_clock_gate u_flush_gate (
     .clk         (clk),
@@ -238,8 +240,8 @@ module krx_ingress #(
     if (rst_n && !scan_en) begin
       assert (flush_load || (next_flush_tap == flush_tap && next_flush_select == flush_select))
         else $error("krx_ingress: flush_tap or flush_select changes with u_flush_gate shut");
-      assert (!flush_load || accept || draining || start || abort)
-        else $error("krx_ingress: u_flush_gate open with no beat, drain, start or abort");
+      assert (!flush_load || accept || draining || abort)
+        else $error("krx_ingress: u_flush_gate open with no beat, drain or abort");
       assert (drain_load || drain_next == drain_state)
         else $error("krx_ingress: drain register changes with u_drain_gate shut");
       assert (!drain_load || segment_end || draining || start || abort)
