@@ -564,8 +564,8 @@ module krx_detector #(
 
   // Stage valids
   // The flags of every stage share one gate. Each flag is set by a pass's
-  // powers, a launch, the end of the scan or a taken result, and clears
-  // itself, so the gate opens for those and while any flag is set.
+  // powers, a launch, a taken result or a flag before it, and clears itself,
+  // so the gate opens for those and while any flag is set.
   logic [9:0] valid_state;
   logic [9:0] valid_next;
   logic valid_load;
@@ -573,8 +573,7 @@ module krx_detector #(
 
   assign valid_state = {peak_valid, previous_valid, path_valid, noise_active, noise_ready,
                         sum_valid, term_valid, raise_valid, next_segment, done};
-  assign valid_load = !rst_n || power_valid || launch_scan || (phase == SCAN_END) || take
-                      || (|valid_state);
+  assign valid_load = !rst_n || power_valid || launch_scan || take || (|valid_state);
 
   always_comb begin
     if (!rst_n || abort) begin
@@ -604,8 +603,8 @@ module krx_detector #(
     if (rst_n && !scan_en) begin
       assert (valid_load || valid_next == valid_state)
         else $error("krx_detector: a stage valid changes with u_valid_gate shut");
-      assert (!valid_load || power_valid || launch_scan || phase == SCAN_END || take || valid_state != '0)
-        else $error("krx_detector: u_valid_gate open with no power, launch, scan end, take or valid set");
+      assert (!valid_load || power_valid || launch_scan || take || valid_state != '0)
+        else $error("krx_detector: u_valid_gate open with no power, launch, take or valid set");
     end
   end
 
