@@ -55,6 +55,21 @@ module krx_tap_slice #(
     end
   end
 
+  // Branch gate
+  // Every gate of the slice hangs below this one, so a slice with nothing to
+  // do stops its own part of the tree. The enable is the OR of the gates'
+  // enables, never a register, because a register would open the branch a
+  // cycle after the first beat, stage valid or clear that needs it.
+  logic branch_enable;
+  logic branch_clk;
+
+  krx_clock_gate u_branch_gate (
+    .clk         (clk),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (branch_clk)
+  );
+
   // Entry beat
   logic       beat_clk;
   logic [5:0] entry_sample_i;
@@ -64,7 +79,7 @@ module krx_tap_slice #(
   logic       entry_first;
 
   krx_clock_gate u_beat_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (beat_valid),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
@@ -85,7 +100,7 @@ module krx_tap_slice #(
   logic [1:0] entry_flush_segment;
 
   krx_clock_gate u_command_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (flush_valid),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
@@ -109,6 +124,7 @@ module krx_tap_slice #(
   logic              beat_live;
   logic              entry_live;
   logic [GROUPS-1:0] entry_continue;
+  logic              restart_enable;
   logic              restart_clk;
   logic [TAPS-1:0]   entry_restart;
 
@@ -124,9 +140,11 @@ module krx_tap_slice #(
     end
   end
 
+  assign restart_enable = !rst_n | clear | flush_valid | entry_zero | entry_flush_valid;
+
   krx_clock_gate u_restart_gate (
-    .clk         (clk),
-    .enable      (!rst_n | clear | flush_valid | entry_zero | entry_flush_valid),
+    .clk         (branch_clk),
+    .enable      (restart_enable),
     .test_enable (scan_en),
     .gated_clk   (restart_clk)
   );
@@ -144,7 +162,7 @@ module krx_tap_slice #(
   logic [7:0] entry_read_address;
 
   krx_clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (read_valid),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -160,13 +178,16 @@ module krx_tap_slice #(
   // a tap's add decision is one gate from the history. The older entries
   // clear at a segment's first beat, so that a tap never correlates across a
   // segment boundary.
+  logic            history_enable;
   logic            history_clk;
   logic [TAPS-1:1] history_plus;
   logic [TAPS-1:1] history_minus;
 
+  assign history_enable = entry_beat_valid | entry_zero;
+
   krx_clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (entry_beat_valid | entry_zero),
+    .clk         (branch_clk),
+    .enable      (history_enable),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -183,8 +204,12 @@ module krx_tap_slice #(
 
   // Tap accumulators
   // Each tap adds the sample, or its complement and a carry for a negative
-  // pulse, when its pulse is live.
+  // pulse, when its pulse is live. The lower gate clocks bits 0 to 5 of both
+  // sums on every load. The upper gate clocks bits 6 to 11 only on a restart
+  // or when either add steps its high half, which most loads do not.
   logic [TAPS-1:0][23:0] tap_sum;
+  logic [TAPS-1:0]       tap_enable;
+  logic [TAPS-1:0]       upper_enable;
 
   for (genvar q = 0; q < TAPS; q++) begin : g_tap
     logic        take_plus;
@@ -195,6 +220,7 @@ module krx_tap_slice #(
     logic [11:0] base_i;
     logic [11:0] base_q;
     logic        tap_clk;
+    logic        upper_clk;
     logic [11:0] sum_i;
     logic [11:0] sum_q;
 
@@ -212,9 +238,11 @@ module krx_tap_slice #(
     assign base_i = entry_restart[q] ? 12'd0 : sum_i;
     assign base_q = entry_restart[q] ? 12'd0 : sum_q;
 
+    assign tap_enable[q] = take_plus | take_minus | entry_restart[q];
+
     krx_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (take_plus | take_minus | entry_restart[q]),
+      .clk         (branch_clk),
+      .enable      (tap_enable[q]),
       .test_enable (scan_en),
       .gated_clk   (tap_clk)
     );
@@ -254,9 +282,43 @@ module krx_tap_slice #(
       assign next[5:0] = low[5:0];
     end
 
+    // Upper halves
+    // A step is a carry out of bit 5 that differs from the addend's sign. The
+    // pick is zero in a cycle without a load, so a step already implies a
+    // load, and the AND with the lower enable keeps it that way if the pick
+    // ever changes.
+    assign upper_enable[q] = tap_enable[q]
+                           & (entry_restart[q] | g_lane[0].up | g_lane[0].down | g_lane[1].up | g_lane[1].down);
+
+    krx_clock_gate u_upper_gate (
+      .clk         (branch_clk),
+      .enable      (upper_enable[q]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk)
+    );
+
     always_ff @(posedge tap_clk) begin
-      sum_i <= g_lane[1].next;
-      sum_q <= g_lane[0].next;
+      sum_i[5:0] <= g_lane[1].next[5:0];
+      sum_q[5:0] <= g_lane[0].next[5:0];
+    end
+
+    always_ff @(posedge upper_clk) begin
+      sum_i[11:6] <= g_lane[1].next[11:6];
+      sum_q[11:6] <= g_lane[0].next[11:6];
+    end
+
+    // Tap checks
+    always @(posedge clk) begin
+      if (rst_n && !scan_en) begin
+        assert (!upper_enable[q] || tap_enable[q])
+          else $error("slice %0d tap %0d: upper gate enabled without its lower gate", PHASE, q);
+        assert (!tap_enable[q] || upper_enable[q]
+                || (g_lane[1].next[11:6] == sum_i[11:6] && g_lane[0].next[11:6] == sum_q[11:6]))
+          else $error("slice %0d tap %0d: bits 6 to 11 change with the upper gate shut", PHASE, q);
+        assert (!upper_enable[q] || entry_restart[q]
+                || g_lane[1].next[11:6] != sum_i[11:6] || g_lane[0].next[11:6] != sum_q[11:6])
+          else $error("slice %0d tap %0d: upper gate open without a restart or a change of bits 6 to 11", PHASE, q);
+      end
     end
 
     assign tap_sum[q] = {sum_i, sum_q};
@@ -284,7 +346,7 @@ module krx_tap_slice #(
   logic [23:0] stage_flush_sum;
 
   krx_clock_gate u_flush_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (entry_flush_valid),
     .test_enable (scan_en),
     .gated_clk   (flush_clk)
@@ -332,6 +394,7 @@ module krx_tap_slice #(
   // Capture stage
   // DOUT goes straight into its register, because clock to DOUT leaves less
   // than a nanosecond of the cycle.
+  logic        capture_enable;
   logic        capture_clk;
   logic        read_pending;
   logic [31:0] capture_word;
@@ -340,9 +403,11 @@ module krx_tap_slice #(
   logic [6:0]  stage_add_index;
   logic [23:0] stage_add_sum;
 
+  assign capture_enable = stage_flush_valid | read_pending;
+
   krx_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (stage_flush_valid | read_pending),
+    .clk         (branch_clk),
+    .enable      (capture_enable),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -396,7 +461,7 @@ module krx_tap_slice #(
   logic        write_sign_q;
 
   krx_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (stage_add_valid),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -449,7 +514,7 @@ module krx_tap_slice #(
   logic flag_clk;
 
   krx_clock_gate u_flag_gate (
-    .clk         (clk),
+    .clk         (branch_clk),
     .enable      (write_valid),
     .test_enable (scan_en),
     .gated_clk   (flag_clk)
@@ -460,6 +525,27 @@ module krx_tap_slice #(
       clipped[write_address[7:6]] <= 1'b0;
     end else if (clamped) begin
       clipped[write_address[7:6]] <= 1'b1;
+    end
+  end
+
+  // Branch enable
+  // The branch opens whenever any gate below it does. The upper gates need no
+  // term of their own, because each opens only with its lower gate.
+  logic [TAPS+8:0] gate_enable;
+
+  assign branch_enable = beat_valid | flush_valid | restart_enable | read_valid | history_enable | (|tap_enable)
+                       | entry_flush_valid | capture_enable | stage_add_valid | write_valid;
+
+  assign gate_enable = {beat_valid, flush_valid, restart_enable, read_valid, history_enable, tap_enable,
+                        entry_flush_valid, capture_enable, stage_add_valid, write_valid};
+
+  // Branch checks
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (branch_enable || gate_enable == '0)
+        else $error("slice %0d: gate enabled with the branch shut (enables %b)", PHASE, gate_enable);
+      assert (!branch_enable || gate_enable != '0)
+        else $error("slice %0d: branch open with no gate below it enabled", PHASE);
     end
   end
 
