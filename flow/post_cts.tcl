@@ -1,4 +1,4 @@
-# Constraints on the built tree, then setup and hold repair
+# Constraints on the built tree, bank clock taps, input delay cells, then setup and hold repair
 
 # Port budgets
 # The SDC counts port delays from the registers' mean clock arrival, which
@@ -12,24 +12,51 @@ source $::env(PROJECT_SDC_FILE)
 # this keeps its tree out of setup repair at the functional period.
 set_false_path -from [get_ports scan_en]
 
-# Bank clocks
-# A bank's clock to DOUT is 5.61 ns derated at the slow corner, so its read
-# meets the capture registers under it at 6.009 ns only when the bank is
-# clocked ahead of them. The same advance covers the banks' hold of up to 1.03
-# ns at DIN and ADDR, and setup into the banks keeps over 3 ns. Each bank is
-# therefore taken off its leaf and fed through one buffer under the bank from
-# the nearest ungated tree net that arrives 0.8 to 1.2 ns (slow corner) before
-# the mean clock of its slice's capture registers, has room under the fanout
-# limit of 8 and a driver of size 4 or more, since a small leaf buffer slowed
-# by the extra wire gave up to 0.55 ns of its advance. Where the tree has no
-# such net within 400 um, the window widens by 0.3 ns each way, the reach
-# doubles, and the net nearest the window's middle in arrival is taken. Hold repair pads what the advance leaves of the banks' hold. The
-# tail of tree buffers that drove only the bank is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
-set reach [ord::microns_to_dbu 400.0]
-set earliest 1.2
-set latest 0.8
+set db [ord::get_db]
+
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+proc pattern {name} {
+    string map {[ \\[ ] \\]} [plain $name]
+}
+
+# Late rising clock arrival at a pin in one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "clock arrival: no rising clk_core arrival at [get_full_name $pin] in corner $corner"
+    }
+    return $late
+}
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Bank clocks
+# A bank's clock to DOUT is 5.61 ns derated at the slow corner, so its read
+# meets the capture registers under it at 6.009 ns only when A_CLK comes 0.8
+# to 1.2 ns (slow corner) before their mean clock. The write port needs the
+# same kind of lead for another reason: B_DIN and B_ADDR ask up to 1.2 ns of
+# hold at slow, which the write registers' clock to Q covers only when B_CLK
+# comes 1.05 to 1.2 ns before their mean clock, and B_WEN keeps over 3 ns of
+# setup. Both pins hang from an ungated tree net with room under the fanout
+# limit of 8 and a driver of size 4 or more, each through its own buffers. The
+# two may lie at most 0.4 ns apart, because the SRAM has no timing arc between
+# its clocks, and the tree report flags a bank that does not.
+set bank_reach [ord::microns_to_dbu 2500.0]
+set bank_stub [ord::microns_to_dbu 250.0]
+set bank_windows {A_CLK {capture 0.8 1.2 1.0} B_CLK {write 1.05 1.2 1.125}}
+set bank_pin_spread 0.4
+
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -37,9 +64,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A net that reaches the clock port through buffers alone, so that a bank
-# never hangs below a clock gate and misses edges
+# A net that reaches clk_core through buffers and inverters alone, with an
+# even count of inverters, so that a bank never hangs below a clock gate and
+# misses edges, nor takes the falling edge. The tree builder uses inverter
+# pairs in some runs.
 proc ungated {net} {
+    set inverters 0
     while {![llength [$net getBTerms]]} {
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -47,15 +77,18 @@ proc ungated {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
             return 0
+        }
+        if {$kind eq "inv"} {
+            incr inverters
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 1
+    expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core" && $inverters % 2 == 0}
 }
 
-# Tree nets driven by a buffer, with their arrival, driver place and loads
+# Tree nets driven by a buffer or inverter, with their arrival, driver place and loads
 set tree_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -70,85 +103,215 @@ foreach net [$block getNets] {
     }
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
-    if {![regexp {^sg13g2_buf_(4|8|16)$} [[$cell getMaster] getName]]} continue
+    if {![regexp {^sg13g2_(buf|inv)_(4|8|16)$} [[$cell getMaster] getName]]} continue
     if {![ungated $net]} continue
-    set cell_box [$cell getBBox]
-    set arrival [get_property [get_pins [string map {\\ ""} [$cell getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lappend tree_nets [list $net $arrival [$cell_box xMin] [$cell_box yMin] $loads]
+    set box [$cell getBBox]
+    set arrival [get_property [get_pins [plain [$cell getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
+    dict set tree_nets [$net getName] [list $net $arrival [$box xMin] [$box yMin] $loads]
 }
 
-# The tree net with room whose arrival lies in a window: the nearest, or with
-# a target arrival, the one whose arrival and wire to the bank (0.5 ps/um)
-# come closest to it
-proc find_tap {tree_nets pin_x pin_y early late reach {target ""}} {
-    set tap NULL
-    set tap_arrival 0.0
-    set best_distance 0
-    set best_score 0.0
-    foreach entry $tree_nets {
+# Candidate taps for a clock pin, best first: the tree nets whose arrival,
+# plus the buffers and the wire to the bank, comes closest to the target, with
+# shorter wires preferred. The estimate (0.1 ns and 0.32 ps/um at slow, read
+# off trial runs) only orders the candidates, since each is timed once it is
+# connected.
+proc tap_candidates {tree_nets pin_x pin_y target late reach} {
+    set ranked {}
+    dict for {name entry} $tree_nets {
         lassign $entry net arrival x y loads
-        if {$loads >= 7 || $arrival < $early || $arrival > $late} continue
+        if {$loads >= 8} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance > $reach} continue
-        if {$target eq ""} {
-            set score $distance
-        } else {
-            set score [expr {abs($arrival + 0.0005 * [ord::dbu_to_microns $distance] - $target)}]
-        }
-        if {$tap eq "NULL" || $score < $best_score} {
-            set tap $net
-            set tap_arrival $arrival
-            set best_distance $distance
-            set best_score $score
-        }
+        set microns [ord::dbu_to_microns $distance]
+        set estimate [expr {$arrival + 0.1 + 0.00032 * $microns}]
+        if {$estimate > $late + 0.3} continue
+        lappend ranked [list [expr {abs($estimate - $target) + 0.0001 * $microns}] $name $distance]
     }
-    return [list $tap $tap_arrival $best_distance]
+    lrange [lsort -real -index 0 $ranked] 0 9
 }
 
-set index 0
+# A bank's clock pins hang from a shared source: the tap itself for a tap up
+# to 250 um away, or else a trunk of buffers from the tap's driver towards
+# the bank, one every 800 um or less, so that the tap's other sinks see a short
+# stub and keep their arrival and the slew stays low on the long wire. Under
+# the bank each pin gets its own chain of buffers, each of which adds about
+# 0.08 ns, and the chain's length sets the pin's arrival.
+proc bank_trunk {block tap tap_location bank_location name} {
+    lassign $tap_location tap_x tap_y
+    lassign $bank_location bank_x bank_y
+    set length [expr {abs($bank_x - $tap_x) + abs($bank_y - $tap_y)}]
+    set stages [expr {max(1, int(ceil($length / 800.0)))}]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set net $tap
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $master ${name}_$stage]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        set x [expr {$tap_x + ($bank_x - $tap_x) * $stage / double($stages)}]
+        set y [expr {$tap_y + ($bank_y - $tap_y) * $stage / double($stages)}]
+        $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $buffer setPlacementStatus PLACED
+    }
+    return $net
+}
+
+proc drop_trunk {net tap} {
+    while {$net ne $tap} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# A chain of buffers from the source to one clock pin, timed at slow
+proc bank_chain {iterm source location length name} {
+    set pin_name [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    $iterm connect $source
+    lassign $location x y
+    for {set stage 0} {$stage < $length} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin_name] -location [list $x [expr {$y - 4.0 * $stage}]] \
+            -buffer_name ${name}_$stage -net_name ${name}_net_$stage
+        [$iterm getNet] setSigType CLOCK
+    }
+    estimate_parasitics -placement
+    clock_arrival [get_pins $pin_name] slow
+}
+
+proc drop_chain {iterm source} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {$net ne $source} {
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# The shortest chain from the source that lands in the window, or the one
+# closest to the target. Chains grow until one passes the window.
+proc fit_chain {iterm source location early late target name} {
+    set best ""
+    for {set length 1} {$length <= 5} {incr length} {
+        set arrival [bank_chain $iterm $source $location $length $name]
+        if {$arrival >= $early && $arrival <= $late} {
+            return [list 1 $length $arrival]
+        }
+        drop_chain $iterm $source
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $length $arrival]
+        }
+        if {$arrival > $late} break
+    }
+    return [list 0 {*}$best]
+}
+
+set bank_taps {}
 foreach bank $banks {
-    set name [string map {\\ ""} [$bank getName]]
-    set clock_pins [list [$bank findITerm A_CLK] [$bank findITerm B_CLK]]
-    set box [[lindex $clock_pins 0] getBBox]
+    set name [plain [$bank getName]]
+    set slice [regsub {\.u_bank\.u_sram$} $name ""]
+    set reference [dict create \
+        capture [get_pins -quiet "[pattern $slice].capture_word*/CLK"] \
+        write [get_pins -quiet "[pattern $slice].write_*/CLK"]]
+    if {![llength [dict get $reference capture]] || ![llength [dict get $reference write]]} {
+        puts "bank clocks: $name lacks capture or write registers, keeps its leaves"
+        continue
+    }
+    set windows {}
+    dict for {pin_name window} $bank_windows {
+        lassign $window kind nearest farthest aim
+        set mean [mean_arrival [dict get $reference $kind] slow]
+        dict set windows $pin_name [list [expr {$mean - $farthest}] [expr {$mean - $nearest}] [expr {$mean - $aim}] $mean $kind]
+    }
+    set index [llength [dict keys $bank_taps]]
+    set old_nets {}
+    foreach pin_name {A_CLK B_CLK} {
+        set iterm [$bank findITerm $pin_name]
+        lappend old_nets [$iterm getNet]
+        $iterm disconnect
+    }
+    set box [[$bank findITerm B_CLK] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [$box yMin]
-    set slice [regsub {\.u_bank\.u_sram$} $name ""]
-    set arrivals {}
-    foreach pin [get_pins -quiet "[string map {[ \\[ ] \\]} $slice].capture_word*/CLK"] {
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    if {![llength $arrivals]} {
-        puts "bank clocks: $name has no capture registers, keeps its leaf"
-        continue
-    }
-    set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 8.0}]]
 
-    lassign [find_tap $tree_nets $pin_x $pin_y [expr {$capture - $earliest}] [expr {$capture - $latest}] $reach] \
-        tap tap_arrival best_distance
-    if {$tap eq "NULL"} {
-        lassign [find_tap $tree_nets $pin_x $pin_y [expr {$capture - $earliest - 0.3}] [expr {$capture - $latest + 0.3}] \
-            [expr {2 * $reach}] [expr {$capture - ($earliest + $latest) / 2.0}]] tap tap_arrival best_distance
-        if {$tap ne "NULL"} {
-            puts "bank clocks: $name takes a net outside its window"
+    # Source and B_CLK first, whose window is the earlier one
+    lassign [dict get $windows B_CLK] early late target
+    set b_pin [$bank findITerm B_CLK]
+    set tried {}
+    set found 0
+    foreach candidate [tap_candidates $tree_nets $pin_x $pin_y $target $late $bank_reach] {
+        lassign $candidate - tap_name distance
+        lassign [dict get $tree_nets $tap_name] tap - tap_x tap_y
+        set source $tap
+        if {$distance > $bank_stub} {
+            set source [bank_trunk $block $tap [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] $location bank_trunk_$index]
+        }
+        lassign [fit_chain $b_pin $source $location $early $late $target bank_write_clock_$index] found length arrival
+        if {$found} break
+        lappend tried [list [expr {abs($arrival - $target)}] $tap_name $distance $length]
+        if {$source ne $tap} {
+            drop_trunk $source $tap
         }
     }
-    if {$tap eq "NULL"} {
-        puts "bank clocks: $name found no tree net in its window, keeps its leaf"
-        continue
+    if {!$found} {
+        if {![llength $tried]} {
+            puts "bank clocks: $name found no tree net within reach, keeps its leaves"
+            foreach pin_name {A_CLK B_CLK} old_net $old_nets {
+                [$bank findITerm $pin_name] connect $old_net
+            }
+            continue
+        }
+        lassign [lindex [lsort -real -index 0 $tried] 0] - tap_name distance length
+        lassign [dict get $tree_nets $tap_name] tap - tap_x tap_y
+        set source $tap
+        if {$distance > $bank_stub} {
+            set source [bank_trunk $block $tap [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] $location bank_trunk_$index]
+        }
+        set arrival [bank_chain $b_pin $source $location $length bank_write_clock_$index]
+        puts "bank clocks: $name/B_CLK lands outside its window"
     }
+    set entry [dict get $tree_nets $tap_name]
+    lset entry 4 [expr {[lindex $entry 4] + 1}]
+    dict set tree_nets $tap_name $entry
+    dict set bank_taps $name B_CLK [list $tap_name $distance $length $arrival $location]
 
-    set old_nets {}
-    foreach pin $clock_pins {
-        lappend old_nets [$pin getNet]
-        $pin disconnect
-        $pin connect $tap
+    # A_CLK from the same source
+    lassign [dict get $windows A_CLK] early late target
+    set box [[$bank findITerm A_CLK] getBBox]
+    set a_location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [lindex $location 1]]
+    if {$source eq $tap} {
+        set entry [dict get $tree_nets $tap_name]
+        lset entry 4 [expr {[lindex $entry 4] + 1}]
+        dict set tree_nets $tap_name $entry
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $name/A_CLK $name/B_CLK] \
-        -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 8.0}]] \
-        -buffer_name bank_clock_$index -net_name bank_clock_net_$index
-    [[lindex $clock_pins 0] getNet] setSigType CLOCK
-    foreach entry_index [lsearch -all -index 0 $tree_nets $tap] {
-        lset tree_nets $entry_index 4 [expr {[lindex $tree_nets $entry_index 4] + 1}]
+    lassign [fit_chain [$bank findITerm A_CLK] $source $a_location $early $late $target bank_read_clock_$index] \
+        found length arrival
+    if {!$found} {
+        set arrival [bank_chain [$bank findITerm A_CLK] $source $a_location $length bank_read_clock_$index]
+        puts "bank clocks: $name/A_CLK lands outside its window"
+    }
+    dict set bank_taps $name A_CLK [list $tap_name $distance $length $arrival $a_location]
+    dict set bank_taps $name reference $reference
+    foreach pin_name {A_CLK B_CLK} {
+        lassign [dict get $bank_taps $name $pin_name] tap_name distance length arrival
+        lassign [dict get $windows $pin_name] - - - mean kind
+        puts [format "bank clocks: %s/%s from %s, %.0f um away, %d buffers under the bank, at %.3f ns, %.3f ns ahead of the %s registers (slow)" \
+            $name $pin_name $tap_name [ord::dbu_to_microns $distance] $length $arrival [expr {$mean - $arrival}] $kind]
     }
 
     # Tree buffers left without a load
@@ -156,30 +319,110 @@ foreach bank $banks {
         while {$net ne "NULL" && ![llength [$net getBTerms]]} {
             set loads 0
             set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
                 } else {
                     incr loads
                 }
             }
             if {$loads || $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
             set upstream [[$driver findITerm A] getNet]
-            set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
+            dict unset tree_nets [$net getName]
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
             set net $upstream
         }
     }
-    incr index
-    puts [format "bank clocks: %s from %s at %.3f ns, %.0f um away, capture registers at %.3f ns" $name [$tap getName] \
-        $tap_arrival [ord::dbu_to_microns $best_distance] $capture]
 }
 
+# Trim
+# Trunks on the upper tree nets slow every sink below them a little, so the
+# registers' mean clocks move while the banks are connected. Each pin is timed
+# again against its window and its chain under the bank is lengthened or
+# shortened by a buffer at a time.
+dict for {name taps} $bank_taps {
+    set reference [dict get $taps reference]
+    dict for {pin_name window} $bank_windows {
+        lassign $window kind nearest farthest
+        set mean [mean_arrival [dict get $reference $kind] slow]
+        set pin [get_pins $name/$pin_name]
+        set iterm [sta::sta_to_db_pin $pin]
+        for {set step 0} {$step < 3} {incr step} {
+            set arrival [clock_arrival $pin slow]
+            if {$arrival < $mean - $farthest} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $name/$pin_name] -location [lindex [dict get $taps $pin_name] 4] \
+                    -buffer_name bank_trim_clock -net_name bank_trim_clock_net
+                [$iterm getNet] setSigType CLOCK
+            } elseif {$arrival > $mean - $nearest} {
+                set net [$iterm getNet]
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {![regexp {^bank_(read|write|trim)_clock} [$driver getName]] || [llength [$net getITerms]] != 2} break
+                set upstream [[$driver findITerm A] getNet]
+                $iterm disconnect
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                $iterm connect $upstream
+            } else {
+                break
+            }
+            estimate_parasitics -placement
+        }
+    }
+}
+global_connect
+
+# Beat and Ipatov pin buffers
+# These inputs keep a minimum input delay of 0 ns, so their hold is paid in
+# the pin buffer: each becomes the fastest of the cells below that meets hold
+# with the repair margin and 0.2 ns more on this tree, as long as its setup
+# slack stays above the floor. The 0.2 ns covers what global routing takes:
+# on its estimates the ingress registers' clock comes later against the mean
+# and the pins' long wires get repeaters, which cost up to 0.25 ns of hold in
+# a trial run. Where even the slowest cell falls short, repair adds the rest
+# behind it. beat_valid keeps its buffer, because its setup slack is the
+# smallest.
+set pin_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set pin_hold_goal [expr {$::env(HOLD_SLACK_MARGIN) + 0.2}]
+set pin_setup_floor 0.45
+set pin_choices {}
+set pin_cell_count {}
+foreach port [get_ports {beat_data[*] ipatov_index[*] ipatov_amplitude[*]}] {
+    set port_name [get_full_name $port]
+    set iterms [[[$block findBTerm $port_name] getNet] getITerms]
+    set buffer [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![$buffer isDoNotTouch]} {
+        puts "pin delay cells: $port_name has no pin buffer"
+        continue
+    }
+    set output [get_pins [plain [$buffer getName]]/X]
+    set kept ""
+    $buffer setDoNotTouch 0
+    foreach cell $pin_cells {
+        $buffer swapMaster [$db findMaster $cell]
+        set hold [get_property $output slack_min]
+        set setup [get_property $output slack_max]
+        if {$setup < $pin_setup_floor && $kept ne ""} break
+        set kept [list $cell $hold $setup]
+        if {$hold >= $pin_hold_goal} break
+    }
+    $buffer swapMaster [$db findMaster [lindex $kept 0]]
+    $buffer setDoNotTouch 1
+    dict set pin_choices $port_name $kept
+    dict incr pin_cell_count [lindex $kept 0]
+}
 estimate_parasitics -placement
-foreach bank $banks {
-    set name [string map {\\ ""} [$bank getName]]
-    puts [format "bank clocks: %s clock arrives at %.3f ns (slow)" $name [get_property [get_pins $name/A_CLK] arrival_max_rise]]
+dict for {cell count} $pin_cell_count {
+    puts "pin delay cells: $count $cell"
+}
+dict for {port_name kept} $pin_choices {
+    lassign $kept cell hold setup
+    puts [format "pin delay cells: %-22s %-22s hold %.3f setup %.3f" $port_name $cell $hold $setup]
 }
 
 estimate_parasitics -placement
@@ -187,6 +430,104 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# Tree report
+# Each bank's clock pins at both corners against the mean clock of their
+# slice's capture and write registers, and each branch gate against the gates
+# it feeds. A branch gate's own clock pin may lead the gates below it by about
+# 0.6 ns at most, or the enables into it lose the time of its OR.
 estimate_parasitics -placement
+set clock_report [open $::env(REPORTS_DIR)/4_cts_clocks.txt w]
+proc tree_report {channel line} {
+    puts $line
+    puts $channel $line
+}
+tree_report $clock_report [format "%-38s %-6s %7s %7s %8s %7s %7s %7s %6s  %s" \
+    "bank clocks (ns)" corner A_CLK B_CLK capture write A_ahead B_ahead B-A outside]
+dict for {name taps} $bank_taps {
+    set reference [dict get $taps reference]
+    foreach corner {slow fast} {
+        set a_clock [clock_arrival [get_pins $name/A_CLK] $corner]
+        set b_clock [clock_arrival [get_pins $name/B_CLK] $corner]
+        set capture [mean_arrival [dict get $reference capture] $corner]
+        set write [mean_arrival [dict get $reference write] $corner]
+        set a_ahead [expr {$capture - $a_clock}]
+        set b_ahead [expr {$write - $b_clock}]
+
+        # Windows and spread are set at the slow corner
+        set outside {}
+        if {$corner eq "slow"} {
+            lassign [dict get $bank_windows A_CLK] - nearest farthest
+            if {$a_ahead < $nearest || $a_ahead > $farthest} {
+                lappend outside A_CLK
+            }
+            lassign [dict get $bank_windows B_CLK] - nearest farthest
+            if {$b_ahead < $nearest || $b_ahead > $farthest} {
+                lappend outside B_CLK
+            }
+            if {abs($b_clock - $a_clock) > $bank_pin_spread} {
+                lappend outside spread
+            }
+        }
+        tree_report $clock_report [format "%-38s %-6s %7.3f %7.3f %8.3f %7.3f %7.3f %7.3f %6.3f  %s" $name $corner \
+            $a_clock $b_clock $capture $write $a_ahead $b_ahead [expr {$b_clock - $a_clock}] [join $outside {, }]]
+    }
+}
+
+# The gates below a branch gate, through the tree's buffers and inverters
+proc gates_below {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[string match *lgcp* $master]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set branch_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *u_branch_gate* [$inst getName]] && [string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend branch_gates $inst
+    }
+}
+if {![llength $branch_gates]} {
+    tree_report $clock_report "branch gates: none in the netlist"
+} else {
+    tree_report $clock_report [format "%-46s %-6s %7s %6s %7s %7s %7s" \
+        "branch gates (ns)" corner branch gates nearest mean lead]
+}
+foreach gate $branch_gates {
+    set name [plain [$gate getName]]
+    set lower [gates_below $gate]
+    if {![llength $lower]} {
+        tree_report $clock_report "branch gates: $name feeds no clock gate"
+        continue
+    }
+    set lower_pins [lmap inst $lower { get_pins [plain [$inst getName]]/CLK }]
+    foreach corner {slow fast} {
+        set branch [clock_arrival [get_pins $name/CLK] $corner]
+        set arrivals [lmap pin $lower_pins { clock_arrival $pin $corner }]
+        set nearest [tcl::mathfunc::min {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        tree_report $clock_report [format "%-46s %-6s %7.3f %6d %7.3f %7.3f %7.3f" $name $corner \
+            $branch [llength $arrivals] $nearest $mean [expr {$mean - $branch}]]
+    }
+}
+close $clock_report
+
 set stage_name 4_cts
 source [file join [file dirname [info script]] stage_report.tcl]
