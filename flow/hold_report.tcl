@@ -39,10 +39,17 @@ if {[setting DB_FILE ""] ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Parasitics
+# A globally routed database (DB_FILE with PARASITICS=global_routing) is
+# timed on its routes' estimates, as the flow's repair saw it.
 set spef_file [setting SPEF_FILE ""]
 if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics "SPEF [file tail $spef_file]"
+} elseif {[setting PARASITICS placement] eq "global_routing"} {
+    source $kit_dir/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "global routing estimates"
 } else {
     source $kit_dir/setRC.tcl
     estimate_parasitics -placement
@@ -129,16 +136,47 @@ proc endpoint_class {pin start} {
     return [list other $unit]
 }
 
+# Cause
+# Each class and unit is named by what makes the hold need: the banks' early
+# clocks, the 0 ns minimum input delay of the beat and Ipatov inputs, the
+# outputs' hold against the mean clock arrival, other ports, scan, or the
+# skew between registers of the units.
+proc cause_of {class unit start} {
+    switch -glob -- $class {
+        "bank B_DIN" { return "bank write data" }
+        "bank *ADDR" { return "bank addresses" }
+        "bank *" { return "bank other pins" }
+        scan { return "scan" }
+    }
+    if {[regexp {^(beat_|ipatov_)} $start]} {
+        return "beat and Ipatov inputs"
+    }
+    if {[regexp {^(u_report|u_readback) to ports$} $unit]} {
+        return "report unit to outputs"
+    }
+    if {[string match "*ports*" $unit]} {
+        return "other ports"
+    }
+    return "between registers"
+}
+
 set served {}
 foreach inst $hold_buffers {
     set name [plain [$inst getName]]
     set output [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"]
     set ends [sta::find_timing_paths -through $output -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set lead -
     if {[llength $ends]} {
         set end [lindex $ends 0]
         set endpoint [$end pin]
         set slack [format %.3f [expr {[$end slack] * 1e9}]]
-        set start [get_full_name [get_property $end startpoint]]
+        set start_pin [get_property $end startpoint]
+        set start [get_full_name $start_pin]
+        if {[$endpoint is_top_level_port] && ![$start_pin is_top_level_port]} {
+            set clock_pin [lindex [get_pins -of_objects [$start_pin instance] -filter "is_clock == 1"] 0]
+            set launch [sta::time_ui_sta [get_property $clock_pin arrival_min_rise]]
+            set lead [format %.3f [expr {([[$end target_clk_path] arrival] - $launch) * 1e9}]]
+        }
     } else {
         set endpoint [lindex [get_fanout -from $output -endpoints_only -flat] 0]
         set slack -
@@ -148,7 +186,8 @@ foreach inst $hold_buffers {
         error "hold_report: $name reaches no timing endpoint"
     }
     lassign [endpoint_class $endpoint $start] class unit
-    dict set served $name [list $class $unit [area_of $inst] [[$inst getMaster] getName] $slack [get_full_name $endpoint] $start]
+    dict set served $name [list $class $unit [area_of $inst] [[$inst getMaster] getName] $slack [get_full_name $endpoint] $start \
+        [cause_of $class $unit $start] $lead]
 }
 
 # Report
@@ -195,6 +234,33 @@ foreach class [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]] {
 }
 puts $report ""
 
+# Cause
+set cause_counts {}
+set cause_areas {}
+dict for {name facts} $served {
+    set cause [lindex $facts 7]
+    dict incr cause_counts $cause
+    dict set cause_areas $cause [expr {([dict exists $cause_areas $cause] ? [dict get $cause_areas $cause] : 0.0) + [lindex $facts 2]}]
+}
+puts $report [format "%-28s %6s %9s" cause count "area um2"]
+foreach cause [lsort [dict keys $cause_counts]] {
+    puts $report [format "%-28s %6d %9.1f" $cause [dict get $cause_counts $cause] [dict get $cause_areas $cause]]
+}
+puts $report ""
+
+# Output buffers
+# A 0 ns minimum output delay counts from the registers' mean clock arrival,
+# so an output register clocked earlier than the mean (lead) needs its clock
+# to Q and the path to the pin to cover that lead and the 50 ps uncertainty.
+puts $report "hold buffers before output ports (ns)"
+puts $report [format "%-22s %-20s %-22s %-44s %7s %6s" buffer master port register slack lead]
+dict for {name facts} $served {
+    lassign $facts class unit area master slack endpoint start cause lead
+    if {![string match "* to ports" $unit]} continue
+    puts $report [format "%-22s %-20s %-22s %-44s %7s %6s" $name $master $endpoint $start $slack $lead]
+}
+puts $report ""
+
 # Worst hold paths
 # Path ends are gone after the next timing query, so each is read out at once.
 # Skew is the capture clock's late arrival at the endpoint less the launch
@@ -236,7 +302,7 @@ foreach path $worst {
 # Buffer list
 if {[setting BUFFER_LIST ""] ne ""} {
     set buffer_file [open $::env(BUFFER_LIST) w]
-    puts $buffer_file [join {buffer class unit area master slack endpoint startpoint} \t]
+    puts $buffer_file [join {buffer class unit area master slack endpoint startpoint cause lead} \t]
     dict for {name facts} $served {
         puts $buffer_file [join [concat $name $facts] \t]
     }
