@@ -165,6 +165,7 @@ $(BUILD)/layout/4_cts.odb: $(BUILD)/stamps/cts.sha256
 	$(ORFS_ROUTE) do-4_1_cts do-4_cts
 	cp $(RESULTS)/4_cts.sdc $(@D)/4_cts.sdc
 	cp $(REPORTS)/4_cts_timing.txt $(BUILD)/reports/cts_timing.txt
+	cp $(REPORTS)/4_cts_clocks.txt $(BUILD)/reports/cts_clocks.txt
 	grep "^summary:" $(BUILD)/reports/cts_timing.txt
 	cp $(RESULTS)/4_cts.odb $@
 
@@ -204,6 +205,19 @@ grt-timing: $(BUILD)/layout/5_1_grt.odb $(foreach grade,$(GRADES),$(foreach mode
 	    grep -q "^grt timing: $$run " $(BUILD)/reports/grt_timing/$$run.txt || { echo "grt timing: $$run gave nothing"; tail -5 $(BUILD)/reports/grt_timing/$$run.txt; exit 1; }; \
 	done
 	grep -h "^grt timing:" $(addprefix $(BUILD)/reports/grt_timing/,$(addsuffix .txt,$(GRT_TIMING_RUNS))) | tee $(BUILD)/reports/grt_timing_grades.txt
+
+# Hold buffers by cause on the globally routed database, at each corner with
+# sign-off's functional SDC of the build's grade
+.PHONY: hold-report
+hold-report: $(BUILD)/layout/5_1_grt.odb $(FLOW_SDC)/korcula_rrx_func.sdc
+	@mkdir -p $(BUILD)/reports
+	for corner in fast slow; do \
+	    CORNER=$$corner DB_FILE=$< PARASITICS=global_routing SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc \
+	        REPORT_FILE=$(BUILD)/reports/hold_report_grt_$$corner.txt BUFFER_LIST=$(BUILD)/reports/hold_buffers_grt_$$corner.tsv \
+	        $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/hold_report.tcl > $(BUILD)/reports/hold_report_grt_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/reports/hold_report_grt_$$corner.log; exit 1; }; \
+	done
+	sed -n '/^cause/,/^$$/p' $(BUILD)/reports/hold_report_grt_fast.txt
 
 PLATFORM_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
