@@ -1,16 +1,99 @@
-# Global routes again after repair, then timing
+# Repair on the final global routes, hold cells one per endpoint, global routes again, then timing
 
-# The repairs after global routing add about 200 buffers, most in the port
-# logic of the bottom band, and the incremental routing of their nets reroutes
-# only the nets around an overflow, in up to three passes. That left one gcell
-# edge one track over, so the whole design is routed once more after the last
-# repair.
 set block [ord::get_db_block]
-foreach category [$block getMarkerCategories] {
-    if {[string match "Global route*" [$category getName]]} {
-        odb::dbMarkerCategory_destroy $category
+set db [ord::get_db]
+
+proc clear_route_markers {block} {
+    foreach category [$block getMarkerCategories] {
+        if {[string match "Global route*" [$category getName]]} {
+            odb::dbMarkerCategory_destroy $category
+        }
     }
 }
+
+# Hold buffers of the tree stage
+# They were placed on placement estimates. Hold is repaired afresh below, on
+# the routes that the layout keeps.
+set names {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        lappend names [$inst getName]
+    }
+}
+if {[llength $names]} {
+    remove_buffers {*}$names
+}
+puts "post_grt: [llength $names] hold buffers of the tree stage removed"
+
+# Routes for the repair
+# The flow's own repair after global routing is off (route.mk). On the first
+# routes of this stage, detours around the crowded bottom band put the port
+# and report clock leaves later than their final routes do, and that repair
+# padded about 190 ends that met hold on the final routes. The whole design is
+# therefore routed once before the repair and once after it.
+clear_route_markers $block
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+repair_design_helper
+repair_timing_helper -setup
+
+# Hold cells
+# The timing repair pads a hold miss with strings of small buffers, about two
+# for each end. Here each end below the margin gets one cell in front of its
+# pin, the fastest of the list that lifts it over the margin at both corners
+# while its setup slack stays positive, and a second only where the slowest
+# cell falls short.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set pin [$end pin]
+        if {![$pin is_top_level_port]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} break
+    puts "post_grt: round $round, [llength $pins] ends under the hold margin"
+    foreach name $pins {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_min] >= $hold_margin} continue
+        set instance [sta::sta_to_db_inst [$pin instance]]
+        set box [$instance getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $name] -buffer_name hold -net_name hold_net \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        set driver ""
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        $driver setSourceType TIMING
+        estimate_parasitics -global_routing
+        set kept sg13g2_buf_1
+        foreach cell $hold_cells {
+            $driver swapMaster [$db findMaster $cell]
+            if {[get_property $pin slack_max] < 0.0} break
+            set kept $cell
+            if {[get_property $pin slack_min] >= $hold_margin} break
+        }
+        $driver swapMaster [$db findMaster $kept]
+        incr hold_count
+    }
+    estimate_parasitics -global_routing
+}
+puts "post_grt: $hold_count hold cells, hold slack [format %.3f [sta::worst_slack -min]] ns"
+detailed_placement
+check_placement -verbose
+
+# Final routes
+# The repairs add a few hundred cells, mostly in the port logic of the bottom
+# band, and an incremental route of their nets left gcell edges over, so the
+# whole design is routed once more.
+clear_route_markers $block
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -27,6 +27,9 @@ export PROJECT_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Global routing
+# The flow's repair on the first global routes is off: post_grt.tcl repairs on
+# a full route of its own, which the final routes resemble far more closely.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_tracks.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
 
