@@ -42,6 +42,21 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
+# Slews at the registers' clock pins
+if {[info exists ::env(CLOCK_SLEWS)]} {
+    set file [open $::env(CLOCK_SLEWS) w]
+    puts $file "instance\tpin\trise_ns\tfall_ns"
+    foreach inst [get_cells *] {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin is_register_clock]} {
+                puts $file [format "%s\t%s\t%.6f\t%.6f" [get_full_name $inst] [get_property $pin name] \
+                    [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+            }
+        }
+    }
+    close $file
+}
+
 # Power of each instance, once for each activity file
 set scene [sta::cmd_scene]
 foreach {label saif} $::env(ACTIVITY) {

@@ -106,8 +106,12 @@ class Netlist:
 
 
 # Clock network
-# Every net from a clock port through buffers, with the segment (above or
-# below a clock gate) and the nearest gate above it.
+# Every net from a clock port through buffers, with the segment (from the
+# root, below a branch gate or below a clock gate) and the nearest gate above
+# it. A branch gate clocks only other gates.
+BRANCH_GATE = re.compile(r'branch_gate\.u_cell$')
+CLOCK_STAGES = {'root': 'root to branch gates', 'branch': 'branch gates to gates', 'below': 'gates to registers'}
+
 class ClockNetwork:
     def __init__(self, netlist):
         self.nets = {}
@@ -115,6 +119,7 @@ class ClockNetwork:
         self.register_clock = {}
         self.sram_pins = []
         self.gates = {}
+        self.branches = set()
         self.stray = []
         for clock in CLOCKS:
             stack = [(clock, 'root', None)]
@@ -129,7 +134,11 @@ class ClockNetwork:
                         stack += [(out, segment, gate) for out in netlist.outputs(instance)]
                     elif kind == 'gate' and pin == 'CLK':
                         self.gates[instance] = (clock, gate)
-                        stack += [(out, 'below', instance) for out in netlist.outputs(instance)]
+                        below = 'below'
+                        if BRANCH_GATE.search(instance):
+                            self.branches.add(instance)
+                            below = 'branch'
+                        stack += [(out, below, instance) for out in netlist.outputs(instance)]
                     elif kind == 'register' and pin in ('CLK', 'GATE'):
                         self.register_gate[instance] = gate
                         self.register_clock[instance] = (clock, segment)
@@ -508,7 +517,7 @@ def clock_tree(split, duty_nets):
     netlist, clocks = split.netlist, split.clocks
     rows = {}
     for clock in CLOCKS:
-        for stage in ('tree from the root', 'clock gates', 'tree below the gates'):
+        for stage in CLOCK_STAGES.values():
             rows[(clock, stage)] = {'buffers': 0.0, 'gates': 0.0, 'net switching': 0.0, 'register clock pins': 0.0}
     for instance in split.power:
         kind = split.kinds[instance]
@@ -517,17 +526,16 @@ def clock_tree(split, duty_nets):
         _, internal, switching, leakage = split.power[instance]
         if kind == 'clock gates' and instance in clocks.gates:
             clock = clocks.gates[instance][0]
-            rows[(clock, 'clock gates')]['gates'] += internal + leakage
-            rows[(clock, 'tree below the gates')]['net switching'] += switching
+            stage = CLOCK_STAGES['branch' if instance in clocks.branches else 'below']
+            rows[(clock, stage)]['gates'] += internal + leakage
+            rows[(clock, stage)]['net switching'] += switching
         elif clock_outputs:
             clock, segment, _ = clocks.nets[clock_outputs[0]]
-            stage = 'tree from the root' if segment == 'root' else 'tree below the gates'
-            rows[(clock, stage)]['buffers'] += internal + leakage
-            rows[(clock, stage)]['net switching'] += switching
+            rows[(clock, CLOCK_STAGES[segment])]['buffers'] += internal + leakage
+            rows[(clock, CLOCK_STAGES[segment])]['net switching'] += switching
         elif kind == 'registers' and instance in clocks.register_clock:
             clock, segment = clocks.register_clock[instance]
-            stage = 'tree from the root' if segment == 'root' else 'tree below the gates'
-            rows[(clock, stage)]['register clock pins'] += split.clock_power[instance][1]
+            rows[(clock, CLOCK_STAGES[segment])]['register clock pins'] += split.clock_power[instance][1]
     gates = []
     registers_behind = Counter(gate for gate in clocks.register_gate.values() if gate)
     subtree = defaultdict(float)
@@ -541,39 +549,50 @@ def clock_tree(split, duty_nets):
             subtree[clocks.nets[outputs[0]][2]] += split.total(instance)
         elif split.kinds[instance] == 'registers' and clocks.register_gate.get(instance):
             subtree[clocks.register_gate[instance]] += split.clock_power[instance][1]
-    root_share = defaultdict(float)
-    sinks_below = {}
 
-    def root_sinks(net):
-        if net not in sinks_below:
+    def sinks_of(net, through, memo):
+        if net not in memo:
             sinks = []
             for load, pin in netlist.loads.get(net, []):
                 kind = netlist.types.get(load)
-                if kind == 'buffer':
+                if kind == 'buffer' or (kind == 'gate' and pin == 'CLK' and through(load)):
                     for out in netlist.outputs(load):
-                        sinks += root_sinks(out)
+                        sinks += sinks_of(out, through, memo)
                 elif kind in ('gate', 'register', 'sram'):
                     sinks.append(load)
-            sinks_below[net] = sinks
-        return sinks_below[net]
+            memo[net] = sinks
+        return memo[net]
 
-    # Each buffer of the tree from the root is shared out equally among the
-    # gates, ungated registers and SRAM clock pins below it.
+    # Each buffer of the tree from the root, and each branch gate with the
+    # tree below it, is shared out equally among the gates, ungated registers
+    # and SRAM clock pins below it. For the registers, every cell of the clock
+    # network is shared out equally among the registers and SRAM clock pins
+    # below it.
+    root_share = defaultdict(float)
+    register_share = defaultdict(float)
+    gate_memo, register_memo = {}, {}
     for instance in split.power:
         outputs = [net for net in netlist.outputs(instance) if net in clocks.nets] if instance in netlist.pins else []
-        if outputs and clocks.nets[outputs[0]][1] == 'root' and split.kinds[instance] != 'clock gates':
-            sinks = root_sinks(outputs[0])
+        if not outputs:
+            continue
+        gate = split.kinds[instance] == 'clock gates'
+        if clocks.nets[outputs[0]][1] in ('root', 'branch') and (not gate or instance in clocks.branches):
+            sinks = sinks_of(outputs[0], lambda load: load in clocks.branches, gate_memo)
             for sink in sinks:
                 root_share[sink] += split.total(instance) / len(sinks)
+        sinks = sinks_of(outputs[0], lambda load: True, register_memo)
+        for sink in sinks:
+            register_share[sink] += split.total(instance) / len(sinks)
     for gate, (clock, parent) in clocks.gates.items():
         clock_toggles = duty_nets[clock][3]
         gated = netlist.outputs(gate)
         toggles = duty_nets.get(gated[0], (0, 0, 0, 0))[3] if gated else 0
         gates.append({
             'gate': gate, 'unit': split.units[gate], 'clock': clock, 'parent': parent,
-            'registers': registers_behind[gate], 'duty': toggles / clock_toggles if clock_toggles else 0.0,
+            'branch': gate in clocks.branches, 'registers': registers_behind[gate],
+            'duty': toggles / clock_toggles if clock_toggles else 0.0,
             'power_mw': subtree[gate], 'root_mw': root_share[gate]})
-    return rows, gates, root_share
+    return rows, gates, root_share, register_share
 
 
 # Beat cycles
@@ -727,11 +746,16 @@ def broadcast_sets(netlist):
     return sources, repeaters, sinks, inputs
 
 
+# A tap's gate, and from release 3.0 the gate of its upper half
+TAP_GATE = re.compile(r'g_tap\[\d+\]\.u_(upper_)?gate\.u_cell$')
+UPPER_GATE = re.compile(r'g_tap\[\d+\]\.u_upper_gate\.u_cell$')
+
+
 def accumulator_sets(netlist, slice_index):
     prefix = f'gen_phase[{slice_index}].u_slice.'
     registers = {name for name, kind in netlist.types.items()
                  if kind == 'register' and name.startswith(prefix + 'g_tap[') and '.sum_' in name}
-    gates = {name for name in netlist.cells if name.startswith(prefix + 'g_tap[') and name.endswith('u_gate.u_cell')}
+    gates = {name for name in netlist.cells if TAP_GATE.match(name[len(prefix):]) and name.startswith(prefix)}
 
     def cone(pins):
         cells, stack = set(), [netlist.net(name, pin) for name, pin in pins]
@@ -931,6 +955,339 @@ def holds(when, state):
     return all(state[pin] == ('0' if negated else '1') for negated, pin in literals(when))
 
 
+# Register clock pins by the kit's tables
+# A flop's clock pin has an energy table for each of several states of its
+# other pins and one without a condition, which Liberty applies to the states
+# that no condition covers. The timing tool weighs the conditioned tables by
+# the pins' duties as if they were independent and adds the unconditioned one
+# at full weight. Here every edge at every register's clock pin is counted in
+# the state that its pins held just before it, and takes that state's table
+# at the pin's own slew.
+def group_end(text, start):
+    depth, index = 1, start
+    for match in re.compile(r'[{}]').finditer(text, start):
+        depth += 1 if match.group() == '{' else -1
+        if not depth:
+            return match.start()
+    stop('a Liberty group has no end')
+
+
+def liberty_table(group, kind):
+    match = re.search(rf'\b{kind}\s*\(\s*"?[\w]*"?\s*\)\s*{{', group)
+    if not match:
+        return None
+    body = group[match.end():group_end(group, match.end())]
+    values = re.search(r'values\s*\((.*?)\)\s*;', body, re.S)
+    numbers = [float(value) for value in re.findall(r'-?\d+\.?\d*(?:[eE][-+]?\d+)?', values.group(1))]
+    index = re.search(r'index_1\s*\(\s*"([^"]*)"', body)
+    slews = [float(value) for value in index.group(1).split(',')] if index else [0.0]
+    if len(slews) != len(numbers):
+        stop(f'a {kind} table has {len(slews)} slews and {len(numbers)} values')
+    return slews, numbers
+
+
+def interpolate(table, slew):
+    slews, values = table
+    if len(slews) == 1:
+        return values[0]
+    index = 1
+    while index < len(slews) - 1 and slew > slews[index]:
+        index += 1
+    low, high = slews[index - 1], slews[index]
+    return values[index - 1] + (values[index] - values[index - 1]) * (slew - low) / (high - low)
+
+
+# Conditions use !, * or & and + or |, and parentheses.
+def condition(text):
+    tokens = re.findall(r"[A-Za-z_]\w*|\S", text)
+    pins, words = [], []
+    for token in tokens:
+        if re.match(r'[A-Za-z_]', token):
+            pins.append(token)
+            words.append(f"state['{token}']")
+        elif token in '!()*&+|':
+            words.append({'!': ' not ', '*': ' and ', '&': ' and ', '+': ' or ', '|': ' or '}.get(token, token))
+        else:
+            stop(f'cannot read the condition "{text}"')
+    return sorted(set(pins)), eval(f"lambda state: bool({''.join(words)})")
+
+
+def register_tables(path, cells):
+    text = open(path).read()
+    tables = {}
+    for cell in cells:
+        start = re.search(rf'\bcell\s*\(\s*"?{re.escape(cell)}"?\s*\)\s*{{', text)
+        if not start:
+            stop(f'{path} has no cell {cell}')
+        body = text[start.end():group_end(text, start.end())]
+        clocked = re.search(r'(clocked_on|enable)\s*:\s*"\(?!?(\w+)', body)
+        if not clocked:
+            stop(f'{cell} in {path} is not a register')
+        clock = clocked.group(2)
+        pin = re.search(rf'\bpin\s*\(\s*"?{clock}"?\s*\)\s*{{', body)
+        pin_body = body[pin.end():group_end(body, pin.end())]
+        conditioned, default = [], None
+        for group in re.finditer(r'internal_power\s*\(\s*\)\s*{', pin_body):
+            power = pin_body[group.end():group_end(pin_body, group.end())]
+            rise, fall = liberty_table(power, 'rise_power'), liberty_table(power, 'fall_power')
+            when = re.search(r'when\s*:\s*"([^"]*)"', power)
+            if when:
+                pins, test = condition(when.group(1))
+                conditioned.append((when.group(1), pins, test, rise, fall))
+            else:
+                default = (None, [], None, rise, fall)
+        if default is None:
+            stop(f'{cell} in {path} has no clock-pin energy without a condition on {clock}')
+        pins = sorted({pin for _, names, *_ in conditioned for pin in names})
+        tables[cell] = {'clock': clock, 'pins': pins, 'conditioned': conditioned, 'default': default}
+    return tables
+
+
+def read_clock_slews(path):
+    slews = {}
+    with open(path) as file:
+        next(file)
+        for line in file:
+            instance, pin, rise, fall = line.rstrip('\n').split('\t')
+            slews[(instance, pin)] = (float(rise), float(fall))
+    return slews
+
+
+class ClockEdges:
+    def __init__(self, path, registers, start=0, end=None):
+        self.counts = Counter()
+        self.start, self.end = start, end
+        file = open(path)
+        names = waveform_scope(file)
+        where = {}
+        for code, aliases in names.items():
+            for bits in aliases:
+                for bit, name in enumerate(bits):
+                    where[name] = (code, bit)
+        self.missing = sorted({net for clock, pins in registers.values() for net in [clock, *pins.values()]
+                               if net and net not in where})
+        self.clocks = defaultdict(list)
+        self.pins = {}
+        for instance, (clock, pins) in registers.items():
+            if clock not in where:
+                stop(f'the waveform lacks the clock net {clock} of register {instance}')
+            self.clocks[where[clock][0]].append((where[clock][1], instance))
+            self.pins[instance] = [where.get(net, (None, 0)) for _, net in sorted(pins.items())]
+        tracked = set(self.clocks) | {code for pins in self.pins.values() for code, _ in pins if code}
+        widths = {code: len(aliases[0]) for code, aliases in names.items()}
+        values = {}
+        block = []
+        time = 0
+        for line in file:
+            first = line[0]
+            if first == '#':
+                if block:
+                    self.settle(block, values, time)
+                    block = []
+                time = int(line[1:])
+                if end is not None and time >= end:
+                    break
+            elif first in '01xzXZ':
+                code = line[1:].rstrip('\n')
+                if code in tracked:
+                    block.append((code, first.lower()))
+            elif first == 'b':
+                value, code = line[1:].split()
+                if code in tracked:
+                    block.append((code, value.lower().rjust(widths[code], value[0] if value[0] in 'xzXZ' else '0')))
+        else:
+            if block and (end is None or time < end):
+                self.settle(block, values, time)
+        file.close()
+        self.last = time
+
+    # The pins are read before the changes of the edge's own time step.
+    def settle(self, block, values, time):
+        if time >= self.start:
+            now = {}
+            for code, value in block:
+                if code not in self.clocks:
+                    continue
+                old = now.get(code, values.get(code))
+                now[code] = value
+                if old is None:
+                    continue
+                for bit, instance in self.clocks[code]:
+                    before, after = old[bit], value[bit]
+                    if before != after and before in '01' and after in '01':
+                        state = ''.join(values[net][pin] if net in values else 'x'
+                                        for net, pin in self.pins[instance])
+                        self.counts[(instance, after == '1', state)] += 1
+        for code, value in block:
+            values[code] = value
+
+
+def register_clock_power(netlist, tables, slews, vcd, duration_ps, start=0, end=None, tool=None):
+    registers = {}
+    for instance, kind in netlist.types.items():
+        if kind != 'register':
+            continue
+        table = tables[netlist.cells[instance]]
+        clock = netlist.net(instance, table['clock'])
+        if not clock:
+            continue
+        registers[instance] = (clock, {pin: netlist.net(instance, pin) for pin in table['pins']})
+    edges = ClockEdges(vcd, registers, start, end)
+    choice = {}
+    power = defaultdict(float)
+    counted = Counter()
+    for (instance, rising, state), count in edges.counts.items():
+        cell = netlist.cells[instance]
+        table = tables[cell]
+        key = (cell, state)
+        if key not in choice:
+            pins = dict(zip(table['pins'], state))
+            match = table['default']
+            for entry in table['conditioned']:
+                if all(pins[pin] in '01' for pin in entry[1]) and entry[2]({p: int(v) for p, v in pins.items()
+                                                                            if v in '01'}):
+                    match = entry
+                    break
+            choice[key] = match
+        match = choice[key]
+        if (instance, table['clock']) not in slews:
+            stop(f'no clock slew for register {instance}')
+        rise_slew, fall_slew = slews[(instance, table['clock'])]
+        energy = interpolate(match[3], rise_slew) if rising else interpolate(match[4], fall_slew)
+        power[instance] += energy * count
+        counted['edges'] += count
+        if match[0] is None:
+            counted['default'] += count
+        if 'x' in state or 'z' in state:
+            counted['unknown'] += count
+    for instance in power:
+        power[instance] = power[instance] / duration_ps * 1e3
+    return power, counted, edges
+
+
+# Every register's clock edges must be those of its clock net in the activity
+# file, or the waveform was read wrongly.
+def register_summary(split, counted, edges, waveform, nets):
+    per_edge = Counter()
+    for (instance, _, _), count in waveform.counts.items():
+        per_edge[instance] += count
+    wrong = [name for name in per_edge
+             if per_edge[name] != nets.get(split.netlist.net(name, 'CLK') or split.netlist.net(name, 'GATE'),
+                                           (0, 0, 0, 0))[3]]
+    if wrong:
+        stop(f'{len(wrong)} registers have other clock edges than their clock nets in the activity file, '
+             f'such as {wrong[:3]}')
+    groups = defaultdict(lambda: [0, 0.0, 0.0])
+    for name, kind in split.kinds.items():
+        if kind != 'registers':
+            continue
+        unit = merge_slices(split.units[name])
+        key = 'tap accumulators' if unit == 'slices' and '.sum_' in name else unit
+        groups[key][0] += 1
+        groups[key][1] += split.clock_power[name][1]
+        groups[key][2] += counted.get(name, 0.0)
+    return {'registers': sum(group[0] for group in groups.values()),
+            'tool_mw': sum(group[1] for group in groups.values()),
+            'tables_mw': sum(group[2] for group in groups.values()),
+            'edges': edges['edges'], 'default_edges': edges['default'], 'unknown_edges': edges['unknown'],
+            'groups': {key: {'registers': count, 'tool_mw': tool, 'tables_mw': tables}
+                       for key, (count, tool, tables) in sorted(groups.items(), key=lambda item: -item[1][1])}}
+
+
+def register_table(figures):
+    rows = [[key, group['registers'], mw(group['tool_mw']), mw(group['tables_mw'])]
+            for key, group in figures['groups'].items()]
+    rows.append(['all registers', figures['registers'], mw(figures['tool_mw']), mw(figures['tables_mw'])])
+    return (rst_table(['Registers', 'Flops', 'Tool (mW)', "Kit's tables (mW)"], rows)
+            + f"\n\n{figures['edges']} clock edges, {100 * figures['default_edges'] / figures['edges']:.1f}% of them "
+            f"in a state that no condition covers and {figures['unknown_edges']} with an unknown pin.")
+
+
+def registers_command(args):
+    _, duration, nets = read_saif(args.saif)
+    netlist = Netlist(args.connectivity)
+    cells = sorted({netlist.cells[name] for name, kind in netlist.types.items() if kind == 'register'})
+    counted, edges, waveform = register_clock_power(netlist, register_tables(args.cell_liberty, cells),
+                                                    read_clock_slews(args.clock_slews), args.vcd, duration)
+    wrong = [name for name in counted if waveform_edges(waveform, name) != nets.get(netlist.net(name, 'CLK'),
+                                                                                     (0, 0, 0, 0))[3]]
+    if wrong:
+        stop(f'{len(wrong)} registers have other clock edges than their clock nets in the activity file, '
+             f'such as {wrong[:3]}')
+    print(f'registers: {len(counted)} clock pins draw {sum(counted.values()):.6f} mW by the kit\'s tables '
+          f'over {edges["edges"]} edges')
+
+
+def waveform_edges(waveform, instance):
+    return sum(count for (name, _, _), count in waveform.counts.items() if name == instance)
+
+
+# Plan items
+# Each item of the power plan is measured on the parts that it changes, so
+# that two layouts' splits give its saving. The slices' gates count with
+# their share of the tree above them, which from 3.0 holds the branch gate.
+# The upper halves count the accumulators' flops, the tree below the tap
+# gates, the add logic and the upper gates with their share. The ungated
+# registers are listed one by one, since the other layout may gate them.
+SLICE_GATE = re.compile(r'gen_phase\[\d\]\.u_slice\.')
+FAMILY_GATES = re.compile(r'(u_sts_gen\.g_state_column\[\d+\]\.g_state_byte\[\d+\]\.u_byte_gate|'
+                          r'u_ring_if\.g_register\[\d+\]\.u_gate)\.u_cell$')
+
+
+def plan_items(split, gates, root_share, register_share):
+    netlist, clocks = split.netlist, split.clocks
+    items = {}
+
+    def own(instance):
+        _, internal, _, leakage = split.power[instance]
+        return internal + leakage
+
+    lower = [g['gate'] for g in gates if SLICE_GATE.match(g['gate']) and not g['branch']
+             and not UPPER_GATE.search(g['gate'])]
+    items['slice branch gates'] = {
+        'mw': sum(own(gate) + root_share[gate] for gate in lower),
+        'gates': len(lower), 'branch gates': sum(1 for g in gates if g['branch'] and SLICE_GATE.match(g['gate']))}
+
+    below = defaultdict(set)
+    for instance in netlist.cells:
+        outputs = [net for net in netlist.outputs(instance) if net in clocks.nets]
+        if outputs and clocks.nets[outputs[0]][2] and netlist.types[instance] == 'buffer':
+            below[clocks.nets[outputs[0]][2]].add(instance)
+    parts = defaultdict(float)
+    counts = Counter()
+    for j in range(8):
+        registers, tap_gates, logic = accumulator_sets(netlist, j)
+        parts['flops'] += sum(split.total(name) for name in registers)
+        parts['add logic'] += sum(split.total(name) for name in logic)
+        for gate in tap_gates:
+            parts['tree below the tap gates'] += split.power[gate][2] + sum(split.total(name) for name in below[gate])
+            if UPPER_GATE.search(gate):
+                parts['upper gates'] += own(gate) + root_share[gate]
+                counts['upper gate count'] += 1
+        counts['sum flop count'] += len(registers)
+        counts['leaf buffer count'] += sum(len(below[gate]) for gate in tap_gates)
+    items['accumulator upper halves'] = dict(parts, mw=sum(parts.values()), **counts)
+
+    family = [g['gate'] for g in gates if FAMILY_GATES.search(g['gate'])]
+    items['family branch gates'] = {'mw': sum(own(gate) + root_share[gate] for gate in family), 'gates': len(family),
+                                    'branch gates': sum(1 for g in gates if g['branch']
+                                                        and not SLICE_GATE.match(g['gate']))}
+
+    holds = [name for name, kind in split.kinds.items() if kind == 'hold buffers']
+    items['hold buffers'] = {'mw': sum(split.total(name) for name in holds), 'cells': len(holds)}
+    ties = [name for name, cell in netlist.cells.items() if re.match(r'sg13g2_tie(hi|lo)', cell)]
+    items['tie cells'] = {'mw': sum(split.total(name) for name in ties if name in split.power), 'cells': len(ties)}
+
+    registers = {}
+    for name, kind in split.kinds.items():
+        unit = split.units[name]
+        if kind == 'registers' and not unit.startswith('slice') and name in clocks.register_gate:
+            registers[name] = {'unit': unit, 'gate': clocks.register_gate[name],
+                               'clock_pin_mw': split.clock_power[name][1], 'share_mw': register_share[name]}
+    items['ungated registers'] = {'registers': registers}
+    return items
+
+
 # Tables
 def rst_table(header, rows):
     cells = [header] + [[str(value) for value in row] for row in rows]
@@ -976,7 +1333,7 @@ def split_command(args):
     split = Split(netlist, clocks, power, clock_power, input_power)
     total = sum(split.total(instance) for instance in power)
     by_unit, by_kind, matrix = breakdowns(split)
-    tree, gates, root_share = clock_tree(split, nets)
+    tree, gates, root_share, register_share = clock_tree(split, nets)
     for kind in ('register clock pins',):
         if by_kind[kind][1] <= 0:
             stop('the register clock pins draw no power; the clocks-only analysis is wrong')
@@ -1084,6 +1441,8 @@ def split_command(args):
             file.write(f"{gate['gate']},{gate['unit']},{gate['clock']},{gate['registers']},"
                        f"{gate['duty']:.4f},{gate['power_mw']:.5f},{gate['root_mw']:.5f}\n")
 
+    summary['items'] = plan_items(split, gates, root_share, register_share)
+
     if args.vcd:
         if not args.sram_liberty:
             stop('the waveform needs the SRAM Liberty for the bank clock edges')
@@ -1111,6 +1470,20 @@ def split_command(args):
         text.append(('Banks', rst_table(['Bank', 'Tool (mW)', 'Counted edges (mW)', 'Segment 0', 'Segment 1',
                                          'Segment 2', 'Segment 3', 'Reads', 'Writes'], rows)))
 
+    if args.vcd and args.cell_liberty:
+        if not args.clock_slews:
+            stop('the registers by the kit\'s tables need the slews at their clock pins')
+        cells = sorted({netlist.cells[name] for name, kind in netlist.types.items() if kind == 'register'})
+        counted, edges, waveform = register_clock_power(
+            netlist, register_tables(args.cell_liberty, cells), read_clock_slews(args.clock_slews), args.vcd,
+            duration, to_ps(args.from_ns) or 0, to_ps(args.to_ns))
+        summary['register_tables'] = register_summary(split, counted, edges, waveform, nets)
+        text.append(("Register clock pins by the kit's tables", register_table(summary['register_tables'])))
+        correction = summary['register_tables']['tables_mw'] - summary['register_tables']['tool_mw']
+        summary['total_with_register_tables_mw'] = total + correction
+        if 'total_with_counted_sram_edges_mw' in summary:
+            summary['total_physical_mw'] = summary['total_with_counted_sram_edges_mw'] + correction
+
     summary['internal_mw'] = sum(r[1] for r in by_kind.values())
     summary['switching_mw'] = sum(r[2] for r in by_kind.values())
     summary['leakage_mw'] = sum(r[3] for r in by_kind.values())
@@ -1137,6 +1510,9 @@ def split_command(args):
             file.write(f'{title}\n{"~" * len(title)}\n\n{table}\n\n')
     print(f'power split {args.grade}: {total:.3f} mW, activity on {annotated_share:.2f}% of {pins} pins, '
           f'clock network {clock_total:.3f} mW')
+    if 'register_tables' in summary:
+        print(f"power split {args.grade}: register clock pins {summary['register_tables']['tables_mw']:.3f} mW by "
+              f"the kit's tables against {summary['register_tables']['tool_mw']:.3f} mW")
     if 'total_with_counted_sram_edges_mw' in summary:
         print(f"power split {args.grade}: {summary['total_with_counted_sram_edges_mw']:.3f} mW with the bank clock "
               f"edges counted")
@@ -1373,6 +1749,238 @@ def phases(args):
     print(f'power phases: {args.out}')
 
 
+# Phase boundaries
+# The port register loads a beat at each clk_core edge at which beat_valid is
+# high, and the slices take it at the next edge. The beat phase runs from the
+# edge at which the slices take their first beat to the edge after their last
+# one, which the slices' entry registers must confirm.
+def beat_phase(path):
+    file = open(path)
+    names = waveform_scope(file)
+    where = {name: code for code, aliases in names.items() for bits in aliases for name in bits if len(bits) == 1}
+    for port in ('clk_core', 'beat_valid'):
+        if port not in where:
+            stop(f'the waveform has no {port}')
+    entries = {where[name] for name in where if re.fullmatch(r'gen_phase\[\d\]\.u_slice\.entry_beat_valid', name)}
+    clock, valid = where['clk_core'], where['beat_valid']
+    values, edges, loads, entry_rises, entry_falls = {}, [], [], [], []
+    block, time = [], 0
+
+    def settle():
+        rising = any(code == clock and value == '1' and values.get(code) == '0' for code, value in block)
+        if rising:
+            edges.append(time)
+            if values.get(valid) == '1':
+                loads.append(len(edges) - 1)
+        for code, value in block:
+            if code in entries and values.get(code, 'x') + value in ('01', '10'):
+                (entry_rises if value == '1' else entry_falls).append(time)
+            values[code] = value
+
+    for line in file:
+        first = line[0]
+        if first == '#':
+            settle()
+            block, time = [], int(line[1:])
+        elif first in '01xzXZ':
+            code = line[1:].rstrip('\n')
+            if code == clock or code == valid or code in entries:
+                block.append((code, first.lower()))
+    settle()
+    file.close()
+    if not loads:
+        stop(f'{path}: beat_valid is never high at a clk_core edge')
+    first, last = loads[0] + 1, loads[-1] + 2
+    if last >= len(edges):
+        stop(f'{path}: the beat phase would end at clk_core edge {last}, after the waveform\'s last edge '
+             f'({len(edges) - 1} at {edges[-1] / 1000:.3f} ns)')
+    if not entries:
+        stop(f'{path}: the waveform has no slice entry register (gen_phase[*].u_slice.entry_beat_valid)')
+    if min(entry_rises, default=None) != edges[first] or max(entry_falls, default=None) != edges[last]:
+        stop(f'{path}: the slices\' entry registers hold beats from {min(entry_rises, default=0) / 1000:.3f} to '
+             f'{max(entry_falls, default=0) / 1000:.3f} ns, not from {edges[first] / 1000:.3f} to '
+             f'{edges[last] / 1000:.3f} ns')
+    return edges[first], edges[last], first, last, len(loads)
+
+
+def bounds(args):
+    start, end, first, last, beats = beat_phase(args.vcd)
+    print(f'beat phase: {beats} beats at the port, clk_core edges {first} to {last}, '
+          f'{start / 1000:.3f} to {end / 1000:.3f} ns')
+    with open(args.out, 'w') as file:
+        file.write(f'{start / 1000:.3f} {end / 1000:.3f}\n')
+
+
+# The figures of one grade, whole run and phases
+def grade_runs(paths, names):
+    whole, parts = None, []
+    for path in paths:
+        with open(path) as file:
+            run = json.load(file)
+        if 'beats' not in run or 'register_tables' not in run:
+            stop(f'{path} has no beat analysis or no registers by the kit\'s tables')
+        if 'window_ns' in run:
+            parts.append(run)
+        elif whole is not None:
+            stop('two whole runs')
+        else:
+            whole = run
+    if whole is None:
+        stop('no whole run')
+    if len({run['period_ns'] for run in [whole, *parts]}) != 1:
+        stop(f'the splits are of several grades: {sorted({run["period_ns"] for run in [whole, *parts]})}')
+    parts.sort(key=lambda run: run['window_ns'][0])
+    if len(parts) != len(names):
+        stop(f'{len(parts)} phases for {len(names)} names')
+    edges = [0.0] + [run['window_ns'][1] for run in parts]
+    starts = [run['window_ns'][0] for run in parts]
+    if any(abs(a - b) > 1e-6 for a, b in zip(edges, starts)) or abs(edges[-1] - whole['workload_ns']) > 1e-6:
+        stop(f'the phases do not cover the run from 0 to {whole["workload_ns"]:.3f} ns end to end: '
+             f'{[run["window_ns"] for run in parts]}')
+    return whole, parts
+
+
+def figures(args):
+    names = args.names.split(',')
+    whole, parts = grade_runs(args.json, names)
+    reference = None
+    if args.reference:
+        with open(args.reference) as file:
+            reference = json.load(file)['figures']
+        if abs(reference['workload_ns'] - whole['workload_ns']) > 1.0 if 'workload_ns' in reference else False:
+            stop(f'sign-off\'s run is {reference["workload_ns"]} ns long, this one {whole["workload_ns"]:.3f} ns')
+    rows, clock_rows = [], []
+    for name, run in [*zip(names, parts), ('whole run', whole)]:
+        start, end = run.get('window_ns', [0.0, run['workload_ns']])
+        counted = run['total_with_counted_sram_edges_mw']
+        rows.append([name, f'{start:.3f} to {end:.3f}', run['beats']['cycles'], run['beats']['beats_at_port'],
+                     mw(run['total_mw']), mw(counted), mw(run['total_with_register_tables_mw']),
+                     mw(run['total_physical_mw']),
+                     mw(reference['power_mw']) if reference and name == 'whole run' else ''])
+        stages = defaultdict(float)
+        for key, part in run['clock_tree'].items():
+            stages[key.split(' ', 1)[1]] += part['total']
+        clock_rows.append([name] + [mw(stages[stage]) for stage in CLOCK_STAGES.values()]
+                          + [mw(run['clock_network_mw'])])
+    grade = f"{whole['period_ns']} ns"
+    note = ('Sign-off gives the whole run only.' if reference else
+            'No sign-off report was given, so its column is blank.')
+    text = [f"Generated by scripts/power_split.py figures from the splits at {grade}.", '',
+            f'Power at {grade}', '~' * len(f'Power at {grade}'), '',
+            rst_table(['Phase', 'Window (ns)', 'Cycles', 'Beats', 'Tool (mW)', 'Banks counted (mW)',
+                       "Flops by the kit's tables (mW)", 'Both (mW)', 'Sign-off (mW)'], rows), '',
+            f'The banks are counted edge by edge and the flops\' clock pins by the kit\'s tables, each in place of '
+            f'the tool\'s figure, and both together in the next column. {note}', '',
+            f'Clock network at {grade}', '~' * len(f'Clock network at {grade}'), '',
+            rst_table(['Phase', 'Root to branch gates (mW)', 'Branch gates to gates (mW)',
+                       'Gates to registers (mW)', 'Clock network (mW)'], clock_rows), '']
+    with open(args.out, 'w') as file:
+        file.write('\n'.join(text))
+    print(f'power figures {grade}: ' + ', '.join(f'{row[0]} {row[4]} / {row[7]} mW' for row in rows))
+
+
+# Plan items before and after
+# The estimated ranges come from the plan's table of the estimated total, as
+# savings in mW at each grade and changes in cells.
+PLAN_ITEMS = ('slice branch gates', 'accumulator upper halves', 'ungated registers', 'family branch gates',
+              'hold buffers', 'tie cells')
+
+
+def plan_estimates(path):
+    text = open(path).read()
+    start = text.find('Estimated total\n~~~')
+    if start < 0:
+        stop(f'{path} has no section "Estimated total"')
+    rows = {}
+    for line in text[start:].split('\n')[4:]:
+        if line.startswith('='):
+            if rows:
+                break
+            continue
+        fields = re.split(r'\s{2,}', line.strip())
+        if fields and fields[0] in PLAN_ITEMS:
+            rows[fields[0]] = fields[1:]
+    missing = [item for item in PLAN_ITEMS if item not in rows]
+    if missing:
+        stop(f'the plan\'s estimated total lacks {missing}')
+
+    def saving(field):
+        numbers = re.findall(r'-?\d+\.?\d*', field)
+        if not numbers:
+            return None
+        values = sorted(0.0 - float(value) + 0.0 for value in numbers)
+        return values[0], values[-1]
+
+    return {item: {'6.009': saving(fields[0]), '7.011': saving(fields[1]), 'cells': fields[2] if len(fields) > 2
+                   else ''} for item, fields in rows.items()}
+
+
+def item_power(run, item, ungated):
+    data = run['items']
+    if item == 'ungated registers':
+        registers = data[item]['registers']
+        found = [name for name in ungated if name in registers]
+        return sum(registers[name]['clock_pin_mw'] + registers[name]['share_mw'] for name in found), len(found)
+    return data[item]['mw'], data[item].get('cells')
+
+
+def compare(args):
+    estimates = plan_estimates(args.plan)
+    text = ['Generated by scripts/power_split.py compare from the splits before and after.', '']
+    differences = []
+    for name, before_path, after_path in args.pair:
+        runs = []
+        for path in (before_path, after_path):
+            with open(path) as file:
+                run = json.load(file)
+            if 'items' not in run or 'register_tables' not in run:
+                stop(f'{path} has no plan items or no registers by the kit\'s tables')
+            runs.append(run)
+        before, after = runs
+        if before['period_ns'] != after['period_ns']:
+            stop(f'the splits of {name} are at different grades ({before["period_ns"]} and {after["period_ns"]} ns)')
+        if ('window_ns' in before) != ('window_ns' in after):
+            stop(f'of the splits of {name}, one covers the whole run and the other a window')
+        ungated = sorted(reg for reg, data in before['items']['ungated registers']['registers'].items()
+                         if data['gate'] is None and data['unit'] not in ('top level', 'ring interface'))
+        rows = []
+        for item in PLAN_ITEMS:
+            old, old_count = item_power(before, item, ungated)
+            new, new_count = item_power(after, item, ungated)
+            if item == 'ungated registers' and not new_count:
+                stop(f'none of the {len(ungated)} ungated registers of the first split is in the second')
+            estimate = estimates[item][before['period_ns']] if 'window_ns' not in before else None
+            saved = old - new
+            differences.append(saved)
+            verdict = ''
+            if estimate:
+                low, high = estimate
+                verdict = 'inside' if low - 0.0005 <= saved <= high + 0.0005 else 'below' if saved < low else 'above'
+            counts = ''
+            if item in ('hold buffers', 'tie cells'):
+                counts = f'{old_count} to {new_count} ({new_count - old_count:+d}, plan {estimates[item]["cells"]})'
+                differences.append(new_count - old_count)
+            elif item == 'ungated registers':
+                counts = f'{old_count} registers, {new_count} found'
+            rows.append([item, mw(old), mw(new), mw(saved),
+                         f'{estimate[0]:.2f} to {estimate[1]:.2f}' if estimate else 'not given', verdict, counts])
+        for label, key in (('total, tool', 'total_mw'), ('total, banks counted', 'total_with_counted_sram_edges_mw'),
+                           ("total, flops by the kit's tables", 'total_with_register_tables_mw'),
+                           ('total, both', 'total_physical_mw')):
+            differences.append(before[key] - after[key])
+            rows.append([label, mw(before[key]), mw(after[key]), mw(before[key] - after[key]), '', '', ''])
+        title = f'{name} at {before["period_ns"]} ns'
+        text += [title, '~' * len(title), '',
+                 rst_table(['Item', 'Before (mW)', 'After (mW)', 'Saving (mW)', 'Plan (mW)', 'Against the plan',
+                            'Cells'], rows), '']
+    if args.same and any(abs(value) > 1e-9 for value in differences):
+        stop(f'the splits differ although they should be the same: '
+             f'{[round(value, 6) for value in differences if abs(value) > 1e-9][:5]}')
+    with open(args.out, 'w') as file:
+        file.write('\n'.join(text))
+    print(f'power compare: {args.out}' + (', every item the same' if args.same else ''))
+
+
 def sta_groups(path):
     groups = {}
     with open(path) as file:
@@ -1410,6 +2018,8 @@ def main():
     command.add_argument('--from-ns', help='start of the window that the activity file covers')
     command.add_argument('--to-ns', help='its end, by default the end of the run')
     command.add_argument('--sram-liberty')
+    command.add_argument('--cell-liberty', help='cell Liberty, for the registers\' clock pins edge by edge')
+    command.add_argument('--clock-slews', help='slews at the registers\' clock pins')
     command.add_argument('--report')
     command.add_argument('--reference')
     command.add_argument('--grade', required=True)
@@ -1418,6 +2028,26 @@ def main():
     command = commands.add_parser('phases', help='tables of the phases of the run at each grade')
     command.add_argument('--json', action='append', required=True, help='split of the whole run or of a window')
     command.add_argument('--names', required=True, help='names of the phases in time order, comma separated')
+    command.add_argument('--out', required=True)
+    command = commands.add_parser('registers', help='register clock pins edge by edge by the kit\'s tables')
+    command.add_argument('--connectivity', required=True)
+    command.add_argument('--saif', required=True)
+    command.add_argument('--vcd', required=True)
+    command.add_argument('--cell-liberty', required=True)
+    command.add_argument('--clock-slews', required=True)
+    command = commands.add_parser('bounds', help='the beat phase of the workload waveform')
+    command.add_argument('--vcd', required=True)
+    command.add_argument('--out', required=True)
+    command = commands.add_parser('figures', help='power of one grade over the whole run and its phases')
+    command.add_argument('--json', action='append', required=True, help='split of the whole run or of a phase')
+    command.add_argument('--names', required=True, help='names of the phases in time order, comma separated')
+    command.add_argument('--reference', help='sign-off report')
+    command.add_argument('--out', required=True)
+    command = commands.add_parser('compare', help='each plan item before and after')
+    command.add_argument('--pair', nargs=3, action='append', required=True, metavar=('NAME', 'BEFORE', 'AFTER'),
+                         help='name of the run or phase, and its split before and after')
+    command.add_argument('--plan', required=True, help='the plan with its table of the estimated total')
+    command.add_argument('--same', action='store_true', help='stop unless every figure is the same in both')
     command.add_argument('--out', required=True)
     command = commands.add_parser('record', help='tables of two grades side by side')
     command.add_argument('--json', action='append', required=True)
@@ -1432,6 +2062,14 @@ def main():
         record(args)
     elif args.command == 'phases':
         phases(args)
+    elif args.command == 'bounds':
+        bounds(args)
+    elif args.command == 'registers':
+        registers_command(args)
+    elif args.command == 'figures':
+        figures(args)
+    elif args.command == 'compare':
+        compare(args)
     else:
         split_command(args)
 
