@@ -127,6 +127,8 @@ module krx_report (
   // Step register gate
   // The step, the ready flag and offset_loaded below share a gate. Start and
   // abort stay in its enable because they clear a ready flag left set.
+  // offset_loaded keeps a term of its own for an abort in the cycle of the
+  // first beat, after which the step is idle but the flag must still clear.
   product_step_t next_product_step;
   logic          next_threshold_ready;
   logic          offset_loaded;
