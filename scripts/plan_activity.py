@@ -109,6 +109,19 @@ def main():
     print(f'plan activity: a tap (I and Q) changed in {tap_changed} tap-cycles, bits {args.split_bit} and up of '
           f'either sum in {tap_upper} ({100 * tap_upper / tap_changed:.1f}%)')
 
+    # Upper gates against their lower gates, from release 3.0
+    lower_opened = upper_opened = 0
+    for s in range(SLICES):
+        for t in range(TAPS_PER_SLICE):
+            prefix = f'gen_phase[{s}].u_slice.g_tap[{t}].'
+            if prefix + 'u_upper_gate.u_cell' not in gates:
+                continue
+            lower_opened += sum(cycles.rises.get(gates[prefix + 'u_gate.u_cell'], b''))
+            upper_opened += sum(cycles.rises.get(gates[prefix + 'u_upper_gate.u_cell'], b''))
+    if lower_opened:
+        print(f'plan activity: the upper gates opened in {upper_opened} of the {lower_opened} tap-cycles in which '
+              f'their lower gates opened ({100 * upper_opened / lower_opened:.1f}%)')
+
 
 if __name__ == '__main__':
     main()
