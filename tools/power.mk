@@ -66,13 +66,14 @@ $(POWER_OUT)/pins.saif: $(POWER_OUT)/workload.saif $(POWER_CONNECTIVITY) scripts
 	    --clocks-only $(@D)/clocks.saif --data-inputs $(@D)/inputs.saif
 
 $(POWER_OUT)/instances_full.tsv: $(POWER_OUT)/pins.saif $(POWER_SPEF) $(POWER_SDC) flow/power.tcl
-	POWER_DIR=$(@D) SDC_FILE=$(POWER_SDC) SPEF_FILE=$(POWER_SPEF) \
+	POWER_DIR=$(@D) SDC_FILE=$(POWER_SDC) SPEF_FILE=$(POWER_SPEF) CLOCK_SLEWS=$(@D)/clock_slews.tsv \
 	    ACTIVITY="full $< clocks $(@D)/clocks.saif inputs $(@D)/inputs.saif" $(POWER_SESSION) > $(@D)/power.log 2>&1 \
 	    || { tail -20 $(@D)/power.log; false; }
 	cat $(@D)/annotation_full.txt
 
-# The script first on its bad inputs, an annotation below 95% of pins and an
-# instance of no unit, then the split
+# The script first on its bad inputs, an annotation below 95% of pins, an
+# instance of no unit and a register whose clock edges in the waveform are
+# not those of the activity file, then the split
 POWER_TABLES = --instances $(POWER_OUT)/instances_full.tsv --clocks-only $(POWER_OUT)/instances_clocks.tsv \
                --data-inputs $(POWER_OUT)/instances_inputs.tsv --saif $(POWER_OUT)/workload.saif --grade $(POWER_GRADE)
 BAD_POWER_TABLES = --instances tests/cases/power_bad_instances.tsv --clocks-only tests/cases/power_bad_instances.tsv \
@@ -85,11 +86,17 @@ $(POWER_OUT)/tables.rst: $(POWER_OUT)/instances_full.tsv scripts/power_split.py
 	! python3 scripts/power_split.py split --connectivity tests/cases/power_bad_connectivity.tsv \
 	    --annotation $(@D)/annotation_full.txt $(BAD_POWER_TABLES) --period 1 --out $(@D) 2> $(@D)/bad_instance.txt
 	grep -q "cannot classify instance u_mixer._12_: its name belongs to no unit" $(@D)/bad_instance.txt
-	@echo "power split: the script stopped on both bad inputs"
+	! python3 scripts/power_split.py registers --connectivity tests/cases/power_bad_registers.tsv \
+	    --saif tests/cases/power_bad_registers.saif --vcd tests/cases/power_bad_window.vcd \
+	    --cell-liberty $(firstword $(TYP_LIBS)) --clock-slews tests/cases/power_bad_registers_slews.tsv \
+	    2> $(@D)/bad_registers.txt
+	grep -q "1 registers have other clock edges than their clock nets in the activity file" $(@D)/bad_registers.txt
+	@echo "power split: the script stopped on the three bad inputs"
 	python3 scripts/power_split.py split --connectivity $(POWER_CONNECTIVITY) \
 	    --annotation $(@D)/annotation_full.txt $(POWER_TABLES) --period $(call grade_period,$(POWER_GRADE)) \
 	    --vcd $(POWER_DIR)/workload.vcd $(if $(POWER_FROM_NS),--from-ns $(POWER_FROM_NS)) $(if $(POWER_TO_NS),--to-ns $(POWER_TO_NS)) \
 	    --sram-liberty $(SRAM_DIR)/lib/$(FLOORPLAN_MACRO)_typ_1p20V_25C.lib --report $(@D)/power_full.txt \
+	    --cell-liberty $(firstword $(TYP_LIBS)) --clock-slews $(@D)/clock_slews.tsv \
 	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $(@D)
 
 # One register's pins and power in the clocks-only and the full analysis
@@ -103,3 +110,79 @@ power-instance: $(POWER_OUT)/instances_full.tsv flow/power_instance.tcl
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/power_instance.tcl > $(POWER_OUT)/instance.log 2>&1 \
 	    || { tail -20 $(POWER_OUT)/instance.log; false; }
 	grep -v "^\[INFO\|^Annotated" $(POWER_OUT)/instance.log
+
+# The whole run and its three phases at one grade, the beat phase taken from
+# the waveform, and the grade's table of figures
+POWER_PHASE_NAMES = before the first beat,beat phase,after the last beat
+
+.PHONY: power-phases
+power-phases: $(POWER_DIR)/figures.rst
+
+$(POWER_DIR)/beat_phase.txt: $(POWER_DIR)/workload.saif scripts/power_split.py
+	! python3 scripts/power_split.py bounds --vcd tests/cases/power_bad_window.vcd --out $@ 2> $(@D)/bad_bounds.txt
+	grep -q "the beat phase would end at clk_core edge 3, after the waveform's last edge" $(@D)/bad_bounds.txt
+	python3 scripts/power_split.py bounds --vcd $(POWER_DIR)/workload.vcd --out $@
+
+$(POWER_DIR)/figures.rst: $(POWER_DIR)/beat_phase.txt $(POWER_DIR)/tables.rst scripts/power_split.py
+	read start end < $<; \
+	for window in ":$$start" "$$start:$$end" "$$end:"; do \
+	    $(MAKE) --no-print-directory power-split POWER_REFERENCE= POWER_FROM_NS=$${window%:*} \
+	        POWER_TO_NS=$${window#*:} || exit 1; \
+	done
+	read start end < $<; \
+	python3 scripts/power_split.py figures --names "$(POWER_PHASE_NAMES)" --json $(POWER_DIR)/split.json \
+	    --json $(POWER_DIR)/window_0_$$start/split.json --json $(POWER_DIR)/window_$${start}_$$end/split.json \
+	    --json $(POWER_DIR)/window_$${end}_end/split.json $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
+	    --out $@
+	cat $@
+
+# Each plan item's saving from a build before to one after, at both grades
+# over the whole run and the beat phase, after the script has compared the
+# build before with itself, which must give the same figures, and stopped on
+# a pair of splits of different grades
+POWER_BEFORE_DIR ?= build/korcula_rrx_eco
+POWER_BEFORE := $(abspath $(POWER_BEFORE_DIR))
+power_pairs = $(foreach grade,$(GRADES),--pair "whole run" $(1)/power/$(grade)/split.json $(2)/power/$(grade)/split.json \
+              --pair "beat phase" $(1)/power/$(grade)/window_$$(tr ' ' _ < $(1)/power/$(grade)/beat_phase.txt)/split.json \
+              $(2)/power/$(grade)/window_$$(tr ' ' _ < $(2)/power/$(grade)/beat_phase.txt)/split.json)
+
+.PHONY: power-compare
+power-compare:
+	for build in $(POWER_BEFORE) $(POWER_BUILD); do for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory power-phases POWER_BUILD_DIR=$$build POWER_GRADE=$$grade POWER_REFERENCE= \
+	        || exit 1; \
+	done; done
+	! python3 scripts/power_split.py compare --plan doc/plan.rst --out $(POWER_BUILD)/power/bad_compare.rst \
+	    --pair "whole run" $(POWER_BEFORE)/power/166/split.json tests/cases/power_bad_split.json \
+	    2> $(POWER_BUILD)/power/bad_compare.txt
+	grep -q "are at different grades (6.009 and 7.011 ns)" $(POWER_BUILD)/power/bad_compare.txt
+	python3 scripts/power_split.py compare --plan doc/plan.rst --same --out $(POWER_BUILD)/power/compare_same.rst \
+	    $(call power_pairs,$(POWER_BEFORE),$(POWER_BEFORE))
+	python3 scripts/power_split.py compare --plan doc/plan.rst --out $(POWER_BUILD)/power/compare.rst \
+	    $(call power_pairs,$(POWER_BEFORE),$(POWER_BUILD))
+	cat $(POWER_BUILD)/power/compare.rst
+
+# Static IR drop at the beat phase's activity, per rail, as the tool counts
+# and with the banks counted, after the check has stopped on a drop above
+# the limit. The team's router gave 15% less power than the analysis for the
+# same activity, so OpenROAD runs the grid analysis.
+IR_LIMIT_PCT = 3
+SUPPLY_V = $(shell sed -n 's/^ *nom_voltage *: *\([0-9.]*\) *;.*/\1/p' $(firstword $(TYP_LIBS)))
+
+.PHONY: power-ir
+power-ir: $(POWER_DIR)/ir/ir.rst
+
+$(POWER_DIR)/ir/ir.rst: $(POWER_DIR)/figures.rst flow/ir_beat.tcl scripts/ir_check.py
+	@mkdir -p $(@D)
+	! python3 scripts/ir_check.py check --log tests/cases/power_bad_ir.log --split tests/cases/power_bad_split.json \
+	    --supply 1.2 --limit $(IR_LIMIT_PCT) 2> $(@D)/bad_ir.txt
+	grep -q "VDD drops 40.0 mV (3.33% of 1.2 V) as banks counted, above 3.0%" $(@D)/bad_ir.txt
+	window=$(POWER_DIR)/window_$$(tr ' ' _ < $(POWER_DIR)/beat_phase.txt); \
+	BANK_POWER="$$(python3 scripts/ir_check.py banks --split $$window/split.json --connectivity $(POWER_CONNECTIVITY))" \
+	    ACTIVITY=$$window/pins.saif IR_DIR=$(@D) SUPPLY_V=$(SUPPLY_V) SDC_FILE=$(POWER_SDC) SPEF_FILE=$(POWER_SPEF) \
+	    LEF_FILES="$(ECO_LEFS)" LIB_FILES="$(TYP_LIBS)" DEF_FILE=$(POWER_BUILD)/final/korcula_rrx.def \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/ir_beat.tcl > $(@D)/ir.log 2>&1 \
+	    || { tail -20 $(@D)/ir.log; false; }; \
+	python3 scripts/ir_check.py check --log $(@D)/ir.log --split $$window/split.json --supply $(SUPPLY_V) \
+	    --limit $(IR_LIMIT_PCT) --voltages $(@D) --out $@
+	cat $@
