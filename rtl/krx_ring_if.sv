@@ -229,7 +229,7 @@ module krx_ring_if #(
 
   assign register_branch_enable = |register_enable;
 
-  krx_clock_gate u_register_branch_gate (
+  krx_clock_gate u_branch_gate (
     .clk         (clk_ring),
     .enable      (register_branch_enable),
     .test_enable (scan_en),

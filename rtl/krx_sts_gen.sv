@@ -371,7 +371,7 @@ module krx_sts_gen (
   assign first_block = {held_seed, block_counter} ^ held_key;
   assign state_branch_enable = |byte_enable;
 
-  krx_clock_gate u_state_branch_gate (
+  krx_clock_gate u_branch_gate (
     .clk         (clk),
     .enable      (state_branch_enable),
     .test_enable (scan_en),

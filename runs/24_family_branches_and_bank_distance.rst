@@ -10,11 +10,13 @@ Branch gates
 ------------
 
 The STS generator's 16 state-byte gates take their clock from
-``u_sts_gen.u_state_branch_gate``, and the ring interface's 43 register gates
-on ``clk_ring`` from ``u_ring_if.u_register_branch_gate``. Each branch is a
+``u_sts_gen.u_branch_gate``, and the ring interface's 43 register gates on
+``clk_ring`` from ``u_ring_if.u_branch_gate``. Each branch is a
 ``krx_clock_gate`` with ``scan_en`` as its test enable, and its enable is the
-OR of the gates' enables below it, with nothing registered. Synthesis keeps
-both branch gates, with the 16 and 43 gates on their outputs.
+OR of the gates' enables below it, with nothing registered. The instance name
+is the slices' own, so the tree stage places both at the centroid of their
+gates and reports their lead over them. Synthesis keeps both branch gates,
+with the 16 and 43 gates on their outputs.
 
 We measured the duty of each enable in the workload run with a monitor beside
 the testbench (cycles of the family's own clock):
