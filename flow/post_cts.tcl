@@ -425,8 +425,11 @@ dict for {port_name kept} $pin_choices {
     puts [format "pin delay cells: %-22s %-22s hold %.3f setup %.3f" $port_name $cell $hold $setup]
 }
 
+# Setup repair
+# Hold waits for the global routes (post_grt.tcl), because on placement
+# estimates it padded ends that met hold once routed.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 

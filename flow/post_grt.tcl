@@ -11,32 +11,19 @@ proc clear_route_markers {block} {
     }
 }
 
-# Hold buffers of the tree stage
-# They were placed on placement estimates. Hold is repaired afresh below, on
-# the routes that the layout keeps.
-set names {}
-foreach inst [$block getInsts] {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
-        lappend names [$inst getName]
-    }
-}
-if {[llength $names]} {
-    remove_buffers {*}$names
-}
-puts "post_grt: [llength $names] hold buffers of the tree stage removed"
-
 # Routes for the repair
 # The flow's own repair after global routing is off (route.mk). On the first
 # routes of this stage, detours around the crowded bottom band put the port
 # and report clock leaves later than their final routes do, and that repair
 # padded about 190 ends that met hold on the final routes. The whole design is
-# therefore routed once before the repair and once after it.
+# therefore routed once before the repair and once after it, and hold is
+# repaired here alone.
 clear_route_markers $block
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 
 repair_design_helper
-repair_timing_helper -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # Hold cells
 # The timing repair pads a hold miss with strings of small buffers, about two
