@@ -110,8 +110,13 @@ Sign-off
 --------
 
 ``signoff run signoff/korcula_rrx.toml --only lock,design,bench,mutants,coverage``
-(``build/signoff/h_family_142``) passed: bench 16 of 16, coverage 99.91% of
-lines and 99.51% of branches, mutants 30 of 30 and 19 of 20 in control logic.
+passed before and after the branch gates took their final names
+(``build/signoff/h_family_142`` and ``h_family_142_final``, the second on
+commit 84b50f8): bench 16 of 16, coverage 99.91% of lines and 99.51% of
+branches, mutants 30 of 30 and 19 of 20 in control logic. The draw held seven
+mutants in these three units (a byte gate's position compare, the register
+write's lock term, a bank's write enable among them), and the bench caught
+each.
 The control survivor is ``gen_phase[2].u_slice.capture_enable`` stuck at 1 in
 ``krx_tap_slice``, an enable that only opens a gate more often. Sign-off
 simulates each mutant in a netlist that Yosys writes from the RTL without its
