@@ -1,4 +1,4 @@
-# Constraints on the built tree, bank clock taps, input delay cells, then setup and hold repair
+# Constraints on the built tree, bank clock taps, input delay cells, setup repair and the tree report
 
 # Port budgets
 # The SDC counts port delays from the registers' mean clock arrival, which
@@ -24,11 +24,12 @@ proc pattern {name} {
     string map {[ \\[ ] \\]} [plain $name]
 }
 
-# Late rising clock arrival at a pin in one corner
+# Late rising clock arrival at a pin in one corner, of clk_core or, for the
+# ring interface's branch gate, clk_ring
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        error "clock arrival: no rising clk_core arrival at [get_full_name $pin] in corner $corner"
+    if {![regexp {\(clk_(core|ring) \^\) r [-0-9.]+:([-0-9.]+)} $text -> - late]} {
+        error "clock arrival: no rising clock arrival at [get_full_name $pin] in corner $corner"
     }
     return $late
 }
