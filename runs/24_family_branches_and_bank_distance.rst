@@ -3,8 +3,8 @@ Family branch gates and the bank collision check
 
 Two families of clock gates that are seldom open now hang below a branch gate
 each, and every CIR bank checks in every run that no address is written and
-read too close together. The runs below used main's working tree at commit
-da526a6, which also held other units' uncommitted 3.0 changes.
+read too close together. The runs below used main's working tree from commit
+da526a6 on, which also held other units' uncommitted 3.0 changes.
 
 Branch gates
 ------------
