@@ -73,4 +73,5 @@ bench end line              96         bench        n/a        n/a    n/a       
 3.0 baseline, 6.009 ns      96         global rt.   +0.355     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
 3.0 baseline, 7.011 ns      96         global rt.   +1.357     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
 family branches, banks      96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``24_family_branches_and_bank_distance.rst``
+2.1 power, phases and IR    96         power        n/a        n/a    n/a          n/a         n/a    809,513     ``25_power_measurement.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
