@@ -1847,8 +1847,10 @@ def figures(args):
     if args.reference:
         with open(args.reference) as file:
             reference = json.load(file)['figures']
-        if abs(reference['workload_ns'] - whole['workload_ns']) > 1.0 if 'workload_ns' in reference else False:
-            stop(f'sign-off\'s run is {reference["workload_ns"]} ns long, this one {whole["workload_ns"]:.3f} ns')
+        if (abs(float(reference['period_ns']) - float(whole['period_ns'])) > 1e-6
+                or abs(reference['workload_ns'] - whole['workload_ns']) > 1.0):
+            stop(f"sign-off's run has clk_core at {reference['period_ns']} ns and lasts {reference['workload_ns']} ns, "
+                 f"this one {whole['period_ns']} and {whole['workload_ns']:.3f} ns")
     rows, clock_rows = [], []
     for name, run in [*zip(names, parts), ('whole run', whole)]:
         start, end = run.get('window_ns', [0.0, run['workload_ns']])
