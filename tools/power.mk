@@ -112,14 +112,18 @@ power-instance: $(POWER_OUT)/instances_full.tsv flow/power_instance.tcl
 	grep -v "^\[INFO\|^Annotated" $(POWER_OUT)/instance.log
 
 # The whole run and its three phases at one grade, the beat phase taken from
-# the waveform, and the grade's table of figures
+# the waveform, and the grade's table of figures after the script has stopped
+# on a sign-off report of another run
 POWER_PHASE_NAMES = before the first beat,beat phase,after the last beat
+POWER_PHASE_SPLITS = --json $(POWER_DIR)/split.json --json $(POWER_DIR)/window_0_$$start/split.json \
+                     --json $(POWER_DIR)/window_$${start}_$$end/split.json --json $(POWER_DIR)/window_$${end}_end/split.json
 
 .PHONY: power-phases
 power-phases: $(POWER_DIR)/figures.rst
 
 $(POWER_DIR)/beat_phase.txt: $(POWER_DIR)/workload.saif scripts/power_split.py
-	! python3 scripts/power_split.py bounds --vcd tests/cases/power_bad_window.vcd --out $@ 2> $(@D)/bad_bounds.txt
+	! python3 scripts/power_split.py bounds --vcd tests/cases/power_bad_window.vcd --out $(@D)/bad_phase.txt \
+	    2> $(@D)/bad_bounds.txt
 	grep -q "the beat phase would end at clk_core edge 3, after the waveform's last edge" $(@D)/bad_bounds.txt
 	python3 scripts/power_split.py bounds --vcd $(POWER_DIR)/workload.vcd --out $@
 
@@ -130,10 +134,12 @@ $(POWER_DIR)/figures.rst: $(POWER_DIR)/beat_phase.txt $(POWER_DIR)/tables.rst sc
 	        POWER_TO_NS=$${window#*:} || exit 1; \
 	done
 	read start end < $<; \
-	python3 scripts/power_split.py figures --names "$(POWER_PHASE_NAMES)" --json $(POWER_DIR)/split.json \
-	    --json $(POWER_DIR)/window_0_$$start/split.json --json $(POWER_DIR)/window_$${start}_$$end/split.json \
-	    --json $(POWER_DIR)/window_$${end}_end/split.json $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
-	    --out $@
+	! python3 scripts/power_split.py figures --names "$(POWER_PHASE_NAMES)" $(POWER_PHASE_SPLITS) \
+	    --reference tests/cases/power_bad_reference.json --out $(@D)/bad_figures.rst 2> $(@D)/bad_reference.txt
+	grep -q "sign-off's run has clk_core at 5.0 ns and lasts 30000.0 ns" $(@D)/bad_reference.txt
+	read start end < $<; \
+	python3 scripts/power_split.py figures --names "$(POWER_PHASE_NAMES)" $(POWER_PHASE_SPLITS) \
+	    $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@
 	cat $@
 
 # Each plan item's saving from a build before to one after, at both grades
