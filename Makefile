@@ -37,7 +37,7 @@ ci-bench:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_LAYOUT_THREADS) place equivalence early check-floorplan gating \
-	    check-constraints check-scan check-reset check-selftest verdict check-bench-end
+	    check-constraints check-scan check-reset check-selftest verdict check-bench-end check-assertions bank-distance
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -122,7 +122,8 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 # netlist, then both grades on the one layout
 
 signoff: final views
-	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing
+	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing \
+	    check-assertions bank-distance
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS)
