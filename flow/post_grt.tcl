@@ -34,6 +34,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_count 0
+set skipped {}
 for {set round 0} {$round < 3} {incr round} {
     set pins {}
     foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
@@ -47,7 +48,15 @@ for {set round 0} {$round < 3} {incr round} {
     puts "post_grt: round $round, [llength $pins] ends under the hold margin"
     foreach name $pins {
         set pin [get_pins $name]
-        if {[get_property $pin slack_min] >= $hold_margin} continue
+        if {[get_property $pin slack_min] >= $hold_margin || $name in $skipped} continue
+
+        # The scan_en tree and the port nets are dont_touch, so an end on
+        # them is left to the post-route stage.
+        if {[[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
+            lappend skipped $name
+            puts "post_grt: $name is on a dont_touch net, no hold cell"
+            continue
+        }
         set instance [sta::sta_to_db_inst [$pin instance]]
         set box [$instance getBBox]
         insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $name] -buffer_name hold -net_name hold_net \
@@ -60,12 +69,18 @@ for {set round 0} {$round < 3} {incr round} {
         }
         $driver setSourceType TIMING
         estimate_parasitics -global_routing
-        set kept sg13g2_buf_1
+        set kept ""
         foreach cell $hold_cells {
             $driver swapMaster [$db findMaster $cell]
             if {[get_property $pin slack_max] < 0.0} break
             set kept $cell
             if {[get_property $pin slack_min] >= $hold_margin} break
+        }
+        if {$kept eq ""} {
+            remove_buffers [$driver getName]
+            lappend skipped $name
+            puts "post_grt: $name has no setup slack for a hold cell"
+            continue
         }
         $driver swapMaster [$db findMaster $kept]
         incr hold_count
