@@ -210,6 +210,38 @@ The team's router ran the same script in 11 seconds but gave 17.8 mW for
 the 2.1 workload's activity, 15% below the analysis, and a worst VDD drop of
 0.818 mV. Why was not found. The target runs the grid analysis in OpenROAD.
 
+A trial of the 3.0 clock tree
+-----------------------------
+
+To run the targets on a layout other than 2.1 before 3.0 is routed, we
+copied the final DEF, netlist and functional SDC of the clock tree and hold
+trial (``build/h_cts`` at 05:21, DEF SHA-256 ``bcf3a54c3cbe...``, the 2.1
+function with the new bank clock taps and hold work) into ``build/h6_trial`` and ran
+``make power-phases`` on it at 6.009 ns. The split first stopped on the
+trial's new clock buffers at the banks, whose names it did not know (commit
+43d0306 adds them). The whole run against 2.1, from ``compare``:
+
+================================  ======  ======  ======  ================================
+Item                              2.1     Trial   Saving  Cells
+================================  ======  ======  ======  ================================
+slice branch gates                2.111   2.149   -0.039
+accumulator upper halves          7.837   7.906   -0.069
+ungated registers                 0.899   0.854   0.045
+family branch gates               0.260   0.281   -0.022
+hold buffers                      0.123   0.005   0.118   383 to 67
+tie cells                         0.000   0.000   0.000   3,162 to 3,189
+total, tool                       21.045  22.070  -1.025
+total, both counts                24.283  25.308  -1.025
+================================  ======  ======  ======  ================================
+
+The trial draws 1.03 mW more than 2.1, and 0.93 mW of it is the clock
+network from the root (4.96 to 5.87 mW). The buffers that the trial adds
+for the banks' own taps draw 0.95 mW (12 trunk buffers 0.55, 13 read and 11
+write tap buffers 0.33, 5 trim buffers 0.07), where 2.1's eight bank clock
+buffers draw 0.12 mW. The plan counted eight clock buffers and no power for
+the banks' taps, so this 0.83 mW must be won back elsewhere, or the taps
+built with fewer buffers, for 3.0 to reach its target.
+
 Bad inputs
 ----------
 
