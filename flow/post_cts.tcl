@@ -50,7 +50,8 @@ proc mean_arrival {pins corner} {
 # hold at slow, which the write registers' clock to Q covers only when B_CLK
 # comes 1.05 to 1.2 ns before their mean clock, and B_WEN keeps over 3 ns of
 # setup. Both pins hang from an ungated tree net with room under the fanout
-# limit of 8 and a driver of size 4 or more, each through its own buffers. The
+# limit of 8 and a driver of size 4 or more, A_CLK on B_CLK's buffer when
+# that lands it in its window and through its own buffers otherwise. The
 # two may lie at most 0.4 ns apart, because the SRAM has no timing arc between
 # its clocks, and the tree report flags a bank that does not.
 set bank_reach [ord::microns_to_dbu 2500.0]
@@ -135,14 +136,15 @@ proc tap_candidates {tree_nets pin_x pin_y target late reach} {
 # to 250 um away, or else a trunk of buffers from the tap's driver towards
 # the bank, one every 800 um or less, so that the tap's other sinks see a short
 # stub and keep their arrival and the slew stays low on the long wire. Under
-# the bank each pin gets its own chain of buffers, each of which adds about
-# 0.08 ns, and the chain's length sets the pin's arrival.
+# the bank B_CLK gets a chain of buffers, each of which adds about 0.08 ns,
+# and the chain's length sets the pin's arrival. The trunk buffers are of size
+# 8, since the power of size 16 on eight trunks was about 0.2 mW more.
 proc bank_trunk {block tap tap_location bank_location name} {
     lassign $tap_location tap_x tap_y
     lassign $bank_location bank_x bank_y
     set length [expr {abs($bank_x - $tap_x) + abs($bank_y - $tap_y)}]
     set stages [expr {max(1, int(ceil($length / 800.0)))}]
-    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
     set net $tap
     for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer [odb::dbInst_create $block $master ${name}_$stage]
@@ -295,16 +297,26 @@ foreach bank $banks {
     lassign [dict get $windows A_CLK] early late target
     set box [[$bank findITerm A_CLK] getBBox]
     set a_location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [lindex $location 1]]
-    if {$source eq $tap} {
-        set entry [dict get $tree_nets $tap_name]
-        lset entry 4 [expr {[lindex $entry 4] + 1}]
-        dict set tree_nets $tap_name $entry
-    }
-    lassign [fit_chain [$bank findITerm A_CLK] $source $a_location $early $late $target bank_read_clock_$index] \
-        found length arrival
+    # A_CLK shares B_CLK's last buffer when that lands it in its own window,
+    # which saves a chain under the bank; else it gets a chain of its own.
+    set a_pin [$bank findITerm A_CLK]
+    $a_pin connect [$b_pin getNet]
+    estimate_parasitics -placement
+    set arrival [clock_arrival [get_pins $name/A_CLK] slow]
+    set found [expr {$arrival >= $early && $arrival <= $late}]
+    set length 0
     if {!$found} {
-        set arrival [bank_chain [$bank findITerm A_CLK] $source $a_location $length bank_read_clock_$index]
-        puts "bank clocks: $name/A_CLK lands outside its window"
+        $a_pin disconnect
+        if {$source eq $tap} {
+            set entry [dict get $tree_nets $tap_name]
+            lset entry 4 [expr {[lindex $entry 4] + 1}]
+            dict set tree_nets $tap_name $entry
+        }
+        lassign [fit_chain $a_pin $source $a_location $early $late $target bank_read_clock_$index] found length arrival
+        if {!$found} {
+            set arrival [bank_chain $a_pin $source $a_location $length bank_read_clock_$index]
+            puts "bank clocks: $name/A_CLK lands outside its window"
+        }
     }
     dict set bank_taps $name A_CLK [list $tap_name $distance $length $arrival $a_location]
     dict set bank_taps $name reference $reference
