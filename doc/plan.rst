@@ -1380,3 +1380,90 @@ halves. The 3.0 runs measure each item with ``make power-split`` on the
 routed layout, over the whole workload and over each phase, and give the
 tool's figure, the banks counted, and the flops by the tables beside
 sign-off's.
+
+Release 3.0 as built
+--------------------
+
+The layout follows the section above except where this one says otherwise.
+Each departure was made for a reason found in a 3.0 run, and each has its
+own record in ``runs/``.
+
+Gates of the other units
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readback has no ungated register left that changes, so its stage valids
+were not gated. Six gates hold 50 flops instead, each with an assertion that
+no flop changes with its gate shut and one that the gate opens only for the
+causes below (``!rst_n`` is a cause of every one):
+
+==================================  ======  =============================================
+Gate                                Flops   Opens on
+==================================  ======  =============================================
+ingress ``u_flush_gate``            17      a beat, an abort, draining
+ingress ``u_drain_gate``            9       an abort, a start, a segment's end, draining
+detector ``u_valid_gate``           10      a pass's powers, a launch, a take, a valid set
+report ``u_step_gate``              4       an abort, a start, the Ipatov word taken, the
+                                            product busy, the offset loaded
+report ``u_valid_gate``             6       a take, a valid set
+core control ``u_gate_pulse``       4       a taken command, the settle state, a pulse set
+==================================  ======  =============================================
+
+``report_ready`` reaches none of these enables, as in 2.0. The detector's
+phase and raise halves, the core control's state, synchronizers and crossing
+sources, and the ingress's port valid stay ungated (18 flops), because each
+either loads in nearly every cycle or has no enable that is not a deep
+decode.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis takes the kit's default fanout limit of 8 as the design's, and a
+limit in the constraints can only lower it. It now reads a copy of the cells'
+Liberty with that default lifted, made in its output folder at each run, and
+builds no fanout trees. Placement repairs against the kit's library as before.
+
+Bank ties
+~~~~~~~~~
+
+Each bank's constant pins of one value share a tie per eight pins, 33 a bank,
+placed in the row under the bank's halo below the middle of their pins, before
+the first global placement. They are kept from repair, which would split them
+again.
+
+Bank clocks
+~~~~~~~~~~~
+
+Both pins of a bank hang from one ungated tree net. ``B_CLK`` gets a chain of
+buffers under the bank, lengthened until it lands 1.05 to 1.2 ns (slow)
+before the mean clock of the slice's write registers, and ``A_CLK`` shares
+that chain's last buffer when this lands it 0.8 to 1.2 ns before the capture
+registers' mean, or gets a chain of its own. The two pins are then at most
+0.03 ns apart. A tap more than 250 um from the bank feeds the chain through a
+trunk of ``sg13g2_buf_8``, one every 800 um. No tree net near the middle and
+right columns arrives early enough, so five banks take taps 600 to 1,230 um
+away. A last pass times each pin again and moves it by a buffer.
+
+Hold
+~~~~
+
+The tree stage repairs setup only. Hold is repaired once, on a full global
+route: each end below the margin gets one delay cell in front of its pin, the
+fastest that lifts it over the margin at both corners, and no cell goes on a
+``dont_touch`` net or where even the fastest would break setup. The beat and
+Ipatov pin buffers are chosen with 0.3 ns of hold on the built tree, which
+global routing and routing then erode.
+
+Branch gates
+~~~~~~~~~~~~
+
+Each branch gate is placed at the centroid of the gates it feeds before the
+tree is built. The tree then puts it 0.48 to 0.67 ns ahead of its gates at
+slow, against the planned 0.6 ns; the restart enables keep their slack. The
+STS generator's and the ring interface's branch gates are built and placed
+the same way.
+
+Bank check
+~~~~~~~~~~
+
+The bank has no reset or scan port, so its same-address assertion also runs
+through reset and in shift, and skips a cycle only when an enable is unknown.
