@@ -242,6 +242,12 @@ buffers draw 0.12 mW. The plan counted eight clock buffers and no power for
 the banks' taps, so this 0.83 mW must be won back elsewhere, or the taps
 built with fewer buffers, for 3.0 to reach its target.
 
+In the beat phase the trial draws 39.38 mW (46.07 mW with both counts),
+1.15 mW more than 2.1. ``make power-ir`` on the trial, run from the split to
+the check with no step skipped, gives a worst drop of 1.210 mV (0.101%) on
+VDD and 1.320 mV (0.110%) on VSS at 39.4 and 49.3 mW, both in the cell rows
+near the middle of the core, inside the 3% limit.
+
 Bad inputs
 ----------
 
