@@ -14,9 +14,10 @@ export FAST_LIB_FILES = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM
 # DIN and ADDR of the banks ask up to 1.15 ns of hold at the slow corner, so
 # hold is repaired with a margin that covers the SRAM inputs too.
 export HOLD_SLACK_MARGIN = 0.1
-# Setup is repaired to 0.1 ns as well, because the routed readback paths came
-# out up to 0.45 ns slower than their global routes.
-export SETUP_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.25 ns. At 0.1 ns the upper accumulator gates'
+# enables and the readback data kept +0.007 ns at sign-off, behind a carry
+# cell with a 1.3 ns slew that the repair left alone.
+export SETUP_SLACK_MARGIN = 0.25
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets, so no cluster may be larger.
