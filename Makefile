@@ -256,9 +256,13 @@ check-base-layers: $(BUILD)/final/korcula_rrx.gds
 	grep -q "is listed as used, but its output drives nothing" $(BUILD)/reports/used_spares_bad.txt
 	@echo "base layers: the checks failed on their bad inputs"
 
-# Releases are rebuilt from their own commits (README, Earlier releases):
-# main holds the release 2.1 function on the release 2.0 flow, and its layout
-# is not a release.
+# Release: the model's tests and the verdict runs, then everything from
+# synthesis to GDS, the views, the own checks and the whole sign-off of both
+# grades with the release bars. Earlier releases are rebuilt from their own
+# commits (README, Earlier releases).
+.PHONY: release
+release: model-test verdict
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Reference model
 model-test:
