@@ -299,14 +299,20 @@ foreach bank $banks {
     set a_location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [lindex $location 1]]
     # A_CLK shares B_CLK's last buffer when that lands it in its own window,
     # which saves a chain under the bank; else it gets a chain of its own.
+    # A's load makes B a little later, so both are timed again.
     set a_pin [$bank findITerm A_CLK]
     $a_pin connect [$b_pin getNet]
     estimate_parasitics -placement
     set arrival [clock_arrival [get_pins $name/A_CLK] slow]
-    set found [expr {$arrival >= $early && $arrival <= $late}]
+    set b_arrival [clock_arrival [get_pins $name/B_CLK] slow]
+    lassign [dict get $windows B_CLK] b_early b_late
+    set found [expr {$arrival >= $early && $arrival <= $late && $b_arrival >= $b_early && $b_arrival <= $b_late}]
     set length 0
-    if {!$found} {
+    if {$found} {
+        dict set bank_taps $name B_CLK [lreplace [dict get $bank_taps $name B_CLK] 3 3 $b_arrival]
+    } else {
         $a_pin disconnect
+        estimate_parasitics -placement
         if {$source eq $tap} {
             set entry [dict get $tree_nets $tap_name]
             lset entry 4 [expr {[lindex $entry 4] + 1}]
@@ -375,12 +381,20 @@ dict for {name taps} $bank_taps {
                         set driver [$other getInst]
                     }
                 }
-                if {![regexp {^bank_(read|write|trim)_clock} [$driver getName]] || [llength [$net getITerms]] != 2} break
+                # A chain shared by the bank's two pins is shortened for both.
+                set loads [lsearch -all -inline -not [lmap other [$net getITerms] {[$other getInst]}] $driver]
+                if {![regexp {^bank_(read|write|trim)_clock} [$driver getName]]
+                    || [llength [lsort -unique [concat [list [$iterm getInst]] $loads]]] != 1 || [llength $loads] > 2} break
                 set upstream [[$driver findITerm A] getNet]
-                $iterm disconnect
+                set moved [lsearch -all -inline -not [$net getITerms] [$driver findITerm X]]
+                foreach other $moved {
+                    $other disconnect
+                }
                 odb::dbInst_destroy $driver
                 odb::dbNet_destroy $net
-                $iterm connect $upstream
+                foreach other $moved {
+                    $other connect $upstream
+                }
             } else {
                 break
             }
