@@ -382,7 +382,7 @@ dict for {name taps} $bank_taps {
                     }
                 }
                 # A chain shared by the bank's two pins is shortened for both.
-                set loads [lsearch -all -inline -not [lmap other [$net getITerms] {[$other getInst]}] $driver]
+                set loads [lsearch -all -inline -not [lmap other [$net getITerms] {$other getInst}] $driver]
                 if {![regexp {^bank_(read|write|trim)_clock} [$driver getName]]
                     || [llength [lsort -unique [concat [list [$iterm getInst]] $loads]]] != 1 || [llength $loads] > 2} break
                 set upstream [[$driver findITerm A] getNet]
