@@ -123,7 +123,7 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 
 signoff: final views
 	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing \
-	    check-assertions bank-distance
+	    check-assertions bank-distance check-bank-clocks
 	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
 	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -393,6 +393,26 @@ define model_timing
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_top_timing.tcl > $(CHECK_VIEWS_OUT)/$(4).log 2>&1 \
 	    || { tail -20 $(CHECK_VIEWS_OUT)/$(4).log; false; }
 endef
+
+# Bank clocks on the extracted final layout
+# The SRAM has no timing arc between its two clock pins, so sign-off cannot
+# see how far apart they are. Each corner is timed in a session of its own,
+# and the check fails when a bank's pins lie more than 0.4 ns apart. The
+# leads against the write and capture registers are listed beside it.
+BANK_CLOCK_OUT = $(BUILD)/reports/bank_clocks
+.PHONY: check-bank-clocks
+check-bank-clocks: $(BUILD)/views/korcula_rrx.lef
+	@mkdir -p $(BANK_CLOCK_OUT)
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    LIB_FILES="$$libs" NETLIST=$(BUILD)/views/korcula_rrx.v SPEF_FILE=$(BUILD)/views/korcula_rrx_$$corner.spef \
+	        SDC_FILE=$(FLOW_SDC)/korcula_rrx_func.sdc CORNER=$$corner OUT_FILE=$(BANK_CLOCK_OUT)/$$corner.tsv \
+	        sta -no_init -no_splash -threads $(THREADS) -exit flow/bank_clock_check.tcl > $(BANK_CLOCK_OUT)/$$corner.log 2>&1 \
+	        || { tail -5 $(BANK_CLOCK_OUT)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_bank_clocks.py $(BANK_CLOCK_OUT)/slow.tsv $(BANK_CLOCK_OUT)/fast.tsv | tee $(BANK_CLOCK_OUT)/table.txt
+	! python3 scripts/check_bank_clocks.py tests/cases/bank_clocks_bad.tsv > $(BANK_CLOCK_OUT)/bad.txt 2>&1
+	grep -q "1 banks with their clock pins more than 0.4 ns apart" $(BANK_CLOCK_OUT)/bad.txt
 
 .PHONY: check-views
 check-views:
