@@ -318,10 +318,11 @@ extraction-corners: $(BUILD)/views/korcula_rrx.lef
 	        sta -no_init -no_splash -threads $(THREADS) -exit flow/extraction_timing.tcl 2>&1 | grep "^extraction:" || exit 1; \
 	done
 
-# Layout picture of the routed block
-picture: doc/layout.png
+# Layout picture of the routed block (release 2.0's, doc/layout.png, is
+# drawn by the same script at commit 2af75b1)
+picture: doc/layout_3_0.png
 
-doc/layout.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
+doc/layout_3_0.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
 
 # Layout picture of the ECO, with the added cells marked
