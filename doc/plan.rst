@@ -1412,7 +1412,9 @@ core control ``u_gate_pulse``       4       a taken command, the settle state, a
 phase and raise halves, the core control's state, synchronizers and crossing
 sources, and the ingress's port valid stay ungated (18 flops), because each
 either loads in nearly every cycle or has no enable that is not a deep
-decode.
+decode. So do the STS generator's eight control flops (``local_rst_n``,
+``local_abort``, ``mix_pending``, ``block_load``, ``engine_busy``,
+``block_done``, ``buffered``, ``pol_ready``) and the reset register.
 
 Synthesis
 ~~~~~~~~~
@@ -1421,6 +1423,12 @@ Synthesis takes the kit's default fanout limit of 8 as the design's, and a
 limit in the constraints can only lower it. It now reads a copy of the cells'
 Liberty with that default lifted, made in its output folder at each run, and
 builds no fanout trees. Placement repairs against the kit's library as before.
+
+The floorplan figure therefore counts what placement starts from, and the
+53 +- 1% band holds on that count: 53.41% on the final RTL. The 2.x count,
+with synthesis's fanout trees, needs a second synthesis with the old setting;
+run once on the final RTL it gives 54.18% (2,322 buffers, 19,545 um2), which
+is outside the band.
 
 Bank ties
 ~~~~~~~~~
@@ -1436,20 +1444,31 @@ Bank clocks
 Both pins of a bank hang from one ungated tree net. ``B_CLK`` gets a chain of
 buffers under the bank, lengthened until it lands 1.05 to 1.2 ns (slow)
 before the mean clock of the slice's write registers, and ``A_CLK`` shares
-that chain's last buffer when this lands it 0.8 to 1.2 ns before the capture
-registers' mean, or gets a chain of its own. The two pins are then at most
-0.03 ns apart. A tap more than 250 um from the bank feeds the chain through a
+that chain's last buffer when both pins then land in their windows, or gets
+a chain of its own. A chain that both pins share is trimmed for both. On the
+extracted final layout ``make check-bank-clocks`` lists each pin's lead and
+fails when a bank's two pins lie more than 0.4 ns apart, which sign-off
+cannot see because the SRAM has no arc between its clocks. A tap more than 250 um from the bank feeds the chain through a
 trunk of ``sg13g2_buf_8``, one every 800 um. No tree net near the middle and
 right columns arrives early enough, so five banks take taps 600 to 1,230 um
 away. A last pass times each pin again and moves it by a buffer.
 
-Hold
-~~~~
+Setup and hold
+~~~~~~~~~~~~~~
 
-The tree stage repairs setup only. Hold is repaired once, on a full global
-route: each end below the margin gets one delay cell in front of its pin, the
-fastest that lifts it over the margin at both corners, and no cell goes on a
-``dont_touch`` net or where even the fastest would break setup. The beat and
+The tree stage repairs setup only. Hold is repaired on a full global route
+in up to three rounds: each end below the margin gets a delay cell in front
+of its pin, the fastest that lifts it over the margin at both corners, so an
+end can take up to three, and no cell goes on a ``dont_touch`` net or where
+even the fastest would take its setup below 0. Setup is repaired to 0.25 ns
+at the tree stage and after global routing. At 0.1 ns the enables of the
+upper accumulator gates became the block's nearest ends (+0.007 ns at
+sign-off): their path runs from the entry registers through the pick and the
+6-bit add, 4.5 ns of logic, and the gate is clocked 0.7 ns before the
+registers that launch it, against the 0.52 ns that the plan took. A carry
+taken from the stored sum rather than the restarted base would shorten it
+without changing the logic; it was not made, since the RTL had passed its
+bench, coverage and mutants. The beat and
 Ipatov pin buffers are chosen with 0.3 ns of hold on the built tree, which
 global routing and routing then erode.
 
@@ -1466,4 +1485,6 @@ Bank check
 ~~~~~~~~~~
 
 The bank has no reset or scan port, so its same-address assertion also runs
-through reset and in shift, and skips a cycle only when an enable is unknown.
+through reset, and skips a cycle only when an enable is unknown. The
+testbench holds ``scan_en`` low and the shift simulation runs on the netlist,
+which has no assertions, so the check is never exercised in shift.
