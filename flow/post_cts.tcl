@@ -404,6 +404,28 @@ dict for {name taps} $bank_taps {
 }
 global_connect
 
+# Report valid registers
+# The hand-off timing model pairs the latest clock among a port's capture
+# registers with the shortest path to any of them. The report's valid
+# registers read report_ready beside its data registers, but their own gate
+# put them about 0.1 ns earlier, which left the model's hold on report_ready
+# 38 ps worse than the block's. Their gate's clock pin is fed through a buffer
+# at a time until they come within 0.03 ns of the data registers.
+set valid_gate [get_pins -quiet u_report.u_valid_gate.u_cell/CLK]
+if {[llength $valid_gate]} {
+    estimate_parasitics -placement
+    set data_mean [mean_arrival [get_pins u_report.report_data*/CLK] slow]
+    for {set step 0} {$step < 3} {incr step} {
+        set valid_mean [mean_arrival [get_pins {u_report.report_valid*/CLK u_report.verdict_taken*/CLK u_report.stage_valid*/CLK}] slow]
+        puts [format "report valid clocks: %.3f ns against the data registers' %.3f ns (slow)" $valid_mean $data_mean]
+        if {$valid_mean >= $data_mean - 0.03} break
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list u_report.u_valid_gate.u_cell/CLK] \
+            -buffer_name report_valid_clock_$step -net_name report_valid_clock_net_$step
+        [[sta::sta_to_db_pin [get_pins u_report.u_valid_gate.u_cell/CLK]] getNet] setSigType CLOCK
+        estimate_parasitics -placement
+    }
+}
+
 # Beat and Ipatov pin buffers
 # These inputs keep a minimum input delay of 0 ns, so their hold is paid in
 # the pin buffer: each becomes the fastest of the cells below that meets hold

@@ -35,7 +35,7 @@ NAMED_UNITS = [
     (re.compile(r'(FILLER|ANTENNA)_'), 'fill and antenna'),
     (re.compile(r'(_\d+_(_\d+)?|[a-z_]+(\[\d+\])?\$_[A-Z0-9_]+)$'), 'top level'),
 ]
-INSERTED = re.compile(r'(clkbuf_|bank_((read_|write_)?clock_|trunk_|trim_clock|tie_)|scan_en_buffer_|'
+INSERTED = re.compile(r'(clkbuf_|bank_((read_|write_)?clock_|trunk_|trim_clock|tie_)|report_valid_clock_|scan_en_buffer_|'
                       r'(hold|rebuffer|fanout|input|output|load_slew|max_cap|remap)\d+$)')
 
 CELL_TYPES = [
