@@ -119,15 +119,22 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 	python3 scripts/pin_order.py $< -o doc/pin_order.csv
 
 # Whole sign-off from the checkout to GDS, with the own checks on the final
-# netlist, then both grades on the one layout
-
+# netlist, then both grades on the one layout. Every own check runs even when
+# an earlier one fails, and so do both sign-off runs; the target fails at the
+# end and names each check that failed.
+OWN_CHECKS = check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing \
+             check-assertions bank-distance check-bank-clocks
 signoff: final views
-	$(MAKE) --no-print-directory check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing \
-	    check-assertions bank-distance check-bank-clocks
-	$(MAKE) --no-print-directory check-scan check-reset check-selftest CHECK_NETLIST=$(FINAL_NETLIST)
-	python3 scripts/gating_fraction.py $(FINAL_NETLIST)
-	signoff run $(SIGNOFF_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in check-scan check-reset check-selftest; do \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \
+	done; \
+	python3 scripts/gating_fraction.py $(FINAL_NETLIST) || failed="$$failed gating"; \
+	signoff run $(SIGNOFF_CONFIG_166) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-166"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-142"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check and both sign-off runs passed"
 
 # Functional ECO on the routed database
 # A later change is given as a patch to the RTL, model, testbench and cases
@@ -260,9 +267,10 @@ check-base-layers: $(BUILD)/final/korcula_rrx.gds
 # synthesis to GDS, the views, the own checks and the whole sign-off of both
 # grades with the release bars. Earlier releases are rebuilt from their own
 # commits (README, Earlier releases).
+RELEASE_FLAGS ?= --release
 .PHONY: release
 release: model-test verdict
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
 
 # Reference model
 model-test:
