@@ -42,6 +42,14 @@ SRAM's Liberty, LEF and datasheet. It gave DR-46 to DR-58. The diagnosis
 energy, the earlier write clock, the 0 ns minimum input delay, the upper-half
 carry rule once qualified, the tie sharing and the plan's arithmetic held.
 
+Where the 3.0 layout departed from that section (``plan.rst``, Release 3.0 as
+built), the departures were reviewed from the requirements, the change
+request and the new section alone, with the sources, the run records and the
+trial builds to test each claim. It gave DR-59 to DR-71. The six gates of the
+other units (their flop counts, causes and fault patches), the slice branch
+and upper enables, the branch gates' leads, the tie sharing and the frozen
+core held.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -645,6 +653,109 @@ carry rule once qualified, the tie sharing and the plan's arithmetic held.
        is fixed by the design and the assertion of DR-52 reports it. No case
        is added.
      - ``abort`` and ``core_reset`` at both grades.
+   * - DR-59
+     - The upper accumulator gates' enables became the block's nearest setup
+       ends at 6.009 ns: 4.5 ns of logic from the entry registers through the
+       pick and the 6-bit add, and the gate clocked 0.7 ns before its launch
+       registers. A trial layout signed off at +0.007 ns, so a clean rebuild
+       could fail.
+     - serious
+     - Setup is repaired to 0.25 ns at the tree stage and after global
+       routing (a trial at 0.1 ns: +0.007 ns and 19.38 mW at sign-off; at
+       0.25 ns: +0.078 ns and 19.09 mW). A carry from the stored sum would
+       shorten the path without a change of logic and was not made, since the
+       RTL had passed bench, coverage and mutants.
+     - Sign-off setup at 6.009 ns on the 3.0 layout
+       (``runs/26_release_3_0.rst``).
+   * - DR-60
+     - The bank clock trim could not shorten a chain shared by both pins, and
+       ``A_CLK``'s load on ``B_CLK``'s buffer was not timed back on ``B_CLK``:
+       a trial left slice 0's ``B_CLK`` 0.007 ns short of its window.
+     - minor
+     - ``A_CLK`` shares the buffer only when both pins then land in their
+       windows, and the trim shortens a shared chain for both.
+     - The tree stage's report (every pin in its window on the 3.0 layout).
+   * - DR-61
+     - The windows and the 0.4 ns bound between a bank's pins are reported
+       only on placement estimates, and the SRAM has no arc between its
+       clocks, so sign-off cannot see the bound on the released layout.
+     - minor
+     - ``make check-bank-clocks`` (in ``make signoff``) times both pins
+       against their registers on the extracted final layout at both
+       corners, lists each lead and fails above 0.4 ns, with a bad input.
+     - ``make check-bank-clocks`` on the 3.0 layout.
+   * - DR-62
+     - The beat and Ipatov pin cells were chosen for 0.3 ns of hold, but
+       global routing took up to 0.26 ns more than allowed and
+       ``beat_data[1]`` ends at +0.042 ns at fast, under the flow's 0.1 ns
+       margin, with nothing after global routing to restore it.
+     - minor
+     - No change: sign-off's hold at both corners and modes is the bound,
+       and the pins keep over 1 ns of setup if a slower cell is needed.
+     - Sign-off hold on the 3.0 layout.
+   * - DR-63
+     - A hold cell may take its end's setup down to 0 while setup is
+       repaired to a margin, and the three repair rounds can stack three
+       cells on one end, which the section did not say.
+     - minor
+     - The section states the three rounds. Setup is repaired after the
+       hold cells at the post-route stage, in both modes.
+     - Sign-off setup and hold on the 3.0 layout.
+   * - DR-64
+     - The 2.x utilization count is no longer produced, and with the slice
+       gates it would be about 54.2%, outside 53 +- 1%.
+     - minor
+     - Measured once on the final RTL with the old setting: 54.18%, outside
+       the band. The band holds on what placement starts from (53.41%), as
+       the plan says, and both are given in the section and the README.
+     - ``scripts/check_floorplan.py`` in ``make ci`` and ``make signoff``.
+   * - DR-65
+     - The clock tree grew from 1,443 to 1,639 buffers and 284 to 396 gates,
+       against the plan's claim that fewer sinks shrink it, so the slice
+       branch and upper-half items may fall short of their ranges.
+     - minor
+     - The power split measures each item against its range.
+     - ``make power-compare`` (``runs/26_release_3_0.rst``).
+   * - DR-66
+     - Several departures have no run record, and the run table lacks the
+       rows of runs 22 and 23.
+     - minor
+     - ``runs/26_release_3_0.rst`` records the gates of the other units, the
+       shared bank clocks and the setup margin; the rows are added.
+     - ``runs/README.rst``.
+   * - DR-67
+     - The section's ungated flops leave out the STS generator's eight
+       control flops and the reset register.
+     - note
+     - Named in the section.
+     - ``plan.rst``.
+   * - DR-68
+     - The bank check's claim that it runs in shift is never exercised: the
+       testbench holds ``scan_en`` low and the shift simulation runs on the
+       netlist.
+     - note
+     - Reworded.
+     - ``plan.rst``.
+   * - DR-69
+     - The bank ties sit in the capture strip's top row, beside the DOUT
+       capture registers of the block's worst path in run 22.
+     - note
+     - Watched: the bank read's slack is in the sign-off report.
+     - Sign-off setup at 6.009 ns.
+   * - DR-70
+     - The integration notes still give the 2.x bank clock leads, and the
+       pin delay cells change the abstract's input arcs and capacitance.
+     - note
+     - ``integration.rst`` updated for 3.0.
+     - ``make check-views`` on the 3.0 views.
+   * - DR-71
+     - The new gates are shown to hold only on the states the testbench
+       reaches; no proof covers every state.
+     - note
+     - Not done: a register-matched equivalence of the 2.1 and 3.0 RTL
+       would need the tool to model the gates' hold. The final netlist is
+       proved equal to the 3.0 RTL.
+     - ``make equivalence-final``; open.
 
 The review of release 1.1 also named risks without a failing case. A chain may be joined
 where it leaves a clock gate's group, and a new leaf buffer hung from a
