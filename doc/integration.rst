@@ -6,6 +6,37 @@ top level needs to place, connect, time and check it. The ports and their
 behaviour are in ``interface.rst``. Figures name the run that gave them, on
 the release 2.0 layout unless stated (``runs/13_grade_closure.rst``).
 
+Release 3.0 (not yet released)
+------------------------------
+
+Release 3.0 is a new layout of the release 2.1 function in the same outline,
+built for 6.009 ns and meant to be signed off at both grades like 2.0. For
+the top level nothing changes at the pins: the ports, pin order and every
+pin's place, the protocols, latencies, ``clk_ring``, scan shift, the
+uncertainties and the port budgets are those of 2.1. What changes:
+
+* Every mask. The block still carries no metal fill, so the chip's fill over
+  the block must be made again on every metal layer.
+* Power. In the workload run at the typical corner the first 3.0 layout draws
+  19.29 mW at 6.009 ns and 17.33 mW at 7.011 ns as the timing tool counts
+  (2.1: 21.05 and 18.83 mW), and 23.08 and 20.77 mW with the banks counted
+  edge by edge and the flops' clock pins by the kit's tables (2.1: 24.28 and
+  21.80 mW). Sign-off's figure at 7.011 ns is 17.44 mW
+  (``runs/26_release_3_0.rst``).
+* The supply current at the sustained beat rate (7 beats in 16 cycles). In
+  that phase the block draws 36.28 mW at 6.009 ns and 31.14 mW at 7.011 ns as
+  the tool counts, 43.82 and 37.61 mW counted physically, so the supply should
+  plan for about 37 mA at 1.2 V at 6.009 ns (31 mA at 7.011 ns), against
+  about 16 mA over the whole workload. Between measurements the block draws
+  5.6 to 9.5 mW. The static IR drop in the beat phase is 0.121% at most
+  (VSS, 6.009 ns), with the supply ideal at the block's TopMetal1 pins.
+* The clock tree. The banks are clocked from their own early taps, 1.1 to
+  1.24 ns ahead of their registers at slow, inside the block, and need
+  nothing from the top.
+* The slow timing model reads the hold of ``report_ready`` 34.3 ps worse than
+  the block does (0.507 against 0.545 ns), on the safe side; every other port
+  agrees within 3.1 ps at both corners.
+
 Release 2.1
 -----------
 

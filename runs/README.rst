@@ -74,4 +74,11 @@ bench end line              96         bench        n/a        n/a    n/a       
 3.0 baseline, 7.011 ns      96         global rt.   +1.357     0      +0.029       11          n/a    811,824     ``21_baseline_3_0.rst``
 family branches, banks      96         bench        n/a        n/a    n/a          n/a         n/a    n/a         ``24_family_branches_and_bank_distance.rst``
 2.1 power, phases and IR    96         power        n/a        n/a    n/a          n/a         n/a    809,513     ``25_power_measurement.rst``
+no fanout trees, bank ties  96         global rt.   +0.242     0      +0.053       1           n/a    797,235     ``22_synthesis_and_ties.rst``
+3.0 tree, baseline netlist  96         global rt.   +0.498     0      +0.074       2           n/a    n/a         ``23_clock_tree_and_hold.rst``
+3.0 tree, 3.0 sources       96         sign-off     +0.030     0      +0.090       1           0      801,451     ``23_clock_tree_and_hold.rst``
+3.0, setup margin 0.10      96         sign-off     +0.007     0      +0.086       n/a         n/a    802,518     ``26_release_3_0.rst``
+3.0, setup margin 0.25      96         sign-off     +0.078     0      +0.091       n/a         n/a    799,624     ``26_release_3_0.rst``
+3.0 layout at 7d05d64       96         sign-off     +0.163     0      +0.051       2           0      804,162     ``26_release_3_0.rst``
+3.0 layout at a03b939       96         post-route   +0.091     0      +0.065       3           0      803,576     ``26_release_3_0.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
