@@ -757,6 +757,73 @@ core held.
        proved equal to the 3.0 RTL.
      - ``make equivalence-final``; open.
 
+Release 3.0 against DR-46 to DR-58
+----------------------------------
+
+Each finding of the 3.0 plan's review, with the 3.0 check that covers it and
+its result on the first 3.0 layout (``runs/26_release_3_0.rst``) or on main's
+RTL (runs 22 to 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - 3.0 check
+     - Result
+   * - DR-46
+     - Assertions in ``krx_tap_slice`` that the branch enable equals the OR
+       of the 21 gate enables, both ways, in every testbench run;
+       ``assert_slice_branch_shut`` and ``assert_slice_branch_open`` in
+       ``make check-assertions``; ``abort`` and ``core_reset`` at both grades.
+     - No assertion fires in the 12 runs at either grade; both patches fail
+       their assertion; sign-off bench 16 of 16 at both grades.
+   * - DR-47
+     - The slice's 12 flops stay on ``clk`` (RTL); the other units' six gates
+       each have a hold and a bound assertion with a fault patch.
+     - 22 of 22 patches fail their assertion; bench 16 of 16.
+   * - DR-48
+     - Assertions that the upper enable implies the lower, that bits 6 to 11
+       stay with the upper gate shut, and that it opens only on a restart or
+       a change of those bits, with a patch each.
+     - No assertion fires in any run; the patches fail them; bench bit-exact.
+   * - DR-49
+     - ``make power-phases`` and ``make power-ir`` on the 3.0 layout.
+     - Beat phase 36.28 mW (6.009 ns) and 31.14 mW (7.011 ns) as the tool
+       counts; IR at most 0.121% (VSS, 6.009 ns).
+   * - DR-50
+     - The tree report's branch leads; sign-off clocks, slack and hold.
+     - Leads 0.58 to 0.67 ns (slices) at slow; sign-off clocks passed and
+       hold +0.051 ns on the layout of 7d05d64.
+   * - DR-51
+     - Sign-off setup with the SDC's 5% OCV at 6.009 ns.
+     - +0.163 ns on the layout of 7d05d64.
+   * - DR-52
+     - The same-address assertion in ``krx_cir_bank``; ``make
+       bank-distance``; the tree report and ``make check-bank-clocks``.
+     - Shortest distances 18 cycles write to read and 3 read to write; the
+       fault patch collides; pins within 0.17 ns at both corners.
+   * - DR-53
+     - Sign-off hold; the pin cells and hold buffers by cause.
+     - Two hold buffers on the beat and Ipatov inputs (132 in the
+       baseline); hold met.
+   * - DR-54
+     - ``flow/hold_report.tcl`` on the 3.0 global routes.
+     - No buffer between the report unit and its outputs.
+   * - DR-55
+     - ``make check-scan`` on the final netlist; sign-off hold in shift.
+     - Every chain shifts; sign-off slack passed in both modes.
+   * - DR-56
+     - ``make power-compare`` by plan item and phase.
+     - Every item inside or above its range; the items overlap, see the run
+       record.
+   * - DR-57
+     - The flops' clock pins by the kit's tables in every split.
+     - 3.0: 17.74 mW against the tool's 19.29 mW at 6.009 ns.
+   * - DR-58
+     - ``abort`` and ``core_reset`` at both grades.
+     - Pass at both grades.
+
 The review of release 1.1 also named risks without a failing case. A chain may be joined
 where it leaves a clock gate's group, and a new leaf buffer hung from a
 higher net of a gate's tree is clocked earlier than its neighbours: both are
