@@ -100,7 +100,11 @@ design and bench checks at 6.009 ns; and synthesis, placement at 6.009 ns,
 equivalence of the placed netlist with the RTL, sign-off's early checks at
 both grades, the floorplan, gating, constraint, scan and reset checks, each
 own check on its bad input, the verdict runs, the testbench's end line, the
-RTL assertions' bad inputs and the banks' access distances.
+RTL assertions' bad inputs and the banks' access distances. A clean clone of
+commit 2ac8259 passed it through `.ci/run` with an empty `HOME` in 31
+minutes, with the two branches held to 4 and 3 threads while a sign-off run
+took 8 cores; the bench branch was the longer (sign-off's checks at 7.011 ns
+took 19.5 minutes at 4 threads, against 12 at 8 in the previous CI run).
 
 | Target | What it builds or checks |
 |---|---|
