@@ -1,4 +1,4 @@
-# Constraints on the built tree, bank clock taps, input delay cells, setup repair and the tree report
+# Constraints on the built tree, bank clock taps, tree buffer sizes, input delay cells, setup repair and the tree report
 
 # Port budgets
 # The SDC counts port delays from the registers' mean clock arrival, which
@@ -353,6 +353,67 @@ foreach bank $banks {
             set net $upstream
         }
     }
+}
+
+# Tree buffer sizes
+# The tree builder sizes its buffers for the slew on the longest wires, and
+# many of them drive one gate or a short net with a size 8 or 16 buffer, whose
+# own power is two to four times that of a size 4. From the root down, each
+# tree buffer is taken down a size at a time while its output at slow stays
+# within 20 ps of its arrival on the built tree and its slew under 0.12 ns.
+# Each buffer is held to its own first arrival, so the shifts do not add up
+# along a branch and the tree keeps its balance. The banks take their taps
+# first, because a tap needs a driver of size 4 or more: resized before them,
+# the tree left two banks to taps about 870 um away.
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set size_shift 0.02
+set size_slew 0.12
+set tree_order {}
+set nets [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_ring] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf_|inv_|slgcp)} [[$inst getMaster] getName]]} continue
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend tree_order $inst
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+set first_arrival {}
+foreach inst $tree_order {
+    set name [plain [$inst getName]]
+    dict set first_arrival $name [get_property [get_pins $name/X] arrival_max_rise]
+}
+set resized {}
+foreach inst $tree_order {
+    set name [plain [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set index [lsearch $tree_sizes $master]
+    if {$index <= 0} continue
+    set output [get_pins $name/X]
+    set arrival [dict get $first_arrival $name]
+    set kept $master
+    for {set smaller [expr {$index - 1}]} {$smaller >= 0} {incr smaller -1} {
+        replace_cell [get_cells $name] [lindex $tree_sizes $smaller]
+        if {abs([get_property $output arrival_max_rise] - $arrival) > $size_shift
+            || [get_property $output slew_max_rise] > $size_slew} break
+        set kept [lindex $tree_sizes $smaller]
+    }
+    replace_cell [get_cells $name] $kept
+    if {$kept ne $master} {
+        dict incr resized "$master to $kept"
+    }
+}
+dict for {change count} $resized {
+    puts "tree buffer sizes: $count from $change"
 }
 
 # Trim
