@@ -1453,6 +1453,19 @@ trunk of ``sg13g2_buf_8``, one every 800 um. No tree net near the middle and
 right columns arrives early enough, so five banks take taps 600 to 1,230 um
 away. A last pass times each pin again and moves it by a buffer.
 
+Tree buffer sizes
+~~~~~~~~~~~~~~~~~
+
+The tree builder sizes its buffers for the slew of its longest wires, and
+many of them drive one gate or a short net with a size 8 or 16 buffer. After
+the banks have their taps, each tree buffer is taken down a size at a time,
+from the root down, while its output at slow stays within 20 ps of its first
+arrival on the built tree and its slew under 0.12 ns. Each buffer is held to
+its own first arrival, so the shifts do not add up along a branch. On the
+first 3.0 layout's placement this made 107 buffers smaller and took
+sign-off's power from 17.44 to 17.30 mW at 7.011 ns and from 19.42 to 19.27
+mW at 6.009 ns.
+
 Setup and hold
 ~~~~~~~~~~~~~~
 
