@@ -1466,6 +1466,19 @@ first 3.0 layout's placement this made 107 buffers smaller and took
 sign-off's power from 17.44 to 17.30 mW at 7.011 ns and from 19.42 to 19.27
 mW at 6.009 ns.
 
+Report valid registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off timing model pairs the latest clock among a port's capture
+registers with the shortest path to any of them. The report's new valid gate
+put its six registers, which read ``report_ready`` beside the 64 data
+registers, 0.1 ns ahead of them, and the slow model read the port's hold 38
+ps worse than the block. The tree stage feeds that gate's clock pin through
+a buffer at a time until its registers come within 0.03 ns of the data
+registers. The model still reads 34 ps worse, from the data registers' own
+spread of clock and hold time, which is on the safe side for the top and
+stays a listed miss of ``make check-views``.
+
 Setup and hold
 ~~~~~~~~~~~~~~
 
