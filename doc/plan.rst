@@ -1448,8 +1448,9 @@ that chain's last buffer when both pins then land in their windows, or gets
 a chain of its own. A chain that both pins share is trimmed for both. On the
 extracted final layout ``make check-bank-clocks`` lists each pin's lead and
 fails when a bank's two pins lie more than 0.4 ns apart, which sign-off
-cannot see because the SRAM has no arc between its clocks. A tap more than 250 um from the bank feeds the chain through a
-trunk of ``sg13g2_buf_8``, one every 800 um. No tree net near the middle and
+cannot see because the SRAM has no arc between its clocks. A tap more than
+250 um from the bank feeds the chain through a trunk of ``sg13g2_buf_8``, one
+every 800 um. No tree net near the middle and
 right columns arrives early enough, so five banks take taps 600 to 1,230 um
 away. A last pass times each pin again and moves it by a buffer.
 
