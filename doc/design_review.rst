@@ -48,7 +48,10 @@ request and the new section alone, with the sources, the run records and the
 trial builds to test each claim. It gave DR-59 to DR-71. The six gates of the
 other units (their flop counts, causes and fault patches), the slice branch
 and upper enables, the branch gates' leads, the tie sharing and the frozen
-core held.
+core held. The tree buffer sizing, the report valid registers' clock and the
+changed bank clock paragraph were reviewed the same way after them and gave
+DR-72 to DR-75; the power, the port-register bound, hold and the bank pins'
+spread held on the sized trial.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +759,42 @@ core held.
        would need the tool to model the gates' hold. The final netlist is
        proved equal to the 3.0 RTL.
      - ``make equivalence-final``; open.
+   * - DR-72
+     - Only each resized tree buffer's own output is held to 20 ps, so the
+       sinks below move further: one buffer from size 8 to 2 moved its own
+       output 18 ps and its 24 flops 65 ps; 123 registers moved over 40 ps
+       at slow, and the fast corner was not judged.
+     - minor
+     - The plan's claim that the shifts do not add up is withdrawn. Nothing
+       fails on the trial (skew 0.278 to 0.289 ns, setup +0.247 ns, hold
+       +0.097 ns, hold repaired after the pass). Judging every clock pin below
+       a buffer at both corners is left for the next change of the stage.
+     - Sign-off clocks, slack and hold on the 3.0 layout.
+   * - DR-73
+     - The sized trial was signed off for power and slack only; its bank
+       clock check and views were copies of the earlier build's, and five
+       bank pins end past their windows on the early side on extraction.
+     - minor
+     - The whole sign-off, ``make check-bank-clocks`` and ``make
+       check-views`` run on the clean build of the sized flow.
+     - The recorded runs of ``runs/26_release_3_0.rst``.
+   * - DR-74
+     - The report valid registers' buffer has no late bound and is set on
+       estimates: on the trial they became the port's latest capture clock,
+       and moving them bought only 4 ps of the model's 38 ps.
+     - minor
+     - The plan states both; the remaining difference stays a listed miss,
+       measured on the 3.0 layout.
+     - ``make check-views`` on the 3.0 layout.
+   * - DR-75
+     - Both pins of a bank can sit inside their windows and still lie 0.45 ns
+       apart when its capture mean trails its write mean (0.05 ns on slice
+       7), and the tree stage only flags it.
+     - minor
+     - ``make check-bank-clocks`` fails above 0.4 ns on the extracted layout;
+       fitting ``A_CLK`` inside ``B_CLK`` +- 0.4 ns at the tree stage is left
+       for the next change of the stage.
+     - ``make check-bank-clocks``.
 
 Release 3.0 against DR-46 to DR-58
 ----------------------------------

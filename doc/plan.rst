@@ -1461,24 +1461,27 @@ The tree builder sizes its buffers for the slew of its longest wires, and
 many of them drive one gate or a short net with a size 8 or 16 buffer. After
 the banks have their taps, each tree buffer is taken down a size at a time,
 from the root down, while its output at slow stays within 20 ps of its first
-arrival on the built tree and its slew under 0.12 ns. Each buffer is held to
-its own first arrival, so the shifts do not add up along a branch. On the
-first 3.0 layout's placement this made 107 buffers smaller and took
-sign-off's power from 17.44 to 17.30 mW at 7.011 ns and from 19.42 to 19.27
-mW at 6.009 ns.
+arrival on the built tree and its slew under 0.12 ns. Only the buffer's own
+output is held, so the sinks below a smaller buffer can move further: on the
+first 3.0 layout's placement, 123 registers moved more than 40 ps at slow
+and the fast corner was not judged. The skew figure stayed within 0.278 to
+0.289 ns, and hold is repaired after the pass. This made 107 buffers smaller
+and took sign-off's power from 17.44 to 17.30 mW at 7.011 ns and from 19.42
+to 19.27 mW at 6.009 ns.
 
 Report valid registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off timing model pairs the latest clock among a port's capture
 registers with the shortest path to any of them. The report's new valid gate
-put its six registers, which read ``report_ready`` beside the 64 data
-registers, 0.1 ns ahead of them, and the slow model read the port's hold 38
-ps worse than the block. The tree stage feeds that gate's clock pin through
-a buffer at a time until its registers come within 0.03 ns of the data
-registers. The model still reads 34 ps worse, from the data registers' own
+put its six registers, three of which read ``report_ready`` beside the 64
+data registers, 0.1 ns ahead of them, and the slow model read the port's
+hold 38 ps worse than the block. The tree stage feeds that gate's clock pin
+through a buffer at a time until its registers are no more than 0.03 ns
+ahead of the data registers, with no bound on the late side. That bought 4
+ps: the model still reads 34 ps worse, mostly from the data registers' own
 spread of clock and hold time, which is on the safe side for the top and
-stays a listed miss of ``make check-views``.
+stays a listed miss of ``make check-views`` (``signoff/pending``).
 
 Setup and hold
 ~~~~~~~~~~~~~~
