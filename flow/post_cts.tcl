@@ -360,14 +360,14 @@ foreach bank $banks {
 # many of them drive one gate or a short net with a size 8 or 16 buffer, whose
 # own power is two to four times that of a size 4. From the root down, each
 # tree buffer is taken down a size at a time while its output at slow stays
-# within 30 ps of its arrival on the built tree and its slew under 0.12 ns.
+# within 20 ps of its arrival on the built tree and its slew under 0.12 ns.
 # Only the buffer's own output is held, so the pins below it can move further
 # through the slower slew (65 ps at the flops of one buffer in a trial at
 # 20 ps), and the tree report and sign-off judge the result. The banks take
 # their taps first, because a tap needs a driver of size 4 or more: resized
 # before them, the tree left two banks to taps about 870 um away.
 set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set size_shift 0.03
+set size_shift 0.02
 set size_slew 0.12
 set tree_order {}
 set nets [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_ring] getNet]]
