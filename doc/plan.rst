@@ -1481,7 +1481,7 @@ through a buffer at a time until its registers are no more than 0.03 ns
 ahead of the data registers, with no bound on the late side. That bought 4
 ps: the model still reads 34 ps worse, mostly from the data registers' own
 spread of clock and hold time, which is on the safe side for the top and
-stays a listed miss of ``make check-views`` (``signoff/pending``).
+stays a listed miss of ``make check-views`` (``tb/pending``).
 
 Setup and hold
 ~~~~~~~~~~~~~~

@@ -162,6 +162,35 @@ Grade      Power (mW)  VDD              VSS
 7.011 ns   31.10       1.14 mV, 0.095%  1.25 mV, 0.104%
 =========  ==========  ===============  ===============
 
+Second attempt: tree buffer sizes
+---------------------------------
+
+The split showed the clock tree from the root to the branch gates at 3.58 mW
+in every phase, and many tree buffers of size 8 or 16 driving one gate or a
+short net. After the banks take their taps, the tree stage now takes each
+tree buffer down a size at a time while its output at slow stays within 20
+ps of its first arrival and its slew under 0.12 ns (``flow/post_cts.tcl``).
+Run before the bank taps, it left two banks on taps about 870 um away, since
+a tap needs a driver of size 4 or more. On the placement of a03b939, each
+variant signed off with ``--only power,slack`` at both grades:
+
+=======================================  ==========  ==========  ========  ======
+Layout                                   7.011 ns    6.009 ns    Setup     Hold
+=======================================  ==========  ==========  ========  ======
+first 3.0 layout                         17.441 mW   19.421 mW   +0.051    +0.089
+sizing, 20 ps                            17.303 mW   19.266 mW   +0.247    +0.097
+sizing, 20 ps, and a rule for leaves     17.316 mW   19.280 mW   +0.204    +0.079
+sizing, 30 ps                            17.265 mW   19.222 mW   +0.232    +0.071
+=======================================  ==========  ==========  ========  ======
+
+The split at 7.011 ns puts the saving in the tree buffers (0.178 mW, 0.098 of
+it above the branch gates). The flow keeps 20 ps: 30 ps gained only 0.04 mW
+more and lets the sinks below a buffer move further (DR-72). A tree built
+without size 16 buffers took 279 more buffers, 0.42 ns more latency and 0.08
+mW more, and plain buffers at the beat and Ipatov pins would need about 0.5
+ns more hold than the port-register bound allows from an earlier clock, so
+neither was kept.
+
 What failed or is open
 ----------------------
 
