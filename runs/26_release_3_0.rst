@@ -201,6 +201,14 @@ What failed or is open
   parts that grew.
 * ``make check-views``: the slow model's hold on ``report_ready`` is 34.3 ps
   worse than the block's, over the 20 ps tolerance, on the pessimistic side.
-* The release run from a clean checkout (``make release`` with
-  ``RELEASE_FLAGS="--release --record"`` on commit 2ac8259) is described in the
-  README with what it reached.
+* A release run on a clean checkout of 2ac8259 with ``RELEASE_FLAGS="--release
+  --record"`` built the layout and ran the own checks in 12 minutes (only
+  ``make check-views`` failed), and sign-off then refused both runs: a release
+  compares figures with the record, which must be written in a run of its
+  own.
+* The recorded runs on a clean build of 11fadf3 (the flow with tree sizing):
+  at 6.009 ns 28 checks passed (power 19.266 mW, setup +0.247 ns, hold +0.097
+  ns, DRC, LVS, goals) and the faults check ended in error, because its
+  copies of the project filled the disk; the figures went to
+  ``runs/signoff.csv``. The run at 7.011 ns stopped on the full disk. Neither
+  grade is signed off yet.

@@ -16,19 +16,19 @@ korcula_rrx,timed_endpoints,35262
 korcula_rrx,wire_length_um,3.17783e+06
 korcula_rrx_166,bench_pulse_rate_mhz,72.83
 korcula_rrx_166,bench_verdict_latency_cycles,343
-korcula_rrx_166,cell_area_um2,809513
+korcula_rrx_166,cell_area_um2,803694
 korcula_rrx_166,core_area_um2,2.78178e+06
 korcula_rrx_166,die_area_um2,2.85951e+06
-korcula_rrx_166,excepted_endpoints,22270
+korcula_rrx_166,excepted_endpoints,22606
 korcula_rrx_166,exceptions,11
-korcula_rrx_166,hold_slack_ns,0.080832
+korcula_rrx_166,hold_slack_ns,0.097352
 korcula_rrx_166,max_delays_ns,46.009
 korcula_rrx_166,period_ns,6.009
-korcula_rrx_166,power_mw,21.1662
-korcula_rrx_166,setup_slack_ns,0.095634
-korcula_rrx_166,synth_cells,38195
-korcula_rrx_166,timed_endpoints,35262
-korcula_rrx_166,wire_length_um,3.17783e+06
+korcula_rrx_166,power_mw,19.2662
+korcula_rrx_166,setup_slack_ns,0.24689
+korcula_rrx_166,synth_cells,35790
+korcula_rrx_166,timed_endpoints,35598
+korcula_rrx_166,wire_length_um,3.23482e+06
 korcula_rrx_166_eco,bench_pulse_rate_mhz,72.83
 korcula_rrx_166_eco,bench_verdict_latency_cycles,343
 korcula_rrx_166_eco,cell_area_um2,809513

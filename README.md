@@ -12,8 +12,8 @@ flat hard block inside a 2:1 outline, at the specification's 142.63 MHz
 Release 2.1 is the production block. Main holds release 3.0 in progress: the
 same function, pins and protocols in a new layout that draws less power and
 needs fewer cells ([doc/plan.rst](doc/plan.rst), Release 3.0: power and area,
-and Release 3.0 as built). Its first layout meets every target but one and
-is not yet signed off (see Open).
+and Release 3.0 as built). Its layout meets its targets in the runs made so
+far but is not yet signed off (see Open).
 
 ![Routed block of release 3.0 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below and the DOUT capture registers (orange) along each bank's pin edge; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson) in every unit](doc/layout_3_0.png)
 
@@ -22,16 +22,16 @@ routing and the power grid are left out.
 
 ## Release 3.0 against its targets
 
-3.0 figures come from the layout of commit a03b939 in `build/korcula_rrx`,
-whose sources and flow are those of 2ac8259
-([runs/26_release_3_0.rst](runs/26_release_3_0.rst)); a clean checkout of
-2ac8259 rebuilt it and passed the same own checks in 12 minutes. 2.1's come
+3.0 figures come from the first layout (commit a03b939 in `build/korcula_rrx`,
+whose sources and flow are those of 2ac8259) unless a row names the second
+attempt, which adds tree buffer sizing (flow of 11fadf3; main's flow differs
+from it only in comments) ([runs/26_release_3_0.rst](runs/26_release_3_0.rst)). 2.1's come
 from its release run ([runs/18_release_2_1.rst](runs/18_release_2_1.rst)) and
 its power split ([runs/20_power_split.rst](runs/20_power_split.rst)).
 
 | Target | 3.0, 6.009 ns | 3.0, 7.011 ns | 2.1, 6.009 / 7.011 ns | Source |
 |---|---|---|---|---|
-| Power in the workload run, sign-off: at most 19.5 / 17.4 mW | about 19.41 mW (split 19.29) | **17.441 mW, missed** | 21.17 / 18.94 mW | sign-off power; `make power-compare` |
+| Power in the workload run, sign-off: at most 19.5 / 17.4 mW | first layout 19.421 mW; with tree sizing 19.266 mW (recorded run on a clean build of 11fadf3) | first layout **17.441 mW, missed**; with tree sizing 17.303 mW (same placement, `--only power`) | 21.17 / 18.94 mW | sign-off power |
 | Power split: tool, banks counted, flops by the kit's tables | 19.29, 24.62, 17.74 mW | 17.33, 22.14, 15.96 mW | 21.05, 26.38, 18.95 / 18.83, 23.65, 16.98 mW | `make power-compare` |
 | Beat phase (7 beats in 16 cycles), tool | 36.28 mW (46.22 banks counted) | 31.14 mW (39.67) | 38.23 / 32.83 mW | `make power-phases` |
 | Static IR drop at the beat phase, at most 3% per rail | VDD 0.111%, VSS 0.121% | VDD 0.095%, VSS 0.104% | VDD 0.089% / 0.076%, VSS 0.072% / 0.061% | `make power-ir` |
@@ -50,20 +50,35 @@ its power split ([runs/20_power_split.rst](runs/20_power_split.rst)).
 
 ## Open
 
-* Power at 7.011 ns is 17.441 mW by sign-off against 17.4 mW (first attempt).
-  The gates save 2.3 mW in registers, tree and gates, but the banks' early
-  clock taps (+0.23 mW), the slices' new enable logic (+0.35 mW) and the
-  beat and Ipatov pin delay cells, which toggle with the testbench's data
+* Power at 7.011 ns was 17.441 mW by sign-off against 17.4 mW on the first
+  layout. The gates save 2.3 mW in registers, tree and gates, but the banks'
+  early clock taps (+0.23 mW), the slices' new enable logic (+0.35 mW) and
+  the beat and Ipatov pin delay cells, which toggle with the testbench's data
   between beats, take back about 0.6 mW, and layouts of the same flow spread
-  by about 1.5%. A second attempt works on the bank taps and the pin cells.
+  by about 1.5%. The second attempt takes the tree buffers down in size after
+  the tree is built: on the same placement sign-off's power check gives
+  17.303 mW at 7.011 ns and 19.266 mW at 6.009 ns, setup +0.247 ns and hold
+  +0.097 ns (``--only power,slack``). That passes by 0.6%, inside the spread
+  between runs. On a clean build of 11fadf3 with it, our split gives 19.135
+  and 17.189 mW, the beat phase 36.04 and 30.94 mW, and the IR drop in the
+  beat phase at most 0.089% (6.009 ns) and 0.077% (7.011 ns).
+* A whole sign-off with `--record` at 6.009 ns on that clean build ended in
+  SIGNOFF FAIL with 28 checks passed (DRC in 3,534 s, LVS, bench, coverage,
+  mutants, power 19.266 mW, setup +0.247 ns, hold +0.097 ns, goals) and the
+  faults check in error: its copies of the project filled the disk, so the
+  fault's bench did not run. Its figures are in `runs/signoff.csv`. The run at
+  7.011 ns then stopped on the full disk, so 7.011 ns has no whole run and no
+  record, and no release run has been made. The own checks of that build
+  passed except `make check-views` (below): floorplan 53.41%, 44,405 cells,
+  44 hold buffers, equivalence 3,759 of 3,759, every bank's clock pins within
+  0.169 ns.
 * The slow timing model reads the hold of `report_ready` 34.3 ps worse than
   the block, over the check's 20 ps, because it pairs the latest of the
   port's 67 capture clocks with the shortest path to any of them. It is on
   the safe side for the top; the check still fails and `make signoff` names
   it.
-* 3.0 is not signed off: no whole sign-off run with `--record` has finished
-  on the 3.0 layout, so no release run has been made. A release run with
-  `--release --record` together is refused by sign-off.
+* 3.0 is not signed off. Sign-off refuses `--release` and `--record` in one
+  run, so the release needs the recorded runs first.
 * One drawn control mutant survives at both grades (`capture_enable` stuck at
   1 in slice 2, which only opens a gate more often; its proof did not end).
   Sign-off simulates mutants without the RTL's assertions, so no assertion
