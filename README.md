@@ -35,12 +35,12 @@ its power split ([runs/20_power_split.rst](runs/20_power_split.rst)).
 | Power split: tool, banks counted, flops by the kit's tables | 19.29, 24.62, 17.74 mW | 17.33, 22.14, 15.96 mW | 21.05, 26.38, 18.95 / 18.83, 23.65, 16.98 mW | `make power-compare` |
 | Beat phase (7 beats in 16 cycles), tool | 36.28 mW (46.22 banks counted) | 31.14 mW (39.67) | 38.23 / 32.83 mW | `make power-phases` |
 | Static IR drop at the beat phase, at most 3% per rail | VDD 0.111%, VSS 0.121% | VDD 0.095%, VSS 0.104% | VDD 0.089% / 0.076%, VSS 0.072% / 0.061% | `make power-ir` |
-| Placed cells, at most 45,000 | 44,437 | the same layout | 45,845 | flow report |
+| Placed cells, at most 45,000 | 44,437 (first layout); 44,407 by sign-off on the recorded build | the same layout | 45,845 | flow report, sign-off size |
 | Hold buffers, at most 150, named by cause | 31 (scan 23, other ports 4, beat/Ipatov 2, bank address 1, registers 1) | the same | 383 | `make hold-report` |
 | Floorplan utilization 53 +- 1%, band on what placement starts from | 53.41%; 2.x count 54.18% (outside) | the same | 54.02% | `scripts/check_floorplan.py` |
-| Setup at the slow corner with OCV | +0.163 ns (sign-off, layout of 7d05d64), +0.091 ns (flow, a03b939) | n/a yet | +0.096 / +0.988 ns | sign-off slack |
-| Hold, both corners and modes | +0.051 ns (sign-off, layout of 7d05d64) | n/a yet | +0.081 ns | sign-off slack |
-| Clock tree: port registers, slew | passed (sign-off clocks, layout of 7d05d64) | n/a yet | passed | sign-off clocks |
+| Setup at the slow corner with OCV | +0.247 ns (recorded build; first layout +0.051 ns) | +1.11 ns (tree sizing trial, `--only slack`) | +0.096 / +0.988 ns | sign-off slack |
+| Hold, both corners and modes | +0.097 ns (recorded build) | the same layout | +0.081 ns | sign-off slack |
+| Clock tree: port registers, slew | passed: port registers within 0.157 ns, clock slew 78.1 ps (recorded build) | n/a yet | passed | sign-off clocks |
 | Flops behind clock gates, at least 75% | 97.9% (6,536 of 6,674) | the same | 97.2% | `scripts/gating_fraction.py` |
 | Bank clocks: B_CLK 1.05-1.2 ns, A_CLK 0.8-1.2 ns ahead, pins within 0.4 ns | all in window at the tree stage; extracted: within 0.17 ns, three pins 0.01-0.04 ns past the upper end | the same | shared pin, 0.58-0.99 ns | tree report, `make check-bank-clocks` |
 | Bit-exact bench, coverage, mutants | 16/16, lines 99.9%, branches 99.5%, mutants 30/30 and 19/20 | the same | 30/30 and 20/20 | sign-off bench, coverage, mutants |
