@@ -284,11 +284,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS_166) --out build/signoff/bench_166 -j $(THREADS)
 
-# CI draws the mutants, measures coverage and plants the faults at 7.011 ns
-# only, since both grades simulate the same RTL and the draw takes most of the
-# CI's time; make bench runs them at both grades
+# CI runs the bench, mutants, coverage and faults at 7.011 ns only, since both
+# grades simulate the same RTL; at 6.009 ns it reads the configuration and the
+# design. make bench and make signoff run everything at both grades.
 bench-ci:
-	$(MAKE) --no-print-directory bench BENCH_CHECKS_166=lock,design,bench
+	$(MAKE) --no-print-directory bench BENCH_CHECKS_166=lock,design
 
 # One testbench run in the simulator, for example make sim TEST=stalls SEED=2
 TEST ?= workload

@@ -110,8 +110,9 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs two branches side by side: the model's tests and sign-off's lock,
-design, bench, mutant, coverage and fault checks at 7.011 ns and its lock,
-design and bench checks at 6.009 ns; and synthesis, placement at 6.009 ns,
+design, bench, mutant, coverage and fault checks at 7.011 ns with the lock and
+design checks at 6.009 ns (both grades simulate the same RTL, and `make bench`
+and `make signoff` run the bench at both); and synthesis, placement at 6.009 ns,
 equivalence of the placed netlist with the RTL, sign-off's early checks at
 both grades, the floorplan, gating, constraint, scan and reset checks, each
 own check on its bad input, the verdict runs, the testbench's end line, the
