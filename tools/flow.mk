@@ -310,9 +310,9 @@ endif
 # clock-to-output at the fast corner too, which would hide hold misses above.
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(FLOORPLAN_MACRO)_fast_1p32V_m55C.lib
 BLOCK_VIEWS = DB_FILE=$(BUILD)/layout/6_final.odb VIEWS_DIR=$(BUILD)/views \
-              $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/block_views.tcl
+              $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit tools/views_session.tcl
 
-$(eval $(call content_stamp,views,$(VIEWS_INPUTS),$(shell $(LAYPNR) -version)))
+$(eval $(call content_stamp,views,$(VIEWS_INPUTS) tools/views_session.tcl,$(shell $(LAYPNR) -version)))
 $(BUILD)/views/korcula_rrx.lef: $(BUILD)/stamps/views.sha256
 	rm -rf $(@D) && mkdir -p $(@D)
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef" \
