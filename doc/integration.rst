@@ -33,9 +33,11 @@ uncertainties and the port budgets are those of 2.1. What changes:
 * The clock tree. The banks are clocked from their own early taps, 1.1 to
   1.24 ns ahead of their registers at slow, inside the block, and need
   nothing from the top.
-* The slow timing model reads the hold of ``report_ready`` 34.3 ps worse than
-  the block does (0.507 against 0.545 ns), on the safe side; every other port
-  agrees within 3.1 ps at both corners.
+* The timing models are written with each input of a gate timed on its own,
+  as sign-off times the block. Every port's setup and hold slack in the
+  models then agrees with the flat block within 3.2 ps at slow and 2.6 ps at
+  fast, the hold of ``report_ready`` within 0.5 ps (0.551 ns at slow, 0.191
+  ns at fast).
 
 Release 2.1
 -----------
