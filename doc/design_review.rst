@@ -783,9 +783,12 @@ spread held on the sized trial.
        estimates: on the trial they became the port's latest capture clock,
        and moving them bought only 4 ps of the model's 38 ps.
      - minor
-     - The plan states both; the remaining difference stays a listed miss,
-       measured on the 3.0 layout.
-     - ``make check-views`` on the 3.0 layout.
+     - The plan states both. The remaining difference was then traced to
+       the model session, whose timer read the two ``report_ready`` inputs
+       of each data bit's output multiplexer as switching together; the
+       sessions now time each input on its own.
+     - ``make check-views`` on the 3.0 layout: within 3.2 ps at slow and
+       2.6 ps at fast.
    * - DR-75
      - Both pins of a bank can sit inside their windows and still lie 0.45 ns
        apart when its capture mean trails its write mean (0.05 ns on slice

@@ -1472,16 +1472,26 @@ to 19.27 mW at 6.009 ns.
 Report valid registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off timing model pairs the latest clock among a port's capture
-registers with the shortest path to any of them. The report's new valid gate
-put its six registers, three of which read ``report_ready`` beside the 64
-data registers, 0.1 ns ahead of them, and the slow model read the port's
-hold 38 ps worse than the block. The tree stage feeds that gate's clock pin
-through a buffer at a time until its registers are no more than 0.03 ns
-ahead of the data registers, with no bound on the late side. That bought 4
-ps: the model still reads 34 ps worse, mostly from the data registers' own
-spread of clock and hold time, which is on the safe side for the top and
-stays a listed miss of ``make check-views`` (``tb/pending``).
+The report's new valid gate put its six registers, three of which read
+``report_ready`` beside the 64 data registers, about 0.1 ns ahead of them.
+The tree stage feeds that gate's clock pin through a buffer at a time until
+its registers are no more than 0.03 ns ahead of the data registers, with no
+bound on the late side, so the port's valid and data registers are clocked
+together.
+
+The slow timing model read the hold of ``report_ready`` 38 ps worse than the
+block, and the buffer was first meant to close that. It bought 4 ps, and the
+cause lay elsewhere. The output multiplexer of each data bit
+(``sg13g2_a22oi_1``) takes ``report_ready`` on two inputs. The layout tool's
+timer reads inputs that carry one signal as switching together and takes a
+faster conditional arc there (50 ps against the default arc's 84 ps at
+slow), while sign-off's timer takes the default arc. The model is written by
+the layout tool, so every data bit's path was 38 ps shorter in it. The model
+sessions now time each input on its own, as sign-off does, and the models
+agree with the block within 3.2 ps at slow and 2.6 ps at fast on every port.
+Which reading is closer to the silicon was not measured. The layout's own
+hold repair used the faster one, and the port keeps 0.55 ns of hold slack
+at slow and 0.19 ns at fast under either reading.
 
 Setup and hold
 ~~~~~~~~~~~~~~

@@ -467,12 +467,10 @@ dict for {name taps} $bank_taps {
 global_connect
 
 # Report valid registers
-# The hand-off timing model pairs the latest clock among a port's capture
-# registers with the shortest path to any of them. The report's valid
-# registers read report_ready beside its data registers, but their own gate
-# put them about 0.1 ns earlier, which left the model's hold on report_ready
-# 38 ps worse than the block's. Their gate's clock pin is fed through a buffer
-# at a time until they come within 0.03 ns of the data registers.
+# Their own gate clocks them about 0.1 ns ahead of the report's data
+# registers, which read report_ready beside them. The gate's clock pin is fed
+# through a buffer at a time until they come within 0.03 ns of the data
+# registers, so that the port's valid and data registers are clocked together.
 set valid_gate [get_pins -quiet u_report.u_valid_gate.u_cell/CLK]
 if {[llength $valid_gate]} {
     estimate_parasitics -placement
