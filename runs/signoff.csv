@@ -1,19 +1,19 @@
 name,figure,value
 korcula_rrx,bench_pulse_rate_mhz,62.42
 korcula_rrx,bench_verdict_latency_cycles,343
-korcula_rrx,cell_area_um2,809513
+korcula_rrx,cell_area_um2,803694
 korcula_rrx,core_area_um2,2.78178e+06
 korcula_rrx,die_area_um2,2.85951e+06
-korcula_rrx,excepted_endpoints,22270
+korcula_rrx,excepted_endpoints,22606
 korcula_rrx,exceptions,11
-korcula_rrx,hold_slack_ns,0.080832
+korcula_rrx,hold_slack_ns,0.097352
 korcula_rrx,max_delays_ns,47.011
 korcula_rrx,period_ns,7.011
-korcula_rrx,power_mw,18.9382
-korcula_rrx,setup_slack_ns,0.987815
-korcula_rrx,synth_cells,38195
-korcula_rrx,timed_endpoints,35262
-korcula_rrx,wire_length_um,3.17783e+06
+korcula_rrx,power_mw,17.3035
+korcula_rrx,setup_slack_ns,1.06829
+korcula_rrx,synth_cells,35790
+korcula_rrx,timed_endpoints,35598
+korcula_rrx,wire_length_um,3.23482e+06
 korcula_rrx_166,bench_pulse_rate_mhz,72.83
 korcula_rrx_166,bench_verdict_latency_cycles,343
 korcula_rrx_166,cell_area_um2,803694
