@@ -803,8 +803,9 @@ Release 3.0 against DR-46 to DR-58
 ----------------------------------
 
 Each finding of the 3.0 plan's review, with the 3.0 check that covers it and
-its result on the first 3.0 layout (``runs/26_release_3_0.rst``) or on main's
-RTL (runs 22 to 25).
+its result on the released 3.0 layout (``runs/27_release_3_0_signoff.rst``),
+the first 3.0 layout (``runs/26_release_3_0.rst``) or main's RTL (runs 22 to
+25).
 
 .. list-table::
    :header-rows: 1
@@ -831,15 +832,15 @@ RTL (runs 22 to 25).
      - No assertion fires in any run; the patches fail them; bench bit-exact.
    * - DR-49
      - ``make power-phases`` and ``make power-ir`` on the 3.0 layout.
-     - Beat phase 36.28 mW (6.009 ns) and 31.14 mW (7.011 ns) as the tool
-       counts; IR at most 0.121% (VSS, 6.009 ns).
+     - Beat phase 36.04 mW (6.009 ns) and 30.94 mW (7.011 ns) as the tool
+       counts on the released layout; IR at most 0.089% (VDD, 6.009 ns).
    * - DR-50
      - The tree report's branch leads; sign-off clocks, slack and hold.
-     - Leads 0.58 to 0.67 ns (slices) at slow; sign-off clocks passed and
-       hold +0.051 ns on the layout of 7d05d64.
+     - Leads 0.59 to 0.67 ns (slices) at slow; sign-off clocks passed and
+       hold +0.097 ns at both grades on the released layout.
    * - DR-51
      - Sign-off setup with the SDC's 5% OCV at 6.009 ns.
-     - +0.163 ns on the layout of 7d05d64.
+     - +0.247 ns on the released layout (+1.068 ns at 7.011 ns).
    * - DR-52
      - The same-address assertion in ``krx_cir_bank``; ``make
        bank-distance``; the tree report and ``make check-bank-clocks``.
@@ -847,8 +848,8 @@ RTL (runs 22 to 25).
        fault patch collides; pins within 0.17 ns at both corners.
    * - DR-53
      - Sign-off hold; the pin cells and hold buffers by cause.
-     - Two hold buffers on the beat and Ipatov inputs (132 in the
-       baseline); hold met.
+     - Eight hold buffers on the beat and Ipatov inputs on the released
+       layout (132 in the baseline); hold met.
    * - DR-54
      - ``flow/hold_report.tcl`` on the 3.0 global routes.
      - No buffer between the report unit and its outputs.
@@ -861,7 +862,7 @@ RTL (runs 22 to 25).
        record.
    * - DR-57
      - The flops' clock pins by the kit's tables in every split.
-     - 3.0: 17.74 mW against the tool's 19.29 mW at 6.009 ns.
+     - Released layout: 17.59 mW against the tool's 19.14 mW at 6.009 ns.
    * - DR-58
      - ``abort`` and ``core_reset`` at both grades.
      - Pass at both grades.

@@ -6,33 +6,33 @@ top level needs to place, connect, time and check it. The ports and their
 behaviour are in ``interface.rst``. Figures name the run that gave them, on
 the release 2.0 layout unless stated (``runs/13_grade_closure.rst``).
 
-Release 3.0 (not yet released)
-------------------------------
+Release 3.0
+-----------
 
 Release 3.0 is a new layout of the release 2.1 function in the same outline,
-built for 6.009 ns and meant to be signed off at both grades like 2.0. For
-the top level nothing changes at the pins: the ports, pin order and every
-pin's place, the protocols, latencies, ``clk_ring``, scan shift, the
-uncertainties and the port budgets are those of 2.1. What changes:
+built for 6.009 ns and signed off at both grades like 2.0
+(``runs/27_release_3_0_signoff.rst``). For the top level nothing changes at
+the pins: the ports, pin order and every pin's place, the protocols,
+latencies, ``clk_ring``, scan shift, the uncertainties and the port budgets
+are those of 2.1. What changes:
 
 * Every mask. The block still carries no metal fill, so the chip's fill over
   the block must be made again on every metal layer.
-* Power. In the workload run at the typical corner the first 3.0 layout draws
-  19.29 mW at 6.009 ns and 17.33 mW at 7.011 ns as the timing tool counts
-  (2.1: 21.05 and 18.83 mW), and 23.08 and 20.77 mW with the banks counted
-  edge by edge and the flops' clock pins by the kit's tables (2.1: 24.28 and
-  21.80 mW). Sign-off's figure at 7.011 ns is 17.44 mW
-  (``runs/26_release_3_0.rst``).
+* Power. In the workload run at the typical corner the 3.0 layout draws
+  19.27 mW at 6.009 ns and 17.30 mW at 7.011 ns by sign-off (2.1: 21.17 and
+  18.94 mW). Our split gives 19.14 and 17.19 mW as the timing tool counts,
+  and 22.92 and 20.64 mW with the banks counted edge by edge and the flops'
+  clock pins by the kit's tables (2.1: 24.28 and 21.80 mW).
 * The supply current at the sustained beat rate (7 beats in 16 cycles). In
-  that phase the block draws 36.28 mW at 6.009 ns and 31.14 mW at 7.011 ns as
-  the tool counts, 43.82 and 37.61 mW counted physically, so the supply should
-  plan for about 37 mA at 1.2 V at 6.009 ns (31 mA at 7.011 ns), against
+  that phase the block draws 36.04 mW at 6.009 ns and 30.94 mW at 7.011 ns as
+  the tool counts, 43.59 and 37.40 mW counted physically, so the supply should
+  plan for about 36 mA at 1.2 V at 6.009 ns (31 mA at 7.011 ns), against
   about 16 mA over the whole workload. Between measurements the block draws
-  5.6 to 9.5 mW. The static IR drop in the beat phase is 0.121% at most
-  (VSS, 6.009 ns), with the supply ideal at the block's TopMetal1 pins.
-* The clock tree. The banks are clocked from their own early taps, 1.1 to
-  1.24 ns ahead of their registers at slow, inside the block, and need
-  nothing from the top.
+  4.8 to 9.4 mW. The static IR drop in the beat phase is 0.089% at most
+  (VDD, 6.009 ns), with the supply ideal at the block's TopMetal1 pins.
+* The clock tree. The banks are clocked from their own early taps, 1.11 to
+  1.25 ns ahead of their registers at slow on the extracted layout, inside
+  the block, and need nothing from the top.
 * The timing models are written with each input of a gate timed on its own,
   as sign-off times the block. Every port's setup and hold slack in the
   models then agrees with the flat block within 3.2 ps at slow and 2.6 ps at

@@ -201,6 +201,7 @@ What failed or is open
   parts that grew.
 * ``make check-views``: the slow model's hold on ``report_ready`` is 34.3 ps
   worse than the block's, over the 20 ps tolerance, on the pessimistic side.
+  The cause lay in the model session's timer and is fixed in run 27.
 * A release run on a clean checkout of 2ac8259 with ``RELEASE_FLAGS="--release
   --record"`` built the layout and ran the own checks in 12 minutes (only
   ``make check-views`` failed), and sign-off then refused both runs: a release

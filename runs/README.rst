@@ -81,4 +81,8 @@ no fanout trees, bank ties  96         global rt.   +0.242     0      +0.053    
 3.0, setup margin 0.25      96         sign-off     +0.078     0      +0.091       n/a         n/a    799,624     ``26_release_3_0.rst``
 3.0 layout at 7d05d64       96         sign-off     +0.163     0      +0.051       2           0      804,162     ``26_release_3_0.rst``
 3.0 layout at a03b939       96         post-route   +0.091     0      +0.065       3           0      803,576     ``26_release_3_0.rst``
+3.0 record 6.009 ns         96         sign-off     +0.247     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
+3.0 record 7.011 ns (PASS)  96         sign-off     +1.068     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
+release 3.0, 6.009 (PASS)   96         sign-off     +0.247     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
+release 3.0, 7.011 (PASS)   96         sign-off     +1.068     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================
