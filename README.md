@@ -110,8 +110,10 @@ and `make signoff` run the bench at both); and synthesis, placement at 6.009 ns,
 equivalence of the placed netlist with the RTL, sign-off's early checks at
 both grades, the floorplan, gating, constraint, scan and reset checks, each
 own check on its bad input, the verdict runs, the testbench's end line, the
-RTL assertions' bad inputs and the banks' access distances. CI took 26
-minutes on commit a136bad, which also ran the bench at 6.009 ns.
+RTL assertions' bad inputs and the banks' access distances. `.ci/run` on a
+clean clone of commit 5e8b6a8 with an empty HOME took 19 minutes on the
+build machine (15 cores); CI took 26 minutes on commit a136bad, which also
+ran the bench at 6.009 ns.
 
 | Target | What it builds or checks |
 |---|---|
