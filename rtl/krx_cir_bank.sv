@@ -1,5 +1,7 @@
 // CIR bank: two-port 256x32 SRAM, port A reads, port B writes
-module krx_cir_bank (
+module krx_cir_bank #(
+  parameter int TAPS = 12
+) (
   input  logic        clk,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
@@ -8,6 +10,11 @@ module krx_cir_bank (
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data
 );
+
+  // Tap 8q + j of segment s lies at address 64s + q
+  if (TAPS > 32) begin : g_too_many_taps
+    $error("krx_cir_bank: %0d taps a segment need more than the bank's 64 words a segment", TAPS);
+  end
 
   // BIST port unused, masks open, DLY tied high as the datasheet asks
   RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (

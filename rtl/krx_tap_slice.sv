@@ -381,7 +381,9 @@ module krx_tap_slice #(
   assign bank_read_enable = entry_read_valid | (entry_flush_valid & !entry_flush_write);
   assign bank_read_address = entry_read_valid ? entry_read_address : flush_address;
 
-  krx_cir_bank u_bank (
+  krx_cir_bank #(
+    .TAPS (TAPS)
+  ) u_bank (
     .clk           (clk),
     .read_enable   (bank_read_enable),
     .read_address  (bank_read_address),
