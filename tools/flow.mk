@@ -9,16 +9,16 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(FLOORPLAN_MACRO)_slow_1p08V_125C.lib
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-       BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+       BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) FLOORPLAN_MK=$(FLOORPLAN_MK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/korcula_rrx/base
 REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/korcula_rrx/base
 VIEWS = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/write_views.tcl
 
 # Synthesis
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),NUM_TAPS=$(NUM_TAPS) $(shell $(GATESYN) --version)))
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),NUM_TAPS=$(NUM_TAPS) SRAM=$(FLOORPLAN_MACRO) $(shell $(GATESYN) --version)))
 $(BUILD)/synth/korcula_rrx.v: $(BUILD)/stamps/synth.sha256
 	@mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl $(@D) korcula_rrx $(NUM_TAPS) $(FLOW_SDC)/korcula_rrx_func.sdc $(RTL_FILES) \
+	SRAM_MACRO=$(FLOORPLAN_MACRO) $(GATESYN) tools/synth.tcl $(@D) korcula_rrx $(NUM_TAPS) $(FLOW_SDC)/korcula_rrx_func.sdc $(RTL_FILES) \
 	    > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	python3 scripts/count_cells.py --netlist $@ --liberty $(SLOW_LIBS) | tee $(@D)/logic_cells.txt
@@ -27,12 +27,10 @@ $(BUILD)/synth/korcula_rrx.v: $(BUILD)/stamps/synth.sha256
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(shell $(LAYPNR) -version)))
 $(BUILD)/layout/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha256
 	@mkdir -p $(@D)
-	python3 flow/floorplan.py --netlist $(BUILD)/synth/korcula_rrx.v --liberty $(SLOW_LIBS) \
+	python3 $(FLOORPLAN_GENERATOR) --netlist $(BUILD)/synth/korcula_rrx.v --liberty $(SLOW_LIBS) \
 	    --macro-lef $(SRAM_DIR)/lef/$(FLOORPLAN_MACRO).lef --macro $(FLOORPLAN_MACRO) --scan-flop $(FLOORPLAN_SCAN_FLOP) \
-	    --utilization $(FLOORPLAN_UTILIZATION) --min-channel $(FLOORPLAN_MIN_CHANNEL) \
-	    --slice-height $(FLOORPLAN_SLICE_HEIGHT) --halo $(FLOORPLAN_BANK_HALO) --margin $(FLOORPLAN_MARGIN) \
-	    --core-height $(FLOORPLAN_CORE_HEIGHT) \
-	    --out $(BUILD)/floorplan
+	    --utilization $(FLOORPLAN_UTILIZATION) --halo $(FLOORPLAN_BANK_HALO) --margin $(FLOORPLAN_MARGIN) \
+	    $(FLOORPLAN_ARGS) --out $(BUILD)/floorplan
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
@@ -105,7 +103,7 @@ $(BUILD)/equivalence_final/passed: $(BUILD)/stamps/equivalence_final.sha256
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(SRAM_DIR)/verilog/$(FLOORPLAN_MACRO).v \
-             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+             $(SRAM_DIR)/verilog/$(FLOORPLAN_SRAM_CORE_MODEL).v
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))" 2>/dev/null)
 
 sim:
@@ -130,7 +128,7 @@ check-selftest: $(CHECK_NETLIST)
 	! python3 scripts/gating_fraction.py tests/cases/gating_short.v
 	! python3 scripts/check_beat_exceptions.py tests/cases/beat_exception_bad.sdc
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) > $(BUILD)/reports/floorplan_bad.log
+	    --settings $(FLOORPLAN_MK) --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) > $(BUILD)/reports/floorplan_bad.log
 	grep -q "floorplan utilization 49.1% is outside 52.0 to 55.0%" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare group ingress is missing" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare group ring holds .*, not whole sets" $(BUILD)/reports/floorplan_bad.log
@@ -152,7 +150,7 @@ check-selftest: $(CHECK_NETLIST)
 # route.mk is repeated here.
 LAYPNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/route.mk) \
-             BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYPNR_CTS_ARGS)"
+             BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) FLOORPLAN_MK=$(FLOORPLAN_MK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYPNR_CTS_ARGS)"
 LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/korcula_rrx/base
 
 # Clock tree, then setup and hold repair against the budgets on the tree

@@ -1,11 +1,12 @@
 # Synthesis of korcula_rrx at the slow corner
-# Words: output folder, top, NUM_TAPS, SDC, sources
+# Words: output folder, top, NUM_TAPS, SDC, sources; SRAM_MACRO names the
+# banks' macro
 
 lassign $argv out top taps sdc
 set sources [lrange $argv 4 end]
 set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram $::env(SRAM_MACRO)
 
 # Libraries
 # The cell views are the flow platform's, which layout and sign-off read too.
