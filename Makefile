@@ -1,5 +1,22 @@
 # Korcula-RRX
 
+# Block: release 3.0 (korcula_rrx) or the compact derivative on eight 64-word
+# banks in its own outline (korcula_rrx_compact). Both keep the module name
+# korcula_rrx; the derivative has its own design files, build folder,
+# floorplan settings and sign-off levels.
+BLOCK ?= korcula_rrx
+ifeq ($(BLOCK),korcula_rrx_compact)
+BUILD_DIR ?= build/korcula_rrx_compact
+DESIGN_JSON ?= designs/korcula_rrx_compact.json
+DESIGN_ROOT ?= $(CURDIR)/
+SIGNOFF_CONFIG ?= signoff/korcula_rrx_compact.toml
+SIGNOFF_CONFIG_166 ?= signoff/korcula_rrx_compact_166.toml
+FLOORPLAN_MK = flow/floorplan_compact.mk
+else ifeq ($(BLOCK),korcula_rrx)
+FLOORPLAN_MK = flow/floorplan.mk
+else
+$(error BLOCK is korcula_rrx or korcula_rrx_compact, not $(BLOCK))
+endif
 BUILD_DIR ?= build/korcula_rrx
 DESIGN_JSON ?= design.json
 NUM_TAPS ?= $(shell sed -n 's/.*parameter int NUM_TAPS = \([0-9]*\).*/\1/p' rtl/korcula_rrx.sv)
@@ -17,7 +34,7 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx.toml
 SIGNOFF_CONFIG_166 ?= signoff/korcula_rrx_166.toml
 SIGNOFF_FLAGS ?=
 
-include flow/floorplan.mk
+include $(FLOORPLAN_MK)
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
 .PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
@@ -67,8 +84,8 @@ FLOW_SDC = $(BUILD)/constraints/$(CORE_GRADE)
 CONSTRAINTS = constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc constraints/korcula_rrx_grade.tcl \
               $(FLOW_SDC)/korcula_rrx_func.sdc $(FLOW_SDC)/korcula_rrx_shift.sdc
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) tools/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v flow/floorplan.py flow/floorplan.mk flow/config.mk $(CONSTRAINTS) \
-                   flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v $(FLOORPLAN_SOURCES) $(FLOORPLAN_MK) flow/config.mk $(CONSTRAINTS) \
+                   flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/bank_ties.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/spare_cells.tcl flow/config.mk \
                $(CONSTRAINTS)
 CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc $(CONSTRAINTS) flow/route.mk \
@@ -107,7 +124,7 @@ equivalence-final: $(BUILD)/equivalence_final/passed
 FLOORPLAN_CEILING = 55
 check-floorplan: $(BUILD)/layout/3_place.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(BUILD)/floorplan/floorplan.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING)
+	    --settings $(FLOORPLAN_MK) --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING)
 
 # Sign-off of constraints and taps on the placed DEF, at both grades
 early: $(BUILD)/layout/3_place.def
@@ -198,7 +215,7 @@ eco-signoff: eco-checks
 
 check-floorplan-final: $(BUILD)/final/korcula_rrx.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(or $(START_BUILD),$(BUILD))/floorplan/floorplan.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) \
+	    --settings $(FLOORPLAN_MK) --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) \
 	    $(if $(METAL_ECO),--used-spares $(BUILD)/layout/used_spares.txt)
 
 # Metal-only ECO on the routed database
@@ -258,7 +275,7 @@ check-base-layers: $(BUILD)/final/korcula_rrx.gds
 	    > $(BUILD)/reports/base_layers_bad.txt
 	grep -q "layers below Metal1 differ: GatPoly.drawing 5/0" $(BUILD)/reports/base_layers_bad.txt
 	! python3 scripts/check_floorplan.py --def $(START_BUILD)/final/korcula_rrx.def --floorplan $(START_BUILD)/floorplan/floorplan.json \
-	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) \
+	    --settings $(FLOORPLAN_MK) --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) \
 	    --used-spares $(BUILD)/layout/used_spares.txt > $(BUILD)/reports/used_spares_bad.txt
 	grep -q "is listed as used, but its output drives nothing" $(BUILD)/reports/used_spares_bad.txt
 	@echo "base layers: the checks failed on their bad inputs"

@@ -2,7 +2,10 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_ROOT)/build/korcula_rrx
-include $(PROJECT_ROOT)/flow/floorplan.mk
+# Floorplan settings of the block: flow/floorplan.mk (release 3.0) or
+# flow/floorplan_compact.mk (the compact derivative)
+FLOORPLAN_MK ?= flow/floorplan.mk
+include $(PROJECT_ROOT)/$(FLOORPLAN_MK)
 
 # Design
 export DESIGN_NAME = korcula_rrx
@@ -35,7 +38,7 @@ export SCAN_FLOP = $(FLOORPLAN_SCAN_FLOP)
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/regions.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/$(FLOORPLAN_REGIONS)
 export MACRO_PLACE_HALO = $(FLOORPLAN_BANK_HALO) $(FLOORPLAN_BANK_HALO)
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl

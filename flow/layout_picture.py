@@ -11,6 +11,7 @@ image_file = os.environ['IMAGE_FILE']
 lef_files = [
     os.path.join(os.environ['FLOW_HOME'], 'platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef'),
     os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef'),
+    os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_64x32_c2.lef'),
 ]
 
 # Units by instance name

@@ -390,6 +390,7 @@ while {[llength $nets]} {
 }
 set first_arrival {}
 foreach inst $tree_order {
+    if {[lsearch $tree_sizes [[$inst getMaster] getName]] < 0} continue
     set name [plain [$inst getName]]
     dict set first_arrival $name [get_property [get_pins $name/X] arrival_max_rise]
 }

@@ -37,6 +37,20 @@ def unescape(name):
     return name.replace('\\', '')
 
 
+def region_boxes(entry):
+    """A region given as one box or as a list of boxes."""
+    if not entry:
+        return []
+    if isinstance(entry[0], list):
+        return [box for box in entry if box]
+    return [entry]
+
+
+def phase_of(name):
+    match = re.search(r'\[(\d+)\]', name)
+    return int(match.group(1)) if match else None
+
+
 def read_make_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -252,7 +266,8 @@ def main():
     height = core_top - core_bottom
     rows = re.findall(r'^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1', text, re.M)
     check.expect(abs(width / height - 2.0) < 0.002, f'core is {width:.2f} x {height:.2f} um, not 2:1')
-    check.expect(width >= 2190.0, f'core width {width:.2f} um is under 2190 um')
+    minimum_width = settings['FLOORPLAN_MIN_CORE_WIDTH']
+    check.expect(width >= float(minimum_width), f'core width {width:.2f} um is under {minimum_width} um')
     die_left, die_bottom, die_right, die_top = design['die']
     check.expect(die_left <= core_left and die_bottom <= core_bottom and die_right >= core_right and die_top >= core_top,
                  'core lies outside the die')
@@ -289,13 +304,17 @@ def main():
     spares = {name: c for name, c in design['components'].items() if name.startswith('spare_')}
     spare_area = sum(math.prod(masters.get(c['master'], {}).get('size', (0.0, 0.0))) for c in spares.values())
     without_spares = 100.0 * (area - spare_area) / (width * height)
-    band = plan.get('bottom_band')
-    third = plan.get('free_third')
-    backend_band = [third[0]] + band[1:] if band and third else None
-    regions = {'detector': [third, backend_band], 'sts_gen': [third, backend_band], 'ring': [third], 'ingress': [band],
-               'report': [band], 'readback': [band], 'core_ctrl': [band]}
-    for phase in range(8):
-        regions[f'slice_{phase}'] = [plan.get('slices', {}).get(str(phase)), plan.get('captures', {}).get(str(phase))]
+    if 'spare_regions' in plan:
+        regions = plan['spare_regions']
+    else:
+        band = plan.get('bottom_band')
+        third = plan.get('free_third')
+        backend_band = [third[0]] + band[1:] if band and third else None
+        regions = {'detector': [third, backend_band], 'sts_gen': [third, backend_band], 'ring': [third],
+                   'ingress': [band], 'report': [band], 'readback': [band], 'core_ctrl': [band]}
+        for phase in range(8):
+            regions[f'slice_{phase}'] = (region_boxes(plan.get('slices', {}).get(str(phase)))
+                                         + region_boxes(plan.get('captures', {}).get(str(phase))))
     members = defaultdict(list)
     for name in spares:
         match = re.match(r'^spare_(\w+?)_(tie_)?\d+$', name)
@@ -319,7 +338,7 @@ def main():
                                                 **{tie: count for tie in SPARE_TIES}})
         check.expect(whole, f'spare group {group} holds {dict(sorted(kinds.items()))}, not whole sets')
         sets += count if whole else 0
-        boxes = [box for box in regions[group] if box]
+        boxes = [box for box in regions.get(group, []) if box]
         outside, tied_wrong, wired, overloaded = [], [], [], []
         for name in members[group]:
             spare = spares[name]
@@ -373,9 +392,9 @@ def main():
         inside = (x >= core_left - 1e-6 and y >= core_bottom - 1e-6 and x + macro_width <= core_right + 1e-6
                   and y + macro_height <= core_top + 1e-6)
         check.expect(inside, f'bank {name} at ({x}, {y}) is not inside the core')
-        phase = re.search(r'\[(\d+)\]', name)
-        if phase and phase.group(1) in plan['banks']:
-            expected = plan['banks'][phase.group(1)]
+        phase = phase_of(name)
+        if phase is not None and str(phase) in plan['banks']:
+            expected = plan['banks'][str(phase)]
             check.expect(abs(x - expected[0]) < 0.01 and abs(y - expected[1]) < 0.01,
                          f'bank {name} at ({x}, {y}) is not on its tile at {expected}')
         else:
@@ -425,20 +444,46 @@ def main():
         bank_ties += len(served)
         bank_tie_pins += sum(levels.values())
 
-    # Channels between the banks of each tile row, and outer banks flush
+    # Tile rows
     tile_rows = defaultdict(list)
-    for bank in banks.values():
-        tile_rows[round(bank['y'], 2)].append(bank['x'])
+    for name, bank in banks.items():
+        tile_rows[round(bank['y'], 2)].append((bank['x'], name))
     minimum = float(settings['FLOORPLAN_MIN_CHANNEL'])
-    for y, xs in sorted(tile_rows.items()):
-        xs.sort()
-        check.expect(abs(xs[0] - core_left) < 0.01, f'tile row at y={y}: first bank is not flush with the core edge')
-        if len(xs) == 3:
-            check.expect(abs(xs[-1] + macro_width - core_right) < 0.01,
-                         f'tile row at y={y}: last bank is not flush with the core edge')
-        for left, right in zip(xs, xs[1:]):
-            channel = right - left - macro_width
-            check.expect(channel >= minimum, f'tile row at y={y}: channel of {channel:.2f} um is under {minimum} um')
+    if plan.get('style') == 'columns':
+        # Two columns, bank 2r on the left and 2r + 1 on the right of tile row r from the top
+        reach = float(settings['FLOORPLAN_BAND_REACH'])
+        middle = 2 * reach + minimum
+        check.expect(plan.get('band_reach') == reach,
+                     f"floorplan band reach {plan.get('band_reach')} um is not the settings' {reach} um")
+        arrangement = []
+        for y, row in sorted(tile_rows.items(), reverse=True):
+            row.sort()
+            arrangement.append([phase_of(name) for _, name in row])
+            if len(row) != 2:
+                check.expect(False, f'tile row at y={y} holds {[name for _, name in row]}, not two banks')
+                continue
+            (left, _), (right, _) = row
+            check.expect(abs(left - core_left) < 0.01,
+                         f"tile row at y={y}: left bank is not flush with the core's left edge")
+            check.expect(abs(right + macro_width - core_right) < 0.01,
+                         f"tile row at y={y}: right bank is not flush with the core's right edge")
+            gap = right - left - macro_width
+            check.expect(gap >= middle, f'tile row at y={y}: middle column of {gap:.2f} um is under {middle} um, '
+                                        f'the channel and the reach of both bands')
+        wanted = [[2 * row, 2 * row + 1] for row in range(4)]
+        check.expect(arrangement == wanted, f'banks by phase in the tile rows from the top are {arrangement}, '
+                                            f'not {wanted}')
+    else:
+        # Channels between the banks of each tile row, and outer banks flush
+        for y, row in sorted(tile_rows.items()):
+            xs = sorted(x for x, _ in row)
+            check.expect(abs(xs[0] - core_left) < 0.01, f'tile row at y={y}: first bank is not flush with the core edge')
+            if len(xs) == 3:
+                check.expect(abs(xs[-1] + macro_width - core_right) < 0.01,
+                             f'tile row at y={y}: last bank is not flush with the core edge')
+            for left, right in zip(xs, xs[1:]):
+                channel = right - left - macro_width
+                check.expect(channel >= minimum, f'tile row at y={y}: channel of {channel:.2f} um is under {minimum} um')
 
     # Keep-outs: no row and no cell of the netlist within a bank's halo
     # Cells that placement adds (SOURCE TIMING) stand where the placer put them
