@@ -128,7 +128,7 @@ check-selftest: $(CHECK_NETLIST)
 	! python3 scripts/gating_fraction.py tests/cases/gating_short.v
 	! python3 scripts/check_beat_exceptions.py tests/cases/beat_exception_bad.sdc
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --floorplan tests/cases/floorplan_bad.json \
-	    --settings $(FLOORPLAN_MK) --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) > $(BUILD)/reports/floorplan_bad.log
+	    --settings flow/floorplan.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) > $(BUILD)/reports/floorplan_bad.log
 	grep -q "floorplan utilization 49.1% is outside 52.0 to 55.0%" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare group ingress is missing" $(BUILD)/reports/floorplan_bad.log
 	grep -q "spare group ring holds .*, not whole sets" $(BUILD)/reports/floorplan_bad.log
@@ -137,6 +137,17 @@ check-selftest: $(CHECK_NETLIST)
 	grep -q "spare outputs of ring are connected, such as \['spare_ring_1/Y'\]" $(BUILD)/reports/floorplan_bad.log
 	grep -q "bank gen_phase\[1\].u_slice.u_bank.u_sram has 1 ties on 9 constant pins, not 2" $(BUILD)/reports/floorplan_bad.log
 	grep -q "ties of bank gen_phase\[1\].u_slice.u_bank.u_sram are not in the row under its halo" $(BUILD)/reports/floorplan_bad.log
+ifeq ($(BLOCK),korcula_rrx_compact)
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_columns.def --floorplan tests/cases/floorplan_bad_columns.json \
+	    --settings flow/floorplan_compact.mk --config flow/config.mk --chains 9 --ceiling $(FLOORPLAN_CEILING) > $(BUILD)/reports/floorplan_bad_columns.log
+	grep -q "core width 1980.00 um is under 2006 um" $(BUILD)/reports/floorplan_bad_columns.log
+	grep -q "tile row at y=457.75 holds \['gen_phase\[4\].u_slice.u_bank.u_sram'\], not two banks" $(BUILD)/reports/floorplan_bad_columns.log
+	grep -q "tile row at y=692.11: right bank is not flush with the core's right edge" $(BUILD)/reports/floorplan_bad_columns.log
+	grep -q "tile row at y=926.47: middle column of 574.34 um is under 600.0 um" $(BUILD)/reports/floorplan_bad_columns.log
+	grep -q "banks by phase in the tile rows from the top are \[\[0, 1\], \[2, 3\], \[4\], \[5\], \[6, 7\]\]" $(BUILD)/reports/floorplan_bad_columns.log
+	grep -q "11 spare cells of detector lie outside its region" $(BUILD)/reports/floorplan_bad_columns.log
+	! grep -q "spare cells of slice_0 lie outside its region" $(BUILD)/reports/floorplan_bad_columns.log
+endif
 	! poppy sim tests/cases/reset_x_bad.sv tests/reset/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reports/reset_x_bad.log 2>&1
 	python3 tests/scan/break_chain.py $(CHECK_NETLIST) $(BUILD)/layout/scan_chains.txt 3 $(BUILD)/reports/scan_cut.v
 	! poppy sim -DFUNCTIONAL $(BUILD)/reports/scan_cut.v tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb \
@@ -148,7 +159,7 @@ check-selftest: $(CHECK_NETLIST)
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it.
 # CTS_ARGS replaces the flow's own tree options, so the cluster size of
 # route.mk is repeated here.
-LAYPNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+LAYPNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25$(if $(FLOORPLAN_TREE_BUFFERS), -buf_list {$(FLOORPLAN_TREE_BUFFERS)})
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/route.mk) \
              BUILD_DIR=$(BUILD) CORE_GRADE=$(CORE_GRADE) FLOORPLAN_MK=$(FLOORPLAN_MK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYPNR_CTS_ARGS)"
 LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/korcula_rrx/base

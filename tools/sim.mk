@@ -1,13 +1,30 @@
-# Simulation recipes: poppy
+# Simulation recipes: poppy, and Verilator for the elaboration of tap counts
 
-# Verdict latency and beat rate of the workload at 128 and 160 taps
-# The testbench instantiates the design with its defaults, so each run takes a
+# Tap counts of each block
+# Release 3.0's banks hold up to 32 taps a segment (NUM_TAPS up to 256), the
+# compact derivative's up to 16 (NUM_TAPS up to 128). check-taps elaborates
+# the design at counts that the block's bank wrapper must accept and refuse,
+# with the text of the wrapper's refusal.
+ifeq ($(BLOCK),korcula_rrx_compact)
+TAPS_ACCEPTED = 96 128
+TAPS_REFUSED = 136 160
+TAPS_REFUSAL = compact bank's 16 words a segment
+else
+TAPS_ACCEPTED = 128 160 256
+TAPS_REFUSED = 264
+TAPS_REFUSAL = the bank's 64 words a segment
+endif
+
+# Verdict latency and beat rate of the workload at the block's tap counts
+# The block's settings give the counts, those that its banks hold. The
+# testbench instantiates the design with its defaults, so each run takes a
 # configuration that overrides NUM_TAPS on the dut instance. A run passes only
 # when the simulator exits 0 and the log has its figures and BENCH PASS.
-VERDICT_TAPS = 128 160
+VERDICT_TAPS = $(FLOORPLAN_VERDICT_TAPS)
 VERDICT_DIR = $(BUILD)/verdict
 
 verdict:
+	@test -n "$(VERDICT_TAPS)" || { echo "verdict: $(FLOORPLAN_MK) sets no FLOORPLAN_VERDICT_TAPS"; exit 1; }
 	@mkdir -p $(VERDICT_DIR)
 	@status=0; \
 	for taps in $(VERDICT_TAPS); do \
@@ -52,9 +69,15 @@ check-bench-end:
 # clean on the RTL as it is (once for each case and seed), then fail with that
 # message on a patched copy of rtl/. The simulator goes on past an
 # assertion's $error and exits 1 at the end, so a patched run is judged on its
-# exit status and its ERROR lines.
+# exit status and its ERROR lines. The compact derivative also takes the
+# patches of tests/faults/compact/, which fault its own bank wrapper's checks.
+# A run reads the block's files from the copy, so a patch of a file that the
+# block does not list leaves its run clean, and the check fails.
 ASSERTION_DIR = $(BUILD)/assertions
 ASSERTION_PATCHES = $(sort $(wildcard tests/faults/assert_*.patch))
+ifeq ($(BLOCK),korcula_rrx_compact)
+ASSERTION_PATCHES += $(sort $(wildcard tests/faults/compact/assert_*.patch))
+endif
 ASSERTION_PERIOD_NS = $(call grade_period,142)
 ASSERTION_RTL = $(patsubst $(DESIGN_ROOT)%,%,$(RTL_FILES))
 ASSERTION_RUN = poppy sim -DFUNCTIONAL $$files $(BENCH_FILES) $(KIT_MODELS) --top korcula_rrx_tb \
@@ -96,5 +119,64 @@ check-assertions:
 	        echo "FAIL $$name: $$test seed $$seed, exit $$patched, no ERROR line with '$$expect'"; \
 	        grep -m 3 "^ERROR" $$dir/patched.log; status=1; \
 	    fi; \
+	done; \
+	test $$status -eq 0
+
+# Tap counts that the bank wrapper accepts and refuses
+# The wrapper refuses more taps a segment than its banks hold with an $error
+# in a generate block, at elaboration. check-taps elaborates korcula_rrx at
+# each count of the block in gatesyn (read and link, as tools/synth.tcl reads
+# the design), in poppy and in Verilator, which builds the testbench for
+# sign-off. A count is refused when the run exits non-zero and reports the
+# wrapper's message as an error, so that another error does not pass for a
+# refusal, and accepted when the run exits 0. Verilator takes an elaboration
+# $error as the warning USERERROR, which -Wno-fatal lets through with exit 0,
+# so its run makes that warning an error. On a copy of the wrapper without its
+# refusal the refused counts must then be accepted: the check fails on that
+# copy, and nothing but the refusal stops those counts.
+VERILATOR ?= verilator
+TAPS_DIR = $(BUILD)/taps
+TAPS_WRAPPER = $(strip $(foreach file,$(RTL_FILES),$(if $(filter krx_cir_bank%,$(notdir $(file))),$(file))))
+TAPS_BAD_WRAPPER = $(TAPS_DIR)/bad/$(notdir $(TAPS_WRAPPER))
+# Elaboration of $$files at NUM_TAPS=$$taps by $$tool
+TAPS_RUN = case $$tool in \
+               gatesyn) $(GATESYN) -e "read_liberty $(SLOW_LIBS)" \
+                            "read_rtl -top korcula_rrx -parameter NUM_TAPS=$$taps $$files" "link_design korcula_rrx";; \
+               poppy) poppy elab -DFUNCTIONAL $$files $(KIT_MODELS) --top korcula_rrx -G NUM_TAPS=$$taps;; \
+               verilator) $(VERILATOR) --lint-only --timing -Wno-fatal -Werror-USERERROR -DFUNCTIONAL \
+                              $$files $(KIT_MODELS) --top-module korcula_rrx -GNUM_TAPS=$$taps;; \
+           esac
+TAPS_TOOLS = gatesyn poppy verilator
+
+.PHONY: check-taps
+check-taps:
+	@test "$(words $(TAPS_WRAPPER))" -eq 1 || { echo "check-taps: $(DESIGN_JSON) lists no single krx_cir_bank*.sv"; exit 1; }
+	@rm -rf $(TAPS_DIR) && mkdir -p $(TAPS_DIR)/bad
+	@sed '/g_too_many_taps/,/^  end$$/d' $(TAPS_WRAPPER) > $(TAPS_BAD_WRAPPER)
+	@if cmp -s $(TAPS_WRAPPER) $(TAPS_BAD_WRAPPER) || grep -q -F -- "$(TAPS_REFUSAL)" $(TAPS_BAD_WRAPPER); then \
+	    echo "check-taps: no refusal block g_too_many_taps with '$(TAPS_REFUSAL)' to remove in $(TAPS_WRAPPER)"; exit 1; \
+	fi
+	@echo "check-taps: $(BLOCK), $(notdir $(TAPS_WRAPPER)), accepted $(TAPS_ACCEPTED), refused $(TAPS_REFUSED) with '$(TAPS_REFUSAL)'"
+	@status=0; \
+	for input in rtl bad; do \
+	    if [ $$input = rtl ]; then files="$(RTL_FILES)"; counts="$(TAPS_ACCEPTED) $(TAPS_REFUSED)"; \
+	    else files="$(subst $(TAPS_WRAPPER),$(TAPS_BAD_WRAPPER),$(RTL_FILES))"; counts="$(TAPS_REFUSED)"; \
+	        echo "bad input: $(TAPS_BAD_WRAPPER), the wrapper without its refusal"; fi; \
+	    for tool in $(TAPS_TOOLS); do \
+	        for taps in $$counts; do \
+	            log=$(TAPS_DIR)/$$input/$$tool.$$taps.log; mkdir -p $(TAPS_DIR)/$$input; \
+	            $(TAPS_RUN) > $$log 2>&1; code=$$?; \
+	            if [ $$code -ne 0 ] && grep -i -E '^%?error|: error:' $$log | grep -q -F -- "$(TAPS_REFUSAL)"; then verdict=refused; \
+	            elif [ $$code -eq 0 ]; then verdict=accepted; else verdict=failed; fi; \
+	            case " $(TAPS_ACCEPTED) " in *" $$taps "*) want=accepted;; *) want=refused;; esac; \
+	            line="$$tool NUM_TAPS=$$taps: $$verdict (exit $$code)"; \
+	            if [ $$input = rtl ] && [ $$verdict = $$want ]; then echo "pass $$line"; \
+	            elif [ $$input = bad ] && [ $$verdict = accepted ]; then echo "pass $$line, not refused without the refusal"; \
+	            elif [ $$input = bad ]; then echo "FAIL $$line, not accepted without the refusal"; \
+	                grep -m 3 -i "error" $$log; status=1; \
+	            else echo "FAIL $$line, not $$want"; \
+	                grep -m 3 -i "error" $$log; status=1; fi; \
+	        done; \
+	    done; \
 	done; \
 	test $$status -eq 0
