@@ -12,8 +12,10 @@ DESIGN_ROOT ?= $(CURDIR)/
 SIGNOFF_CONFIG ?= signoff/korcula_rrx_compact.toml
 SIGNOFF_CONFIG_166 ?= signoff/korcula_rrx_compact_166.toml
 FLOORPLAN_MK = flow/floorplan_compact.mk
+PICTURE = doc/layout_compact.png
 else ifeq ($(BLOCK),korcula_rrx)
 FLOORPLAN_MK = flow/floorplan.mk
+PICTURE = doc/layout_3_0.png
 else
 $(error BLOCK is korcula_rrx or korcula_rrx_compact, not $(BLOCK))
 endif
@@ -38,12 +40,13 @@ include $(FLOORPLAN_MK)
 
 .PHONY: eco-sources eco-model-test eco-bench eco-final eco-checks eco-signoff check-floorplan-final picture-eco eco-patch
 .PHONY: eco-metal-final eco-metal-checks eco-metal-signoff check-base-layers eco-paths picture-metal-eco
-.PHONY: all ci ci-bench ci-layout model-test bench bench-ci sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict extraction-corners clean FORCE
+.PHONY: all ci ci-bench ci-layout model-test bench bench-ci sim synth floorplan place cts grt route eco final views equivalence equivalence-final scan-en-timing early check-floorplan gating check-scan check-reset check-selftest check-constraints region-density pin-order signoff picture verdict check-taps extraction-corners clean FORCE
 all: place
 
 # CI in two branches side by side: the testbench's sign-off checks, and the
-# layout through placement with its checks. Each branch runs its steps in
-# order on its own share of the cores.
+# layout through placement with its checks, of release 3.0 and then of the
+# compact derivative. Each branch runs its steps in order on its own share of
+# the cores.
 CI_BENCH_THREADS ?= 8
 CI_LAYOUT_THREADS ?= 6
 ci:
@@ -51,10 +54,14 @@ ci:
 
 ci-bench:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_BENCH_THREADS) model-test bench-ci
+	$(MAKE) --no-print-directory -j 1 BLOCK=korcula_rrx_compact THREADS=$(CI_BENCH_THREADS) bench \
+	    BENCH_CHECKS=lock,design BENCH_CHECKS_166=lock,design
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 THREADS=$(CI_LAYOUT_THREADS) place equivalence early check-floorplan gating \
-	    check-constraints check-scan check-reset check-selftest verdict check-bench-end check-assertions bank-distance
+	    check-constraints check-scan check-reset check-selftest verdict check-bench-end check-assertions bank-distance check-taps
+	$(MAKE) --no-print-directory -j 1 BLOCK=korcula_rrx_compact THREADS=$(CI_LAYOUT_THREADS) place equivalence early \
+	    check-floorplan check-selftest verdict check-assertions check-taps
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes,
@@ -140,7 +147,7 @@ pin-order: $(BUILD)/final/korcula_rrx.def
 # an earlier one fails, and so do both sign-off runs; the target fails at the
 # end and names each check that failed.
 OWN_CHECKS = check-floorplan check-constraints region-density check-views equivalence-final scan-en-timing \
-             check-assertions bank-distance check-bank-clocks
+             check-assertions bank-distance check-bank-clocks check-taps
 signoff: final views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -297,9 +304,10 @@ model-test:
 # sign-off at each grade's period
 BENCH_CHECKS = lock,design,bench,mutants,coverage,faults
 BENCH_CHECKS_166 ?= $(BENCH_CHECKS)
+BENCH_OUT = build/signoff/$(patsubst korcula_rrx%,bench%,$(BLOCK))
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(THREADS)
-	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS_166) --out build/signoff/bench_166 -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BENCH_OUT) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_166) --only $(BENCH_CHECKS_166) --out $(BENCH_OUT)_166 -j $(THREADS)
 
 # CI runs the bench, mutants, coverage and faults at 7.011 ns only, since both
 # grades simulate the same RTL; at 6.009 ns it reads the configuration and the
@@ -345,9 +353,9 @@ extraction-corners: $(BUILD)/views/korcula_rrx.lef
 
 # Layout picture of the routed block (release 2.0's, doc/layout.png, is
 # drawn by the same script at commit 2af75b1)
-picture: doc/layout_3_0.png
+picture: $(PICTURE)
 
-doc/layout_3_0.png: $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
+$(PICTURE): $(BUILD)/final/korcula_rrx.def flow/layout_picture.py
 	DEF_FILE=$< IMAGE_FILE=$(abspath $@) klayout -zz -r flow/layout_picture.py
 
 # Layout picture of the ECO, with the added cells marked

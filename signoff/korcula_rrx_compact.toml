@@ -52,3 +52,19 @@ reason = "the command code and the measurement registers are held and locked fro
 [[fault]]
 patch = "tests/faults/clip_term_removed.patch"
 fails = "bench"
+
+# Outline frozen at RTL freeze: die 2076.48 x 1050.84 um (core 2056.32 x
+# 1028.16 um, 2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 2182049
+
+[[goal]]
+figure = "die_width_um"
+min = 2076.47
+max = 2076.49
+
+[[goal]]
+figure = "die_height_um"
+min = 1050.83
+max = 1050.85
