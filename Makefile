@@ -13,9 +13,11 @@ SIGNOFF_CONFIG ?= signoff/korcula_rrx_compact.toml
 SIGNOFF_CONFIG_166 ?= signoff/korcula_rrx_compact_166.toml
 FLOORPLAN_MK = flow/floorplan_compact.mk
 PICTURE = doc/layout_compact.png
+PIN_ORDER = doc/pin_order_compact.csv
 else ifeq ($(BLOCK),korcula_rrx)
 FLOORPLAN_MK = flow/floorplan.mk
 PICTURE = doc/layout_3_0.png
+PIN_ORDER = doc/pin_order.csv
 else
 $(error BLOCK is korcula_rrx or korcula_rrx_compact, not $(BLOCK))
 endif
@@ -140,7 +142,7 @@ early: $(BUILD)/layout/3_place.def
 
 # Pin order for the top level, from the routed DEF
 pin-order: $(BUILD)/final/korcula_rrx.def
-	python3 scripts/pin_order.py $< -o doc/pin_order.csv
+	python3 scripts/pin_order.py $< -o $(PIN_ORDER)
 
 # Whole sign-off from the checkout to GDS, with the own checks on the final
 # netlist, then both grades on the one layout. Every own check runs even when
@@ -459,7 +461,7 @@ check-views:
 	$(call sdc_timing,142,func)
 	$(call sdc_timing,142,shift)
 	python3 scripts/check_views.py lef --lef $(CHECK_VIEWS_DIR)/korcula_rrx.lef --def $(CHECK_VIEWS_DEF) \
-	    --pin-order doc/pin_order.csv --pin-order $(CHECK_VIEWS_DIR)/korcula_rrx_pin_order.csv
+	    --pin-order $(PIN_ORDER) --pin-order $(CHECK_VIEWS_DIR)/korcula_rrx_pin_order.csv
 	$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CHECK_VIEWS_DIR)/korcula_rrx.gds \
 	    $(if $(CHECK_VIEWS_GDS_REFERENCE),--reference $(CHECK_VIEWS_GDS_REFERENCE),--config $(SIGNOFF_CONFIG)) \
 	    --macro $(FLOORPLAN_MACRO) --macro-gds $(SRAM_DIR)/gds/$(FLOORPLAN_MACRO).gds --count 8

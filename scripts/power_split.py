@@ -842,12 +842,22 @@ def beat_analysis(split, vcd, nets, duration, edges, root_share, start=0, end=No
     tracked.update(netlist.outputs(port_gate))
     tracked.update(net for gate in beat_gates for net in netlist.outputs(gate))
 
+    # The segment is in the top two address bits: 7 and 6 of the 256-word
+    # bank, 5 and 4 of the 64-word bank
     srams = sorted(name for name, kind in netlist.types.items() if kind == 'sram')
     watch = {}
+    segment_bits = {}
     for sram in srams:
-        for pin in ('A_MEN', 'A_WEN', 'A_REN', 'A_ADDR[7]', 'A_ADDR[6]',
-                    'B_MEN', 'B_WEN', 'B_REN', 'B_ADDR[7]', 'B_ADDR[6]'):
+        width = max((int(bit) for name, _, _ in netlist.pins[sram]
+                     for bit in re.findall(r'^A_ADDR\[(\d+)\]$', name)), default=-1) + 1
+        if width < 2:
+            stop(f'{sram} has no A_ADDR bus')
+        segment_bits[sram] = (f'ADDR[{width - 1}]', f'ADDR[{width - 2}]')
+        for pin in ('A_MEN', 'A_WEN', 'A_REN', 'B_MEN', 'B_WEN', 'B_REN'):
             watch[(sram, pin)] = netlist.net(sram, pin)
+        for port in 'AB':
+            for bit in segment_bits[sram]:
+                watch[(sram, f'{port}_{bit}')] = netlist.net(sram, f'{port}_{bit}')
     tracked.update(watch.values())
     cycles = Cycles(vcd, tracked, watch, start=start, end=end)
 
@@ -897,7 +907,7 @@ def beat_analysis(split, vcd, nets, duration, edges, root_share, start=0, end=No
             for index in range(cycles.cycles):
                 state = {pin: samples[pin][index] for pin in samples}
                 if state[f'{port}_MEN'] == '1':
-                    high, low = state[f'{port}_ADDR[7]'], state[f'{port}_ADDR[6]']
+                    high, low = (state[f'{port}_{bit}'] for bit in segment_bits[sram])
                     if high not in '01' or low not in '01':
                         stop(f'{sram} is accessed with an unknown segment in cycle {index}')
                     row[key][int(high + low, 2)] += 1
