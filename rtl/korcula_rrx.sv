@@ -37,6 +37,11 @@ module korcula_rrx #(
 
   localparam int TAPS = NUM_TAPS / 8;
 
+  // Taps are built in groups of eight, one tap of each group a slice
+  if (NUM_TAPS % 8 != 0) begin : g_taps_not_grouped
+    $error("korcula_rrx: NUM_TAPS %0d is not a multiple of eight", NUM_TAPS);
+  end
+
   // Chains are stitched in the layout
   assign scan_out = '0;
 
