@@ -2,18 +2,20 @@
 
 # Tap counts of each block
 # Release 3.0's banks hold up to 32 taps a segment (NUM_TAPS up to 256), the
-# compact derivative's up to 16 (NUM_TAPS up to 128). check-taps elaborates
-# the design at counts that the block's bank wrapper must accept and refuse,
-# with the text of the wrapper's refusal.
+# compact derivative's up to 16 (NUM_TAPS up to 128). Each block's wrapper
+# refuses more, with its own text, and the top refuses a count that is not a
+# multiple of eight.
 ifeq ($(BLOCK),korcula_rrx_compact)
 TAPS_ACCEPTED = 96 128
-TAPS_REFUSED = 136 160
-TAPS_REFUSAL = compact bank's 16 words a segment
+TAPS_OVER = 136 160
+TAPS_OVER_REFUSAL = compact bank's 16 words a segment
 else
 TAPS_ACCEPTED = 128 160 256
-TAPS_REFUSED = 264
-TAPS_REFUSAL = the bank's 64 words a segment
+TAPS_OVER = 264
+TAPS_OVER_REFUSAL = the bank's 64 words a segment
 endif
+TAPS_UNGROUPED = 100 132
+TAPS_UNGROUPED_REFUSAL = is not a multiple of eight
 
 # Verdict latency and beat rate of the workload at the block's tap counts
 # The block's settings give the counts, those that its banks hold. The
@@ -122,22 +124,25 @@ check-assertions:
 	done; \
 	test $$status -eq 0
 
-# Tap counts that the bank wrapper accepts and refuses
-# The wrapper refuses more taps a segment than its banks hold with an $error
-# in a generate block, at elaboration. check-taps elaborates korcula_rrx at
-# each count of the block in gatesyn (read and link, as tools/synth.tcl reads
-# the design), in poppy and in Verilator, which builds the testbench for
-# sign-off. A count is refused when the run exits non-zero and reports the
-# wrapper's message as an error, so that another error does not pass for a
-# refusal, and accepted when the run exits 0. Verilator takes an elaboration
-# $error as the warning USERERROR, which -Wno-fatal lets through with exit 0,
-# so its run makes that warning an error. On a copy of the wrapper without its
-# refusal the refused counts must then be accepted: the check fails on that
-# copy, and nothing but the refusal stops those counts.
+# Tap counts that the design accepts and refuses
+# The wrapper refuses more taps a segment than its banks hold, and the top a
+# count that is not a multiple of eight, each with an $error in a generate
+# block at elaboration. check-taps elaborates korcula_rrx at each count in
+# gatesyn (read and link, as tools/synth.tcl reads the design), in poppy and
+# in Verilator, which builds the testbench for sign-off. A count is refused
+# when the run exits non-zero and reports the expected message as an error,
+# so that another error does not pass for a refusal, and accepted when the
+# run exits 0. Verilator takes an elaboration $error as the warning
+# USERERROR, which -Wno-fatal lets through with exit 0, so its run makes that
+# warning an error. On a copy of the wrapper without its refusal, and on a
+# copy of the top without its own, the refused counts must then be accepted:
+# the check fails on those copies, and nothing but the refusal stops them.
 VERILATOR ?= verilator
 TAPS_DIR = $(BUILD)/taps
 TAPS_WRAPPER = $(strip $(foreach file,$(RTL_FILES),$(if $(filter krx_cir_bank%,$(notdir $(file))),$(file))))
+TAPS_TOP = $(strip $(foreach file,$(RTL_FILES),$(if $(filter korcula_rrx.sv,$(notdir $(file))),$(file))))
 TAPS_BAD_WRAPPER = $(TAPS_DIR)/bad/$(notdir $(TAPS_WRAPPER))
+TAPS_BAD_TOP = $(TAPS_DIR)/bad/$(notdir $(TAPS_TOP))
 # Elaboration of $$files at NUM_TAPS=$$taps by $$tool
 TAPS_RUN = case $$tool in \
                gatesyn) $(GATESYN) -e "read_liberty $(SLOW_LIBS)" \
@@ -148,35 +153,39 @@ TAPS_RUN = case $$tool in \
            esac
 TAPS_TOOLS = gatesyn poppy verilator
 
-.PHONY: check-taps
-check-taps:
-	@test "$(words $(TAPS_WRAPPER))" -eq 1 || { echo "check-taps: $(DESIGN_JSON) lists no single krx_cir_bank*.sv"; exit 1; }
-	@rm -rf $(TAPS_DIR) && mkdir -p $(TAPS_DIR)/bad
-	@sed '/g_too_many_taps/,/^  end$$/d' $(TAPS_WRAPPER) > $(TAPS_BAD_WRAPPER)
-	@if cmp -s $(TAPS_WRAPPER) $(TAPS_BAD_WRAPPER) || grep -q -F -- "$(TAPS_REFUSAL)" $(TAPS_BAD_WRAPPER); then \
-	    echo "check-taps: no refusal block g_too_many_taps with '$(TAPS_REFUSAL)' to remove in $(TAPS_WRAPPER)"; exit 1; \
-	fi
-	@echo "check-taps: $(BLOCK), $(notdir $(TAPS_WRAPPER)), accepted $(TAPS_ACCEPTED), refused $(TAPS_REFUSED) with '$(TAPS_REFUSAL)'"
+# Runs of one kind: name, files, counts, wanted verdict, refusal text
+define taps_runs
 	@status=0; \
-	for input in rtl bad; do \
-	    if [ $$input = rtl ]; then files="$(RTL_FILES)"; counts="$(TAPS_ACCEPTED) $(TAPS_REFUSED)"; \
-	    else files="$(subst $(TAPS_WRAPPER),$(TAPS_BAD_WRAPPER),$(RTL_FILES))"; counts="$(TAPS_REFUSED)"; \
-	        echo "bad input: $(TAPS_BAD_WRAPPER), the wrapper without its refusal"; fi; \
-	    for tool in $(TAPS_TOOLS); do \
-	        for taps in $$counts; do \
-	            log=$(TAPS_DIR)/$$input/$$tool.$$taps.log; mkdir -p $(TAPS_DIR)/$$input; \
-	            $(TAPS_RUN) > $$log 2>&1; code=$$?; \
-	            if [ $$code -ne 0 ] && grep -i -E '^%?error|: error:' $$log | grep -q -F -- "$(TAPS_REFUSAL)"; then verdict=refused; \
-	            elif [ $$code -eq 0 ]; then verdict=accepted; else verdict=failed; fi; \
-	            case " $(TAPS_ACCEPTED) " in *" $$taps "*) want=accepted;; *) want=refused;; esac; \
-	            line="$$tool NUM_TAPS=$$taps: $$verdict (exit $$code)"; \
-	            if [ $$input = rtl ] && [ $$verdict = $$want ]; then echo "pass $$line"; \
-	            elif [ $$input = bad ] && [ $$verdict = accepted ]; then echo "pass $$line, not refused without the refusal"; \
-	            elif [ $$input = bad ]; then echo "FAIL $$line, not accepted without the refusal"; \
-	                grep -m 3 -i "error" $$log; status=1; \
-	            else echo "FAIL $$line, not $$want"; \
-	                grep -m 3 -i "error" $$log; status=1; fi; \
-	        done; \
+	for tool in $(TAPS_TOOLS); do \
+	    for taps in $(3); do \
+	        log=$(TAPS_DIR)/$(1)/$$tool.$$taps.log; mkdir -p $(TAPS_DIR)/$(1); files="$(2)"; \
+	        $(TAPS_RUN) > $$log 2>&1; code=$$?; \
+	        if [ $$code -ne 0 ] && [ -n "$(5)" ] && grep -i -E '^%?error|: error:' $$log | grep -q -F -- "$(5)"; then verdict=refused; \
+	        elif [ $$code -eq 0 ]; then verdict=accepted; else verdict=failed; fi; \
+	        if [ $$verdict = $(4) ]; then echo "pass $(1): $$tool NUM_TAPS=$$taps $$verdict (exit $$code)"; \
+	        else echo "FAIL $(1): $$tool NUM_TAPS=$$taps $$verdict (exit $$code), not $(4)"; grep -m 3 -i "error" $$log; status=1; fi; \
 	    done; \
 	done; \
 	test $$status -eq 0
+endef
+
+.PHONY: check-taps
+check-taps:
+	@test "$(words $(TAPS_WRAPPER))" -eq 1 || { echo "check-taps: $(DESIGN_JSON) lists no single krx_cir_bank*.sv"; exit 1; }
+	@test "$(words $(TAPS_TOP))" -eq 1 || { echo "check-taps: $(DESIGN_JSON) lists no korcula_rrx.sv"; exit 1; }
+	@rm -rf $(TAPS_DIR) && mkdir -p $(TAPS_DIR)/bad
+	@sed '/g_too_many_taps/,/^  end$$/d' $(TAPS_WRAPPER) > $(TAPS_BAD_WRAPPER)
+	@sed '/g_taps_not_grouped/,/^  end$$/d' $(TAPS_TOP) > $(TAPS_BAD_TOP)
+	@if cmp -s $(TAPS_WRAPPER) $(TAPS_BAD_WRAPPER) || grep -q -F -- "$(TAPS_OVER_REFUSAL)" $(TAPS_BAD_WRAPPER); then \
+	    echo "check-taps: no refusal block g_too_many_taps with '$(TAPS_OVER_REFUSAL)' to remove in $(TAPS_WRAPPER)"; exit 1; \
+	fi
+	@if cmp -s $(TAPS_TOP) $(TAPS_BAD_TOP) || grep -q -F -- "$(TAPS_UNGROUPED_REFUSAL)" $(TAPS_BAD_TOP); then \
+	    echo "check-taps: no refusal block g_taps_not_grouped with '$(TAPS_UNGROUPED_REFUSAL)' to remove in $(TAPS_TOP)"; exit 1; \
+	fi
+	@echo "check-taps: $(BLOCK), accepted $(TAPS_ACCEPTED), refused $(TAPS_OVER) with '$(TAPS_OVER_REFUSAL)' and $(TAPS_UNGROUPED) with '$(TAPS_UNGROUPED_REFUSAL)'"
+	$(call taps_runs,accepted,$(RTL_FILES),$(TAPS_ACCEPTED),accepted,)
+	$(call taps_runs,over,$(RTL_FILES),$(TAPS_OVER),refused,$(TAPS_OVER_REFUSAL))
+	$(call taps_runs,ungrouped,$(RTL_FILES),$(TAPS_UNGROUPED),refused,$(TAPS_UNGROUPED_REFUSAL))
+	@echo "bad inputs: $(TAPS_BAD_WRAPPER) and $(TAPS_BAD_TOP), each without its refusal"
+	$(call taps_runs,bad_wrapper,$(subst $(TAPS_WRAPPER),$(TAPS_BAD_WRAPPER),$(RTL_FILES)),$(TAPS_OVER),accepted,)
+	$(call taps_runs,bad_top,$(subst $(TAPS_TOP),$(TAPS_BAD_TOP),$(RTL_FILES)),$(TAPS_UNGROUPED),accepted,)
