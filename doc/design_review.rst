@@ -53,6 +53,14 @@ changed bank clock paragraph were reviewed the same way after them and gave
 DR-72 to DR-75; the power, the port-register bound, hold and the bank pins'
 spread held on the sized trial.
 
+The compact derivative's plan section (``plan.rst``, Compact derivative) was
+reviewed from the requirements, the change request and that section alone,
+with the kit's SRAM and cell views, after the trial placement and alongside
+the first pass's routing. It gave DR-76 to DR-91. The macro's size and pins,
+the address map (one to one for four segments of 16 words), the flop count,
+the ties, the outline's arithmetic, the band and column figures, the pins'
+span and the bank grid's reach of all three supply pin groups held.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -798,6 +806,130 @@ spread held on the sized trial.
        fitting ``A_CLK`` inside ``B_CLK`` +- 0.4 ns at the tree stage is left
        for the next change of the stage.
      - ``make check-bank-clocks``.
+   * - DR-76
+     - The compact derivative's bank pins land on the edges of their windows
+       at the tree stage (``B_CLK`` 1.05 ns ahead on one bank, ``A_CLK``
+       1.19 ns on another), and an 880 um tap net can move a pin by about
+       0.1 ns once extracted. At a 1.05 ns lead and 0.3 ns of clock slew
+       the write port's hold at slow would miss by 0.03 to 0.08 ns on a
+       register 0.145 ns below the mean, about 40 hold cells a bank.
+     - serious
+     - Not changed in the first pass: the windows and the chain fit stay as
+       in 3.0, and the first pass measures how far the pins move. Aiming the
+       chains at the middle of each window is left to the closing pass.
+     - ``make check-bank-clocks`` on the extracted layout: ``B_CLK`` 1.10 to
+       1.23 ns ahead, ``A_CLK`` 1.14 to 1.25 ns, pins of a bank together, so
+       the pins moved earlier and none below its window; nine pins lie up to
+       0.05 ns past an upper end. Sign-off hold at both corners and both
+       grades and ``make hold-report`` (no hold cell on a bank pin).
+   * - DR-77
+     - The derivative's SRAM hold figures were read at clock slews near
+       zero, the falling ``A_DOUT`` edge and the fast corner were not given.
+     - minor
+     - The plan's table gives the figures at the tree's 0.1 to 0.2 ns slews
+       at slow and fast.
+     - Sign-off slack and hold on the bank pins at both corners.
+   * - DR-78
+     - ``A_ADDR`` has the hold table of ``B_ADDR`` but a window that starts
+       0.25 ns lower, so at a 0.8 ns lead its hold could be about zero.
+     - minor
+     - None: the read address and enables come from the slice's entry and
+       flush registers, and the pins landed 1.14 to 1.25 ns ahead.
+     - Sign-off hold on the ``A_*`` pins at both corners.
+   * - DR-79
+     - The wrapper refuses ``NUM_TAPS / 8 > 16``, so 129 to 135 taps pass,
+       and q = 16 aliases onto tap j's word of the same segment, not another
+       segment's as the plan said.
+     - minor
+     - The top refuses a ``NUM_TAPS`` that is not a multiple of eight at
+       elaboration, and the plan's sentence is corrected.
+     - ``make check-taps``: 100 and 132 refused with the top's message, 136
+       and 160 with the wrapper's, 96 and 128 accepted, in synthesis, the
+       simulator and Verilator, and both refusals removed on copies.
+   * - DR-80
+     - The slice passes its tap count to the wrapper, so the RTL differs in
+       front of the wrapper, and the plan did not show that 3.0 still
+       rebuilds.
+     - minor
+     - The issue allows a parameter; 3.0's synthesized netlist is unchanged
+       and a build of 3.0 from an empty build folder gave the release's
+       final DEF.
+     - SHA-256 a664024ad3bdce3f... of the final DEF at commit 1857f22.
+   * - DR-81
+     - The margins are 10.08 and 11.34 um, not 10, the die is 1.976:1 and
+       the rounding rule was not stated.
+     - minor
+     - The plan states the rounding (nearest four rows), the margins, that
+       the core is the 2:1 rectangle as in 3.0, and the die area.
+     - Sign-off goals on the die's width, height and area; ``make
+       check-floorplan``.
+   * - DR-82
+     - The outline is derived at 96 taps, while the plan said the block holds
+       96 to 128 taps.
+     - minor
+     - The plan states that the hardened build is at 96 taps, as 3.0's is,
+       and 128 taps is elaborated and simulated only.
+     - ``make verdict`` at 128 taps; ``make check-taps``.
+   * - DR-83
+     - The plan gave the middle column's width but not the demand of the
+       vertical routes, and the reach splits the column into eight pieces.
+     - minor
+     - The plan gives the capacity against the nets that cross a bank row
+       and where the units went.
+     - Global routing: 0 overflow edges after its extra iterations; the
+       layout picture.
+   * - DR-84
+     - The beat phase's IR drop was asserted, not estimated, with bands 1.2
+       times as dense as 3.0's.
+     - minor
+     - Measured.
+     - ``make power-ir`` on the first pass at 6.009 ns: VDD 0.068%, VSS
+       0.078% with the banks counted.
+   * - DR-85
+     - The 64-word model uses another behavioural core, and the views'
+       folder was not named.
+     - minor
+     - The plan names the core file, the integration notes the folder.
+     - Sign-off bench, equivalence and LVS at both levels.
+   * - DR-86
+     - The buffer tree is about 0.6 ns deeper than the inverter tree, which
+       could take from the output budgets and add clock power.
+     - note
+     - None: the budgets count from the registers' mean clock arrival.
+     - Sign-off port timing at both grades; clock network power in ``make
+       power-phases``.
+   * - DR-87
+     - The broadcast's far end is about 2,090 um from the ingress, not the
+       1,607 um to the band's middle.
+     - note
+     - The plan gives the far end.
+     - Sign-off setup at 6.009 ns.
+   * - DR-88
+     - Row 3's bank seemed to have 4.51 um below it, under the 4 um halo on
+       both sides.
+     - note
+     - None: 4.51 um is more than the halo, and every bank keeps at least
+       4.5 um to the nearest row.
+     - ``make check-floorplan``: no row or cell inside a bank's keep-out.
+   * - DR-89
+     - Straps laid on a core grid would shift by 14.36 um a tile row and could
+       miss the ``VDD!`` and ``VDDARRAY!`` pins.
+     - note
+     - None: the bank grid is laid relative to each bank.
+     - The final DEF: ``VSS`` at 5, 25, 45, 65 um and ``VDD`` at 15, 35, 55
+       um above every bank's edge; sign-off grid and LVS.
+   * - DR-90
+     - Chains stitched by location can step across a bank through the middle
+       column.
+     - note
+     - None.
+     - Shift-mode timing in sign-off; ``make check-scan``.
+   * - DR-91
+     - The comparison of floorplans gave no figures for the alternative and
+       nothing of the clock tree or global routing.
+     - note
+     - The plan gives the alternative's broadcast and read lengths.
+     - The first pass's global routing and tree report.
 
 Release 3.0 against DR-46 to DR-58
 ----------------------------------

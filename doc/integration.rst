@@ -6,6 +6,42 @@ top level needs to place, connect, time and check it. The ports and their
 behaviour are in ``interface.rst``. Figures name the run that gave them, on
 the release 2.0 layout unless stated (``runs/13_grade_closure.rst``).
 
+Compact derivative
+------------------
+
+The compact derivative is the 3.0 block on eight 64-word banks
+(``RM_IHPSG13_2P_64x32_c2``) in a smaller outline, for parts that ship at 96
+taps (``plan.rst``, Compact derivative). Its ports, pin order and edges,
+protocols, latencies, ``clk_ring``, scan shift, uncertainties and port
+budgets are those of 3.0, and it holds 96 to 128 taps. It has been through
+its first full pass at both grades and is not released
+(``runs/28_compact_first_pass.rst``).
+
+The module keeps the name ``korcula_rrx``, so every view file keeps the
+names of the table under Views. The derivative's own names are these:
+
+==========================  =====================================================
+Item                        Compact derivative
+==========================  =====================================================
+build                       ``make BLOCK=korcula_rrx_compact``
+design files                ``designs/korcula_rrx_compact.json`` (7.011 ns),
+                            ``designs/korcula_rrx_compact_166.json`` (6.009 ns)
+sign-off levels             ``korcula_rrx_compact`` (7.011 ns),
+                            ``korcula_rrx_compact_166`` (6.009 ns)
+build folder                ``build/korcula_rrx_compact``
+views                       ``build/korcula_rrx_compact/views``
+bank macro                  ``RM_IHPSG13_2P_64x32_c2``, eight, in R0
+die                         2076.48 x 1050.84 um, core at (10.08, 11.34) to
+                            (2066.40, 1039.50)
+==========================  =====================================================
+
+The bottom edge carries the same ports in the same order on Metal2 at a
+pitch of 8.83 um, and the left edge the same ports on Metal3 at 3.36 um from
+15.34 um above the die's bottom edge. The top and right edges have no pins.
+``VDD`` and ``VSS`` are TopMetal1 straps as in 3.0, from x = 28.98 um to
+2032.38 um at their centres. The chip must carry the derivative's own views,
+pin order and fill, since none of them carries over from 3.0.
+
 Release 3.0
 -----------
 

@@ -1528,3 +1528,233 @@ The bank has no reset or scan port, so its same-address assertion also runs
 through reset, and skips a cycle only when an enable is unknown. The
 testbench holds ``scan_en`` low and the shift simulation runs on the netlist,
 which has no assertions, so the check is never exercised in shift.
+
+Compact derivative
+------------------
+
+Parts that ship at 96 taps use 48 of each bank's 256 words. The compact
+derivative is the released 3.0 block on eight 64-word banks, in a smaller
+outline of its own. Its ports, pin order and edges, protocols, latencies,
+bit-exact function, clocks, modes, uncertainties, port budgets, scan and
+clock gating are those of 3.0, and the testbench and its cases run on it
+unchanged. It is built for 6.009 ns and signed off at both grades on one
+layout, as 3.0 is. The module keeps the name ``korcula_rrx``, which the
+testbench instantiates. The sign-off levels are ``korcula_rrx_compact``
+(7.011 ns) and ``korcula_rrx_compact_166`` (6.009 ns), and ``make
+BLOCK=korcula_rrx_compact`` builds it in ``build/korcula_rrx_compact``.
+
+Memory
+~~~~~~
+
+Each bank is the kit's two-port ``RM_IHPSG13_2P_64x32_c2``, 702.83 x 74.87 um
+(52,621 um2 against 96,267 um2). It has no bit masks and no BIST pins, and its
+pins lie on its bottom edge at the places of the 256-word macro's pins of the
+same name, so the tile's pin side, capture strip and clock pins carry over.
+Its timing is close to the larger bank's. The figures below are at clock
+slews of 0.1 to 0.2 ns, which the tree gives the bank pins:
+
+=================================  ===============  ===============  ===============
+Figure                             64 words, slow   256 words, slow  64 words, fast
+=================================  ===============  ===============  ===============
+clock to ``A_DOUT`` (rise)         5.21 to 5.52 ns  5.26 to 5.57 ns  1.86 to 2.02 ns
+``B_DIN`` hold                     1.00 to 1.03 ns  1.04 to 1.07 ns  0.34 to 0.40 ns
+``A_ADDR``, ``B_ADDR`` hold        0.91 to 1.01 ns  the same         0.28 to 0.34 ns
+=================================  ===============  ===============  ===============
+
+The ``ADDR``, ``MEN``, ``WEN`` and ``REN`` tables are those of the larger
+bank. The simulation model of the 64-word macro instantiates
+``SRAM_2P_behavioral`` from ``RM_IHPSG13_2P_core_behavioral_ideal.v``, not the
+``bm_bist`` core of 3.0's, so the derivative's file lists name that core
+(``FLOORPLAN_SRAM_CORE_MODEL``). Its views are the kit's LEF, GDS, CDL,
+Verilog model and Liberty at the slow, typical and fast corners.
+
+The constant pins are ``A_WEN``, ``A_DIN``, ``B_REN`` (low) and ``A_DLY``,
+``B_DLY`` (high). Shared a tie per eight pins of one value along the pin edge
+as in 3.0, that is five low ties and one high tie a bank, 48 in all against
+264 in 3.0.
+
+Address map and tap range
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices, the detector and the readback address the banks as in 3.0: tap
+k = 8q + j of segment s lies in bank j, and its 8-bit address is ``{s, 1'b0,
+q[4:0]}``. The derivative's wrapper (``rtl/krx_cir_bank_compact.sv``, module
+``krx_cir_bank``) gives the SRAM ``{s, q[3:0]}``, that is 16s + q. Bit 5 of
+the 8-bit address is always zero, and bit 4 is zero for q < 16, so the
+derivative holds 96 to 128 taps, the planned 128 included. The slice passes
+its tap count a segment (``NUM_TAPS / 8``) to the wrapper, which refuses more
+than 16 at elaboration, and the top refuses a ``NUM_TAPS`` that is not a
+multiple of eight (``TAP_GROUPS`` reports the count in groups of eight), so
+a build of 129 taps or more stops in synthesis, in the simulator and in
+Verilator (``make check-taps``). The 3.0 wrapper takes the same parameter and
+refuses more than 32 a segment. Both checks act at elaboration only, and a
+build of 3.0 from an empty build folder at this RTL gave the release's final
+DEF byte for byte (SHA-256 a664024ad3bdce3f...).
+
+The hardened derivative is built at 96 taps, as 3.0 is, and its outline is
+derived at 96 taps. A build at 128 taps is elaborated and simulated (the
+verdict run) but not laid out, since its slices would hold a third more tap
+logic than the outline was sized for.
+
+The wrapper asserts on every enabled access that bits 5 and 4 of the address
+are zero, since the SRAM drops them and would read or write another tap's
+word (at q = 16, tap 8 x 16 + j lands on tap j's word of the same segment),
+and keeps the same-address check (DR-52) on the SRAM's own 6-bit addresses: no
+address is written and read in the same or the next cycle. The registers
+that only carried address bits 5 and 4 (six a slice and four in the detector
+and readback) drive nothing in the derivative and are removed by synthesis,
+so it has 6,622 flops against 3.0's 6,674. The RTL differs from 3.0 only
+behind the wrapper and the parameter, and ``make BLOCK=korcula_rrx_compact``
+takes ``designs/korcula_rrx_compact.json`` and its 166 twin, which list the
+new wrapper in place of ``krx_cir_bank.sv``.
+
+Outline
+~~~~~~~
+
+The outline is derived as 3.0's is: a rectangle at 2:1 with the bottom edge
+long, at 53% utilization counted on what placement starts from (the
+synthesized cells with every flop as a scan flop, less the 19 fanout buffers
+that placement removes) plus the eight banks, over the core. The
+derivative's synthesis at 96 taps gives 711,927 um2 of cells and 420,967 um2
+of banks, 1,132,894 um2 in all, so the core needs 2,137,536 um2, which is
+2067.6 x 1033.8 um at 2:1. The height is rounded to the nearest multiple of four
+rows (15.12 um), as in 3.0, so that the width lies on the site grid: 1028.16
+um (53.58%), against 1043.28 um (52.04%) one step up. The core is 2056.32 x
+1028.16 um and exactly 2:1. The 10 um margins are snapped to the site grid,
+10.08 um at the sides and 11.34 um at the bottom and top, so the die is
+2076.48 x 1050.84 um (2,182,048 um2, 2.18 mm2 against 2.86 mm2 for 3.0), as
+3.0's die is 2378.88 x 1202.04 um around its 2:1 core. The outline is
+frozen with the RTL (``FLOORPLAN_CORE_HEIGHT`` in
+``flow/floorplan_compact.mk``), and both sign-off levels hold the die to it.
+
+Floorplan
+~~~~~~~~~
+
+Three banks no longer fit across (3 x 702.83 = 2,108.5 um), so 3.0's tile
+rows do not carry over. The banks stand in two columns of four tiles, flush
+with the core's left and right edges, bank 2r on the left and bank 2r + 1 on
+the right of tile row r, counted from the top. Each bank is in R0 with its
+pins down, and its slice lies in the band under it, with the DOUT capture
+strip (three rows) right under the pins, as in 3.0. The middle column between
+the banks is 650.66 um wide and holds the detector and the STS generator,
+with the ring interface at its foot. The bottom band, 90.72 um tall, holds
+the report, the readback, the core control and the ingress, with the port
+registers in a strip of six rows under their pins, as in 3.0.
+
+With a bottom band like 3.0's, four tiles leave 234.36 um a tile, so the band
+under a bank is 147.4 um tall (155.0 um in the last row). A slice holds
+54,914 um2 of cells (scan flops counted), which would fill 53% of a band 703
+um wide, against 37% in 3.0's 215 um band. The 3.0 plan found a 150 um band
+too dense for the band that carries every bank connection. Each band
+therefore reaches 150 um past its bank's inner edge into the middle column,
+852.83 um in all, and the middle column keeps 350.66 um between the bands
+and its full width beside the banks.
+
+=============================  ==============  ===================================
+Region                         Cells (um2)     Fill on the synthesized cells
+=============================  ==============  ===================================
+slice band, rows 0 to 2        54,914 each     43.7% of 852.83 x 147.4 um
+slice band, row 3              54,914 each     41.5% of 852.83 x 155.0 um
+middle column                  198,124         46.3% (detector 89,977, STS
+                                               generator 77,577, ring 30,570)
+bottom band                    73,902          39.6% of 2056.32 x 90.72 um
+=============================  ==============  ===================================
+
+Placement adds buffers, the clock tree and the spare cells to these, about
+10% more in 3.0.
+
+The beat broadcast starts at the ingress, which stands in the bottom band at
+the foot of the left bands' inner edge (x = 863 um), at the right end of the
+beat pins. Its nets climb beside the left column's bands and cross the
+middle column to the right column's, 550 to 1,610 um from the ingress to the
+middle of each band (3.0: up to about 1,700 um). Each slice needs only its
+sample, the valid, one polarity bit and a few controls, as in 3.0. The
+detector reads all eight banks. From the far end of a capture strip to the
+middle of the middle column is 1,110 to 1,420 um, against up to 2,000 um
+from 3.0's outer banks to the free third.
+
+The banks block Metal1 to Metal4 and Metal5 runs horizontally, so every
+vertical route past a bank row runs in the middle column, which is 642.66 um
+wide between the bank halos. Inside a column the bands carry the vertical
+routes between a bank's capture strip and its slice. Nothing crosses the
+left or right column past a bank, so no channel is needed at the core's
+edges. The ring's byte-wide port and ``clk_ring`` run along the bottom band
+to the left-edge pins, which lie from 14 to 148 um above the core's bottom
+edge, in the bottom band and the last row's band.
+
+Two other arrangements were considered. With the bands only under the banks
+(no reach), each slice fills 53% of its band, which the 3.0 plan found too
+dense, and the middle column would be emptier than it needs to be. With the
+two columns of banks moved together into the middle (x from 325 to 1,731
+um) and the logic in two side columns of 325 um, the detector would sit
+beside one column and read the other column's far ends over about 1,700 um,
+the beat broadcast would have to cross the banks' column pair, and the
+vertical routes past the bank rows would run in two side channels beside
+the die's edge rather than through the logic's own column. The chosen
+floorplan keeps the banks' reads, the broadcast and the vertical routes in
+one column between them.
+
+Inside the middle column the placer is left to order the units: in the first
+pass the detector took the top, next to the upper banks, the STS generator
+the middle and lower part above the ring interface. The middle column's
+vertical capacity is about 3,000 tracks on Metal2 and Metal4 between the
+bank halos, against a few hundred nets that cross a bank row (the capture
+strips' reads, the broadcast, the scan chains and the tree). The scan chains
+are stitched by location, so a chain may step from one band to the next one
+in its column through the middle column. The bank origins are (10.08, y) on
+the left and (1363.57, y) on the right, with y = 964.63, 730.27, 495.91 and
+261.55 um, which leaves at least 4.5 um between every bank and the nearest
+row of its own or the next band.
+
+The far end of the broadcast is the outer end of the top right band, about
+2,090 um from the ingress (1,607 um to the band's middle), against about 2,040
+um in the arrangement with the banks in the middle. Its valid and the slices'
+gate enables have a whole cycle from their registers in the ingress.
+
+Pins keep 3.0's order and edges along the shorter bottom edge, 8.83 um
+apart, and the left edge from the bottom up. Nothing lies on the top and
+right edges.
+
+Power grid
+~~~~~~~~~~
+
+The grid follows 3.0's: Metal1 rails, TopMetal1 straps every 75.6 um as the
+block's supply pins, and Metal5 straps every 10 um over each bank, which meet
+the bank's Metal4 supply pins (``VDD!`` up to 47.0 um, ``VDDARRAY!`` from 53.4
+to 74.9 um and ``VSS!`` over the full height) and TopMetal1. On the
+shorter bank the straps lie at fixed places relative to the bank: ``VSS`` at
+5, 25, 45 and 65 um and ``VDD`` at 15, 35 and 55 um above its bottom edge, so
+``VDD`` meets ``VDD!`` twice and ``VDDARRAY!`` once. Static IR drop is held to
+3% on each rail, at the beat phase too (``make power-ir``). 3.0 kept 0.089%
+at the beat phase, and the derivative's bands are about 1.2 times as dense,
+so the drop stays two orders of magnitude under the bound.
+
+Bank clocks
+~~~~~~~~~~~
+
+The bank clock windows stay as in 3.0: ``B_CLK`` 1.05 to 1.2 ns (slow) ahead
+of the write registers' mean clock, and ``A_CLK`` 0.8 to 1.2 ns ahead of the
+capture registers', with a bank's two pins within 0.4 ns of each other. The
+smaller bank's clock to DOUT is 0.04 ns shorter and its ``B_DIN`` hold 0.04
+ns shorter, so the windows keep the same margins. The taps are found by the
+same query as in 3.0.
+
+Left to choose its cells, the tree builder made this outline's tree of
+inverter pairs, 1.43 to 1.70 ns deep at slow. Its nets near the root already
+arrive about 0.6 ns after the clock, while ``B_CLK`` must arrive 1.05 ns
+before the write registers' mean of about 1.75 ns, so five banks found no tap
+early enough (0.83 to 1.03 ns ahead). The derivative's tree is therefore
+built of buffers alone (``sg13g2_buf_2`` to ``sg13g2_buf_16``), as 3.0's
+happened to be. It is 2.02 to 2.31 ns deep, and every bank's pins land in
+their windows at the tree stage: ``B_CLK`` 1.05 to 1.16 ns and ``A_CLK``
+1.10 to 1.19 ns ahead, from taps 100 to 880 um away.
+
+What stays as in 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Everything in front of the bank wrapper: the RTL, the constraints of both
+modes and the grade file (the port budgets count from the registers' mean
+clock arrival, so a deeper tree does not take from them), the scan chains (nine, stitched by location), the
+clock gates, the spare cell sets (1% of the cell area, one group a unit),
+the tree buffer sizing, the report valid registers' clock, and the repair
+margins and rounds of placement, the tree stage and global routing.
