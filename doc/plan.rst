@@ -1697,9 +1697,10 @@ one column between them.
 Inside the middle column the placer is left to order the units: in the first
 pass the detector took the top, next to the upper banks, the STS generator
 the middle and lower part above the ring interface. The middle column's
-vertical capacity is about 3,000 tracks on Metal2 and Metal4 between the
-bank halos, against a few hundred nets that cross a bank row (the capture
-strips' reads, the broadcast, the scan chains and the tree). The scan chains
+vertical capacity is about 2,700 tracks on Metal2 and Metal4 between the
+bank halos (0.48 um tracks), against an estimated few hundred nets that cross
+a bank row (the capture strips' reads, the broadcast, the scan chains and the
+tree). The scan chains
 are stitched by location, so a chain may step from one band to the next one
 in its column through the middle column. The bank origins are (10.08, y) on
 the left and (1363.57, y) on the right, with y = 964.63, 730.27, 495.91 and
