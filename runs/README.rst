@@ -85,4 +85,12 @@ no fanout trees, bank ties  96         global rt.   +0.242     0      +0.053    
 3.0 record 7.011 ns (PASS)  96         sign-off     +1.068     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
 release 3.0, 6.009 (PASS)   96         sign-off     +0.247     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
 release 3.0, 7.011 (PASS)   96         sign-off     +1.068     0      +0.097       4           0      803,694     ``27_release_3_0_signoff.rst``
+compact placement           96         placement    -0.079     -6.10  n/a          n/a         n/a    n/a         ``28_compact_first_pass.rst``
+compact, inverter tree      96         clock tree   n/a        n/a    n/a          n/a         n/a    n/a         ``28_compact_first_pass.rst``
+compact, buffer tree        96         clock tree   +0.437     0      +0.009       n/a         n/a    796,188     ``28_compact_first_pass.rst``
+compact global route        96         global rt.   +0.545     0      +0.082       0           n/a    797,247     ``28_compact_first_pass.rst``
+compact route               96         det. route   n/a        n/a    n/a          n/a         0      797,247     ``28_compact_first_pass.rst``
+compact 6.009 ns, no row    96         sign-off     +0.061     0      +0.078       0           0      797,247     ``28_compact_first_pass.rst``
+compact 7.011 ns (PASS)     96         sign-off     +1.063     0      +0.078       0           0      797,247     ``28_compact_first_pass.rst``
+compact 6.009 ns (PASS)     96         sign-off     +0.061     0      +0.078       0           0      797,247     ``28_compact_first_pass.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

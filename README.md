@@ -14,6 +14,12 @@ in a new layout that draws less power and needs fewer cells
 ([doc/plan.rst](doc/plan.rst), Release 3.0: power and area, and Release 3.0
 as built). It is signed off on one layout at both grades.
 
+The compact derivative is the 3.0 block on eight 64-word banks, for parts
+that ship at 96 taps, in a 2.18 mm2 outline of its own (3.0: 2.86 mm2). It
+has been through its first full pass at both grades, with its RTL and
+outline frozen, and is not released (below, and [doc/plan.rst](doc/plan.rst),
+Compact derivative).
+
 ![Routed block of release 3.0 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below and the DOUT capture registers (orange) along each bank's pin edge; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson) in every unit](doc/layout_3_0.png)
 
 The picture is drawn from the cells of the 3.0 layout (`make picture`);
@@ -55,6 +61,41 @@ power-compare`): slice branch gates 0.82 / 0.67 mW, accumulator upper halves
 0.16 mW at 6.009 / 7.011 ns; none below its range. The clock network draws
 9.80 / 8.69 mW (2.1: 12.05 / 10.64 mW).
 
+## Compact derivative, first pass
+
+Figures come from the first pass, `make BLOCK=korcula_rrx_compact signoff`
+at 6 threads (layout of commit 1857f22, sign-off configuration of 81a0fe9),
+with the sign-off runs repeated on that layout with `--record` (7.011 ns on
+commit 402d936, 6.009 ns on 616bea5), from `make power-phases` and `make
+power-ir` on that build, and from the project's own scripts
+([runs/28_compact_first_pass.rst](runs/28_compact_first_pass.rst)). The
+derivative has no targets of its own yet beyond the locked limits and its
+frozen outline; 3.0's figures are given beside it.
+
+| Figure | 6.009 ns | 7.011 ns | 3.0, 6.009 / 7.011 ns | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | PASS / PASS | sign-off |
+| Die, frozen | 2076.48 x 1050.84 um (2.18 mm2) | the same layout | 2378.88 x 1202.04 um | sign-off goals |
+| Floorplan utilization, what placement starts from | 53.58% | | 53.41% | `scripts/check_floorplan.py` |
+| Power in the workload run, sign-off | 19.419 mW | 17.445 mW | 19.266 / 17.303 mW | sign-off power |
+| Power split: tool, banks counted | 19.304, 23.449 mW | 17.345, 21.089 mW | 19.135, 24.467 / 17.189, 22.006 mW | `make power-phases` |
+| Beat phase, tool (banks counted) | 36.69 mW (44.42) | 31.49 mW (38.11) | 36.04 (45.99) / 30.94 (39.46) mW | `make power-phases` |
+| Static IR drop at the beat phase, at most 3% | VDD 0.068%, VSS 0.078% | VDD 0.058%, VSS 0.067% | 0.089% / 0.077% | `make power-ir` |
+| Placed cells | 44,170 | the same layout | 44,407 | sign-off size |
+| Hold cells, by cause | 10 (scan 8, other ports 2) | the same | 44 | `make hold-report` |
+| Setup at the slow corner with OCV | +0.061 ns | +1.063 ns | +0.247 / +1.068 ns | sign-off slack |
+| Hold, both corners and modes | +0.078 ns | +0.078 ns | +0.097 ns | sign-off slack |
+| Bank clocks on the extracted layout | pins of a bank together, none below its window, 9 of 16 up to 0.05 ns past the upper end | the same | 5 pins up to 0.05 ns past | `make check-bank-clocks` |
+| Bench, coverage, mutants | 16/16, passed, 1 survivor (as 3.0) | the same | the same | sign-off |
+| Tap counts | 96 and 128 accepted; 100, 132, 136 and 160 refused at elaboration | | 128 to 256 accepted | `make check-taps` |
+| Bank access distance, at least 2 cycles | 18 write to read, 3 read to write | | the same | `make bank-distance` |
+| Hand-off models within 20 ps of the block | slow within 4.1 ps, fast within 2.7 ps | | 3.2 / 2.6 ps | `make check-views` |
+
+The layout picture of the first pass is
+[doc/layout_compact.png](doc/layout_compact.png): two columns of four tiles,
+with the detector, the STS generator and the ring interface in the middle
+column and the port logic along the bottom edge.
+
 ## Open
 
 * The 7.011 ns power passes by 0.6% (17.303 against 17.4 mW). Layouts of
@@ -85,6 +126,30 @@ power-compare`): slice branch gates 0.82 / 0.67 mW, accumulator upper halves
   427 of 500 us; not checked: typical corner against the views, a top routed
   against the abstract, the stricter antenna deck.
 
+Compact derivative, to be closed before its release:
+
+* Setup at 6.009 ns keeps +0.061 ns, on the enables of the slices' upper
+  accumulator gates (3.0: +0.247 ns on the same paths). The post-route stage
+  found nothing to repair above its margin.
+* Sign-off power at 6.009 ns is 19.42 mW, 0.15 mW over 3.0's. The tool counts
+  the smaller banks at about the same power, while counted edge by edge they
+  draw about 1 mW less; the clock network draws 9.95 mW (3.0: 9.80 mW).
+* Nine bank clock pins lie up to 0.05 ns past the upper end of their windows
+  on the extracted layout, and the tree stage lands the pins on the edge of
+  a window rather than in its middle (DR-76).
+* The derivative's clock tree is built of buffers alone; with inverter pairs
+  five banks found no tap early enough (runs/28).
+* A build at 128 taps is elaborated and simulated only; the outline is sized
+  for 96 taps.
+* Verilator, under sign-off's own warning settings, only warns on the
+  elaboration refusals, so `make check-taps` runs it with that warning made
+  an error; sign-off never builds another tap count.
+* The bank access distances are watched at the slices' 8-bit addresses,
+  which equal the SRAM's while address bits 5 and 4 stay zero, as the
+  wrapper asserts.
+* As for 3.0: DRC without the density check, no metal fill (the chip's fill
+  over the block is the derivative's own), mutant 93 survives.
+
 ## Releases
 
 | Release | Rebuild from commit | Command on a clean checkout | Record |
@@ -92,7 +157,13 @@ power-compare`): slice branch gates 0.82 / 0.67 mW, accumulator upper halves
 | 1.0 and 1.1 | c55a785 | `make release` | [runs/11_release_1_1.rst](runs/11_release_1_1.rst) |
 | 2.0 | 2af75b1 | `make signoff SIGNOFF_FLAGS=--release` | [runs/14_release_2_0.rst](runs/14_release_2_0.rst) |
 | 2.1 | 2af75b1 | `make release` | [runs/18_release_2_1.rst](runs/18_release_2_1.rst) |
-| 3.0 | 5e8b6a8 | `make release` | [runs/27_release_3_0_signoff.rst](runs/27_release_3_0_signoff.rst) |
+| 3.0 | 5e8b6a8, or main | `make release` | [runs/27_release_3_0_signoff.rst](runs/27_release_3_0_signoff.rst) |
+
+Main still builds 3.0 (`BLOCK=korcula_rrx`, the default): a build of commit
+1857f22 from an empty build folder at 8 threads gave the release build's final
+DEF byte for byte (SHA-256 a664024ad3bdce3f...). Of 3.0's build inputs, later
+commits change only the RTL, where they add an elaboration check, and 3.0's
+synthesized netlist is unchanged by it (compared byte for byte).
 
 Figures and notes of the releases before 3.0 are in [doc/releases.rst](doc/releases.rst), and the
 records of every run that decided something in [runs/](runs/README.rst).
@@ -110,10 +181,16 @@ and `make signoff` run the bench at both); and synthesis, placement at 6.009 ns,
 equivalence of the placed netlist with the RTL, sign-off's early checks at
 both grades, the floorplan, gating, constraint, scan and reset checks, each
 own check on its bad input, the verdict runs, the testbench's end line, the
-RTL assertions' bad inputs and the banks' access distances. `.ci/run` on a
-clean clone of commit 5e8b6a8 with an empty HOME took 19 minutes on the
-build machine (15 cores); CI took 26 minutes on commit a136bad, which also
-ran the bench at 6.009 ns.
+RTL assertions' bad inputs, the banks' access distances and the tap counts.
+For the compact derivative it then adds its placement with the equivalence,
+early sign-off, floorplan, bad-input, verdict, assertion and tap checks, and
+sign-off's lock and design checks at both of its grades. `.ci/run` on a
+clean clone of commit 402d936 with an empty HOME passed in 26.5 minutes on
+the build machine (15 cores), at 4 threads a branch beside a sign-off run.
+
+Every target builds release 3.0 unless `BLOCK=korcula_rrx_compact` names the
+compact derivative, which builds in `build/korcula_rrx_compact` and is
+signed off as `korcula_rrx_compact` and `korcula_rrx_compact_166`.
 
 | Target | What it builds or checks |
 |---|---|
@@ -125,6 +202,7 @@ ran the bench at 6.009 ns.
 | `make check-bank-clocks` | each bank's clock pins on the extracted layout |
 | `make power-phases`, `make power-compare`, `make power-ir` | the power split by phase, against 2.1 by plan item, and the IR drop at the beat phase |
 | `make sim TEST=workload` | one testbench run in the simulator |
+| `make check-taps` | the tap counts that elaboration accepts and refuses, in synthesis, the simulator and Verilator |
 
 Results go to `build/`, which is best a link to a cache folder; every stage
 reruns only when its inputs change in content. The project needs the
