@@ -1746,9 +1746,11 @@ arrive about 0.6 ns after the clock, while ``B_CLK`` must arrive 1.05 ns
 before the write registers' mean of about 1.75 ns, so five banks found no tap
 early enough (0.83 to 1.03 ns ahead). The derivative's tree is therefore
 built of buffers alone (``sg13g2_buf_2`` to ``sg13g2_buf_16``), as 3.0's
-happened to be. It is 2.02 to 2.31 ns deep, and every bank's pins land in
-their windows at the tree stage: ``B_CLK`` 1.05 to 1.16 ns and ``A_CLK``
-1.10 to 1.19 ns ahead, from taps 100 to 880 um away.
+happened to be. It is 2.02 to 2.31 ns deep, and every bank's pins landed in
+their windows when their chains were fitted, from taps 100 to 880 um away.
+Timed again at the end of the tree stage they lie ``B_CLK`` 1.09 to 1.18 ns
+and ``A_CLK`` 1.13 to 1.22 ns ahead, bank 7's ``A_CLK`` 0.02 ns past its
+window (``runs/28_compact_first_pass.rst``).
 
 What stays as in 3.0
 ~~~~~~~~~~~~~~~~~~~~
