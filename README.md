@@ -185,8 +185,8 @@ RTL assertions' bad inputs, the banks' access distances and the tap counts.
 For the compact derivative it then adds its placement with the equivalence,
 early sign-off, floorplan, bad-input, verdict, assertion and tap checks, and
 sign-off's lock and design checks at both of its grades. `.ci/run` on a
-clean clone of commit 402d936 with an empty HOME passed in 26.5 minutes on
-the build machine (15 cores), at 4 threads a branch beside a sign-off run.
+clean clone of commit df454f7 with an empty HOME passed in 18 minutes on the
+build machine (15 cores).
 
 Every target builds release 3.0 unless `BLOCK=korcula_rrx_compact` names the
 compact derivative, which builds in `build/korcula_rrx_compact` and is
