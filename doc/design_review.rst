@@ -851,7 +851,7 @@ span and the bank grid's reach of all three supply pin groups held.
        front of the wrapper, and the plan did not show that 3.0 still
        rebuilds.
      - minor
-     - The issue allows a parameter; 3.0's synthesized netlist is unchanged
+     - The change request allows a parameter; 3.0's synthesized netlist is unchanged
        and a build of 3.0 from an empty build folder gave the release's
        final DEF.
      - SHA-256 a664024ad3bdce3f... of the final DEF at commit 1857f22.
