@@ -436,6 +436,10 @@ endef
 # and the check fails when a bank's pins lie more than 0.4 ns apart. The
 # leads against the write and capture registers are listed beside it.
 BANK_CLOCK_OUT = $(BUILD)/reports/bank_clocks
+define bank_clock_table
+python3 scripts/check_bank_clocks.py $(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 0
+endef
+
 .PHONY: check-bank-clocks
 check-bank-clocks: $(BUILD)/views/korcula_rrx.lef
 	@mkdir -p $(BANK_CLOCK_OUT)
@@ -446,8 +450,8 @@ check-bank-clocks: $(BUILD)/views/korcula_rrx.lef
 	        sta -no_init -no_splash -threads $(THREADS) -exit flow/bank_clock_check.tcl > $(BANK_CLOCK_OUT)/$$corner.log 2>&1 \
 	        || { tail -5 $(BANK_CLOCK_OUT)/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/check_bank_clocks.py $(BANK_CLOCK_OUT)/slow.tsv $(BANK_CLOCK_OUT)/fast.tsv | tee $(BANK_CLOCK_OUT)/table.txt
-	! python3 scripts/check_bank_clocks.py tests/cases/bank_clocks_bad.tsv > $(BANK_CLOCK_OUT)/bad.txt 2>&1
+	$(call bank_clock_table,$(BANK_CLOCK_OUT)/slow.tsv $(BANK_CLOCK_OUT)/fast.tsv,$(BANK_CLOCK_OUT)/table.txt)
+	! { $(call bank_clock_table,tests/cases/bank_clocks_bad.tsv,$(BANK_CLOCK_OUT)/bad.txt); } > /dev/null
 	grep -q "1 banks with their clock pins more than 0.4 ns apart" $(BANK_CLOCK_OUT)/bad.txt
 
 .PHONY: check-views

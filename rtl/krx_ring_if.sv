@@ -341,15 +341,17 @@ module krx_ring_if #(
     end
   end
 
+  // The core sends no word in its reset, so we clear the copy while its
+  // ready level is seen low.
   krx_clock_gate u_gate_status (
     .clk         (clk_ring),
-    .enable      (status_load || !rst_ring_n),
+    .enable      (status_load || !ready_seen || !rst_ring_n),
     .test_enable (scan_en),
     .gated_clk   (clk_status)
   );
 
   always_ff @(posedge clk_status) begin
-    if (!rst_ring_n) begin
+    if (!rst_ring_n || !ready_seen) begin
       status_copy <= '0;
     end else begin
       status_copy <= status_word;

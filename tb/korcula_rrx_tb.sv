@@ -1211,6 +1211,13 @@ module korcula_rrx_tb;
       begin
         repeat (8) @(negedge clk_ring);
         wait_status(8'h80, 8'h00, 40, word, "not ready in core reset");
+        // The core's word is zero in reset, and a change reaches STATUS
+        // within ten ring cycles, so bits 5:0 read zero long before the
+        // reset ends.
+        repeat (12) @(negedge clk_ring);
+        read_status(word);
+        if (rst_core_n !== 1'b0) `BENCH_ERROR(("the core reset ended before the STATUS read"));
+        if (word[5:0] !== 6'b000000) `BENCH_ERROR(("STATUS %b in a core reset: bits 5:0 are not zero", word));
       end
     join
     wait_ready();
