@@ -118,10 +118,14 @@ check-scan: $(CHECK_NETLIST)
 	poppy sim -DFUNCTIONAL $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb $(CHAIN_LENGTHS) \
 	    > $(BUILD)/reports/scan_shift.log 2>&1; status=$$?; grep -E "^chain|ERROR" $(BUILD)/reports/scan_shift.log; test $$status -eq 0
 
+define reset_check
+poppy sim -DFUNCTIONAL $(1) tests/reset/reset_x_tb.sv $(KIT_MODELS) --top reset_x_tb > $(2) 2>&1; status=$$?; grep -E "reset check|ERROR" $(2); test $$status -eq 0
+endef
+
 check-reset: $(CHECK_NETLIST)
-	poppy sim -DFUNCTIONAL $(RTL_FILES) tests/reset/reset_x_tb.sv $(KIT_MODELS) --top reset_x_tb | grep -E "reset check|ERROR"
-	poppy sim -DFUNCTIONAL $(CHECK_NETLIST) tests/reset/reset_x_tb.sv $(KIT_MODELS) --top reset_x_tb \
-	    > $(BUILD)/reports/reset_x.log 2>&1; status=$$?; grep -E "reset check|ERROR" $(BUILD)/reports/reset_x.log; test $$status -eq 0
+	@mkdir -p $(BUILD)/reports
+	$(call reset_check,$(RTL_FILES),$(BUILD)/reports/reset_x_rtl.log)
+	$(call reset_check,$(CHECK_NETLIST),$(BUILD)/reports/reset_x.log)
 
 # Each own check must fail on its bad input
 check-selftest: $(CHECK_NETLIST)
@@ -148,7 +152,8 @@ ifeq ($(BLOCK),korcula_rrx_compact)
 	grep -q "11 spare cells of detector lie outside its region" $(BUILD)/reports/floorplan_bad_columns.log
 	! grep -q "spare cells of slice_0 lie outside its region" $(BUILD)/reports/floorplan_bad_columns.log
 endif
-	! poppy sim tests/cases/reset_x_bad.sv tests/reset/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reports/reset_x_bad.log 2>&1
+	! { $(call reset_check,tests/cases/reset_x_bad.sv,$(BUILD)/reports/reset_x_bad.log); } > /dev/null
+	grep -q "a control output was unknown in 400 of 400 cycles after reset" $(BUILD)/reports/reset_x_bad.log
 	python3 tests/scan/break_chain.py $(CHECK_NETLIST) $(BUILD)/layout/scan_chains.txt 3 $(BUILD)/reports/scan_cut.v
 	! poppy sim -DFUNCTIONAL $(BUILD)/reports/scan_cut.v tests/scan/scan_shift_tb.sv $(KIT_MODELS) --top scan_shift_tb \
 	    $(CHAIN_LENGTHS) > $(BUILD)/reports/scan_cut.log 2>&1
