@@ -151,8 +151,11 @@ Port timing                  met at both grades with the slacks below; the reset
                              functional scan ports take half of the grade's period
                              (3.0045 ns at 6.009 ns, 3.5055 ns at 7.011 ns)
 Latency                      the verdict comes 14 cycles later than in 1.1 at every tap
-                             count (343 cycles at 96 taps), inside the bound of
-                             ``interface.rst``; the readback's first word one cycle later
+                             count, 343 cycles after the last beat at 96 taps in the
+                             testbench's workload run and 479 at 96 taps (743 at 160)
+                             with the peak at the last tap of every segment, inside the
+                             bound of ``interface.rst``, 40 + SEG_COUNT x (NUM_TAPS + 30);
+                             the readback's first word one cycle later
 Spare cells                  704 cells named ``spare_*`` with open outputs, see below
 Power                        see Power, at each grade
 ===========================  ==============================================================

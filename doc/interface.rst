@@ -179,8 +179,8 @@ The handshake is the same as the report port's. A readback command streams
 the ``NUM_TAPS`` taps of segment ``READBACK_SEG`` in tap order, starting with
 tap 0. Each word holds I in bits 31:16 and Q in bits 15:0, both 16-bit two's
 complement, exactly as the tap is stored (``plan.rst``, CIR banks). A segment
-that has not been written since power-up, or since a core reset, reads back
-undefined data.
+that a measurement does not measure keeps its contents. A segment that has not
+been written since power-up, or since a core reset, reads back undefined data.
 
 Register ring
 -------------
@@ -215,7 +215,9 @@ Bit    Field
 
 Every byte leaves on ``ring_out_data`` exactly four ``clk_ring`` cycles after
 it arrived, with ``ring_out_valid`` high, so the packet framing on the output
-is the framing on the input. A packet for another node, or one already served
+is the framing on the input. A byte sampled on ``ring_in_data`` at ``clk_ring``
+edge r is driven on ``ring_out_data`` from edge r + 3, and the next node
+samples it at edge r + 4. A packet for another node, or one already served
 (bit 6 set), passes unchanged. A packet for node ``5'h0B`` with bit 6 clear is
 executed once its data byte has arrived. It leaves with bit 6 set, with bit 5
 set if the access was refused, and with its data byte replaced by the
@@ -258,7 +260,8 @@ back as written and are ignored by the core. They have no reset: their value
 after power-up is undefined, and a ring reset leaves them unchanged. Software
 writes them before every start. Reads of ``KEY`` and ``COMMAND`` are served and
 return zero. Writes to ``STATUS`` and ``TAP_GROUPS``, and a write to
-``COMMAND`` of any value other than the three commands, are refused.
+``COMMAND`` of any value other than the three commands, are refused and leave
+``STATUS.refused`` unchanged.
 
 The measurement registers are *locked* from the moment a command is issued to
 the core until the core has taken it (see `Commands`_). A write to a
@@ -272,7 +275,9 @@ commands. Reads are always served.
 Bit    Name          Meaning
 =====  ============  ====================================================================
 7      ready         the core can take a command
-6      refused       the last command was refused, by the ring or by the core
+6      refused       the ring refused the last command written to ``COMMAND``, or the
+                     core refused a command after it last carried out a start or a
+                     readback
 5      readback      a readback stream is in progress
 4      aborted       the last measurement was aborted
 3      underrun      the last measurement saw an underrun
@@ -284,8 +289,8 @@ Bit    Name          Meaning
 Bits 5 to 0 come from the core as one word. The core sends its status word to
 the ring continuously through a four-phase handshake, and ``STATUS`` always
 holds the last complete word, so a read never sees bits of two different
-words. A change in the core reaches ``STATUS`` within about ten ring cycles.
-The legal words are:
+words. A read whose data byte is sampled ten ``clk_ring`` cycles or more after
+a change in the core returns the new word. The legal words are:
 
 * ``busy`` is never set together with ``done`` or ``aborted``;
 * ``done`` and ``aborted`` are never both set;
@@ -303,9 +308,9 @@ ring side first checks it, and refuses it (bit 5 of the header, and
 * ``STATUS.ready`` is low, or an earlier command is still in flight to the core;
 * it is a start and ``SEG_COUNT`` is not 1 to 4 or ``SEG_LEN`` is zero.
 
-Otherwise the header is returned without bit 5, ``STATUS.refused`` is cleared,
-the measurement registers are locked, and the command is sent to the core
-through a four-phase request and acknowledge. When the acknowledge returns,
+Otherwise the header is returned without bit 5, the ring side's refused flag is
+cleared, the measurement registers are locked, and the command is sent to the
+core through a four-phase request and acknowledge. When the acknowledge returns,
 the registers are unlocked. If ``ready`` falls while the command is in flight
 (a core reset), the ring withdraws the request, unlocks the registers and sets
 ``STATUS.refused``. The command is then not carried out.
@@ -315,9 +320,10 @@ The core takes a command in one ``clk_core`` cycle and acts on it as follows.
 =========  =====================  ==============================================================
 Command    Core state             Action
 =========  =====================  ==============================================================
-start      idle                   copies the measurement registers, clears every tap, starts the
-                                  polarity generator and waits for beats; ``busy`` rises and
-                                  ``done``, ``pass``, ``underrun``, ``aborted`` and ``refused`` clear
+start      idle                   copies the measurement registers, clears every tap
+                                  accumulator, starts the polarity generator and waits for
+                                  beats; ``busy`` rises and ``done``, ``pass``, ``underrun``,
+                                  ``aborted`` and ``refused`` clear
 start      measuring              refused: ``refused`` is set, the measurement goes on
 start      streaming a readback   refused
 abort      measuring              the measurement ends at once, any report word not yet taken is
@@ -329,11 +335,17 @@ readback   idle                   streams ``READBACK_SEG``; ``readback`` is set 
 readback   measuring or readback  refused
 =========  =====================  ==============================================================
 
-The core answers every command within a few ``clk_core`` cycles, whether it
-carries it out or refuses it, and only then does the ring unlock the
-registers. A refused start therefore never holds up a following abort. A
-measurement counts as running from the start being taken until its verdict
-word is taken, detection and report included.
+The ring raises its request at the ``clk_ring`` edge after the one at which
+the command's data byte is sampled. The core acts on the command, whether it
+carries it out or refuses it, at the third ``clk_core`` edge after that and
+raises its acknowledge. The ring unlocks the registers at the third
+``clk_ring`` edge after the acknowledge rises, and a command whose data byte
+is sampled from the fifth such edge on is no longer refused as a second
+command in flight. A refused start therefore never holds up a following
+abort. As under `Ready after a core reset`_, these counts and the ten-cycle
+bounds for ``STATUS`` are those of RTL simulation, and the built block adds
+the crossings' path delay. A measurement counts as running from the start
+being taken until its verdict word is taken, detection and report included.
 
 The core's own refused bit is set when it refuses a command and cleared when
 it carries out a start or a readback. ``STATUS.refused`` reads the OR of that
@@ -378,19 +390,21 @@ A ring reset alone (``rst_ring_n`` low, ``clk_core`` running):
 
 * ring output is idle during reset, and bytes in flight are lost. From the
   first cycle after reset, input bytes are taken normally and leave four
-  cycles later;
-* ``STATUS.refused`` clears and the lock is released. A command in flight is
-  either taken by the core with the register values as written, or not taken
-  at all (``refused`` is not set in that case, since the flag is cleared by
-  the reset);
+  cycles later. The first byte taken after reset is a header, also when
+  ``ring_in_valid`` stays high as the reset ends;
+* the ring side's refused flag clears and the lock is released. A command in
+  flight is either taken by the core with the register values as written, or
+  not taken at all (``refused`` is not set in that case, since the flag is
+  cleared by the reset);
 * the measurement registers keep their values. A write takes effect at the
   ``clk_ring`` edge after the one at which its data byte arrives, and it is
   dropped when ``rst_ring_n`` is sampled low at either of the two edges.
   Nothing else on the ring changes them during or after reset;
 * a measurement or readback in progress runs to its end, and the report and
   readback ports are not affected;
-* ``STATUS`` reads zero until the core's next status word arrives, within
-  about ten ring cycles.
+* ``STATUS`` reads zero until the core's next status word arrives. That word
+  can be the one the core was sending when the reset began, and the current
+  word follows within ten ``clk_ring`` cycles after the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. In the
 first cycle after a reset ends, each port behaves as in any other idle cycle:
