@@ -95,7 +95,8 @@ CONSTRAINTS = constraints/korcula_rrx_func.sdc constraints/korcula_rrx_shift.sdc
 SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) tools/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth/korcula_rrx.v $(FLOORPLAN_SOURCES) $(FLOORPLAN_MK) flow/config.mk $(CONSTRAINTS) \
                    flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/bank_ties.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/spare_cells.tcl flow/config.mk \
+PLACE_INPUTS = $(BUILD)/layout/2_floorplan.odb flow/bank_ties.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/spare_cells.tcl flow/pre_repair.tcl \
+               flow/config.mk \
                $(CONSTRAINTS)
 CTS_INPUTS = $(BUILD)/layout/3_place.odb $(BUILD)/layout/2_floorplan.sdc $(CONSTRAINTS) flow/route.mk \
              flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl flow/repeater_report.tcl

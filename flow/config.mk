@@ -54,4 +54,5 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/bank_ties.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/pre_resize.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/pre_repair.tcl
 export SPARE_SHARE = $(FLOORPLAN_SPARE_SHARE)
