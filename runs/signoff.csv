@@ -1,34 +1,34 @@
 name,figure,value
 korcula_rrx,bench_pulse_rate_mhz,62.42
 korcula_rrx,bench_verdict_latency_cycles,343
-korcula_rrx,cell_area_um2,801110
+korcula_rrx,cell_area_um2,800105
 korcula_rrx,core_area_um2,2.78178e+06
 korcula_rrx,die_area_um2,2.85951e+06
 korcula_rrx,excepted_endpoints,22606
 korcula_rrx,exceptions,11
-korcula_rrx,hold_slack_ns,0.075923
+korcula_rrx,hold_slack_ns,0.074794
 korcula_rrx,max_delays_ns,47.011
 korcula_rrx,period_ns,7.011
-korcula_rrx,power_mw,17.2337
-korcula_rrx,setup_slack_ns,1.04816
+korcula_rrx,power_mw,16.9981
+korcula_rrx,setup_slack_ns,1.06134
 korcula_rrx,synth_cells,35897
 korcula_rrx,timed_endpoints,35598
-korcula_rrx,wire_length_um,3.23883e+06
+korcula_rrx,wire_length_um,3.23022e+06
 korcula_rrx_166,bench_pulse_rate_mhz,72.83
 korcula_rrx_166,bench_verdict_latency_cycles,343
-korcula_rrx_166,cell_area_um2,801110
+korcula_rrx_166,cell_area_um2,800105
 korcula_rrx_166,core_area_um2,2.78178e+06
 korcula_rrx_166,die_area_um2,2.85951e+06
 korcula_rrx_166,excepted_endpoints,22606
 korcula_rrx_166,exceptions,11
-korcula_rrx_166,hold_slack_ns,0.075923
+korcula_rrx_166,hold_slack_ns,0.074794
 korcula_rrx_166,max_delays_ns,46.009
 korcula_rrx_166,period_ns,6.009
-korcula_rrx_166,power_mw,19.1911
-korcula_rrx_166,setup_slack_ns,0.046156
+korcula_rrx_166,power_mw,18.9357
+korcula_rrx_166,setup_slack_ns,0.059337
 korcula_rrx_166,synth_cells,35897
 korcula_rrx_166,timed_endpoints,35598
-korcula_rrx_166,wire_length_um,3.23883e+06
+korcula_rrx_166,wire_length_um,3.23022e+06
 korcula_rrx_166_eco,bench_pulse_rate_mhz,72.83
 korcula_rrx_166_eco,bench_verdict_latency_cycles,343
 korcula_rrx_166_eco,cell_area_um2,809513
