@@ -16,7 +16,7 @@ PICTURE = doc/layout_compact.png
 PIN_ORDER = doc/pin_order_compact.csv
 else ifeq ($(BLOCK),korcula_rrx)
 FLOORPLAN_MK = flow/floorplan.mk
-PICTURE = doc/layout_3_0.png
+PICTURE = doc/layout_3_1.png
 PIN_ORDER = doc/pin_order.csv
 else
 $(error BLOCK is korcula_rrx or korcula_rrx_compact, not $(BLOCK))

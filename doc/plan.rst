@@ -303,7 +303,12 @@ status acknowledge       ring to core    ``krx_sync``
 =======================  ==============  ================================================
 
 The status word is sent again as soon as each handshake completes, so the ring
-side always holds a whole, recent word. The data registers on both sides of
+side always holds a whole, recent word. The core sends no word from the start
+of its reset until it is ready again, so the ring side clears its copy while
+it sees ``ready`` low. ``STATUS`` bits 5 to 0 and the core's part of bit 6
+then read zero within four ring cycles of the start of a core reset (two core
+cycles for ``ready`` to fall, two synchronizer stages and the copy's own
+edge). The data registers on both sides of
 the crossings have no reset and change only while their request is low, so a
 reset of either side never changes data that the other side is taking.
 
