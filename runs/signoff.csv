@@ -46,34 +46,34 @@ korcula_rrx_166_eco,timed_endpoints,35262
 korcula_rrx_166_eco,wire_length_um,3.17847e+06
 korcula_rrx_compact,bench_pulse_rate_mhz,62.42
 korcula_rrx_compact,bench_verdict_latency_cycles,343
-korcula_rrx_compact,cell_area_um2,797247
+korcula_rrx_compact,cell_area_um2,795359
 korcula_rrx_compact,core_area_um2,2.11423e+06
 korcula_rrx_compact,die_area_um2,2.18205e+06
 korcula_rrx_compact,excepted_endpoints,22450
 korcula_rrx_compact,exceptions,11
-korcula_rrx_compact,hold_slack_ns,0.07838
+korcula_rrx_compact,hold_slack_ns,0.0861
 korcula_rrx_compact,max_delays_ns,47.011
 korcula_rrx_compact,period_ns,7.011
-korcula_rrx_compact,power_mw,17.4452
-korcula_rrx_compact,setup_slack_ns,1.0628
-korcula_rrx_compact,synth_cells,35743
+korcula_rrx_compact,power_mw,17.2733
+korcula_rrx_compact,setup_slack_ns,1.08167
+korcula_rrx_compact,synth_cells,35766
 korcula_rrx_compact,timed_endpoints,35294
-korcula_rrx_compact,wire_length_um,3.06523e+06
+korcula_rrx_compact,wire_length_um,3.04268e+06
 korcula_rrx_compact_166,bench_pulse_rate_mhz,72.83
 korcula_rrx_compact_166,bench_verdict_latency_cycles,343
-korcula_rrx_compact_166,cell_area_um2,797247
+korcula_rrx_compact_166,cell_area_um2,795359
 korcula_rrx_compact_166,core_area_um2,2.11423e+06
 korcula_rrx_compact_166,die_area_um2,2.18205e+06
 korcula_rrx_compact_166,excepted_endpoints,22450
 korcula_rrx_compact_166,exceptions,11
-korcula_rrx_compact_166,hold_slack_ns,0.07838
+korcula_rrx_compact_166,hold_slack_ns,0.0861
 korcula_rrx_compact_166,max_delays_ns,46.009
 korcula_rrx_compact_166,period_ns,6.009
-korcula_rrx_compact_166,power_mw,19.4191
-korcula_rrx_compact_166,setup_slack_ns,0.060801
-korcula_rrx_compact_166,synth_cells,35743
+korcula_rrx_compact_166,power_mw,19.2273
+korcula_rrx_compact_166,setup_slack_ns,0.440156
+korcula_rrx_compact_166,synth_cells,35766
 korcula_rrx_compact_166,timed_endpoints,35294
-korcula_rrx_compact_166,wire_length_um,3.06523e+06
+korcula_rrx_compact_166,wire_length_um,3.04268e+06
 korcula_rrx_eco,bench_pulse_rate_mhz,62.42
 korcula_rrx_eco,bench_verdict_latency_cycles,343
 korcula_rrx_eco,cell_area_um2,809513
