@@ -9,13 +9,13 @@ the release 2.0 layout unless stated (``runs/13_grade_closure.rst``).
 Compact derivative
 ------------------
 
-The compact derivative is the 3.0 block on eight 64-word banks
+The compact derivative is the 3.1 block on eight 64-word banks
 (``RM_IHPSG13_2P_64x32_c2``) in a smaller outline, for parts that ship at 96
 taps (``plan.rst``, Compact derivative). Its ports, pin order and edges,
 protocols, latencies, ``clk_ring``, scan shift, uncertainties and port
-budgets are those of 3.0, and it holds 96 to 128 taps. It has been through
-its first full pass at both grades and is not released
-(``runs/28_compact_first_pass.rst``).
+budgets are those of 3.1, and it holds 96 to 128 taps. Its second layout,
+with the 3.1 RTL, is signed off at both grades, and it is not
+released (``runs/28_compact_first_pass.rst``, ``runs/29_release_3_1.rst``).
 
 The module keeps the name ``korcula_rrx``, so every view file keeps the
 names of the table under Views. The derivative's own names are these:
@@ -41,6 +41,30 @@ pitch of 8.83 um, and the left edge the same ports on Metal3 at 3.36 um from
 ``VDD`` and ``VSS`` are TopMetal1 straps as in 3.0, from x = 28.98 um to
 2032.38 um at their centres. The chip must carry the derivative's own views,
 pin order and fill, since none of them carries over from 3.0.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one change at the ring port: in a core reset,
+``STATUS`` bits 5 to 0 and the core's part of ``refused`` read zero within
+four ring cycles of the reset's start, and stay zero until the core's first
+word after it (``interface.rst``, Resets). In 3.0 they kept the word from
+before the reset. The ports, pin order and every pin's place, the protocols,
+latencies, ``clk_ring``, scan shift, uncertainties and port budgets are those
+of 3.0 (``runs/29_release_3_1.rst``). What changes for the top level:
+
+* Every mask, since the block was laid out again with the 3.0 flow. The chip's
+  fill over the block must be made again on every metal layer, and the views
+  of 3.0 must be replaced by those of 3.1.
+* Power. In the workload run at the typical corner the block draws 18.94 mW
+  at 6.009 ns and 17.00 mW at 7.011 ns by sign-off. In the beat phase our
+  split gives 35.23 and 30.25 mW as the tool counts (45.18 and 38.77 mW with
+  the banks counted), so the supply plan of 3.0 (about 36 mA at 1.2 V at
+  6.009 ns) holds. The static IR drop in the beat phase is 0.28% at most
+  (VSS, 6.009 ns), with the supply ideal at the block's TopMetal1 pins.
+* Hold buffers. The layout has 17 (3.0: 44), and the port slacks are in the
+  3.1 models, which agree with the flat block within 5.4 ps at slow and 2.4
+  ps at fast.
 
 Release 3.0
 -----------

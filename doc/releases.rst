@@ -1,9 +1,78 @@
 Releases
 ========
 
-This page keeps the figures and build notes of the releases before 3.0. Each
-release is rebuilt from its own commit (see the README, Earlier releases),
-and the records of its runs are in ``runs/``.
+This page keeps the figures and build notes of the releases before 3.1. Each
+release is rebuilt from its own commit (see the README, Releases), and the
+records of its runs are in ``runs/``.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 2.1 function, pins and protocols in a new layout that
+draws less power and needs fewer cells (``plan.rst``, Release 3.0: power and
+area). It is rebuilt from commit 5e8b6a8 with ``make release``, which gave
+SIGNOFF PASS with ``--release`` at both grades in 74 minutes and the final DEF
+whose SHA-256 begins ``a664024ad3bdce3f`` (``../runs/27_release_3_0_signoff.rst``).
+In a core reset its ``STATUS`` kept the core's word from before the reset
+until the core's first word after it, which release 3.1 corrects. The figures
+below come from that release run and from the project's own scripts on its
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 3.0 at 166.4 MHz
+     - 3.0 at 142.63 MHz
+     - Source
+   * - Power in the workload run, at most 19.5 / 17.4 mW
+     - 19.266 mW
+     - 17.303 mW
+     - sign-off power
+   * - Power split: tool, banks counted, flops by the kit's tables
+     - 19.135, 24.467, 17.590 mW
+     - 17.189, 22.006, 15.821 mW
+     - ``make power-phases``
+   * - Beat phase, tool (banks counted)
+     - 36.04 mW (45.99)
+     - 30.94 mW (39.46)
+     - ``make power-phases``
+   * - Static IR drop at the beat phase, at most 3% per rail
+     - VDD 0.089%, VSS 0.086%
+     - VDD 0.077%, VSS 0.073%
+     - ``make power-ir``
+   * - Placed cells, at most 45,000
+     - 44,407
+     - the same layout
+     - sign-off size
+   * - Hold buffers, at most 150
+     - 44 (scan 22, beat and Ipatov inputs 8, other ports 7, between registers 6, bank address 1)
+     - the same
+     - ``make hold-report``
+   * - Floorplan utilization 53 +- 1% on what placement starts from
+     - 53.41%
+     - the same
+     - ``scripts/check_floorplan.py``
+   * - Setup at the slow corner with OCV, hold
+     - +0.247 ns, +0.097 ns
+     - +1.068 ns, +0.097 ns
+     - sign-off slack
+   * - Flops behind clock gates, at least 75%
+     - 97.9% (6,536 of 6,674)
+     - the same
+     - ``scripts/gating_fraction.py``
+   * - Bank clocks on the extracted layout
+     - pins within 0.17 ns, five pins 0.01-0.05 ns past the upper end of their windows
+     - the same
+     - ``make check-bank-clocks``
+   * - Bit-exact bench, coverage, mutants
+     - 16/16, lines 99.9%, branches 99.5%, mutants 30/30 and 19/20
+     - the same
+     - sign-off bench, coverage, mutants
+   * - Hand-off models within 20 ps of the block
+     - slow within 3.2 ps, fast within 2.6 ps
+     - the same views
+     - ``make check-views``
 
 Release 2.1
 -----------
