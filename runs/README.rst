@@ -94,8 +94,10 @@ compact 6.009 ns, no row    96         sign-off     +0.061     0      +0.078    
 compact 7.011 ns (PASS)     96         sign-off     +1.063     0      +0.078       0           0      797,247     ``28_compact_first_pass.rst``
 compact 6.009 ns (PASS)     96         sign-off     +0.061     0      +0.078       0           0      797,247     ``28_compact_first_pass.rst``
 3.1 layout at 7925ec5       96         sign-off     +0.046     0      +0.076       n/a         n/a    801,110     ``29_release_3_1.rst``
-3.1 record 6.009 ns         96         sign-off     +0.059     0      +0.075       0           n/a    800,110     ``29_release_3_1.rst``
-3.1 record 7.011 ns         96         sign-off     +1.061     0      +0.075       0           n/a    800,110     ``29_release_3_1.rst``
+3.1 record 6.009 ns         96         sign-off     +0.059     0      +0.075       0           n/a    800,105     ``29_release_3_1.rst``
+3.1 record 7.011 ns         96         sign-off     +1.061     0      +0.075       0           n/a    800,105     ``29_release_3_1.rst``
 compact 2nd, 6.009 (PASS)   96         sign-off     +0.440     0      +0.086       0           0      795,360     ``29_release_3_1.rst``
 compact 2nd, 7.011 (PASS)   96         sign-off     +1.082     0      +0.086       0           0      795,360     ``29_release_3_1.rst``
+release 3.1, 6.009 (PASS)   96         sign-off     +0.059     0      +0.075       0           0      800,105     ``29_release_3_1.rst``
+release 3.1, 7.011 (PASS)   96         sign-off     +1.061     0      +0.075       0           0      800,105     ``29_release_3_1.rst``
 ==========================  =========  ===========  =========  =====  ===========  ==========  =====  ==========  ====================================

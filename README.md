@@ -9,134 +9,123 @@ result. A segment whose CIR was clamped at a rail fails the check. It is one
 flat hard block inside a 2:1 outline, at the specification's 142.63 MHz
 (`clk_core` at 7.011 ns) and at its 166.4 MHz grade (6.009 ns).
 
-Release 3.0 is the production block: the 2.1 function, pins and protocols
-in a new layout that draws less power and needs fewer cells
-([doc/plan.rst](doc/plan.rst), Release 3.0: power and area, and Release 3.0
-as built). It is signed off on one layout at both grades.
+Release 3.1 is the production block: the function, pins and protocols of
+release 3.0, with `STATUS` reading zero during a core reset, in a new layout
+of the 3.0 flow ([doc/plan.rst](doc/plan.rst), Release 3.0: power and area,
+and Release 3.0 as built). It is signed off on one layout at both grades.
 
-The compact derivative is the 3.0 block on eight 64-word banks, for parts
-that ship at 96 taps, in a 2.18 mm2 outline of its own (3.0: 2.86 mm2). It
-has been through its first full pass at both grades, with its RTL and
-outline frozen, and is not released (below, and [doc/plan.rst](doc/plan.rst),
-Compact derivative).
+The compact derivative is the same block on eight 64-word banks, for parts
+that ship at 96 taps, in a 2.18 mm2 outline of its own (3.1: 2.86 mm2). Its
+second layout, with the 3.1 RTL, is signed off at both grades; it is not
+released (below, and [doc/plan.rst](doc/plan.rst), Compact derivative).
 
-![Routed block of release 3.0 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below and the DOUT capture registers (orange) along each bank's pin edge; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson) in every unit](doc/layout_3_0.png)
+![Routed block of release 3.1 drawn from its cells: eight banks (dark blue) in three tile rows with their slices (light blue) below and the DOUT capture registers (orange) along each bank's pin edge; the detector (dark violet), STS generator (light violet) and ring interface (green) in the free third; port logic (amber) along the bottom edge; the spare cell sets (crimson) in every unit](doc/layout_3_1.png)
 
-The picture is drawn from the cells of the 3.0 layout (`make picture`);
+The picture is drawn from the cells of the 3.1 layout (`make picture`);
 routing and the power grid are left out.
 
-## Release 3.0 against its targets
+## Release 3.1 against its targets
 
-Figures of 3.0 come from the release run, `make release` on a clean checkout
-of commit 5e8b6a8 (SIGNOFF PASS with `--release` at both grades in 74
-minutes, [runs/27_release_3_0_signoff.rst](runs/27_release_3_0_signoff.rst)),
-and from the project's own scripts on that build. Figures of 2.1 come from
-its release record and from a rebuild of 2af75b1 for the power split.
+Figures of 3.1 come from the layout of commit b480599 (`make final views`,
+8 threads): sign-off's figures from the runs that recorded them (commit
+583d4af) and from the release run, `make release` on a clean checkout of
+commit bc73229 ([runs/29_release_3_1.rst](runs/29_release_3_1.rst)), and the
+rest from the project's own scripts on that build. Figures of 3.0 come from
+its release ([doc/releases.rst](doc/releases.rst)).
 
-| Target | 3.0, 6.009 ns | 3.0, 7.011 ns | 2.1, 6.009 / 7.011 ns | Source |
+| Target | 3.1, 6.009 ns | 3.1, 7.011 ns | 3.0, 6.009 / 7.011 ns | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | PASS / PASS | `make release` |
-| Power in the workload run, sign-off: at most 19.5 / 17.4 mW | 19.266 mW | 17.303 mW | 21.17 / 18.94 mW | sign-off power |
-| Power split: tool, banks counted, flops by the kit's tables | 19.135, 24.467, 17.590 mW | 17.189, 22.006, 15.821 mW | 21.05, 26.38, 18.95 / 18.83, 23.65, 16.98 mW | `make power-phases` |
-| Beat phase (7 beats in 16 cycles), tool (banks counted) | 36.04 mW (45.99) | 30.94 mW (39.46) | 38.23 / 32.83 mW | `make power-phases` |
-| Static IR drop at the beat phase, at most 3% per rail | VDD 0.089%, VSS 0.086% | VDD 0.077%, VSS 0.073% | VDD 0.089% / 0.076%, VSS 0.072% / 0.061% | `make power-ir` |
-| Placed cells, at most 45,000 | 44,407 | the same layout | 45,845 | sign-off size |
-| Hold buffers, at most 150, named by cause | 44 (scan 22, beat and Ipatov inputs 8, other ports 7, between registers 6, bank address 1) | the same | 383 | `make hold-report` |
-| Floorplan utilization 53 +- 1%, band on what placement starts from | 53.41%; 2.x count 54.18% (outside) | the same | 54.02% | `scripts/check_floorplan.py` |
-| Setup at the slow corner with OCV | +0.247 ns | +1.068 ns | +0.096 / +0.988 ns | sign-off slack |
-| Hold, both corners and modes | +0.097 ns | +0.097 ns | +0.081 ns | sign-off slack |
-| Clock tree: port registers, slew | port registers within 0.157 ns, clock slew 78.1 ps | the same | passed | sign-off clocks |
-| Flops behind clock gates, at least 75% | 97.9% (6,536 of 6,674) | the same | 97.2% | `scripts/gating_fraction.py` |
-| Bank clocks: B_CLK 1.05-1.2 ns, A_CLK 0.8-1.2 ns ahead, pins within 0.4 ns | in window at the tree stage; extracted: pins within 0.17 ns, five pins 0.01-0.05 ns past the upper end | the same | shared pin, 0.58-0.99 ns | tree report, `make check-bank-clocks` |
-| Bit-exact bench, coverage, mutants | 16/16, lines 99.9%, branches 99.5%, mutants 30/30 and 19/20 | the same | 30/30 and 20/20 | sign-off bench, coverage, mutants |
-| RTL assertions fail on their bad inputs | 22 of 22 | | n/a | `make check-assertions` |
-| Bank same-address distance, at least 2 cycles | 18 write to read, 3 read to write | | n/a | `make bank-distance` |
-| Hand-off models within 20 ps of the block | slow within 3.2 ps, fast within 2.6 ps | | within 5.3 ps | `make check-views` |
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | PASS / PASS | `make release` |
+| `STATUS` bits 5:0 zero in a core reset | yes | yes | no | testbench `core_reset` |
+| Power in the workload run, sign-off: at most 19.5 / 17.4 mW | 18.936 mW | 16.998 mW | 19.266 / 17.303 mW | sign-off power |
+| Power split: tool, banks counted, flops by the kit's tables | 18.807, 24.139, 17.257 mW | 16.886, 21.702, 15.514 mW | 19.135, 24.467, 17.590 / 17.189, 22.006, 15.821 mW | `make power-phases` |
+| Beat phase (7 beats in 16 cycles), tool (banks counted) | 35.23 mW (45.18) | 30.25 mW (38.77) | 36.04 (45.99) / 30.94 (39.46) mW | `make power-phases` |
+| Static IR drop at the beat phase, at most 3% per rail | VDD 0.118%, VSS 0.276% | VDD 0.102%, VSS 0.237% | VDD 0.089 / 0.077%, VSS 0.086 / 0.073% | `make power-ir` |
+| Placed cells, at most 45,000 | 44,907 | the same layout | 44,407 | sign-off size |
+| Hold buffers, at most 150, named by cause | 17 (bank addresses 10, scan 5, other ports 2) | the same | 44 | `make hold-report` |
+| Floorplan utilization 53 +- 1%, band on what placement starts from | 53.42% | the same | 53.41% | `scripts/check_floorplan.py` |
+| Setup at the slow corner with OCV | +0.059 ns | +1.061 ns | +0.247 / +1.068 ns | sign-off slack |
+| Hold, both corners and modes | +0.075 ns | +0.075 ns | +0.097 ns | sign-off slack |
+| Flops behind clock gates, at least 75% | 97.9% (6,536 of 6,674) | the same | 97.9% | `scripts/gating_fraction.py` |
+| Bank clocks: B_CLK 1.05-1.2 ns, A_CLK 0.8-1.2 ns ahead, pins within 0.4 ns | pins within 0.15 ns; four pins up to 0.04 ns past a window's upper end, bank 2's B_CLK 0.06 ns short of its lower end | the same | pins within 0.17 ns, five pins up to 0.05 ns past | `make check-bank-clocks` |
+| Bit-exact bench, coverage, mutants | 16/16, lines 99.9%, branches 99.5%, mutants 30/30 and 19/20 | the same | 16/16, mutants 30/30 and 19/20 | sign-off bench, coverage, mutants |
+| Hand-off models within 20 ps of the block | slow within 5.4 ps, fast within 2.4 ps | | 3.2 / 2.6 ps | `make check-views` |
 
-Each plan item's saving against its estimate, on the release layout against
-a rebuild of 2.1, is in
-[runs/27_release_3_0_signoff.rst](runs/27_release_3_0_signoff.rst) (`make
-power-compare`): slice branch gates 0.82 / 0.67 mW, accumulator upper halves
-2.90 / 2.64 mW, ungated registers 0.42 / 0.36 mW, family branch gates 0.17 /
-0.16 mW at 6.009 / 7.011 ns; none below its range. The clock network draws
-9.80 / 8.69 mW (2.1: 12.05 / 10.64 mW).
+The clock network draws 9.51 / 8.42 mW in the workload run (3.0: 9.80 /
+8.69 mW). The IR drop's worst point moved to the channel between the first
+two tile columns, next to a bank clock trunk buffer, at 0.28% of the supply.
 
-## Compact derivative, first pass
+## Compact derivative, second layout
 
-Figures come from the first pass, `make BLOCK=korcula_rrx_compact signoff`
-at 6 threads (layout of commit 1857f22, sign-off configuration of 81a0fe9),
-with the sign-off runs repeated on that layout with `--record` (7.011 ns on
-commit 402d936, 6.009 ns on 616bea5), from `make power-phases` and `make
-power-ir` on that build, and from the project's own scripts
-([runs/28_compact_first_pass.rst](runs/28_compact_first_pass.rst)). The
-derivative has no targets of its own yet beyond the locked limits and its
-frozen outline; 3.0's figures are given beside it.
+Figures come from the derivative's layout of commit b480599, `make
+BLOCK=korcula_rrx_compact signoff SIGNOFF_FLAGS=--record THREADS=10` on a
+build at 6 threads (commit 6b9b268 holds the recorded figures), and from
+`make power-phases`, `make power-ir` and `make hold-report` on that build
+([runs/29_release_3_1.rst](runs/29_release_3_1.rst)). The derivative has no
+targets of its own yet beyond the locked limits and its frozen outline.
 
-| Figure | 6.009 ns | 7.011 ns | 3.0, 6.009 / 7.011 ns | Source |
+| Figure | 6.009 ns | 7.011 ns | 3.1, 6.009 / 7.011 ns | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | PASS / PASS | sign-off |
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | see above | sign-off |
 | Die, frozen | 2076.48 x 1050.84 um (2.18 mm2) | the same layout | 2378.88 x 1202.04 um | sign-off goals |
-| Floorplan utilization, what placement starts from | 53.58% | | 53.41% | `scripts/check_floorplan.py` |
-| Power in the workload run, sign-off | 19.419 mW | 17.445 mW | 19.266 / 17.303 mW | sign-off power |
-| Power split: tool, banks counted | 19.304, 23.449 mW | 17.345, 21.089 mW | 19.135, 24.467 / 17.189, 22.006 mW | `make power-phases` |
-| Beat phase, tool (banks counted) | 36.69 mW (44.42) | 31.49 mW (38.11) | 36.04 (45.99) / 30.94 (39.46) mW | `make power-phases` |
-| Static IR drop at the beat phase, at most 3% | VDD 0.068%, VSS 0.078% | VDD 0.058%, VSS 0.067% | 0.089% / 0.077% | `make power-ir` |
-| Placed cells | 44,170 | the same layout | 44,407 | sign-off size |
-| Hold cells, by cause | 10 (scan 8, other ports 2) | the same | 44 | `make hold-report` |
-| Setup at the slow corner with OCV | +0.061 ns | +1.063 ns | +0.247 / +1.068 ns | sign-off slack |
-| Hold, both corners and modes | +0.078 ns | +0.078 ns | +0.097 ns | sign-off slack |
-| Bank clocks on the extracted layout | pins of a bank together, none below its window, 9 of 16 up to 0.05 ns past the upper end | the same | 5 pins up to 0.05 ns past | `make check-bank-clocks` |
+| Floorplan utilization, what placement starts from | 53.56% | | 53.42% | `scripts/check_floorplan.py` |
+| Power in the workload run, sign-off | 19.227 mW | 17.273 mW | 18.936 / 16.998 mW | sign-off power |
+| Power split: tool, banks counted | 19.110, 23.255 mW | 17.171, 20.915 mW | 18.807, 24.139 / 16.886, 21.702 mW | `make power-phases` |
+| Beat phase, tool (banks counted) | 36.37 mW (44.09) | 31.21 mW (37.83) | 35.23 (45.18) / 30.25 (38.77) mW | `make power-phases` |
+| Static IR drop at the beat phase, at most 3% | VDD 0.083%, VSS 0.070% | VDD 0.071%, VSS 0.060% | 0.276% / 0.237% | `make power-ir` |
+| Placed cells | 44,089 | the same layout | 44,907 | sign-off size |
+| Hold cells, by cause | 19 (scan 15, between registers 3, other ports 1) | the same | 17 | `make hold-report` |
+| Setup at the slow corner with OCV | +0.440 ns | +1.082 ns | +0.059 / +1.061 ns | sign-off slack |
+| Hold, both corners and modes | +0.086 ns | +0.086 ns | +0.075 ns | sign-off slack |
+| Bank clocks on the extracted layout | pins within 0.10 ns, 4 of 16 up to 0.09 ns past a window's upper end | the same | see above | `make check-bank-clocks` |
 | Bench, coverage, mutants | 16/16, passed, 1 survivor (as 3.0) | the same | the same | sign-off |
 | Tap counts | 96 and 128 accepted; 100, 132, 136 and 160 refused at elaboration | | 128 to 256 accepted | `make check-taps` |
-| Bank access distance, at least 2 cycles | 18 write to read, 3 read to write | | the same | `make bank-distance` |
-| Hand-off models within 20 ps of the block | slow within 4.1 ps, fast within 2.7 ps | | 3.2 / 2.6 ps | `make check-views` |
+| Hand-off models within 20 ps of the block | slow within 3.6 ps, fast within 2.2 ps | | 5.4 / 2.4 ps | `make check-views` |
 
-The layout picture of the first pass is
-[doc/layout_compact.png](doc/layout_compact.png): two columns of four tiles,
-with the detector, the STS generator and the ring interface in the middle
-column and the port logic along the bottom edge.
+The layout picture is [doc/layout_compact.png](doc/layout_compact.png): two
+columns of four tiles, with the detector, the STS generator and the ring
+interface in the middle column and the port logic along the bottom edge.
 
 ## Open
 
-* The 7.011 ns power passes by 0.6% (17.303 against 17.4 mW). Layouts of
-  the same flow at other thread counts spread by about 1.5%, so the build
-  keeps 8 threads (`THREADS`, the default) to repeat the signed-off layout.
+* The 3.1 layout moved setup at 6.009 ns from +0.247 to +0.059 ns (the
+  slices' upper accumulator gate enables, as before) and the beat phase's
+  worst VSS drop from 0.086% to 0.276%; both pass, and neither was worked on.
 * One drawn control mutant survives at both grades (`capture_enable` stuck at
   1 in slice 2, which only opens a gate more often; its proof did not end).
   Sign-off simulates mutants without the RTL's assertions, so no assertion
   can catch it, and the testbench is locked.
-* Five bank clock pins lie 0.01 to 0.05 ns past the upper end of their
-  windows on the extracted layout (inside at the tree stage); the banks' pins
-  stay within 0.17 ns of each other. The bank windows can allow 0.45 ns
-  between a bank's pins, which `make check-bank-clocks` catches on the final
-  layout only (DR-75).
+* Bank clock pins lie outside their windows on the extracted layout: in
+  3.1 four pins up to 0.04 ns past the upper end and bank 2's B_CLK 0.06 ns
+  short of the lower end, in the derivative four up to 0.09 ns past the
+  upper end. The tree stage lands the pins on the edge of a window rather
+  than in its middle (DR-76).
+  The windows can allow 0.45 ns between a bank's pins, which `make
+  check-bank-clocks` catches on the final layout only (DR-75).
 * The tree buffer sizing judges the slow corner and each buffer's own output
-  only (DR-72); bank 0's `B_CLK` slew is 153 ps at the typical corner, which
-  sign-off does not judge.
-* The 2.x utilization count is 54.18%, outside 53 +- 1%; the band holds on
-  what placement starts from (53.41%), as the plan states.
-* The plan items overlap in the power split, so their savings add up to more
-  than the total; the table by kind of cell in the run record adds up.
+  only (DR-72), and sign-off does not judge clock slew at the typical
+  corner's bank pins.
+* 3.1 places 44,907 cells, 93 under the 45,000 target and 500 more than
+  3.0 with 27 fewer hold buffers; which stage adds them was not examined.
+* The 2.x utilization count is above 53 +- 1%; the band holds on what
+  placement starts from, as the plan states.
 * The hand-off models take sign-off's reading of a gate whose inputs switch
   together (`report_ready` into the output multiplexers), which is 38 ps
   slower than the layout tool's there; which reading is closer to the
   silicon was not measured.
+* Layouts of this flow at other thread counts differ, so the build keeps 8
+  threads for 3.1 (`THREADS`, the default) and 6 for the derivative.
 * Carried from 2.1: no capture patterns, nominal-scaled extraction, 29
   random-cycle points in sign-off's RTL comparison, the bench at 12 runs and
   427 of 500 us; not checked: typical corner against the views, a top routed
-  against the abstract, the stricter antenna deck.
+  against the abstract, the stricter antenna deck. DRC without the density
+  check and no metal fill, so the chip's fill over the block must be made
+  again.
 
 Compact derivative, to be closed before its release:
 
-* Setup at 6.009 ns keeps +0.061 ns, on the enables of the slices' upper
-  accumulator gates (3.0: +0.247 ns on the same paths). The post-route stage
-  found nothing to repair above its margin.
-* Sign-off power at 6.009 ns is 19.42 mW, 0.15 mW over 3.0's. The tool counts
-  the smaller banks at about the same power, while counted edge by edge they
-  draw about 1 mW less; the clock network draws 9.95 mW (3.0: 9.80 mW).
-* Nine bank clock pins lie up to 0.05 ns past the upper end of their windows
-  on the extracted layout, and the tree stage lands the pins on the edge of
-  a window rather than in its middle (DR-76).
+* Sign-off power at 6.009 ns is 19.23 mW, 0.29 mW over 3.1's, with no target
+  of its own yet.
 * The derivative's clock tree is built of buffers alone; with inverter pairs
   five banks found no tap early enough (runs/28).
 * A build at 128 taps is elaborated and simulated only; the outline is sized
@@ -147,8 +136,6 @@ Compact derivative, to be closed before its release:
 * The bank access distances are watched at the slices' 8-bit addresses,
   which equal the SRAM's while address bits 5 and 4 stay zero, as the
   wrapper asserts.
-* As for 3.0: DRC without the density check, no metal fill (the chip's fill
-  over the block is the derivative's own), mutant 93 survives.
 
 ## Releases
 
@@ -157,16 +144,19 @@ Compact derivative, to be closed before its release:
 | 1.0 and 1.1 | c55a785 | `make release` | [runs/11_release_1_1.rst](runs/11_release_1_1.rst) |
 | 2.0 | 2af75b1 | `make signoff SIGNOFF_FLAGS=--release` | [runs/14_release_2_0.rst](runs/14_release_2_0.rst) |
 | 2.1 | 2af75b1 | `make release` | [runs/18_release_2_1.rst](runs/18_release_2_1.rst) |
-| 3.0 | 5e8b6a8, or main | `make release` | [runs/27_release_3_0_signoff.rst](runs/27_release_3_0_signoff.rst) |
+| 3.0 | 5e8b6a8 | `make release` | [runs/27_release_3_0_signoff.rst](runs/27_release_3_0_signoff.rst) |
+| 3.1 | bc73229 | `make release` | [runs/29_release_3_1.rst](runs/29_release_3_1.rst) |
 
-Main still builds 3.0 (`BLOCK=korcula_rrx`, the default): a build of commit
-1857f22 from an empty build folder at 8 threads gave the release build's final
-DEF byte for byte (SHA-256 a664024ad3bdce3f...). Of 3.0's build inputs, later
-commits change only the RTL, where they add an elaboration check, and 3.0's
-synthesized netlist is unchanged by it (compared byte for byte).
+Main builds 3.1 (`BLOCK=korcula_rrx`, the default). The functional and
+metal-only ECO stages (`make eco-final`, `make eco-metal-signoff` and their
+checks, with `flow/eco_functional.tcl`, `flow/eco_metal_route.tcl` and
+`flow/eco_paths.tcl`) are no part of the 3.1 build or of CI. They made
+releases 1.1 and 2.1, whose patches and change scripts are in commits c55a785
+and 2af75b1, and they run at those commits.
 
-Figures and notes of the releases before 3.0 are in [doc/releases.rst](doc/releases.rst), and the
-records of every run that decided something in [runs/](runs/README.rst).
+Figures and notes of the releases before 3.1 are in
+[doc/releases.rst](doc/releases.rst), and the records of every run that
+decided something in [runs/](runs/README.rst).
 
 ## Building and testing
 
@@ -188,7 +178,7 @@ sign-off's lock and design checks at both of its grades. `.ci/run` on a
 clean clone of commit df454f7 with an empty HOME passed in 18 minutes on the
 build machine (15 cores).
 
-Every target builds release 3.0 unless `BLOCK=korcula_rrx_compact` names the
+Every target builds release 3.1 unless `BLOCK=korcula_rrx_compact` names the
 compact derivative, which builds in `build/korcula_rrx_compact` and is
 signed off as `korcula_rrx_compact` and `korcula_rrx_compact_166`.
 
