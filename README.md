@@ -175,7 +175,7 @@ RTL assertions' bad inputs, the banks' access distances and the tap counts.
 For the compact derivative it then adds its placement with the equivalence,
 early sign-off, floorplan, bad-input, verdict, assertion and tap checks, and
 sign-off's lock and design checks at both of its grades. `.ci/run` on a
-clean clone of commit df454f7 with an empty HOME passed in 18 minutes on the
+clean clone of commit bc73229 with an empty HOME passed in 19 minutes on the
 build machine (15 cores).
 
 Every target builds release 3.1 unless `BLOCK=korcula_rrx_compact` names the
