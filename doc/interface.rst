@@ -330,8 +330,8 @@ abort      measuring              the measurement ends at once, any report word 
                                   withdrawn, ``busy`` falls and ``aborted`` is set (once the detector
                                   has finished, the abort has no effect)
 abort      idle or readback       no effect (a readback runs to its end)
-readback   idle                   streams ``READBACK_SEG``; ``readback`` is set until the last
-                                  word is taken
+readback   idle                   streams ``READBACK_SEG``; ``readback`` is set up to the second
+                                  ``clk_core`` edge after the one at which the last word is taken
 readback   measuring or readback  refused
 =========  =====================  ==============================================================
 
@@ -345,7 +345,9 @@ command in flight. A refused start therefore never holds up a following
 abort. As under `Ready after a core reset`_, these counts and the ten-cycle
 bounds for ``STATUS`` are those of RTL simulation, and the built block adds
 the crossings' path delay. A measurement counts as running from the start
-being taken until its verdict word is taken, detection and report included.
+being taken until its verdict word is taken, detection and report included,
+and a readback counts as streaming up to and including the second
+``clk_core`` edge after the one at which its last word is taken.
 
 The core's own refused bit is set when it refuses a command and cleared when
 it carries out a start or a readback. ``STATUS.refused`` reads the OR of that
